@@ -1,0 +1,712 @@
+Jialing-DFE specification
+=========================
+
+Jialing-DFE equalizes the eight hydrophone channels of an underwater acoustic
+modem. It takes complex baseband from a companion front end at two samples per
+QPSK symbol, estimates up to 12 arrival paths per channel once per 256-symbol
+block by matching pursuit, tracks the delay and phase of every path once per
+symbol, combines the paths as a matched filter, cancels post-cursor
+interference with a sparse feedback filter and sends one soft decision per
+symbol on the output bus. A host configures it over SPI.
+
+The chip is `jialing_chip`, a flat IHP SG13G2 design of about 31,000 cells and
+ten single-port SRAMs in a 100-lead TQFP. The core clock runs at 118 MHz
+(8.47 ns). It is signed off flat in two modes, `func` and `shift`.
+
+This document is the reference for the RTL, the reference model
+(`model/jialing_model.py`) and the testbench. Ports and registers are listed
+in :doc:`interface`. Every arithmetic step below is bit-exact: the model and
+the RTL must agree on every output byte.
+
+Conventions
+-----------
+
+All signals are two's complement unless called unsigned. ``>>>`` is an
+arithmetic right shift, which rounds toward minus infinity. ``sat<N>(x)``
+clamps ``x`` to the range of an N-bit signed number. A complex value ``x`` has
+parts ``x.i`` and ``x.q``. Sample and symbol numbers count from the start of
+training (see `Training`_), so symbol ``m`` of block ``k`` is ``256k + j``.
+
+Rates and sizes
+---------------
+
+At the top rate of 8 ksym/s a sample lasts 7,375 core cycles, a symbol 14,750
+and a block of 512 samples 3,776,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Channels
+     - 8, stored in pairs (channels 2p and 2p + 1 share history macro pair p)
+   * - Paths per channel
+     - 1 to 12 (register ``EST_CFG``), 96 in total
+   * - Delay search range
+     - 0 to 255 half-symbols
+   * - Tracked delay range
+     - -1.0 to below 260.0 half-symbols
+   * - Correlator lanes
+     - ``LANES``, 4 to 16 (default 8)
+   * - Feedback taps
+     - 16, lags 1 to 127 symbols
+   * - Symbol decision point
+     - symbol m is decided once sample 2m + 261 has been written
+
+Data flow
+---------
+
+Front end
+~~~~~~~~~
+
+On each rising edge of ``fe_clk`` with ``fe_valid`` high, ``fe_rx`` takes one
+byte from ``fe_data``. A sample time carries 32 bytes: for channels 0 to 7 in
+turn, I high byte, I low byte, Q high byte, Q low byte. ``fe_frame`` high with
+``fe_valid`` marks byte 0 of sample 0 of a block. ``fe_frame`` with
+``fe_valid`` low is ignored.
+
+``fe_rx`` behaves as follows:
+
+* After a reset it drops every byte until a byte with ``fe_frame``.
+* A byte with ``fe_frame`` always becomes byte 0 of a new sample, even in the
+  middle of a sample. The rest of the interrupted sample is not sent.
+* After every eighth byte of a sample (bytes 7, 15, 23, 31) it forms the word
+  of channel pair p = 0 to 3 and pushes it into ``fe_fifo``: bits 31:16 and
+  15:0 hold I and Q of channel 2p, bits 63:48 and 47:32 hold I and Q of
+  channel 2p + 1. The word also carries its pair number and a first-of-block
+  bit, which is set on the pair 0 word of a sample that began with
+  ``fe_frame``.
+* If the FIFO is full the word is dropped, the front-end overflow flag is
+  raised, and the receiver drops bytes until the next ``fe_frame``.
+
+``fe_fifo`` is an 8-word asynchronous FIFO with Gray-coded pointers, written
+on ``fe_clk`` and read on ``core_clk``.
+
+History
+~~~~~~~
+
+``hist_ctrl`` pops FIFO words and writes them into history. Block k is written
+into bank k mod 2. Word n of macro ``hist_b<b>_p<p>`` holds sample n of the
+channel pair p in the FIFO word layout above.
+
+* After any reset or training request, and after an error, it drops words
+  until a first-of-block word. That word starts block 0 after a reset or
+  training request, and otherwise the next block.
+* A word whose pair number is not the expected one (0, 1, 2, 3 in turn) is an
+  error. The block is marked bad.
+* Sample n is complete once its pair 3 word is written. A block is good when
+  the next first-of-block word finds exactly 512 complete samples and no
+  error. Words past sample 511 are dropped and mark the block bad. A bad block
+  sets ``STATUS.BAD_BLOCK`` and is not estimated.
+* Before the first word of a new block is written, ``hist_ctrl`` waits until
+  the tracker has finished every symbol already triggered. It then aborts a
+  running estimate (see `List swap`_), performs the list swap if the next list
+  is ready, and writes the word.
+
+When sample n of block k is complete and n is odd, symbol
+m = 256k + (n - 261) / 2 is triggered if m >= 0. The tracker processes one
+symbol at a time. One more trigger may wait. A trigger that finds one already
+waiting is dropped and sets ``STATUS.SYM_OVERRUN``; that symbol is never
+output.
+
+Symbol m reads samples 2m - 2 to 2m + 261. These lie in the current block or
+the one before, which is still in the other bank.
+
+Estimate
+~~~~~~~~
+
+The estimate of block k starts when sample 261 of block k + 1 is complete and
+the tracker has no symbol in progress or waiting, if block k was good and
+``CTRL.EST_EN`` is set. At that point symbol 256k + 256 has been decided and no
+later symbol reads bank k mod 2. The estimate must end before block k + 2
+begins, which leaves 251 sample times (1.85 million cycles at the top rate).
+The specification's goal for ``estimate_cycles`` is 1,800,000.
+
+Output
+~~~~~~
+
+Each decided symbol produces two bytes on the output bus, the soft I value and
+then the soft Q value (see `Output bus`_).
+
+Matching pursuit
+----------------
+
+The estimate of block k runs over the channels c that ``EST_CFG.CH_MASK``
+enables, in increasing order, and finds P paths for each
+(``EST_CFG.PATHS``, 1 to 12; 0 and values above 12 read as 12). It uses the
+samples r[n], n = 0 to 511, of block k and the decided symbols s[256k + t],
+t = -127 to 255. Path index i = 12c + p addresses the path list.
+
+At the start of an estimate the 96 valid bits of the next list are cleared.
+
+Correlation
+~~~~~~~~~~~
+
+For each delay d = 0 to 255, with parity π = d mod 2:
+
+.. code-block:: text
+
+   for j in 0 .. 255:
+       n = 2j + π
+       t = (n - d) / 2
+       (si, sq) = value of s[256k + t]          each +1 or -1
+       C.i += r[n].i * si + r[n].q * sq
+       C.q += r[n].q * si - r[n].i * sq
+
+C.i and C.q are 40-bit accumulators, which cannot overflow. This is the complex
+conjugate multiply-accumulate of the reference document "FPGA Implementation
+of a Covariance Matrix Based on Complex Floating-Point Arithmetic", section
+1.4, in fixed point with the second operand restricted to QPSK values.
+
+The gain and the magnitude of each delay are
+
+.. code-block:: text
+
+   g.i = sat16((C.i + 256) >>> 9)
+   g.q = sat16((C.q + 256) >>> 9)
+   M   = g.i * g.i + g.q * g.q              33-bit unsigned
+
+The winner is the delay with the largest M. Among equal M the smaller delay
+wins. When every M is zero the winner is delay 0 with gain 0.
+
+Path record
+~~~~~~~~~~~
+
+The winner becomes path p of channel c in the next list (see `Path list
+layout`_) with delay d << 16, gain g, zero delay rate, zero phase, zero phase
+rate and the gain exponent E, which is the position of the leading one of
+2M (``floor(log2(2M))``), or 0 when M is 0. The valid bit of path i in the
+next list is then set.
+
+Residual update
+~~~~~~~~~~~~~~~
+
+After each path, including the last of a channel, the residual of channel c is
+updated over the winner's parity and written back under the channel's half of
+the word:
+
+.. code-block:: text
+
+   for every n in 0 .. 511 with n mod 2 = d mod 2:
+       t = (n - d) / 2
+       (si, sq) = value of s[256k + t]
+       r[n].i = sat16(r[n].i - (g.i * si - g.q * sq))
+       r[n].q = sat16(r[n].q - (g.i * sq + g.q * si))
+
+Bank k mod 2 therefore holds residuals, not received samples, once the
+estimate has started.
+
+Feedback taps
+~~~~~~~~~~~~~
+
+After the last path, the estimator sums tap products by lag. For every enabled
+channel and every pair of its paths (p, q) with d_q > d_p, d_q - d_p even and
+lag L = (d_q - d_p) / 2 at most 127:
+
+.. code-block:: text
+
+   A[L].i += g_p.i * g_q.i + g_p.q * g_q.q
+   A[L].q += g_p.i * g_q.q - g_p.q * g_q.i
+
+The accumulators are 48 bits wide. Each lag then gets a metric:
+
+.. code-block:: text
+
+   b.i = sat16((A[L].i + 32768) >>> 16)
+   b.q = sat16((A[L].q + 32768) >>> 16)
+   N[L] = b.i * b.i + b.q * b.q
+
+Up to 16 lags with N > 0 become taps 0 to 15, in decreasing N, and among equal
+N the smaller lag first. Tap t stores lag L and
+B = (sat28((A[L].i + 2048) >>> 12), sat28((A[L].q + 2048) >>> 12)). Taps that
+are not filled are stored as zero words. The next list is then ready
+(``STATUS.LIST_READY``) and ``EST_CYCLES`` holds the number of core cycles
+from the start of the estimate to this point.
+
+Schedule
+~~~~~~~~
+
+The lanes cover ``LANES`` delays of one parity in a pass that streams the 256
+samples of that parity, one per cycle. A pass costs 256 + ``LANES`` cycles,
+because the symbol shift register that feeds the lanes is loaded first. There
+are ceil(128 / ``LANES``) passes per parity. The first pass of the next
+iteration reads, reduces, writes back and correlates the winner's parity in
+512 cycles. The loop from the last accumulate of a pass to the first residual
+read of the next iteration takes at most 9 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Cycles per iteration
+     - 96 iterations
+   * - 4
+     - 64 x 260 + 256 + 9 = 16,905
+     - 1,623,000
+   * - 8
+     - 32 x 264 + 256 + 9 = 8,713
+     - 836,000
+   * - 16
+     - 16 x 272 + 256 + 9 = 4,617
+     - 443,000
+
+Tap products and tap selection add a few thousand cycles.
+
+Tracker and equalizer
+---------------------
+
+For each triggered symbol m the tracker processes the valid paths of the
+active list in increasing index i, in two passes.
+
+Interpolation
+~~~~~~~~~~~~~
+
+A path has delay τ (32 bits, 16 fraction bits). Its integer part is
+``I = τ >>> 16`` and its 10-bit fraction is ``μ = τ[15:6]``. The samples
+x[j] = r_c[2m + I + j], j = -1 to 2, are read from history. For each part
+(I and Q) separately, with 22-bit intermediates that never saturate:
+
+.. code-block:: text
+
+   a3 = -x[-1] + 3 x[0] - 3 x[1] + x[2]
+   a2 = 3 x[-1] - 6 x[0] + 3 x[1]
+   a1 = -2 x[-1] - 3 x[0] + 6 x[1] - x[2]
+
+   h  = (a3 * μ) >>> 10
+   h  = ((h + a2) * μ) >>> 10
+   h  = ((h + a1) * μ) >>> 10
+   y  = sat16(x[0] + ((h * 10923 + 32768) >>> 16))
+
+   e  = (3 * a3 * μ) >>> 10
+   e  = ((e + 2 * a2) * μ) >>> 10
+   y' = sat16(((e + a1) * 10923 + 32768) >>> 16)
+
+y is the cubic Lagrange (Farrow) interpolation at τ, and y' its derivative in
+units of one half-symbol.
+
+Rotation
+~~~~~~~~
+
+The path phase φ is 24 bits, a full circle being 2^24. With q = φ[23:16],
+r = q mod 64 and the quarter-wave table T below:
+
+.. code-block:: text
+
+   sin(q) = T[r]       for q in 0..63,    T[64 - r]  for q in 64..127,
+            -T[r]      for q in 128..191, -T[64 - r] for q in 192..255
+   cos(q) = sin((q + 64) mod 256)
+
+   z.i = sat16((y.i * cos + y.q * sin) >>> 11)
+   z.q = sat16((y.q * cos - y.i * sin) >>> 11)
+
+z' is formed from y' in the same way. T[r] = round(2047 sin(2πr/256)):
+
+.. code-block:: text
+
+   0 50 100 151 201 251 300 350 399 449 497 546 594 642 690 737
+   783 830 875 920 965 1009 1052 1095 1137 1179 1219 1259 1299 1337 1375 1411
+   1447 1483 1517 1550 1582 1614 1644 1674 1702 1729 1756 1781 1805 1828 1850 1871
+   1891 1910 1927 1944 1959 1973 1986 1997 2008 2017 2025 2032 2037 2041 2045 2046
+   2047
+
+Matched filter and decision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the first pass each valid path contributes its matched-filter product
+P = conj(g) z to the 48-bit sum U:
+
+.. code-block:: text
+
+   P.i = g.i * z.i + g.q * z.q
+   P.q = g.i * z.q - g.q * z.i
+   U  += P
+
+Then the feedback sum over the taps of the active list whose valid bit is set,
+with ŝ the stored decision of symbol m - L:
+
+.. code-block:: text
+
+   F.i += B.i * ŝi - B.q * ŝq
+   F.q += B.i * ŝq + B.q * ŝi
+   V    = U - (F << 12)
+
+The decision is ŝi = +1 if V.i >= 0, else -1, and likewise ŝq. While training
+runs the PN symbol of m takes its place (see `Training`_). The decision goes
+into the decided-symbol buffer at slot m mod 512. The soft values are
+
+.. code-block:: text
+
+   soft.i = sat8((V.i + 2^(S-1)) >>> S)     for S = OUT_SHIFT > 0
+   soft.i = sat8(V.i)                        for S = 0
+
+and likewise soft.q. A symbol with no valid path gives V = 0 when no tap is
+valid, so its soft values are 0 and its decision is +1 + j.
+
+Loops
+~~~~~
+
+In the second pass each valid path recomputes z and z', forms P as above and
+P' = conj(g) z', and updates its loops with the decision (ŝi, ŝq):
+
+.. code-block:: text
+
+   eφ = P.q * ŝi - P.i * ŝq
+   eτ = P'.i * ŝi + P'.q * ŝq
+   normalize each: x = x >>> (E - 16) if E >= 16, else x << (16 - E)
+   then clamp each to -131071 .. 131071
+
+   φ = (φ + 4ω + (eφ << 1)) mod 2^24
+   ω = sat16(ω + (eφ >>> 5))
+   τ = τ + (ρ >>> 4) + (eτ >>> 5)
+   ρ = sat16(ρ + (eτ >>> 9))
+
+ω is in units of 2^-22 of a circle per symbol, and ρ in units of 2^-20
+half-symbol per symbol. The updated path is written back. If τ is now below
+-1.0 (-65536) or at or above 260.0 (17039360), the path is retired: its valid
+bit in the active list is cleared.
+
+The tracker finishes a symbol within 200 + 120 x (valid paths) core cycles,
+11,720 at 96 paths, against 14,750 available at the top rate.
+
+Decided-symbol buffer
+~~~~~~~~~~~~~~~~~~~~~
+
+512 entries of two bits in flip-flops, slot m mod 512 for symbol m. Bit 0 is 1
+for ŝi = -1 and bit 1 is 1 for ŝq = -1. It holds block k while block k + 1 is
+decided, and the estimate of block k reads symbols 256k - 127 to 256k + 255
+from it.
+
+Training
+--------
+
+Training starts after ``rst_n``, after the core soft reset and on a write of
+``CTRL.TRAIN``. It clears the valid bits of both lists, aborts a running
+estimate, clears ``LIST_READY`` and restarts block numbering at the next
+first-of-block word. The PN generator is loaded from ``PN_SEED`` (0 is taken
+as 1) and at once fills slots 384 to 511 of the decided-symbol buffer with the
+PN symbols of m = -128 to -1. Symbols m = 0 to 511 then take their PN symbol
+as the decision, for the buffer and for the loops. ``STATUS.TRAINING`` is set
+until symbol 511 has been decided.
+
+The PN generator is a 16-bit Fibonacci shift register. One step computes
+``b = s[15] ^ s[13] ^ s[12] ^ s[10]`` and sets ``s = {s[14:0], b}``. A symbol
+takes two steps: the first bit gives ŝi, the second ŝq, 1 meaning -1. The
+generator advances once per decided symbol.
+
+The first swap after training is at the start of block 2, with the list of
+block 0, from symbol 382 on. The 130 PN symbols that remain let the loops lock
+the phase and its rate before decisions take over.
+
+List swap
+---------
+
+Path list layout
+~~~~~~~~~~~~~~~~
+
+Each path list is one 256 x 64 macro. Path i = 12c + p uses words 2i and
+2i + 1. Taps use words 192 to 207. Words 208 to 255 are unused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 2i
+     - 63:48
+     - gain g.i
+   * - 2i
+     - 47:32
+     - gain g.q
+   * - 2i
+     - 31:0
+     - delay τ, 16 fraction bits, half-symbols
+   * - 2i + 1
+     - 63:48
+     - delay rate ρ
+   * - 2i + 1
+     - 47:24
+     - phase φ
+   * - 2i + 1
+     - 23:8
+     - phase rate ω
+   * - 2i + 1
+     - 5:0
+     - gain exponent E
+   * - 192 + t
+     - 63:36
+     - tap value B.i
+   * - 192 + t
+     - 35:8
+     - tap value B.q
+   * - 192 + t
+     - 7
+     - tap valid
+   * - 192 + t
+     - 6:0
+     - lag L
+
+Bits 7:6 of word 2i + 1 are written as zero.
+
+Each list has 96 valid bits in flip-flops. Valid bits belong to a list and
+change role with it. The estimator sets only next-list bits, and retirement
+clears only active-list bits.
+
+Swap
+~~~~
+
+At the first word of a block, after the tracker is idle, ``plist_ctrl``
+checks the next list. If an estimate is still running it is aborted
+(``STATUS.EST_ABORT``) and its list is discarded. If the next list is ready
+(estimate complete, or ``CTRL.COMMIT`` from the host) the lists swap roles,
+the new next list's valid bits are cleared, ``LIST_READY`` clears and
+``STATUS.SWAP`` is set. The swap ends within 4,000 core cycles.
+
+Handover
+~~~~~~~~
+
+Before the roles change, the new paths are matched to the active ones. There is
+no handover at the first swap after training. For each channel:
+
+* A new path p (valid in the next list, delay d_p = τ_p >>> 16) and an active
+  path a (valid in the active list, delay τ_a) are eligible when
+  D = |(d_p << 16) - τ_a| <= 131072.
+* Pairs are matched one to one, smallest D first. Among equal D the smaller p
+  wins, then the smaller a.
+* A matched new path takes τ, ρ and ω of its active path, and
+  φ = (φ_a + θ(g_a) - θ(g_p)) mod 2^24, so the coefficient conj(g) e^(-jφ)
+  keeps its angle across the swap.
+* An unmatched new path keeps τ = d_p << 16 and gets ρ = 0, ω = ω̄ and
+  φ = (1016 ω̄) mod 2^24, which advances it by the channel's mean rate over
+  the 254 symbols from the middle of the estimated block to the swap.
+
+ω̄ is the mean phase rate of the channel's valid active paths before the swap,
+``(Σω × R[n]) >>> 16`` with n paths and R = 65536, 32768, 21845, 16384,
+13107, 10923, 9362, 8192, 7282, 6554, 5958, 5461 for n = 1 to 12, and 0 when
+the channel has none.
+
+θ(g) is the angle of g in units of 2^-24 circle, by CORDIC:
+
+.. code-block:: text
+
+   x = g.i, y = g.q, θ = 0                      20-bit signed x and y
+   if g = 0: θ = 0, done
+   if x < 0: x = -x, y = -y, θ = 2^23
+   for i in 0 .. 15:
+       if y >= 0: x, y, θ = x + (y >>> i), y - (x >>> i), θ + A[i]
+       else:      x, y, θ = x - (y >>> i), y + (x >>> i), θ - A[i]
+   θ = θ mod 2^24
+
+   A = 2097152 1238021 654136 332050 166669 83416 41718 20860
+       10430 5215 2608 1304 652 326 163 81
+
+Memories and arbitration
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Role
+   * - ``hist_b0_p0`` to ``hist_b1_p3``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - history, bank b, channel pair p
+   * - ``plist_0``, ``plist_1``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - path lists, active and next by turns
+
+The wrappers ``sram_512x64`` and ``sram_256x64`` tie the BIST inputs low and
+A_DLY high and register the read data in the pin channel, with no logic ahead
+of the flop. Each macro has its own address and control registers. A read
+granted in cycle t returns data in cycle t + 3.
+
+Each macro serves one access a cycle. Its priority is front-end write, then
+tracker, then estimator, then SPI. The history write data leaves one register
+for all eight history macros, so at most one history write is granted per cycle
+across the field, and an estimator write comes before a front-end write. In a
+read-modify-write pass the estimator alternates reads and writes, and
+front-end writes take its read cycles. The FIFO absorbs the wait.
+
+While an SPI request waits, the estimator yields one cycle in 64 to it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``core_clk``
+     - pad ``core_clk``
+     - 8.47 ns (40 ns in shift)
+     - every datapath unit, registers
+   * - ``fe_clk``
+     - pad ``fe_clk``
+     - 122.07 ns
+     - ``fe_rx``, FIFO write side
+   * - ``spi_sck``
+     - pad ``spi_sck``
+     - 80 ns or longer
+     - ``spi_slave`` shift logic
+   * - ``out_clk``
+     - divider flip-flop, ``core_clk`` / 16
+     - 135.52 ns
+     - generated clock on the port
+
+The three input clocks are asynchronous to each other. Crossings use
+``sync_2ff``, the Gray-pointer FIFO and the SPI request handshake. In shift
+mode ``clk_mux`` puts the ``fe_clk`` and ``spi_sck`` domains on ``core_clk``.
+Clock gates (``clk_gate``) stop the lanes outside an estimate and the tracker
+datapath between symbols. Their test enable is ``scan_en``.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - ``rst_n`` low
+     - every domain: asserted at once, released through ``rst_sync`` in the
+       core and front-end domains; the SPI shift logic is released by the
+       next falling ``spi_cs_n``
+     - 100 ns
+   * - ``CTRL.CORE_SRST`` = 1
+     - core datapath (history control, estimator, tracker, equalizer, lists'
+       valid bits, output) and both FIFO pointers, then training starts;
+       registers and the SPI side keep their state
+     - 250 ns (two ``fe_clk`` periods, for the FIFO write side)
+   * - ``CTRL.FE_SRST`` = 1
+     - ``fe_rx`` and both FIFO pointers; the core drops words until the next
+       first-of-block word, so the interrupted block is bad
+     - 250 ns
+   * - ``spi_cs_n`` high
+     - SPI bit counter and frame state
+     - 100 ns
+
+The soft resets are level bits: the host writes 1 and later 0. Any two SPI
+frames are at least 2.56 us apart, so they always meet their minimum length.
+The front end accepts bytes from the third rising edge of ``fe_clk`` after a
+reset ends. The core accepts FIFO words from the third rising edge of
+``core_clk`` after a reset ends.
+
+After ``rst_n`` rises, the core ignores SPI requests until it has seen
+``spi_cs_n`` high through its synchronizer, which runs during reset. A frame
+that was in progress when ``rst_n`` rose is therefore ignored, and a frame
+whose ``spi_cs_n`` falls 40 ns or more after ``rst_n`` rises is accepted.
+
+SPI
+---
+
+SPI uses mode 0 framing with 32-bit frames, most significant bit first. The
+host drives ``spi_mosi`` and reads ``spi_miso``; both are sampled on rising
+edges of ``spi_sck``. Frame bit 31 is 1 for a write, bits 30:24 hold the
+register address, bits 23:16 are ignored and bits 15:0 hold the write data.
+``spi_miso`` changes after each rising edge. The bit that the host samples at
+the rising edge of frame bit j is read-data bit j, so the register value
+appears in bits 15:0 of the frame. All other bits read 0.
+
+A write takes effect after the 32nd rising edge. A read is started after the
+8th rising edge and its value is captured at the 16th. ``spi_cs_n`` must stay
+low for at least 40 ns after the last rising edge and high for at least 100 ns
+between frames.
+
+Output bus
+----------
+
+``out_clk`` is ``core_clk`` divided by 16 and is high for 8 core cycles.
+``out_data`` and ``out_valid`` change when ``out_clk`` falls, so the board
+samples them on the rising edge, 67.8 ns after each change. Each decided
+symbol sends two bytes on consecutive ``out_clk`` cycles with ``out_valid``
+high: soft I, then soft Q. ``out_valid`` is low otherwise.
+
+Scan
+----
+
+In shift mode ``test_mode`` and ``scan_en`` are 1. Four chains, balanced to
+within one flip-flop, run from ``scan_in[3:0]`` to ``scan_out[3:0]``. Reset
+synchronizers pass ``rst_n`` straight through, ``test_mode`` holds off the
+``spi_cs_n`` clear and every clock gate is open. ``scan_out`` is gated by
+``test_mode`` so that it is 0 in functional mode.
+
+Pads and floorplan
+------------------
+
+The chip has 66 pads: 38 signal, 8 VDD and 8 VSS core supply, 6 IOVDD and 6
+IOVSS. Every output uses ``sg13g2_IOPadOut16mA``, which into 10 pF is as fast
+as the 30 mA pad at the slow corner and draws less current from the single
+south I/O supply pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pads, in order (south west to east, others as placed)
+   * - South
+     - fe_clk, fe_frame, fe_valid, fe_data[7] to fe_data[0], IOVDD, IOVSS,
+       out_data[0] to out_data[7], out_valid, out_clk
+   * - West
+     - core_clk in the middle; rst_n, test_mode, scan_en, spi_sck, spi_cs_n,
+       spi_mosi, spi_miso; 3 VDD, 3 VSS, 1 IOVDD, 1 IOVSS
+   * - North
+     - scan_in[3:0], irq; 2 VDD, 2 VSS, 2 IOVDD, 2 IOVSS
+   * - East
+     - scan_out[3:0]; 3 VDD, 3 VSS, 2 IOVDD, 2 IOVSS
+
+Pads stand at a 90 um pitch (80 um cell and a 10 um filler). With 70 um bond
+pads outside the 180 um I/O cells and a 70 um seal-ring offset, the 23 south
+pads set the die width to 2 x (70 + 70 + 180) + 23 x 90 = 2,710 um. The core
+is about 1,990 um wide, which leaves 40 um on each side for the core ring.
+
+The ten macros (784.5 um wide) stand in two columns of five, flush with the
+west and east core edges, leaving a spine of about 420 um. The west column
+holds pairs 0 and 1 and ``plist_0``, the east pairs 2 and 3 and ``plist_1``.
+From the bottom each column holds its path list (R0, pins down into the logic
+band), a 30 um halo, and two pairs of history macros: the lower macro of each
+pair MX with pins up, the upper R0 with pins down, facing each other across a
+100 um pin channel that holds the capture and address registers of both. The
+logic band below the columns is about 650 um tall. The core height follows
+from 54% utilization at the floorplan.
+
+Clock tree
+----------
+
+The root buffer stands at the west core edge facing the ``core_clk`` pad. The
+trunk runs east to the spine, and branches go to each pin channel and to the
+logic band. Leaves drive at most 8 sinks. The SRAM clock pins hang on a tap
+about 1.0 ns ahead of the mean flop arrival at the slow corner, so that with
+the macro's internal delay (1.0 ns slow, 0.35 ns fast) the macro samples with
+the flops. Skew across flops and SRAMs, each SRAM counted at its pin arrival
+plus that internal delay, stays within 0.6 ns, and insertion from the pad
+within 3.5 ns.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+   * - SRAM read path, slow corner
+     - 6.56 ns x 1.05 + 0.1 ns setup + 0.25 ns uncertainty = 7.24 ns of 8.47,
+       plus about 1 ns from the early SRAM clock
+   * - Front-end input
+     - 122.07 - 55 = 67 ns for pad and tree
+   * - SPI output
+     - launched on the rising edge, 80 - 36 = 44 ns
+   * - Output bus
+     - data changes on the falling ``out_clk`` edge, 67.8 ns before the
+       board's rising edge, against 61 ns of output delay
+   * - Estimate
+     - 836,000 cycles at 8 lanes against 1,850,000 available
+   * - Tracker
+     - 11,720 cycles per symbol at 96 paths against 14,750
+   * - Static IR drop
+     - 3% of each rail
