@@ -322,7 +322,9 @@ P = conj(g) z to the 48-bit sum U:
    U  += P
 
 Then the feedback sum over the taps of the active list whose valid bit is set,
-with ŝ the stored decision of symbol m - L:
+with ŝ the stored decision of symbol m - L. The taps are used only while at
+least one path of the active list is valid, because no reset clears the tap
+words in the SRAM:
 
 .. code-block:: text
 

@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reviewers who had
+no part in it and who worked concrete cases through it. Every finding below
+gave a failing case. The fix is part of :doc:`specification`, and the last
+column names the testbench run (``+test=NAME``, see :doc:`verification`) or
+the flow run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1. At a list swap a handed-over path keeps its old tracked phase
+       with a gain estimated two blocks earlier. At 4 Hz of Doppler the phase
+       turns 46 degrees in a block and the loop locks 90 degrees off.
+     - serious
+     - A handed-over path keeps the angle of conj(g) e^(-jφ) across the swap,
+       and other new paths advance by the channel's mean phase rate.
+     - ``doppler``: constant 4 Hz across three swaps, decisions error-free
+   * - R2. A front-end write and an estimator write-back to different history
+       macros in one cycle share the single write data register.
+     - serious
+     - One history write a cycle across the field, estimator first, and
+       front-end writes in the estimator's read cycles.
+     - ``rmw``: front-end words at full rate during read-modify-write passes;
+       assertion in ``hist_ctrl``
+   * - R3. A path found at 255 that drifts past 256 reads samples that have
+       not arrived, and an 8-bit delay wraps to 0.
+     - serious
+     - Symbol m is decided at sample 2m + 261, delays are signed with 16
+       fraction bits and held within -1 to 260, and a path outside is retired.
+     - ``drift``: a path drifting across 255 is retired
+   * - R4. An SPI access waits a whole estimator iteration, and SPI writes to
+       the active list can be lost between the tracker's read and write-back.
+     - serious
+     - SPI reaches memories by role, reads are posted with a ready bit, the
+       estimator yields one cycle in 64, and SPI writes only the next list
+       while no estimate runs.
+     - ``memory``: posted reads during an estimate and across a swap, refused
+       writes
+   * - R5. FIFO words carry no block or pair mark, so after a soft reset in
+       mid-block or a block of the wrong length the core never realigns.
+     - serious
+     - Words carry a first-of-block bit and their pair number, the core drops
+       words until a first-of-block word, a wrong-length block is flagged and
+       not estimated, and either soft reset clears both FIFO pointers.
+     - ``fe_errors``: each soft reset in mid-block, 500- and 520-sample
+       blocks
+   * - R6. A synchronizer on a clock that runs only during transfers loses
+       the first two bits of the first frame after reset.
+     - serious
+     - The SPI shift logic is cleared while ``rst_n`` is low or ``spi_cs_n``
+       is high and released by the falling ``spi_cs_n``. Only the core side
+       has synchronizers.
+     - ``spi``: a register write in the first frame after each reset
+   * - R7. The path lists hold random words after power-up, so the tracker
+       runs random paths during training and some are handed over.
+     - serious
+     - A valid bit per path in flip-flops, cleared by every reset and by
+       training, set by the estimator; no handover at the first swap after
+       training.
+     - ``training``: start-up from garbage list contents; four-state reset
+       simulation
+   * - R8. The SRAM clock schedule left out the macros' internal clock delay
+       of about 1.0 ns at the slow corner.
+     - serious
+     - The SRAM clock pins hang on a tap about 1.0 ns ahead of the flop mean,
+       and the skew report adds the internal delay of each corner.
+     - clock report in both modes and corners (first full pass)
+   * - R9. With no full-adder cell a lane with four multipliers exceeds 4,000
+       cells, and the pass count assumed that ``LANES`` divides 128.
+     - serious
+     - QPSK products by addition and subtraction, one multiplier per lane
+       used over several cycles, ceil(128 / ``LANES``) passes per parity, and
+       ``LANES`` set from the first synthesis.
+     - first synthesis, cells per unit (``runs/synth_cells.rst``)
+   * - R10. In shift mode the multiplexed ``fe_clk`` and ``spi_sck`` domains
+       arrive about 1 ns late.
+     - serious
+     - Each ``clk_mux`` takes ``core_clk`` from an early trunk tap, and
+       shift-mode skew is reported separately.
+     - clock report in shift mode (first full pass)
+   * - The pass overhead of loading the symbol shift register was left out.
+     - minor
+     - A pass costs 256 + ``LANES`` cycles: 836,000 cycles at 8 lanes.
+     - ``workload``: ``estimate_cycles``
+   * - The decided-symbol buffer was missing from the cell budget.
+     - minor
+     - Budgeted at about 1,500 cells.
+     - first synthesis
+   * - Eight fraction bits of delay lose slow drift.
+     - minor
+     - Delays carry 16 fraction bits.
+     - ``drift``
+   * - Metal5 straps over the macros broke the rule that power uses the two
+       top metals.
+     - minor
+     - TopMetal1 straps join the macros' Metal4 supply pins through via
+       stacks.
+     - power grid stage, ``check-floorplan``
+   * - The 30 mA output pad is no faster into 10 pF and loads the single
+       south I/O supply pair.
+     - minor
+     - Every output uses ``sg13g2_IOPadOut16mA``.
+     - chip top, output timing
+   * - In shift mode the ``spi_cs_n`` clear holds the SPI flip-flops clear.
+     - minor
+     - ``test_mode`` holds off the clear.
+     - scan shift simulation (first full pass)
+   * - The ``core_clk`` pad faces a history macro in the west column.
+     - minor
+     - The west stack is placed so that a pin channel or halo faces the pad.
+     - ``check-floorplan``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1. One set of 96 valid bits serves both lists. A random active entry
+       retired after the estimator has written the same path index kills the
+       new path for a whole block.
+     - serious
+     - 96 valid bits per list that change role with it. The estimator sets
+       only next-list bits and retirement clears only active-list bits.
+     - ``training`` (valid bits per list), ``drift``
+   * - 2. A path at delay 0 is retired by its first negative correction, and
+       the link does not recover without new training.
+     - serious
+     - Tracked delays may go down to -1.0. Symbol 256k + 257 still reads only
+       block k + 1, so the bank release time is unchanged.
+     - ``drift``: a path at delay 0 drifting slightly negative stays valid
+   * - 3. Handover matches both a direct path and its inverted reflection to
+       one active path, so the matched filter cancels the channel.
+     - serious
+     - One-to-one matching, smallest distance first, with a stated tie rule.
+       Unmatched paths start from their own estimated phase plus the
+       channel's mean advance.
+     - ``handover``
+   * - 4. "Next block boundary" is undefined, and one reading leaves no known
+       symbols to lock the phase before decisions take over.
+     - serious
+     - The swap happens at the first word of block k + 2, before the next
+       symbol, and the tracker uses PN symbols as decisions until training
+       ends, which leaves 130 known symbols.
+     - ``doppler``, ``workload``
+   * - 5. ``rst_n`` released during an SPI frame starts decoding in mid-frame
+       and can write a wrong register.
+     - serious
+     - After ``rst_n`` the core ignores SPI requests until its synchronizer
+       has seen ``spi_cs_n`` high. That synchronizer runs during reset.
+     - ``spi``: reset released in mid-frame, frame 40 ns after reset
+   * - 6. An early ``fe_frame`` starts block k + 2 in the bank that the
+       estimate of block k still reads and writes.
+     - serious
+     - The first word of a block aborts a running estimate and discards its
+       list, after every triggered symbol has finished.
+     - ``fe_errors``: early ``fe_frame`` during an estimate
