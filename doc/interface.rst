@@ -117,7 +117,7 @@ registers alone.
    * - 0x02
      - ``STATUS``
      - R, W1C
-     - 0x0000
+     - 0x0900
      - 0 ``FE_OVERFLOW``, 1 ``BAD_BLOCK``, 2 ``EST_ABORT``, 3 ``REFUSED``,
        4 ``SYM_OVERRUN``, 5 ``SWAP`` (sticky, write 1 to clear); 8
        ``TRAINING``, 9 ``EST_BUSY``, 10 ``LIST_READY``, 11 ``MEM_READY``
@@ -167,7 +167,7 @@ registers alone.
      - ``MEM_CMD``
      - W
      - 
-     - 0 read, 1 write
+     - bit 0: 0 starts a read, 1 a write; other bits ignored
    * - 0x12 to 0x15
      - ``MEM_RDATA0`` to ``3``
      - R
@@ -189,8 +189,9 @@ registers alone.
      - 0x0000
      - next list valid bits, same order
 
-``irq`` is high while any sticky status bit is set whose ``IRQ_MASK`` bit is
-set.
+``STATUS`` reads 0x0900 after ``rst_n``, because training runs and the memory
+port is ready. ``irq`` is high while any sticky status bit is set whose
+``IRQ_MASK`` bit is set.
 
 Memory access
 -------------
@@ -244,3 +245,12 @@ Where requests meet
      - both mean ready; the swap happens once
    * - ``rst_n`` released during an SPI frame
      - the frame is ignored
+   * - ``MEM_CMD`` while ``CORE_SRST`` is set, or an access waiting when it
+       is set
+     - refused, ``REFUSED`` is set, ``MEM_READY`` sets
+   * - next-list write waiting for its cycle when an estimate starts
+     - withdrawn and refused, so the list never changes under an estimate
+   * - status event in the same cycle as a write of 1 to its bit
+     - the bit stays set
+   * - ``COMMIT`` refused during an estimate
+     - the other ``CTRL`` bits of that write still take effect

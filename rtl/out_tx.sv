@@ -1,0 +1,87 @@
+// Soft decision output bus
+
+module out_tx (
+    input  logic       clk,
+    input  logic       rst_n,
+    input  logic       soft_valid,
+    input  logic [7:0] soft_i,
+    input  logic [7:0] soft_q,
+    output logic       out_clk,
+    output logic [7:0] out_data,
+    output logic       out_valid
+);
+
+    logic [3:0]  divider;
+    logic        falling;
+    logic [15:0] symbols [4];
+    logic [1:0]  write_slot;
+    logic [1:0]  read_slot;
+    logic [2:0]  count;
+    logic        push;
+    logic        pop;
+    logic        send_q;
+    logic [15:0] head;
+
+    // divide by 16
+    // The port takes the top bit straight from its flop, so that the
+    // generated clock is defined at a register pin.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            divider <= 4'd0;
+        end else begin
+            divider <= divider + 4'd1;
+        end
+    end
+
+    assign out_clk = divider[3];
+    assign falling = divider == 4'd15;
+
+    // queue symbols
+    assign push = soft_valid & (count != 3'd4);
+    assign pop  = falling & send_q;
+    assign head = symbols[read_slot];
+
+    always_ff @(posedge clk) begin
+        if (push) begin
+            symbols[write_slot] <= {soft_i, soft_q};
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_slot <= 2'd0;
+            read_slot  <= 2'd0;
+            count      <= 3'd0;
+        end else begin
+            if (push) begin
+                write_slot <= write_slot + 2'd1;
+            end
+            if (pop) begin
+                read_slot <= read_slot + 2'd1;
+            end
+            count <= count + {2'd0, push} - {2'd0, pop};
+        end
+    end
+
+    // send I then Q as out_clk falls
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            send_q    <= 1'b0;
+            out_data  <= 8'd0;
+            out_valid <= 1'b0;
+        end else if (falling) begin
+            if (send_q) begin
+                send_q    <= 1'b0;
+                out_data  <= head[7:0];
+                out_valid <= 1'b1;
+            end else if (count != 3'd0) begin
+                send_q    <= 1'b1;
+                out_data  <= head[15:8];
+                out_valid <= 1'b1;
+            end else begin
+                out_valid <= 1'b0;
+            end
+        end
+    end
+
+endmodule
