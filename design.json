@@ -69,7 +69,16 @@
     "plusargs": [
       "+test=workload",
       "+test=spi",
-      "+test=memory"
+      "+test=memory",
+      "+test=fe_errors",
+      "+test=overflow",
+      "+test=training",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=doppler",
+      "+test=rmw",
+      "+test=drift",
+      "+test=handover"
     ]
   },
   "spec": "doc/specification.rst",

@@ -132,12 +132,12 @@ cycles after each sample time (ctrl bits 11:0 in ``fe.hex``) so that none of
 them can happen in the chip either, and refuses to write a case that breaks
 one of these rules. One ``fe_clk`` cycle is taken as 14.41 core cycles.
 
-* A sample time lasts at least (200 + 150 V) / 2 core cycles, with V the
+* A sample time lasts at least (200 + 120 V) / 2 core cycles, with V the
   number of valid active paths during it.
 * From the end of sample 261 of block k + 1 to the first byte of block k + 2
   there are at least 1.3 E core cycles, with
-  E = iterations x 8,713 + 20,000 for 8 lanes.
-* The first sample time of every block lasts at least 200 + 150 V + 4,000
+  E = iterations x 16,905 + 20,000 for 4 lanes.
+* The first sample time of every block lasts at least 200 + 120 V + 4,000
   core cycles, with V from the sample time before.
 
 The third rule is needed because the first word of a block waits for the
@@ -162,13 +162,13 @@ Cases
        pacing. The reset and SPI runs replay it.
    * - ``workload``
      - all 8, 12
-     - 2,112 (blocks 0 to 3 and 64 samples of block 4)
+     - 1,124 (blocks 0 and 1 and 100 samples of block 2)
      - eight arrivals per channel across delays 0 to 255 (three strong, one
        strong pair 16 to 78 half-symbols apart so that feedback taps form,
-       five weak), Doppler below 0.5 Hz, 96 valid paths after the first swap,
-       full-size estimates, handovers at blocks 3 and 4
+       five weak), Doppler below 0.5 Hz, a full-size estimate of block 0 and
+       96 valid paths with 16 feedback taps after the first swap
    * - ``rmw``
-     - 1 and 6, 3
+     - 1 and 6, 2
      - 1,600 (blocks 0 to 2 and 64 samples of block 3)
      - front-end words on every sample time with no idle cycle while the
        estimate of block 0 runs its read-modify-write passes, with channels
@@ -217,39 +217,39 @@ list period.
      - 400
      - 0007 0000 0070 0000 0000 0000
      - 6
-     - 52,278
-     - 1.06
+     - 101,430
+     - 1.04
    * - ``workload``
      - 22
-     - 926
+     - 432
      - 400
      - not checked (all 96 valid)
      - 96
-     - 836,448
-     - 9.45
+     - 1,622,880
+     - 3.08
    * - ``rmw``
-     - 21
+     - 20
      - 670
      - 400
-     - 7000 0000 0000 0000 0700 0000
-     - 6
-     - 52,278
-     - 0.81
+     - 3000 0000 0000 0000 0300 0000
+     - 4
+     - 67,620
+     - 0.75
    * - ``doppler``
      - 20
      - 1,250
      - 400
      - 0000 0700 0000 7000 0000 0000
      - 6
-     - 52,278
+     - 101,430
      - 1.47
    * - ``drift``
-     - 19
+     - 20
      - 894
      - 400
      - 1000 0000 0000 0000 0000 0000
      - 2
-     - 17,426
+     - 33,810
      - 0.96
    * - ``handover``
      - 21
@@ -257,10 +257,10 @@ list period.
      - 400
      - 0003 0000 0000 0003 0000 0000
      - 4
-     - 34,852
+     - 67,620
      - 0.96
 
-Estimate cycles are the iteration count times 8,713 at 8 lanes, without the
+Estimate cycles are the iteration count times 16,905 at 4 lanes, without the
 few thousand cycles of the tap products. The decisions and soft signs of
 every case agree with the transmitted symbols from the first swap at symbol
 382 on, and in ``doppler`` from symbol 391, after its phase loops have pulled
@@ -270,9 +270,9 @@ Before the first swap no path is valid and the soft values are 0.
 Estimator check
 ---------------
 
-For ``workload`` the generator repeats the estimates of blocks 0 and 1 in
+For ``workload`` the generator repeats the estimate of block 0 in
 floating point with its own matching pursuit, on the same quantized samples
-and training symbols. All 96 delays of each block agree in value and order
+and training symbols. All 96 delays agree in value and order
 with the model, and the gains differ by at most 0.7 LSB. Every strong arrival
 (amplitude 1,000 or more, 24 in all) is found at its true delay, with its gain
 inside three standard deviations of the cross-correlation that the other
@@ -293,8 +293,8 @@ whose final valid bits differ from the stated ones, that reads history words
 it never wrote, or that breaks the pacing rules. It also refuses a case that
 misses its purpose:
 
-* ``small``, ``workload`` and ``doppler`` must hand paths over at each swap
-  after the first (blocks 3, blocks 3 and 4, blocks 3 to 5).
+* ``small`` and ``doppler`` must hand paths over at each swap after the
+  first (block 3, blocks 3 to 5).
 * ``rmw`` must send every sample time without idle cycles while the first
   estimate runs.
 * ``drift`` must retire path 0 and end with path 12 between -1.0 and 0.

@@ -19,7 +19,7 @@ TAP_BASE = 192
 TAU_LOW = -65536
 TAU_HIGH = 260 << 16
 HANDOVER_RANGE = 131072
-LANES = 8
+LANES = 4
 
 # pacing of the front-end stream
 CORE_PER_FE_CYCLE = 14.41
@@ -707,11 +707,11 @@ def sample_cycles(gap):
 def pacing_needs(trace):
     needs = [0.0] * len(trace)
     for n, entry in enumerate(trace):
-        needs[n] = (200 + 150 * entry["paths"]) / 2
+        needs[n] = (200 + 120 * entry["paths"]) / 2
         # Hold off the second sample of a block while the first word waits for the last
         # symbol and the swap, because the FIFO holds only two sample times.
         if entry["frame"] and n > 0:
-            needs[n] = max(needs[n], 200 + 150 * trace[n - 1]["paths"] + SWAP_CYCLES)
+            needs[n] = max(needs[n], 200 + 120 * trace[n - 1]["paths"] + SWAP_CYCLES)
     for n, entry in enumerate(trace):
         if entry["estimate"] is None:
             continue
@@ -728,11 +728,11 @@ def check_pacing(trace):
     faults = []
     for n, entry in enumerate(trace):
         have = sample_cycles(entry["gap"])
-        need = (200 + 150 * entry["paths"]) / 2
+        need = (200 + 120 * entry["paths"]) / 2
         if have < need:
             faults.append(f"sample time {n}: {have:.0f} core cycles, tracker needs {need:.0f}")
         if entry["frame"] and n > 0:
-            need = 200 + 150 * trace[n - 1]["paths"] + SWAP_CYCLES
+            need = 200 + 120 * trace[n - 1]["paths"] + SWAP_CYCLES
             if have < need:
                 faults.append(f"sample time {n}: {have:.0f} core cycles at a block start, swap needs {need:.0f}")
     for n, entry in enumerate(trace):

@@ -1,0 +1,280 @@
+Verification
+============
+
+The top-level testbench ``jialing_tb`` drives ``jialing_chip`` at its pins
+only, as the board and the host do. It is written from :doc:`specification`
+and :doc:`interface`, never looks inside the design, and checks itself. A run
+stops at the first error with ``BENCH FAIL`` and the reason, and otherwise
+ends with ``BENCH PASS``.
+
+Testbench
+---------
+
+The bench contains four modules, one per file in ``tb/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Role
+   * - ``jialing_tb``
+     - clocks, reset, the runs, the model cases and every check
+   * - ``spi_host``
+     - mode 0 frames with an 80 ns ``spi_sck``, cut after any number of
+       edges if asked
+   * - ``fe_driver``
+     - front-end bytes, idle cycles and stray ``fe_frame`` pulses, each
+       changing 30 ns after the rising ``fe_clk`` edge
+   * - ``out_monitor``
+     - output bus timing and the capture of soft symbols
+
+``core_clk`` runs at the period given by ``+period_ns`` (8.47 ns unless you
+give another), ``fe_clk`` runs at 122.07 ns all the time, and ``spi_sck``
+toggles only inside frames. ``test_mode``, ``scan_en`` and ``scan_in`` stay
+0. The SPI host holds ``spi_cs_n`` low 80 ns past the last rising edge and
+high for exactly 100 ns between frames, so every frame also tests the
+shortest select reset.
+
+You select a run with ``+test=NAME`` and may change its random traffic with
+``+seed=N`` (1 unless given). Every run has a watchdog of 300 ms of simulated
+time. Progress lines carry the simulated time in microseconds.
+
+The bench needs no file except the model cases, and it writes none. You run
+it from the project root because it reads ``tests/cases/<case>/`` by relative
+path. The sign-off command builds and runs it on the RTL and on the netlists,
+with the runs listed in ``design.json``. For a build by hand, Verilator needs
+models of the pad cells, ``sg13g2_slgcp_1``, ``sg13g2_mux2_2`` and the two
+SRAM macros (the PDK's behavioural SRAM model with ``FUNCTIONAL`` defined).
+
+Model cases
+-----------
+
+``model/gen_cases.py`` writes each case with the reference model: the
+configuration (``cfg.hex``), the front-end stream with its pacing
+(``fe.hex``), the expected soft symbols (``soft.hex``) and the transmitted
+symbols (``tx.hex``). A case run proceeds as follows:
+
+#. The tap words of both path lists are written to zero. The host writes
+   them in the next list, commits it, starts a block of one sample so that
+   the lists swap, and writes the other list.
+#. ``PN_SEED``, ``EST_CFG``, ``OUT_SHIFT`` and ``CTRL`` are written, with
+   ``CTRL.TRAIN`` set, and the sticky status bits are cleared.
+#. The stream is sent while ``STATUS`` is read every 20 us. The first time
+   ``LIST_READY`` is seen, ``EST_CYCLES`` is read.
+#. Every symbol on the output bus is compared with ``soft.hex``, and from the
+   case's stated index the sign of each soft value is compared with
+   ``tx.hex``. The bench waits up to 3 ms for the last symbols and 300 us
+   more for any extra one.
+#. ``STATUS`` must show no ``FE_OVERFLOW``, ``BAD_BLOCK``, ``EST_ABORT`` or
+   ``SYM_OVERRUN``, ``BLOCK_COUNT`` must equal the blocks sent, and
+   ``ACT_VALID`` must equal the case's value where it gives one.
+
+The first step is needed because the tap words, valid bit included, live in
+the path list SRAMs, which no reset clears. Without it a random start could
+leave valid random taps in the active list during training, and the soft
+values of the first 382 symbols would differ from the model. Training is
+requested after ``PN_SEED`` is written because the specification does not
+say whether the seed is loaded when training starts or at the first block.
+
+A soft value of 0 has no sign, so it passes the sign check either way. While
+fewer than 501 symbols have left the bus, ``TRAINING`` must be set, and from
+513 symbols on it must be clear.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - ``out_clk`` period of 16 core cycles, high for 8
+     - output bus
+   * - ``out_data`` and ``out_valid`` change only with the falling
+       ``out_clk`` edge, so they are stable around every rising edge
+     - output bus
+   * - every symbol is two bytes on consecutive ``out_clk`` cycles, and
+       ``out_valid`` and ``out_data`` are never unknown while sampled
+     - output bus
+   * - ``scan_out`` is 0
+     - scan, functional mode
+   * - bits 31:16 of every SPI frame read 0
+     - SPI
+   * - ``irq`` stays low while ``IRQ_MASK`` is 0 (case runs)
+     - registers
+
+The output checks start 1 us after a reset has been released and pause
+around every reset of the output, so a random start state is never judged.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - Run
+     - Checks
+     - Covers
+   * - ``workload``
+     - The workload case at the top symbol rate with all 96 paths, compared
+       exactly. Prints ``FIGURE estimate_cycles N`` from ``EST_CYCLES`` after
+       the first estimate.
+     - throughput, the estimate goal, second review 4, the pass overhead
+   * - ``spi``
+     - Reset value of all 128 addresses. Write masks of every RW register,
+       read-only registers and unlisted addresses ignore writes. ``CTRL``
+       bits, ``TRAIN`` and ``COMMIT`` read 0. ``REFUSED``, ``SWAP`` and
+       ``BAD_BLOCK`` with W1C and ``irq``. Next-list writes and reads,
+       refused writes to the active list and both history banks, posted
+       reads of every role, history contents after a block start. A frame
+       cut by ``spi_cs_n`` writes nothing. The first write after each soft
+       reset, a frame 40 ns after a 100 ns ``rst_n``, a frame during
+       ``rst_n`` and one with ``rst_n`` released in mid-frame are checked.
+     - R6, second review 5
+   * - ``memory``
+     - A host list with ``NEXT_VALID`` and ``COMMIT`` is swapped in at the
+       next block with its valid bits, and a write posted at the swap lands in
+       exactly one list. During an estimate, reads of both lists and both
+       banks end within 2 us, writes to every role, ``NEXT_VALID`` and
+       ``COMMIT`` are refused, and nothing changes. A host path that drifts
+       past 260.0 is retired from the active list while the estimated list
+       keeps that path's valid bit. After the swap the estimated list is
+       active with its valid bits and the host list is next. A read posted
+       at the swap returns one of the two lists.
+     - R4, second review 1, retirement
+   * - ``fe_errors``
+     - A block with ``fe_valid`` gaps and ``fe_frame`` while ``fe_valid``
+       is low is stored exactly. An early ``fe_frame`` during an estimate
+       sets ``EST_ABORT`` with no swap. Short (263 and 500 sample) and long
+       (520 sample) blocks set ``BAD_BLOCK``, are not estimated and keep
+       their symbols, and samples past 511 do not overwrite the bank. The
+       next good block is estimated and swapped. A misplaced ``fe_frame``
+       starts a new block. The symbol count is exact, and symbols decided
+       with no valid path are 0. ``FE_SRST`` and ``CORE_SRST`` in
+       mid-block are followed by a block that is stored exactly.
+     - R5, second review 6
+   * - ``overflow``
+     - 96 static host paths, then a second list committed, at full rate, so
+       that the first word of block 1 waits for the tracker and the swap.
+       ``FE_OVERFLOW`` must be set, bytes are dropped until the next
+       ``fe_frame``, and the next block is stored exactly. ``irq`` and W1C
+       are checked for ``FE_OVERFLOW``, and for ``SYM_OVERRUN`` if the
+       tracker fell behind.
+     - FIFO overflow, symbol overrun
+   * - ``training``
+     - ``TRAINING`` after ``rst_n``. Random words in every path word and
+       invalid random taps, made valid and active, then ``CTRL.TRAIN``
+       clears every valid bit. ``CTRL.TRAIN`` during an estimate aborts it.
+       The small case then runs with the random words still in both lists
+       and must match exactly.
+     - R7, second review 1
+   * - ``resets``
+     - Random SPI and front-end traffic from an unreset start, then each of
+       ``rst_n`` (100 ns), ``spi_cs_n`` (100 ns), ``CORE_SRST``, ``FE_SRST``,
+       both soft resets, and ``rst_n`` with ``spi_cs_n`` and both soft resets,
+       each in mid-traffic. After each, a block whose first byte meets the
+       third rising ``fe_clk`` edge after the reset is stored exactly, the
+       first SPI frame is accepted (40 ns after ``rst_n``), and register
+       values are checked. The small case then runs once, after the last
+       reset, and must match exactly.
+     - reset rules, R5, R6
+   * - ``reset_sweep``
+     - ``spi_cs_n`` raised after 0 to 32 edges of a write frame, and
+       ``rst_n`` pulsed at and released at each of those edges and in each
+       of the 7 core cycles after the 32nd, while the write request crosses
+       to the core. ``rst_n``, and the setting and the release of each soft
+       reset, each swept over 16 consecutive core cycles around the crossing
+       of a FIFO word. After every point the next frame and the next block
+       work exactly.
+     - reset rules, R5, R6, second review 5
+   * - ``doppler``
+     - The doppler case compared exactly, decisions error-free from the
+       case's index.
+     - R1, second review 4
+   * - ``rmw``
+     - The rmw case compared exactly.
+     - R2
+   * - ``drift``
+     - The drift case compared exactly, with the final ``ACT_VALID``.
+     - R3, second review 1 and 2
+   * - ``handover``
+     - The handover case compared exactly, with the final ``ACT_VALID``.
+     - second review 3
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a choice, the bench takes the reading below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Reading
+   * - ``STATUS`` after ``rst_n``
+     - 0x0900. Training starts at reset, and ``MEM_READY`` must be set or
+       the first ``MEM_CMD`` would be refused.
+   * - ``MEM_CMD``
+     - the value 0 starts a read and 1 a write
+   * - unused bits of listed registers, and ``MEM_CMD`` when read
+     - read 0
+   * - end of a soft reset
+     - 5 core cycles after the 32nd rising ``spi_sck`` edge of the frame
+       that writes 0
+   * - bound on a posted access
+     - done within 2 us of its frame (70 core cycles plus the request
+       synchronizer)
+
+Run time
+--------
+
+The simulated time of each run is set mostly by its stream. The workload
+case alone simulates 81 ms, about 9.5 million core cycles, because it runs
+at the top symbol rate with 96 paths. The other model cases simulate 7 to
+13 ms each, and the bench's own runs 2 to 14 ms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated time (ms)
+   * - ``workload``
+     - 81
+   * - ``training``
+     - 14
+   * - ``fe_errors``, ``doppler``
+     - 13
+   * - ``resets``
+     - 11
+   * - ``drift``, ``handover``
+     - 9
+   * - ``rmw``
+     - 7
+   * - ``memory``, ``reset_sweep``
+     - 6
+   * - ``overflow``
+     - 5
+   * - ``spi``
+     - 2
+
+Not covered
+-----------
+
+* Scan shift, and the four-state reset check, which have their own scripts.
+* A soft reset of 250 ns. Two ``CTRL`` writes are at least one frame apart,
+  so the shortest pulse the host can give is about 2.7 us.
+* ``MEM_CMD`` while ``MEM_READY`` is 0, because an access ends long before
+  the next frame can start.
+* The core accepting FIFO words from the third ``core_clk`` edge after a
+  reset, because the first word cannot arrive that early.
+* ``SYM_OVERRUN`` is checked only when the tracker falls behind with 96
+  paths at full rate, and ``FE_OVERFLOW`` relies on the first word of a
+  block waiting more than about 1,000 core cycles for the tracker and the
+  swap.
+* Soft values after a swap in the error and reset runs are counted but not
+  compared, since they have no model case.
+* A replay of the small case after every single reset. It follows the last
+  reset of ``resets`` and the training request of ``training`` only, and
+  after the other resets the first block is compared word by word.
+* SPI clocks slower than 80 ns, and front-end input delays other than 30 ns.

@@ -1,0 +1,47 @@
+// SPI host
+`timescale 1ns/1ps
+
+module spi_host (
+    output logic sck,
+    output logic cs_n,
+    output logic mosi,
+    input  logic miso
+);
+
+  localparam real HALF_PERIOD = 40.0;
+  localparam real SELECT_HIGH = 100.0;
+
+  int edge_count = 0;
+
+  initial begin
+    sck = 1'b0;
+    cs_n = 1'b1;
+    mosi = 1'b0;
+  end
+
+  // Shift one frame in mode 0 and stop after the given number of rising edges
+  task automatic transfer(input logic [31:0] frame, input int edges, output logic [31:0] received);
+    received = '0;
+    edge_count = 0;
+    cs_n = 1'b0;
+    for (int bit_index = 31; bit_index >= 32 - edges; bit_index--) begin
+      mosi = frame[bit_index];
+      #(HALF_PERIOD);
+
+      // sample before the edge, since miso changes after it
+      received[bit_index] = miso;
+      sck = 1'b1;
+      edge_count++;
+      #(HALF_PERIOD);
+      sck = 1'b0;
+    end
+
+    // hold select past the last edge, then keep it high for the minimum time
+    #(HALF_PERIOD);
+    cs_n = 1'b1;
+    mosi = 1'b0;
+    edge_count = 0;
+    #(SELECT_HIGH);
+  endtask
+
+endmodule
