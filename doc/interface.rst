@@ -219,8 +219,8 @@ Where requests meet
    * - ``NEXT_VALID`` or ``COMMIT`` write during an estimate
      - refused, ``REFUSED`` is set
    * - SPI read of history bank k mod 2 during its estimate
-     - returns the residual at the time of the access; which one is not
-       defined
+     - returns the residual at the time of the access, or for pair 0 once
+       the residual updates are done, a tap sum; which one is not defined
    * - SPI read and estimator on one macro
      - the estimator has priority but yields one cycle in 64, so a read ends
        within 70 cycles

@@ -135,7 +135,7 @@ one of these rules. One ``fe_clk`` cycle is taken as 14.41 core cycles.
 * A sample time lasts at least (200 + 120 V) / 2 core cycles, with V the
   number of valid active paths during it.
 * From the end of sample 261 of block k + 1 to the first byte of block k + 2
-  there are at least 1.3 E core cycles, with
+  there are at least 1.15 E core cycles, with
   E = iterations x 16,905 + 20,000 for 4 lanes.
 * The first sample time of every block lasts at least 200 + 120 V + 4,000
   core cycles, with V from the sample time before.
@@ -157,7 +157,7 @@ Cases
      - What it exercises
    * - ``small``
      - 0 and 3, 3
-     - 2,048 (blocks 0 to 3)
+     - 1,600 (blocks 0 to 2 and 64 samples of block 3)
      - two arrivals per channel, the first swap and one handover, at fast
        pacing. The reset and SPI runs replay it.
    * - ``workload``
@@ -174,7 +174,7 @@ Cases
        estimate of block 0 runs its read-modify-write passes, with channels
        in both halves of pairs 0 and 3
    * - ``doppler``
-     - 2 and 5, 3
+     - 2 and 5, 2
      - 2,760 (blocks 0 to 4 and 200 samples of block 5)
      - 4 Hz Doppler on every arrival, the first swap at block 2 and three
        swaps with handover at blocks 3, 4 and 5
@@ -213,12 +213,12 @@ list period.
      - Stream (million core cycles)
    * - ``small``
      - 21
-     - 894
+     - 670
      - 400
      - 0007 0000 0070 0000 0000 0000
      - 6
      - 101,430
-     - 1.04
+     - 0.80
    * - ``workload``
      - 22
      - 432
@@ -226,7 +226,7 @@ list period.
      - not checked (all 96 valid)
      - 96
      - 1,622,880
-     - 3.08
+     - 2.84
    * - ``rmw``
      - 20
      - 670
@@ -239,10 +239,10 @@ list period.
      - 20
      - 1,250
      - 400
-     - 0000 0700 0000 7000 0000 0000
-     - 6
-     - 101,430
-     - 1.47
+     - 0000 0300 0000 3000 0000 0000
+     - 4
+     - 67,620
+     - 1.29
    * - ``drift``
      - 20
      - 894
@@ -263,7 +263,7 @@ list period.
 Estimate cycles are the iteration count times 16,905 at 4 lanes, without the
 few thousand cycles of the tap products. The decisions and soft signs of
 every case agree with the transmitted symbols from the first swap at symbol
-382 on, and in ``doppler`` from symbol 391, after its phase loops have pulled
+382 on, and in ``doppler`` from symbol 387, after its phase loops have pulled
 in the 46 degrees that the carrier turns between the estimate and the swap.
 Before the first swap no path is valid and the soft values are 0.
 

@@ -194,7 +194,8 @@ the word:
        r[n].q = sat16(r[n].q - (g.i * sq + g.q * si))
 
 Bank k mod 2 therefore holds residuals, not received samples, once the
-estimate has started.
+estimate has started, and pair 0 of it holds the tap sums once the last
+residual update is done.
 
 Feedback taps
 ~~~~~~~~~~~~~
@@ -208,7 +209,10 @@ lag L = (d_q - d_p) / 2 at most 127:
    A[L].i += g_p.i * g_q.i + g_p.q * g_q.q
    A[L].q += g_p.i * g_q.q - g_p.q * g_q.i
 
-The accumulators are 48 bits wide. Each lag then gets a metric:
+The accumulators are 48 bits wide. They are kept in words 0 to 255 of pair 0
+of the estimated bank (A.i of lag L at word L, A.q at word 128 + L), and the
+metrics below in words 256 to 383, because the residuals there are no longer
+needed. Each lag then gets a metric:
 
 .. code-block:: text
 

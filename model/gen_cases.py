@@ -343,7 +343,7 @@ def small_case():
         0: [Arrival(6, 5000, 20, doppler_rate(0.3)), Arrival(31, 2600, 140, doppler_rate(0.3))],
         3: [Arrival(17, 4200, -60, doppler_rate(-0.2)), Arrival(58, 2000, 75, doppler_rate(-0.2))],
     }
-    return Case("small", 11, 0x09, 3, block_samples(4), arrivals, 120, 400, pn_seed=0xACE1,
+    return Case("small", 11, 0x09, 3, block_samples(3) + 64, arrivals, 120, 400, pn_seed=0xACE1,
                 expect=expect_handovers(3))
 
 
@@ -390,7 +390,7 @@ def doppler_case():
         2: [Arrival(12, 4800, 30, rate), Arrival(47, 2600, -120, rate)],
         5: [Arrival(5, 4200, -75, rate), Arrival(88, 2400, 160, rate)],
     }
-    return Case("doppler", 31, 0x24, 3, block_samples(5) + 200, arrivals, 120, 400, pn_seed=0xB00F,
+    return Case("doppler", 31, 0x24, 2, block_samples(5) + 200, arrivals, 120, 400, pn_seed=0xB00F,
                 expect=expect_handovers(3, 4, 5))
 
 

@@ -137,6 +137,12 @@ def iteration_cycles(lanes=LANES):
     return passes * 2 * (256 + lanes) + 256 + 9
 
 
+# Allow 15% over the plain schedule: during an estimate the estimator loses a
+# history cycle only to a front-end write on its write cycle or to an SPI yield,
+# which is under 3% of its cycles.
+ESTIMATE_MARGIN = 1.15
+
+
 def estimate_budget(iterations, lanes=LANES):
     return iterations * iteration_cycles(lanes) + 20000
 
@@ -718,7 +724,7 @@ def pacing_needs(trace):
         end = next((k for k in range(n + 1, len(trace)) if trace[k]["frame"]), None)
         if end is None or end - n < 2:
             continue
-        share = 1.3 * estimate_budget(entry["estimate"]) / (end - n - 1)
+        share = ESTIMATE_MARGIN * estimate_budget(entry["estimate"]) / (end - n - 1)
         for k in range(n + 1, end):
             needs[k] = max(needs[k], share)
     return needs
@@ -742,7 +748,7 @@ def check_pacing(trace):
         if end is None:
             continue
         have = entry["gap"] * CORE_PER_FE_CYCLE + sum(sample_cycles(trace[k]["gap"]) for k in range(n + 1, end))
-        need = 1.3 * estimate_budget(entry["estimate"])
+        need = ESTIMATE_MARGIN * estimate_budget(entry["estimate"])
         if have < need:
             faults.append(f"estimate from sample time {n}: {have:.0f} core cycles before the next block, needs {need:.0f}")
     return faults
