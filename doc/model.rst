@@ -174,7 +174,7 @@ Cases
        estimate of block 0 runs its read-modify-write passes, with channels
        in both halves of pairs 0 and 3
    * - ``doppler``
-     - 2 and 5, 2
+     - 2 and 7, 2
      - 2,760 (blocks 0 to 4 and 200 samples of block 5)
      - 4 Hz Doppler on every arrival, the first swap at block 2 and three
        swaps with handover at blocks 3, 4 and 5
@@ -239,7 +239,7 @@ list period.
      - 20
      - 1,250
      - 400
-     - 0000 0300 0000 3000 0000 0000
+     - 0000 0300 0000 0000 0000 0030
      - 4
      - 67,620
      - 1.29

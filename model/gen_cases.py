@@ -388,9 +388,9 @@ def doppler_case():
     rate = doppler_rate(4.0)
     arrivals = {
         2: [Arrival(12, 4800, 30, rate), Arrival(47, 2600, -120, rate)],
-        5: [Arrival(5, 4200, -75, rate), Arrival(88, 2400, 160, rate)],
+        7: [Arrival(5, 4200, -75, rate), Arrival(88, 2400, 160, rate)],
     }
-    return Case("doppler", 31, 0x24, 2, block_samples(5) + 200, arrivals, 120, 400, pn_seed=0xB00F,
+    return Case("doppler", 31, 0x84, 2, block_samples(5) + 200, arrivals, 120, 400, pn_seed=0xB00F,
                 expect=expect_handovers(3, 4, 5))
 
 

@@ -1219,6 +1219,11 @@ module jialing_tb;
     else note("SYM_OVERRUN not set: the tracker kept up with 96 paths at full rate");
     check_irq(FE_OVERFLOW, "FE_OVERFLOW");
 
+    // check that the eight words held in the FIFO survived the overflow
+    current_bank(bank, blocks);
+    expect_history_sample(bank, 0, "sample 0, held in the FIFO during the overflow");
+    expect_history_sample(bank, 1, "sample 1, held in the FIFO during the overflow");
+
     // recover at the next fe_frame
     note("recovery at the next fe_frame");
     reg_write(STATUS, STICKY);
@@ -1449,6 +1454,33 @@ module jialing_tb;
   endtask
 
   // Replaying the small case costs about 9 ms of simulated time, so it follows the last reset only.
+  // In test mode rst_n reaches every domain directly, so the output divider stops at once
+  task automatic check_test_mode_reset();
+    logic held;
+    int changes;
+    note("rst_n with test_mode high");
+    u_monitor.stop();
+    test_mode = 1'b1;
+    #(200.0);
+    rst_n = 1'b0;
+    #(100.0);
+    held = out_clk;
+    repeat (48) begin
+      @(posedge core_clk);
+      if (out_clk !== held) fail("out_clk toggled while rst_n was low in test mode");
+    end
+    rst_n = 1'b1;
+    changes = 0;
+    repeat (48) begin
+      @(posedge core_clk);
+      if (out_clk !== held) changes++;
+      held = out_clk;
+    end
+    if (changes == 0) fail("out_clk did not start after rst_n rose in test mode");
+    test_mode = 1'b0;
+    #(200.0);
+  endtask
+
   task automatic run_resets();
     note("random traffic before any reset");
     pin_reset_in_traffic();
@@ -1462,6 +1494,7 @@ module jialing_tb;
     all_resets_in_traffic();
     u_monitor.start();
     run_case("small", 1'b0);
+    check_test_mode_reset();
   endtask
 
   // Run: reset edges swept across an SPI frame and a FIFO word crossing
