@@ -1,0 +1,121 @@
+# Jialing-DFE build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/config.mk
+include flow/settings.mk
+
+# Hand absolute paths to the synthesis flow, which runs in a folder of its own
+override VERILOG_FILES := $(abspath $(VERILOG_FILES))
+override FLOW_SDC := $(abspath $(FLOW_SDC))
+
+export FLOW_DIR := $(CURDIR)/build/flow
+LOG_DIR := $(FLOW_DIR)/logs
+REPORT_DIR := $(FLOW_DIR)/reports
+export REPORT_DIR
+
+ORFS_WORK := $(FLOW_DIR)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/base
+ORFS := $(MAKE) --no-print-directory -C $(ORFS_WORK) -f $(FLOW_HOME)/Makefile \
+        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+        VERILOG_FILES="$(VERILOG_FILES)" FLOW_SDC=$(FLOW_SDC)
+OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_CORES)
+
+LANES := $(shell sed -n 's/.*parameter int LANES = \([0-9]*\).*/\1/p' rtl/jialing_chip.sv)
+SIGNOFF_CONFIG := signoff/jialing_chip.toml
+PLACED_ODB := $(FLOW_DIR)/6_2_place.odb
+CHECK_ODB ?= $(PLACED_ODB)
+LIMITS := signoff/jialing_chip.limits.toml
+
+STAGE_DEPS := flow/config.mk flow/settings.mk flow/load_timing.tcl $(FLOW_SDC)
+
+.PHONY: all openroad synth synth-report floorplan pads macros pdn global_place place layout-image \
+        ci-flow check-floorplan bench early ci clean-flow
+
+all: place
+
+$(FLOW_DIR) $(LOG_DIR) $(REPORT_DIR) $(ORFS_WORK):
+	mkdir -p $@
+
+# Synthesis
+synth: $(FLOW_DIR)/1_synth.odb
+
+$(FLOW_DIR)/1_synth.odb: $(VERILOG_FILES) $(FLOW_SDC) flow/config.mk | $(ORFS_WORK) $(REPORT_DIR)
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/1_synth.v
+	cp $(ORFS_REPORTS)/synth_stat.txt $(REPORT_DIR)/synth_stat.txt
+	tclsh scripts/synth_cells.tcl $(REPORT_DIR)/synth_stat.txt $(REPORT_DIR)/synth_cells.rst $(LANES)
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+# Record the cell count of the current synthesis
+synth-report: $(FLOW_DIR)/1_synth.odb
+	cp $(REPORT_DIR)/synth_cells.rst runs/synth_cells.rst
+
+# Layout stages, each restartable from its own database
+define stage
+$(FLOW_DIR)/$(2).odb: $(FLOW_DIR)/$(3).odb flow/$(1).tcl $(STAGE_DEPS) | $(LOG_DIR) $(REPORT_DIR)
+	$(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOG_DIR)/$(2).log
+endef
+
+$(eval $(call stage,floorplan,2_floorplan,1_synth))
+$(eval $(call stage,pads,3_pads,2_floorplan))
+$(eval $(call stage,macros,4_macros,3_pads))
+$(eval $(call stage,pdn,5_pdn,4_macros))
+$(eval $(call stage,global_place,6_1_global_place,5_pdn))
+$(eval $(call stage,place,6_2_place,6_1_global_place))
+
+# Draw the placed layout
+$(REPORT_DIR)/layout_place.png: $(FLOW_DIR)/6_2_place.odb flow/layout_image.py
+	IMAGE_OUTLINES=$(REPORT_DIR)/6_2_place_outlines.txt IMAGE_PNG=$@ klayout -zz -r flow/layout_image.py
+
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+pads: $(FLOW_DIR)/3_pads.odb
+macros: $(FLOW_DIR)/4_macros.odb
+pdn: $(FLOW_DIR)/5_pdn.odb
+global_place: $(FLOW_DIR)/6_1_global_place.odb
+place: $(FLOW_DIR)/6_2_place.odb $(REPORT_DIR)/layout_place.png
+
+# Copy the placed picture into the documents
+layout-image: $(REPORT_DIR)/layout_place.png
+	mkdir -p doc/images
+	cp $(REPORT_DIR)/layout_place.png doc/images/layout_place.png
+
+# Checks
+ci-flow: global_place
+
+check-floorplan: $(CHECK_ODB) $(FLOW_DIR)/2_floorplan.odb | $(LOG_DIR)
+	CHECK_ODB=$(CHECK_ODB) CHECK_FLOORPLAN_ODB=$(FLOW_DIR)/2_floorplan.odb CHECK_LIMITS=$(LIMITS) \
+	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+
+early: $(PLACED_ODB)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+
+# Run every CI step, whatever the one before gave, and count them
+CI_STEPS := bench ci-flow check-floorplan early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: make $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "ci: make $$step passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: make $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Run a script of your own in the flow's settings
+openroad:
+	$(OPENROAD) $(SCRIPT)
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

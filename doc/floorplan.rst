@@ -1,0 +1,297 @@
+Floorplan
+=========
+
+Jialing-DFE is a pad-limited chip. The 23 pads of the south row set the die
+width, the ten SRAMs stand in two columns against the west and east core edges,
+and the standard cells fill the spine between the columns, the pin channels
+and the logic band below them. The core height follows from the cell area at
+the target utilization. The flow scripts in ``flow/`` build the floorplan from
+the netlist every time, so every figure below is recomputed when the RTL
+changes.
+
+.. image:: images/layout_place.png
+   :width: 60%
+
+The picture shows the placed design (cells in green, flip-flops darker, SRAMs
+in blue, pad ring in brown, halos in tan).
+
+Die and core
+------------
+
+The south row holds 23 pads at a 90 um pitch (an 80 um pad cell and 10 um of
+I/O filler). Outside each pad row stand the 70 um bond pads and the 70 um
+seal-ring offset, and inside it the 180 um deep pad cells, so the die is
+2 x (70 + 70 + 180) + 23 x 90 = 2,710 um wide.
+
+The core keeps 40 um from the inner edge of the pad cells for the core ring,
+so it starts 360 um from the die edge and is 2,710 - 2 x 360 = 1,990 um wide.
+Its lower edge is raised to 362.88 um, the next multiple of the 3.78 um row
+height, because rows count from the die origin.
+
+The core height is the smallest whole number of rows for which the cells and
+macros fill 54% of the core:
+
+.. code-block:: text
+
+   rows        = ceil((cell area + macro area) / (0.54 x 1,990 um x 3.78 um))
+   core height = rows x 3.78 um
+   die height  = core height + 2 x 360 um, rounded up to a whole micrometre
+
+The cell area is taken after the synthesis buffers are removed and after scan
+replacement and tie splitting, so it counts every scan flop and tie cell. The
+macro area is 8 x 150,100 + 2 x 93,180 um2 = 1.387 mm2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Current RTL
+   * - Cell area at the floorplan
+     - 0.6 mm2
+     - 1.047 mm2
+   * - Core
+     - 1,990 x 1,850 um
+     - 1,990 x 2,268 um
+   * - Die
+     - 2,710 x 2,570 um
+     - 2,710 x 2,991 um
+   * - Utilization at the floorplan
+     - 54%
+     - 54.0%
+
+Note that the current RTL (``LANES`` = 4) has 1.7 times the planned cell area,
+so the core is 418 um taller than the plan and the pads of the west, north and east sides
+stand further apart.
+
+Pad ring
+--------
+
+Every signal uses ``sg13g2_IOPadIn`` or ``sg13g2_IOPadOut16mA``. Supply pads
+carry no signal and are kept in the netlist by ``(* keep *)``. The south row
+is fixed by the board. The other sides spread their pads over the row at the
+widest whole-micrometre pitch, with supply pads beside each output and a
+supply pair on each side of ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pads in order (south and north west to east, west and east south to north)
+   * - South
+     - fe_clk, fe_frame, fe_valid, fe_data[7] to fe_data[0], IOVDD, IOVSS,
+       out_data[0] to out_data[7], out_valid, out_clk
+   * - West
+     - VSS, VDD, spi_miso, IOVDD, IOVSS, spi_mosi, spi_cs_n, VDD, core_clk,
+       VSS, spi_sck, rst_n, test_mode, scan_en, VDD, VSS
+   * - North
+     - VDD, VSS, scan_in[0], scan_in[1], IOVDD, IOVSS, irq, IOVSS, IOVDD,
+       scan_in[2], scan_in[3], VSS, VDD
+   * - East
+     - VSS, VDD, scan_out[0], IOVDD, IOVSS, scan_out[1], VDD, VSS,
+       scan_out[2], IOVSS, IOVDD, scan_out[3], VDD, VSS
+
+``core_clk`` is the ninth of the 16 west pads, so 8 pads stand below it and 7
+above. I/O fillers close every gap between pads, and corner cells close the
+ring, whose supply buses are then joined by abutment. Each pad gets a 70 um
+bond pad, and the chip's ports are its terminals.
+
+Macro columns
+-------------
+
+Each column is 784.48 um wide, which leaves a spine of 421 um. The west column
+is flush with the west core edge and the east column with the last whole site
+of the east edge. From the bottom up each column holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Height
+     - West
+     - East
+   * - Path list, R0, pins down into the logic band
+     - 118.78 um
+     - ``plist_0``
+     - ``plist_1``
+   * - Halo
+     - 30 um
+     -
+     -
+   * - History macro, MX, pins up
+     - 191.34 um
+     - ``hist_b0_p0``
+     - ``hist_b0_p2``
+   * - Pin channel
+     - 100 um
+     -
+     -
+   * - History macro, R0, pins down
+     - 191.34 um
+     - ``hist_b1_p0``
+     - ``hist_b1_p2``
+   * - Halo
+     - 30 um
+     -
+     -
+   * - History macro, MX, pins up
+     - 191.34 um
+     - ``hist_b0_p1``
+     - ``hist_b0_p3``
+   * - Pin channel
+     - 100 um
+     -
+     -
+   * - History macro, R0, pins down
+     - 191.34 um
+     - ``hist_b1_p1``
+     - ``hist_b1_p3``
+
+Each macro's lower edge is raised to the row grid, so halos and channels can
+be up to one row taller than listed, and a stack is about 1,150 um tall. Both
+channels of a column hold the capture and address registers of the two
+macros that face each other across it. The two macros of a channel pair hold
+the same channel pair in banks 0 and 1, and their back edges face the next
+pair across the second halo.
+
+The stacks are placed so that the centre of the first pin channel lies at the
+height of the ``core_clk`` pad. The root clock buffer can then stand at the
+west core edge in that channel, and the clock enters the core without passing
+a macro. The logic band below the stacks is what remains, 817 um with the
+current RTL (650 um in the plan).
+
+Read capture flops
+------------------
+
+The read data of every macro is registered at once, and the read path has the
+least slack of any register path (6.56 ns of 8.47 ns at the slow corner before
+wire). The macros stage therefore fixes each wrapper's capture flop under its
+own A_DOUT pin, in the two rows next to the pin edge. The pins stand 11.24 um
+apart and a scan flop is 16.8 um wide, so neighbouring bits alternate between
+the two rows, which leaves room beside each flop for its tie cell. With the
+flops left to the placer, some ended up to 200 um from their pin behind two
+wire buffers, and the worst read path had 0.45 ns of slack. Fixed beside the
+pins, the worst has 1.14 ns.
+
+Keep-outs
+---------
+
+Hard placement blockages fill both halos across the full column width, and a
+10 um strip along the spine side of each stack keeps cells off the macro
+edges. The pin channels stay open for cells.
+
+Routing layers and tracks
+-------------------------
+
+Signals use Metal1 to Metal5, supplies TopMetal1 and TopMetal2. Metal1
+carries the rails and the cell pins, so the router and the placer's congestion
+estimate use Metal2 to Metal5. The platform's tracks miss the cell pins, so
+the floorplan stage lays tracks at a 0.48 um pitch in x and 0.42 um in y on
+Metal1 to Metal5, counted from the core origin.
+
+Power grid
+----------
+
+The core ring stands in the 40 um between core and pad cells: 12 um wide
+VDD and VSS rings on TopMetal1 (west and east) and TopMetal2 (south and
+north), 4 um apart and 4 um from the core. Standard cells take their supply
+from Metal1 rails along the rows. TopMetal1 straps run north to south and
+TopMetal2 straps east to west, 4 um wide at a 60 um pitch, and via stacks join
+the rails to the TopMetal1 straps.
+
+TopMetal1 runs north to south in this kit, parallel to the macros' Metal4
+VDD!, VDDARRAY! and VSS! pins, so it cannot cross them. Over the macros the
+TopMetal1 straps therefore stop, and the TopMetal2 straps cross every pin and
+join it through a via stack. Metal5 then carries only the 2.8 x 4 um landing
+pads of those stacks and stays free for signals over the macros.
+
+The ring joins the pad ring's supply bus beside every pad cell of the west and
+east sides. The pad cells of the north and south rows obstruct TopMetal1 up to
+their inner edge, so the ring cannot reach them there, and the two north VDD
+and VSS pads feed the ring through the pad ring bus. No core supply pad stands
+on the south side, so the logic band is fed from the ring's south-west and
+south-east corners and through the straps.
+
+Scan and placement
+------------------
+
+The floorplan stage replaces every flip-flop by a scan flop before it sizes
+the core, because ``scan_replace`` crashes on IHP once the power grid exists.
+Until the chains are stitched, each scan input is looped from its own flop's
+output and each scan enable joins ``scan_en``.
+
+Placement runs timing-driven and routability-driven global placement at a
+target density of 0.60, then ``repair_design``, legalization,
+``repair_timing`` for setup and a second legalization. The timing repair
+follows the first legalization on purpose. Before it, the repaired cells were
+moved up to 240 um by legalization, and the worst slack fell from +0.01 ns to
+-0.61 ns. After it, the largest move is 6 um.
+
+Running the flow
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make synth``
+     - ORFS synthesis, ``build/flow/1_synth.odb`` and ``1_synth.v``
+   * - ``make floorplan``, ``pads``, ``macros``, ``pdn``
+     - ``build/flow/2_floorplan.odb`` to ``5_pdn.odb``
+   * - ``make global_place``, ``place``
+     - ``build/flow/6_1_global_place.odb`` and ``6_2_place.odb``, with the
+       timing report and ``build/flow/reports/layout_place.png``
+   * - ``make ci-flow``
+     - every stage through global placement
+   * - ``make check-floorplan``
+     - ``scripts/check_floorplan.tcl`` on ``6_2_place.odb``
+   * - ``make early``, ``bench``, ``ci``
+     - the sign-off runs of CI
+   * - ``make synth-report``, ``layout-image``
+     - copy the cell count to ``runs/`` and the picture to ``doc/images/``
+
+Each stage reads the database of the one before, so make restarts from the
+stage whose script, settings or input changed. Settings live in
+``flow/config.mk`` (libraries and synthesis) and ``flow/settings.mk`` (layout
+stages). ``make openroad SCRIPT=file.tcl`` runs a script of your own with the
+same settings.
+
+Flow checks
+-----------
+
+The stages stop on the faults below. Each was seen to fail on the bad input
+listed, which you can repeat with the command given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Stage
+     - Command with a bad input
+   * - A constraint that matches nothing
+     - every stage that reads the SDC
+     - ``make openroad SCRIPT=flow/floorplan.tcl FLOW_SDC=tests/cases/flow_unmatched.sdc``
+   * - An unconstrained endpoint (clock ports aside)
+     - global placement
+     - ``make openroad SCRIPT=flow/global_place.tcl FLOW_SDC=tests/cases/flow_clocks_only.sdc``
+   * - Overlapping macros
+     - macros
+     - ``make openroad SCRIPT=flow/macros.tcl MACRO_HALO=-100``
+   * - A macro outside the core
+     - macros
+     - ``make openroad SCRIPT=flow/macros.tcl MACRO_HALO=500``
+   * - An unconnected supply pin
+     - power grid, placement
+     - ``make openroad SCRIPT=tests/cases/flow_open_supply.tcl``
+   * - A flipped macro
+     - ``make check-floorplan``
+     - ``make openroad SCRIPT=tests/cases/flow_flipped_macro.tcl`` and then
+       ``make check-floorplan CHECK_ODB=build/flow/cases/flipped_macro.odb``
+
+``scripts/check_floorplan.tcl`` also holds the utilization at the floorplan
+to within one point of 54%, the keep-outs, the side and order of every pad and
+the direction of its bond pad terminal, the order, orientation, column and
+spacing of every macro, the clock pad facing a gap of the west column, scan
+flops in place of every flip-flop, the tracks and the supply layers, and the
+routing settings against the specification's limits.

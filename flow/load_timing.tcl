@@ -1,0 +1,30 @@
+# Libraries, constraints and parasitics
+
+# Read both corners
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $lib
+    }
+}
+
+# Read the constraints
+# A pattern that matches nothing is only a warning in OpenSTA, so the log is
+# searched and such a constraint stops the stage.
+utl::redirectStringBegin
+set sdc_status [catch {read_sdc $::env(FLOW_SDC)} sdc_error]
+set sdc_log [utl::redirectStringEnd]
+puts -nonewline $sdc_log
+if {$sdc_status} {
+    error "reading $::env(FLOW_SDC) failed: $sdc_error"
+}
+set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*not found} $sdc_log]
+if {$unmatched > 0} {
+    error "$unmatched constraints in $::env(FLOW_SDC) match nothing"
+}
+
+# Set wire parasitics
+source $::env(KIT_DIR)/setRC.tcl
+
+# Keep the resizer off pads and clock cells
+set_dont_use [get_lib_cells $::env(FLOW_DONT_USE)]

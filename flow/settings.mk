@@ -1,0 +1,30 @@
+# Layout stage settings
+
+# Floorplan
+export DIE_WIDTH = 2710
+export SEAL_RING = 70
+export BOND_PAD = 70
+export PAD_DEPTH = 180
+export PAD_WIDTH = 80
+export PAD_PITCH = 90
+export CORE_RING_SPACE = 40
+export CORE_UTILIZATION = 54
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export SUPPLY_LAYERS = TopMetal1 TopMetal2
+
+# Macros
+export MACRO_HALO = 30
+export PIN_CHANNEL = 100
+export MACRO_SIDE_HALO = 10
+
+# Power grid
+export PDN_RING_WIDTH = 12
+export PDN_RING_SPACING = 4
+export PDN_RING_OFFSET = 4
+export PDN_STRAP_WIDTH = 4
+export PDN_STRAP_PITCH = 60
+export PDN_STRAP_OFFSET = 20
+
+# Placement
+export PLACE_DENSITY = 0.60

@@ -1,0 +1,63 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided
+something. Timing is at the slow corner (1.08 V, 125 C) with 5% derates and
+0.25 ns of setup uncertainty, and hold at the fast corner. Before the clock
+tree is built, clocks are ideal, so the hold column shows only that hold was
+not repaired yet. The record of each run is in the file named in the first
+column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (mm2)
+   * - :doc:`01_first_synthesis`
+     - 937c41d + RTL
+     - synthesis, LANES = 8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 77,716
+     - 1.061
+   * - :doc:`02_first_placement`
+     - 937c41d + RTL
+     - detailed placement, LANES = 8
+     - -1.221
+     - -39.533
+     - -0.199
+     - not run
+     - not run
+     - 95,324
+     - 2.713
+   * - :doc:`02_first_placement`
+     - 97600da + flow
+     - detailed placement, LANES = 8
+     - -0.016
+     - -0.016
+     - -0.203
+     - not run
+     - not run
+     - 96,349
+     - 2.721
+   * - :doc:`03_bench_and_mutants`
+     - c6782ef
+     - bench and mutants on RTL, LANES = 4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
