@@ -31,7 +31,7 @@ The bench contains four modules, one per file in ``tb/``.
 ``core_clk`` runs at the period given by ``+period_ns`` (8.47 ns unless you
 give another), ``fe_clk`` runs at 122.07 ns all the time, and ``spi_sck``
 toggles only inside frames. ``test_mode``, ``scan_en`` and ``scan_in`` stay
-0. The SPI host holds ``spi_cs_n`` low 80 ns past the last rising edge and
+0, except at the end of ``resets``, which raises ``test_mode`` once. The SPI host holds ``spi_cs_n`` low 80 ns past the last rising edge and
 high for exactly 100 ns between frames, so every frame also tests the
 shortest select reset.
 
@@ -157,8 +157,9 @@ Runs
    * - ``overflow``
      - 96 static host paths, then a second list committed, at full rate, so
        that the first word of block 1 waits for the tracker and the swap.
-       ``FE_OVERFLOW`` must be set, bytes are dropped until the next
-       ``fe_frame``, and the next block is stored exactly. ``irq`` and W1C
+       ``FE_OVERFLOW`` must be set, the two sample times that the FIFO held
+       through the overflow are stored exactly, bytes are dropped until the
+       next ``fe_frame``, and the next block is stored exactly. ``irq`` and W1C
        are checked for ``FE_OVERFLOW``, and for ``SYM_OVERRUN`` if the
        tracker fell behind.
      - FIFO overflow, symbol overrun
@@ -177,7 +178,9 @@ Runs
        third rising ``fe_clk`` edge after the reset is stored exactly, the
        first SPI frame is accepted (40 ns after ``rst_n``), and register
        values are checked. The small case then runs once, after the last
-       reset, and must match exactly.
+       reset, and must match exactly. Last, with ``test_mode`` high,
+       ``rst_n`` must stop ``out_clk`` at once, because the reset
+       synchronizers pass it straight through in test mode.
      - reset rules, R5, R6
    * - ``reset_sweep``
      - ``spi_cs_n`` raised after 0 to 32 edges of a write frame, and

@@ -89,6 +89,7 @@ module hist_ctrl (
     logic        fe_req;
     logic        fe_drop;
     logic        fe_gnt;
+    logic        fe_claim;
     logic        seq_begin;
     logic        sample_done;
     logic        sym_trigger;
@@ -170,9 +171,12 @@ module hist_ctrl (
     assign fe_gnt = fe_req && !est_write_claim;
 
     // grant per macro: front end, tracker, estimator, SPI
-    assign trk_blocked = fe_gnt && (fe_macro == trk_macro);
+    // The tracker and estimator give way to any word at the FIFO head, written or
+    // dropped, so that their grants do not wait for the FIFO's read multiplexer.
+    assign fe_claim = head_valid && !est_write_claim;
+    assign trk_blocked = fe_claim && (fe_macro == trk_macro);
     assign trk_h_gnt = trk_h_req && !trk_blocked;
-    assign est_blocked = (fe_gnt && (fe_macro == est_macro)) || (trk_h_req && (trk_macro == est_macro));
+    assign est_blocked = (fe_claim && (fe_macro == est_macro)) || (trk_h_req && (trk_macro == est_macro));
     assign est_h_gnt = est_live && !est_blocked;
     assign spi_blocked = (fe_gnt && (fe_macro == spi_macro)) || (trk_h_req && (trk_macro == spi_macro)) || (est_live && (est_macro == spi_macro));
     assign spi_h_gnt = spi_h_req && !spi_blocked;
