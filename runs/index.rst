@@ -6,7 +6,9 @@ something. Timing is at the slow corner (1.08 V, 125 C) with 5% derates and
 0.25 ns of setup uncertainty, and hold at the fast corner. Before the clock
 tree is built, clocks are ideal, so the hold column shows only that hold was
 not repaired yet. The record of each run is in the file named in the first
-column.
+column. Area is that of cells and macros. Rows at eight lanes ran on the RTL
+of the commit named with the flow files as they stood before they were
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +24,7 @@ column.
      - Cells
      - Area (mm2)
    * - :doc:`01_first_synthesis`
-     - 937c41d + RTL
+     - 97600da
      - synthesis, LANES = 8
      - 
      - 
@@ -32,7 +34,7 @@ column.
      - 77,716
      - 1.061
    * - :doc:`02_first_placement`
-     - 937c41d + RTL
+     - 97600da
      - detailed placement, LANES = 8
      - -1.221
      - -39.533
@@ -51,9 +53,29 @@ column.
      - not run
      - 96,349
      - 2.721
+   * - :doc:`02_first_placement`
+     - 0e27825
+     - detailed placement, LANES = 4
+     - -0.358
+     - -0.358
+     - -0.211
+     - not run
+     - not run
+     - 78,608
+     - 2.496
+   * - :doc:`02_first_placement`
+     - ffe696b
+     - detailed placement, LANES = 4
+     - -0.011
+     - -0.011
+     - -0.231
+     - not run
+     - not run
+     - 78,230
+     - 2.492
    * - :doc:`03_bench_and_mutants`
      - c6782ef
-     - bench and mutants on RTL, LANES = 4
+     - testbench and mutants on the RTL, LANES = 4
      - 
      - 
      - 
