@@ -13,7 +13,8 @@ holds ten single-port SRAMs.
 ![Placed layout](doc/images/layout_place.png)
 
 The picture shows the placed design of run `02`: pad ring, the two columns of
-five SRAMs, and about 70,000 standard cells in the spine and the logic band.
+five SRAMs, and 78,230 placed cells in the spine, the pin channels and the
+logic band (commit ffe696b).
 
 ## Status
 
@@ -24,11 +25,11 @@ checks stand open in `signoff/pending`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | placed WNS FLOW_WNS ns, ideal clocks | `02`, FLOW_COMMIT |
-| Placed timing bar of the first milestone | WNS no worse than -0.42 ns | FLOW_WNS ns | `02`, FLOW_COMMIT |
+| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | placed WNS -0.011 ns, ideal clocks | `02`, ffe696b |
+| Placed timing bar of the first milestone | WNS no worse than -0.42 ns | -0.011 ns | `02`, ffe696b |
 | Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) | `03`, c6782ef |
 | Cells | about 31,000 (estimate); 93,000 at most at synthesis | 63,757 at `LANES` = 4 | `01`, c6782ef |
-| Core utilization at the floorplan | 54% | FLOW_UTIL | `02`, FLOW_COMMIT |
+| Core utilization at the floorplan | 54% | 53.9% | `02`, ffe696b |
 | Testbench | twelve runs pass, under 40 s together | 12 of 12 pass, 51 s | `03`, c6782ef |
 | Mutants | 26 of 30, and 14 of 20 in control | 25 of 30, 16 of 20 | `03`, c6782ef |
 | Setup and hold, both modes, both corners | no negative slack | not run (no clock tree yet) | |
