@@ -47,7 +47,7 @@ and a block of 512 samples 3,776,000.
    * - Tracked delay range
      - -1.0 to below 260.0 half-symbols
    * - Correlator lanes
-     - ``LANES``, 4 to 16 (default 8)
+     - ``LANES``, 4 to 16; the chip uses 4, the count nearest its cell estimate
    * - Feedback taps
      - 16, lags 1 to 127 symbols
    * - Symbol decision point
@@ -231,7 +231,7 @@ Schedule
 ~~~~~~~~
 
 The lanes cover ``LANES`` delays of one parity in a pass that streams the 256
-samples of that parity, one per cycle. A pass costs 256 + ``LANES`` cycles,
+samples of that parity, one per cycle. A pass costs at most 256 + ``LANES`` cycles,
 because the symbol shift register that feeds the lanes is loaded first. There
 are ceil(128 / ``LANES``) passes per parity. The first pass of the next
 iteration reads, reduces, writes back and correlates the winner's parity in
@@ -254,7 +254,7 @@ read of the next iteration takes at most 9 cycles.
      - 16 x 272 + 256 + 9 = 4,617
      - 443,000
 
-Tap products and tap selection add a few thousand cycles.
+Tap products and tap selection add about 11,000 cycles at 96 paths.
 
 Tracker and equalizer
 ---------------------
@@ -711,7 +711,7 @@ Budgets
      - data changes on the falling ``out_clk`` edge, 67.8 ns before the
        board's rising edge, against 61 ns of output delay
    * - Estimate
-     - 836,000 cycles at 8 lanes against 1,850,000 available
+     - 1,631,000 cycles at 4 lanes against 1,850,000 available
    * - Tracker
      - 11,720 cycles per symbol at 96 paths against 14,750
    * - Static IR drop
