@@ -131,7 +131,10 @@ Runs
        cut by ``spi_cs_n`` writes nothing. The first write after each soft
        reset, a frame 40 ns after a 100 ns ``rst_n``, a frame during
        ``rst_n`` and one with ``rst_n`` released in mid-frame are checked.
-     - R6, second review 5
+       Last, two host lists are swapped in one after the other with no
+       symbol between them, and path 7 must carry its delay, rates and
+       phase across the second swap.
+     - R6, second review 3 and 5
    * - ``memory``
      - A host list with ``NEXT_VALID`` and ``COMMIT`` is swapped in at the
        next block with its valid bits, and a write posted at the swap lands in

@@ -49,7 +49,8 @@ Every one of the twelve runs ends in BENCH PASS, and the workload run prints
      - ``spi``
      - 1.1
 
-The runs take 51 s together, over the 40 s aim. Before this run the cases
+The runs take 46 to 51 s together, over the 40 s aim, depending on the load
+of the machine. Before this run the cases
 were cut from 14.7 to 7.6 million core cycles of stream: the workload now
 stops 100 samples after its first swap, the small case 64 samples into block
 3, and the estimate margin of the pacing fell from 1.3 to 1.15. The
@@ -66,20 +67,28 @@ now reads back the two sample times that the FIFO held through the overflow
 (which caught an inverted bit of the read pointer's synchronizer), and the
 resets run checks that ``rst_n`` stops the output divider at once in test
 mode (which caught the reset synchronizer's test-mode bypass stuck at 1).
-The draw over control logic is met (16 of 20, bar 14); the draw over all
-modules is not (25 of 30, bar 26), and stands in ``signoff/pending``.
+That left the draw over all modules one short (25 of 30, bar 26). The spi
+run then gained a handover between two host-written lists: path 7 of channel
+0 is written half a delay from its successor, no symbol runs between the two
+swaps, and the handed-over words must carry the old delay, rates and phase.
+That caught the next-valid bit of path 7 stuck at 0, which no model case
+reached because the workload stops before its second swap.
 
-.. list-table:: Survivors
+The run on the working tree after commit fbe38e5, with that test, met both
+draws:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 58 s
+           note: the runs took 46 s in all; over 40 s makes gatesim and mutants slow
+   all      pass 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+   control  pass 80 % (at least 70), 16 of 20 caught (3 others proved equivalent, 1 set aside)
+
+.. list-table:: Survivors of the last run
    :header-rows: 1
 
    * - Mutant
      - Why no run sees it
-   * - ``plist_ctrl.sv:210``, bit 7 of the current channel's next-valid
-       vector stuck at 0
-     - No case hands over a path with index 7 or more; the workload, which
-       has twelve paths a channel, stops before its second swap. A doppler
-       case with eight paths a channel lost decisions to side-lobe paths, so
-       it was not kept.
    * - ``mp_est.sv:512``, bit 2 of the outstanding read count stuck at 0
      - Four reads in flight need two refused write-backs in a row, and only
        the SPI yield (one cycle in 64) refuses the estimator.

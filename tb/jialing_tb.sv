@@ -705,6 +705,44 @@ module jialing_tb;
     reg_write(IRQ_MASK, 16'h0000);
   endtask
 
+  // Hand a host-written path over to a second host list. No symbol runs between
+  // the swaps, so the active path is still exactly as written when it is matched.
+  task automatic check_host_handover();
+    logic [63:0] first_a;
+    logic [63:0] first_b;
+    logic [63:0] second_a;
+    logic [63:0] second_b;
+    note("handover of path 7 between two host lists");
+    u_monitor.stop();
+    power_up();
+    reg_write(CTRL, 16'h0000);
+    first_a = {16'sd1000, 16'sd500, 32'h0028_8000};
+    first_b = {16'h0123, 24'h34_5678, 16'h0456, 8'h1F};
+    second_a = {16'sd1000, 16'sd500, 32'h0028_0000};
+    second_b = {16'h0000, 24'h00_0000, 16'h0000, 8'h1F};
+
+    // swap in the first list, with no handover after training
+    mem_write(ROLE_NEXT, 14, first_a);
+    mem_write(ROLE_NEXT, 15, first_b);
+    write_valid(NEXT_VALID0, 96'h80);
+    reg_write(CTRL, COMMIT);
+    send_samples(0, 1, 0);
+    wait_status(SWAP, SWAP, 100000.0, "swap of the first host list");
+    reg_write(STATUS, SWAP);
+
+    // swap in the second list, whose path 7 lies half a delay from the active one
+    mem_write(ROLE_NEXT, 14, second_a);
+    mem_write(ROLE_NEXT, 15, second_b);
+    write_valid(NEXT_VALID0, 96'h80);
+    reg_write(CTRL, COMMIT);
+    send_samples(0, 1, 0);
+    wait_status(SWAP, SWAP, 100000.0, "swap of the second host list");
+
+    // check that path 7 kept its delay, rates and phase and took the new gain
+    expect_mem(ROLE_ACTIVE, 14, first_a, 1'b0, "handed-over path 7, gain and delay");
+    expect_mem(ROLE_ACTIVE, 15, {first_b[63:6], second_b[5:0]}, 1'b0, "handed-over path 7, rates and phase");
+  endtask
+
   task automatic run_spi();
     logic [15:0] expected [0:127];
     logic [15:0] value;
@@ -1652,6 +1690,7 @@ module jialing_tb;
       run_case("workload", 1'b1);
     end else if (test_name == "spi") begin
       run_spi();
+      check_host_handover();
     end else if (test_name == "memory") begin
       run_memory();
     end else if (test_name == "fe_errors") begin

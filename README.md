@@ -30,8 +30,8 @@ checks stand open in `signoff/pending`.
 | Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) | `03`, c6782ef |
 | Cells | about 31,000 (estimate); 93,000 at most at synthesis | 63,757 at `LANES` = 4 | `01`, c6782ef |
 | Core utilization at the floorplan | 54% | 53.9% | `02`, ffe696b |
-| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass, 51 s | `03`, c6782ef |
-| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30, 16 of 20 | `03`, c6782ef |
+| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass, 46 s | `03`, fbe38e5 and the host handover test |
+| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 16 of 20 | `03`, fbe38e5 and the host handover test |
 | Setup and hold, both modes, both corners | no negative slack | not run (no clock tree yet) | |
 | Core-clock skew, insertion | 0.6 ns, 3.5 ns | not run | |
 | Hold buffers | under 8% of cell area | not run | |
@@ -43,7 +43,8 @@ of findings, the reference model and its cases, the RTL of every unit, the
 testbench, constraints by mode, the flow through placement and the CI
 checks. Open: everything after placement (scan stitching, clock tree,
 routing, ECO, fill, seal ring, GDS, hand-off views, `make signoff`), coverage,
-five surviving mutants, and a testbench that runs 11 s over its aim.
+four surviving mutants over all modules and four in control logic, and a
+testbench that runs 6 to 11 s over its 40 s aim.
 
 ## Use
 
