@@ -43,7 +43,8 @@ the pair number of the word at the FIFO head, read through the FIFO's
 eight-way multiplexer. ``hist_ctrl`` now blocks the tracker and the estimator
 on a macro whenever a word stands at the FIFO head, whether it is then
 written or dropped. That costs them one cycle per dropped word and takes the
-FIFO data out of their grant. The run on commit ffe696b ended at -0.011 ns.
+FIFO data out of their grant. The run on commit ffe696b ended at -0.011 ns, and CI on a clean clone of
+commit 99abaa1 gave the same figures.
 Its worst path is now the estimator's read of the decided-symbol buffer
 (address, 512-way multiplexer in ``dec_buf``, symbol shift register), 7.84 ns
 of 7.83 ns.
@@ -74,7 +75,7 @@ of 7.83 ns.
      - 2,710 x 2,988
    * - Utilization at the floorplan
      - 53.9%
-     - 53.9%
+     - 54.0%
    * - Synthesis to placement, 6 threads
      - 7 min 13 s
      - 6 min 58 s

@@ -29,7 +29,7 @@ checks stand open in `signoff/pending`.
 | Placed timing bar of the first milestone | WNS no worse than -0.42 ns | -0.011 ns | `02`, ffe696b |
 | Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) | `03`, c6782ef |
 | Cells | about 31,000 (estimate); 93,000 at most at synthesis | 63,757 at `LANES` = 4 | `01`, c6782ef |
-| Core utilization at the floorplan | 54% | 53.9% | `02`, ffe696b |
+| Core utilization at the floorplan | 54% | 54.0% | `02`, ffe696b |
 | Testbench | twelve runs pass, under 40 s together | 12 of 12 pass, 46 s | `03`, fbe38e5 and the host handover test |
 | Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 16 of 20 | `03`, fbe38e5 and the host handover test |
 | Setup and hold, both modes, both corners | no negative slack | not run (no clock tree yet) | |
