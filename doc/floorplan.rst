@@ -49,19 +49,19 @@ macro area is 8 x 150,100 + 2 x 93,180 um2 = 1.387 mm2.
      - Current RTL
    * - Cell area at the floorplan
      - 0.6 mm2
-     - 1.047 mm2
+     - 1.044 mm2
    * - Core
      - 1,990 x 1,850 um
-     - 1,990 x 2,268 um
+     - 1,990 x 2,264 um
    * - Die
      - 2,710 x 2,570 um
-     - 2,710 x 2,991 um
+     - 2,710 x 2,988 um
    * - Utilization at the floorplan
      - 54%
      - 54.0%
 
 Note that the current RTL (``LANES`` = 4) has 1.7 times the planned cell area,
-so the core is 418 um taller than the plan and the pads of the west, north and east sides
+so the core is 414 um taller than the plan and the pads of the west, north and east sides
 stand further apart.
 
 Pad ring
