@@ -61,8 +61,8 @@ macro area is 8 x 150,100 + 2 x 93,180 um2 = 1.387 mm2.
      - 54.0%
 
 Note that the current RTL (``LANES`` = 4) has 1.7 times the planned cell area,
-so the core is 414 um taller than the plan and the pads of the west, north and east sides
-stand further apart.
+so the core is 414 um taller than the plan and the pads of the west, north
+and east sides stand further apart.
 
 Pad ring
 --------
@@ -178,7 +178,39 @@ Keep-outs
 
 Hard placement blockages fill both halos across the full column width, and a
 10 um strip along the spine side of each stack keeps cells off the macro
-edges. The pin channels stay open for cells.
+edges.
+
+No signal layer crosses a macro upright, because Metal2 and Metal4 are
+blocked over the macros and Metal5 runs east to west. A gate that the placer
+puts in one pin channel but that talks to another must then be routed around
+the column, over the pad ring. Each pin channel therefore carries a partial
+blockage that caps it at 30% density during global placement. Its own cells
+(the capture flops, their tie cells, the address and control registers and
+the tie cells on the macro pins) take about 15%, so other logic stays in the
+spine and the logic band. The detailed placer takes any blockage as hard, so
+the caps are lifted before legalization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route after placement, same netlist
+     - Without caps
+     - With caps
+   * - Overflow (5 congestion iterations)
+     - 1,415
+     - 240
+   * - Overflow outside the core
+     - 945
+     - 240
+   * - Wire length
+     - 5.44 m
+     - 5.49 m
+   * - Placed WNS
+     - -0.011 ns
+     - -0.034 ns
+
+The overflow that remains comes from five ``hist_ctrl`` nets that run around
+the east column.
 
 Routing layers and tracks
 -------------------------

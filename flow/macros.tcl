@@ -188,6 +188,20 @@ foreach inst $macros {
 }
 puts "$captured capture flops fixed beside their pins"
 
+# Keep foreign logic out of the pin channels
+# No signal layer crosses a macro upright, so a gate that the placer puts in
+# a channel but that talks to another channel forces a detour around the
+# column, over the pad ring. A partial blockage therefore caps each channel at
+# the density that its own cells need: the capture flops and their tie cells,
+# the address and control registers and the tie cells on the macro pins take
+# about 15% of it.
+foreach pair {0 1 2 3} {
+    set low [$hist(0,$pair) getBBox]
+    set high [$hist(1,$pair) getBBox]
+    set blockage [odb::dbBlockage_create $block [$low xMin] [$low yMax] [$low xMax] [$high yMin]]
+    $blockage setMaxDensity $::env(PIN_CHANNEL_DENSITY)
+}
+
 # Check every macro
 foreach inst $macros {
     set box [$inst getBBox]

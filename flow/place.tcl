@@ -10,6 +10,16 @@ set dbu [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
 repair_design
 
+# Lift the density caps of the pin channels
+# They only guide global placement. The detailed placer takes any blockage as
+# hard and could then not legalize the channels' own cells.
+foreach blockage [$block getBlockages] {
+    set density [$blockage getMaxDensity]
+    if {$density > 0.0 && $density < 100.0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # Legalize
 detailed_placement
 

@@ -17,6 +17,7 @@ export SUPPLY_LAYERS = TopMetal1 TopMetal2
 export MACRO_HALO = 30
 export PIN_CHANNEL = 100
 export MACRO_SIDE_HALO = 10
+export PIN_CHANNEL_DENSITY = 30
 
 # Power grid
 export PDN_RING_WIDTH = 12

@@ -139,7 +139,8 @@ if {$faced} {
 # standard cell may sit over a macro or a blockage.
 set keepouts {}
 foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
+    set density [$blockage getMaxDensity]
+    if {!($density > 0.0 && $density < 100.0) && ![$blockage isSoft]} {
         lappend keepouts [$blockage getBBox]
     }
 }
