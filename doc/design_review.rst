@@ -103,8 +103,9 @@ First review
    * - Metal5 straps over the macros broke the rule that power uses the two
        top metals.
      - minor
-     - TopMetal1 straps join the macros' Metal4 supply pins through via
-       stacks.
+     - Straps on the two top metals join the macros' Metal4 supply pins
+       through via stacks. The pins run north to south, parallel to the
+       TopMetal1 straps, so the east-to-west TopMetal2 straps cross them.
      - power grid stage, ``check-floorplan``
    * - The 30 mA output pad is no faster into 10 pF and loads the single
        south I/O supply pair.

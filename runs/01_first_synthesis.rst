@@ -80,5 +80,8 @@ specified. Synthesis also adds one tie cell per flip-flop without a reset,
 because every scan flop of the kit has a reset pin.
 
 The synthesized netlist is within the specification's size bar: the locked
-plan of 62,000 cells allows 93,000. The figure at 4 lanes is from the
+plan of 62,000 cells allows 93,000. The figures at 4 lanes are from the
 synthesis of ``make place`` on the RTL of commit c6782ef with ``LANES`` = 4.
+After the grant change in ``hist_ctrl`` and the path-list control's last
+revision, CI on commit c58520d counted 63,440 cells (``u_plist_ctrl``
+10,578, ``u_hist_ctrl`` 4,120, the rest within 11 cells of the table).

@@ -80,8 +80,21 @@ of 7.83 ns.
      - 7 min 13 s
      - 6 min 58 s
 
-The floorplan check passed on both (utilization, column order and
+Global routing then showed that no signal layer crosses a macro north to
+south, so logic placed in one pin channel but talking to another detoured
+around the column: a five-iteration global route on the netlist of ffe696b
+had 1,415 overflow, 945 of it outside the core. The macros stage now caps
+each pin channel at 30% density during global placement and lifts the cap
+before legalization. On the same netlist the overflow fell to 240, all on
+five ``hist_ctrl`` nets that run around the east column. CI on a clean clone
+of commit c58520d then placed the design at -0.034 ns (TNS -0.073 ns,
+78,326 cells), with the estimator's history sample register as the worst
+endpoint: the read-return select ``est_tag_macro`` of ``hist_ctrl`` fans out
+through a chain of buffers to the 64-bit gather multiplexer. A copy of that
+select per pin channel would remove the chain.
+
+The floorplan check passed on every run (utilization, column order and
 orientation, the ``core_clk`` pad facing a gap, keep-outs, pads on their
-sides, 7,927 scan flops connected, routing layers). Hold, global routing and
-DRC were not run: the clock tree is not built yet, so the hold figure of
+sides, 7,927 scan flops connected, routing layers). Detailed routing and DRC
+were not run: the clock tree is not built yet, so the hold figure of
 -0.23 ns at the fast corner is that of ideal clocks with no hold repair.

@@ -73,9 +73,19 @@ committed.
      - not run
      - 78,230
      - 2.492
+   * - :doc:`02_first_placement`
+     - c58520d
+     - detailed placement, LANES = 4, pin channels capped
+     - -0.034
+     - -0.073
+     - -0.188
+     - 240 (5 iterations, separate run)
+     - not run
+     - 78,326
+     - 2.494
    * - :doc:`03_bench_and_mutants`
-     - c6782ef
-     - testbench and mutants on the RTL, LANES = 4
+     - c58520d
+     - testbench and mutants on the RTL, LANES = 4 (26 of 30, 16 of 20)
      - 
      - 
      - 

@@ -13,10 +13,14 @@ holds ten single-port SRAMs.
 ![Placed layout](doc/images/layout_place.png)
 
 The picture shows the placed design of run `02`: pad ring, the two columns of
-five SRAMs, and 78,230 placed cells in the spine, the pin channels and the
-logic band (commit ffe696b).
+five SRAMs, and 78,326 placed cells in the spine, the pin channels and the
+logic band (commit c58520d).
 
 ## Status
+
+Every figure below comes from CI on a clean clone of commit c58520d: the
+bench and mutants, synthesis and the flow through placement, and the early
+sign-off.
 
 The design is **not signed off**. RTL, testbench, reference model,
 constraints and the flow through placement are in place. Clock tree,
@@ -25,13 +29,13 @@ checks stand open in `signoff/pending`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | placed WNS -0.011 ns, ideal clocks | `02`, ffe696b |
-| Placed timing bar of the first milestone | WNS no worse than -0.42 ns | -0.011 ns | `02`, ffe696b |
-| Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) | `03`, c6782ef |
-| Cells | about 31,000 (estimate); 93,000 at most at synthesis | 63,757 at `LANES` = 4 | `01`, c6782ef |
-| Core utilization at the floorplan | 54% | 54.0% | `02`, ffe696b |
-| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass, 46 s | `03`, fbe38e5 and the host handover test |
-| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 16 of 20 | `03`, fbe38e5 and the host handover test |
+| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | placed WNS -0.034 ns, TNS -0.073 ns, ideal clocks | `02`, c58520d |
+| Placed timing bar of the first milestone | WNS no worse than -0.42 ns | -0.034 ns | `02`, c58520d |
+| Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) | `03`, c58520d |
+| Cells | about 31,000 (estimate); 93,000 at most at synthesis | 63,440 at `LANES` = 4 (without synthesis buffers) | `01`, c58520d |
+| Core utilization at the floorplan | 54% | 54.0% | `02`, c58520d |
+| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass, 51 s (46 s on a quieter machine) | `03`, c58520d |
+| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 16 of 20 | `03`, c58520d |
 | Setup and hold, both modes, both corners | no negative slack | not run (no clock tree yet) | |
 | Core-clock skew, insertion | 0.6 ns, 3.5 ns | not run | |
 | Hold buffers | under 8% of cell area | not run | |
