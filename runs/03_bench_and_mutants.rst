@@ -84,6 +84,9 @@ draws:
    all      pass 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
    control  pass 80 % (at least 70), 16 of 20 caught (3 others proved equivalent, 1 set aside)
 
+CI on a clean clone of commit c58520d repeated both passes, with the twelve
+runs taking 51 s.
+
 .. list-table:: Survivors of the last run
    :header-rows: 1
 
