@@ -32,7 +32,9 @@ LIMITS := signoff/jialing_chip.limits.toml
 
 STAGE_DEPS := flow/config.mk flow/settings.mk flow/load_timing.tcl $(FLOW_SDC)
 
-.PHONY: all openroad synth synth-report floorplan pads macros pdn global_place place layout-image \
+OWN_CHECKS := clock-report hold-share scan-shift scan-shift-broken reset-x reset-x-noreset
+.PHONY: $(OWN_CHECKS)
+.PHONY: all openroad synth synth-report floorplan pads macros pdn global_place place scan cts groute route eco final layout-image \
         ci-flow check-floorplan bench early ci clean-flow
 
 all: place
@@ -67,6 +69,12 @@ $(eval $(call stage,macros,4_macros,3_pads))
 $(eval $(call stage,pdn,5_pdn,4_macros))
 $(eval $(call stage,global_place,6_1_global_place,5_pdn))
 $(eval $(call stage,place,6_2_place,6_1_global_place))
+$(eval $(call stage,scan,7_scan,6_2_place))
+$(eval $(call stage,cts,8_cts,7_scan))
+$(eval $(call stage,groute,9_groute,8_cts))
+$(eval $(call stage,route,10_route,9_groute))
+$(eval $(call stage,eco,11_eco,10_route))
+$(eval $(call stage,final,final,11_eco))
 
 # Draw the placed layout
 $(REPORT_DIR)/layout_place.png: $(FLOW_DIR)/6_2_place.odb flow/layout_image.py
@@ -78,6 +86,12 @@ macros: $(FLOW_DIR)/4_macros.odb
 pdn: $(FLOW_DIR)/5_pdn.odb
 global_place: $(FLOW_DIR)/6_1_global_place.odb
 place: $(FLOW_DIR)/6_2_place.odb $(REPORT_DIR)/layout_place.png
+scan: $(FLOW_DIR)/7_scan.odb
+cts: $(FLOW_DIR)/8_cts.odb
+groute: $(FLOW_DIR)/9_groute.odb
+route: $(FLOW_DIR)/10_route.odb
+eco: $(FLOW_DIR)/11_eco.odb
+final: $(FLOW_DIR)/final.odb
 
 # Copy the placed picture into the documents
 layout-image: $(REPORT_DIR)/layout_place.png
@@ -96,6 +110,31 @@ bench:
 
 early: $(PLACED_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+
+# Own checks of the finished chip
+FINAL_ODB := $(FLOW_DIR)/final.odb
+
+clock-report: $(FINAL_ODB) | $(LOG_DIR) $(REPORT_DIR)
+	CLOCK_ODB=$(FINAL_ODB) openroad -exit -no_init -no_splash -threads 1 scripts/clock_report.tcl 2>&1 | \
+	    tee $(LOG_DIR)/clock_report.log
+
+hold-share: $(FINAL_ODB) | $(LOG_DIR) $(REPORT_DIR)
+	HOLD_ODB=$(FINAL_ODB) openroad -exit -no_init -no_splash -threads 1 scripts/hold_share.tcl 2>&1 | \
+	    tee $(LOG_DIR)/hold_share.log
+
+scan-shift: $(FINAL_ODB)
+	$(MAKE) -C sim/scan_shift run NETLIST=build/flow/final.v
+
+# The broken chain must fail
+scan-shift-broken: $(FINAL_ODB)
+	! $(MAKE) -C sim/scan_shift broken NETLIST=build/flow/final.v
+
+reset-x:
+	$(MAKE) -C sim/reset_x run
+
+# Skipping the reset must fail
+reset-x-noreset:
+	! $(MAKE) -C sim/reset_x noreset
 
 # Run every CI step, whatever the one before gave, and count them
 CI_STEPS := bench ci-flow check-floorplan early

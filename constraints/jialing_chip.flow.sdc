@@ -68,11 +68,15 @@ set_multicycle_path -hold -start 15 -from [get_clocks core_clk] -to $out_bus
 set_max_delay 16.94 -to [get_ports irq]
 
 # Reset
-# rst_n is asynchronous in functional use and bounded to one core period. In
-# shift it reaches every flop through the synchronizer bypass, so it also gets
-# a core_clk input delay, and hold is kept for the removal checks.
+# rst_n is asynchronous in functional use, where it reaches only the reset
+# synchronizers and the SPI shift logic, and those paths are bounded to one core
+# period. In shift it reaches every flop through the synchronizer bypass at the
+# tester's 40 ns period, so it also gets a core_clk input delay, and hold is
+# kept for the removal checks.
 set_input_delay -clock core_clk 0.0 [get_ports rst_n]
-set_max_delay 8.47 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 40.0 -from [get_ports rst_n]
+set_max_delay 8.47 -ignore_clock_latency -from [get_ports rst_n] \
+    -to [get_cells {u_core/*rst_sync/stage* u_core/u_spi_slave/*}]
 
 # Scan ports
 # The tester drives them at 25% of its 40 ns period. Their bounds stand in for

@@ -29,3 +29,6 @@ export PDN_STRAP_OFFSET = 20
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# Global routing
+export GRT_ADJUSTMENT = 0.10

@@ -1,0 +1,91 @@
+# Global routing
+
+read_db $::env(FLOW_DIR)/8_cts.odb
+source $::env(PROJECT_DIR)/flow/load_timing.tcl
+source $::env(PROJECT_DIR)/flow/checks.tcl
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# Route
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUSTMENT)
+# Route and read the overflow from the congestion table
+proc route_overflow {args} {
+    utl::redirectStringBegin
+    set status [catch {global_route {*}$args} message]
+    set log [utl::redirectStringEnd]
+    puts -nonewline $log
+    if {$status} {
+        error $message
+    }
+    if {![regexp -line {^Total\s.*\s(\d+)\s*$} $log -> overflow]} {
+        error "no overflow total in the global route log"
+    }
+    return $overflow
+}
+pin_access
+set overflow [route_overflow -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORT_DIR)/9_groute_congestion.rpt]
+puts "Global route overflow: $overflow"
+
+# Repair antennas
+repair_antennas -ratio_margin 20 -iterations 5
+
+# Repair with global-route parasitics
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin 0.05
+set hold_list $::env(REPORT_DIR)/hold_buffers.txt
+set hold_buffers {}
+if {[file exists $hold_list]} {
+    set channel [open $hold_list]
+    foreach name [split [string trim [read $channel]] \n] {
+        dict set hold_buffers $name 1
+    }
+    close $channel
+}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        dict set hold_buffers [$inst getName] 1
+    }
+}
+set channel [open $hold_list w]
+puts $channel [join [dict keys $hold_buffers] \n]
+close $channel
+global_route -start_incremental
+detailed_placement
+set overflow [route_overflow -end_incremental]
+check_placement -verbose
+
+# Join the new cells to the grid
+global_connect
+check_supply_pins $block
+
+write_db $::env(FLOW_DIR)/9_groute.odb
+
+# Report timing and congestion
+estimate_parasitics -global_routing
+set report $::env(REPORT_DIR)/9_groute_timing.rpt
+report_checks -corner slow -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $report
+report_checks -corner fast -path_delay min -group_path_count 20 -digits 3 >> $report
+set summary [format "WNS %.3f ns, TNS %.3f ns at the slow corner, hold %.3f ns at the fast corner, overflow %d" \
+    [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min] $overflow]
+puts $summary
+set channel [open $::env(REPORT_DIR)/9_groute_summary.txt w]
+puts $channel $summary
+close $channel
+# Stop on overflow
+# Detailed routing never clears what global routing leaves over capacity.
+if {$overflow > 0} {
+    error "global routing left $overflow overflow"
+}

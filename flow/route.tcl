@@ -1,0 +1,25 @@
+# Detailed routing
+
+read_db $::env(FLOW_DIR)/9_groute.odb
+source $::env(PROJECT_DIR)/flow/load_timing.tcl
+source $::env(PROJECT_DIR)/flow/checks.tcl
+set block [ord::get_db_block]
+
+# Route
+set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(REPORT_DIR)/10_route_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+# Repair antennas on the real wires
+# Each round of diodes needs another detailed route.
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas -ratio_margin 10
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORT_DIR)/10_route_antennas.rpt
+
+# Join the diodes to the grid
+global_connect
+check_supply_pins $block
+
+write_db $::env(FLOW_DIR)/10_route.odb
