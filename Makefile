@@ -106,7 +106,7 @@ check-floorplan: $(CHECK_ODB) $(FLOW_DIR)/2_floorplan.odb | $(LOG_DIR)
 	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 early: $(PLACED_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
@@ -137,7 +137,7 @@ reset-x-noreset:
 	! $(MAKE) -C sim/reset_x noreset
 
 # Run every CI step, whatever the one before gave, and count them
-CI_STEPS := bench ci-flow check-floorplan early
+CI_STEPS := bench ci-flow check-floorplan early reset-x reset-x-noreset
 
 ci:
 	@passed=0; failed=0; \

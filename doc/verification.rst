@@ -131,9 +131,12 @@ Runs
        cut by ``spi_cs_n`` writes nothing. The first write after each soft
        reset, a frame 40 ns after a 100 ns ``rst_n``, a frame during
        ``rst_n`` and one with ``rst_n`` released in mid-frame are checked.
-       Last, two host lists are swapped in one after the other with no
+       Two host lists are swapped in one after the other with no
        symbol between them, and path 7 must carry its delay, rates and
-       phase across the second swap.
+       phase across the second swap. Last, a handover of 9 paths over all 8
+       channels is compared word by word against the specification's
+       matching and angle arithmetic: matches at 1 and 2 half-symbols, a
+       tie, fractions of 0.5 and 0.75, an unmatched path and zero gains.
      - R6, second review 3 and 5
    * - ``memory``
      - A host list with ``NEXT_VALID`` and ``COMMIT`` is swapped in at the
@@ -144,7 +147,8 @@ Runs
        past 260.0 is retired from the active list while the estimated list
        keeps that path's valid bit. After the swap the estimated list is
        active with its valid bits and the host list is next. A read posted
-       at the swap returns one of the two lists.
+       at the swap returns one of the two lists. ``EST_CFG`` with 15 paths
+       acts as 12, and ``CTRL.TRAIN`` during an estimate aborts it.
      - R4, second review 1, retirement
    * - ``fe_errors``
      - A block with ``fe_valid`` gaps and ``fe_frame`` while ``fe_valid``
@@ -155,7 +159,9 @@ Runs
        next good block is estimated and swapped. A misplaced ``fe_frame``
        starts a new block. The symbol count is exact, and symbols decided
        with no valid path are 0. ``FE_SRST`` and ``CORE_SRST`` in
-       mid-block are followed by a block that is stored exactly.
+       mid-block are followed by a block that is stored exactly. A
+       ``CORE_SRST`` pulse while the FIFO still holds the first word of a
+       block leaves ``BLOCK_COUNT`` at 1.
      - R5, second review 6
    * - ``overflow``
      - 96 static host paths, then a second list committed, at full rate, so
@@ -164,13 +170,14 @@ Runs
        through the overflow are stored exactly, bytes are dropped until the
        next ``fe_frame``, and the next block is stored exactly. ``irq`` and W1C
        are checked for ``FE_OVERFLOW``, and for ``SYM_OVERRUN`` if the
-       tracker fell behind.
+       tracker fell behind. An access still waiting when ``CORE_SRST`` is
+       set is dropped, and a path without its valid bit is never used, even
+       with a gain.
      - FIFO overflow, symbol overrun
    * - ``training``
      - ``TRAINING`` after ``rst_n``. Random words in every path word and
        invalid random taps, made valid and active, then ``CTRL.TRAIN``
-       clears every valid bit. ``CTRL.TRAIN`` during an estimate aborts it.
-       The small case then runs with the random words still in both lists
+       clears every valid bit. The small case then runs with the random words still in both lists
        and must match exactly.
      - R7, second review 1
    * - ``resets``
@@ -181,7 +188,7 @@ Runs
        third rising ``fe_clk`` edge after the reset is stored exactly, the
        first SPI frame is accepted (40 ns after ``rst_n``), and register
        values are checked. The small case then runs once, after the last
-       reset, and must match exactly. Last, with ``test_mode`` high,
+       reset, up to block 2, and its 414 symbols must match exactly. Last, with ``test_mode`` high,
        ``rst_n`` must stop ``out_clk`` at once, because the reset
        synchronizers pass it straight through in test mode.
      - reset rules, R5, R6
@@ -199,7 +206,8 @@ Runs
        case's index.
      - R1, second review 4
    * - ``rmw``
-     - The rmw case compared exactly.
+     - The rmw case compared exactly, with a read of the bank under
+       estimate posted in every frame while ``EST_BUSY`` is set.
      - R2
    * - ``drift``
      - The drift case compared exactly, with the final ``ACT_VALID``.
@@ -235,39 +243,160 @@ Where the specification leaves a choice, the bench takes the reading below.
 Run time
 --------
 
-The simulated time of each run is set mostly by its stream. The workload
-case alone simulates 81 ms, about 9.5 million core cycles, because it runs
-at the top symbol rate with 96 paths. The other model cases simulate 7 to
-13 ms each, and the bench's own runs 2 to 14 ms.
+Nearly all of a run's time goes into simulated core cycles of the RTL, so
+the simulated time sets it. The end of a case waits for the tracker's bound
+of two symbols at 200 + 120 cycles per path rather than a fixed time. The
+figures below come from the sign-off command's logs of the mutants run on
+the current bench, on a loaded machine where single runs vary by about 25%.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Simulated time (ms)
+     - Run time (s)
    * - ``workload``
-     - 81
+     - 24.5
+     - 11.4
+   * - ``fe_errors``
+     - 12.5
+     - 4.6
+   * - ``doppler``
+     - 11.2
+     - 6.0
    * - ``training``
-     - 14
-   * - ``fe_errors``, ``doppler``
-     - 13
-   * - ``resets``
-     - 11
-   * - ``drift``, ``handover``
-     - 9
+     - 8.9
+     - 4.2
+   * - ``drift``
+     - 8.4
+     - 4.5
+   * - ``handover``
+     - 8.4
+     - 5.7
+   * - ``memory``
+     - 7.6
+     - 3.4
    * - ``rmw``
-     - 7
-   * - ``memory``, ``reset_sweep``
-     - 6
+     - 6.6
+     - 3.0
+   * - ``resets``
+     - 5.9
+     - 3.0
+   * - ``reset_sweep``
+     - 5.2
+     - 2.4
    * - ``overflow``
-     - 5
+     - 4.2
+     - 1.7
    * - ``spi``
-     - 2
+     - 3.1
+     - 1.3
+   * - Total
+     - 106.6
+     - 51.4
+
+The runs take 47 to 51 s together, above the aim of 40 s. Two further cuts
+would save about 3 s, but each would drop checks: the replay of the small
+case in ``resets``, and the decisions after the swap in ``workload``.
+
+Coverage
+--------
+
+The coverage check merges line and branch coverage over the twelve runs. On
+the current testbench it reports 99.1% of lines (2,345 of 2,366) and 97.9% of
+branches (1,108 of 1,132), against a limit of 90%. The 24 branches not
+reached are default arms of state machines, the saturation of the lane gain,
+the lag metric and the tap value, grants that are never refused (the
+tracker's list grant, the estimator's write-backs outside the SPI yield), and
+the upper half of the lane compare tree, which is tied to zero at four lanes.
+Coverage runs in CI.
+
+Mutants
+-------
+
+The runs catch 27 of the 30 mutants drawn over all modules and 16 of the 20
+in control logic. No survivor changes anything at the chip's pins within
+what the specification fixes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run can see it
+   * - ``mp_est`` outstanding write-back count, bit 2
+     - It needs about three refused write-backs in one pass, and SPI
+       requests, the only source of refusals, come a frame apart.
+   * - lane clock gate, test enable stuck at 1
+     - Power only. An idle lane clock loads operand and term registers that
+       every estimate reloads before use.
+   * - ``est_select`` ``done`` without reset
+     - ``done`` copies a reset flag every cycle, and reset lasts at least two
+       cycles.
+   * - ``plist_ctrl`` ``swap_done`` inverted
+     - The tracker reads neither list until the switch, so only the swap's
+       length changes, for which the specification sets no minimum.
+   * - ``cmac`` ``op_valid`` of lane 3 stuck at 1
+     - Its tap operands are tied to 0 at four lanes, and a zero product adds
+       nothing.
+   * - ``tracker`` retire index loaded early
+     - The index is held through both write-backs.
+   * - ``trk_fetch`` list grant
+     - The grant is refused only during a swap, which starts only when the
+       tracker is idle.
+
+Scan shift and reset simulations
+--------------------------------
+
+Two Icarus simulations cover what the testbench does not. Each prints its
+progress, ends with one verdict line and returns its status.
+
+``make scan-shift`` holds the chip in shift mode with ``core_clk`` at 40 ns
+and shifts a pseudo-random bit into every ``scan_in`` pin for the longest
+chain plus 200 cycles. Every ``scan_out`` pin must show exactly the bits
+sent, delayed by its chain's flop count in
+``build/flow/reports/scan_chains.txt``, and the delay measured from the
+pattern must equal that count. Lockup latches add no cycle. The netlist is
+``build/flow/final.v``. The flops, latches and clock gates are modelled on
+the kit's primitives with 10 ps on each output, because at zero delay bits
+are lost behind the clock tree. Only the cells that reach a scan, clock or
+reset pin are simulated, and ``FULL=1`` simulates every cell.
+
+``make reset-x`` starts the RTL with every register and SRAM word unknown,
+holds ``rst_n`` low for 100 ns with both clocks running, then runs about
+1,500 core cycles with two sample times of front-end traffic. At every
+falling ``core_clk`` edge, 300 control signals must be 0 or 1. These are the
+outputs, resets, clock-gate enables, SRAM controls, FIFO pointers, state
+machines, valid bits and the list swap state. SRAM read data is not judged,
+and an RTL assertion that fails after reset fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Input
+     - Expected result
+   * - ``scan-shift``
+     - final netlist and chain file
+     - ``SCAN PASS``
+   * - ``scan-shift-broken``
+     - middle flop of chain 1 bypassed
+     - ``SCAN FAIL``, chain 1 one flop short
+   * - ``reset-x``
+     - RTL
+     - ``RESET X PASS``, 300 signals
+   * - ``reset-x-noreset``
+     - ``rst_n`` never asserted
+     - ``RESET X FAIL``
+
+The reset simulation runs in CI. Icarus takes a branch on an unknown ``if``
+or ``case`` value and ignores a write with an unknown index, so an unknown
+select can hide behind a known result. The four-state run was made on the
+RTL only, not on the gate netlist, and neither simulation applies real
+delays: scan hold and the lockup latches are left to static timing.
 
 Not covered
 -----------
 
-* Scan shift, and the four-state reset check, which have their own scripts.
 * A soft reset of 250 ns. Two ``CTRL`` writes are at least one frame apart,
   so the shortest pulse the host can give is about 2.7 us.
 * ``MEM_CMD`` while ``MEM_READY`` is 0, because an access ends long before

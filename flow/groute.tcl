@@ -9,24 +9,26 @@ set_propagated_clock [all_clocks]
 # Route
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUSTMENT)
-# Route and read the overflow from the congestion table
-proc route_overflow {args} {
-    utl::redirectStringBegin
-    set status [catch {global_route {*}$args} message]
-    set log [utl::redirectStringEnd]
-    puts -nonewline $log
-    if {$status} {
-        error $message
+# Count the overflow from the congestion report
+# The router writes one marker for each congested edge, and no file at all
+# when nothing is congested.
+proc congestion_markers {report} {
+    if {![file exists $report]} {
+        return 0
     }
-    if {![regexp -line {^Total\s.*\s(\d+)\s*$} $log -> overflow]} {
-        error "no overflow total in the global route log"
-    }
-    return $overflow
+    set channel [open $report]
+    set markers [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $markers
 }
+
+# Route
 pin_access
-set overflow [route_overflow -congestion_iterations 50 -allow_congestion -verbose \
-    -congestion_report_file $::env(REPORT_DIR)/9_groute_congestion.rpt]
-puts "Global route overflow: $overflow"
+set congestion $::env(REPORT_DIR)/9_groute_congestion.rpt
+file delete $congestion
+global_route -congestion_iterations 50 -allow_congestion -verbose -congestion_report_file $congestion
+set overflow [congestion_markers $congestion]
+puts "Global route: $overflow congested edges"
 
 # Repair antennas
 repair_antennas -ratio_margin 20 -iterations 5
@@ -63,7 +65,10 @@ puts $channel [join [dict keys $hold_buffers] \n]
 close $channel
 global_route -start_incremental
 detailed_placement
-set overflow [route_overflow -end_incremental]
+set congestion $::env(REPORT_DIR)/9_groute_incremental.rpt
+file delete $congestion
+global_route -end_incremental -congestion_report_file $congestion
+set overflow [congestion_markers $congestion]
 check_placement -verbose
 
 # Join the new cells to the grid
@@ -78,7 +83,7 @@ set report $::env(REPORT_DIR)/9_groute_timing.rpt
 report_checks -corner slow -path_delay max -group_path_count 20 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $report
 report_checks -corner fast -path_delay min -group_path_count 20 -digits 3 >> $report
-set summary [format "WNS %.3f ns, TNS %.3f ns at the slow corner, hold %.3f ns at the fast corner, overflow %d" \
+set summary [format "WNS %.3f ns, TNS %.3f ns at the slow corner, hold %.3f ns at the fast corner, %d congested edges" \
     [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min] $overflow]
 puts $summary
 set channel [open $::env(REPORT_DIR)/9_groute_summary.txt w]

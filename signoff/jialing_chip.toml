@@ -5,8 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 # Corners, each with the pad Liberty beside the cells
 [[corner]]
@@ -51,6 +51,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement, between scan_in and scan_out, and functional mode holds both mode pins low"
+
+# Lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold the last bit of the front-end and SPI scan segments for half a cycle where the chains pass to core_clk flops"
 
 # Reset
 # rst_n also clears the SPI shift logic directly. That logic is released only

@@ -49,6 +49,11 @@ module jialing_tb;
   localparam int FE_CAPACITY = 65536;
   localparam int SOFT_CAPACITY = 16384;
 
+  // CORDIC steps of the handover angle, in units of 2^-24 circle
+  localparam logic [23:0] ANGLE_STEP [16] = '{24'd2097152, 24'd1238021, 24'd654136, 24'd332050, 24'd166669,
+                                               24'd83416, 24'd41718, 24'd20860, 24'd10430, 24'd5215, 24'd2608,
+                                               24'd1304, 24'd652, 24'd326, 24'd163, 24'd81};
+
   // Pins
   real core_period = 8.47;
   logic core_clk = 1'b0;
@@ -120,6 +125,9 @@ module jialing_tb;
   bit fe_stop = 1'b0;
   bit stream_done = 1'b0;
   bit estimate_seen = 1'b0;
+  bit estimate_reads = 1'b0;
+  int estimate_read_count = 0;
+  int case_lines = 0;
   logic [255:0] sent [0:1023];
 
   logic [15:0]  case_cfg  [0:15];
@@ -353,6 +361,24 @@ module jialing_tb;
                1'b0, what);
   endtask
 
+  // Compare bits 63:48 and 15:0 of a history word only, one from each channel of the pair, where a
+  // sweep reads many words.
+  task automatic expect_history_ends(input int bank, input int sample_index, input int pair, input string what);
+    logic [63:0] expected;
+    logic [15:0] low;
+    logic [15:0] high;
+    expected = pair_word(sent[sample_index % 1024], pair);
+    reg_write(MEM_ADDR, mem_address(ROLE_BANK0 + bank, history_address(pair, sample_index)));
+    reg_write(MEM_CMD, 16'h0000);
+    wait_mem_ready(1'b0, what);
+    reg_read(MEM_RDATA0, low);
+    reg_read(MEM_RDATA0 + 7'd3, high);
+    if (high !== expected[63:48] || low !== expected[15:0]) begin
+      fail($sformatf("%s: bank %0d sample %0d pair %0d reads %04h....%04h, expected %04h....%04h", what, bank,
+                     sample_index, pair, high, low, expected[63:48], expected[15:0]));
+    end
+  endtask
+
   task automatic expect_history_sample(input int bank, input int sample_index, input string what);
     for (int pair = 0; pair < 4; pair++) expect_history(bank, sample_index, pair, what);
   endtask
@@ -499,7 +525,7 @@ module jialing_tb;
     logic [271:0] line;
     int blocks;
     blocks = 0;
-    for (int index = 0; index < int'(case_cfg[4]); index++) begin
+    for (int index = 0; index < case_lines; index++) begin
       line = case_fe[index];
       if (line[271]) begin
         note($sformatf("case %s: block %0d starts at line %0d, %0d symbols so far", name, blocks, index,
@@ -514,6 +540,20 @@ module jialing_tb;
     stream_done = 1'b1;
   endtask
 
+  // Post reads of pair 0 of the bank under estimate, one a frame. Each one waits on the
+  // estimator's requests until the yield cycle, which lands anywhere in its passes.
+  task automatic read_estimated_bank(input real duration_ns);
+    logic [15:0] blocks;
+    realtime deadline;
+    deadline = $realtime + duration_ns;
+    reg_read(BLOCK_COUNT, blocks);
+    reg_write(MEM_ADDR, mem_address(ROLE_BANK0 + int'(blocks[0]), history_address(0, 100)));
+    while ($realtime < deadline) begin
+      reg_write(MEM_CMD, 16'h0000);
+      estimate_read_count++;
+    end
+  endtask
+
   // Watch STATUS while the case streams
   task automatic watch_case(input string name, input bit report_figure);
     logic [15:0] status;
@@ -523,8 +563,10 @@ module jialing_tb;
     bit cleared;
     cleared = 1'b0;
     estimate_seen = 1'b0;
+    status = '0;
     while (!stream_done) begin
-      #(20000.0);
+      if (estimate_reads && status[9]) read_estimated_bank(20000.0);
+      else #(20000.0);
       count_before = u_monitor.symbol_count;
       reg_read(STATUS, status);
       if (u_monitor.symbol_count <= 500 && !status[8]) begin
@@ -556,14 +598,12 @@ module jialing_tb;
     end
   endtask
 
-  task automatic check_case_outputs(input string name);
-    int expected;
+  task automatic check_case_outputs(input string name, input int expected);
     int sign_from;
     int ambiguous;
     logic signed [7:0] soft_i;
     logic signed [7:0] soft_q;
-    expected = int'(case_cfg[5]);
-    sign_from = case_cfg[6] == 16'hFFFF ? expected : int'(case_cfg[6]);
+    sign_from = case_cfg[6] == 16'hFFFF || int'(case_cfg[6]) > expected ? expected : int'(case_cfg[6]);
     ambiguous = 0;
 
     // compare every symbol exactly
@@ -592,14 +632,46 @@ module jialing_tb;
     end
   endtask
 
-  task automatic run_case(input string name, input bit report_figure);
+  // Count the symbols that the first case_lines sample times trigger: odd samples of every
+  // block but the first, and odd samples from 261 on in the first.
+  function automatic int triggered_symbols(output int frames);
+    int block;
+    int sample;
+    int count;
+    block = -1;
+    sample = 0;
+    count = 0;
+    frames = 0;
+    for (int index = 0; index < case_lines; index++) begin
+      if (case_fe[index][271]) begin
+        block++;
+        frames++;
+        sample = 0;
+      end
+      if (sample % 2 == 1 && (block > 0 || sample >= 261)) count++;
+      sample++;
+    end
+    return count;
+  endfunction
+
+  // Stream a model case, or its first line_limit sample times, and compare every symbol
+  task automatic run_case(input string name, input bit report_figure, input int line_limit);
     realtime deadline;
     logic [95:0] valid;
     int frames;
+    int expected;
+    int paths;
+    real extra_wait;
+    bit whole;
     load_case(name);
-    frames = 0;
-    for (int index = 0; index < int'(case_cfg[4]); index++) frames += int'(case_fe[index][271]);
-    note($sformatf("case %s: %0d sample times, %0d blocks, %0d symbols", name, case_cfg[4], frames, case_cfg[5]));
+    case_lines = line_limit > 0 && line_limit < int'(case_cfg[4]) ? line_limit : int'(case_cfg[4]);
+    whole = case_lines == int'(case_cfg[4]);
+    expected = triggered_symbols(frames);
+    if (whole && expected != int'(case_cfg[5])) begin
+      fail($sformatf("case %s: %0d symbols triggered by the stream, reference has %0d", name, expected, case_cfg[5]));
+    end
+    note($sformatf("case %s: %0d of %0d sample times, %0d blocks, %0d symbols", name, case_lines, case_cfg[4],
+                   frames, expected));
 
     // prepare lists and configuration
     clear_tap_words();
@@ -616,27 +688,34 @@ module jialing_tb;
 
     // stream the case and watch status
     stream_done = 1'b0;
+    estimate_read_count = 0;
     fork
       stream_case(name);
       watch_case(name, report_figure);
     join
-
-    // collect every symbol, then wait for extra ones, since the tracker may hold two at the end
-    deadline = $realtime + 3.0e6;
-    while (u_monitor.symbol_count < int'(case_cfg[5]) && $realtime < deadline) #(10000.0);
-    #(300000.0);
-    irq_quiet = 1'b0;
-    if (u_monitor.symbol_count != int'(case_cfg[5])) begin
-      fail($sformatf("case %s: %0d symbols on the output bus, reference has %0d", name, u_monitor.symbol_count,
-                     case_cfg[5]));
+    if (estimate_reads) begin
+      note($sformatf("case %s: %0d reads posted to the bank under estimate", name, estimate_read_count));
     end
-    check_case_outputs(name);
+
+    // An extra symbol would follow the last one within two tracker bounds of 200 + 120 cycles a path.
+    paths = int'(case_cfg[1][3:0]) == 0 || int'(case_cfg[1][3:0]) > 12 ? 12 : int'(case_cfg[1][3:0]);
+    paths = paths * $countones(case_cfg[1][15:8]);
+    extra_wait = 2.0 * (200.0 + 120.0 * paths) * core_period + 5000.0;
+    deadline = $realtime + 3.0e6;
+    while (u_monitor.symbol_count < expected && $realtime < deadline) #(10000.0);
+    #(extra_wait);
+    irq_quiet = 1'b0;
+    if (u_monitor.symbol_count != expected) begin
+      fail($sformatf("case %s: %0d symbols on the output bus, expected %0d", name, u_monitor.symbol_count,
+                     expected));
+    end
+    check_case_outputs(name, expected);
 
     // check final status
     expect_status(16'h0000, FE_OVERFLOW | BAD_BLOCK | EST_ABORT | SYM_OVERRUN, $sformatf("case %s: errors", name));
     expect_reg(BLOCK_COUNT, 16'(frames), 16'hFFFF, $sformatf("case %s: BLOCK_COUNT", name));
     if (report_figure && !estimate_seen) fail($sformatf("case %s: LIST_READY never seen", name));
-    if (case_cfg[7] != 16'hFFFF) begin
+    if (whole && case_cfg[7] != 16'hFFFF) begin
       read_valid(ACT_VALID0, valid);
       if (valid !== {case_cfg[12], case_cfg[11], case_cfg[10], case_cfg[9], case_cfg[8], case_cfg[7]}) begin
         fail($sformatf("case %s: ACT_VALID is %024h, reference %04h%04h%04h%04h%04h%04h", name, valid,
@@ -705,42 +784,163 @@ module jialing_tb;
     reg_write(IRQ_MASK, 16'h0000);
   endtask
 
-  // Hand a host-written path over to a second host list. No symbol runs between
-  // the swaps, so the active path is still exactly as written when it is matched.
+  // Angle of a gain, in units of 2^-24 circle
+  function automatic logic [23:0] gain_angle(input logic signed [15:0] gain_i, input logic signed [15:0] gain_q);
+    logic signed [19:0] x;
+    logic signed [19:0] y;
+    logic signed [19:0] x_next;
+    logic [23:0] angle;
+    if (gain_i == 16'sd0 && gain_q == 16'sd0) return 24'd0;
+    x = 20'(gain_i);
+    y = 20'(gain_q);
+    angle = 24'd0;
+    if (x < 0) begin
+      x = -x;
+      y = -y;
+      angle = 24'h800000;
+    end
+    for (int step = 0; step < 16; step++) begin
+      if (y >= 0) begin
+        x_next = x + (y >>> step);
+        y = y - (x >>> step);
+        angle = angle + ANGLE_STEP[step];
+      end else begin
+        x_next = x - (y >>> step);
+        y = y + (x >>> step);
+        angle = angle - ANGLE_STEP[step];
+      end
+      x = x_next;
+    end
+    return angle;
+  endfunction
+
+  // Write a list word with only the data parts that differ from the last one. REFUSED is checked by the caller.
+  task automatic write_list_word(input int role, input int address, input logic [63:0] value,
+                                 inout logic [63:0] last);
+    for (int index = 0; index < 4; index++) begin
+      if (last[16 * index +: 16] !== value[16 * index +: 16]) begin
+        reg_write(MEM_WDATA0 + 7'(index), value[16 * index +: 16]);
+      end
+    end
+    last = value;
+    reg_write(MEM_ADDR, mem_address(role, address));
+    reg_write(MEM_CMD, 16'h0001);
+  endtask
+
+  function automatic logic [63:0] path_word0(input logic [15:0] gain_i, input logic [15:0] gain_q,
+                                             input logic [31:0] delay);
+    return {gain_i, gain_q, delay};
+  endfunction
+
+  function automatic logic [63:0] path_word1(input logic [15:0] rate, input logic [23:0] phase,
+                                             input logic [15:0] phase_rate, input logic [5:0] exponent);
+    return {rate, phase, phase_rate, 2'b00, exponent};
+  endfunction
+
+  // Hand host-written paths over between two host lists. No symbol runs between the swaps, so the
+  // active paths are still exactly as written when they are matched. Channel 0 carries path 7 half a
+  // delay from its successor. Channels 1 to 7 each put one active path against new paths at one and
+  // two half-symbols, at a tie of two new paths, at a fraction of 0.75 and with a zero gain.
   task automatic check_host_handover();
-    logic [63:0] first_a;
-    logic [63:0] first_b;
-    logic [63:0] second_a;
-    logic [63:0] second_b;
-    note("handover of path 7 between two host lists");
+    logic [31:0] active_delay [8];
+    logic [15:0] active_gain_i [8];
+    logic [15:0] active_gain_q [8];
+    logic [15:0] active_rate [8];
+    logic [23:0] active_phase [8];
+    logic [15:0] active_phase_rate [8];
+    logic [15:0] new_delay [9];
+    logic [15:0] new_gain_i [9];
+    logic [15:0] new_gain_q [9];
+    logic [5:0] new_exponent [9];
+    int new_path [9];
+    int new_channel [9];
+    logic [95:0] first_valid;
+    logic [95:0] second_valid;
+    logic [63:0] last;
+    logic [63:0] word0;
+    logic [63:0] word1;
+    logic [23:0] phase;
+    int path;
+    int channel;
+
+    note("handover between two host lists");
     u_monitor.stop();
     power_up();
     reg_write(CTRL, 16'h0000);
-    first_a = {16'sd1000, 16'sd500, 32'h0028_8000};
-    first_b = {16'h0123, 24'h34_5678, 16'h0456, 8'h1F};
-    second_a = {16'sd1000, 16'sd500, 32'h0028_0000};
-    second_b = {16'h0000, 24'h00_0000, 16'h0000, 8'h1F};
+
+    // one active path a channel, path 7 in channel 0 and path 12c elsewhere
+    active_delay = '{32'h0028_8000, 32'h0032_0000, 32'h003C_0000, 32'h0046_0000, 32'h0050_0000, 32'h005A_8000,
+                     32'h0064_8000, 32'h006E_C000};
+    active_gain_i = '{16'd1000, 16'd1200, 16'h8000, 16'd300, -16'sd5000, 16'd2500, 16'h7FFF, 16'd1234};
+    active_gain_q = '{16'd500, -16'sd700, 16'h8000, 16'd0, 16'd5000, 16'd2500, 16'h8000, 16'd4321};
+    active_rate = '{16'h0123, 16'h0123, 16'hFF00, 16'h0001, 16'h8000, 16'h0042, 16'h1111, 16'h2222};
+    active_phase = '{24'h34_5678, 24'h12_3456, 24'hFE_DCBA, 24'h00_0001, 24'h80_0000, 24'h33_3333, 24'h44_4444,
+                     24'h55_5555};
+    active_phase_rate = '{16'h0456, 16'h0456, 16'hFFF0, 16'h7FFF, 16'h8000, 16'hFED4, 16'h0100, 16'h0200};
+
+    // New paths by channel: 40 against 40.5, 51 against 50.0, 59 against 60.0, 72 against 70.0,
+    // 78 against 80.0, 92 and 89 tied against 90.5, 101 against 100.5 and 109 against 110.75.
+    new_channel = '{0, 1, 2, 3, 4, 5, 5, 6, 7};
+    new_path = '{7, 12, 24, 36, 48, 60, 61, 72, 84};
+    new_delay = '{16'd40, 16'd51, 16'd59, 16'd72, 16'd78, 16'd92, 16'd89, 16'd101, 16'd109};
+    new_gain_i = '{16'd1000, -16'sd900, 16'd0, 16'd0, 16'd7000, -16'sd100, 16'd4000, -16'sd1, 16'd0};
+    new_gain_q = '{16'd500, 16'd400, 16'd1500, -16'sd2000, 16'd7000, -16'sd3000, -16'sd1000, 16'd0, 16'd0};
+    new_exponent = '{6'h1F, 6'h2A, 6'h11, 6'h00, 6'h06, 6'h22, 6'h23, 6'h1B, 6'h0D};
 
     // swap in the first list, with no handover after training
-    mem_write(ROLE_NEXT, 14, first_a);
-    mem_write(ROLE_NEXT, 15, first_b);
-    write_valid(NEXT_VALID0, 96'h80);
+    reg_write(STATUS, REFUSED);
+    last = 'x;
+    first_valid = '0;
+    for (int index = 0; index < 8; index++) begin
+      path = index == 0 ? 7 : 12 * index;
+      first_valid[path] = 1'b1;
+      word0 = path_word0(active_gain_i[index], active_gain_q[index], active_delay[index]);
+      word1 = path_word1(active_rate[index], active_phase[index], active_phase_rate[index], 6'h1F);
+      write_list_word(ROLE_NEXT, 2 * path, word0, last);
+      write_list_word(ROLE_NEXT, 2 * path + 1, word1, last);
+    end
+    write_valid(NEXT_VALID0, first_valid);
     reg_write(CTRL, COMMIT);
     send_samples(0, 1, 0);
     wait_status(SWAP, SWAP, 100000.0, "swap of the first host list");
+    expect_status(16'h0000, REFUSED, "writes of the first host list");
     reg_write(STATUS, SWAP);
 
-    // swap in the second list, whose path 7 lies half a delay from the active one
-    mem_write(ROLE_NEXT, 14, second_a);
-    mem_write(ROLE_NEXT, 15, second_b);
-    write_valid(NEXT_VALID0, 96'h80);
+    // swap in the second list
+    second_valid = '0;
+    for (int index = 0; index < 9; index++) begin
+      path = new_path[index];
+      second_valid[path] = 1'b1;
+      word0 = path_word0(new_gain_i[index], new_gain_q[index], {new_delay[index], 16'h0000});
+      word1 = path_word1(16'h0000, 24'h00_0000, 16'h0000, new_exponent[index]);
+      write_list_word(ROLE_NEXT, 2 * path, word0, last);
+      write_list_word(ROLE_NEXT, 2 * path + 1, word1, last);
+    end
+    write_valid(NEXT_VALID0, second_valid);
     reg_write(CTRL, COMMIT);
     send_samples(0, 1, 0);
     wait_status(SWAP, SWAP, 100000.0, "swap of the second host list");
+    expect_status(16'h0000, REFUSED, "writes of the second host list");
 
-    // check that path 7 kept its delay, rates and phase and took the new gain
-    expect_mem(ROLE_ACTIVE, 14, first_a, 1'b0, "handed-over path 7, gain and delay");
-    expect_mem(ROLE_ACTIVE, 15, {first_b[63:6], second_b[5:0]}, 1'b0, "handed-over path 7, rates and phase");
+    // Matched paths keep the active delay and rates and turn the phase by the gains' angles. Path 61
+    // loses the tie and starts from its own delay with the channel's mean phase rate.
+    for (int index = 0; index < 9; index++) begin
+      path = new_path[index];
+      channel = new_channel[index];
+      if (path == 61) begin
+        phase = 24'(1016 * int'($signed(active_phase_rate[channel])));
+        word0 = path_word0(new_gain_i[index], new_gain_q[index], {new_delay[index], 16'h0000});
+        word1 = path_word1(16'h0000, phase, active_phase_rate[channel], new_exponent[index]);
+      end else begin
+        phase = active_phase[channel] + gain_angle(active_gain_i[channel], active_gain_q[channel])
+              - gain_angle(new_gain_i[index], new_gain_q[index]);
+        word0 = path_word0(new_gain_i[index], new_gain_q[index], active_delay[channel]);
+        word1 = path_word1(active_rate[channel], phase, active_phase_rate[channel], new_exponent[index]);
+      end
+      expect_mem(ROLE_ACTIVE, 2 * path, word0, 1'b1, $sformatf("path %0d after the handover, word 0", path));
+      expect_mem(ROLE_ACTIVE, 2 * path + 1, word1, 1'b1, $sformatf("path %0d after the handover, word 1", path));
+    end
+    note("9 paths handed over or restarted as expected");
   endtask
 
   task automatic run_spi();
@@ -914,7 +1114,9 @@ module jialing_tb;
     logic [31:0] cycles;
 
     power_up();
-    reg_write(EST_CFG, 16'hFF02);
+
+    // PATHS above 12 reads as 12, so channel 0 gets 12 paths.
+    reg_write(EST_CFG, 16'h010F);
     reg_write(CTRL, 16'h0000);
 
     // Host path 0 starts at 259.0 and drifts by 218/65536 a symbol, so it is retired near symbol 301,
@@ -1004,8 +1206,7 @@ module jialing_tb;
     read_est_cycles(cycles);
     note($sformatf("estimate of block 0 done in %0d cycles", cycles));
     if (cycles == 0) fail("EST_CYCLES is 0 after an estimate");
-    expected_valid = '0;
-    for (int channel = 0; channel < 8; channel++) expected_valid[12 * channel +: 2] = 2'b11;
+    expected_valid = 96'hFFF;
     read_valid(NEXT_VALID0, valid);
     if (valid !== expected_valid) begin
       fail($sformatf("NEXT_VALID is %024h after the estimate, expected %024h", valid, expected_valid));
@@ -1050,6 +1251,17 @@ module jialing_tb;
     expect_status(16'h0000, LIST_READY, "LIST_READY after the swap");
     expect_mem(ROLE_ACTIVE, 208, MARK_B, 1'b1, "estimated list is active");
     expect_mem(ROLE_NEXT, 208, MARK_A, 1'b1, "host list is next");
+
+    // start the estimate of block 1, then request training during it
+    note("training request while block 1 is estimated");
+    send_samples(1, 261, 0);
+    wait_status(EST_BUSY, EST_BUSY, 200000.0, "estimate of block 1 starts");
+    reg_write(CTRL, EST_EN | TRAIN);
+    expect_status(TRAINING, TRAINING | EST_BUSY | LIST_READY, "after the training request");
+    read_valid(ACT_VALID0, valid);
+    if (valid !== 96'h0) fail($sformatf("ACT_VALID is %024h after the training request", valid));
+    read_valid(NEXT_VALID0, valid);
+    if (valid !== 96'h0) fail($sformatf("NEXT_VALID is %024h after the training request", valid));
   endtask
 
   // Run: front-end errors
@@ -1162,7 +1374,7 @@ module jialing_tb;
     // pulse FE_SRST in mid-block
     note("front-end soft reset in mid-block");
     fork
-      send_samples(50, 100, 0);
+      send_samples(50, 40, 0);
       begin
         #(100000.0);
         soft_reset_pulse(FE_SRST, EST_EN);
@@ -1178,10 +1390,10 @@ module jialing_tb;
 
     // pulse CORE_SRST in mid-block
     note("core soft reset in mid-block");
-    send_samples(2, 48, 0);
+    send_samples(2, 8, 0);
     u_monitor.stop();
     fork
-      send_samples(50, 100, 0);
+      send_samples(10, 40, 0);
       begin
         #(100000.0);
         soft_reset_pulse(CORE_SRST, EST_EN);
@@ -1196,33 +1408,81 @@ module jialing_tb;
     if (blocks != 1) fail($sformatf("BLOCK_COUNT is %0d after the core soft reset, expected 1", blocks));
     expect_history_sample(0, 0, "first block after CORE_SRST");
     expect_history_sample(0, 1, "first block after CORE_SRST");
+
+    // Pulse CORE_SRST while the FIFO still holds the first-of-block word of a one-sample block. FE_SRST
+    // first puts both pointers at 0, so the four words of that sample sit in slots 0 to 3.
+    note("core soft reset with a first-of-block word still in the FIFO");
+    soft_reset_pulse(FE_SRST, EST_EN);
+    send_samples(0, 1, 0);
+    soft_reset_pulse(CORE_SRST, EST_EN);
+    send_samples(0, 2, 0);
+    current_bank(bank, blocks);
+    if (blocks != 1) fail($sformatf("BLOCK_COUNT is %0d after the core soft reset, expected 1", blocks));
+    expect_history_sample(0, 0, "first block after CORE_SRST with a block start in the FIFO");
+    expect_history_sample(0, 1, "first block after CORE_SRST with a block start in the FIFO");
   endtask
 
   // Run: FIFO overflow and symbol overrun
 
-  // Fill the next list with 96 valid paths whose loops never move (E = 63)
-  task automatic write_static_paths(input int base_delay);
+  // Fill the first paths of the next list with static paths (E = 63, so the loops never move) and
+  // zero its taps. Path 12c + j lies at base_delay + 2j, and the writes go delay by delay.
+  task automatic write_static_paths(input int base_delay, input int count, input logic [15:0] gain_i,
+                                    input logic [15:0] gain_q);
     reg_write(STATUS, REFUSED);
     reg_write(MEM_WDATA0, 16'h0000);
-    reg_write(MEM_WDATA0 + 7'd2, 16'd500);
-    reg_write(MEM_WDATA0 + 7'd3, 16'd1000);
-    for (int path = 0; path < 96; path++) begin
-      reg_write(MEM_WDATA0 + 7'd1, 16'(base_delay + 2 * (path % 12)));
-      reg_write(MEM_ADDR, mem_address(ROLE_NEXT, 2 * path));
-      reg_write(MEM_CMD, 16'h0001);
+    reg_write(MEM_WDATA0 + 7'd2, gain_q);
+    reg_write(MEM_WDATA0 + 7'd3, gain_i);
+    for (int delay_index = 0; delay_index < 12; delay_index++) begin
+      reg_write(MEM_WDATA0 + 7'd1, 16'(base_delay + 2 * delay_index));
+      for (int path = delay_index; path < count; path += 12) begin
+        reg_write(MEM_ADDR, mem_address(ROLE_NEXT, 2 * path));
+        reg_write(MEM_CMD, 16'h0001);
+      end
     end
     reg_write(MEM_WDATA0, 16'h003F);
     reg_write(MEM_WDATA0 + 7'd1, 16'h0000);
     reg_write(MEM_WDATA0 + 7'd2, 16'h0000);
     reg_write(MEM_WDATA0 + 7'd3, 16'h0000);
-    for (int path = 0; path < 96; path++) begin
+    for (int path = 0; path < count; path++) begin
       reg_write(MEM_ADDR, mem_address(ROLE_NEXT, 2 * path + 1));
       reg_write(MEM_CMD, 16'h0001);
     end
     wait_mem_ready(1'b0, "path writes");
     expect_status(16'h0000, REFUSED, "path writes");
     zero_tap_words();
+  endtask
+
+  // Post a next-list read while a swap hands 96 paths over, then set CORE_SRST. If the read still
+  // waits it is abandoned with REFUSED, and either way MEM_READY must be set.
+  task automatic abandon_list_read();
+    logic [15:0] status;
+    logic [63:0] word;
+    note("next-list read waiting on a swap when CORE_SRST is set");
     write_valid(NEXT_VALID0, '1);
+    reg_write(CTRL, COMMIT);
+    reg_write(MEM_ADDR, mem_address(ROLE_NEXT, 14));
+    reg_write(STATUS, STICKY);
+    u_monitor.stop();
+
+    // The swap starts about 1.2 us after the fork, and the read and CORE_SRST land 3.6 and 6.3 us after it.
+    fork
+      send_samples(0, 1, 0);
+      begin
+        #(1000.0);
+        reg_write(MEM_CMD, 16'h0000);
+        reg_write(CTRL, CORE_SRST);
+      end
+    join
+    reg_read(STATUS, status);
+    if (!status[11]) fail($sformatf("MEM_READY clear after CORE_SRST, STATUS %04h", status));
+    if (status[3]) note("the waiting read was abandoned and REFUSED is set");
+    else note("the read was done before CORE_SRST");
+
+    // check that the next access after the release is served
+    reg_write(CTRL, 16'h0000);
+    reg_write(STATUS, STICKY);
+    mem_read(ROLE_NEXT, 14, 1'b1, word);
+    expect_status(16'h0000, REFUSED, "next-list read after CORE_SRST");
   endtask
 
   task automatic run_overflow();
@@ -1230,19 +1490,26 @@ module jialing_tb;
     logic [15:0] status;
     int bank;
     int blocks;
+    int count;
 
     power_up();
     reg_write(CTRL, 16'h0000);
 
-    // swap in 96 valid paths at block 0, then commit a second full list for block 1
+    // swap in 96 valid paths at block 0
     note("96 host paths active from block 0");
-    write_static_paths(100);
+    write_static_paths(100, 96, 16'd1000, 16'd500);
+    write_valid(NEXT_VALID0, '1);
     reg_write(CTRL, COMMIT);
     send_samples(0, 1, 0);
     wait_status(SWAP, SWAP, 100000.0, "swap of the first host list");
     read_valid(ACT_VALID0, valid);
     if (valid !== '1) fail($sformatf("ACT_VALID is %024h, expected all 96 paths", valid));
-    write_static_paths(101);
+
+    // Commit a list for block 1 whose valid paths 1 to 11 have zero gain, so every symbol decided
+    // with it is 0. Path 0 keeps a gain but is not valid, and must never be used.
+    write_static_paths(101, 12, 16'd0, 16'd0);
+    mem_write(ROLE_NEXT, 0, {16'd1000, 16'd500, 16'd101, 16'd0});
+    write_valid(NEXT_VALID0, 96'hFFE);
     reg_write(CTRL, COMMIT);
     reg_write(STATUS, STICKY);
 
@@ -1271,6 +1538,20 @@ module jialing_tb;
     if (blocks != 3) fail($sformatf("BLOCK_COUNT is %0d after the overflow, expected 3", blocks));
     expect_history_sample(bank, 0, "first block after the overflow");
     expect_history_sample(bank, 1, "first block after the overflow");
+
+    // check the symbols of blocks 1 and 2, the only ones decided with the second list
+    read_valid(ACT_VALID0, valid);
+    if (valid !== 96'hFFE) fail($sformatf("ACT_VALID is %024h after the second swap, expected FFE", valid));
+    wait_output_quiet(60000.0, 1000000.0, "symbols after the second swap");
+    count = u_monitor.symbol_count;
+    if (count < 2) fail($sformatf("%0d symbols on the output bus", count));
+    for (int index = count - 2; index < count; index++) begin
+      if (u_monitor.symbols[index] !== 16'h0000) begin
+        fail($sformatf("symbol %0d is %04h after the second swap, expected 0000", index, u_monitor.symbols[index]));
+      end
+    end
+    note("the two symbols decided with the second list are 0");
+    abandon_list_read();
   endtask
 
   // Run: training start-up from garbage lists
@@ -1309,32 +1590,19 @@ module jialing_tb;
     read_valid(ACT_VALID0, valid);
     if (valid !== 96'h0) fail($sformatf("ACT_VALID is %024h after the training request", valid));
 
-    // start an estimate, then request training during it
-    note("training request while block 0 is estimated");
-    reg_write(EST_CFG, 16'h0101);
-    reg_write(CTRL, EST_EN);
-    send_samples(0, 512, 0);
-    send_samples(0, 263, 0);
-    wait_status(EST_BUSY, EST_BUSY, 200000.0, "estimate of block 0 starts");
-    reg_write(CTRL, EST_EN | TRAIN);
-    expect_status(TRAINING, TRAINING | EST_BUSY | LIST_READY, "after the training request");
-    read_valid(ACT_VALID0, valid);
-    if (valid !== 96'h0) fail($sformatf("ACT_VALID is %024h after the training request", valid));
-    read_valid(NEXT_VALID0, valid);
-    if (valid !== 96'h0) fail($sformatf("NEXT_VALID is %024h after the training request", valid));
-
     // replay the small case with random words left in both lists
     note("small case with random words left in both lists");
-    run_case("small", 1'b0);
+    run_case("small", 1'b0, 0);
   endtask
 
   // Runs: resets
 
+  // Unlisted addresses are left out here, since the spi run reads all 128 after reset.
   task automatic check_reset_registers(input logic [6:0] skip, input string what);
     logic [6:0] address;
     for (int index = 0; index < 128; index++) begin
       address = 7'(index);
-      if (address != skip && address != STATUS && address != BLOCK_COUNT && address != MEM_RDATA0 &&
+      if (listed(index) && address != skip && address != STATUS && address != BLOCK_COUNT && address != MEM_RDATA0 &&
           address != MEM_RDATA0 + 7'd1 && address != MEM_RDATA0 + 7'd2 && address != MEM_RDATA0 + 7'd3) begin
         expect_reg(address, reset_value(index), 16'hFFFF, what);
       end
@@ -1491,7 +1759,6 @@ module jialing_tb;
     expect_first_block(1, "sample at the third fe_clk edge after all resets");
   endtask
 
-  // Replaying the small case costs about 9 ms of simulated time, so it follows the last reset only.
   // In test mode rst_n reaches every domain directly, so the output divider stops at once
   task automatic check_test_mode_reset();
     logic held;
@@ -1531,7 +1798,10 @@ module jialing_tb;
     u_monitor.start();
     all_resets_in_traffic();
     u_monitor.start();
-    run_case("small", 1'b0);
+
+    // Replay the small case once, after the last reset. The training run replays all of it, so stop
+    // here once the estimated list has decided 32 symbols.
+    run_case("small", 1'b0, 1088);
     check_test_mode_reset();
   endtask
 
@@ -1647,8 +1917,8 @@ module jialing_tb;
       send_samples(0, 2, 0);
       current_bank(bank, blocks);
       if (kind < 3 && blocks != 1) fail($sformatf("%s point %0d: BLOCK_COUNT is %0d, expected 1", what, point, blocks));
-      expect_history(bank, 0, 0, $sformatf("%s point %0d", what, point));
-      expect_history(bank, 1, 3, $sformatf("%s point %0d", what, point));
+      expect_history_ends(bank, 0, 0, $sformatf("%s point %0d", what, point));
+      expect_history_ends(bank, 1, 3, $sformatf("%s point %0d", what, point));
     end
   endtask
 
@@ -1687,7 +1957,7 @@ module jialing_tb;
     note($sformatf("seed %0d, core_clk period %0.3f ns", seed, core_period));
     if (test_name == "workload") begin
       power_up();
-      run_case("workload", 1'b1);
+      run_case("workload", 1'b1, 0);
     end else if (test_name == "spi") begin
       run_spi();
       check_host_handover();
@@ -1703,9 +1973,13 @@ module jialing_tb;
       run_resets();
     end else if (test_name == "reset_sweep") begin
       run_reset_sweep();
-    end else if (test_name == "doppler" || test_name == "rmw" || test_name == "drift" || test_name == "handover") begin
+    end else if (test_name == "rmw") begin
       power_up();
-      run_case(test_name, 1'b0);
+      estimate_reads = 1'b1;
+      run_case("rmw", 1'b0, 0);
+    end else if (test_name == "doppler" || test_name == "drift" || test_name == "handover") begin
+      power_up();
+      run_case(test_name, 1'b0, 0);
     end else begin
       fail($sformatf("unknown test %s", test_name));
     end

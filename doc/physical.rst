@@ -1,0 +1,144 @@
+Scan, clock tree and routing
+============================
+
+After placement the flow stitches the scan chains, builds the clock tree,
+routes and fills the chip in stages of its own. Each stage reads the database
+of the one before and writes its own, so you can restart the flow from any of
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Database
+   * - Scan stitching
+     - ``flow/scan.tcl``
+     - ``7_scan.odb`` and ``7_scan.v``
+   * - Clock tree, setup and hold repair
+     - ``flow/cts.tcl``
+     - ``8_cts.odb``
+   * - Global routing, antenna and timing repair
+     - ``flow/groute.tcl``
+     - ``9_groute.odb``
+   * - Detailed routing, antenna repair
+     - ``flow/route.tcl``
+     - ``10_route.odb``
+   * - Timing ECO on extracted parasitics
+     - ``flow/eco.tcl``
+     - ``11_eco.odb``
+   * - Filler cells and final views
+     - ``flow/final.tcl``
+     - ``final.odb``, ``final.def`` and ``final.v``
+
+Scan chains
+-----------
+
+The floorplan stage swaps every flop for ``sg13g2_sdfrbpq_1`` and loops each
+scan input from the flop's own output. The scan stage then stitches four chains
+from ``scan_in[3:0]`` to ``scan_out[3:0]`` and balances them to within one
+flop. The flops of each clock branch are ordered along a serpentine of 40 um
+bands. Chain 0 starts with the front-end flops and chain 1 with the SPI flops,
+so each muxed branch meets only ``core_clk`` flops. A lockup latch
+(``sg13g2_dllrq_1``, clocked by the launching branch and with its reset tied
+off) sits at each of those two hops.
+
+A synchronizer's first stage is always followed in its chain by its own
+second stage. The first stage then drives nothing but the second, and no
+chain ends on it. The stage writes the chains, flop by flop, to
+``build/flow/reports/scan_chains.txt``.
+
+Clock tree
+----------
+
+The tree builder makes the ``core_clk`` tree from the pad's output with
+clusters of at most 8 sinks, because the kit's fanout limit of 8 also binds
+clock buffers. Three kinds of sink are taken off the tree before it is built
+and hung on early taps afterwards:
+
+* the ten SRAM clock pins, about 1.0 ns ahead of the mean flop arrival, since
+  the macro samples its inputs about 1.0 ns after ``A_CLK`` at the slow
+  corner,
+* the test inputs of the two clock muxes, so that in shift mode the
+  front-end and SPI flops end with the core flops,
+* the three clock gates, whose branches would otherwise end a gate and a
+  small tree after the free flops.
+
+Each early branch has a driver at its tap and a buffer at the middle of its
+sinks. The stage measures the branch from the tree's root first and then picks
+the tap whose arrival brings the branch nearest its target. A strong buffer
+takes each clock gate's output, because the gate cell is too weak for the
+wire to its branch.
+
+Clock and hold reports
+----------------------
+
+``make clock-report`` measures the clock tree of ``build/flow/final.odb``, or
+of the database that you give as ``CLOCK_ODB``, in both modes at the slow and
+fast corners. Each mode and corner is timed in its own OpenROAD session,
+because OpenSTA mixes slow and fast latencies when both corners are loaded.
+Clocks are propagated and the OCV derate is removed, so an arrival is the
+nominal delay from the clock port, pad included.
+
+Every flop, latch and SRAM clock pin is a sink. An SRAM counts at its
+``A_CLK`` arrival plus the sampling delay of the macro, which is taken from
+the SRAM Liberty as the midpoint between the ``A_DIN`` setup and hold limits
+at the pin's clock slew. It is about 1.0 ns at the slow corner and 0.36 ns at
+the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, per mode and corner
+     - Limit
+   * - ``core_clk`` skew, latest minus earliest sink as counted
+     - 0.6 ns
+   * - ``core_clk`` insertion, latest clock pin arrival
+     - 3.5 ns
+   * - clock buffers ahead of every sink, which traces back to its clock port
+     - none missing
+   * - slew at every pin of the tree, where the SDC limits the clock path
+     - the SDC's limit
+
+In ``func`` the ``fe_clk`` and ``spi_sck`` trees are listed on lines of their
+own without a limit. In ``shift`` they hang on ``core_clk`` through the clock
+muxes and count in its skew. The SRAM lines give each macro's offset from the
+mean flop arrival, which should stay near -1.0 ns at the slow corner. Neither
+mode's SDC limits the clock-path slew, so the report says that the slew check
+was not run.
+
+Parasitics are read from ``CLOCK_SPEF`` if you set it, with ``%c`` standing
+for the corner. Otherwise they are extracted when the database is routed,
+estimated from the global routing when it holds routes and from the placement
+when it holds neither. The report names the source it used.
+
+The report (``build/flow/reports/clock_report.txt``) ends with ``CLOCK REPORT
+PASS`` or ``CLOCK REPORT FAIL``, and make stops on a failure. Every sink of
+every session is listed in ``clock_sinks.tsv`` beside it.
+
+``make hold-share`` divides the area of the hold buffers in the final database
+by the standard-cell area and ends with ``HOLD SHARE PASS`` below 8%. A hold
+buffer is a cell listed in ``build/flow/reports/hold_buffers.txt``, to which
+every stage that repairs hold adds its new cells, or a cell named
+``hold<n>``, the name that ``repair_timing -hold`` gives each buffer that it
+inserts. The standard-cell area contains logic, flops, latches, clock buffers,
+gates and muxes, repair and hold buffers and tie cells, but no macros, pads,
+fillers, decaps, taps or antenna diodes. The check also fails when neither the
+list nor a name finds any hold buffer.
+
+The constraint sets in ``tests/cases/clock_slew_limit``,
+``tests/cases/clock_late_branch`` and ``tests/cases/clock_source_latency``
+each make one check of the clock report fail. Give one as
+``CLOCK_SDC=tests/cases/<case>/jialing_chip.%m.sdc``.
+
+Routing
+-------
+
+Signals are routed on Metal2 to Metal5, and the supplies use TopMetal1 and
+TopMetal2. Global routing derates every signal layer by 10% and must end
+without overflow, because detailed routing never clears what global routing
+leaves over capacity. Antennas are repaired after global routing and again on
+the detailed wires. The timing ECO extracts parasitics from the routed wires
+and repairs only when setup or hold still fails. Filler cells close the rows
+last. No decap cell is used, because the kit's decap cells break a Metal1
+spacing rule.
