@@ -111,6 +111,42 @@ bench:
 early: $(PLACED_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
+# Hand-off views
+GDS_DIR := $(FLOW_DIR)/gds
+VIEWS_DIR := $(FLOW_DIR)/views
+VIEW_NAMES := $(DESIGN_NAME).lef $(DESIGN_NAME).spef $(DESIGN_NAME).pads.txt \
+              $(foreach corner,$(CORNERS),$(DESIGN_NAME)_$(corner).lib) $(DESIGN_NAME).func.sdc $(DESIGN_NAME).shift.sdc
+
+$(GDS_DIR)/merged.gds: $(FLOW_DIR)/final.odb flow/gds.py flow/config.mk | $(LOG_DIR)
+	klayout -zz -r flow/gds.py 2>&1 | tee $(LOG_DIR)/gds_merge.log
+
+$(FLOW_DIR)/final.gds: $(GDS_DIR)/merged.gds flow/fill.py | $(LOG_DIR) $(REPORT_DIR)
+	klayout -zz -r flow/fill.py 2>&1 | tee $(LOG_DIR)/gds_fill.log
+
+$(REPORT_DIR)/density.rpt: $(FLOW_DIR)/final.gds flow/gds_density.py | $(LOG_DIR)
+	klayout -zz -r flow/gds_density.py 2>&1 | tee $(LOG_DIR)/gds_density.log
+
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(FLOW_DIR)/final.odb flow/views_abstract.tcl | $(LOG_DIR)
+	$(OPENROAD) flow/views_abstract.tcl 2>&1 | tee $(LOG_DIR)/views_abstract.log
+
+$(VIEWS_DIR)/$(DESIGN_NAME).spef: $(FLOW_DIR)/final.odb flow/views_spef.tcl | $(LOG_DIR)
+	$(OPENROAD) flow/views_spef.tcl 2>&1 | tee $(LOG_DIR)/views_spef.log
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME).spef flow/views_timing.tcl $(STAGE_DEPS) | $(LOG_DIR)
+	VIEWS_CORNER=$* $(OPENROAD) flow/views_timing.tcl 2>&1 | tee $(LOG_DIR)/views_timing_$*.log
+
+$(VIEWS_DIR)/$(DESIGN_NAME).%.sdc: $(FLOW_DIR)/final.odb constraints/$(DESIGN_NAME).%.sdc flow/views_sdc.tcl | $(LOG_DIR)
+	VIEWS_MODE=$* $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(LOG_DIR)/views_sdc_$*.log
+
+$(VIEWS_DIR)/$(DESIGN_NAME).pads.txt: $(FLOW_DIR)/final.odb scripts/pad_list.tcl | $(LOG_DIR)
+	$(OPENROAD) scripts/pad_list.tcl 2>&1 | tee $(LOG_DIR)/pad_list.log
+
+gds: $(FLOW_DIR)/final.gds
+gds-density: $(REPORT_DIR)/density.rpt
+views: gds $(addprefix $(VIEWS_DIR)/,$(VIEW_NAMES))
+
+.PHONY: gds gds-density views
+
 # Own checks of the finished chip
 FINAL_ODB := $(FLOW_DIR)/final.odb
 
@@ -135,6 +171,13 @@ reset-x:
 # Skipping the reset must fail
 reset-x-noreset:
 	! $(MAKE) -C sim/reset_x noreset
+
+# Build everything from the RTL to GDS and judge it
+signoff: views gds-density
+	-signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+
+.PHONY: signoff
 
 # Run every CI step, whatever the one before gave, and count them
 CI_STEPS := bench ci-flow check-floorplan early reset-x reset-x-noreset

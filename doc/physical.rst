@@ -142,3 +142,53 @@ the detailed wires. The timing ECO extracts parasitics from the routed wires
 and repairs only when setup or hold still fails. Filler cells close the rows
 last. No decap cell is used, because the kit's decap cells break a Metal1
 spacing rule.
+
+Hand-off views
+--------------
+
+``make views`` builds the GDS and every view of the chip from
+``build/flow/final.odb`` and its DEF, and writes them to ``build/flow/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``build/flow/final.gds``
+     - the layout with seal ring and fill, top cell ``jialing_chip``
+   * - ``jialing_chip.lef``
+     - abstract with the bond pad terminals on TopMetal2, every layer blocked
+   * - ``jialing_chip.v``, ``jialing_chip.pg.v``
+     - netlist without fill cells and bond pads, and netlist with supplies for LVS
+   * - ``jialing_chip.spef``
+     - parasitics from the PDK's OpenRCX rules, which hold one process model, so
+       the file serves both corners
+   * - ``jialing_chip_slow.lib``, ``jialing_chip_fast.lib``
+     - timing model of the functional mode at each corner
+   * - ``jialing_chip.func.sdc``, ``jialing_chip.shift.sdc``
+     - constraints of each mode, written against the final netlist
+   * - ``jialing_chip.pads.txt``
+     - every pad with its side, position, cell, signal and the centres of the
+       pad cell and its bond pad
+
+The GDS is streamed from the DEF by ``flow/gds.py``, with the standard cells,
+pads and memories taken from the PDK's libraries and the bond pad from the
+OpenROAD platform. The merge fails when a master has no layout, when an
+instance is not at its DEF place or when a via of the routing has no layout.
+Note that KLayout looks for a technology file's LEF files from the DEF's
+folder, so the script writes its own copy with absolute paths to
+``build/flow/gds/klayout.lyt``. The seal ring is drawn by the PDK's
+``sealring.py`` for the die in the DEF, in the 70 um that the pad ring leaves.
+
+``flow/fill.py`` fills in tiles of 200 um. Metal fill brings each tile towards
+50% on Metal1 and Metal2 and 40% on Metal3 to Metal5, where there is room,
+because the pad cells already carry much of the upper metals. TopMetal fill
+uses 8 um squares, and
+Activ and GatPoly fill stand in separate 20 um squares outside every cell.
+No fill enters a pad cell or a bond pad, and none below Metal5 enters a
+memory. ``make gds-density`` runs the PDK's density deck on the final GDS,
+writes the density of each layer to ``build/flow/reports/density.rpt`` and
+fails on any marker.
+
+Each timing model is written in an OpenROAD session of its own, because with
+both corners loaded the fast model takes the slow corner's delays.

@@ -23,7 +23,7 @@ proc pad_net {block pad pin} {
 set branch_of_net [dict create u_core/fe_clk_int fe u_core/spi_clk_int spi]
 set flops {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
         continue
     }
     set clock [[$inst findITerm CLK] getNet]
