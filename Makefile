@@ -148,7 +148,14 @@ views: gds $(addprefix $(VIEWS_DIR)/,$(VIEW_NAMES))
 .PHONY: gds gds-density views
 
 # Own checks of the finished chip
-FINAL_ODB := $(FLOW_DIR)/final.odb
+CHECK_STAGE ?= final
+FINAL_ODB := $(FLOW_DIR)/$(CHECK_STAGE).odb
+CHECK_NETLIST := $(FLOW_DIR)/$(CHECK_STAGE).v
+
+# Write a netlist for a stage that has none
+$(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb ;
+$(FLOW_DIR)/8_cts.v $(FLOW_DIR)/9_groute.v $(FLOW_DIR)/10_route.v $(FLOW_DIR)/11_eco.v: $(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb
+	NETLIST_ODB=$< NETLIST_V=$@ $(OPENROAD) flow/write_netlist.tcl
 
 clock-report: $(FINAL_ODB) | $(LOG_DIR) $(REPORT_DIR)
 	CLOCK_ODB=$(FINAL_ODB) openroad -exit -no_init -no_splash -threads 1 scripts/clock_report.tcl 2>&1 | \
@@ -158,12 +165,12 @@ hold-share: $(FINAL_ODB) | $(LOG_DIR) $(REPORT_DIR)
 	HOLD_ODB=$(FINAL_ODB) openroad -exit -no_init -no_splash -threads 1 scripts/hold_share.tcl 2>&1 | \
 	    tee $(LOG_DIR)/hold_share.log
 
-scan-shift: $(FINAL_ODB)
-	$(MAKE) -C sim/scan_shift run NETLIST=build/flow/final.v
+scan-shift: $(FINAL_ODB) $(CHECK_NETLIST)
+	$(MAKE) -C sim/scan_shift run NETLIST=$(CHECK_NETLIST)
 
 # The broken chain must fail
-scan-shift-broken: $(FINAL_ODB)
-	! $(MAKE) -C sim/scan_shift broken NETLIST=build/flow/final.v
+scan-shift-broken: $(FINAL_ODB) $(CHECK_NETLIST)
+	! $(MAKE) -C sim/scan_shift broken NETLIST=$(CHECK_NETLIST)
 
 reset-x:
 	$(MAKE) -C sim/reset_x run

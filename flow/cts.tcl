@@ -56,7 +56,7 @@ proc pin_name {iterm} {
 proc flop_clock_pins {block pattern {others {}}} {
     set pins {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
             continue
         }
         set net [string map {\\ {}} [[[$inst findITerm CLK] getNet] getName]]
@@ -89,7 +89,9 @@ puts [format "Core flops: mean %.3f ns, %.3f to %.3f ns" $flop_mean $flop_low $f
 # Each net of the core_clk tree is a tap, at the arrival of its driver. Only
 # the tree builder's own buffers count, so no branch taps itself.
 proc tree_taps {block root_net} {
-    set taps [list [list $root_net [get_property [get_pins u_pad_core_clk/p2c] arrival_max_rise] [[$block findInst u_pad_core_clk] getLocation]]]
+    set driver [[$root_net getFirstOutput] getInst]
+    set root_pin [get_pins [pin_name [$root_net getFirstOutput]]]
+    set taps [list [list $root_net [get_property $root_pin arrival_max_rise] [$driver getLocation]]]
     set queue [list $root_net]
     while {[llength $queue] > 0} {
         set net [lindex $queue 0]
@@ -143,9 +145,10 @@ proc hang_branch {block name tap_net tap_location groups} {
 }
 
 # Choose the tap that brings a branch nearest its target
-# The branch is first measured from the root, which gives its own delay.
+# The branch is first measured from the root, which gives its own delay. Its
+# long wires are buffered once the tap is chosen.
 proc place_branch {block name root_net groups target measure} {
-    set driver [hang_branch $block $name $root_net [[$block findInst u_pad_core_clk] getLocation] $groups]
+    set driver [hang_branch $block $name $root_net [[[$root_net getFirstOutput] getInst] getLocation] $groups]
     estimate_parasitics -placement
     set taps [tree_taps $block $root_net]
     set tap [lindex $taps 0]
@@ -164,6 +167,8 @@ proc place_branch {block name root_net groups target measure} {
         $driver setLocation {*}$location
         estimate_parasitics -placement
     }
+    repair_clock_nets
+    estimate_parasitics -placement
     puts [format "%s: branch %.3f ns, tap %s at %.3f ns, arrival %.3f ns against %.3f ns" \
         $name $branch_delay [$net getName] $arrival [{*}$measure] $target]
 }
@@ -207,12 +212,13 @@ unset_case_analysis [get_ports test_mode]
 
 # Buffer each gate's output at its branch
 # The weak gate cell cannot drive the wire to its branch's first buffers, so
-# the gate moves there and a strong buffer takes its output.
+# the gate moves to the root of its register tree and a strong buffer takes
+# its output.
 foreach net $gated_nets {
     set gated [$block findNet $net]
     set gate [[$gated getFirstOutput] getInst]
     foreach iterm [$gated getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {[$iterm isInputSignal] && [string match clkbuf_regs_* [[$iterm getInst] getName]]} {
             $gate setLocation {*}[[$iterm getInst] getLocation]
         }
     }
@@ -229,13 +235,27 @@ foreach net $gated_nets {
 
 # Move the clock gates up the tree
 # A gated branch hangs below a leaf of the tree and would end about a gate and
-# a small tree after the free flops, so each gate takes an earlier tap.
+# a small tree after the free flops, so each gate takes an earlier tap. A gate
+# that sits behind another gate keeps to that gate's tree, so that it still
+# stops with it.
+proc clock_parent {block iterm root_net gated_nets} {
+    set net [$iterm getNet]
+    while {$net ne $root_net && [$net getName] ni $gated_nets} {
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            error "clock of [[$iterm getInst] getName] comes through [$driver getName]"
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
 foreach net $gated_nets {
     set gate [[[$block findNet [file tail $net]_gate] getFirstOutput] getInst]
     set clock_pin [$gate findITerm CLK]
+    set parent [clock_parent $block $clock_pin $root_net $gated_nets]
     $clock_pin disconnect
     set ::branch_pins [flop_clock_pins $block *${net}*]
-    place_branch $block [file tail $net]_tap $root_net [list [list $clock_pin]] $flop_mean branch_arrival
+    place_branch $block [file tail $net]_tap $parent [list [list $clock_pin]] $flop_mean branch_arrival
 }
 
 # Remove tree buffers left without loads

@@ -3,9 +3,13 @@
 include = "signoff/jialing_chip.limits.toml"
 design = "design.json"
 
+# The layout database under judgement, final unless -D layout=STAGE names another
+[vars]
+layout = "final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
+odb = "build/flow/$layout.odb"
 gds = "build/flow/final.gds"
 
 # Corners, each with the pad Liberty beside the cells
@@ -82,8 +86,8 @@ reason = "the soft reset bits enter the front-end reset synchronizers at their a
 # Front-end FIFO
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_fe_fifo*wr_gray*", "*u_fe_fifo*rd_gray*"]
-reason = "Gray-coded FIFO pointers, one sync_2ff for each bit"
+from = ["*u_fe_fifo*wr_gray*", "*u_fe_fifo*rd_gray*", "u_core.u_fe_fifo.wr_binary[3]", "u_core.u_fe_fifo.rd_binary[3]"]
+reason = "Gray-coded FIFO pointers, one sync_2ff for each bit; synthesis merges each pointer's top Gray bit with the equal top bit of its binary count"
 
 [[crossing]]
 scheme = "qualified"
