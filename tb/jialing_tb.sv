@@ -152,8 +152,9 @@ module jialing_tb;
   end
 
   // Pins that must stay quiet in functional mode
+  // In test mode scan_out shows the last flop of each chain, so it is judged only with test_mode low.
   always @(scan_out) begin
-    if (checks_on && scan_out !== 4'h0) fail($sformatf("scan_out is %b with test_mode low", scan_out));
+    if (checks_on && test_mode === 1'b0 && scan_out !== 4'h0) fail($sformatf("scan_out is %b with test_mode low", scan_out));
   end
 
   always @(irq) begin
