@@ -254,19 +254,14 @@ output and each scan enable joins ``scan_en``.
 
 The spine is the only way from the band to the pin channels and the strip
 above the stacks, and it has about 1,500 upright tracks on Metal2 and Metal4.
-Left free, the placer spread the estimator and the front end over the spine,
-the strip and the band. About 2,800 nets then crossed the spine just above the
-band, and global routing after the clock tree ended with 136,827 overflow,
-much of it in detours over the pad ring. Global placement therefore keeps
-``mp_est`` and ``hist_ctrl`` in a region of the spine, the pin channels and
-the strip, and the tracker, the path list control, the front end, the
-registers, SPI and the output bus in a region of the band. Other cells may go
-anywhere. About 640 nets then cross the spine. The regions are removed after
-global placement, because cells that later stages add belong to neither, and
-the placer is then not timing driven, since its rebuffering crashes in
-regions.
+About 2,800 nets cross it just above the band, and global routing after the
+clock tree ends with over 100,000 overflow (run 04). Placement regions that
+kept the estimator and the history control in the spine cut the crossing nets
+to about 640, but the spine region then became too dense for its own wiring,
+and the overflow rose, so they are not used. The floorplan must change to
+give the chip more upright routing.
 
-Placement runs routability-driven global placement at a
+Placement runs timing-driven and routability-driven global placement at a
 target density of 0.60, then ``repair_design``, legalization,
 ``repair_timing`` for setup and a second legalization. The timing repair
 follows the first legalization on purpose. Before it, the repaired cells were

@@ -93,3 +93,33 @@ committed.
      - 
      - 
      - 
+   * - :doc:`04_first_full_pass`
+     - db9c29f
+     - global route after the clock tree, placement by region (dropped)
+     - -0.747
+     - -24.748
+     - 0.051
+     - 194,998 (10 iterations)
+     - not run
+     - 
+     - 
+   * - :doc:`04_first_full_pass`
+     - 3dfe46a + flow
+     - global route after the first clock tree, placement free
+     - 
+     - 
+     - 
+     - 136,827 (10 iterations)
+     - not run
+     - 
+     - 
+   * - :doc:`04_first_full_pass`
+     - FIGURE_COMMIT
+     - clock tree, placement free; sign-off logic and layout checks pass
+     - -0.117
+     - -0.117
+     - 0.050
+     - not rerun
+     - not run
+     - 
+     - 

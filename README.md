@@ -12,58 +12,80 @@ holds ten single-port SRAMs.
 
 ![Placed layout](doc/images/layout_place.png)
 
-The picture shows the placed design of run `02`: pad ring, the two columns of
-five SRAMs, and 78,326 placed cells in the spine, the pin channels and the
-logic band (commit c58520d).
+The picture shows the placed design of run `04` before scan stitching: pad
+ring, the two columns of five SRAMs, and 78,322 placed cells in the spine, the
+pin channels, the strip above the stacks and the logic band.
 
 ## Status
 
-Every figure below comes from CI on a clean clone of commit c58520d: the
-bench and mutants, synthesis and the flow through placement, and the early
-sign-off.
+The design is **not signed off**, and it does not route yet. The flow runs
+from the RTL through scan stitching and the clock tree, and the logic and
+layout checks of the sign-off command that need no routing pass on the
+clock-tree database. Global routing ends with over 100,000 overflow, because
+every net between the logic band and the SRAM pin channels must pass the
+420 um spine between the two SRAM columns (run `04`). The floorplan must give
+the chip more upright routing before detailed routing, GDS and the full
+sign-off can run. RTL freeze is not declared, since the fix may also call for
+less logic in the stacks' rows.
 
-The design is **not signed off**. RTL, testbench, reference model,
-constraints and the flow through placement are in place. Clock tree,
-routing, GDS and the full sign-off run have not been run yet, so most sign-off
-checks stand open in `signoff/pending`.
+Figures of the bench, coverage, mutants, the flow through placement and the
+early sign-off come from CI on a clean clone of FIGURE_COMMIT. Figures of the
+clock tree, global routing and the sign-off checks on the clock-tree database
+come from run `04` on the commit named in its row.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | placed WNS -0.034 ns, TNS -0.073 ns, ideal clocks | `02`, c58520d |
-| Placed timing bar of the first milestone | WNS no worse than -0.42 ns | -0.034 ns | `02`, c58520d |
-| Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) | `03`, c58520d |
-| Cells | about 31,000 (estimate); 93,000 at most at synthesis | 63,440 at `LANES` = 4 (without synthesis buffers) | `01`, c58520d |
-| Core utilization at the floorplan | 54% | 54.0% | `02`, c58520d |
-| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass, 51 s (46 s on a quieter machine) | `03`, c58520d |
-| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 16 of 20 | `03`, c58520d |
-| Setup and hold, both modes, both corners | no negative slack | not run (no clock tree yet) | |
-| Core-clock skew, insertion | 0.6 ns, 3.5 ns | not run | |
-| Hold buffers | under 8% of cell area | not run | |
-| Static IR drop | 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | placed WNS -0.002 ns (ideal clocks); after the tree -0.117 ns, estimated parasitics | `04`, FIGURE_COMMIT |
+| Hold, both modes | no negative slack | +0.050 ns after the tree, estimated parasitics | `04`, FIGURE_COMMIT |
+| Core-clock skew | 0.6 ns | 1.205 ns (func) and 1.325 ns (shift) at the slow corner, clock report fails | `04`, FIGURE_COMMIT |
+| Core-clock insertion | 3.5 ns | 3.368 ns at the slow corner | `04`, FIGURE_COMMIT |
+| Hold buffers | under 8% of cell area | 0.49% (357 cells) | `04`, FIGURE_COMMIT |
+| Scan | 4 chains, balanced within one flop | 1,982, 1,982, 1,982, 1,981 flops, 2 lockup latches; shift simulation passes | `04`, FIGURE_COMMIT |
+| Routing | no overflow, no DRC | global route 136,827 overflow after 10 iterations; detailed routing not run | `04`, db9c29f |
+| Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) | CI, FIGURE_COMMIT |
+| Cells | 93,000 at most at synthesis | 63,440 at `LANES` = 4 (without synthesis buffers) | `01`, c58520d |
+| Core utilization at the floorplan | 54% | 54.0% | CI, FIGURE_COMMIT |
+| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass, 49.6 s | CI, FIGURE_COMMIT |
+| Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches | CI, FIGURE_COMMIT |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | CI, FIGURE_COMMIT |
+| Four-state reset simulation | no control signal unknown after reset | 300 signals known | CI, FIGURE_COMMIT |
+| Static IR drop, DRC, LVS, antennas, power | clean, 3% drop | not run (no routed chip) | |
 
-Closed: the specification and interface, the design review with both rounds
-of findings, the reference model and its cases, the RTL of every unit, the
-testbench, constraints by mode, the flow through placement and the CI
-checks. Open: everything after placement (scan stitching, clock tree,
-routing, ECO, fill, seal ring, GDS, hand-off views, `make signoff`), coverage,
-four surviving mutants over all modules and four in control logic, and a
-testbench that runs 6 to 11 s over its 40 s aim.
+Sign-off checks on the clock-tree database (`-D layout=8_cts`): size,
+structure, placement, macros, grid, equivalence, RTL match, crossings and
+gate-level simulation of all runs pass. The timing checks need extracted
+parasitics and did not run.
+
+Closed: the specification and interface, the design review, the reference
+model, the RTL of every unit, the testbench with coverage and mutants in CI,
+constraints by mode, the flow through the clock tree, scan stitching with its
+shift simulation, the four-state reset simulation, the clock report and the
+hold-buffer share, and the GDS, fill and view scripts (run only on unrouted
+copies). Open: a floorplan that routes, the clock skew (1.2 to 1.3 ns against
+0.6 ns), detailed routing, the ECO, GDS of the routed chip, the full sign-off
+run, RTL freeze and its outline, and a testbench that runs about 10 s over
+its 40 s aim. `signoff/pending` lists every sign-off check that is still open.
 
 ## Use
 
-The test command is `make ci`. It runs the testbench and mutants through the
-sign-off command, the flow through global placement with its own checks, the
-floorplan check and the early sign-off on the placed database, and ends with
+The test command is `make ci`. It runs the testbench, coverage and mutants
+through the sign-off command, the flow through global placement with its own
+checks, the floorplan check, the early sign-off on the placed database and the
+four-state reset simulation with its failing bad input, and ends with
 `N passed, N failed`. CI runs it through `.ci/run`.
 
 | Command | What it does |
 |---|---|
 | `make ci` | every CI step |
-| `make bench` | `signoff run signoff/jialing_chip.toml --only lock,design,bench,mutants` |
+| `make bench` | `signoff run signoff/jialing_chip.toml --only lock,design,bench,mutants,coverage` |
 | `make synth` | ORFS synthesis, cells per unit in `build/flow/reports/synth_cells.rst` |
 | `make place` | floorplan, pad ring, macros, power grid, global and detailed placement, layout picture |
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
+| `make cts` | scan stitching and the clock tree, `build/flow/8_cts.odb` |
+| `make final`, `make views` | routing, ECO, fill cells, then GDS with seal ring and fill, and the hand-off views |
+| `make signoff` | everything to GDS, the full sign-off run and the own checks |
+| `make clock-report hold-share scan-shift CHECK_STAGE=8_cts` | the own checks on a stage's database (default `final`) |
+| `make reset-x` | the four-state reset simulation |
 | `make early` | `signoff run --early` on the placed database |
 | `python3 model/gen_cases.py` | regenerate the model cases in `tests/cases/` |
 
@@ -75,7 +97,7 @@ checkout (for example under `/var/cache`) before you build.
 The project needs the installed `signoff` command, which is its sign-off:
 only a SIGNOFF PASS from it is a signed-off design. It also uses
 OpenROAD-flow-scripts (`$FLOW_HOME`) for synthesis, OpenROAD, Yosys with
-`read_slang`, Verilator 5, KLayout, Python 3 with NumPy, and the IHP SG13G2
+`read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2
 PDK in `$PDK_ROOT/ihp-sg13g2`. `.ci/run` installs `make`, `python3`, `rsync`
 and NumPy where they are missing.
 
@@ -90,4 +112,5 @@ and NumPy where they are missing.
 | `doc/model.rst` | the reference model and its cases |
 | `doc/constraints.rst` | clocks, port budgets and every timing exception |
 | `doc/floorplan.rst` | die, core, pad ring, macro columns and power grid |
+| `doc/physical.rst` | scan chains, clock tree, routing stages, clock and hold reports, GDS and views |
 | `runs/index.rst` | every run that decided something, with its record |
