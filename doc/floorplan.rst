@@ -254,12 +254,11 @@ output and each scan enable joins ``scan_en``.
 
 The spine is the only way from the band to the pin channels and the strip
 above the stacks, and it has about 1,500 upright tracks on Metal2 and Metal4.
-About 2,800 nets cross it just above the band, and global routing after the
-clock tree ends with over 100,000 overflow (run 04). Placement regions that
-kept the estimator and the history control in the spine cut the crossing nets
-to about 640, but the spine region then became too dense for its own wiring,
-and the overflow rose, so they are not used. The floorplan must change to
-give the chip more upright routing.
+About 2,800 nets cross it just above the band. With the scan chains stitched
+in band order the placed design routes globally without overflow (run 04).
+Placement regions that kept the estimator and the history control in the
+spine cut the crossing nets to about 640, but the spine region then became
+too dense for its own wiring and the overflow rose, so they are not used.
 
 Placement runs timing-driven and routability-driven global placement at a
 target density of 0.60, then ``repair_design``, legalization,

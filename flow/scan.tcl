@@ -68,7 +68,7 @@ proc serpentine {insts band} {
         lappend keyed [list $row $along $inst]
     }
     set ordered {}
-    foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
         lappend ordered [lindex $item 2]
     }
     return $ordered

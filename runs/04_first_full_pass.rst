@@ -4,8 +4,10 @@ First full pass: scan, clock tree and global routing
 The placed chip of run 02 went through the new scan, clock tree and global
 routing stages. Scan and the clock tree worked, and the logic and layout
 checks of the sign-off command pass on the clock-tree database. Global
-routing does not converge, so no detailed routing, GDS or full sign-off run
-was made, and the floorplan must change before the chip can route.
+routing first overflowed by more than 100,000, mostly because of a fault in
+the scan stage's chain order. With that fixed it ends without overflow, but
+too late in the session for detailed routing, so no routed GDS or full
+sign-off run was made.
 
 Scan chains
 -----------
@@ -47,7 +49,7 @@ buffered.
      - 0.926 ns
      - 0.6 ns
    * - Skew, shift
-     - 1.325 ns
+     - 1.322 ns
      - 0.926 ns
      - 0.6 ns
    * - Insertion
@@ -63,12 +65,13 @@ The skew misses its limit. The free flops spread from 2.16 to about 2.9 ns,
 and the three gated branches end 0.3 to 1.2 ns after them (the decided-symbol
 buffer's, behind the tracker's gate, is the latest). The west SRAMs are
 clocked about 0.35 ns earlier than the east ones. In shift mode the
-front-end flops add to the spread. The hold-buffer share is 0.49% (357 cells,
-5,859 um2 of 1,199,449 um2).
+front-end flops add to the spread. The hold-buffer share is 0.31% (224 cells,
+3,687 um2 of 1,186,050 um2).
 
-After the tree, repair left setup at -0.117 ns (TNS -0.117 ns) on a path
-inside ``plist_ctrl``, and hold met (+0.050 ns), both with parasitics
-estimated from the placement. With the placement regions described below,
+After the tree, repair left setup at -0.027 ns and hold met (+0.050 ns),
+both with parasitics estimated from the placement. The global routing stage
+then ended with no congested edge, setup -0.124 ns (TNS -0.180 ns) and hold
+-0.002 ns on global-route parasitics. With the placement regions described below,
 setup was -0.747 ns, mostly recovery paths from the soft reset bit
 ``core_srst`` through the reset synchronizers' test bypass. The flow's
 constraints leave ``test_mode`` free and so time that bypass at the
@@ -87,9 +90,9 @@ just above the band.
 Keeping ``mp_est`` and ``hist_ctrl`` in the spine, the channels and the strip,
 and the rest of the core logic in the band, cut the crossing nets to 638. But
 the spine region was then too dense for its own wiring, the wire length grew
-by a third and the overflow rose, so the regions were dropped again. Either
-way global routing overflows everywhere in the stacks' rows, partly in
-detours over the pad ring.
+by a third and the overflow rose, so the regions were dropped again. Both
+routes below still carried the faulty scan order, and overflowed everywhere
+in the stacks' rows, partly in detours over the pad ring.
 
 .. list-table::
    :header-rows: 1
@@ -111,12 +114,54 @@ detours over the pad ring.
      - 17.7 m
 
 Both routes ran on the first clock tree, whose changes since then touch
-only clock nets. Global routing with 50 congestion iterations ran for more than 30 minutes
-without ending and was stopped. The spine cannot carry this traffic, and the
-spine region is too dense for its own wiring once the estimator stands in
-it. The floorplan therefore needs wider upright corridors, for example one
-central column of macros with a corridor on each side, or less logic in the
-stacks' rows.
+only clock nets. The scan stage caused most of this overflow. Its serpentine sorted the flops
+by their position along a band first and by band second, so each chain ran
+across the whole core in x and jumped between bands at every step. The scan
+nets then measured 4.49 m instead of about 1.0 m, mostly on Metal2 and
+Metal4, and global routing went from 15,055 overflow after placement to over
+100,000 after the clock tree. The stage now sorts by band first.
+
+Global routing with 50 congestion iterations ran for more than 30 minutes
+without ending and was stopped. With the placement regions and before scan stitching, a global route of the
+placed design ended with 15,055 overflow (Metal2 2,563, Metal3 3,536, Metal4
+7,622, Metal5 1,334) and 8.35 m of wire. Free placement gave 240 overflow
+after 5 iterations in run 02. With the scan
+fault fixed and free placement, a global route of the scan-stitched
+database ends with no overflow at all, 5.69 m of wire and 22.7% of Metal2
+and 7.1% of Metal4 in use.
+
+A floorplan with all ten macros in one column in the middle of the core was
+tried at global route on a copy of the flow. Each side of the column then has
+about 600 um of core and 2,260 upright tracks, 214 to 609 nets cross any
+horizontal cut of either side, and the 357 nets with pins on both sides cross
+the column on Metal5. The die grows to 2,710 x 3,180 um (49.7% utilization
+at the floorplan), and the west and east pad rows spread to a 158 and 181 um
+pitch with ``core_clk`` still the ninth west pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, 10 iterations
+     - Two columns (current)
+     - One central column
+   * - After placement
+     - 15,055 (regions)
+     - 2
+   * - After scan stitching, scan fault fixed
+     - not run
+     - 3
+   * - Wire length after placement
+     - 8.35 m
+     - 6.65 m
+   * - Placed WNS
+     - -0.768 ns (regions)
+     - -0.096 ns
+
+Since the current floorplan routes globally once the scan fault is fixed, the
+central column is kept only as a fallback. It departs from the plan (one column instead of two, the last path list macro
+mirrored so that its pins face up, 49.7% instead of 54% utilization), so the
+specification, the floorplan check and the clock tree's SRAM grouping must
+change with it.
 
 Sign-off on the clock-tree database
 -----------------------------------

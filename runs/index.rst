@@ -115,11 +115,11 @@ committed.
      - 
    * - :doc:`04_first_full_pass`
      - FIGURE_COMMIT
-     - clock tree, placement free; sign-off logic and layout checks pass
-     - -0.117
-     - -0.117
-     - 0.050
-     - not rerun
+     - global route after the clock tree, scan order fixed; sign-off logic and layout checks pass
+     - -0.124
+     - -0.180
+     - -0.002
+     - 0
      - not run
      - 
      - 

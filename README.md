@@ -18,15 +18,14 @@ pin channels, the strip above the stacks and the logic band.
 
 ## Status
 
-The design is **not signed off**, and it does not route yet. The flow runs
+The design is **not signed off**, and it is not routed yet. The flow runs
 from the RTL through scan stitching and the clock tree, and the logic and
 layout checks of the sign-off command that need no routing pass on the
-clock-tree database. Global routing ends with over 100,000 overflow, because
-every net between the logic band and the SRAM pin channels must pass the
-420 um spine between the two SRAM columns (run `04`). The floorplan must give
-the chip more upright routing before detailed routing, GDS and the full
-sign-off can run. RTL freeze is not declared, since the fix may also call for
-less logic in the stacks' rows.
+clock-tree database. Global routing after the clock tree first overflowed by
+more than 100,000, because a sort fault in the scan stage ran every chain
+across the whole core (run `04`). With the fault fixed, the scan-stitched
+design routes globally with no overflow. Detailed routing, the routed GDS and
+the full sign-off run are next. RTL freeze is not declared yet.
 
 Figures of the bench, coverage, mutants, the flow through placement and the
 early sign-off come from CI on a clean clone of FIGURE_COMMIT. Figures of the
@@ -35,13 +34,13 @@ come from run `04` on the commit named in its row.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | placed WNS -0.002 ns (ideal clocks); after the tree -0.117 ns, estimated parasitics | `04`, FIGURE_COMMIT |
-| Hold, both modes | no negative slack | +0.050 ns after the tree, estimated parasitics | `04`, FIGURE_COMMIT |
-| Core-clock skew | 0.6 ns | 1.205 ns (func) and 1.325 ns (shift) at the slow corner, clock report fails | `04`, FIGURE_COMMIT |
+| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | placed WNS -0.002 ns (ideal clocks); after the tree -0.027 ns; after global routing -0.124 ns (TNS -0.180 ns), global-route parasitics | `04`, FIGURE_COMMIT |
+| Hold, both modes | no negative slack | +0.050 ns after the tree; -0.002 ns after global routing | `04`, FIGURE_COMMIT |
+| Core-clock skew | 0.6 ns | 1.205 ns (func) and 1.322 ns (shift) at the slow corner, clock report fails | `04`, FIGURE_COMMIT |
 | Core-clock insertion | 3.5 ns | 3.368 ns at the slow corner | `04`, FIGURE_COMMIT |
-| Hold buffers | under 8% of cell area | 0.49% (357 cells) | `04`, FIGURE_COMMIT |
+| Hold buffers | under 8% of cell area | 0.31% (224 cells) after the tree | `04`, FIGURE_COMMIT |
 | Scan | 4 chains, balanced within one flop | 1,982, 1,982, 1,982, 1,981 flops, 2 lockup latches; shift simulation passes | `04`, FIGURE_COMMIT |
-| Routing | no overflow, no DRC | global route 136,827 overflow after 10 iterations; detailed routing not run | `04`, db9c29f |
+| Routing | no overflow, no DRC | global route stage after the tree: 0 overflow (136,827 before the scan fix); detailed routing not run | `04`, FIGURE_COMMIT |
 | Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) | CI, FIGURE_COMMIT |
 | Cells | 93,000 at most at synthesis | 63,440 at `LANES` = 4 (without synthesis buffers) | `01`, c58520d |
 | Core utilization at the floorplan | 54% | 54.0% | CI, FIGURE_COMMIT |
@@ -61,8 +60,8 @@ model, the RTL of every unit, the testbench with coverage and mutants in CI,
 constraints by mode, the flow through the clock tree, scan stitching with its
 shift simulation, the four-state reset simulation, the clock report and the
 hold-buffer share, and the GDS, fill and view scripts (run only on unrouted
-copies). Open: a floorplan that routes, the clock skew (1.2 to 1.3 ns against
-0.6 ns), detailed routing, the ECO, GDS of the routed chip, the full sign-off
+copies). Open: detailed routing, the clock skew (1.2 to 1.3 ns against
+0.6 ns), the last setup and hold misses after global routing, the ECO, GDS of the routed chip, the full sign-off
 run, RTL freeze and its outline, and a testbench that runs about 10 s over
 its 40 s aim. `signoff/pending` lists every sign-off check that is still open.
 
