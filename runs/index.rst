@@ -114,7 +114,7 @@ committed.
      - 
      - 
    * - :doc:`04_first_full_pass`
-     - FIGURE_COMMIT
+     - bff87f1
      - global route after the clock tree, scan order fixed; sign-off logic and layout checks pass
      - -0.124
      - -0.180

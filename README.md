@@ -28,26 +28,26 @@ design routes globally with no overflow. Detailed routing, the routed GDS and
 the full sign-off run are next. RTL freeze is not declared yet.
 
 Figures of the bench, coverage, mutants, the flow through placement and the
-early sign-off come from CI on a clean clone of FIGURE_COMMIT. Figures of the
+early sign-off come from CI on a clean clone of bff87f1. Figures of the
 clock tree, global routing and the sign-off checks on the clock-tree database
 come from run `04` on the commit named in its row.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | placed WNS -0.002 ns (ideal clocks); after the tree -0.027 ns; after global routing -0.124 ns (TNS -0.180 ns), global-route parasitics | `04`, FIGURE_COMMIT |
-| Hold, both modes | no negative slack | +0.050 ns after the tree; -0.002 ns after global routing | `04`, FIGURE_COMMIT |
-| Core-clock skew | 0.6 ns | 1.205 ns (func) and 1.322 ns (shift) at the slow corner, clock report fails | `04`, FIGURE_COMMIT |
-| Core-clock insertion | 3.5 ns | 3.368 ns at the slow corner | `04`, FIGURE_COMMIT |
-| Hold buffers | under 8% of cell area | 0.31% (224 cells) after the tree | `04`, FIGURE_COMMIT |
-| Scan | 4 chains, balanced within one flop | 1,982, 1,982, 1,982, 1,981 flops, 2 lockup latches; shift simulation passes | `04`, FIGURE_COMMIT |
-| Routing | no overflow, no DRC | global route stage after the tree: 0 overflow (136,827 before the scan fix); detailed routing not run | `04`, FIGURE_COMMIT |
-| Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) | CI, FIGURE_COMMIT |
+| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | placed WNS -0.002 ns (ideal clocks); after the tree -0.027 ns; after global routing -0.124 ns (TNS -0.180 ns), global-route parasitics | `04`, bff87f1 |
+| Hold, both modes | no negative slack | +0.050 ns after the tree; -0.002 ns after global routing | `04`, bff87f1 |
+| Core-clock skew | 0.6 ns | 1.205 ns (func) and 1.322 ns (shift) at the slow corner, clock report fails | `04`, bff87f1 |
+| Core-clock insertion | 3.5 ns | 3.368 ns at the slow corner | `04`, bff87f1 |
+| Hold buffers | under 8% of cell area | 0.31% (224 cells) after the tree | `04`, bff87f1 |
+| Scan | 4 chains, balanced within one flop | 1,982, 1,982, 1,982, 1,981 flops, 2 lockup latches; shift simulation passes | `04`, bff87f1 |
+| Routing | no overflow, no DRC | global route stage after the tree: 0 overflow (136,827 before the scan fix); detailed routing not run | `04`, bff87f1 |
+| Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) | CI, bff87f1 |
 | Cells | 93,000 at most at synthesis | 63,440 at `LANES` = 4 (without synthesis buffers) | `01`, c58520d |
-| Core utilization at the floorplan | 54% | 54.0% | CI, FIGURE_COMMIT |
-| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass, 49.6 s | CI, FIGURE_COMMIT |
-| Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches | CI, FIGURE_COMMIT |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | CI, FIGURE_COMMIT |
-| Four-state reset simulation | no control signal unknown after reset | 300 signals known | CI, FIGURE_COMMIT |
+| Core utilization at the floorplan | 54% | 54.0% | CI, bff87f1 |
+| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass, 49.6 s | CI, bff87f1 |
+| Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches | CI, bff87f1 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | CI, bff87f1 |
+| Four-state reset simulation | no control signal unknown after reset | 300 signals known | CI, bff87f1 |
 | Static IR drop, DRC, LVS, antennas, power | clean, 3% drop | not run (no routed chip) | |
 
 Sign-off checks on the clock-tree database (`-D layout=8_cts`): size,
