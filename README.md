@@ -14,7 +14,8 @@ holds ten single-port SRAMs.
 
 The picture shows the placed design of run `04` before scan stitching: pad
 ring, the two columns of five SRAMs, and 78,322 placed cells in the spine, the
-pin channels, the strip above the stacks and the logic band.
+pin channels, the strip above the stacks and the logic band (flow of
+bff87f1).
 
 ## Status
 
@@ -50,9 +51,9 @@ come from run `04` on the commit named in its row.
 | Four-state reset simulation | no control signal unknown after reset | 300 signals known | CI, bff87f1 |
 | Static IR drop, DRC, LVS, antennas, power | clean, 3% drop | not run (no routed chip) | |
 
-Sign-off checks on the clock-tree database (`-D layout=8_cts`): size,
-structure, placement, macros, grid, equivalence, RTL match, crossings and
-gate-level simulation of all runs pass. The timing checks need extracted
+Sign-off checks on the clock-tree database (`-D layout=8_cts`, run `04`,
+bff87f1): size, structure, placement, macros, grid, equivalence, RTL match,
+crossings and gate-level simulation of all runs pass. The timing checks need extracted
 parasitics and did not run.
 
 Closed: the specification and interface, the design review, the reference
@@ -61,8 +62,8 @@ constraints by mode, the flow through the clock tree, scan stitching with its
 shift simulation, the four-state reset simulation, the clock report and the
 hold-buffer share, and the GDS, fill and view scripts (run only on unrouted
 copies). Open: detailed routing, the clock skew (1.2 to 1.3 ns against
-0.6 ns), the last setup and hold misses after global routing, the ECO, GDS of the routed chip, the full sign-off
-run, RTL freeze and its outline, and a testbench that runs about 10 s over
+0.6 ns), the last setup and hold misses after global routing, the ECO,
+GDS of the routed chip, the full sign-off run, RTL freeze and its outline, and a testbench that runs about 10 s over
 its 40 s aim. `signoff/pending` lists every sign-off check that is still open.
 
 ## Use
