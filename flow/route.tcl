@@ -5,9 +5,9 @@ source $::env(PROJECT_DIR)/flow/load_timing.tcl
 source $::env(PROJECT_DIR)/flow/checks.tcl
 set block [ord::get_db_block]
 
-# Route
-set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $::env(REPORT_DIR)/10_route_drc.rpt -droute_end_iter 64 -verbose 1]
+# Route, on the layers that global routing used
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set route_args [list -output_drc $::env(REPORT_DIR)/10_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
 # Repair antennas on the real wires
