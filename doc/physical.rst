@@ -53,22 +53,35 @@ Clock tree
 
 The tree builder makes the ``core_clk`` tree from the pad's output with
 clusters of at most 8 sinks, because the kit's fanout limit of 8 also binds
-clock buffers. Three kinds of sink are taken off the tree before it is built
-and hung on early taps afterwards:
+clock buffers. Four kinds of sink are taken off the tree before it is built
+and get branches of their own afterwards:
 
-* the ten SRAM clock pins, about 1.0 ns ahead of the mean flop arrival, since
-  the macro samples its inputs about 1.0 ns after ``A_CLK`` at the slow
-  corner,
+* the ten SRAM clock pins, one branch for each macro column, about 1.0 ns
+  ahead of the mean flop arrival, since the macro samples its inputs about
+  1.0 ns after ``A_CLK`` at the slow corner,
+* the read-data flops of the six pin channels and the other flops placed
+  inside a macro column, one branch for each channel, because the tree builder
+  sees each macro column as a single blockage and would put their leaves at
+  its edges, up to 1 mm away,
 * the test inputs of the two clock muxes, so that in shift mode the
   front-end and SPI flops end with the core flops,
-* the three clock gates, whose branches would otherwise end a gate and a
-  small tree after the free flops.
+* the three clock gates.
 
-Each early branch has a driver at its tap and a buffer at the middle of its
-sinks. The stage measures the branch from the tree's root first and then picks
-the tap whose arrival brings the branch nearest its target. A strong buffer
-takes each clock gate's output, because the gate cell is too weak for the
-wire to its branch.
+Every branch hangs at the root of the tree. It has a driver there, a buffer at
+the middle of its sinks and one leaf buffer for each group of 8 sinks. The
+free flops get a driver of their own too. A nested gate hangs right after its
+parent gate's drive buffer, and the tracker gate is moved to the point where
+its own tree and the nested gate's part, so that the nested branch does not
+cross the logic band twice. A strong buffer takes each clock gate's output,
+because the gate cell is too weak for the wire to its branch.
+
+A gated branch ends 0.7 to 1.0 ns after the free flops even when fed from the
+root, so the other branches are delayed to it instead. The stage measures
+every branch, adds chains of ``sg13g2_buf_16`` at the branch drivers' inputs
+in three rounds and measures again after each. Clock wires longer than 600 um
+are buffered, and any leaf more than 0.1 ns ahead of the mean of its tree gets
+buffers in front of it. Buffers of the built tree that are left without loads
+are removed before setup and hold are repaired.
 
 Clock and hold reports
 ----------------------

@@ -8,8 +8,9 @@ set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 
 # Take the early sinks off the core clock
-# The SRAM clock pins and the test inputs of the clock muxes are hung on taps of
-# their own once the tree is built, so the tree builder must not balance them.
+# The SRAM clock pins, the test inputs of the clock muxes and the flops of the
+# pin channels are hung on branches of their own once the tree is built, so
+# the tree builder must not balance them.
 set root_net [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
 set sram_pins {}
 foreach inst [$block getInsts] {
@@ -21,13 +22,96 @@ set mux_pins {}
 foreach mux {u_core/u_fe_clk_mux/u_cell u_core/u_spi_clk_mux/u_cell} {
     lappend mux_pins [[$block findInst $mux] findITerm A1]
 }
-foreach iterm [concat $sram_pins $mux_pins] {
+
+# Find the read-data flops in the pin channels
+# Each channel holds the capture flops of the macros that face it. The tree
+# builder treats each macro column as one blockage and puts their leaves at
+# its edges, up to 1 mm away, so these flops get leaves of their own.
+set capture_pins {}
+foreach iterm $sram_pins {
+    set macro [$iterm getInst]
+    regsub {_b[01]_} [file dirname [$macro getName]] _ channel
+    foreach out [$macro getITerms] {
+        if {![string match A_DOUT* [[$out getMTerm] getName]] || [$out getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$out getNet] getITerms] {
+            set flop [$load getInst]
+            if {[[$load getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[$flop getMaster] getName]]} {
+                dict lappend capture_pins $channel [$flop findITerm CLK]
+            }
+        }
+    }
+}
+
+# Add the other flops of the channels
+# A flop inside a macro column can only stand in a pin channel. It joins the
+# channel whose read-data flops lie nearest.
+set columns {}
+foreach iterm $sram_pins {
+    set box [[$iterm getInst] getBBox]
+    set side [expr {[$box xMin] < ([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
+    if {![dict exists $columns $side]} {
+        dict set columns $side [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign [dict get $columns $side] x0 y0 x1 y1
+    dict set columns $side [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+}
+set channel_centres {}
+dict for {channel pins} $capture_pins {
+    set x 0
+    set y 0
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found px py
+        incr x $px
+        incr y $py
+    }
+    dict set channel_centres $channel [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+}
+set captured [lmap iterm [concat {*}[dict values $capture_pins]] {$iterm getId}]
+set channel_flops 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {[$clock_pin getNet] ne $root_net || [$clock_pin getId] in $captured} {
+        continue
+    }
+    lassign [$clock_pin getAvgXY] found x y
+    set inside 0
+    foreach box [dict values $columns] {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set inside 1
+        }
+    }
+    if {!$inside} {
+        continue
+    }
+    set nearest ""
+    set best 1e12
+    dict for {channel centre} $channel_centres {
+        set distance [expr {abs($x - [lindex $centre 0]) + 4 * abs($y - [lindex $centre 1])}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $channel
+        }
+    }
+    dict lappend capture_pins $nearest $clock_pin
+    incr channel_flops
+}
+puts "$channel_flops other flops in the pin channels"
+
+foreach iterm [concat $sram_pins $mux_pins {*}[dict values $capture_pins]] {
     if {[$iterm getNet] ne $root_net} {
         error "[[$iterm getInst] getName] is not clocked from [$root_net getName]"
     }
     $iterm disconnect
 }
-puts "[llength $sram_pins] SRAM clock pins and [llength $mux_pins] clock mux inputs set aside"
+puts "[llength $sram_pins] SRAM clock pins, [llength $mux_pins] clock mux inputs and\
+    [llength [concat {*}[dict values $capture_pins]]] read-data flops in [dict size $capture_pins] channels set aside"
 
 # Build the tree
 # The kit's fanout limit of 8 also binds clock buffers, so clusters hold 8 sinks.
@@ -35,6 +119,12 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 250 -balance_levels -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+
+# Buffer long clock wires
+# The stock limit of about 1.5 mm leaves wires across a macro unbuffered, and
+# each such leaf ends 0.3 to 0.6 ns late. A limit of 600 um buffers them.
+set clock_wire_length 600
+repair_clock_nets -max_wire_length $clock_wire_length
 write_db $::env(FLOW_DIR)/8_1_tree.odb
 
 # Measure clock arrivals at the slow corner
@@ -59,7 +149,11 @@ proc flop_clock_pins {block pattern {others {}}} {
         if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
             continue
         }
-        set net [string map {\\ {}} [[[$inst findITerm CLK] getNet] getName]]
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {$clock_net eq "NULL"} {
+            continue
+        }
+        set net [string map {\\ {}} [$clock_net getName]]
         if {![string match $pattern $net]} {
             continue
         }
@@ -85,57 +179,40 @@ set core_pins [flop_clock_pins $block * $branch_patterns]
 lassign [clock_arrival $core_pins] flop_mean flop_low flop_high
 puts [format "Core flops: mean %.3f ns, %.3f to %.3f ns" $flop_mean $flop_low $flop_high]
 
-# List the taps of the tree
-# Each net of the core_clk tree is a tap, at the arrival of its driver. Only
-# the tree builder's own buffers count, so no branch taps itself.
-proc tree_taps {block root_net} {
-    set driver [[$root_net getFirstOutput] getInst]
-    set root_pin [get_pins [pin_name [$root_net getFirstOutput]]]
-    set taps [list [list $root_net [get_property $root_pin arrival_max_rise] [$driver getLocation]]]
-    set queue [list $root_net]
-    while {[llength $queue] > 0} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![string match clkbuf_* [$inst getName]]} {
-                continue
-            }
-            set out [[$inst findITerm X] getNet]
-            lappend taps [list $out [get_property [get_pins [pin_name [$inst findITerm X]]] arrival_max_rise] [$inst getLocation]]
-            lappend queue $out
-        }
+# Hang groups of sinks on a tap
+# A driver sits at the tap and feeds a buffer at the middle of all groups, which
+# drives one buffer at the middle of each group. The long wire from the tap then
+# has a single load, and the groups end together. A single group is fed
+# straight from the driver.
+proc middle {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found px py
+        incr x $px
+        incr y $py
     }
-    return $taps
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
-
-# Hang a group of sinks on a tap
-# A driver sits at the tap and one buffer at the middle of each group.
+proc add_buffer {block name location input output} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    set net [odb::dbNet_create $block $output]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    return $buffer
+}
 proc hang_branch {block name tap_net tap_location groups} {
-    set db [ord::get_db]
-    set driver [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] ${name}_root]
-    $driver setLocation {*}$tap_location
-    $driver setPlacementStatus PLACED
-    [$driver findITerm A] connect $tap_net
-    set trunk [odb::dbNet_create $block ${name}_trunk]
-    $trunk setSigType CLOCK
-    [$driver findITerm X] connect $trunk
+    set driver [add_buffer $block ${name}_root $tap_location $tap_net ${name}_feed]
+    set trunk [[$driver findITerm X] getNet]
+    if {[llength $groups] > 1} {
+        set trunk [[[add_buffer $block ${name}_middle [middle [concat {*}$groups]] $trunk ${name}_trunk] findITerm X] getNet]
+    }
     set index 0
     foreach group $groups {
-        set x 0
-        set y 0
-        foreach iterm $group {
-            lassign [$iterm getAvgXY] found px py
-            incr x $px
-            incr y $py
-        }
-        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] ${name}_leaf_$index]
-        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $trunk
-        set leaf [odb::dbNet_create $block ${name}_$index]
-        $leaf setSigType CLOCK
-        [$buffer findITerm X] connect $leaf
+        set leaf [[[add_buffer $block ${name}_leaf_$index [middle $group] $trunk ${name}_$index] findITerm X] getNet]
         foreach iterm $group {
             $iterm connect $leaf
         }
@@ -144,71 +221,88 @@ proc hang_branch {block name tap_net tap_location groups} {
     return $driver
 }
 
-# Choose the tap that brings a branch nearest its target
-# The branch is first measured from the root, which gives its own delay. Its
-# long wires are buffered once the tap is chosen.
-proc place_branch {block name root_net groups target measure} {
-    set driver [hang_branch $block $name $root_net [[[$root_net getFirstOutput] getInst] getLocation] $groups]
-    estimate_parasitics -placement
-    set taps [tree_taps $block $root_net]
-    set tap [lindex $taps 0]
-    for {set round 0} {$round < 3} {incr round} {
-        set branch_delay [expr {[{*}$measure] - [lindex $tap 1]}]
-        set best [lindex $taps 0]
-        foreach candidate $taps {
-            if {abs([lindex $candidate 1] + $branch_delay - $target) < abs([lindex $best 1] + $branch_delay - $target)} {
-                set best $candidate
-            }
+# Delay a driver by a chain of buffers at its input
+proc add_delay {block driver count} {
+    set db [ord::get_db]
+    for {set index 0} {$index < $count} {incr index} {
+        set input [$driver findITerm A]
+        set net [$input getNet]
+        set name [$driver getName]_delay_[incr ::delay_count]
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] $name]
+        $buffer setLocation {*}[$driver getLocation]
+        $buffer setPlacementStatus PLACED
+        set link [odb::dbNet_create $block $name]
+        $link setSigType CLOCK
+        $input disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $link
+        $input connect $link
+    }
+}
+set delay_count 0
+
+# Delay the early leaves of each tree
+# Around the macro columns the tree builder keeps its branch points in the
+# spine, so the leaves near them end up to 0.2 ns before the tree's mean and
+# those out in the logic band up to 0.4 ns after it. A leaf more than 0.1 ns
+# early gets buffers ahead of it, at about 0.14 ns each. The late leaves are
+# left alone, because a move up their path only lengthens the wire.
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return [$driver getName]
         }
-        set tap $best
-        lassign $tap net arrival location
-        [$driver findITerm A] disconnect
-        [$driver findITerm A] connect $net
-        $driver setLocation {*}$location
-        estimate_parasitics -placement
+        set net [[$driver findITerm A] getNet]
     }
-    repair_clock_nets
-    estimate_parasitics -placement
-    puts [format "%s: branch %.3f ns, tap %s at %.3f ns, arrival %.3f ns against %.3f ns" \
-        $name $branch_delay [$net getName] $arrival [{*}$measure] $target]
+    return ""
 }
-
-# Clock the SRAMs about 1.0 ns ahead of the flops
-# The macro samples its inputs about 1.0 ns after A_CLK at the slow corner, so
-# an early pin lets it sample with the flops.
-set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
-set west {}
-set east {}
-foreach iterm $sram_pins {
-    lassign [$iterm getAvgXY] found x y
-    if {$x < $die_middle} {
-        lappend west $iterm
-    } else {
-        lappend east $iterm
+estimate_parasitics -placement
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set out [[$inst findITerm X] getNet]
+    if {$out eq "NULL"} {
+        continue
+    }
+    set sinks {}
+    foreach iterm [$out getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            if {[[$iterm getMTerm] getName] ne "CLK" || ![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+                set sinks {}
+                break
+            }
+            lappend sinks [get_pins [pin_name $iterm]]
+        }
+    }
+    if {[llength $sinks] > 0} {
+        dict lappend leaves [clock_root [$inst findITerm A]] [list $inst [lindex [clock_arrival $sinks] 0] [llength $sinks]]
     }
 }
-set sram_clock_pins {}
-foreach iterm $sram_pins {
-    lappend sram_clock_pins [get_pins [pin_name $iterm]]
+set delayed 0
+dict for {root tree} $leaves {
+    set sum 0.0
+    set count 0
+    foreach leaf $tree {
+        set sum [expr {$sum + [lindex $leaf 1] * [lindex $leaf 2]}]
+        incr count [lindex $leaf 2]
+    }
+    set mean [expr {$sum / $count}]
+    foreach leaf $tree {
+        lassign $leaf inst arrival
+        if {$arrival < $mean - 0.1} {
+            add_delay $block $inst [expr {int(round(($mean - $arrival) / 0.14))}]
+            incr delayed
+        }
+    }
 }
-proc sram_arrival {} {
-    return [lindex [clock_arrival $::sram_clock_pins] 0]
-}
-place_branch $block sram_clk $root_net [list $west $east] [expr {$flop_mean - 1.0}] sram_arrival
-
-# Feed the clock muxes from early taps
-# In shift mode the front-end and SPI flops run on core_clk through the mux and
-# their own small trees, so each mux input is tapped early enough that those
-# flops end with the core flops.
-proc branch_arrival {} {
-    return [lindex [clock_arrival $::branch_pins] 0]
-}
-set_case_analysis 1 [get_ports test_mode]
-foreach branch {fe spi} iterm $mux_pins {
-    set ::branch_pins [flop_clock_pins $block *${branch}_clk_int*]
-        place_branch $block ${branch}_test_clk $root_net [list [list $iterm]] $flop_mean branch_arrival
-}
-unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+puts "$delayed early leaves delayed"
+lassign [clock_arrival $core_pins] flop_mean flop_low flop_high
+puts [format "Core flops: mean %.3f ns, %.3f to %.3f ns" $flop_mean $flop_low $flop_high]
 
 # Buffer each gate's output at its branch
 # The weak gate cell cannot drive the wire to its branch's first buffers, so
@@ -233,11 +327,10 @@ foreach net $gated_nets {
     [$buffer findITerm X] connect $gated
 }
 
-# Move the clock gates up the tree
-# A gated branch hangs below a leaf of the tree and would end about a gate and
-# a small tree after the free flops, so each gate takes an earlier tap. A gate
-# that sits behind another gate keeps to that gate's tree, so that it still
-# stops with it.
+# Move each gate to where its own tree and its nested gate's part
+# Their routes from the clock root part at the median of the three points. A
+# gate left at its own tree's root sends the nested gate's clock back across
+# the band, and that branch ends almost 1 ns after the free flops.
 proc clock_parent {block iterm root_net gated_nets} {
     set net [$iterm getNet]
     while {$net ne $root_net && [$net getName] ni $gated_nets} {
@@ -249,27 +342,162 @@ proc clock_parent {block iterm root_net gated_nets} {
     }
     return $net
 }
+set root_location [[[$root_net getFirstOutput] getInst] getLocation]
+foreach net $gated_nets {
+    set gate [[[$block findNet [file tail $net]_gate] getFirstOutput] getInst]
+    foreach inner_net $gated_nets {
+        set inner [[[$block findNet [file tail $inner_net]_gate] getFirstOutput] getInst]
+        if {[[clock_parent $block [$inner findITerm CLK] $root_net $gated_nets] getName] ne $net} {
+            continue
+        }
+        set point {}
+        foreach axis {0 1} {
+            set values [list [lindex $root_location $axis] [lindex [$gate getLocation] $axis] [lindex [$inner getLocation] $axis]]
+            lappend point [lindex [lsort -integer $values] 1]
+        }
+        $gate setLocation {*}$point
+        [$block findInst [file tail $net]_drive] setLocation {*}$point
+        puts "[$gate getName] moved to [expr {[lindex $point 0] / $dbu}] [expr {[lindex $point 1] / $dbu}] um"
+    }
+}
+
+# Split the SRAM clock pins by column
+set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set west {}
+set east {}
+foreach iterm $sram_pins {
+    lassign [$iterm getAvgXY] found x y
+    if {$x < $die_middle} {
+        lappend west $iterm
+    } else {
+        lappend east $iterm
+    }
+}
+# Hang every branch at the root
+# Each branch is judged by the mean arrival of its pins. The SRAM pins aim
+# 1.0 ns ahead of the flops, because the macro samples its inputs about 1.0 ns
+# after A_CLK at the slow corner. A nested gate hangs right after its parent
+# gate's drive buffer.
+set branches {}
+foreach side {west east} {
+    set driver [hang_branch $block sram_clk_$side $root_net $root_location [list [set $side]]]
+    dict set branches sram_clk_$side [list $driver [lmap iterm [set $side] {get_pins [pin_name $iterm]}] -1.0]
+}
+
+dict for {channel pins} $capture_pins {
+    set ordered [lsort -command {apply {{a b} {
+        expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+    }}} $pins]
+    set groups {}
+    for {set first 0} {$first < [llength $ordered]} {incr first 8} {
+        lappend groups [lrange $ordered $first [expr {$first + 7}]]
+    }
+    set name [file tail $channel]_capture
+    set driver [hang_branch $block $name $root_net $root_location $groups]
+    dict set branches $name [list $driver [lmap iterm $pins {get_pins [pin_name $iterm]}] 0.0]
+}
+
+foreach branch {fe spi} iterm $mux_pins {
+    set driver [hang_branch $block ${branch}_test_clk $root_net $root_location [list [list $iterm]]]
+    dict set branches ${branch}_test_clk [list $driver [flop_clock_pins $block *${branch}_clk_int*] 0.0]
+}
+
+set gate_branches {}
+set nested {}
 foreach net $gated_nets {
     set gate [[[$block findNet [file tail $net]_gate] getFirstOutput] getInst]
     set clock_pin [$gate findITerm CLK]
     set parent [clock_parent $block $clock_pin $root_net $gated_nets]
     $clock_pin disconnect
-    set ::branch_pins [flop_clock_pins $block *${net}*]
-    place_branch $block [file tail $net]_tap $parent [list [list $clock_pin]] $flop_mean branch_arrival
+    set name [file tail $net]_tap
+    set location [[[$parent getFirstOutput] getInst] getLocation]
+    set driver [hang_branch $block $name $parent $location [list [list $clock_pin]]]
+    dict set branches $name [list $driver [flop_clock_pins $block *${net}*] 0.0]
+    lappend gate_branches $name
+    if {$parent ne $root_net} {
+        dict set nested $name [file tail [$parent getName]]_tap
+    }
 }
 
+# Measure every branch
+# The muxes are measured in shift mode, where they pass core_clk.
+set_case_analysis 1 [get_ports test_mode]
+proc measure_branches {branches} {
+    estimate_parasitics -placement
+    repair_clock_nets -max_wire_length $::clock_wire_length
+    estimate_parasitics -placement
+    set arrivals {}
+    dict for {name branch} $branches {
+        dict set arrivals $name [lindex [clock_arrival [lindex $branch 1]] 0]
+    }
+    return $arrivals
+}
+set arrivals [measure_branches $branches]
+dict for {name arrival} $arrivals {
+    puts [format "%s: %.3f ns from the root" $name $arrival]
+}
+
+# Delay every branch to the latest gated branch
+# A gated branch carries a gate and a drive buffer more than the free tree and
+# ends 0.7 to 1.0 ns after the free flops even from the root, so the free tree
+# and the other branches are delayed instead. Each stage is a buffer at the
+# branch driver's input. A nested gate's branch also moves with its parent's.
+set target $flop_mean
+foreach name $gate_branches {
+    set target [expr {max($target, [dict get $arrivals $name])}]
+}
+set free_driver [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] free_clk_root]
+$free_driver setLocation {*}$root_location
+$free_driver setPlacementStatus PLACED
+set free_net [odb::dbNet_create $block free_clk]
+$free_net setSigType CLOCK
+set branch_drivers [lmap branch [dict values $branches] {[lindex $branch 0] getName}]
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $branch_drivers} {
+        $iterm disconnect
+        $iterm connect $free_net
+    }
+}
+[$free_driver findITerm A] connect $root_net
+[$free_driver findITerm X] connect $free_net
+dict set branches free_clk [list $free_driver $core_pins 0.0]
+dict set arrivals free_clk $flop_mean
+set stage_delay 0.15
+for {set round 0} {$round < 3} {incr round} {
+    set added {}
+    dict for {name branch} $branches {
+        lassign $branch driver pins offset
+        set count [expr {int(floor(($target + $offset - [dict get $arrivals $name]) / $stage_delay + 0.3))}]
+        dict set added $name [expr {max(0, $count)}]
+    }
+    dict for {name parent} $nested {
+        dict set added $name [expr {max(0, [dict get $added $name] - [dict get $added $parent])}]
+    }
+    dict for {name count} $added {
+        add_delay $block [lindex [dict get $branches $name] 0] $count
+    }
+    set arrivals [measure_branches $branches]
+}
+dict for {name branch} $branches {
+    lassign $branch driver pins offset
+    puts [format "%s: arrival %.3f ns against %.3f ns" $name [dict get $arrivals $name] [expr {$target + $offset}]]
+}
+set flop_mean [dict get $arrivals free_clk]
+unset_case_analysis [get_ports test_mode]
+
 # Remove tree buffers left without loads
-# Sinks moved to taps of their own can leave a buffer of the old tree idle.
+# Sinks moved to taps of their own can leave a buffer of the old tree idle,
+# together with the repeaters on its wires.
 set removed 1
 set idle 0
 while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
-        if {![string match clkbuf_* [$inst getName]]} {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
             continue
         }
         set out [[$inst findITerm X] getNet]
-        if {$out eq "NULL" || [llength [$out getITerms]] == 1} {
+        if {$out eq "NULL" || ([llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0)} {
             odb::dbInst_destroy $inst
             if {$out ne "NULL"} {
                 odb::dbNet_destroy $out
@@ -312,7 +540,7 @@ write_db $::env(FLOW_DIR)/8_cts.odb
 # Report the tree and timing
 estimate_parasitics -placement
 lassign [clock_arrival $core_pins] flop_mean flop_low flop_high
-set sram_mean [sram_arrival]
+set sram_mean [lindex [clock_arrival [lmap iterm $sram_pins {get_pins [pin_name $iterm]}]] 0]
 set report $::env(REPORT_DIR)/8_cts_timing.rpt
 report_clock_latency -clock core_clk > $report
 report_checks -corner slow -path_delay max -group_path_count 20 -format full_clock_expanded \

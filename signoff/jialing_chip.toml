@@ -3,6 +3,9 @@
 include = "signoff/jialing_chip.limits.toml"
 design = "design.json"
 
+# Give the tools of a 3 mm die time to finish
+patience = 3
+
 # The layout database under judgement, final unless -D layout=STAGE names another
 [vars]
 layout = "final"
