@@ -123,3 +123,13 @@ committed.
      - not run
      - 
      - 
+   * - :doc:`06_balanced_tree`
+     - adf084c
+     - global route after the balanced clock tree
+     - -0.060
+     - -0.113
+     - 0.050
+     - 0
+     - not run
+     - 
+     - 
