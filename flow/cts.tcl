@@ -231,7 +231,7 @@ proc add_delay {block driver count} {
         set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] $name]
         $buffer setLocation {*}[$driver getLocation]
         $buffer setPlacementStatus PLACED
-        set link [odb::dbNet_create $block $name]
+        set link [odb::dbNet_create $block ${name}_net]
         $link setSigType CLOCK
         $input disconnect
         [$buffer findITerm A] connect $net

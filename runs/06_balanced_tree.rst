@@ -95,6 +95,12 @@ Result
      - 0
      - 0
 
+The first netlist written from this tree did not read in Yosys, because each
+delay buffer and its output net had the same name. With the nets renamed, the
+stage gave the same summary line, and the sign-off checks ``structure`` (7 of
+7), ``crossings`` (12 of 12) and ``equiv`` (6 of 6) pass on its database
+(``-D layout=8_cts``, commit of the fix).
+
 Open
 ----
 
