@@ -5,44 +5,149 @@ source $::env(PROJECT_DIR)/flow/load_timing.tcl
 source $::env(PROJECT_DIR)/flow/checks.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Time with extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(KIT_DIR)/IHP_rcx_patterns.rules
-set setup [worst_slack -corner slow -max]
-set hold [worst_slack -corner fast -min]
-puts [format "Routed: setup %.3f ns at the slow corner, hold %.3f ns at the fast corner" $setup $hold]
+# Extract the routed wires
+# The kit's rules hold a single process model, so one SPEF serves both corners.
+proc extract_routed {spef_file} {
+    extract_parasitics -ext_model_file $::env(KIT_DIR)/IHP_rcx_patterns.rules
+    write_spef $spef_file
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef_file
+    }
+    set setup [worst_slack -corner slow -max]
+    set hold [worst_slack -corner fast -min]
+    puts [format "Extracted: setup %.3f ns at the slow corner, hold %.3f ns at the fast corner" $setup $hold]
+    return [list $setup $hold]
+}
+
+define_process_corner -ext_model_index 0 typical
+lassign [extract_routed $::env(FLOW_DIR)/10_route.spef] setup hold
+set summary [format "Routed: setup %.3f ns, hold %.3f ns" $setup $hold]
+
+# Note the cells and net sizes before the repair
+proc cell_states {block} {
+    set states {}
+    foreach inst [$block getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+
+proc net_sizes {block} {
+    set sizes {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set sizes [$net getName] [llength [$net getITerms]]
+        }
+    }
+    return $sizes
+}
 
 # Repair what the extracted timing still fails
-# The repair runs on placement parasitics of the changed nets, which are then
-# rerouted alone.
+# The repair sees the extracted parasitics of every net it leaves alone.
 if {$setup < 0.0 || $hold < 0.0} {
+    set cells_before [cell_states $block]
+    set nets_before [net_sizes $block]
     global_route -start_incremental
-    estimate_parasitics -global_routing
     if {$setup < 0.0} {
         repair_timing -setup -skip_last_gasp
     }
     if {$hold < 0.0} {
-        set before {}
-        foreach inst [$block getInsts] {
-            dict set before [$inst getName] 1
-        }
+        set before_hold [cell_states $block]
         repair_timing -hold -hold_margin 0.03
-        set hold_list $::env(REPORT_DIR)/hold_buffers.txt
-        set channel [open $hold_list a]
+
+        # Add the hold buffers to the list of earlier stages
+        set hold_file $::env(REPORT_DIR)/hold_buffers.txt
+        set hold_buffers {}
+        if {[file exists $hold_file]} {
+            set channel [open $hold_file]
+            foreach name [split [string trim [read $channel]] \n] {
+                dict set hold_buffers $name 1
+            }
+            close $channel
+        }
         foreach inst [$block getInsts] {
-            if {![dict exists $before [$inst getName]]} {
-                puts $channel [$inst getName]
+            if {![dict exists $before_hold [$inst getName]]} {
+                dict set hold_buffers [$inst getName] 1
             }
         }
+        set channel [open $hold_file w]
+        puts $channel [join [dict keys $hold_buffers] \n]
         close $channel
     }
+
+    # Hold the untouched cells while the new ones are legalized
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+            && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Collect the nets of new, resized and moved cells
+    set changed_cells 0
+    set changed_nets {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} {
+            continue
+        }
+        incr changed_cells
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set changed_nets [$net getName] $net
+            }
+        }
+    }
+
+    # Drop the wires of every net whose pins changed or moved
+    dict for {name size} [net_sizes $block] {
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] != $size} {
+            dict set changed_nets $name [$block findNet $name]
+        }
+    }
+    set destroyed 0
+    dict for {name net} $changed_nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "ECO: $changed_cells cells new, resized or moved, wires of $destroyed nets rerouted"
+
+    # Route the changed nets
     global_route -end_incremental
-    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-        -output_drc $::env(REPORT_DIR)/11_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    set route_args [list -output_drc $::env(REPORT_DIR)/11_eco_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1]
+    detailed_route {*}$route_args
+    for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+        repair_antennas -ratio_margin 10
+        detailed_route {*}$route_args
+    }
     global_connect
     check_supply_pins $block
+
+    # Time the repaired chip
+    lassign [extract_routed $::env(FLOW_DIR)/11_eco.spef] setup hold
+    append summary [format "; after the ECO: setup %.3f ns, hold %.3f ns, %d cells changed" $setup $hold $changed_cells]
 }
+
+# Write the summary
+check_antennas -report_file $::env(REPORT_DIR)/11_eco_antennas.rpt
+set channel [open $::env(REPORT_DIR)/11_eco_summary.txt w]
+puts $channel "$summary (slow corner setup, fast corner hold, extracted)"
+close $channel
+report_checks -path_delay max -corner slow -group_path_count 5 > $::env(REPORT_DIR)/11_eco_timing.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 >> $::env(REPORT_DIR)/11_eco_timing.rpt
 
 write_db $::env(FLOW_DIR)/11_eco.odb

@@ -7,12 +7,13 @@ set block [ord::get_db_block]
 
 # Route, on the layers that global routing used
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set route_args [list -output_drc $::env(REPORT_DIR)/10_route_drc.rpt -droute_end_iter 64 -verbose 1]
+set route_args [list -output_drc $::env(REPORT_DIR)/10_route_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1]
 detailed_route {*}$route_args
 
 # Repair antennas on the real wires
-# Each round of diodes needs another detailed route.
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+# Each round of diodes needs another detailed route, so only one is made here
+# and the ECO stage makes the next.
+for {set round 0} {$round < 1 && [check_antennas] > 0} {incr round} {
     repair_antennas -ratio_margin 10
     detailed_route {*}$route_args
 }

@@ -32,3 +32,9 @@ export PLACE_DENSITY = 0.60
 
 # Global routing
 export GRT_ADJUSTMENT = 0.10
+
+# Detailed routing
+# The router stalls at about 200 markers in one region after 15 iterations of
+# 5 to 16 minutes each, so the stage stops after a fixed count and the markers
+# left stand in the sign-off rows.
+export DETAIL_ROUTE_ITERATIONS = 6
