@@ -680,6 +680,11 @@ pair MX with pins up, the upper R0 with pins down, facing each other across a
 logic band below the columns is about 650 um tall. The core height follows
 from 54% utilization at the floorplan.
 
+The RTL is frozen at this outline. The die spans (0, 0) to (2,710.00,
+2,988.00) um and the core (360.00, 362.88) to (2,349.60, 2,627.10) um, at
+54.0% utilization at the floorplan. After freeze, an RTL change needs a reason
+from a report, a review finding or a failing test.
+
 Clock tree
 ----------
 

@@ -98,8 +98,10 @@ Result
 The first netlist written from this tree did not read in Yosys, because each
 delay buffer and its output net had the same name. With the nets renamed, the
 stage gave the same summary line, and the sign-off checks ``structure`` (7 of
-7), ``crossings`` (12 of 12) and ``equiv`` (6 of 6) pass on its database
-(``-D layout=8_cts``, commit of the fix).
+7), ``crossings`` (12 of 12), ``equiv`` (6 of 6), ``gatesim`` (24 of 24) and
+``rtl`` (7 of 7) pass on its database (``-D layout=8_cts``, f7c78fb). The
+``rtl`` check notes that 3 of 26,601 compare points, the ``op_negate``
+registers of lanes 1 to 3, rest on 20,000 random cycles instead of a proof.
 
 Open
 ----
