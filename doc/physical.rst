@@ -150,11 +150,22 @@ Routing
 Signals are routed on Metal2 to Metal5, and the supplies use TopMetal1 and
 TopMetal2. Global routing derates every signal layer by 10% and must end
 without overflow, because detailed routing never clears what global routing
-leaves over capacity. Antennas are repaired after global routing and again on
-the detailed wires. The timing ECO extracts parasitics from the routed wires
-and repairs only when setup or hold still fails. Filler cells close the rows
-last. No decap cell is used, because the kit's decap cells break a Metal1
-spacing rule.
+leaves over capacity. Stronger derating of Metal2 and Metal3 (0.45 and 0.30,
+or 0.65 and 0.50) left global routing overflowing in the spine, where only
+Metal2 and Metal4 carry the vertical traffic between the macro columns.
+
+Detailed routing stops after ``DETAIL_ROUTE_ITERATIONS`` (6) iterations. On
+this floorplan the router brings about 59,000 markers down to about 2,000 in
+six iterations, most of them Metal2 shorts, but then stalls between 200 and
+500 markers in a single region for more than ten further iterations of about
+6 minutes each. The markers left stand in the sign-off rows. Antennas are
+repaired after global routing and once more on the detailed wires.
+
+The timing ECO extracts parasitics from the routed wires and repairs only when
+setup or hold still fails. It legalizes the new and resized cells with every
+other cell locked, drops the wires of each net whose pins changed or moved,
+and routes those nets again. Filler cells close the rows last. No decap cell
+is used, because the kit's decap cells break a Metal1 spacing rule.
 
 Hand-off views
 --------------

@@ -7,11 +7,13 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Extract the routed wires
+# Extract the routed wires in a session of their own
+# Extraction drops the router's patches and leaves slanted wires that the
+# detailed router then refuses, so this session only reads the SPEF.
 # The kit's rules hold a single process model, so one SPEF serves both corners.
-proc extract_routed {spef_file} {
-    extract_parasitics -ext_model_file $::env(KIT_DIR)/IHP_rcx_patterns.rules
-    write_spef $spef_file
+proc extract_routed {odb_file spef_file} {
+    exec env VIEWS_ODB=$odb_file VIEWS_SPEF=$spef_file openroad -exit -no_init -no_splash -threads 1 \
+        $::env(PROJECT_DIR)/flow/views_spef.tcl >@ stdout 2>@ stderr
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef_file
     }
@@ -21,8 +23,7 @@ proc extract_routed {spef_file} {
     return [list $setup $hold]
 }
 
-define_process_corner -ext_model_index 0 typical
-lassign [extract_routed $::env(FLOW_DIR)/10_route.spef] setup hold
+lassign [extract_routed $::env(FLOW_DIR)/10_route.odb $::env(FLOW_DIR)/10_route.spef] setup hold
 set summary [format "Routed: setup %.3f ns, hold %.3f ns" $setup $hold]
 
 # Note the cells and net sizes before the repair
@@ -110,12 +111,18 @@ if {$setup < 0.0 || $hold < 0.0} {
         }
     }
 
-    # Drop the wires of every net whose pins changed or moved
+    # Add the nets whose pins changed
     dict for {name size} [net_sizes $block] {
         if {![dict exists $nets_before $name] || [dict get $nets_before $name] != $size} {
             dict set changed_nets $name [$block findNet $name]
         }
     }
+
+    # Route the changed nets
+    # Ending the incremental global route leaves straight-line wires on the
+    # changed nets, which the detailed router refuses, so their wires are
+    # dropped after it.
+    global_route -end_incremental
     set destroyed 0
     dict for {name net} $changed_nets {
         set wire [$net getWire]
@@ -126,11 +133,9 @@ if {$setup < 0.0 || $hold < 0.0} {
     }
     puts "ECO: $changed_cells cells new, resized or moved, wires of $destroyed nets rerouted"
 
-    # Route the changed nets
-    global_route -end_incremental
     set route_args [list -output_drc $::env(REPORT_DIR)/11_eco_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1]
     detailed_route {*}$route_args
-    for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    for {set round 0} {$round < 1 && [check_antennas] > 0} {incr round} {
         repair_antennas -ratio_margin 10
         detailed_route {*}$route_args
     }
@@ -138,7 +143,8 @@ if {$setup < 0.0 || $hold < 0.0} {
     check_supply_pins $block
 
     # Time the repaired chip
-    lassign [extract_routed $::env(FLOW_DIR)/11_eco.spef] setup hold
+    write_db $::env(FLOW_DIR)/11_eco.odb
+    lassign [extract_routed $::env(FLOW_DIR)/11_eco.odb $::env(FLOW_DIR)/11_eco.spef] setup hold
     append summary [format "; after the ECO: setup %.3f ns, hold %.3f ns, %d cells changed" $setup $hold $changed_cells]
 }
 

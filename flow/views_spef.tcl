@@ -3,7 +3,7 @@
 set odb_file [expr {[info exists ::env(VIEWS_ODB)] ? $::env(VIEWS_ODB) : "$::env(FLOW_DIR)/final.odb"}]
 set views $::env(FLOW_DIR)/views
 set design $::env(DESIGN_NAME)
-set spef_file $views/$design.spef
+set spef_file [expr {[info exists ::env(VIEWS_SPEF)] ? $::env(VIEWS_SPEF) : "$views/$design.spef"}]
 file mkdir $views
 file delete -force $spef_file
 read_db $odb_file
