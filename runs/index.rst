@@ -133,3 +133,13 @@ committed.
      - not run
      - 
      - 
+   * - :doc:`05_routed_chip`
+     - 8386f93 (stages from route), bff87f1 (to global route)
+     - detailed route, ECO, GDS, full sign-off run
+     - -0.457
+     - -12.47
+     - -1.745 (shift)
+     - 0
+     - 342 markers, 88 shorts
+     - 81,162
+     - 2.582

@@ -19,52 +19,60 @@ bff87f1).
 
 ## Status
 
-The design is **not signed off**, and it is not routed yet. The flow runs
-from the RTL through scan stitching and the clock tree, and the logic and
-layout checks of the sign-off command that need no routing pass on the
-clock-tree database. Global routing after the clock tree first overflowed by
-more than 100,000, because a sort fault in the scan stage ran every chain
-across the whole core (run `04`). With the fault fixed, the scan-stitched
-design routes globally with no overflow. Detailed routing, the routed GDS and
-the full sign-off run are next. RTL freeze is not declared yet.
+The design is **not signed off**. The RTL is frozen. The flow runs from the
+RTL to a routed, filled GDS with seal ring, and the full sign-off run has been
+made on the routed chip (run `05`). Detailed routing leaves DRC markers, and
+the misses of that run stand in `signoff/pending` with their figures.
 
-Figures of the bench, coverage, mutants, the flow through placement and the
-early sign-off come from CI on a clean clone of bff87f1. Figures of the
-clock tree, global routing and the sign-off checks on the clock-tree database
-come from run `04` on the commit named in its row.
+Run `05` routed the global-route database of run `04` (the first clock tree,
+flow of bff87f1) with the routing, ECO and finishing stages of 8386f93. The
+balanced clock tree that is now in the flow (run `06`, f7c78fb) was taken
+through global routing only, so its routed figures are still to come. Figures
+of the bench, coverage, mutants, the flow through placement and the early
+sign-off come from CI on a clean clone of 5fd8968.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | placed WNS -0.002 ns (ideal clocks); after the tree -0.027 ns; after global routing -0.124 ns (TNS -0.180 ns), global-route parasitics | `04`, bff87f1 |
-| Hold, both modes | no negative slack | +0.050 ns after the tree; -0.002 ns after global routing | `04`, bff87f1 |
-| Core-clock skew | 0.6 ns | 1.205 ns (func) and 1.322 ns (shift) at the slow corner, clock report fails | `04`, bff87f1 |
-| Core-clock insertion | 3.5 ns | 3.368 ns at the slow corner | `04`, bff87f1 |
-| Hold buffers | under 8% of cell area | 0.31% (224 cells) after the tree | `04`, bff87f1 |
-| Scan | 4 chains, balanced within one flop | 1,982, 1,982, 1,982, 1,981 flops, 2 lockup latches; shift simulation passes | `04`, bff87f1 |
-| Routing | no overflow, no DRC | global route stage after the tree: 0 overflow (136,827 before the scan fix); detailed routing not run | `04`, bff87f1 |
-| Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) | CI, bff87f1 |
+| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | setup -0.457 ns (53 endpoints) on the routed chip, sign-off extraction at maximum RC; -0.041 ns in the flow's own nominal extraction after the ECO | `05` |
+| Hold, both modes | no negative slack | func +0.028 ns (fast); shift -1.745 ns (slow) on 13 front-end inputs | `05` |
+| Core-clock skew | 0.6 ns | routed, first tree: 0.892 ns (func) and 1.042 ns (shift) at slow; balanced tree after the tree: 0.442 ns (func), 0.622 ns (shift) | `05`; `06`, f7c78fb |
+| Core-clock insertion | 3.5 ns | 2.721 ns routed (first tree); 3.171 ns (balanced tree) | `05`; `06`, f7c78fb |
+| Hold buffers | under 8% of cell area | 0.55% (398 cells) | `05` |
+| Scan | 4 chains, balanced within one flop | 1,982, 1,982, 1,982, 1,981 flops, 2 lockup latches; shift simulation passes on the final netlist | `05` |
+| Routing | no overflow, no DRC | global route 0 overflow; detailed: 342 router markers and 88 shorts in one spot of the spine | `05` |
+| Antennas | none | 4 nets over the ratio of 200 | `05` |
+| Static IR drop | 5% at most | 0.41% (4.97 mV) | `05` |
+| Power | recorded | 59.6 mW at 8.47 ns, typical corner, workload run | `05` |
+| DRC, LVS | clean | see `signoff/pending` | `05` |
+| Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) | CI, 5fd8968 |
 | Cells | 93,000 at most at synthesis | 63,440 at `LANES` = 4 (without synthesis buffers) | `01`, c58520d |
-| Core utilization at the floorplan | 54% | 54.0% | CI, bff87f1 |
-| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass, 49.6 s | CI, bff87f1 |
-| Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches | CI, bff87f1 |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | CI, bff87f1 |
-| Four-state reset simulation | no control signal unknown after reset | 300 signals known | CI, bff87f1 |
-| Static IR drop, DRC, LVS, antennas, power | clean, 3% drop | not run (no routed chip) | |
+| Core utilization | 54% at the floorplan | 54.0% at the floorplan, 57.3% routed | CI, 5fd8968; `05` |
+| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass, 47 s | CI, 5fd8968 |
+| Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches | CI, 5fd8968 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | CI, 5fd8968 |
+| Four-state reset simulation | no control signal unknown after reset | 300 signals known | CI, 5fd8968 |
 
-Sign-off checks on the clock-tree database (`-D layout=8_cts`, run `04`,
-bff87f1): size, structure, placement, macros, grid, equivalence, RTL match,
-crossings and gate-level simulation of all runs pass. The timing checks need extracted
-parasitics and did not run.
+Sign-off run on the routed chip (run `05`): lock, design, bench, coverage,
+mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros,
+grid, power, ir, corners, parasitics, sdc, exceptions, goals and record pass.
+Routing, antenna, slack, clocks, electrical and constrained are open, and drc
+and lvs are listed in `signoff/pending`. `runs/05_routed_chip.rst` gives the
+figures and causes.
+
+The RTL is frozen at the outline of the placed chip: die (0, 0) to
+(2,710.00, 2,988.00) um, core (360.00, 362.88) to (2,349.60, 2,627.10) um,
+54.0% utilization at the floorplan. After freeze, an RTL change needs a reason
+from a report, a review finding or a failing test.
 
 Closed: the specification and interface, the design review, the reference
-model, the RTL of every unit, the testbench with coverage and mutants in CI,
-constraints by mode, the flow through the clock tree, scan stitching with its
-shift simulation, the four-state reset simulation, the clock report and the
-hold-buffer share, and the GDS, fill and view scripts (run only on unrouted
-copies). Open: detailed routing, the clock skew (1.2 to 1.3 ns against
-0.6 ns), the last setup and hold misses after global routing, the ECO,
-GDS of the routed chip, the full sign-off run, RTL freeze and its outline, and a testbench that runs about 10 s over
-its 40 s aim. `signoff/pending` lists every sign-off check that is still open.
+model, the RTL (frozen), the testbench with coverage and mutants in CI,
+constraints by mode, every flow stage to the GDS with seal ring and fill, scan
+stitching with its shift simulation, the four-state reset simulation, the
+clock report, the hold-buffer share and the hand-off view scripts. Open: the
+DRC markers that detailed routing leaves, the setup and hold misses of the
+routed chip, the shift-mode clock skew of the balanced tree (22 ps over), the
+routed pass of the balanced tree, and a testbench that runs about 7 s over its
+40 s aim. `signoff/pending` lists every sign-off check that is still open.
 
 ## Use
 
@@ -82,7 +90,7 @@ four-state reset simulation with its failing bad input, and ends with
 | `make place` | floorplan, pad ring, macros, power grid, global and detailed placement, layout picture |
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
 | `make cts` | scan stitching and the clock tree, `build/flow/8_cts.odb` |
-| `make final`, `make views` | routing, ECO, fill cells, then GDS with seal ring and fill, and the hand-off views |
+| `make final`, `make views` | detailed routing, ECO, fill cells, then GDS with seal ring and fill, and the hand-off views |
 | `make signoff` | everything to GDS, the full sign-off run and the own checks |
 | `make clock-report hold-share scan-shift CHECK_STAGE=8_cts` | the own checks on a stage's database (default `final`) |
 | `make reset-x` | the four-state reset simulation |
