@@ -111,5 +111,8 @@ Not checked
 -----------
 
 The balanced tree of run 06 was not routed, so none of these figures shows
-it. The GDS density deck and the hand-off views of this chip were not part of
-this record.
+it. The hand-off views were written from this chip (LEF, both netlists, SPEF,
+Liberty of each corner in a session of its own, SDC of each mode, and the pad
+list of 66 pads), but none was read back or compared. ``make signoff`` was not
+run from a clean checkout: the stages ran one by one in a copy of the
+checkout.
