@@ -29,7 +29,7 @@ flow of bff87f1) with the routing, ECO and finishing stages of 8386f93. The
 balanced clock tree that is now in the flow (run `06`, f7c78fb) was taken
 through global routing only, so its routed figures are still to come. Figures
 of the bench, coverage, mutants, the flow through placement and the early
-sign-off come from CI on a clean clone of 5fd8968.
+sign-off come from CI on a clean clone of 054b040.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -44,13 +44,13 @@ sign-off come from CI on a clean clone of 5fd8968.
 | Static IR drop | 5% at most | 0.41% (4.97 mV) | `05` |
 | Power | recorded | 59.6 mW at 8.47 ns, typical corner, workload run | `05` |
 | DRC, LVS | clean | see `signoff/pending` | `05` |
-| Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) | CI, 5fd8968 |
+| Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) | CI, 054b040 |
 | Cells | 93,000 at most at synthesis | 63,440 at `LANES` = 4 (without synthesis buffers) | `01`, c58520d |
-| Core utilization | 54% at the floorplan | 54.0% at the floorplan, 57.3% routed | CI, 5fd8968; `05` |
-| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass, 47 s | CI, 5fd8968 |
-| Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches | CI, 5fd8968 |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | CI, 5fd8968 |
-| Four-state reset simulation | no control signal unknown after reset | 300 signals known | CI, 5fd8968 |
+| Core utilization | 54% at the floorplan | 54.0% at the floorplan, 57.3% routed | CI, 054b040; `05` |
+| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass, 38.5 s (47 s and 59 s under load) | CI, 054b040 |
+| Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches | CI, 054b040 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | CI, 054b040 |
+| Four-state reset simulation | no control signal unknown after reset | 300 signals known | CI, 054b040 |
 
 Sign-off run on the routed chip (run `05`): lock, design, bench, coverage,
 mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros,
@@ -71,8 +71,8 @@ stitching with its shift simulation, the four-state reset simulation, the
 clock report, the hold-buffer share and the hand-off view scripts. Open: the
 DRC markers that detailed routing leaves, the setup and hold misses of the
 routed chip, the shift-mode clock skew of the balanced tree (22 ps over), the
-routed pass of the balanced tree, and a testbench that runs about 7 s over its
-40 s aim. `signoff/pending` lists every sign-off check that is still open.
+routed pass of the balanced tree, and a testbench whose time, 38.5 to 59 s,
+stays under its 40 s aim only on a quiet machine. `signoff/pending` lists every sign-off check that is still open.
 
 ## Use
 
