@@ -106,6 +106,9 @@ Own checks on the routed chip
      - PASS, 398 cells, 0.55% of the standard-cell area
    * - Scan shift
      - SCAN PASS on ``final.v``; the broken chain gives SCAN FAIL
+   * - Density deck on the filled GDS
+     - FAIL, 11 markers in 3 rules: Metal2 at 31.1% against the minimum of
+       35% (M2.j), M2Fil.h 7, M3Fil.h 3; every other layer within its limits
 
 Not checked
 -----------
