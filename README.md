@@ -25,7 +25,8 @@ made on the routed chip (run `05`). Detailed routing leaves DRC markers, and
 the misses of that run stand in `signoff/pending` with their figures.
 
 Run `05` routed the global-route database of run `04` (the first clock tree,
-flow of bff87f1) with the routing, ECO and finishing stages of 8386f93. The
+flow of bff87f1) with the routing, ECO and finishing stages of 8386f93, written
+`bff87f1 + 8386f93` below. The
 balanced clock tree that is now in the flow (run `06`, f7c78fb) was taken
 through global routing only, so its routed figures are still to come. Figures
 of the bench, coverage, mutants, the flow through placement and the early
@@ -33,20 +34,21 @@ sign-off come from CI on a clean clone of 054b040.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | setup -0.457 ns (53 endpoints) on the routed chip, sign-off extraction at maximum RC; -0.041 ns in the flow's own nominal extraction after the ECO | `05` |
-| Hold, both modes | no negative slack | func +0.028 ns (fast); shift -1.745 ns (slow) on 13 front-end inputs | `05` |
-| Core-clock skew | 0.6 ns | routed, first tree: 0.892 ns (func) and 1.042 ns (shift) at slow; balanced tree after the tree: 0.442 ns (func), 0.622 ns (shift) | `05`; `06`, f7c78fb |
-| Core-clock insertion | 3.5 ns | 2.721 ns routed (first tree); 3.171 ns (balanced tree) | `05`; `06`, f7c78fb |
-| Hold buffers | under 8% of cell area | 0.55% (398 cells) | `05` |
-| Scan | 4 chains, balanced within one flop | 1,982, 1,982, 1,982, 1,981 flops, 2 lockup latches; shift simulation passes on the final netlist | `05` |
-| Routing | no overflow, no DRC | global route 0 overflow; detailed: 342 router markers and 88 shorts in one spot of the spine | `05` |
-| Antennas | none | 4 nets over the ratio of 200 | `05` |
-| Static IR drop | 5% at most | 0.41% (4.97 mV) | `05` |
-| Power | recorded | 59.6 mW at 8.47 ns, typical corner, workload run | `05` |
-| DRC, LVS | clean | see `signoff/pending` | `05` |
+| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | setup -0.457 ns (53 endpoints) on the routed chip, sign-off extraction at maximum RC; -0.041 ns in the flow's own nominal extraction after the ECO | `05`, bff87f1 + 8386f93 |
+| Hold, both modes | no negative slack | func +0.028 ns (fast); shift -1.745 ns (slow) on 13 front-end inputs | `05`, bff87f1 + 8386f93 |
+| Core-clock skew | 0.6 ns | routed, first tree: 0.892 ns (func) and 1.042 ns (shift) at slow; balanced tree after the tree: 0.442 ns (func), 0.622 ns (shift) | `05`, bff87f1 + 8386f93; `06`, f7c78fb |
+| Core-clock insertion | 3.5 ns | 2.721 ns routed (first tree); 3.171 ns (balanced tree) | `05`, bff87f1 + 8386f93; `06`, f7c78fb |
+| Hold buffers | under 8% of cell area | 0.55% (398 cells) | `05`, bff87f1 + 8386f93 |
+| Scan | 4 chains, balanced within one flop | 1,982, 1,982, 1,982, 1,981 flops, 2 lockup latches; shift simulation passes on the final netlist | `05`, bff87f1 + 8386f93 |
+| Routing | no overflow, no DRC | global route 0 overflow; detailed: 342 router markers and 88 shorts in one spot of the spine | `05`, bff87f1 + 8386f93 |
+| Antennas | none | 4 nets over the ratio of 200 | `05`, bff87f1 + 8386f93 |
+| Static IR drop | 5% at most | 0.41% (4.97 mV) | `05`, bff87f1 + 8386f93 |
+| Power | recorded | 59.6 mW at 8.47 ns, typical corner, workload run | `05`, bff87f1 + 8386f93 |
+| DRC, LVS | clean | not measured: both runs on the GDS were stopped unfinished after about 25 minutes | `05`, bff87f1 + 8386f93 |
+| Fill density | the PDK's density rules | 11 markers in 3 rules, Metal2 at 31.1% against 35% | `05`, bff87f1 + 8386f93 |
 | Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) | CI, 054b040 |
 | Cells | 93,000 at most at synthesis | 63,440 at `LANES` = 4 (without synthesis buffers) | `01`, c58520d |
-| Core utilization | 54% at the floorplan | 54.0% at the floorplan, 57.3% routed | CI, 054b040; `05` |
+| Core utilization | 54% at the floorplan | 54.0% at the floorplan, 57.3% routed | CI, 054b040; `05`, bff87f1 + 8386f93 |
 | Testbench | twelve runs pass, under 40 s together | 12 of 12 pass, 38.5 s (47 s and 59 s under load) | CI, 054b040 |
 | Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches | CI, 054b040 |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | CI, 054b040 |
@@ -55,8 +57,9 @@ sign-off come from CI on a clean clone of 054b040.
 Sign-off run on the routed chip (run `05`): lock, design, bench, coverage,
 mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros,
 grid, power, ir, corners, parasitics, sdc, exceptions, goals and record pass.
-Routing, antenna, slack, clocks, electrical and constrained are open, and drc
-and lvs are listed in `signoff/pending`. `runs/05_routed_chip.rst` gives the
+Routing, antenna, slack, clocks, electrical and constrained are open. The drc
+and lvs runs were stopped before they ended, so they stay open without a
+figure. `runs/05_routed_chip.rst` gives the
 figures and causes.
 
 The RTL is frozen at the outline of the placed chip: die (0, 0) to
@@ -69,10 +72,13 @@ model, the RTL (frozen), the testbench with coverage and mutants in CI,
 constraints by mode, every flow stage to the GDS with seal ring and fill, scan
 stitching with its shift simulation, the four-state reset simulation, the
 clock report, the hold-buffer share and the hand-off view scripts. Open: the
-DRC markers that detailed routing leaves, the setup and hold misses of the
-routed chip, the shift-mode clock skew of the balanced tree (22 ps over), the
-routed pass of the balanced tree, and a testbench whose time, 38.5 to 59 s,
-stays under its 40 s aim only on a quiet machine. `signoff/pending` lists every sign-off check that is still open.
+router markers and shorts that detailed routing leaves, DRC and LVS (not run
+to the end), antennas, the setup and hold misses, clock slew and the
+electrical misses of the routed chip, the fill density of Metal2, the
+shift-mode clock skew of the balanced tree (22 ps over), the routed pass of
+the balanced tree, `make signoff` from a clean checkout (run `05` ran its
+stages one by one in a copy), and a testbench whose time, 38.5 to 59 s, stays
+under its 40 s aim only on a quiet machine. `signoff/pending` lists every sign-off check that is still open.
 
 ## Use
 
