@@ -49,7 +49,7 @@ sign-off come from CI on a clean clone of 054b040.
 | Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) | CI, 054b040 |
 | Cells | 93,000 at most at synthesis | 63,440 at `LANES` = 4 (without synthesis buffers) | `01`, c58520d |
 | Core utilization | 54% at the floorplan | 54.0% at the floorplan, 57.3% routed | CI, 054b040; `05`, bff87f1 + 8386f93 |
-| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass, 38.5 s (47 s and 59 s under load) | CI, 054b040 |
+| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass, 55.1 s (38.5 s on 054b040, up to 59 s under load) | CI, 3d7022d |
 | Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches | CI, 054b040 |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | CI, 054b040 |
 | Four-state reset simulation | no control signal unknown after reset | 300 signals known | CI, 054b040 |
@@ -77,8 +77,8 @@ to the end), antennas, the setup and hold misses, clock slew and the
 electrical misses of the routed chip, the fill density of Metal2, the
 shift-mode clock skew of the balanced tree (22 ps over), the routed pass of
 the balanced tree, `make signoff` from a clean checkout (run `05` ran its
-stages one by one in a copy), and a testbench whose time, 38.5 to 59 s, stays
-under its 40 s aim only on a quiet machine. `signoff/pending` lists every sign-off check that is still open.
+stages one by one in a copy), and a testbench whose time, 38.5 to 59 s between
+runs, is mostly over its 40 s aim. `signoff/pending` lists every sign-off check that is still open.
 
 ## Use
 
