@@ -109,7 +109,14 @@ set_max_delay 40.47 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_cl
 
 # Paths that exist only because test_mode is free
 # Through the clock muxes, core_clk also reaches the front-end and SPI flops.
-# Their data pins and spi_miso are used then only as scan cells, so the paths
-# from the functional inputs into core_clk and from core_clk to spi_miso are cut.
-set_false_path -from [get_ports {fe_frame fe_valid fe_data* spi_mosi}] -to [get_clocks core_clk]
+# In shift the tester drives the functional inputs like every other input, 0 ns
+# after the core_clk edge at the pin (shift constraints), while the front-end
+# and SPI flops take core_clk late through their muxes. Their hold against
+# core_clk is therefore kept here, so that the flow repairs it; their setup is
+# timed at the tester's 40 ns period in the shift constraints and is cut here,
+# where core_clk has its functional period. spi_miso is used then only as a
+# scan cell output, so the path from core_clk to it is cut.
+set functional_inputs [get_ports {fe_frame fe_valid fe_data* spi_mosi}]
+set_input_delay -clock core_clk -min 0.0 -add_delay $functional_inputs
+set_false_path -setup -from $functional_inputs -to [get_clocks core_clk]
 set_false_path -from [get_clocks core_clk] -to [get_ports spi_miso]
