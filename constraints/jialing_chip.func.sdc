@@ -28,6 +28,15 @@ set_clock_uncertainty -hold 0.05 [get_clocks out_clk]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Scan inputs
+# With scan_en low no flop takes its scan data, so these inputs reach no
+# path that matters in functional use. They keep the tester's share of the
+# period, 25%, here of the functional core_clk, so that every input has a
+# delay.
+set scan_inputs [get_ports scan_in*]
+set_input_delay -clock core_clk -max 2.12 $scan_inputs
+set_input_delay -clock core_clk -min 0.0 $scan_inputs
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95

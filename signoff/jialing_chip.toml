@@ -52,6 +52,15 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = ["u_pad_out_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_scan_out_*/pad"]
 reason = "every output pad drives the 10 pF board load, which is above the pad's Liberty max_capacitance but inside its delay tables"
 
+# Scan inputs in functional use
+# The specification budgets the scan ports only in shift. In functional use
+# scan_en holds them off every flop; they keep the tester's share of the
+# period there too, now of the functional core clock.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_pct = [0.0, 25.0]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
