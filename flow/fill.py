@@ -71,8 +71,11 @@ metal_shapes = [(4.0, 4.0, 1.0), (4.0, 4.0, 1.6), (3.0, 3.0, 1.6), (2.0, 2.0, 1.
 
 # Aim each metal at a tile density
 # Metal3 to Metal5 aim lower, because the pad cells carry much of these
-# layers and the die's density must stay under 60%.
-targets = {"Metal1": 50, "Metal2": 50, "Metal3": 40, "Metal4": 40, "Metal5": 40}
+# layers and the die's density must stay under 60%. Metal2 aims higher: the
+# memories and pads carry little of it, and at 50% the die came to 31.1%
+# against the 35% of M2.j, with seven 800 um windows of the logic band under
+# the 25% of M2Fil.h (run 05).
+targets = {"Metal1": 50, "Metal2": 65, "Metal3": 40, "Metal4": 40, "Metal5": 40}
 specs = []
 for name, number in metal_numbers.items():
     top_metal = name.startswith("TopMetal")
@@ -90,6 +93,16 @@ for name, number in metal_numbers.items():
         "leftover": [] if top_metal else [(2.0, 2.0, 1.0), (1.0, 1.0, 0.8)],
         "target": targets.get(name),
     })
+
+# Let Metal2 and Metal3 fill reach between the routes
+# The vertical Metal2 and horizontal Metal3 routes of the logic band leave
+# few gaps of 4 um, so at 1.0 um of clearance the band took little fill and
+# its windows stayed under M2Fil.h and M3Fil.h. Both keep 0.5 um from drawn
+# metal (MFil.c asks 0.42 um), and Metal2 gets a denser pattern at the fill
+# space of 0.6 um.
+for spec in specs[1:3]:
+    spec["clearance"] = 0.5
+specs[1]["shapes"] = [(4.0, 4.0, 0.6)] + metal_shapes
 
 # Let Metal1 fill reach between the rails
 # The rails of a filler cell leave 3.34 um of Metal1 free. With 0.6 um of
