@@ -24,7 +24,8 @@ proc extract_routed {odb_file spef_file} {
 }
 
 lassign [extract_routed $::env(FLOW_DIR)/10_route.odb $::env(FLOW_DIR)/10_route.spef] setup hold
-set summary [format "Routed: setup %.3f ns, hold %.3f ns" $setup $hold]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set summary [format "Routed: setup %.3f ns, hold %.3f ns, %d slew and capacitance misses" $setup $hold $electrical]
 
 # Note the cells and net sizes before the repair
 proc cell_states {block} {
@@ -47,12 +48,19 @@ proc net_sizes {block} {
 
 # Repair what the extracted timing still fails
 # The repair sees the extracted parasitics of every net it leaves alone.
-if {$setup < 0.0 || $hold < 0.0} {
+# Sign-off times the slow corner on its worst-case extraction, the flow on the
+# kit's single one: on run 05 sign-off read setup 0.42 ns worse than this
+# stage. Setup is therefore repaired to a margin.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+if {$setup < $setup_margin || $hold < 0.0 || $electrical > 0} {
     set cells_before [cell_states $block]
     set nets_before [net_sizes $block]
     global_route -start_incremental
-    if {$setup < 0.0} {
-        repair_timing -setup -skip_last_gasp
+    if {$electrical > 0} {
+        repair_design
+    }
+    if {$setup < $setup_margin} {
+        repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
     }
     if {$hold < 0.0} {
         set before_hold [cell_states $block]

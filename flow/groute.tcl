@@ -9,6 +9,28 @@ set_propagated_clock [all_clocks]
 # Route
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUSTMENT)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Derate the regions where detailed routing did not converge
+# Each entry is a box in um and the share of every routing layer's tracks
+# that global routing leaves out there, so that nets passing through take
+# other routes.
+set routing_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getRoutingLevel] >= [[[ord::get_db_tech] findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+        && [$layer getRoutingLevel] <= [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+        && [$layer getType] eq "ROUTING"} {
+        lappend routing_layers [$layer getName]
+    }
+}
+foreach {x0 y0 x1 y1 adjustment} $::env(GRT_REGION_ADJUSTMENTS) {
+    foreach layer $routing_layers {
+        set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment $adjustment
+    }
+    puts "Region ($x0, $y0)-($x1, $y1) um: $adjustment of the tracks left out on $routing_layers"
+}
 # Count the overflow from the congestion report
 # The router writes one marker for each congested edge, and no file at all
 # when nothing is congested.
@@ -34,8 +56,11 @@ puts "Global route: $overflow congested edges"
 repair_antennas -ratio_margin 20 -iterations 5
 
 # Repair with global-route parasitics
+# The margins stand for the extracted wires, which load the drivers more than
+# the estimate: without them run 05 left 37 slew and 21 capacitance misses
+# at the slow corner after extraction.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -32,9 +32,26 @@ export PLACE_DENSITY = 0.60
 
 # Global routing
 export GRT_ADJUSTMENT = 0.10
+# Layers that leave more of their tracks out, as pairs of layer and share
+export GRT_LAYER_ADJUSTMENTS =
+# Boxes (x0 y0 x1 y1 in um) and the share of their tracks left out. None is
+# set: leaving out 30% or 50% of the tracks where detailed routing of run 05
+# stalled, about (1,300-1,400, 1,600-1,625) um, kept global routing
+# overflowing for 35 and more of its 50 extra iterations, because two thirds
+# of the nets there have pins in the spot.
+export GRT_REGION_ADJUSTMENTS =
+
+# Design repair margins against the extracted wires, in percent
+export REPAIR_SLEW_MARGIN = 15
+export REPAIR_CAP_MARGIN = 30
 
 # Detailed routing
 # The router stalls at about 200 markers in one region after 15 iterations of
 # 5 to 16 minutes each, so the stage stops after a fixed count and the markers
 # left stand in the sign-off rows.
-export DETAIL_ROUTE_ITERATIONS = 6
+export DETAIL_ROUTE_ITERATIONS = 10
+
+# ECO
+# Setup margin of the repair on the routed chip, in ns, for the gap between
+# the flow's extraction and sign-off's worst-case one at the slow corner
+export ECO_SETUP_MARGIN = 0.40
