@@ -32,7 +32,7 @@ LIMITS := signoff/jialing_chip.limits.toml
 
 STAGE_DEPS := flow/config.mk flow/settings.mk flow/load_timing.tcl $(FLOW_SDC)
 
-OWN_CHECKS := clock-report hold-share scan-shift scan-shift-broken reset-x reset-x-noreset
+OWN_CHECKS := clock-report hold-share signal-layers signal-layers-low scan-shift scan-shift-broken reset-x reset-x-noreset
 .PHONY: $(OWN_CHECKS)
 .PHONY: all openroad synth synth-report floorplan pads macros pdn global_place place scan cts groute route eco final layout-image \
         ci-flow check-floorplan bench early ci clean-flow
@@ -164,6 +164,15 @@ clock-report: $(FINAL_ODB) | $(LOG_DIR) $(REPORT_DIR)
 hold-share: $(FINAL_ODB) | $(LOG_DIR) $(REPORT_DIR)
 	HOLD_ODB=$(FINAL_ODB) openroad -exit -no_init -no_splash -threads 1 scripts/hold_share.tcl 2>&1 | \
 	    tee $(LOG_DIR)/hold_share.log
+
+signal-layers: $(FINAL_ODB) | $(LOG_DIR) $(REPORT_DIR)
+	LAYERS_ODB=$(FINAL_ODB) openroad -exit -no_init -no_splash -threads 1 scripts/signal_layers.tcl 2>&1 | \
+	    tee $(LOG_DIR)/signal_layers.log
+
+# A top layer below the one routed on must fail
+signal-layers-low: $(FINAL_ODB) | $(LOG_DIR) $(REPORT_DIR)
+	! LAYERS_ODB=$(FINAL_ODB) LAYERS_TOP=Metal4 LAYERS_REPORT=$(REPORT_DIR)/signal_layers_low.txt \
+	    openroad -exit -no_init -no_splash -threads 1 scripts/signal_layers.tcl > $(LOG_DIR)/signal_layers_low.log 2>&1
 
 scan-shift: $(FINAL_ODB) $(CHECK_NETLIST)
 	$(MAKE) -C sim/scan_shift run NETLIST=$(CHECK_NETLIST)
