@@ -226,4 +226,24 @@ foreach inst $macros {
 }
 puts "[llength $macros] macros placed, inside the core, on grid and apart"
 
+# Cut the rows under the macros
+# The Metal1 rails follow the rows, and a rail across a macro shorts to its
+# own Metal1. The rows stop 2 um short of each macro.
+cut_rows -halo_width_x 2 -halo_width_y 2
+set crossing 0
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$row_box xMin] < [$box xMax] && [$box xMin] < [$row_box xMax] &&
+            [$row_box yMin] < [$box yMax] && [$box yMin] < [$row_box yMax]} {
+            incr crossing
+        }
+    }
+}
+if {$crossing > 0} {
+    error "$crossing rows still cross a macro"
+}
+puts "[llength [$block getRows]] rows, none across a macro"
+
 write_db $::env(FLOW_DIR)/4_macros.odb
