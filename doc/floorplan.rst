@@ -227,7 +227,9 @@ Power grid
 The core ring stands in the 40 um between core and pad cells: 12 um wide
 VDD and VSS rings on TopMetal1 (west and east) and TopMetal2 (south and
 north), 4 um apart and 4 um from the core. Standard cells take their supply
-from Metal1 rails along the rows. TopMetal1 straps run north to south and
+from Metal1 rails along the rows. The macro stage cuts the rows 2 um short of
+every macro, because a rail across a macro would short to the macro's own
+Metal1. TopMetal1 straps run north to south and
 TopMetal2 straps east to west, 4 um wide at a 60 um pitch, and via stacks join
 the rails to the TopMetal1 straps.
 
