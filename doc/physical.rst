@@ -153,19 +153,27 @@ without overflow, because detailed routing never clears what global routing
 leaves over capacity. Stronger derating of Metal2 and Metal3 (0.45 and 0.30,
 or 0.65 and 0.50) left global routing overflowing in the spine, where only
 Metal2 and Metal4 carry the vertical traffic between the macro columns.
+Derating only the spot where detailed routing stalls (``GRT_REGION_ADJUSTMENTS``)
+failed the same way, since most nets there have pins in the spot. Design
+repair at global routing keeps 15% of slew and 30% of capacitance in hand
+(``REPAIR_SLEW_MARGIN``, ``REPAIR_CAP_MARGIN``) for the extracted wires.
 
-Detailed routing stops after ``DETAIL_ROUTE_ITERATIONS`` (6) iterations. On
-this floorplan the router brings about 59,000 markers down to about 2,000 in
-six iterations, most of them Metal2 shorts, but then stalls between 200 and
-500 markers in a single region for more than ten further iterations of about
-6 minutes each. The markers left stand in the sign-off rows. Antennas are
-repaired after global routing and once more on the detailed wires.
+Detailed routing stops after ``DETAIL_ROUTE_ITERATIONS`` (10) iterations. On
+this floorplan the router brings about 59,000 markers down to a few hundred,
+most of them Metal2 shorts, and then stalls in one region of the spine where
+the first pin channel meets it. The markers left stand in the sign-off rows.
+Antennas are repaired after global routing and once more on the detailed
+wires.
 
-The timing ECO extracts parasitics from the routed wires and repairs only when
-setup or hold still fails. It legalizes the new and resized cells with every
-other cell locked, drops the wires of each net whose pins changed or moved,
-and routes those nets again. Filler cells close the rows last. No decap cell
-is used, because the kit's decap cells break a Metal1 spacing rule.
+The timing ECO extracts parasitics from the routed wires and repairs slew and
+capacitance misses, hold, and setup to a margin of ``ECO_SETUP_MARGIN``
+(0.4 ns). The sign-off command extracts the slow corner at maximum resistance
+and capacitance, where setup read 0.42 ns worse than the flow's own extraction
+on run 05, and the margin stands for that gap. The stage legalizes the new and
+resized cells with every other cell locked, drops the wires of each net whose
+pins changed or moved, and routes those nets again. Filler cells close the
+rows last. No decap cell is used, because the kit's decap cells break a Metal1
+spacing rule.
 
 Hand-off views
 --------------
@@ -205,9 +213,12 @@ folder, so the script writes its own copy with absolute paths to
 ``sealring.py`` for the die in the DEF, in the 70 um that the pad ring leaves.
 
 ``flow/fill.py`` fills in tiles of 200 um. Metal fill brings each tile towards
-50% on Metal1 and Metal2 and 40% on Metal3 to Metal5, where there is room,
-because the pad cells already carry much of the upper metals. TopMetal fill
-uses 8 um squares, and
+50% on Metal1, 65% on Metal2 and 40% on Metal3 to Metal5, where there is room,
+because the pad cells already carry much of the upper metals while the
+memories and pads carry little Metal2. Metal2 and Metal3 fill keeps 0.45 um
+from drawn metal and takes 1 um strips between the routes, so that the logic
+band reaches the 25% of every 800 um window. TopMetal fill uses 8 um squares,
+and
 Activ and GatPoly fill stand in separate 20 um squares outside every cell.
 No fill enters a pad cell or a bond pad, and none below Metal5 enters a
 memory. ``make gds-density`` runs the PDK's density deck on the final GDS,

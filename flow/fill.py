@@ -97,12 +97,15 @@ for name, number in metal_numbers.items():
 # Let Metal2 and Metal3 fill reach between the routes
 # The vertical Metal2 and horizontal Metal3 routes of the logic band leave
 # few gaps of 4 um, so at 1.0 um of clearance the band took little fill and
-# its windows stayed under M2Fil.h and M3Fil.h. Both keep 0.5 um from drawn
-# metal (MFil.c asks 0.42 um), and Metal2 gets a denser pattern at the fill
-# space of 0.6 um.
+# its windows stayed under M2Fil.h and M3Fil.h. Both keep 0.45 um from drawn
+# metal (MFil.c asks 0.42 um), Metal2 gets a denser pattern at the fill space
+# of 0.6 um, and strips of the minimum width of 1 um along each layer's
+# direction take the gaps between routes.
 for spec in specs[1:3]:
-    spec["clearance"] = 0.5
+    spec["clearance"] = 0.45
 specs[1]["shapes"] = [(4.0, 4.0, 0.6)] + metal_shapes
+specs[1]["leftover"] = [(2.0, 2.0, 1.0), (1.0, 4.0, 0.6), (1.0, 2.0, 0.6), (1.0, 1.0, 0.8)]
+specs[2]["leftover"] = [(2.0, 2.0, 1.0), (4.0, 1.0, 0.6), (2.0, 1.0, 0.6), (1.0, 1.0, 0.8)]
 
 # Let Metal1 fill reach between the rails
 # The rails of a filler cell leave 3.34 um of Metal1 free. With 0.6 um of
