@@ -52,11 +52,16 @@ proc net_sizes {block} {
 # kit's single one: on run 05 sign-off read setup 0.42 ns worse than this
 # stage. Setup is therefore repaired to a margin.
 set setup_margin $::env(ECO_SETUP_MARGIN)
-if {$setup < $setup_margin || $hold < 0.0 || $electrical > 0} {
+if {$setup < $setup_margin || $hold < 0.0 || ($electrical > 0 && $::env(ECO_REPAIR_DESIGN))} {
     set cells_before [cell_states $block]
     set nets_before [net_sizes $block]
     global_route -start_incremental
-    if {$electrical > 0} {
+    # Repair design only where the settings ask for it
+    # Its new buffers have no parasitics until they are routed, so the setup
+    # repair that follows judges them by wire-load models. On run 07 the
+    # buffers that it put on the FIFO read select ended 1.2 ns slower once
+    # routed, and setup went from -0.74 to -1.00 ns.
+    if {$electrical > 0 && $::env(ECO_REPAIR_DESIGN)} {
         repair_design
     }
     if {$setup < $setup_margin} {

@@ -55,3 +55,5 @@ export DETAIL_ROUTE_ITERATIONS = 10
 # Setup margin of the repair on the routed chip, in ns, for the gap between
 # the flow's extraction and sign-off's worst-case one at the slow corner
 export ECO_SETUP_MARGIN = 0.40
+# Repair slew and capacitance on the routed chip too (0 or 1)
+export ECO_REPAIR_DESIGN = 0
