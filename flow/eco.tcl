@@ -64,8 +64,12 @@ if {$setup < $setup_margin || $hold < 0.0 || ($electrical > 0 && $::env(ECO_REPA
     if {$electrical > 0 && $::env(ECO_REPAIR_DESIGN)} {
         repair_design
     }
+    # Resize and swap pins only
+    # Rebuffering builds its trees from the global routes, which a routed net
+    # need not match: on run 07 it stopped with RSZ-0074.
     if {$setup < $setup_margin} {
-        repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
+        repair_timing -setup -skip_last_gasp -setup_margin $setup_margin \
+            -skip_buffering -skip_gate_cloning -skip_buffer_removal
     }
     if {$hold < 0.0} {
         set before_hold [cell_states $block]
