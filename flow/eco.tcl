@@ -56,6 +56,16 @@ if {$setup < $setup_margin || $hold < 0.0 || ($electrical > 0 && $::env(ECO_REPA
     set cells_before [cell_states $block]
     set nets_before [net_sizes $block]
     global_route -start_incremental
+
+    # Keep the repair off the cells that earlier stages fixed in place
+    set firm {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM" && ![$inst isBlock] && ![$inst isPad]} {
+            lappend firm $inst
+            $inst setDoNotTouch 1
+        }
+    }
+    puts "ECO: [llength $firm] firm cells left untouched"
     # Repair design only where the settings ask for it
     # Its new buffers have no parasitics until they are routed, so the setup
     # repair that follows judges them by wire-load models. On run 07 the
@@ -93,6 +103,10 @@ if {$setup < $setup_margin || $hold < 0.0 || ($electrical > 0 && $::env(ECO_REPA
         set channel [open $hold_file w]
         puts $channel [join [dict keys $hold_buffers] \n]
         close $channel
+    }
+
+    foreach inst $firm {
+        $inst setDoNotTouch 0
     }
 
     # Hold the untouched cells while the new ones are legalized
