@@ -66,6 +66,7 @@ if {$setup < $setup_margin || $hold < 0.0 || ($electrical > 0 && $::env(ECO_REPA
         }
     }
     puts "ECO: [llength $firm] firm cells left untouched"
+
     # Repair design only where the settings ask for it
     # Its new buffers have no parasitics until they are routed, so the setup
     # repair that follows judges them by wire-load models. On run 07 the
@@ -74,12 +75,19 @@ if {$setup < $setup_margin || $hold < 0.0 || ($electrical > 0 && $::env(ECO_REPA
     if {$electrical > 0 && $::env(ECO_REPAIR_DESIGN)} {
         repair_design
     }
+
     # Resize and swap pins only
     # Rebuffering builds its trees from the global routes, which a routed net
     # need not match: on run 07 it stopped with RSZ-0074.
     if {$setup < $setup_margin} {
         repair_timing -setup -skip_last_gasp -setup_margin $setup_margin \
             -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    }
+
+    # Free the firm cells again, since the hold repair inserts buffers at
+    # their pins and gives up on a pin whose cell may not be touched
+    foreach inst $firm {
+        $inst setDoNotTouch 0
     }
     if {$hold < 0.0} {
         set before_hold [cell_states $block]
@@ -103,10 +111,6 @@ if {$setup < $setup_margin || $hold < 0.0 || ($electrical > 0 && $::env(ECO_REPA
         set channel [open $hold_file w]
         puts $channel [join [dict keys $hold_buffers] \n]
         close $channel
-    }
-
-    foreach inst $firm {
-        $inst setDoNotTouch 0
     }
 
     # Hold the untouched cells while the new ones are legalized
