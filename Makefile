@@ -189,11 +189,27 @@ reset-x-noreset:
 	! $(MAKE) -C sim/reset_x noreset
 
 # Build everything from the RTL to GDS and judge it
-signoff: views gds-density
-	-signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+# The decks read the GDS while the other checks read the database, so the
+# three parts run side by side under make -j. Each has its own folder, since
+# a run empties its folder first.
+SIGNOFF_DECKS := drc lvs
+SIGNOFF_GROUPS := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,\
+                  placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical,\
+                  sdc,constrained,exceptions,rebuilt,levels,goals,faults,record
+SIGNOFF_DECK_CORES ?= 6
+
+signoff: signoff-checks $(addprefix signoff-,$(SIGNOFF_DECKS)) signoff-own views gds-density
+
+signoff-checks: $(FLOW_DIR)/final.odb
+	-signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_GROUPS) --record --out build/signoff/full
+
+$(addprefix signoff-,$(SIGNOFF_DECKS)): signoff-%: $(FLOW_DIR)/final.gds
+	-signoff run $(SIGNOFF_CONFIG) --only $* -j $(SIGNOFF_DECK_CORES) --out build/signoff/$*
+
+signoff-own: $(FLOW_DIR)/final.odb
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
-.PHONY: signoff
+.PHONY: signoff signoff-checks $(addprefix signoff-,$(SIGNOFF_DECKS)) signoff-own
 
 # Run every CI step, whatever the one before gave, and count them
 CI_STEPS := bench ci-flow check-floorplan early reset-x reset-x-noreset
