@@ -241,12 +241,6 @@ proc add_delay {block driver count} {
 }
 set delay_count 0
 
-# Delay the early leaves of each tree
-# Around the macro columns the tree builder keeps its branch points in the
-# spine, so the leaves near them end up to 0.2 ns before the tree's mean and
-# those out in the logic band up to 0.4 ns after it. A leaf more than 0.1 ns
-# early gets buffers ahead of it, at about 0.14 ns each. The late leaves are
-# left alone, because a move up their path only lengthens the wire.
 proc clock_root {iterm} {
     set net [$iterm getNet]
     while {$net ne "NULL"} {
@@ -258,6 +252,55 @@ proc clock_root {iterm} {
     }
     return ""
 }
+# Give the flops on mixed tree nets a leaf of their own
+# A tree buffer that drives both buffers and flops clocks those flops a level
+# early, 0.4 ns before the rest of the front-end tree, and the step below
+# finds no leaf to delay there.
+set mixed {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set out [[$inst findITerm X] getNet]
+    if {$out eq "NULL"} {
+        continue
+    }
+    set flops {}
+    set buffers 0
+    foreach iterm [$out getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_sdf* $master]} {
+            lappend flops $iterm
+        } elseif {[string match sg13g2_buf_* $master]} {
+            incr buffers
+        }
+    }
+    if {$buffers > 0 && [llength $flops] > 0} {
+        lappend mixed $inst $flops
+    }
+}
+foreach {inst flops} $mixed {
+    set name [$inst getName]_split
+    set leaf [[[add_buffer $block $name [middle $flops] [[$inst findITerm X] getNet] ${name}_net] findITerm X] getNet]
+    foreach iterm $flops {
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+}
+puts "[expr {[llength $mixed] / 2}] mixed tree nets split"
+
+# Delay the early leaves of each tree
+# Around the macro columns the tree builder keeps its branch points in the
+# spine, so the leaves near them end up to 0.2 ns before the tree's mean and
+# those out in the logic band up to 0.4 ns after it. A leaf more than 0.1 ns
+# before its target gets buffers ahead of it, at about 0.14 ns each. The
+# target is the tree's mean, or 0.35 ns before its latest leaf where the tree
+# spreads wider, as the front-end tree does across its far leaves. The late
+# leaves are left alone, because a move up their path only lengthens the wire.
+set leaf_spread 0.35
 estimate_parasitics -placement
 set leaves {}
 foreach inst [$block getInsts] {
@@ -286,15 +329,18 @@ set delayed 0
 dict for {root tree} $leaves {
     set sum 0.0
     set count 0
+    set latest 0.0
     foreach leaf $tree {
         set sum [expr {$sum + [lindex $leaf 1] * [lindex $leaf 2]}]
         incr count [lindex $leaf 2]
+        set latest [expr {max($latest, [lindex $leaf 1])}]
     }
-    set mean [expr {$sum / $count}]
+    set target [expr {max($sum / $count, $latest - $::leaf_spread)}]
+    puts [format "%s: %d leaves, mean %.3f ns, latest %.3f ns, target %.3f ns" $root [llength $tree] [expr {$sum / $count}] $latest $target]
     foreach leaf $tree {
         lassign $leaf inst arrival
-        if {$arrival < $mean - 0.1} {
-            add_delay $block $inst [expr {int(round(($mean - $arrival) / 0.14))}]
+        if {$arrival < $target - 0.1} {
+            add_delay $block $inst [expr {int(round(($target - $arrival) / 0.14))}]
             incr delayed
         }
     }
