@@ -79,9 +79,14 @@ A gated branch ends 0.7 to 1.0 ns after the free flops even when fed from the
 root, so the other branches are delayed to it instead. The stage measures
 every branch, adds chains of ``sg13g2_buf_16`` at the branch drivers' inputs
 in three rounds and measures again after each. Clock wires longer than 600 um
-are buffered, and any leaf more than 0.1 ns ahead of the mean of its tree gets
-buffers in front of it. Buffers of the built tree that are left without loads
-are removed before setup and hold are repaired.
+are buffered. Flops that the tree builder hangs on a buffer that also drives
+buffers would end a level early, so they get a leaf buffer of their own. Any
+leaf more than 0.1 ns ahead of its target then gets buffers in front of it.
+The target is the mean of its tree, or 0.35 ns before the tree's latest leaf
+where the tree spreads wider. The front-end tree needs the second rule,
+because its leaves beyond the macro column end about 0.45 ns after its mean.
+Buffers of the built tree that are left without loads are removed before
+setup and hold are repaired.
 
 Clock and hold reports
 ----------------------
