@@ -136,11 +136,14 @@ module jialing_tb;
   logic [3:0]   case_tx   [0:SOFT_CAPACITY-1];
 
   // Clocks
+  realtime core_rise = 0.0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.47;
     forever begin
       #(core_period / 2.0);
       core_clk = ~core_clk;
+      if (core_clk) core_rise = $realtime;
     end
   end
 
@@ -153,22 +156,39 @@ module jialing_tb;
 
   // Pins that must stay quiet in functional mode
   // In test mode scan_out shows the last flop of each chain, so it is judged only with test_mode low.
+  // The monitors call report_failure, which does not wait, to keep them plain always blocks without a
+  // trigger that every simulation step visits.
   always @(scan_out) begin
-    if (checks_on && test_mode === 1'b0 && scan_out !== 4'h0) fail($sformatf("scan_out is %b with test_mode low", scan_out));
+    if (checks_on && test_mode === 1'b0 && scan_out !== 4'h0) report_failure($sformatf("scan_out is %b with test_mode low", scan_out));
   end
 
   always @(irq) begin
-    if (checks_on && irq_quiet && irq !== 1'b0) fail("irq rose with IRQ_MASK clear");
+    if (checks_on && irq_quiet && irq !== 1'b0) report_failure("irq rose with IRQ_MASK clear");
   end
 
   // Reporting and random numbers
 
-  // Stop at the first failure. $finish takes effect only once this process waits, so it waits here.
-  task automatic fail(input string reason);
+  // Report the first failure and end the run after this time step
+  function automatic void report_failure(input string reason);
     if (!failed && !u_monitor.failed) $display("BENCH FAIL %s", reason);
     failed = 1'b1;
     $finish;
+  endfunction
+
+  // Stop at the first failure. $finish takes effect only once this process waits, so it waits here.
+  task automatic fail(input string reason);
+    report_failure(reason);
     forever #(1000.0);
+  endtask
+
+  // Wait for the next rising core_clk edge after this time step. A delay from the last edge stands in for
+  // an event control, which would add a trigger that every simulation step visits. The edge of this step
+  // may not be recorded yet, so a target within 0.5 ps of now moves on by one period.
+  task automatic next_core_edge();
+    realtime target;
+    target = core_rise + core_period;
+    while (target < $realtime + 0.0005) target += core_period;
+    #(target - $realtime);
   endtask
 
   function automatic void note(input string message);
@@ -1086,7 +1106,7 @@ module jialing_tb;
     fork
       u_spi.transfer({1'b1, OUT_SHIFT, 8'h00, 16'h0007}, 32, received);
       begin
-        wait (u_spi.edge_count == 12);
+        u_spi.wait_edge(12);
         #(20.0);
         rst_n = 1'b1;
       end
@@ -1740,9 +1760,13 @@ module jialing_tb;
             reg_write(IRQ_MASK, 16'h0015);
           end
           begin
-            wait (u_spi.edge_count == 8);
-            fe_stop = 1'b1;
-            wait (u_spi.edge_count == 10);
+            fork
+              begin
+                u_spi.wait_edge(8);
+                fe_stop = 1'b1;
+              end
+              u_spi.wait_edge(10);
+            join
             #(80.0);
             rst_n = 1'b0;
             #(100.0);
@@ -1772,17 +1796,21 @@ module jialing_tb;
     #(100.0);
     held = out_clk;
     repeat (48) begin
-      @(posedge core_clk);
+      next_core_edge();
       if (out_clk !== held) fail("out_clk toggled while rst_n was low in test mode");
     end
+
+    // Change pins 1 ps after an edge, which then still sees their old values
+    #(0.001);
     rst_n = 1'b1;
     changes = 0;
     repeat (48) begin
-      @(posedge core_clk);
+      next_core_edge();
       if (out_clk !== held) changes++;
       held = out_clk;
     end
     if (changes == 0) fail("out_clk did not start after rst_n rose in test mode");
+    #(0.001);
     test_mode = 1'b0;
     #(200.0);
   endtask
@@ -1830,7 +1858,7 @@ module jialing_tb;
         begin
           if (edges == 0) #(10.0);
           else begin
-            wait (u_spi.edge_count == edges);
+            u_spi.wait_edge(edges);
             #(20.0);
           end
           rst_n = 1'b0;
@@ -1848,7 +1876,7 @@ module jialing_tb;
         begin
           if (edges == 0) #(10.0);
           else begin
-            wait (u_spi.edge_count == edges);
+            u_spi.wait_edge(edges);
             #(20.0);
           end
           rst_n = 1'b1;
@@ -1863,7 +1891,7 @@ module jialing_tb;
       fork
         u_spi.transfer({1'b1, OUT_SHIFT, 8'h00, 16'h002C}, 32, received);
         begin
-          wait (u_spi.edge_count == 32);
+          u_spi.wait_edge(32);
           #(cycles * core_period + 1.0);
           rst_n = 1'b0;
           #(100.0);
