@@ -44,7 +44,6 @@ module jialing_tb;
   localparam int ROLE_BANK0  = 2;
   localparam int ROLE_BANK1  = 3;
 
-  localparam real FE_PERIOD = 122.07;
   localparam real SPI_LAST_EDGE = 2520.0;
   localparam int FE_CAPACITY = 65536;
   localparam int SOFT_CAPACITY = 16384;
@@ -57,7 +56,7 @@ module jialing_tb;
   // Pins
   real core_period = 8.47;
   logic core_clk = 1'b0;
-  logic fe_clk = 1'b0;
+  logic fe_clk;
   logic rst_n = 1'b0;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
@@ -144,13 +143,6 @@ module jialing_tb;
       #(core_period / 2.0);
       core_clk = ~core_clk;
       if (core_clk) core_rise = $realtime;
-    end
-  end
-
-  initial begin
-    forever begin
-      #(FE_PERIOD / 2.0);
-      fe_clk = ~fe_clk;
     end
   end
 
@@ -456,9 +448,7 @@ module jialing_tb;
   // Present the next byte for the third rising fe_clk edge after a reset ends
   task automatic wait_fe_third_edge(input realtime reset_end);
     if ($realtime < reset_end) #(reset_end - $realtime);
-    @(posedge fe_clk);
-    @(posedge fe_clk);
-    #(30.0);
+    u_fe.after_rises(2, 30.0);
   endtask
 
   // Random traffic before resets
@@ -1659,8 +1649,7 @@ module jialing_tb;
       fe_random_traffic();
       begin
         spi_random_traffic(20000.0);
-        @(posedge fe_clk);
-        #(40.0);
+        u_fe.after_rises(1, 40.0);
         fe_stop = 1'b1;
         u_monitor.stop();
         rst_n = 1'b0;
@@ -1917,7 +1906,7 @@ module jialing_tb;
     note($sformatf("%s swept over 16 core cycles around a FIFO word", what));
     for (int point = 0; point < 16; point++) begin
       u_fe.align();
-      word_edge = $realtime - 30.0 + 96.0 * FE_PERIOD;
+      word_edge = $realtime - 30.0 + 96.0 * u_fe.PERIOD;
       target = word_edge + (point - 6) * core_period;
       fork
         send_samples(0, 4, 0);
