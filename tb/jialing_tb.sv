@@ -151,7 +151,9 @@ module jialing_tb;
   // The monitors call report_failure, which does not wait, to keep them plain always blocks without a
   // trigger that every simulation step visits.
   always @(scan_out) begin
-    if (checks_on && test_mode === 1'b0 && scan_out !== 4'h0) report_failure($sformatf("scan_out is %b with test_mode low", scan_out));
+    if (checks_on && test_mode === 1'b0 && scan_out !== 4'h0) begin
+      report_failure($sformatf("scan_out is %b with test_mode low", scan_out));
+    end
   end
 
   always @(irq) begin
