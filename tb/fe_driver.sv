@@ -15,7 +15,6 @@ module fe_driver (
 
   realtime slot_end = -1.0;
   realtime last_rise = -PERIOD / 2.0;
-  longint byte_count = 0;
 
   initial begin
     frame = 1'b0;
@@ -58,7 +57,6 @@ module fe_driver (
     valid = 1'b1;
     data = value;
     after_rises(1, INPUT_DELAY);
-    byte_count++;
     frame = 1'b0;
     valid = 1'b0;
     slot_end = $realtime;
