@@ -193,15 +193,18 @@ reset-x-noreset:
 # three parts run side by side under make -j. Each has its own folder, since
 # a run empties its folder first.
 SIGNOFF_DECKS := drc lvs
-SIGNOFF_GROUPS := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,\
-                  placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical,\
-                  sdc,constrained,exceptions,rebuilt,levels,goals,faults,record
+SIGNOFF_GROUPS := lock design bench coverage mutants gatesim size equiv rtl structure crossings frozen \
+                  placement macros grid routing antenna power ir corners parasitics slack clocks electrical \
+                  sdc constrained exceptions rebuilt levels goals faults record
+empty :=
+space := $(empty) $(empty)
+comma := ,
 SIGNOFF_DECK_CORES ?= 6
 
 signoff: signoff-checks $(addprefix signoff-,$(SIGNOFF_DECKS)) signoff-own views gds-density
 
 signoff-checks: $(FLOW_DIR)/final.odb
-	-signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_GROUPS) --record --out build/signoff/full
+	-signoff run $(SIGNOFF_CONFIG) --only $(subst $(space),$(comma),$(strip $(SIGNOFF_GROUPS))) --record --out build/signoff/full
 
 $(addprefix signoff-,$(SIGNOFF_DECKS)): signoff-%: $(FLOW_DIR)/final.gds
 	-signoff run $(SIGNOFF_CONFIG) --only $* -j $(SIGNOFF_DECK_CORES) --out build/signoff/$*
