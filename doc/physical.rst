@@ -164,21 +164,24 @@ repair at global routing keeps 15% of slew and 30% of capacitance in hand
 (``REPAIR_SLEW_MARGIN``, ``REPAIR_CAP_MARGIN``) for the extracted wires.
 
 Detailed routing stops after ``DETAIL_ROUTE_ITERATIONS`` (10) iterations. On
-this floorplan the router brings about 59,000 markers down to a few hundred,
-most of them Metal2 shorts, and then stalls in one region of the spine where
-the first pin channel meets it. The markers left stand in the sign-off rows.
-Antennas are repaired after global routing and once more on the detailed
-wires.
+this floorplan, with the rows cut short of the macros, the router brings about
+57,000 markers down to a few dozen, most of them Metal2 spacing and shorts at
+the macro edges and beside the lane clock in the spine. The markers left
+stand in the sign-off rows. Antennas are repaired after global routing and
+once more on the detailed wires.
 
-The timing ECO extracts parasitics from the routed wires and repairs slew and
-capacitance misses, hold, and setup to a margin of ``ECO_SETUP_MARGIN``
-(0.4 ns). The sign-off command extracts the slow corner at maximum resistance
-and capacitance, where setup read 0.42 ns worse than the flow's own extraction
-on run 05, and the margin stands for that gap. The stage legalizes the new and
-resized cells with every other cell locked, drops the wires of each net whose
-pins changed or moved, and routes those nets again. Filler cells close the
-rows last. No decap cell is used, because the kit's decap cells break a Metal1
-spacing rule.
+The timing ECO extracts parasitics from the routed wires and repairs hold,
+and setup to a margin of ``ECO_SETUP_MARGIN`` (0.4 ns) by sizing and pin
+swaps only. The sign-off command extracts the slow corner at maximum
+resistance and capacitance, where setup read 0.42 ns worse than the flow's own
+extraction on run 05, and the margin stands for that gap. Design repair is
+left out (``ECO_REPAIR_DESIGN = 0``), because its new buffers have no
+extracted wires while setup is repaired, and rebuffering is left out because
+it stops on routed nets. The firm flops of the pin channels stay untouched
+while setup is repaired. The stage legalizes the new and resized cells with
+every other cell locked, drops the wires of each net whose pins changed or
+moved, and routes those nets again. Filler cells close the rows last. No decap
+cell is used, because the kit's decap cells break a Metal1 spacing rule.
 
 Hand-off views
 --------------
