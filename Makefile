@@ -190,8 +190,9 @@ reset-x-noreset:
 
 # Build everything from the RTL to GDS and judge it
 # The decks read the GDS while the other checks read the database, so the
-# three parts run side by side under make -j. Each has its own folder, since
-# a run empties its folder first.
+# parts run side by side under make -j. Each has its own folder, since a run
+# empties its folder first. A failing part must not stop the others, so make
+# goes on past each verdict, and the logs and reports give it.
 SIGNOFF_DECKS := drc lvs
 SIGNOFF_GROUPS := lock design bench coverage mutants gatesim size equiv rtl structure crossings frozen \
                   placement macros grid routing antenna power ir corners parasitics slack clocks electrical \
@@ -210,7 +211,7 @@ $(addprefix signoff-,$(SIGNOFF_DECKS)): signoff-%: $(FLOW_DIR)/final.gds
 	-signoff run $(SIGNOFF_CONFIG) --only $* -j $(SIGNOFF_DECK_CORES) --out build/signoff/$*
 
 signoff-own: $(FLOW_DIR)/final.odb
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+	-$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
 .PHONY: signoff signoff-checks $(addprefix signoff-,$(SIGNOFF_DECKS)) signoff-own
 
