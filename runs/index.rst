@@ -143,3 +143,23 @@ committed.
      - 342 markers, 88 shorts
      - 81,162
      - 2.582
+   * - :doc:`07_rows_and_routing`
+     - 0d67b12
+     - rows cut under the macros, detailed route and ECO (flow extraction)
+     - -0.024
+     - 
+     - +0.028
+     - 0
+     - 4 markers
+     - 
+     - 
+   * - :doc:`08_make_signoff`
+     - 36b18c6
+     - rebuilt from synthesis, split mixed clock nets, ECO, GDS, full sign-off run
+     - -2.193 (-0.580 in the core)
+     - 
+     - -2.447 (shift)
+     - 0
+     - 2 markers
+     - 81,158
+     - 2.583
