@@ -157,7 +157,7 @@ committed.
      - 36b18c6
      - rebuilt from synthesis, split mixed clock nets, ECO, GDS, full sign-off run
      - -2.193 (-0.580 in the core)
-     - 
+     - -9.512
      - -2.447 (shift)
      - 0
      - 2 markers
