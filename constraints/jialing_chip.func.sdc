@@ -37,6 +37,14 @@ set scan_inputs [get_ports scan_in*]
 set_input_delay -clock core_clk -max 2.12 $scan_inputs
 set_input_delay -clock core_clk -min 0.0 $scan_inputs
 
+# Bound the scan inputs to the front-end and SPI flops
+# Chains that begin on a front-end or SPI flop take scan_in on its SCD pin,
+# and that flop runs on fe_clk or spi_sck here. The path carries the hold
+# buffers of shift mode and no data, since scan_en is low, so the one-period
+# bound of the real crossings does not apply. Two core periods keep it
+# bounded, as irq is.
+set_max_delay 16.94 -ignore_clock_latency -from $scan_inputs -to [get_clocks {fe_clk spi_sck}]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95

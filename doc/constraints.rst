@@ -115,6 +115,11 @@ Inputs see a 1.0 ns edge from the board, and every output drives 10 pF.
      - none
      - 
      - bounded to 8.47 ns
+   * - ``scan_in``
+     - ``func``
+     - ``core_clk``
+     - 0 ns in
+     - 2.12 ns in (25%)
    * - every input but the clocks and mode pins
      - ``shift``
      - ``core_clk``
@@ -169,6 +174,12 @@ Exceptions
      - ``func``
      - the clocks are unrelated, and one core period keeps the skew among Gray
        pointer bits and held SPI fields below a period of the faster clock
+   * - ``set_max_delay 16.94 -ignore_clock_latency`` from ``scan_in`` to
+       ``fe_clk`` and ``spi_sck``
+     - ``func``
+     - a chain that begins on a front-end or SPI flop takes ``scan_in`` on its
+       ``SCD`` pin, which ``scan_en`` holds off in this mode, so the path
+       carries no data, and two core periods bound it as they bound ``irq``
    * - ``set_max_delay 40.47`` from ``spi_cs_n`` to ``core_clk``
      - ``func``
      - the path into the ``cfg_regs`` synchronizer starts from the 32 ns input
