@@ -128,7 +128,8 @@ Antenna, clocks and constrained failed only because their rows in
      - 99.11% of lines, 97.88% of branches; 27 of 30 and 16 of 20
 
 The setup miss at ``scan_in[0]`` is a path that only the functional-mode
-bound from ``core_clk`` to ``fe_clk`` times. Shift-mode hold repair put four
+bound from ``core_clk`` to ``fe_clk`` times, into the ``SCD`` pin of the
+front-end flop that begins chain 0. Shift-mode hold repair put four
 ``sg13g2_dlygate4sd3_1`` cells on it, each driving up to 303 fF of wire,
 and they take 6.5 ns. The shift-mode hold miss at ``spi_cs_n`` remains
 because the minimum delay against ``core_clk`` that the flow constraints
@@ -136,6 +137,24 @@ give the front-end and SPI inputs for shift-mode hold repair leaves out
 ``spi_cs_n``. The fanout
 misses are the middle buffers of the capture branches, which drive one leaf
 for each group of eight flops, up to 20 of them.
+
+With ``scan_en`` low that path carries no data, so the functional SDC now
+bounds the paths from ``scan_in`` to the ``fe_clk`` and ``spi_sck`` flops at
+two core periods instead of one (commit bb5ed38). Timed again on the same
+database, with ``--only sdc,constrained,exceptions,slack``::
+
+    fail setup/func/slow_1p08V_125C: -0.57997 ns (at least 0),
+        u_core/u_plist_ctrl/u_plist_0/rdata[26]$_DFF_P_/Q to
+        u_core/u_plist_ctrl/mem_wdata[110]$_DFFE_PN0P_/D; 36 of 17127
+        endpoints miss, by 6.495 ns in all
+    PASS  constrained  19 of 19 items passed, 289 s
+    PASS  sdc          22 of 22 items passed, 289 s
+    PASS  exceptions   3 of 3 items passed, 289 s
+
+A false path in place of the bound failed ``constrained``, which wants every
+crossing bounded. The worst path left runs from a read-data flop of the
+position list through the carry chain of its update to ``mem_wdata[110]``,
+and its capture flop is clocked 0.24 ns before the launch flop.
 
 Own checks
 ----------
