@@ -177,6 +177,9 @@ Own checks
    * - Four-state reset simulation
      - RESET X PASS, 300 control signals known; without the reset it fails
        with 217 unknown
+   * - Density deck on the filled GDS
+     - passed in 590 s, no rule broken; Metal2 is the closest at 35.99%
+       against the minimum of 35%, Activ at 36.62%
 
 The routed clock tree ends about 0.19 ns earlier at the flops than the
 estimate after the tree, while the SRAM pins move less. The latest counted
@@ -187,6 +190,6 @@ clock pins of a column. That slew is also an electrical miss.
 Not checked
 -----------
 
-The drc and lvs runs and the density deck on this GDS are recorded in
-``signoff/pending`` as still running, with their figures to follow. The
+The drc and lvs runs on this GDS are recorded in ``signoff/pending`` as still
+running, with their figures to follow. The
 hand-off views were written, and none was read back or compared.
