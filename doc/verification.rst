@@ -246,56 +246,63 @@ Run time
 Nearly all of a run's time goes into simulated core cycles of the RTL, so
 the simulated time sets it. The end of a case waits for the tracker's bound
 of two symbols at 200 + 120 cycles per path rather than a fixed time. The
-figures below come from the sign-off command's logs of the mutants run on
-the current bench, on a loaded machine where single runs vary by about 25%.
+run times below are the simulator's CPU seconds in the full sign-off run of
+run 08, which is the figure that the sign-off command adds up.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Simulated time (ms)
-     - Run time (s)
+     - CPU time (s)
    * - ``workload``
      - 24.5
-     - 11.4
+     - 9.4
    * - ``fe_errors``
      - 12.5
-     - 4.6
+     - 5.0
    * - ``doppler``
      - 11.2
-     - 6.0
+     - 4.9
    * - ``training``
      - 8.9
-     - 4.2
+     - 4.6
    * - ``drift``
      - 8.4
-     - 4.5
+     - 3.3
    * - ``handover``
      - 8.4
-     - 5.7
+     - 3.1
    * - ``memory``
      - 7.6
-     - 3.4
+     - 3.5
    * - ``rmw``
      - 6.6
-     - 3.0
+     - 3.8
    * - ``resets``
      - 5.9
-     - 3.0
+     - 2.1
    * - ``reset_sweep``
      - 5.2
      - 2.4
    * - ``overflow``
      - 4.2
-     - 1.7
+     - 2.8
    * - ``spi``
      - 3.1
-     - 1.3
+     - 1.2
    * - Total
      - 106.6
-     - 51.4
+     - 46.0
 
-The runs take 47 to 51 s together, above the aim of 40 s. Two further cuts
+The runs take 42 to 46 s together, above the aim of 40 s, and single runs
+vary by about 15% with the load of the machine. The bench keeps its own
+processes off the simulator's per-step triggers: the clocks and the
+front-end driver time their edges by delays, and the monitors report without
+waiting, which took about 7% off the CPU time with the same pin activity in
+every run. Most of the rest is the RTL itself. The position list's
+combinational scan over its 96 entries takes about a fifth of the workload
+run, and the tracker's candidate scan about a tenth. Two further cuts
 would save about 3 s, but each would drop checks: the replay of the small
 case in ``resets``, and the decisions after the swap in ``workload``.
 
