@@ -420,3 +420,5 @@ Not covered
   reset of ``resets`` and the training request of ``training`` only, and
   after the other resets the first block is compared word by word.
 * SPI clocks slower than 80 ns, and front-end input delays other than 30 ns.
+* The check that ``scan_out`` stays 0 in functional mode can fail only on a
+  netlist, because the RTL ties ``scan_out`` low.
