@@ -12,55 +12,53 @@ holds ten single-port SRAMs.
 
 ![Placed layout](doc/images/layout_place.png)
 
-The picture shows the placed design of run `04` before scan stitching: pad
-ring, the two columns of five SRAMs, and 78,322 placed cells in the spine, the
-pin channels, the strip above the stacks and the logic band (flow of
-bff87f1).
+The picture shows the placed design of run `08`: pad ring, the two columns of
+five SRAMs, and 78,351 placed cells in the spine, the pin channels, the strip
+above the stacks and the logic band.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen. The flow runs from the
-RTL to a routed, filled GDS with seal ring, and the full sign-off run has been
-made on the routed chip (run `05`). Detailed routing leaves DRC markers, and
-the misses of that run stand in `signoff/pending` with their figures.
+The design is **not signed off**. The RTL is frozen. `make signoff` rebuilt
+the chip from the RTL to a routed, filled GDS with seal ring on an empty build
+folder, and made the full sign-off run on it (run `08`). Its misses stand in
+`signoff/pending` with their figures and causes.
 
-Run `05` routed the global-route database of run `04` (the first clock tree,
-flow of bff87f1) with the routing, ECO and finishing stages of 8386f93, written
-`bff87f1 + 8386f93` below. The
-balanced clock tree that is now in the flow (run `06`, f7c78fb) was taken
-through global routing only, so its routed figures are still to come. Figures
-of the bench, coverage, mutants, the flow through placement and the early
-sign-off come from CI on a clean clone of 054b040.
+Figures of the chip come from run `08`, commit 36b18c6. Figures of the bench,
+coverage, mutants, the flow through placement and the early sign-off come from
+CI on a clean clone of 36b18c6. Later commits change documents, the Makefile's
+sign-off targets and the clock tree stage (judged at global routing only, run
+`09`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | setup -0.457 ns (53 endpoints) on the routed chip, sign-off extraction at maximum RC; -0.041 ns in the flow's own nominal extraction after the ECO | `05`, bff87f1 + 8386f93 |
-| Hold, both modes | no negative slack | func +0.028 ns (fast); shift -1.745 ns (slow) on 13 front-end inputs | `05`, bff87f1 + 8386f93 |
-| Core-clock skew | 0.6 ns | routed, first tree: 0.892 ns (func) and 1.042 ns (shift) at slow; balanced tree after the tree: 0.442 ns (func), 0.622 ns (shift) | `05`, bff87f1 + 8386f93; `06`, f7c78fb |
-| Core-clock insertion | 3.5 ns | 2.721 ns routed (first tree); 3.171 ns (balanced tree) | `05`, bff87f1 + 8386f93; `06`, f7c78fb |
-| Hold buffers | under 8% of cell area | 0.55% (398 cells) | `05`, bff87f1 + 8386f93 |
-| Scan | 4 chains, balanced within one flop | 1,982, 1,982, 1,982, 1,981 flops, 2 lockup latches; shift simulation passes on the final netlist | `05`, bff87f1 + 8386f93 |
-| Routing | no overflow, no DRC | global route 0 overflow; detailed: 342 router markers and 88 shorts in one spot of the spine | `05`, bff87f1 + 8386f93 |
-| Antennas | none | 4 nets over the ratio of 200 | `05`, bff87f1 + 8386f93 |
-| Static IR drop | 5% at most | 0.41% (4.97 mV) | `05`, bff87f1 + 8386f93 |
-| Power | recorded | 59.6 mW at 8.47 ns, typical corner, workload run | `05`, bff87f1 + 8386f93 |
-| DRC, LVS | clean | not measured: both runs on the GDS were stopped unfinished after about 25 minutes | `05`, bff87f1 + 8386f93 |
-| Fill density | the PDK's density rules | 11 markers in 3 rules, Metal2 at 31.1% against 35% | `05`, bff87f1 + 8386f93 |
-| Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) | CI, 054b040 |
-| Cells | 93,000 at most at synthesis | 63,440 at `LANES` = 4 (without synthesis buffers) | `01`, c58520d |
-| Core utilization | 54% at the floorplan | 54.0% at the floorplan, 57.3% routed | CI, 054b040; `05`, bff87f1 + 8386f93 |
-| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass, 55.1 s (38.5 s on 054b040, up to 59 s under load) | CI, 3d7022d |
-| Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches | CI, 054b040 |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | CI, 054b040 |
-| Four-state reset simulation | no control signal unknown after reset | 300 signals known | CI, 054b040 |
+| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | setup -0.580 ns (36 endpoints) in the position list's update, sign-off extraction at maximum RC, timed with the scan-input bound of bb5ed38 (the full run read -2.193 ns at `scan_in[0]` before it); -0.176 ns in the flow's own extraction after the ECO | `08`, 36b18c6 + bb5ed38 |
+| Hold, both modes | no negative slack | func +0.036 ns (fast); shift -2.447 ns (slow) at `spi_cs_n` alone | `08`, 36b18c6 |
+| Core-clock skew | 0.6 ns | 0.589 ns (func) and 0.623 ns (shift) at slow, routed | `08`, 36b18c6 |
+| Core-clock insertion | 3.5 ns | 2.969 ns, routed | `08`, 36b18c6 |
+| Hold buffers | under 8% of cell area | 0.44% (322 cells) | `08`, 36b18c6 |
+| Scan | 4 chains, balanced within one flop | 1,982, 1,982, 1,982, 1,981 flops, 2 lockup latches; shift simulation passes on the final netlist | `08`, 36b18c6 |
+| Routing | no overflow, no DRC | global route 0 overflow; 2 Metal2 spacing markers after the ECO | `08`, 36b18c6 |
+| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the 38 signal bond pads are TopMetal2 | `08`, 36b18c6 |
+| Antennas | none | none | `08`, 36b18c6 |
+| Electrical | Liberty's limits | 22 slew, 12 capacitance and 5 fanout misses at slow | `08`, 36b18c6 |
+| Static IR drop | 5% at most | 0.40% (4.78 mV) | `08`, 36b18c6 |
+| Power | recorded | 56.6 mW at 8.47 ns, typical corner, workload run | `08`, 36b18c6 |
+| DRC, LVS | clean | the kit's decks on the GDS were still running when this table was written | `08`, 36b18c6 |
+| Fill density | the PDK's density rules | no rule broken; Metal2 at 35.99% against a minimum of 35% is the closest | `08`, 36b18c6 |
+| Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) | CI, 36b18c6 |
+| Cells | 93,000 at most at synthesis | 63,386 logic cells at `LANES` = 4 (68,317 with synthesis buffers) | `08`, 36b18c6 |
+| Core utilization | 54% at the floorplan | 54.0% at the floorplan, 57.3% routed | CI, 36b18c6; `08`, 36b18c6 |
+| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass, 46 s | CI, 36b18c6 |
+| Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches | CI, 36b18c6 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | CI, 36b18c6 |
+| Four-state reset simulation | no control signal unknown after reset | 300 signals known | CI, 36b18c6 |
 
-Sign-off run on the routed chip (run `05`): lock, design, bench, coverage,
+Sign-off run on the routed chip (run `08`): lock, design, bench, coverage,
 mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros,
-grid, power, ir, corners, parasitics, sdc, exceptions, goals and record pass.
-Routing, antenna, slack, clocks, electrical and constrained are open. The drc
-and lvs runs were stopped before they ended, so they stay open without a
-figure. `runs/05_routed_chip.rst` gives the
-figures and causes.
+grid, antenna, power, ir, corners, parasitics, clocks, sdc, constrained,
+exceptions and goals pass. Routing, slack and electrical are open.
+The drc and lvs runs on its GDS had not ended when this was written.
+`runs/08_make_signoff.rst` gives the figures and causes.
 
 The RTL is frozen at the outline of the placed chip: die (0, 0) to
 (2,710.00, 2,988.00) um, core (360.00, 362.88) to (2,349.60, 2,627.10) um,
@@ -69,16 +67,16 @@ from a report, a review finding or a failing test.
 
 Closed: the specification and interface, the design review, the reference
 model, the RTL (frozen), the testbench with coverage and mutants in CI,
-constraints by mode, every flow stage to the GDS with seal ring and fill, scan
-stitching with its shift simulation, the four-state reset simulation, the
-clock report, the hold-buffer share and the hand-off view scripts. Open: the
-router markers and shorts that detailed routing leaves, DRC and LVS (not run
-to the end), antennas, the setup and hold misses, clock slew and the
-electrical misses of the routed chip, the fill density of Metal2, the
-shift-mode clock skew of the balanced tree (22 ps over), the routed pass of
-the balanced tree, `make signoff` from a clean checkout (run `05` ran its
-stages one by one in a copy), and a testbench whose time, 38.5 to 59 s between
-runs, is mostly over its 40 s aim. `signoff/pending` lists every sign-off check that is still open.
+constraints by mode, every flow stage to the GDS with seal ring and fill,
+`make signoff` from an empty build folder, scan stitching with its shift
+simulation, the four-state reset simulation, the clock report, the hold-buffer
+share, the signal-layer check and the hand-off view scripts. Open: the setup
+misses (0.58 ns in the position list's update), the shift-mode hold
+of `spi_cs_n`, the slew, capacitance and fanout misses, the two router
+markers, the shift-mode clock skew (23 ps over), DRC and LVS, the top-layer
+limit that the signal bond pads break, and a testbench whose time, 42 to 46 s,
+is over its 40 s aim. `signoff/pending` lists every sign-off check that is
+still open.
 
 ## Use
 
@@ -97,7 +95,7 @@ four-state reset simulation with its failing bad input, and ends with
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
 | `make cts` | scan stitching and the clock tree, `build/flow/8_cts.odb` |
 | `make final`, `make views` | detailed routing, ECO, fill cells, then GDS with seal ring and fill, and the hand-off views |
-| `make signoff` | everything to GDS, the full sign-off run and the own checks |
+| `make -k -j4 signoff` | everything to GDS and the views, then every sign-off group and the own checks, with drc and lvs beside the rest (`build/signoff/full`, `drc`, `lvs`) |
 | `make clock-report hold-share scan-shift CHECK_STAGE=8_cts` | the own checks on a stage's database (default `final`) |
 | `make reset-x` | the four-state reset simulation |
 | `make early` | `signoff run --early` on the placed database |
