@@ -56,9 +56,9 @@ clusters of at most 8 sinks, because the kit's fanout limit of 8 also binds
 clock buffers. Four kinds of sink are taken off the tree before it is built
 and get branches of their own afterwards:
 
-* the ten SRAM clock pins, one branch for each macro column, about 1.0 ns
-  ahead of the mean flop arrival, since the macro samples its inputs about
-  1.0 ns after ``A_CLK`` at the slow corner,
+* the ten SRAM clock pins, one branch for each macro, about 1.0 ns ahead of
+  the mean flop arrival, since the macro samples its inputs about 1.0 ns
+  after ``A_CLK`` at the slow corner,
 * the read-data flops of the six pin channels and the other flops placed
   inside a macro column, one branch for each channel, because the tree builder
   sees each macro column as a single blockage and would put their leaves at
@@ -68,8 +68,10 @@ and get branches of their own afterwards:
 * the three clock gates.
 
 Every branch hangs at the root of the tree. It has a driver there, a buffer at
-the middle of its sinks and one leaf buffer for each group of 8 sinks. The
-free flops get a driver of their own too. A nested gate hangs right after its
+the middle of its sinks and one leaf buffer for each group of 8 sinks, with a
+middle buffer for every 8 leaves where a channel has more. The ten SRAM
+branches share one buffer at the root, so that their drivers do not load the
+pad. The free flops get a driver of their own too. A nested gate hangs right after its
 parent gate's drive buffer, and the tracker gate is moved to the point where
 its own tree and the nested gate's part, so that the nested branch does not
 cross the logic band twice. A strong buffer takes each clock gate's output,

@@ -206,17 +206,33 @@ proc add_buffer {block name location input output} {
 }
 proc hang_branch {block name tap_net tap_location groups} {
     set driver [add_buffer $block ${name}_root $tap_location $tap_net ${name}_feed]
-    set trunk [[$driver findITerm X] getNet]
-    if {[llength $groups] > 1} {
-        set trunk [[[add_buffer $block ${name}_middle [middle [concat {*}$groups]] $trunk ${name}_trunk] findITerm X] getNet]
+    set feed [[$driver findITerm X] getNet]
+
+    # Keep every middle buffer within the fanout limit of 8
+    set sets [list $groups]
+    if {[llength $groups] > 8} {
+        set sets {}
+        for {set first 0} {$first < [llength $groups]} {incr first 8} {
+            lappend sets [lrange $groups $first [expr {$first + 7}]]
+        }
     }
     set index 0
-    foreach group $groups {
-        set leaf [[[add_buffer $block ${name}_leaf_$index [middle $group] $trunk ${name}_$index] findITerm X] getNet]
-        foreach iterm $group {
-            $iterm connect $leaf
+    set part 0
+    foreach set_groups $sets {
+        set trunk $feed
+        if {[llength $sets] > 1} {
+            set trunk [[[add_buffer $block ${name}_middle_$part [middle [concat {*}$set_groups]] $feed ${name}_trunk_$part] findITerm X] getNet]
+        } elseif {[llength $set_groups] > 1} {
+            set trunk [[[add_buffer $block ${name}_middle [middle [concat {*}$set_groups]] $feed ${name}_trunk] findITerm X] getNet]
         }
-        incr index
+        foreach group $set_groups {
+            set leaf [[[add_buffer $block ${name}_leaf_$index [middle $group] $trunk ${name}_$index] findITerm X] getNet]
+            foreach iterm $group {
+                $iterm connect $leaf
+            }
+            incr index
+        }
+        incr part
     }
     return $driver
 }
@@ -407,27 +423,23 @@ foreach net $gated_nets {
     }
 }
 
-# Split the SRAM clock pins by column
-set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
-set west {}
-set east {}
-foreach iterm $sram_pins {
-    lassign [$iterm getAvgXY] found x y
-    if {$x < $die_middle} {
-        lappend west $iterm
-    } else {
-        lappend east $iterm
-    }
-}
 # Hang every branch at the root
 # Each branch is judged by the mean arrival of its pins. The SRAM pins aim
 # 1.0 ns ahead of the flops, because the macro samples its inputs about 1.0 ns
 # after A_CLK at the slow corner. A nested gate hangs right after its parent
 # gate's drive buffer.
 set branches {}
-foreach side {west east} {
-    set driver [hang_branch $block sram_clk_$side $root_net $root_location [list [set $side]]]
-    dict set branches sram_clk_$side [list $driver [lmap iterm [set $side] {get_pins [pin_name $iterm]}] -1.0]
+
+# Give each SRAM a branch of its own
+# One leaf for a column of five macros left 0.55 ns of clock slew at the
+# farthest pin, over the macro's limit, and 0.12 ns more sampling delay there.
+# The branches share one buffer at the root, which keeps their ten drivers
+# off the clock pad's output.
+set sram_net [[[add_buffer $block sram_clk_root $root_location $root_net sram_clk] findITerm X] getNet]
+foreach iterm $sram_pins {
+    set name sram_clk_[file tail [file dirname [[$iterm getInst] getName]]]
+    set driver [hang_branch $block $name $sram_net $root_location [list [list $iterm]]]
+    dict set branches $name [list $driver [list [get_pins [pin_name $iterm]]] -1.0]
 }
 
 dict for {channel pins} $capture_pins {
@@ -498,6 +510,7 @@ $free_driver setPlacementStatus PLACED
 set free_net [odb::dbNet_create $block free_clk]
 $free_net setSigType CLOCK
 set branch_drivers [lmap branch [dict values $branches] {[lindex $branch 0] getName}]
+lappend branch_drivers sram_clk_root
 foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $branch_drivers} {
         $iterm disconnect
