@@ -120,3 +120,7 @@ set functional_inputs [get_ports {fe_frame fe_valid fe_data* spi_mosi}]
 set_input_delay -clock core_clk -min 0.0 -add_delay $functional_inputs
 set_false_path -setup -from $functional_inputs -to [get_clocks core_clk]
 set_false_path -from [get_clocks core_clk] -to [get_ports spi_miso]
+
+# spi_cs_n gets the same hold repair. Its setup stays under the bound into the
+# core synchronizer above, so only its minimum delay is given.
+set_input_delay -clock core_clk -min 0.0 -add_delay [get_ports spi_cs_n]

@@ -228,8 +228,12 @@ with these changes:
 * ``rst_n`` also has a ``core_clk`` input delay of 0 ns with hold kept, so the
   removal checks of the synchronizer bypass are repaired.
 * The paths from the functional inputs into ``core_clk`` and from
-  ``core_clk`` to ``spi_miso`` exist only because ``test_mode`` is free, and
-  are cut.
+  ``core_clk`` to ``spi_miso`` exist only because ``test_mode`` is free. The
+  front-end and SPI inputs, ``spi_cs_n`` included, keep a ``core_clk`` input
+  delay of 0 ns for hold, so that the flow repairs the hold that the shift
+  constraints check at their first flops. Their setup against ``core_clk`` is
+  cut, except that of ``spi_cs_n``, which stays under its bound into the
+  synchronizer.
 
 Expect OpenSTA to warn about registers with several clocks in the flow. That
 follows from the free ``test_mode`` and is intended.
