@@ -163,3 +163,13 @@ committed.
      - 2 markers
      - 81,158
      - 2.583
+   * - :doc:`09_sram_branches`
+     - 062d44d
+     - clock tree and global route, a branch for each SRAM, spi_cs_n hold
+     - -0.046
+     - -0.083
+     - +0.051
+     - 0
+     - not run
+     - 
+     - 
