@@ -187,9 +187,54 @@ sinks are then the two p3 SRAMs, at their ``A_CLK`` arrival plus 1.160 ns of
 sampling delay at 0.595 ns of clock slew, because one leaf drives the five
 clock pins of a column. That slew is also an electrical miss.
 
+Decks
+-----
+
+The kit's drc deck took 3,479 s at 6 threads and lvs 2,008 s::
+
+    OPEN  drc          3 of 11 items passed, 3479 s
+        fail rule/M2.b: 2 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.'
+            at (1324.20, 1982.82) in jialing_chip, (1324.20, 1983.18)
+        fail rule/NW.d: 1951 of 'Min. NWell space to external N+Activ not
+            inside ThickGateOx = 0.31' at (2251.19, 1625.02) in jialing_chip
+    OPEN  lvs          23 of 25 items passed, 2008 s
+        fail macro/RM_IHPSG13_1P_512x64_c2_bm_bist: 4 faults at the macro's
+            edge: a wire touches its inner Metal1 at (1957.04, 2143.37), ...
+
+.. list-table:: drc markers, run 05 against run 08
+   :header-rows: 1
+
+   * - Rules
+     - Run 05
+     - Run 08
+   * - M1.b, M1.e (rails across the macros)
+     - 318,222
+     - 0
+   * - NW.b1, NW.d, NW.f
+     - 2,090
+     - 2,086
+   * - pSD.c, pSD.d, pSD.f, pSD.g
+     - 2,238
+     - 2,229
+   * - M2.b and other routing rules
+     - 55
+     - 2
+   * - Metal fill rules (M2Fil.h, M3Fil.h)
+     - 10
+     - 0
+
+With the rows cut, the rails no longer cross the macros, and the lvs faults
+at the macro edges fell from 467,570 to 6. What remains lies along the
+bottom edges of the macros, at y = 1,178 to 1,179 um and 1,624 to 1,625 um.
+There the row below each macro runs on up to its edge, its cells (tie and
+fill cells among them) meet the macro's own edge cells, and its top Metal1
+rail overlaps the bottom 0.22 um of the macro. The macro stage cuts rows
+2 um around each macro, yet cells stand in the row below at the macro's
+inner corner, so that row was not cut there. Both
+decks also list 926 markers inside the kit's bond pads and I/O cells, which
+they do not count.
+
 Not checked
 -----------
 
-The drc and lvs runs on this GDS are recorded in ``signoff/pending`` as still
-running, with their figures to follow. The
-hand-off views were written, and none was read back or compared.
+The hand-off views were written, and none was read back or compared.

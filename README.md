@@ -43,7 +43,7 @@ sign-off targets and the clock tree stage (judged at global routing only, run
 | Electrical | Liberty's limits | 22 slew, 12 capacitance and 5 fanout misses at slow | `08`, 36b18c6 |
 | Static IR drop | 5% at most | 0.40% (4.78 mV) | `08`, 36b18c6 |
 | Power | recorded | 56.6 mW at 8.47 ns, typical corner, workload run | `08`, 36b18c6 |
-| DRC, LVS | clean | the kit's decks on the GDS were still running when this table was written | `08`, 36b18c6 |
+| DRC, LVS | clean | drc: 4,317 markers in 8 rules, all but 2 (M2.b) along the macros' bottom edges where the row below meets them; lvs: 23 of 25 items pass, 6 faults at the same edges | `08`, 36b18c6 |
 | Fill density | the PDK's density rules | no rule broken; Metal2 at 35.99% against a minimum of 35% is the closest | `08`, 36b18c6 |
 | Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) | CI, 36b18c6 |
 | Cells | 93,000 at most at synthesis | 63,386 logic cells at `LANES` = 4 (68,317 with synthesis buffers) | `08`, 36b18c6 |
@@ -56,8 +56,7 @@ sign-off targets and the clock tree stage (judged at global routing only, run
 Sign-off run on the routed chip (run `08`): lock, design, bench, coverage,
 mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros,
 grid, antenna, power, ir, corners, parasitics, clocks, sdc, constrained,
-exceptions and goals pass. Routing, slack and electrical are open.
-The drc and lvs runs on its GDS had not ended when this was written.
+exceptions and goals pass. Routing, slack, electrical, drc and lvs are open.
 `runs/08_make_signoff.rst` gives the figures and causes.
 
 The RTL is frozen at the outline of the placed chip: die (0, 0) to
@@ -73,7 +72,8 @@ simulation, the four-state reset simulation, the clock report, the hold-buffer
 share, the signal-layer check and the hand-off view scripts. Open: the setup
 misses (0.58 ns in the position list's update), the shift-mode hold
 of `spi_cs_n`, the slew, capacitance and fanout misses, the two router
-markers, the shift-mode clock skew (23 ps over), DRC and LVS, the top-layer
+markers, the shift-mode clock skew (23 ps over), the DRC and LVS faults at
+the macros' bottom edges, the top-layer
 limit that the signal bond pads break, and a testbench whose time, 42 to 46 s,
 is over its 40 s aim. `signoff/pending` lists every sign-off check that is
 still open.
