@@ -25,9 +25,10 @@ folder, and made the full sign-off run on it (run `08`). Its misses stand in
 
 Figures of the chip come from run `08`, commit 36b18c6. Figures of the bench,
 coverage, mutants, the flow through placement and the early sign-off come from
-CI on a clean clone of 36b18c6. Later commits change documents, the Makefile's
-sign-off targets and the clock tree stage (judged at global routing only, run
-`09`).
+CI on a clean clone of 36b18c6, and again of 062d44d. Later commits change
+documents, the Makefile's sign-off targets, the functional-mode bound on the
+scan inputs (bb5ed38, which the core clock row is timed with), and the clock
+tree stage and flow constraints (run `09`, judged at global routing only).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
