@@ -108,8 +108,12 @@ check-floorplan: $(CHECK_ODB) $(FLOW_DIR)/2_floorplan.odb | $(LOG_DIR)
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
-early: $(PLACED_ODB)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+# Judge the placed database once its scan chains are stitched, since the
+# functional constraints bound the paths from the scan inputs
+SCAN_ODB := $(FLOW_DIR)/7_scan.odb
+
+early: $(SCAN_ODB)
+	signoff run $(SIGNOFF_CONFIG) --early $(SCAN_ODB) --out build/signoff/early
 
 # Hand-off views
 GDS_DIR := $(FLOW_DIR)/gds

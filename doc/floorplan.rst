@@ -289,7 +289,7 @@ Running the flow
    * - ``make check-floorplan``
      - ``scripts/check_floorplan.tcl`` on ``6_2_place.odb``
    * - ``make early``, ``bench``, ``ci``
-     - the sign-off runs of CI
+     - the sign-off runs of CI, the early run on ``7_scan.odb``
    * - ``make synth-report``, ``layout-image``
      - copy the cell count to ``runs/`` and the picture to ``doc/images/``
 

@@ -83,7 +83,8 @@ still open.
 
 The test command is `make ci`. It runs the testbench, coverage and mutants
 through the sign-off command, the flow through global placement with its own
-checks, the floorplan check, the early sign-off on the placed database and the
+checks, the floorplan check, the early sign-off on the placed database with its
+scan chains and the
 four-state reset simulation with its failing bad input, and ends with
 `N passed, N failed`. CI runs it through `.ci/run`.
 
@@ -99,7 +100,7 @@ four-state reset simulation with its failing bad input, and ends with
 | `make -k -j4 signoff` | everything to GDS and the views, then every sign-off group and the own checks, with drc and lvs beside the rest (`build/signoff/full`, `drc`, `lvs`) |
 | `make clock-report hold-share scan-shift CHECK_STAGE=8_cts` | the own checks on a stage's database (default `final`) |
 | `make reset-x` | the four-state reset simulation |
-| `make early` | `signoff run --early` on the placed database |
+| `make early` | `signoff run --early` on the placed database with its scan chains (`7_scan.odb`) |
 | `python3 model/gen_cases.py` | regenerate the model cases in `tests/cases/` |
 
 `build/` is where every result goes. Make it a link to a folder outside the
