@@ -25,7 +25,8 @@ folder, and made the full sign-off run on it (run `08`). Its misses stand in
 
 Figures of the chip come from run `08`, commit 36b18c6. Figures of the bench,
 coverage, mutants, the flow through placement and the early sign-off come from
-CI on a clean clone of 36b18c6, and again of 062d44d. Later commits change
+CI on a clean clone of 36b18c6, and again of 062d44d and 8d2119e (6 passed,
+0 failed, 712 s), which gave the same coverage and mutants. Later commits change
 documents, the Makefile's sign-off targets, the functional-mode bound on the
 scan inputs (bb5ed38, which the core clock row is timed with), and the clock
 tree stage and flow constraints (run `09`, judged at global routing only).
@@ -49,7 +50,7 @@ tree stage and flow constraints (run `09`, judged at global routing only).
 | Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) | CI, 36b18c6 |
 | Cells | 93,000 at most at synthesis | 63,386 logic cells at `LANES` = 4 (68,317 with synthesis buffers) | `08`, 36b18c6 |
 | Core utilization | 54% at the floorplan | 54.0% at the floorplan, 57.3% routed | CI, 36b18c6; `08`, 36b18c6 |
-| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass, 46 s beside other runs, 34.1 s on a lightly loaded machine | CI, 36b18c6; CI, 062d44d |
+| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass; 46 s, 34.1 s and 43.1 s in three CI runs as the machine's load changed | CI, 36b18c6, 062d44d, 8d2119e |
 | Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches | CI, 36b18c6 |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | CI, 36b18c6 |
 | Four-state reset simulation | no control signal unknown after reset | 300 signals known | CI, 36b18c6 |
@@ -76,8 +77,8 @@ Open: the setup misses (0.58 ns in the position list's update), the
 shift-mode hold of `spi_cs_n`, the slew, capacitance and fanout misses, the
 two router markers, the shift-mode clock skew (23 ps over), the DRC and LVS
 faults at the macros' bottom edges, the top-layer limit that the signal bond
-pads break, and the testbench's time, which is 34 s on a lightly loaded
-machine but 42 to 46 s beside other runs, over its 40 s aim.
+pads break, and the testbench's time, which was 34 s in one CI run but 43
+to 46 s in two others, over its 40 s aim.
 `signoff/pending` lists every sign-off check that is still open.
 
 ## Use
