@@ -295,8 +295,8 @@ run 08, which is the figure that the sign-off command adds up.
      - 106.6
      - 46.0
 
-The runs take 42 to 46 s together, above the aim of 40 s, and single runs
-vary by about 15% with the load of the machine. The bench keeps its own
+The runs take 34 to 46 s together, mostly above the aim of 40 s, and they
+vary that much with the load of the machine. The bench keeps its own
 processes off the simulator's per-step triggers: the clocks and the
 front-end driver time their edges by delays, and the monitors report without
 waiting, which took about 7% off the CPU time with the same pin activity in

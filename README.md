@@ -25,8 +25,11 @@ folder, and made the full sign-off run on it (run `08`). Its misses stand in
 
 Figures of the chip come from run `08`, commit 36b18c6. Figures of the bench,
 coverage, mutants, the flow through placement and the early sign-off come from
-CI on a clean clone of 36b18c6, and again of 062d44d and 8d2119e (6 passed,
-0 failed, 712 s), which gave the same coverage and mutants. Later commits change
+CI on a clean clone of 36b18c6. CI on 062d44d failed its early sign-off,
+because the functional bound on the scan inputs matched no path before the
+chains were stitched. The early run now reads the stitched database, and CI
+on 8d2119e passed (6 passed, 0 failed, 712 s) with the same coverage and
+mutants. Later commits change
 documents, the Makefile's sign-off targets, the functional-mode bound on the
 scan inputs (bb5ed38, which the core clock row is timed with), and the clock
 tree stage and flow constraints (run `09`, judged at global routing only).
