@@ -29,7 +29,7 @@ CI on a clean clone of 36b18c6. CI on 062d44d failed its early sign-off,
 because the functional bound on the scan inputs matched no path before the
 chains were stitched. The early run now reads the stitched database, and CI
 on 8d2119e passed (6 passed, 0 failed, 712 s) with the same coverage and
-mutants. Later commits change
+mutants, as did CI on a9f56ab (722 s). Later commits change
 documents, the Makefile's sign-off targets, the functional-mode bound on the
 scan inputs (bb5ed38, which the core clock row is timed with), and the clock
 tree stage and flow constraints (run `09`, judged at global routing only).
@@ -53,7 +53,7 @@ tree stage and flow constraints (run `09`, judged at global routing only).
 | Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) | CI, 36b18c6 |
 | Cells | 93,000 at most at synthesis | 63,386 logic cells at `LANES` = 4 (68,317 with synthesis buffers) | `08`, 36b18c6 |
 | Core utilization | 54% at the floorplan | 54.0% at the floorplan, 57.3% routed | CI, 36b18c6; `08`, 36b18c6 |
-| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass; 46 s, 34.1 s and 43.1 s in three CI runs as the machine's load changed | CI, 36b18c6, 062d44d, 8d2119e |
+| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass; 46 s, 34.1 s, 43.1 s and 34.9 s in four CI runs as the machine's load changed | CI, 36b18c6, 062d44d, 8d2119e, a9f56ab |
 | Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches | CI, 36b18c6 |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | CI, 36b18c6 |
 | Four-state reset simulation | no control signal unknown after reset | 300 signals known | CI, 36b18c6 |
@@ -80,8 +80,8 @@ Open: the setup misses (0.58 ns in the position list's update), the
 shift-mode hold of `spi_cs_n`, the slew, capacitance and fanout misses, the
 two router markers, the shift-mode clock skew (23 ps over), the DRC and LVS
 faults at the macros' bottom edges, the top-layer limit that the signal bond
-pads break, and the testbench's time, which was 34 s in one CI run but 43
-to 46 s in two others, over its 40 s aim.
+pads break, and the testbench's time, which was 34 to 35 s in two CI runs
+but 43 to 46 s in two others, over its 40 s aim.
 `signoff/pending` lists every sign-off check that is still open.
 
 ## Use
