@@ -12,7 +12,7 @@ holds ten single-port SRAMs.
 
 ![Placed layout](doc/images/layout_place.png)
 
-The picture shows the placed design of run `08`: pad ring, the two columns of
+The picture shows the placed design of run `08` (commit 36b18c6): pad ring, the two columns of
 five SRAMs, and 78,351 placed cells in the spine, the pin channels, the strip
 above the stacks and the logic band.
 
@@ -32,7 +32,11 @@ on 8d2119e passed (6 passed, 0 failed, 712 s) with the same coverage and
 mutants, as did CI on a9f56ab (722 s). Later commits change
 documents, the Makefile's sign-off targets, the functional-mode bound on the
 scan inputs (bb5ed38, which the core clock row is timed with), and the clock
-tree stage and flow constraints (run `09`, judged at global routing only).
+tree stage and flow constraints. Those last changes were judged at global
+routing only (run `09`, 062d44d): WNS -0.046 ns, TNS -0.083 ns, hold
++0.051 ns, core-clock skew 0.408 ns (func) and 0.595 ns (shift) at slow, no
+clock buffer over a fanout of 8. No routed figure in the table comes from
+them.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -58,11 +62,14 @@ tree stage and flow constraints (run `09`, judged at global routing only).
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | CI, 36b18c6 |
 | Four-state reset simulation | no control signal unknown after reset | 300 signals known | CI, 36b18c6 |
 
-Sign-off run on the routed chip (run `08`): lock, design, bench, coverage,
-mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros,
-grid, antenna, power, ir, corners, parasitics, clocks, sdc, constrained,
-exceptions and goals pass. Routing, slack, electrical, drc and lvs are open.
-`runs/08_make_signoff.rst` gives the figures and causes.
+Sign-off run on the routed chip (run `08`, 36b18c6, `SIGNOFF FAIL`): lock,
+design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+crossings, placement, macros, grid, power, ir, corners, parasitics, sdc,
+exceptions and goals pass. Antenna, clocks and constrained found nothing to
+fail, and failed only because their rows in `signoff/pending` were stale.
+Those rows were then removed, and constrained, sdc and exceptions passed
+again when the chip was timed with bb5ed38. Routing, slack, electrical, drc
+and lvs are open. `runs/08_make_signoff.rst` gives the figures and causes.
 
 The RTL is frozen at the outline of the placed chip: die (0, 0) to
 (2,710.00, 2,988.00) um, core (360.00, 362.88) to (2,349.60, 2,627.10) um,
