@@ -155,7 +155,9 @@ foreach inst $macros {
         set first [snap_up [$box yMax] [$core yMin] $row_height]
         set rows [list $first [expr {$first + $row_height}]]
     } else {
-        set rows [list [expr {[$box yMin] - $row_height}] [expr {[$box yMin] - 2 * $row_height}]]
+        # The row that abuts the lower edge is cut (see the end of this
+        # stage), so the flops take the two rows beneath it.
+        set rows [list [expr {[$box yMin] - 2 * $row_height}] [expr {[$box yMin] - 3 * $row_height}]]
     }
     set pins {}
     foreach iterm [$inst getITerms] {
@@ -228,22 +230,28 @@ puts "[llength $macros] macros placed, inside the core, on grid and apart"
 
 # Cut the rows under the macros
 # The Metal1 rails follow the rows, and a rail across a macro shorts to its
-# own Metal1. The rows stop 2 um short of each macro.
+# own Metal1. The rows stop 2 um short of each macro. cut_rows keeps a row
+# that already holds placed cells, so no capture flop may stand in a row that
+# reaches within 2 um of a macro. The check below also fails on a row that
+# abuts a macro's edge: in run 08 the rows beneath the upright macros held
+# capture flops and stayed whole, and their rails and cells along the macro
+# edges failed NW.b1, NW.d and pSD.c to pSD.g and gave six LVS faults.
 cut_rows -halo_width_x 2 -halo_width_y 2
+
 set crossing 0
 foreach row [$block getRows] {
     set row_box [$row getBBox]
     foreach inst $macros {
         set box [$inst getBBox]
         if {[$row_box xMin] < [$box xMax] && [$box xMin] < [$row_box xMax] &&
-            [$row_box yMin] < [$box yMax] && [$box yMin] < [$row_box yMax]} {
+            [$row_box yMin] <= [$box yMax] && [$box yMin] <= [$row_box yMax]} {
             incr crossing
         }
     }
 }
 if {$crossing > 0} {
-    error "$crossing rows still cross a macro"
+    error "$crossing rows still cross or abut a macro"
 }
-puts "[llength [$block getRows]] rows, none across a macro"
+puts "[llength [$block getRows]] rows, none across or along a macro"
 
 write_db $::env(FLOW_DIR)/4_macros.odb
