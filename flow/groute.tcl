@@ -60,7 +60,8 @@ repair_antennas -ratio_margin 20 -iterations 5
 # the estimate: without them run 05 left 37 slew and 21 capacitance misses
 # at the slow corner after extraction.
 estimate_parasitics -global_routing
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN) \
+    -max_wire_length $::env(REPAIR_MAX_WIRE_LENGTH)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -8,7 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Fix slew, capacitance, fanout and long wires
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $::env(REPAIR_MAX_WIRE_LENGTH)
 
 # Lift the density caps of the pin channels
 # They only guide global placement. The detailed placer takes any blockage as

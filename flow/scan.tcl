@@ -221,7 +221,7 @@ close $report
 # Legalize the latches and buffer the new scan nets
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $::env(REPAIR_MAX_WIRE_LENGTH)
 detailed_placement
 check_placement -verbose
 

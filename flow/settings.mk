@@ -45,6 +45,14 @@ export GRT_REGION_ADJUSTMENTS =
 export REPAIR_SLEW_MARGIN = 15
 export REPAIR_CAP_MARGIN = 30
 
+# Longest unbuffered wire in design repair, in um
+# The west path list's capture flops drive about 700 um of wire to the update
+# logic between the columns, and the history write bus runs across both
+# columns. In run 08 neither broke a Liberty limit, so repair left them whole:
+# one capture flop drove 201 fF in 1.18 ns at the start of the worst setup
+# path, and the bus drivers loaded 373 fF against the 300 fF limit.
+export REPAIR_MAX_WIRE_LENGTH = 500
+
 # Detailed routing
 # The router stalls at about 200 markers in one region after 15 iterations of
 # 5 to 16 minutes each, so the stage stops after a fixed count and the markers
