@@ -166,7 +166,9 @@ Read capture flops
 The read data of every macro is registered at once, and the read path has the
 least slack of any register path (6.56 ns of 8.47 ns at the slow corner before
 wire). The macros stage therefore fixes each wrapper's capture flop under its
-own A_DOUT pin, in the two rows next to the pin edge. The pins stand 11.24 um
+own A_DOUT pin, in the two rows next to the pin edge. Below an upright macro
+the row that abuts the pin edge stays empty and is cut, so the flops take the
+two rows beneath it. The pins stand 11.24 um
 apart and a scan flop is 16.8 um wide, so neighbouring bits alternate between
 the two rows, which leaves room beside each flop for its tie cell. With the
 flops left to the placer, some ended up to 200 um from their pin behind two
@@ -229,7 +231,9 @@ VDD and VSS rings on TopMetal1 (west and east) and TopMetal2 (south and
 north), 4 um apart and 4 um from the core. Standard cells take their supply
 from Metal1 rails along the rows. The macro stage cuts the rows 2 um short of
 every macro, because a rail across a macro would short to the macro's own
-Metal1. TopMetal1 straps run north to south and
+Metal1. A row that holds placed cells is not cut, so no cell may be fixed in
+a row that reaches within 2 um of a macro, and the stage fails on a row that
+crosses or abuts one. TopMetal1 straps run north to south and
 TopMetal2 straps east to west, 4 um wide at a 60 um pitch, and via stacks join
 the rails to the TopMetal1 straps.
 
