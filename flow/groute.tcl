@@ -55,6 +55,91 @@ puts "Global route: $overflow congested edges"
 # Repair antennas
 repair_antennas -ratio_margin 20 -iterations 5
 
+# Balance the SRAM branches on the global routes
+# The tree stage sets each SRAM branch from placement estimates, but the
+# routes to the far macros run around the columns. In run 09 the SRAM clock
+# pins then spread from 1.25 to 0.65 ns ahead of the flop mean at global
+# route, against the 1.0 ns aimed at, and the latest set the skew. Each branch
+# now gains or loses delay buffers at its driver, where the new nets have no
+# length, until its pin leads the flop mean by the macro's sampling delay.
+estimate_parasitics -global_routing
+set flop_pins {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net ne "NULL" && ![string match *_clk_int* [$clock_net getName]]} {
+        lappend flop_pins [get_pins "[$inst getName]/CLK"]
+    }
+}
+set sum 0.0
+foreach pin $flop_pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+}
+set flop_mean [expr {$sum / [llength $flop_pins]}]
+set sram_target [expr {$flop_mean - $::env(SRAM_CLOCK_LEAD)}]
+puts [format "Core flops: mean %.3f ns at the slow corner, SRAM clock pins aim at %.3f ns" $flop_mean $sram_target]
+
+set master [[ord::get_db] findMaster sg13g2_buf_16]
+set delay_count 0
+foreach round {1 2} {
+    foreach inst [$block getInsts] {
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set arrival [get_property [get_pins "[$inst getName]/A_CLK"] arrival_max_rise]
+        set driver [$block findInst sram_clk_[file tail [file dirname [$inst getName]]]_root]
+        set error [expr {($arrival - $sram_target) / $::env(SRAM_CLOCK_STAGE)}]
+        set count [expr {($error < 0 ? -1 : 1) * int(floor(abs($error) + 0.4))}]
+
+        # Take delay buffers out of a late branch
+        while {$count > 0} {
+            set input [[$driver findITerm A] getNet]
+            set delay [[$input getFirstOutput] getInst]
+            if {![string match [$driver getName]_delay_* [$delay getName]]} {
+                puts [format "%s stays %.2f stages late: no delay buffer is left on its branch" [$inst getName] $count]
+                break
+            }
+            set upstream [[$delay findITerm A] getNet]
+            foreach load [$input getITerms] {
+                if {[$load isInputSignal]} {
+                    $load disconnect
+                    $load connect $upstream
+                }
+            }
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $input
+            incr count -1
+        }
+
+        # Add delay buffers to an early branch
+        while {$count < 0} {
+            set input [$driver findITerm A]
+            set name [$driver getName]_route_delay_[incr delay_count]
+            set buffer [odb::dbInst_create $block $master $name]
+            $buffer setLocation {*}[$driver getLocation]
+            $buffer setPlacementStatus PLACED
+            set link [odb::dbNet_create $block ${name}_net]
+            $link setSigType CLOCK
+            set upstream [$input getNet]
+            $input disconnect
+            [$buffer findITerm A] connect $upstream
+            [$buffer findITerm X] connect $link
+            $input connect $link
+            incr count
+        }
+    }
+    estimate_parasitics -global_routing
+    foreach inst [$block getInsts] {
+        if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+            set arrival [get_property [get_pins "[$inst getName]/A_CLK"] arrival_max_rise]
+            puts [format "Round %d: %s A_CLK %.3f ns, %+.3f ns from its aim" $round [$inst getName] $arrival \
+                [expr {$arrival - $sram_target}]]
+        }
+    }
+}
+
 # Repair with global-route parasitics
 # The margins stand for the extracted wires, which load the drivers more than
 # the estimate: without them run 05 left 37 slew and 21 capacitance misses

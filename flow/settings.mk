@@ -41,6 +41,13 @@ export GRT_LAYER_ADJUSTMENTS =
 # of the nets there have pins in the spot.
 export GRT_REGION_ADJUSTMENTS =
 
+# SRAM clock balance at global route
+# An SRAM samples its inputs about 1.05 ns after A_CLK at the slow corner at
+# the clock slew of its own branch, so its pin leads the flop mean by that
+# much. A sg13g2_buf_16 that drives its twin at the same spot adds about 0.11 ns.
+export SRAM_CLOCK_LEAD = 1.05
+export SRAM_CLOCK_STAGE = 0.11
+
 # Design repair margins against the extracted wires, in percent
 export REPAIR_SLEW_MARGIN = 15
 export REPAIR_CAP_MARGIN = 30
