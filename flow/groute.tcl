@@ -84,6 +84,7 @@ puts [format "Core flops: mean %.3f ns at the slow corner, SRAM clock pins aim a
 set master [[ord::get_db] findMaster sg13g2_buf_16]
 set delay_count 0
 foreach round {1 2} {
+    global_route -start_incremental
     foreach inst [$block getInsts] {
         if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
             continue
@@ -130,6 +131,7 @@ foreach round {1 2} {
             incr count
         }
     }
+    global_route -end_incremental
     estimate_parasitics -global_routing
     foreach inst [$block getInsts] {
         if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
