@@ -55,6 +55,47 @@ puts "Global route: $overflow congested edges"
 # Repair antennas
 repair_antennas -ratio_margin 20 -iterations 5
 
+# Repair with global-route parasitics
+# The margins stand for the extracted wires, which load the drivers more than
+# the estimate: without them run 05 left 37 slew and 21 capacitance misses
+# at the slow corner after extraction.
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN) \
+    -max_wire_length $::env(REPAIR_MAX_WIRE_LENGTH)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin 0.05
+set hold_list $::env(REPORT_DIR)/hold_buffers.txt
+set hold_buffers {}
+if {[file exists $hold_list]} {
+    set channel [open $hold_list]
+    foreach name [split [string trim [read $channel]] \n] {
+        dict set hold_buffers $name 1
+    }
+    close $channel
+}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        dict set hold_buffers [$inst getName] 1
+    }
+}
+set channel [open $hold_list w]
+puts $channel [join [dict keys $hold_buffers] \n]
+close $channel
+global_route -start_incremental
+detailed_placement
+set congestion $::env(REPORT_DIR)/9_groute_incremental.rpt
+file delete $congestion
+global_route -end_incremental -congestion_report_file $congestion
+set overflow [congestion_markers $congestion]
+
 # Balance the SRAM branches on the global routes
 # The tree stage sets each SRAM branch from placement estimates, but the
 # routes to the far macros run around the columns. In run 09 the SRAM clock
@@ -62,6 +103,9 @@ repair_antennas -ratio_margin 20 -iterations 5
 # route, against the 1.0 ns aimed at, and the latest set the skew. Each branch
 # now gains or loses delay buffers at its driver, where the new nets have no
 # length, until its pin leads the flop mean by the macro's sampling delay.
+# The step comes last, because repair_design and repair_timing refuse to start
+# (EST-0104) after these edits on global-route parasitics. The ECO repairs
+# hold on the extracted wires.
 estimate_parasitics -global_routing
 set flop_pins {}
 foreach inst [$block getInsts] {
@@ -131,6 +175,7 @@ foreach round {1 2} {
             incr count
         }
     }
+    detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
     foreach inst [$block getInsts] {
@@ -142,46 +187,6 @@ foreach round {1 2} {
     }
 }
 
-# Repair with global-route parasitics
-# The margins stand for the extracted wires, which load the drivers more than
-# the estimate: without them run 05 left 37 slew and 21 capacitance misses
-# at the slow corner after extraction.
-estimate_parasitics -global_routing
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN) \
-    -max_wire_length $::env(REPAIR_MAX_WIRE_LENGTH)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-}
-repair_timing -hold -hold_margin 0.05
-set hold_list $::env(REPORT_DIR)/hold_buffers.txt
-set hold_buffers {}
-if {[file exists $hold_list]} {
-    set channel [open $hold_list]
-    foreach name [split [string trim [read $channel]] \n] {
-        dict set hold_buffers $name 1
-    }
-    close $channel
-}
-foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-        dict set hold_buffers [$inst getName] 1
-    }
-}
-set channel [open $hold_list w]
-puts $channel [join [dict keys $hold_buffers] \n]
-close $channel
-global_route -start_incremental
-detailed_placement
-set congestion $::env(REPORT_DIR)/9_groute_incremental.rpt
-file delete $congestion
-global_route -end_incremental -congestion_report_file $congestion
-set overflow [congestion_markers $congestion]
 check_placement -verbose
 
 # Join the new cells to the grid
