@@ -90,6 +90,17 @@ because its leaves beyond the macro column end about 0.45 ns after its mean.
 Buffers of the built tree that are left without loads are removed before
 setup and hold are repaired.
 
+The tree stage judges its branches on placement estimates, which understate
+the routes around the macro columns to the far SRAMs. At the end of global
+routing the SRAM branches are therefore measured again on the global routes
+and balanced once more: a branch gains or loses ``sg13g2_buf_16`` delay
+stages at its driver (about 0.11 ns each) until its pin leads the flop mean
+by the macro's sampling delay (``SRAM_CLOCK_LEAD``, 1.05 ns at the slow
+corner). A branch that has no delay stage left to remove stays late, and the
+log names it. The step comes after the repairs of that stage, because
+``repair_design`` and ``repair_timing`` refuse to start (EST-0104) once
+clock nets have been edited on global-route parasitics.
+
 Clock and hold reports
 ----------------------
 
@@ -164,6 +175,11 @@ Derating only the spot where detailed routing stalls (``GRT_REGION_ADJUSTMENTS``
 failed the same way, since most nets there have pins in the spot. Design
 repair at global routing keeps 15% of slew and 30% of capacitance in hand
 (``REPAIR_SLEW_MARGIN``, ``REPAIR_CAP_MARGIN``) for the extracted wires.
+Every design repair also buffers signal wires longer than 500 um
+(``REPAIR_MAX_WIRE_LENGTH``). The capture flops of the west path list drive
+about 700 um of wire to the update logic between the columns, and the
+history write bus crosses both columns. Neither breaks a Liberty limit, so
+without the length rule the weak flops drove them unbuffered.
 
 Detailed routing stops after ``DETAIL_ROUTE_ITERATIONS`` (10) iterations. On
 this floorplan, with the rows cut short of the macros, the router brings about
