@@ -58,10 +58,11 @@ repair_antennas -ratio_margin 20 -iterations 5
 # Repair with global-route parasitics
 # The margins stand for the extracted wires, which load the drivers more than
 # the estimate: without them run 05 left 37 slew and 21 capacitance misses
-# at the slow corner after extraction.
+# at the slow corner after extraction. Long wires were buffered at placement:
+# here every repeater reroutes its nets at once, and in run 10 the repair had
+# not ended after 40 minutes.
 estimate_parasitics -global_routing
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN) \
-    -max_wire_length $::env(REPAIR_MAX_WIRE_LENGTH)
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
