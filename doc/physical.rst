@@ -175,8 +175,10 @@ Derating only the spot where detailed routing stalls (``GRT_REGION_ADJUSTMENTS``
 failed the same way, since most nets there have pins in the spot. Design
 repair at global routing keeps 15% of slew and 30% of capacitance in hand
 (``REPAIR_SLEW_MARGIN``, ``REPAIR_CAP_MARGIN``) for the extracted wires.
-Every design repair also buffers signal wires longer than 500 um
-(``REPAIR_MAX_WIRE_LENGTH``). The capture flops of the west path list drive
+The design repairs of placement and scan stitching also buffer signal wires
+longer than 500 um (``REPAIR_MAX_WIRE_LENGTH``). The repair at global routing
+leaves that rule out, because there each repeater reroutes its nets at once
+and the repair did not end in 40 minutes. The capture flops of the west path list drive
 about 700 um of wire to the update logic between the columns, and the
 history write bus crosses both columns. Neither breaks a Liberty limit, so
 without the length rule the weak flops drove them unbuffered.
