@@ -113,7 +113,7 @@ symbol, 0.0005 for 4 Hz at 8 ksym/s), delay d (half-symbols), delay drift δ
 optional first and last sample at which the arrival is present. The noise w
 is complex Gaussian with the given standard deviation per part. I and Q are
 rounded to 16 bits, and the generator refuses a case whose peak reaches
-30,000. The cases peak between 7,300 and 11,600.
+30,000. The cases peak between 7,300 and 11,200.
 
 Note that the triangular pulse puts half of each symbol into the odd samples
 beside its instant. An arrival at delay d therefore also correlates at d − 1
@@ -159,7 +159,7 @@ Cases
      - 0 and 3, 3
      - 1,600 (blocks 0 to 2 and 64 samples of block 3)
      - two arrivals per channel, the first swap and one handover, at fast
-       pacing. The reset and SPI runs replay it.
+       pacing. The training and reset runs replay it.
    * - ``workload``
      - all 8, 12
      - 1,124 (blocks 0 and 1 and 100 samples of block 2)
@@ -175,19 +175,20 @@ Cases
        in both halves of pairs 0 and 3
    * - ``doppler``
      - 2 and 7, 2
-     - 2,760 (blocks 0 to 4 and 200 samples of block 5)
+     - 2,624 (blocks 0 to 4 and 64 samples of block 5)
      - 4 Hz Doppler on every arrival, the first swap at block 2 and three
        swaps with handover at blocks 3, 4 and 5
    * - ``drift``
      - 0 and 1, 1
-     - 2,048 (blocks 0 to 3)
+     - 1,504 (blocks 0 and 1 and 480 samples of block 2)
      - channel 0 arrives at 256.0 and drifts up by 0.02 half-symbols per
-       symbol from arrival time 770, so its path is retired at 260.0 (symbol
-       842). Channel 1 arrives at 0.0 and drifts down by 0.0015 from arrival
-       time 512 and stays tracked, at -0.57 by the end. ``PN_SEED`` is 0.
+       symbol from arrival time 528, so its path from the list of block 0 is
+       retired at 260.0 (symbol 597). Channel 1 arrives at 0.0 and drifts
+       down by 0.003 from arrival time 400 and stays tracked, at -0.65 by the
+       end. ``PN_SEED`` is 0.
    * - ``handover``
      - 0 and 4, 2
-     - 2,048 (blocks 0 to 3)
+     - 1,636 (blocks 0 to 2 and 100 samples of block 3)
      - channel 0 has a direct arrival at 10 (angle 0). An arrival at 61 is
        present in block 0 only, and an inverted reflection at 12 appears
        from block 1. The list of block 1 brings paths at 10 and 12 to an
@@ -198,7 +199,9 @@ Cases
 The drift in ``drift`` is fast (1 % of the symbol rate) because a path beyond
 about 257 is no longer found by the estimate and is dropped at the next swap.
 Retirement is only reached when the path crosses from 256 to 260 within one
-list period.
+list period. Both drifts start while the list of block 0 is active, so the
+retirement falls in block 2 and the case needs no fourth block. The estimate
+of block 1 has written path 0 of the next list by then.
 
 .. list-table::
    :header-rows: 1
@@ -237,28 +240,28 @@ list period.
      - 0.75
    * - ``doppler``
      - 20
-     - 1,250
+     - 1,182
      - 400
      - 0000 0300 0000 0000 0000 0030
      - 4
      - 67,620
-     - 1.29
+     - 1.23
    * - ``drift``
-     - 20
-     - 894
+     - 19
+     - 622
      - 400
      - 1000 0000 0000 0000 0000 0000
      - 2
      - 33,810
-     - 0.96
+     - 0.70
    * - ``handover``
      - 21
-     - 894
+     - 688
      - 400
      - 0003 0000 0000 0003 0000 0000
      - 4
      - 67,620
-     - 0.96
+     - 0.77
 
 Estimate cycles are the iteration count times 16,905 at 4 lanes, without the
 few thousand cycles of the tap products. The decisions and soft signs of
@@ -287,7 +290,8 @@ To regenerate every case, or only the ones you name, type::
    python3 model/gen_cases.py
    python3 model/gen_cases.py small rmw
 
-The output is the same on every run. The generator refuses to write a case
+The output is the same on every run. Each file it writes begins with a
+comment line that names the generator. The generator refuses to write a case
 whose decisions differ from the transmitted symbols after its stated index,
 whose final valid bits differ from the stated ones, that reads history words
 it never wrote, or that breaks the pacing rules. It also refuses a case that

@@ -217,14 +217,19 @@ def choose_shift(model):
 def write_case(case, config, lines, model, codes):
     folder = os.path.join(CASE_ROOT, case.name)
     os.makedirs(folder, exist_ok=True)
+    written = f"// {case.name}: written by model/gen_cases.py from the reference model, do not edit\n"
     with open(os.path.join(folder, "cfg.hex"), "w") as handle:
-        handle.write(f"// {case.name}: PN_SEED EST_CFG OUT_SHIFT CTRL samples symbols check_from ACT_VALID0..5\n")
+        handle.write(written)
+        handle.write("// PN_SEED EST_CFG OUT_SHIFT CTRL samples symbols check_from ACT_VALID0..5\n")
         handle.writelines(f"{word:04x}\n" for word in config)
     with open(os.path.join(folder, "fe.hex"), "w") as handle:
+        handle.write(written)
         handle.writelines(f"{ctrl:04x}{data.hex()}\n" for ctrl, data in lines)
     with open(os.path.join(folder, "soft.hex"), "w") as handle:
+        handle.write(written)
         handle.writelines(f"{soft_i & 0xFF:02x}{soft_q & 0xFF:02x}\n" for soft_i, soft_q in model.outputs)
     with open(os.path.join(folder, "tx.hex"), "w") as handle:
+        handle.write(written)
         handle.writelines(f"{codes[m]:x}\n" for m in model.symbols)
     return folder
 
@@ -390,19 +395,20 @@ def doppler_case():
         2: [Arrival(12, 4800, 30, rate), Arrival(47, 2600, -120, rate)],
         7: [Arrival(5, 4200, -75, rate), Arrival(88, 2400, 160, rate)],
     }
-    return Case("doppler", 31, 0x84, 2, block_samples(5) + 200, arrivals, 120, 400, pn_seed=0xB00F,
+    return Case("doppler", 31, 0x84, 2, block_samples(5) + 64, arrivals, 120, 400, pn_seed=0xB00F,
                 expect=expect_handovers(3, 4, 5))
 
 
 def drift_case():
     # Drift fast enough to cross from 256 to 260 within one list period. A path past
     # about 257 is no longer found by the estimate and would be dropped at the swap.
+    # Both drifts start once the list of block 0 is active, so the case ends in block 2.
     arrivals = {
-        0: [Arrival(256.0, 5000, 40, drift=0.02, drift_start=770)],
-        1: [Arrival(0.0, 5000, -30, drift=-0.0015, drift_start=512)],
+        0: [Arrival(256.0, 5000, 40, drift=0.02, drift_start=528)],
+        1: [Arrival(0.0, 5000, -30, drift=-0.003, drift_start=400)],
     }
     expected = [0x1000, 0, 0, 0, 0, 0]
-    return Case("drift", 47, 0x03, 1, block_samples(4), arrivals, 100, 400, expected_valid=expected,
+    return Case("drift", 47, 0x03, 1, block_samples(2) + 480, arrivals, 100, 400, expected_valid=expected,
                 pn_seed=0x0000, expect=expect_drift)
 
 
@@ -424,7 +430,7 @@ def handover_case():
         # keep decisions right while the list of channel 0 lacks the reflection
         4: [Arrival(30, 8000, 60, rate)],
     }
-    return Case("handover", 53, 0x11, 2, block_samples(4), arrivals, 100, 400, pn_seed=0x0F0F,
+    return Case("handover", 53, 0x11, 2, block_samples(3) + 100, arrivals, 100, 400, pn_seed=0x0F0F,
                 expect=expect_one_to_one)
 
 
