@@ -54,27 +54,36 @@ configuration (``cfg.hex``), the front-end stream with its pacing
 (``fe.hex``), the expected soft symbols (``soft.hex``) and the transmitted
 symbols (``tx.hex``). A case run proceeds as follows:
 
-#. The tap words of both path lists are written to zero. The host writes
-   them in the next list, commits it, starts a block of one sample so that
-   the lists swap, and writes the other list.
 #. ``PN_SEED``, ``EST_CFG``, ``OUT_SHIFT`` and ``CTRL`` are written, with
    ``CTRL.TRAIN`` set, and the sticky status bits are cleared.
 #. The stream is sent while ``STATUS`` is read every 20 us. The first time
    ``LIST_READY`` is seen, ``EST_CYCLES`` is read.
 #. Every symbol on the output bus is compared with ``soft.hex``, and from the
    case's stated index the sign of each soft value is compared with
-   ``tx.hex``. The bench waits up to 3 ms for the last symbols and 300 us
-   more for any extra one.
+   ``tx.hex``. The bench waits up to 3 ms for the last symbols and then two
+   tracker bounds, 2 x (200 + 120 V) core cycles with V the valid paths of
+   the configuration, for any extra one.
 #. ``STATUS`` must show no ``FE_OVERFLOW``, ``BAD_BLOCK``, ``EST_ABORT`` or
    ``SYM_OVERRUN``, ``BLOCK_COUNT`` must equal the blocks sent, and
    ``ACT_VALID`` must equal the case's value where it gives one.
 
-The first step is needed because the tap words, valid bit included, live in
-the path list SRAMs, which no reset clears. Without it a random start could
-leave valid random taps in the active list during training, and the soft
-values of the first 382 symbols would differ from the model. Training is
-requested after ``PN_SEED`` is written because the specification does not
-say whether the seed is loaded when training starts or at the first block.
+The tap words, valid bit included, live in the path list SRAMs, which no
+reset clears. The bench leaves them as they are, because taps count only while
+a path of the active list is valid, and the estimator writes all 16 tap words
+of its list before that list becomes active. A random start therefore cannot
+change the soft values of the first 382 symbols. Training is requested after
+``PN_SEED`` is written because the specification does not say whether the
+seed is loaded when training starts or at the first block.
+
+The idle cycles in ``fe.hex`` follow the pacing rules of :doc:`model`, which
+give an estimate 1.15 times its cycle budget before the next block. Once
+``LIST_READY`` shows that the estimate is done, the bench sends the rest of the
+block with only the tracker's share of each gap, (200 + 120 V) / 2 core cycles
+a sample time with V the valid paths in ``ACT_VALID``. The first sample time
+of the next block keeps its own gap. Until ``LIST_READY`` is seen the stream
+is exactly as written, so an estimate that overran its window would still be
+aborted. Only ``workload`` and ``small`` have gaps of that kind, and
+``workload`` gains about 2 ms of simulated time.
 
 A soft value of 0 has no sign, so it passes the sign check either way. While
 fewer than 501 symbols have left the bus, ``TRAINING`` must be set, and from
@@ -152,20 +161,23 @@ Runs
      - R4, second review 1, retirement
    * - ``fe_errors``
      - A block with ``fe_valid`` gaps and ``fe_frame`` while ``fe_valid``
-       is low is stored exactly. An early ``fe_frame`` during an estimate
-       sets ``EST_ABORT`` with no swap. Short (263 and 500 sample) and long
-       (520 sample) blocks set ``BAD_BLOCK``, are not estimated and keep
-       their symbols, and samples past 511 do not overwrite the bank. The
-       next good block is estimated and swapped. A misplaced ``fe_frame``
-       starts a new block. The symbol count is exact, and symbols decided
-       with no valid path are 0. ``FE_SRST`` and ``CORE_SRST`` in
-       mid-block are followed by a block that is stored exactly. A
-       ``CORE_SRST`` pulse while the FIFO still holds the first word of a
-       block leaves ``BLOCK_COUNT`` at 1.
+       is low is stored exactly. Its estimate takes 8 paths and is still
+       running when the ``fe_frame`` that ends the 500-sample block 1
+       arrives, which sets ``EST_ABORT`` with no swap. The short (500
+       sample) and the long (520 sample) block set ``BAD_BLOCK``, are not
+       estimated and keep their symbols, and samples past 511 do not
+       overwrite the bank. The good block between them is estimated with one
+       path and swapped. A misplaced ``fe_frame`` starts a new block. The
+       symbol count is exact, and symbols decided with no valid path are 0.
+       ``FE_SRST`` and ``CORE_SRST`` in mid-block are followed by a block
+       that is stored exactly. A ``CORE_SRST`` pulse while the FIFO still
+       holds the first word of a block leaves ``BLOCK_COUNT`` at 1.
      - R5, second review 6
    * - ``overflow``
      - 96 static host paths, then a second list committed, at full rate, so
        that the first word of block 1 waits for the tracker and the swap.
+       Block 0 has 300 samples, enough to keep the tracker busy past its
+       end.
        ``FE_OVERFLOW`` must be set, the two sample times that the FIFO held
        through the overflow are stored exactly, bytes are dropped until the
        next ``fe_frame``, and the next block is stored exactly. ``irq`` and W1C
@@ -177,7 +189,10 @@ Runs
    * - ``training``
      - ``TRAINING`` after ``rst_n``. Random words in every path word and
        invalid random taps, made valid and active, then ``CTRL.TRAIN``
-       clears every valid bit. The small case then runs with the random words still in both lists
+       clears every valid bit. A host swap makes the random list next
+       again, so that the estimate of block 0 overwrites only its own paths
+       and taps and the rest is active with random words from block 2 on.
+       The small case then runs with the random words still in the lists
        and must match exactly.
      - R7, second review 1
    * - ``resets``

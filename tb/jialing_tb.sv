@@ -123,6 +123,9 @@ module jialing_tb;
   bit irq_quiet = 1'b0;
   bit fe_stop = 1'b0;
   bit stream_done = 1'b0;
+  int stream_blocks = 0;
+  int gap_limit = -1;
+  int gap_block = -1;
   bit estimate_seen = 1'b0;
   bit estimate_reads = 1'b0;
   int estimate_read_count = 0;
@@ -523,35 +526,36 @@ module jialing_tb;
     end
   endtask
 
-  // Tap words sit in the list SRAMs, which no reset clears, so zero them in both lists before a case.
-  task automatic clear_tap_words();
-    reg_write(CTRL, TRAIN);
-    zero_tap_words();
-    reg_write(CTRL, COMMIT);
-    reg_write(STATUS, SWAP);
-    send_samples(0, 1, 0);
-    wait_status(SWAP, SWAP, 100000.0, "swap after COMMIT");
-    zero_tap_words();
-  endtask
-
+  // Send the case's lines with their idle cycles. Once watch_case has seen the estimate done, the
+  // rest of the block needs only the tracker's share of each gap, so longer gaps are cut to gap_limit.
   task automatic stream_case(input string name);
     logic [271:0] line;
-    int blocks;
-    blocks = 0;
+    int gap;
+    stream_blocks = 0;
+    gap_block = -1;
     for (int index = 0; index < case_lines; index++) begin
       line = case_fe[index];
       if (line[271]) begin
-        note($sformatf("case %s: block %0d starts at line %0d, %0d symbols so far", name, blocks, index,
+        note($sformatf("case %s: block %0d starts at line %0d, %0d symbols so far", name, stream_blocks, index,
                        u_monitor.symbol_count));
-        blocks++;
+        stream_blocks++;
       end
       for (int byte_index = 0; byte_index < 32; byte_index++) begin
         u_fe.send_byte(line[271] && byte_index == 0, line[255 - 8 * byte_index -: 8]);
       end
-      if (line[267:256] != 0) u_fe.idle(int'(line[267:256]), 1'b0);
+      gap = int'(line[267:256]);
+      if (!line[271] && gap_block == stream_blocks && gap > gap_limit) gap = gap_limit;
+      if (gap != 0) u_fe.idle(gap, 1'b0);
     end
     stream_done = 1'b1;
   endtask
+
+  // Idle fe_clk cycles after a sample time that leave the tracker (200 + 120 V) / 2 core cycles
+  function automatic int tracker_gap(input int paths);
+    real needed;
+    needed = (200.0 + 120.0 * paths) / 2.0 * core_period / u_fe.PERIOD;
+    return $ceil(needed) > 32.0 ? int'($ceil(needed)) - 32 : 0;
+  endfunction
 
   // Post reads of pair 0 of the bank under estimate, one a frame. Each one waits on the
   // estimator's requests until the yield cycle, which lands anywhere in its passes.
@@ -572,15 +576,20 @@ module jialing_tb;
     logic [15:0] status;
     logic [15:0] blocks;
     logic [31:0] cycles;
+    logic [95:0] valid;
     int count_before;
+    int block_before;
     bit cleared;
+    bit list_ready;
     cleared = 1'b0;
+    list_ready = 1'b0;
     estimate_seen = 1'b0;
     status = '0;
     while (!stream_done) begin
       if (estimate_reads && status[9]) read_estimated_bank(20000.0);
       else #(20000.0);
       count_before = u_monitor.symbol_count;
+      block_before = stream_blocks;
       reg_read(STATUS, status);
       if (u_monitor.symbol_count <= 500 && !status[8]) begin
         fail($sformatf("case %s: TRAINING clear after %0d symbols", name, u_monitor.symbol_count));
@@ -589,7 +598,7 @@ module jialing_tb;
         fail($sformatf("case %s: TRAINING still set after %0d symbols", name, count_before));
       end
 
-      // The one-sample block left by the tap clearing may be flagged bad at the first word.
+      // A block cut short by the training request may be flagged bad at the first word.
       if (!cleared) begin
         reg_read(BLOCK_COUNT, blocks);
         if (blocks != 0) begin
@@ -608,6 +617,14 @@ module jialing_tb;
         if (report_figure) $display("FIGURE estimate_cycles %0d", cycles);
         estimate_seen = 1'b1;
       end
+
+      // The active paths cannot grow before the next block starts, so count them once per estimate.
+      if (status[10] && !list_ready) begin
+        read_valid(ACT_VALID0, valid);
+        gap_limit = tracker_gap($countones(valid));
+        gap_block = block_before;
+      end
+      list_ready = status[10];
     end
   endtask
 
@@ -686,8 +703,8 @@ module jialing_tb;
     note($sformatf("case %s: %0d of %0d sample times, %0d blocks, %0d symbols", name, case_lines, case_cfg[4],
                    frames, expected));
 
-    // prepare lists and configuration
-    clear_tap_words();
+    // Taps count only while a path of the active list is valid, and the estimator writes all 16 tap
+    // words of its list, so whatever the lists hold from before is left in place.
     reg_write(PN_SEED, case_cfg[0]);
     reg_write(EST_CFG, case_cfg[1]);
     reg_write(OUT_SHIFT, case_cfg[2]);
@@ -1214,21 +1231,26 @@ module jialing_tb;
     expect_mem(ROLE_ACTIVE, 208, MARK_A, 1'b1, "active list after the refused write");
     expect_history(1, 0, 0, "history bank 1 after the refused write");
 
-    // wait for the estimate and check its valid bits
-    wait_status(LIST_READY, LIST_READY | EST_BUSY, 3000000.0, "estimate of block 0 completes");
-    read_est_cycles(cycles);
-    note($sformatf("estimate of block 0 done in %0d cycles", cycles));
-    if (cycles == 0) fail("EST_CYCLES is 0 after an estimate");
+    // Send the rest of block 1 while the estimate runs. Host path 0 is retired near sample 351,
+    // well after the first iteration has written path 0 of the next list.
     expected_valid = 96'hFFF;
-    read_valid(NEXT_VALID0, valid);
-    if (valid !== expected_valid) begin
-      fail($sformatf("NEXT_VALID is %024h after the estimate, expected %024h", valid, expected_valid));
-    end
-    expect_mem(ROLE_NEXT, 208, MARK_B, 1'b1, "unused word of the estimated list");
-    expect_status(16'h0000, REFUSED | EST_ABORT | BAD_BLOCK | FE_OVERFLOW, "STATUS after the estimate");
+    fork
+      send_samples(262, 250, 0);
+      begin
+        wait_status(LIST_READY, LIST_READY | EST_BUSY, 3000000.0, "estimate of block 0 completes");
+        read_est_cycles(cycles);
+        note($sformatf("estimate of block 0 done in %0d cycles", cycles));
+        if (cycles == 0) fail("EST_CYCLES is 0 after an estimate");
+        read_valid(NEXT_VALID0, valid);
+        if (valid !== expected_valid) begin
+          fail($sformatf("NEXT_VALID is %024h after the estimate, expected %024h", valid, expected_valid));
+        end
+        expect_mem(ROLE_NEXT, 208, MARK_B, 1'b1, "unused word of the estimated list");
+        expect_status(16'h0000, REFUSED | EST_ABORT | BAD_BLOCK | FE_OVERFLOW, "STATUS after the estimate");
+      end
+    join
 
-    // retire the drifting host path from the active list only
-    send_samples(262, 250, 0);
+    // check that the drifting host path left the active list only
     read_valid(ACT_VALID0, valid);
     if (valid !== 96'h2) fail($sformatf("ACT_VALID is %024h at the end of block 1, expected path 0 retired", valid));
     read_valid(NEXT_VALID0, valid);
@@ -1301,9 +1323,10 @@ module jialing_tb;
     int bank;
     int blocks;
 
+    // Eight paths make the estimate of block 0 last about 135,000 cycles, longer than the 239 sample
+    // times from its start to the end of the 500-sample block 1. Later estimates take one path.
     power_up();
-    clear_tap_words();
-    reg_write(EST_CFG, 16'h0101);
+    reg_write(EST_CFG, 16'h0108);
     reg_write(CTRL, EST_EN | TRAIN);
     wait_output_quiet(20000.0, 400000.0, "start");
     u_monitor.start();
@@ -1319,10 +1342,12 @@ module jialing_tb;
     expect_history_sample(0, 511, "block 0 sent with gaps");
     expect_status(16'h0000, STICKY, "after block 0");
 
-    // abort the estimate of block 0 with an early fe_frame
-    note("early fe_frame while block 0 is estimated");
-    send_samples(0, 263, 0);
+    // abort the estimate of block 0 with the fe_frame that ends block 1 after 500 samples
+    note("block 1 of 500 samples ends while block 0 is estimated");
+    send_samples(0, 262, 0);
     wait_status(EST_BUSY, EST_BUSY, 100000.0, "estimate of block 0 starts");
+    send_samples(262, 238, 0);
+    expect_status(EST_BUSY, EST_BUSY | LIST_READY, "estimate of block 0 at the end of block 1");
     send_samples(0, 1, 0);
     wait_status(EST_ABORT, EST_ABORT, 100000.0, "EST_ABORT after the early fe_frame");
     expect_status(BAD_BLOCK, BAD_BLOCK | SWAP | EST_BUSY | LIST_READY, "after the early fe_frame");
@@ -1331,22 +1356,28 @@ module jialing_tb;
     read_est_cycles(cycles);
     if (cycles != 0) fail($sformatf("EST_CYCLES is %0d after an aborted estimate", cycles));
     reg_write(STATUS, STICKY);
+    reg_write(EST_CFG, 16'h0101);
 
     // send block 2, with no estimate of the short block 1
     note("block 2, short block 1 is not estimated");
     send_samples(1, 261, 0);
     send_without_estimate(262, 250, "short block 1");
 
-    // send block 3 of 500 samples while block 2 is estimated
-    note("block 3 of 500 samples while block 2 is estimated");
+    // send block 3 of 520 samples while block 2 is estimated
+    note("block 3 of 520 samples while block 2 is estimated");
     send_samples(0, 262, 0);
     wait_status(LIST_READY, LIST_READY | EST_BUSY, 2000000.0, "estimate of block 2 completes");
     read_est_cycles(cycles);
     note($sformatf("estimate of block 2 done in %0d cycles", cycles));
     if (cycles == 0) fail("EST_CYCLES is 0 after an estimate");
-    send_samples(262, 238, 0);
+    send_samples(262, 258, 0);
+    expect_history(1, 0, 0, "block 3 word 0 after samples past 511");
+    expect_history(1, 0, 3, "block 3 word 0 after samples past 511");
+    expect_history(1, 7, 2, "block 3 word 7 after samples past 511");
+    expect_history(1, 511, 1, "block 3 word 511");
 
     // swap in the list of block 2 at block 4
+    note("block 4 ends with fe_frame in mid-sample, long block 3 is not estimated");
     send_samples(0, 1, 0);
     wait_status(SWAP | BAD_BLOCK, SWAP | BAD_BLOCK, 100000.0, "swap and BAD_BLOCK at block 4");
     read_valid(ACT_VALID0, valid);
@@ -1354,35 +1385,22 @@ module jialing_tb;
     expect_status(16'h0000, LIST_READY | EST_BUSY | EST_ABORT, "after the swap at block 4");
     reg_write(STATUS, STICKY);
 
-    // send block 4 of 520 samples
-    note("block 4 of 520 samples, short block 3 is not estimated");
+    // cut block 4 with a misplaced fe_frame
     send_samples(1, 261, 0);
-    send_without_estimate(262, 258, "short block 3");
-    expect_history(0, 0, 0, "block 4 word 0 after samples past 511");
-    expect_history(0, 0, 3, "block 4 word 0 after samples past 511");
-    expect_history(0, 7, 2, "block 4 word 7 after samples past 511");
-    expect_history(0, 511, 1, "block 4 word 511");
-
-    // send block 5 and cut it with a misplaced fe_frame
-    note("block 5 ends with fe_frame in mid-sample");
-    send_samples(0, 1, 0);
-    wait_status(BAD_BLOCK, BAD_BLOCK, 100000.0, "BAD_BLOCK for the long block 4");
-    expect_status(16'h0000, SWAP | EST_ABORT, "no swap at block 5");
-    reg_write(STATUS, STICKY);
-    send_samples(1, 261, 0);
-    send_without_estimate(262, 38, "long block 4");
+    send_without_estimate(262, 38, "long block 3");
     for (int byte_index = 0; byte_index < 13; byte_index++) u_fe.send_byte(1'b0, 8'(next_random()));
     send_samples(0, 1, 0);
-    wait_status(BAD_BLOCK, BAD_BLOCK, 100000.0, "BAD_BLOCK for block 5 cut by fe_frame");
-    expect_history_sample(0, 0, "block 6 started by a misplaced fe_frame");
+    wait_status(BAD_BLOCK, BAD_BLOCK, 100000.0, "BAD_BLOCK for block 4 cut by fe_frame");
+    expect_status(16'h0000, SWAP | EST_ABORT, "no swap at block 5");
+    expect_history_sample(1, 0, "block 5 started by a misplaced fe_frame");
     reg_write(STATUS, STICKY);
 
     // count symbols, where blocks 0 to 3 have no valid path and give zero
     send_samples(1, 49, 0);
-    expect_symbols(126 + 131 + 256 + 250 + 256 + 150 + 25, "symbols of blocks 0 to 6");
-    expect_zero_symbols(0, 126 + 131 + 256 + 250, "blocks 0 to 3");
+    expect_symbols(126 + 250 + 256 + 256 + 150 + 25, "symbols of blocks 0 to 5");
+    expect_zero_symbols(0, 126 + 250 + 256 + 256, "blocks 0 to 3");
     expect_status(16'h0000, SYM_OVERRUN | FE_OVERFLOW | EST_ABORT, "before the soft resets");
-    note("symbol count of blocks 0 to 6 as expected");
+    note("symbol count of blocks 0 to 5 as expected");
 
     // pulse FE_SRST in mid-block
     note("front-end soft reset in mid-block");
@@ -1396,7 +1414,7 @@ module jialing_tb;
     send_samples(0, 2, 0);
     wait_status(BAD_BLOCK, BAD_BLOCK, 100000.0, "BAD_BLOCK for the block cut by FE_SRST");
     current_bank(bank, blocks);
-    if (blocks != 8) fail($sformatf("BLOCK_COUNT is %0d after the front-end soft reset, expected 8", blocks));
+    if (blocks != 7) fail($sformatf("BLOCK_COUNT is %0d after the front-end soft reset, expected 7", blocks));
     expect_history_sample(bank, 0, "first block after FE_SRST");
     expect_history_sample(bank, 1, "first block after FE_SRST");
     reg_write(STATUS, STICKY);
@@ -1526,9 +1544,10 @@ module jialing_tb;
     reg_write(CTRL, COMMIT);
     reg_write(STATUS, STICKY);
 
-    // stream at full rate so that block 1 waits for the tracker and the swap
+    // Stream at full rate so that block 1 waits for the tracker and the swap. Block 0 stops at 300
+    // samples, because the symbols triggered from sample 261 on already keep the tracker busy past its end.
     note("full-rate stream across the block 0 to 1 boundary");
-    send_samples(1, 511, 0);
+    send_samples(1, 299, 0);
     send_samples(0, 40, 0);
     reg_read(STATUS, status);
     note($sformatf("STATUS %04h after the block boundary", status));
@@ -1602,6 +1621,13 @@ module jialing_tb;
     reg_write(CTRL, TRAIN);
     read_valid(ACT_VALID0, valid);
     if (valid !== 96'h0) fail($sformatf("ACT_VALID is %024h after the training request", valid));
+
+    // Swap the random list back to next, so that the estimate of block 0 fills only some of its
+    // entries and the rest stay active with random words from block 2 on.
+    reg_write(CTRL, COMMIT);
+    reg_write(STATUS, SWAP);
+    send_samples(0, 1, 0);
+    wait_status(SWAP, SWAP, 100000.0, "swap of the random list back to next");
 
     // replay the small case with random words left in both lists
     note("small case with random words left in both lists");
@@ -1933,7 +1959,7 @@ module jialing_tb;
       join
 
       // check that a new block lands whole and in order
-      #(2000.0);
+      #(500.0);
       send_samples(0, 2, 0);
       current_bank(bank, blocks);
       if (kind < 3 && blocks != 1) fail($sformatf("%s point %0d: BLOCK_COUNT is %0d, expected 1", what, point, blocks));
