@@ -187,13 +187,14 @@ Runs
        with a gain.
      - FIFO overflow, symbol overrun
    * - ``training``
-     - ``TRAINING`` after ``rst_n``. Random words in every path word and
-       invalid random taps, made valid and active, then ``CTRL.TRAIN``
-       clears every valid bit. A host swap makes the random list next
-       again, so that the estimate of block 0 overwrites only its own paths
-       and taps and the rest is active with random words from block 2 on.
-       The small case then runs with the random words still in the lists
-       and must match exactly.
+     - ``CTRL.TRAIN`` in the first frame after ``rst_n``, while the tracker
+       still fills the decided-symbol buffer, and ``TRAINING``. Random words
+       in every path word and invalid random taps, made valid and active,
+       then ``CTRL.TRAIN`` clears every valid bit. A host swap makes the
+       random list next again, so that the estimate of block 0 overwrites
+       only its own paths and taps and the rest is active with random words
+       from block 2 on. The small case then runs with the random words still
+       in the lists and must match exactly.
      - R7, second review 1
    * - ``resets``
      - Random SPI and front-end traffic from an unreset start, then each of
@@ -218,17 +219,20 @@ Runs
      - reset rules, R5, R6, second review 5
    * - ``doppler``
      - The doppler case compared exactly, decisions error-free from the
-       case's index.
+       case's index, with a read of the bank under estimate posted in every
+       frame while ``EST_BUSY`` is set.
      - R1, second review 4
    * - ``rmw``
      - The rmw case compared exactly, with a read of the bank under
        estimate posted in every frame while ``EST_BUSY`` is set.
      - R2
    * - ``drift``
-     - The drift case compared exactly, with the final ``ACT_VALID``.
+     - The drift case compared exactly, with the final ``ACT_VALID`` and
+       the reads of ``doppler``.
      - R3, second review 1 and 2
    * - ``handover``
-     - The handover case compared exactly, with the final ``ACT_VALID``.
+     - The handover case compared exactly, with the final ``ACT_VALID`` and
+       the reads of ``doppler``.
      - second review 3
 
 Readings of the specification

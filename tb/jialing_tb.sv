@@ -1592,7 +1592,10 @@ module jialing_tb;
     logic [95:0] valid;
     logic [31:0] choice;
 
+    // request training again in the first frame, while the training that rst_n started still fills
+    // the decided-symbol buffer
     power_up();
+    reg_write(CTRL, EST_EN | TRAIN);
     expect_status(TRAINING, TRAINING | EST_BUSY | LIST_READY, "STATUS after rst_n");
 
     // fill the path words with random words and the tap words with invalid random taps
@@ -2025,6 +2028,7 @@ module jialing_tb;
       run_case("rmw", 1'b0, 0);
     end else if (test_name == "doppler" || test_name == "drift" || test_name == "handover") begin
       power_up();
+      estimate_reads = 1'b1;
       run_case(test_name, 1'b0, 0);
     end else begin
       fail($sformatf("unknown test %s", test_name));
