@@ -262,68 +262,120 @@ Where the specification leaves a choice, the bench takes the reading below.
 Run time
 --------
 
-Nearly all of a run's time goes into simulated core cycles of the RTL, so
-the simulated time sets it. The end of a case waits for the tracker's bound
-of two symbols at 200 + 120 cycles per path rather than a fixed time. The
-run times below are the simulator's CPU seconds in the full sign-off run of
-run 08, which is the figure that the sign-off command adds up.
+Nearly all of a run's time goes into simulated core cycles of the RTL, about
+0.32 s of CPU time per simulated millisecond whatever the run does, so the
+simulated time sets it. The position list's combinational scan over its 96
+entries takes about a fifth of the CPU time and the tracker's candidate scan
+about a tenth. The bench's own processes take about a tenth, because the
+clocks and the front-end driver time their edges by delays and the monitors
+report without waiting.
+
+The stimulus sets the floor. A block of 512 sample times lasts 2.0 ms at the
+full front-end byte rate, every model case spends its first two blocks in
+training before the first swap, and the full-size estimate in ``workload``
+takes 1,631,136 core cycles (13.8 ms). The end of a case waits for the
+tracker's bound of two symbols rather than a fixed time, and the other waits
+poll ``STATUS``.
+
+The table compares the bench of commit ae092c5 with the current one.
+Simulated time is exact. CPU time is the least of six runs of each, one at a
+time on one core of a 15-core machine that other jobs were using, with
+Verilator 5.046 and the options of the sign-off command (``-O1``, the bench's
+long initial process without optimization).
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Simulated time (ms)
-     - CPU time (s)
+     - Simulated time, ae092c5 (ms)
+     - Simulated time, now (ms)
+     - CPU time, ae092c5 (s)
+     - CPU time, now (s)
    * - ``workload``
      - 24.5
-     - 9.4
+     - 22.3
+     - 8.31
+     - 7.35
    * - ``fe_errors``
      - 12.5
-     - 5.0
+     - 11.3
+     - 3.96
+     - 3.49
    * - ``doppler``
      - 11.2
-     - 4.9
+     - 10.5
+     - 3.79
+     - 3.43
    * - ``training``
      - 8.9
-     - 4.6
-   * - ``drift``
-     - 8.4
-     - 3.3
+     - 8.6
+     - 3.00
+     - 2.82
    * - ``handover``
      - 8.4
-     - 3.1
+     - 6.6
+     - 2.76
+     - 2.09
+   * - ``drift``
+     - 8.4
+     - 6.0
+     - 2.77
+     - 1.91
    * - ``memory``
      - 7.6
-     - 3.5
+     - 6.7
+     - 2.49
+     - 2.14
    * - ``rmw``
      - 6.6
-     - 3.8
+     - 6.4
+     - 2.19
+     - 2.09
    * - ``resets``
      - 5.9
-     - 2.1
+     - 5.7
+     - 1.82
+     - 1.81
    * - ``reset_sweep``
      - 5.2
-     - 2.4
+     - 5.1
+     - 1.64
+     - 1.61
    * - ``overflow``
      - 4.2
-     - 2.8
+     - 3.4
+     - 1.34
+     - 1.05
    * - ``spi``
      - 3.1
-     - 1.2
+     - 3.1
+     - 0.99
+     - 0.96
    * - Total
      - 106.6
-     - 46.0
+     - 95.5
+     - 35.05
+     - 30.75
 
-The runs take 34 to 46 s together, mostly above the aim of 40 s, and they
-vary that much with the load of the machine. The bench keeps its own
-processes off the simulator's per-step triggers: the clocks and the
-front-end driver time their edges by delays, and the monitors report without
-waiting, which took about 7% off the CPU time with the same pin activity in
-every run. Most of the rest is the RTL itself. The position list's
-combinational scan over its 96 entries takes about a fifth of the workload
-run, and the tracker's candidate scan about a tenth. Two further cuts
-would save about 3 s, but each would drop checks: the replay of the small
-case in ``resets``, and the decisions after the swap in ``workload``.
+The sign-off command's bench check, which runs three at a time, added up to
+36.9 s (``rtl_simulation_s``) on 4484a7c and 39.4 s on ae092c5, each under
+the machine's other load of the moment. The cuts below removed simulated time
+that checked nothing:
+
+* The model cases no longer zero the tap words first (0.22 ms a run).
+* ``workload`` drops the estimate's share of its gaps once the estimate is
+  done (2.0 ms).
+* ``memory`` sends the rest of block 1 while the estimate runs (1.0 ms).
+* ``overflow`` stops block 0 at 300 samples (0.8 ms).
+* ``fe_errors`` lets the end of the 500-sample block abort the estimate of
+  block 0, in place of a separate 263-sample block (1.0 ms).
+* The ``doppler``, ``handover`` and ``drift`` cases end sooner after their
+  last event (4.3 ms), see :doc:`model`.
+
+Two further cuts would save about 2 s each, but each would drop checks: the
+replay of the small case in ``resets``, and the 50 symbols with 96 paths after
+the swap in ``workload``, which also give the power check its tracker
+activity.
 
 Coverage
 --------
@@ -335,7 +387,9 @@ reached are default arms of state machines, the saturation of the lane gain,
 the lag metric and the tap value, grants that are never refused (the
 tracker's list grant, the estimator's write-backs outside the SPI yield), and
 the upper half of the lane compare tree, which is tied to zero at four lanes.
-Coverage runs in CI.
+The tap clear waiting for its grant is reached only when the yield cycle of a
+posted read falls in its 256 cycles, which happens once, in ``doppler``, so a
+change of timing in the bench can lose it. Coverage runs in CI.
 
 Mutants
 -------

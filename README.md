@@ -57,7 +57,7 @@ them.
 | Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) | CI, 36b18c6 |
 | Cells | 93,000 at most at synthesis | 63,386 logic cells at `LANES` = 4 (68,317 with synthesis buffers) | `08`, 36b18c6 |
 | Core utilization | 54% at the floorplan | 54.0% at the floorplan, 57.3% routed | CI, 36b18c6; `08`, 36b18c6 |
-| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass; 46 s, 34.1 s, 43.1 s and 34.9 s in four CI runs as the machine's load changed | CI, 36b18c6, 062d44d, 8d2119e, a9f56ab |
+| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass; 36.9 s in a local sign-off run of design, bench, coverage and mutants, 30.8 s as the least of six single-core runs (`doc/verification.rst`); 34 to 46 s in four CI runs before the cuts | local, 4484a7c; CI, 36b18c6, 062d44d, 8d2119e, a9f56ab |
 | Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches | CI, 36b18c6 |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | CI, 36b18c6 |
 | Four-state reset simulation | no control signal unknown after reset | 300 signals known | CI, 36b18c6 |
@@ -88,7 +88,8 @@ shift-mode hold of `spi_cs_n`, the slew, capacitance and fanout misses, the
 two router markers, the shift-mode clock skew (23 ps over), the DRC and LVS
 faults at the macros' bottom edges, the top-layer limit that the signal bond
 pads break, and the testbench's time, which was 34 to 35 s in two CI runs
-but 43 to 46 s in two others, over its 40 s aim.
+but 43 to 46 s in two others, over its 40 s aim. It is about 12% shorter now,
+36.9 s in one local sign-off run, and has not been through CI since.
 `signoff/pending` lists every sign-off check that is still open.
 
 ## Use
