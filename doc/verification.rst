@@ -358,8 +358,10 @@ long initial process without optimization).
      - 30.75
 
 The sign-off command's bench check, which runs three at a time, added up to
-36.9 s (``rtl_simulation_s``) on 4484a7c and 39.4 s on ae092c5, each under
-the machine's other load of the moment. The cuts below removed simulated time
+39.4 s (``rtl_simulation_s``) on ae092c5 and 36.9 s on the current bench in
+the same setting, each under the machine's other load of the moment. The
+full sign-off run of run 10 read 36.1 s, and CI on a clean clone of e56bd58,
+beside detailed routing, read 39.7 s. The cuts below removed simulated time
 that checked nothing:
 
 * The model cases no longer zero the tap words first (0.22 ms a run).

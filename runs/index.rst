@@ -173,3 +173,13 @@ committed.
      - not run
      - 
      - 
+   * - :doc:`10_macro_edges_and_balance`
+     - c613bec
+     - rebuilt from synthesis, rows cut along the macros, long wires buffered, SRAM clocks balanced at global route, ECO, GDS, full sign-off run
+     - -0.345
+     - -1.343
+     - +0.028
+     - 0
+     - DRC_FIGURE
+     - 82,549
+     - 2.618

@@ -12,64 +12,57 @@ holds ten single-port SRAMs.
 
 ![Placed layout](doc/images/layout_place.png)
 
-The picture shows the placed design of run `08` (commit 36b18c6): pad ring, the two columns of
-five SRAMs, and 78,351 placed cells in the spine, the pin channels, the strip
-above the stacks and the logic band.
+The picture shows the placed design of run `10` (commit c613bec): pad ring,
+the two columns of five SRAMs, and 79,930 placed cells in the spine, the pin
+channels, the strip above the stacks and the logic band.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen. `make signoff` rebuilt
-the chip from the RTL to a routed, filled GDS with seal ring on an empty build
-folder, and made the full sign-off run on it (run `08`). Its misses stand in
-`signoff/pending` with their figures and causes.
+The design is **not signed off**. The RTL is frozen. Run `10` rebuilt the chip
+from the RTL to a routed, filled GDS with seal ring and made the full sign-off
+run on it with `make -k -j4 signoff`. Its misses stand in `signoff/pending`
+with their figures and causes, and `runs/10_macro_edges_and_balance.rst`
+records the run.
 
-Figures of the chip come from run `08`, commit 36b18c6. Figures of the bench,
-coverage, mutants, the flow through placement and the early sign-off come from
-CI on a clean clone of 36b18c6. CI on 062d44d failed its early sign-off,
-because the functional bound on the scan inputs matched no path before the
-chains were stitched. The early run now reads the stitched database, and CI
-on 8d2119e passed (6 passed, 0 failed, 712 s) with the same coverage and
-mutants, as did CI on a9f56ab (722 s). Later commits change
-documents, the Makefile's sign-off targets, the functional-mode bound on the
-scan inputs (bb5ed38, which the core clock row is timed with), and the clock
-tree stage and flow constraints. Those last changes were judged at global
-routing only (run `09`, 062d44d): WNS -0.046 ns, TNS -0.083 ns, hold
-+0.051 ns, core-clock skew 0.408 ns (func) and 0.595 ns (shift) at slow, no
-clock buffer over a fanout of 8. No routed figure in the table comes from
-them.
+Figures of the chip come from run `10`, whose flow files are those of commit
+c613bec. Later commits change the testbench, its cases, documents and
+`signoff/pending` only. The bench, coverage and mutant figures come from the
+full sign-off run of run `10`, which ran the bench of commit e56bd58, and from
+CI on a clean clone of e56bd58 (6 passed, 0 failed, 1,044 s, beside the
+detailed routing of run `10`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | setup -0.580 ns (36 endpoints) in the position list's update, sign-off extraction at maximum RC, timed with the scan-input bound of bb5ed38 (the full run read -2.193 ns at `scan_in[0]` before it); -0.176 ns in the flow's own extraction after the ECO | `08`, 36b18c6 + bb5ed38 |
-| Hold, both modes | no negative slack | func +0.036 ns (fast); shift -2.447 ns (slow) at `spi_cs_n` alone | `08`, 36b18c6 |
-| Core-clock skew | 0.6 ns | 0.589 ns (func) and 0.623 ns (shift) at slow, routed | `08`, 36b18c6 |
-| Core-clock insertion | 3.5 ns | 2.969 ns, routed | `08`, 36b18c6 |
-| Hold buffers | under 8% of cell area | 0.44% (322 cells) | `08`, 36b18c6 |
-| Scan | 4 chains, balanced within one flop | 1,982, 1,982, 1,982, 1,981 flops, 2 lockup latches; shift simulation passes on the final netlist | `08`, 36b18c6 |
-| Routing | no overflow, no DRC | global route 0 overflow; 2 Metal2 spacing markers after the ECO | `08`, 36b18c6 |
-| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the 38 signal bond pads are TopMetal2 | `08`, 36b18c6 |
-| Antennas | none | none | `08`, 36b18c6 |
-| Electrical | Liberty's limits | 22 slew, 12 capacitance and 5 fanout misses at slow | `08`, 36b18c6 |
-| Static IR drop | 5% at most | 0.40% (4.78 mV) | `08`, 36b18c6 |
-| Power | recorded | 56.6 mW at 8.47 ns, typical corner, workload run | `08`, 36b18c6 |
-| DRC, LVS | clean | drc: 4,317 markers in 8 rules, all but 2 (M2.b) along the macros' bottom edges where the row below meets them; lvs: 23 of 25 items pass, 6 faults at the same edges | `08`, 36b18c6 |
-| Fill density | the PDK's density rules | no rule broken; Metal2 at 35.99% against a minimum of 35% is the closest | `08`, 36b18c6 |
-| Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) | CI, 36b18c6 |
-| Cells | 93,000 at most at synthesis | 63,386 logic cells at `LANES` = 4 (68,317 with synthesis buffers) | `08`, 36b18c6 |
-| Core utilization | 54% at the floorplan | 54.0% at the floorplan, 57.3% routed | CI, 36b18c6; `08`, 36b18c6 |
-| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass; 36.9 s in a local sign-off run of design, bench, coverage and mutants, 30.8 s as the least of six single-core runs (`doc/verification.rst`); 34 to 46 s in four CI runs before the cuts | local, 4484a7c; CI, 36b18c6, 062d44d, 8d2119e, a9f56ab |
-| Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches | CI, 36b18c6 |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | CI, 36b18c6 |
-| Four-state reset simulation | no control signal unknown after reset | 300 signals known | CI, 36b18c6 |
+| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | setup -0.345 ns at 13 endpoints (TNS -1.343 ns), from the estimator's pass register to the history address registers, sign-off extraction at maximum RC; +0.079 ns in the flow's own extraction after the ECO | `10`, c613bec |
+| Hold, both modes | no negative slack | +0.028 ns at fast in both modes | `10`, c613bec |
+| Core-clock skew | 0.6 ns | 0.368 ns (func) and 0.664 ns (shift) at slow, routed | `10`, c613bec |
+| Core-clock insertion | 3.5 ns | 3.255 ns, routed | `10`, c613bec |
+| Hold buffers | under 8% of cell area | 0.31% (230 cells) | `10`, c613bec |
+| Scan | 4 chains, balanced within one flop | 1,982, 1,982, 1,982, 1,981 flops, 2 lockup latches; shift simulation passes on the final netlist | `10`, c613bec |
+| Routing | no overflow, no DRC | global route 0 overflow; no router marker after the ECO | `10`, c613bec |
+| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the 38 signal bond pads are TopMetal2 | `10`, c613bec |
+| Antennas | none | none | `10`, c613bec |
+| Electrical | Liberty's limits | 17 slew misses at SRAM `A_DIN` pins, 3 capacitance and 2 fanout misses at slow | `10`, c613bec |
+| Static IR drop | 5% at most | 0.35% (4.26 mV) | `10`, c613bec |
+| Power | recorded | 60.6 mW at 8.47 ns, typical corner, workload run | `10`, c613bec |
+| DRC, LVS | clean | DECK_FIGURES | `10`, c613bec |
+| Fill density | the PDK's density rules | DENSITY_FIGURE | `10`, c613bec |
+| Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) | `10`, e56bd58 bench |
+| Cells | 93,000 at most at synthesis | 63,386 logic cells at `LANES` = 4 (68,317 with synthesis buffers) | `10`, c613bec |
+| Core utilization | 54% at the floorplan | 54.0% at the floorplan, 58.1% routed | CI, e56bd58; `10`, c613bec |
+| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass; 36.1 s in the full sign-off run, 39.7 s in CI while detailed routing shared the machine | `10`, CI, e56bd58 |
+| Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches | `10`, CI, e56bd58 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | `10`, CI, e56bd58 |
+| Four-state reset simulation | no control signal unknown after reset | 300 signals known | `10`, CI, e56bd58 |
 
-Sign-off run on the routed chip (run `08`, 36b18c6, `SIGNOFF FAIL`): lock,
-design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
-crossings, placement, macros, grid, power, ir, corners, parasitics, sdc,
-exceptions and goals pass. Antenna, clocks and constrained found nothing to
-fail, and failed only because their rows in `signoff/pending` were stale.
-Those rows were then removed, and constrained, sdc and exceptions passed
-again when the chip was timed with bb5ed38. Routing, slack, electrical, drc
-and lvs are open. `runs/08_make_signoff.rst` gives the figures and causes.
+Sign-off run on the routed chip (run `10`, `SIGNOFF FAIL` for the groups
+other than the decks): lock, design, bench, coverage, mutants, gatesim, size,
+equiv, rtl, structure, crossings, placement, macros, grid, antenna, power, ir,
+corners, parasitics, clocks, sdc, constrained, exceptions and goals pass.
+Electrical is open. Routing and slack failed, besides their open items
+(`top_layer` and setup), on the pending rows of the router markers and the
+shift-mode hold, which nothing failed under any more; those rows were then
+removed. DECK_VERDICT
 
 The RTL is frozen at the outline of the placed chip: die (0, 0) to
 (2,710.00, 2,988.00) um, core (360.00, 362.88) to (2,349.60, 2,627.10) um,
@@ -81,16 +74,17 @@ model, the RTL (frozen), the testbench with coverage and mutants in CI,
 constraints by mode, every flow stage to the GDS with seal ring and fill,
 `make signoff` from an empty build folder, scan stitching with its shift
 simulation, the four-state reset simulation, the clock report, the hold-buffer
-share, the signal-layer check and the hand-off view scripts.
+share, the signal-layer check, the hand-off view scripts, hold in both modes,
+the router markers and the testbench's 40 s aim.
 
-Open: the setup misses (0.58 ns in the position list's update), the
-shift-mode hold of `spi_cs_n`, the slew, capacitance and fanout misses, the
-two router markers, the shift-mode clock skew (23 ps over), the DRC and LVS
-faults at the macros' bottom edges, the top-layer limit that the signal bond
-pads break, and the testbench's time, which was 34 to 35 s in two CI runs
-but 43 to 46 s in two others, over its 40 s aim. It is about 12% shorter now,
-36.9 s in one local sign-off run, and has not been through CI since.
-`signoff/pending` lists every sign-off check that is still open.
+Open: setup (0.345 ns at 13 endpoints), the slew misses at the history
+macros' data pins and the fanout of the clock pad and the SRAM root buffer,
+the shift-mode clock skew (64 ps over, set by the front-end tree's far
+leaves), OPEN_DECKS and the top-layer limit that the signal bond pads break.
+`signoff/pending` lists every sign-off check that is still open. The
+testbench's twelve runs took 36.1 s and 39.7 s in the two runs since their
+idle stretches were cut, under the 40 s aim, but the second ran beside
+detailed routing and came within 0.4 s of it.
 
 ## Use
 
