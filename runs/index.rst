@@ -180,6 +180,6 @@ committed.
      - -1.343
      - +0.028
      - 0
-     - DRC_FIGURE
+     - 0 router markers
      - 82,549
      - 2.618
