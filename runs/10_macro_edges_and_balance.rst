@@ -157,3 +157,45 @@ The own checks: the clock report fails in shift mode (0.664 ns), where the
 front-end tree's far leaves are the latest sinks. Hold share, signal layers,
 scan shift and the four-state reset simulation pass, and their bad inputs
 fail.
+
+Decks
+-----
+
+The drc part took 3,719 s and the lvs part 2,045 s, each with 6 threads
+beside the other parts. LVS passed every item and failed only on its pending
+row of run 08, which was then removed. DRC left two markers of one rule:
+
+.. code-block:: text
+
+   rule/NW.b1 fail 2 of '5.1.NW.b1 : Min. PWell width between NWell regions
+     (different net) is 1.8 um' at (1957.20, 1522.54) in jialing_chip,
+     (752.16, 1522.54) in jialing_chip
+
+Both lie along the top edges of the lower macros of the first pair
+(``u_hist_b0_p0`` and ``u_hist_b0_p2``, top at 1,521.90 um). The first row
+above them starts 1.44 um higher and holds their capture flops. It is
+mirrored, so its N-well faces the macro's N-well across less than 1.8 um. The
+same row above the second pair is upright and gives no marker. The macro
+stage must leave the first row empty where it is mirrored. The fill density
+deck passed, with Metal2 closest to its minimum at 35.71%.
+
+.. list-table:: Decks on the GDS
+   :header-rows: 1
+
+   * - Figure
+     - Run 08
+     - Run 10
+   * - DRC markers
+     - 4,317 in 8 rules
+     - 2 in NW.b1
+   * - LVS
+     - 23 of 25 items, 6 faults at macro edges
+     - 25 of 25 items
+
+Not run
+-------
+
+A stricter copy of the kit's antenna deck, which counts a driver that only a
+higher metal joins, was started on the GDS beside the decks and had not
+finished when this record was written. The hand-off views were written but
+not read back.

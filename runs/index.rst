@@ -180,6 +180,6 @@ committed.
      - -1.343
      - +0.028
      - 0
-     - 0 router markers
+     - 0 router markers, 2 DRC markers (NW.b1)
      - 82,549
      - 2.618

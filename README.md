@@ -45,8 +45,8 @@ detailed routing of run `10`).
 | Electrical | Liberty's limits | 17 slew misses at SRAM `A_DIN` pins, 3 capacitance and 2 fanout misses at slow | `10`, c613bec |
 | Static IR drop | 5% at most | 0.35% (4.26 mV) | `10`, c613bec |
 | Power | recorded | 60.6 mW at 8.47 ns, typical corner, workload run | `10`, c613bec |
-| DRC, LVS | clean | running on the GDS of run `10`; run `08` had 4,317 DRC markers and 6 LVS faults along the macros' lower edges, which run `10` removes the cause of | `10`, c613bec |
-| Fill density | the PDK's density rules | running on the GDS of run `10` | `10`, c613bec |
+| DRC, LVS | clean | drc: 2 NW.b1 markers along the top edges of two lower macros (run `08`: 4,317 in 8 rules); lvs: 25 of 25 items pass | `10`, c613bec |
+| Fill density | the PDK's density rules | no rule broken; Metal2 at 35.71% against a minimum of 35% is the closest | `10`, c613bec |
 | Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) | `10`, e56bd58 bench |
 | Cells | 93,000 at most at synthesis | 63,386 logic cells at `LANES` = 4 (68,317 with synthesis buffers) | `10`, c613bec |
 | Core utilization | 54% at the floorplan | 54.0% at the floorplan, 58.1% routed | CI, e56bd58; `10`, c613bec |
@@ -62,7 +62,9 @@ corners, parasitics, clocks, sdc, constrained, exceptions and goals pass.
 Electrical is open. Routing and slack failed, besides their open items
 (`top_layer` and setup), on the pending rows of the router markers and the
 shift-mode hold, which nothing failed under any more; those rows were then
-removed. The drc and lvs parts were still running when these figures were written.
+removed. The drc part (3,719 s) is open on two NW.b1 markers, and the lvs
+part (2,045 s) passed every item and failed only on its pending row, which
+was then removed.
 
 The RTL is frozen at the outline of the placed chip: die (0, 0) to
 (2,710.00, 2,988.00) um, core (360.00, 362.88) to (2,349.60, 2,627.10) um,
@@ -75,12 +77,12 @@ constraints by mode, every flow stage to the GDS with seal ring and fill,
 `make signoff` from an empty build folder, scan stitching with its shift
 simulation, the four-state reset simulation, the clock report, the hold-buffer
 share, the signal-layer check, the hand-off view scripts, hold in both modes,
-the router markers and the testbench's 40 s aim.
+LVS, the router markers and the testbench's 40 s aim.
 
 Open: setup (0.345 ns at 13 endpoints), the slew misses at the history
 macros' data pins and the fanout of the clock pad and the SRAM root buffer,
 the shift-mode clock skew (64 ps over, set by the front-end tree's far
-leaves), the DRC and LVS runs of run `10`, and the top-layer limit that the signal bond pads break.
+leaves), the two NW.b1 markers above the first pair's lower macros, and the top-layer limit that the signal bond pads break.
 `signoff/pending` lists every sign-off check that is still open. The
 testbench's twelve runs took 36.1 s and 39.7 s in the two runs since their
 idle stretches were cut, under the 40 s aim, but the second ran beside
