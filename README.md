@@ -28,8 +28,10 @@ Figures of the chip come from run `10`, whose flow files are those of commit
 c613bec. Later commits change the testbench, its cases, documents and
 `signoff/pending` only. The bench, coverage and mutant figures come from the
 full sign-off run of run `10`, which ran the bench of commit e56bd58, and from
-CI on a clean clone of e56bd58 (6 passed, 0 failed, 1,044 s, beside the
-detailed routing of run `10`).
+CI on clean clones of e56bd58 (6 passed, 0 failed, 1,044 s, beside the
+detailed routing of run `10`) and 40fad49 (6 passed, 0 failed, 910 s, beside
+the decks). The commits after 40fad49 change documents and
+`signoff/pending` only.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -50,7 +52,7 @@ detailed routing of run `10`).
 | Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) | `10`, e56bd58 bench |
 | Cells | 93,000 at most at synthesis | 63,386 logic cells at `LANES` = 4 (68,317 with synthesis buffers) | `10`, c613bec |
 | Core utilization | 54% at the floorplan | 54.0% at the floorplan, 58.1% routed | CI, e56bd58; `10`, c613bec |
-| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass; 36.1 s in the full sign-off run, 39.7 s in CI while detailed routing shared the machine | `10`, CI, e56bd58 |
+| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass; 36.1 s in the full sign-off run, 39.7 s and 34.7 s in CI while detailed routing and the decks shared the machine | `10`; CI, e56bd58, 40fad49 |
 | Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches | `10`, CI, e56bd58 |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | `10`, CI, e56bd58 |
 | Four-state reset simulation | no control signal unknown after reset | 300 signals known | `10`, CI, e56bd58 |
@@ -82,11 +84,12 @@ LVS, the router markers and the testbench's 40 s aim.
 Open: setup (0.345 ns at 13 endpoints), the slew misses at the history
 macros' data pins and the fanout of the clock pad and the SRAM root buffer,
 the shift-mode clock skew (64 ps over, set by the front-end tree's far
-leaves), the two NW.b1 markers above the first pair's lower macros, and the top-layer limit that the signal bond pads break.
+leaves), the two NW.b1 markers above the first pair's lower macros, and
+the top-layer limit that the signal bond pads break.
 `signoff/pending` lists every sign-off check that is still open. The
-testbench's twelve runs took 36.1 s and 39.7 s in the two runs since their
-idle stretches were cut, under the 40 s aim, but the second ran beside
-detailed routing and came within 0.4 s of it.
+testbench's twelve runs took 36.1 s, 39.7 s and 34.7 s in the three runs
+since their idle stretches were cut, under the 40 s aim, but the second ran
+beside detailed routing and came within 0.4 s of it.
 
 ## Use
 
