@@ -185,9 +185,9 @@ without the length rule the weak flops drove them unbuffered.
 
 Detailed routing stops after ``DETAIL_ROUTE_ITERATIONS`` (10) iterations. On
 this floorplan, with the rows cut short of the macros, the router brings about
-57,000 markers down to a few dozen, most of them Metal2 spacing and shorts at
-the macro edges and beside the lane clock in the spine. The markers left
-stand in the sign-off rows. Antennas are repaired after global routing and
+58,000 markers down to none in run 10 (a few dozen in earlier runs, most of
+them Metal2 spacing and shorts at the macro edges and beside the lane clock in
+the spine). Markers that are left stand in the sign-off rows. Antennas are repaired after global routing and
 once more on the detailed wires.
 
 The timing ECO extracts parasitics from the routed wires and repairs hold,
