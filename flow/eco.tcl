@@ -45,6 +45,72 @@ proc net_sizes {block} {
     return $sizes
 }
 
+# Legalize new and resized cells around the untouched ones
+proc legalize_changes {block cells_before} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+            && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Route the nets of new, resized and moved cells and of changed pins
+# Ending the incremental global route leaves straight-line wires on the
+# changed nets, which the detailed router refuses, so their wires are
+# dropped after it.
+proc route_changes {block cells_before nets_before report} {
+    set changed_cells 0
+    set changed_nets {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} {
+            continue
+        }
+        incr changed_cells
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set changed_nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name size} [net_sizes $block] {
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] != $size} {
+            dict set changed_nets $name [$block findNet $name]
+        }
+    }
+
+    global_route -end_incremental
+    set destroyed 0
+    dict for {name net} $changed_nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "ECO: $changed_cells cells new, resized or moved, wires of $destroyed nets rerouted"
+
+    set route_args [list -output_drc $report -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1]
+    detailed_route {*}$route_args
+    for {set round 0} {$round < 1 && [check_antennas] > 0} {incr round} {
+        repair_antennas -ratio_margin 10
+        detailed_route {*}$route_args
+    }
+    global_connect
+    check_supply_pins $block
+    return $changed_cells
+}
+
 # Repair what the extracted timing still fails
 # The repair sees the extracted parasitics of every net it leaves alone, at
 # sign-off's corners. The setup margin covers only what is left between the
@@ -111,74 +177,142 @@ if {$setup < $setup_margin || $hold < 0.0 || ($electrical > 0 && $::env(ECO_REPA
         close $channel
     }
 
-    # Hold the untouched cells while the new ones are legalized
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-            && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-
-    # Collect the nets of new, resized and moved cells
-    set changed_cells 0
-    set changed_nets {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} {
-            continue
-        }
-        incr changed_cells
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set changed_nets [$net getName] $net
-            }
-        }
-    }
-
-    # Add the nets whose pins changed
-    dict for {name size} [net_sizes $block] {
-        if {![dict exists $nets_before $name] || [dict get $nets_before $name] != $size} {
-            dict set changed_nets $name [$block findNet $name]
-        }
-    }
-
-    # Route the changed nets
-    # Ending the incremental global route leaves straight-line wires on the
-    # changed nets, which the detailed router refuses, so their wires are
-    # dropped after it.
-    global_route -end_incremental
-    set destroyed 0
-    dict for {name net} $changed_nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr destroyed
-        }
-    }
-    puts "ECO: $changed_cells cells new, resized or moved, wires of $destroyed nets rerouted"
-
-    set route_args [list -output_drc $::env(REPORT_DIR)/11_eco_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1]
-    detailed_route {*}$route_args
-    for {set round 0} {$round < 1 && [check_antennas] > 0} {incr round} {
-        repair_antennas -ratio_margin 10
-        detailed_route {*}$route_args
-    }
-    global_connect
-    check_supply_pins $block
+    legalize_changes $block $cells_before
+    set changed_cells [route_changes $block $cells_before $nets_before $::env(REPORT_DIR)/11_eco_drc.rpt]
 
     # Time the repaired chip
     write_db $::env(FLOW_DIR)/11_eco.odb
     lassign [extract_routed $::env(FLOW_DIR)/11_eco.odb $::env(FLOW_DIR)/11_eco.spef] setup hold
     append summary [format "; after the ECO: setup %.3f ns, hold %.3f ns, %d cells changed" $setup $hold $changed_cells]
+}
+
+# Repair the slew misses that the routed wires still show
+# Round one's repair_design judges its new buffers on wire-load models
+# (EST-0027), and on run 12 it left 13 pins over their slew limit once routed.
+# Here each driver of such a net is sized up against the extracted wires, or
+# buffered where its family has no larger size, and the chip is routed and
+# extracted again. The output pads' pad pins face the board and are left out.
+proc electrical_misses {} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -max_capacitance -violators -corner slow
+    set text [utl::redirectStringEnd]
+    set pins {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            error "slew or capacitance report names $name, which is no pin"
+        }
+        if {![[[sta::sta_to_db_pin $pin] getInst] isPad] && $name ni $pins} {
+            lappend pins $name
+        }
+    }
+    return $pins
+}
+
+proc miss_drivers {pins} {
+    set drivers {}
+    foreach name $pins {
+        set net [get_nets -of_objects [get_pins $name]]
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+            if {$inst ni $drivers} {
+                lappend drivers $inst
+            }
+        }
+    }
+    return $drivers
+}
+
+proc larger_size {master_name} {
+    if {![regexp {^(.*_)(\d+)$} $master_name -> family size]} {
+        return ""
+    }
+    set best ""
+    foreach cell [get_lib_cells -quiet ${family}*] {
+        set name [get_name $cell]
+        set dont_use 0
+        foreach pattern $::env(FLOW_DONT_USE) {
+            if {[string match $pattern $name]} {
+                set dont_use 1
+            }
+        }
+        if {[regexp "^${family}(\\d+)\$" $name -> other] && $other > $size && !$dont_use
+            && ($best eq "" || $other < [lindex $best 0])} {
+            set best [list $other $name]
+        }
+    }
+    return [lindex $best 1]
+}
+
+set slew_buffer sg13g2_buf_8
+set slew_rounds 0
+set misses [electrical_misses]
+while {[llength $misses] > 0 && $slew_rounds < 2} {
+    incr slew_rounds
+    puts "ECO slew round $slew_rounds: [llength $misses] pins over, [join $misses {, }]"
+    set cells_before [cell_states $block]
+    set nets_before [net_sizes $block]
+    global_route -start_incremental
+
+    # Size up the drivers until the extracted wires pass
+    # A resized driver keeps its net and so its extracted wires. Cells that
+    # earlier stages fixed in place are buffered instead, since legalization
+    # leaves them where they are.
+    set buffered {}
+    for {set step 0} {$step < 4 && [llength $misses] > 0} {incr step} {
+        foreach inst [miss_drivers $misses] {
+            set master [[$inst getMaster] getName]
+            set larger [larger_size $master]
+            if {$larger ne "" && [$inst getPlacementStatus] eq "PLACED"} {
+                replace_cell [$inst getName] $larger
+                puts "ECO: [$inst getName] $master to $larger"
+            } elseif {[$inst getName] ni $buffered} {
+                lappend buffered [$inst getName]
+            }
+        }
+        set misses [electrical_misses]
+    }
+
+    # Buffer the nets whose drivers have no larger size
+    # The buffer goes beside the driver and takes the long wire, which has no
+    # extracted wires until it is routed, so the next round judges it. It is
+    # made in the database, because insert_buffer crashed here (signal 11 in
+    # makeNewInstName) on this flat netlist.
+    set buffer_master [[ord::get_db] findMaster $slew_buffer]
+    foreach name $buffered {
+        set inst [$block findInst $name]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} {
+                continue
+            }
+            set index [llength [$block getInsts]]
+            set buffer [odb::dbInst_create $block $buffer_master eco_slew_buffer_$index]
+            set long_net [odb::dbNet_create $block eco_slew_net_$index]
+            foreach load [$net getITerms] {
+                if {$load ne $iterm} {
+                    $load disconnect
+                    $load connect $long_net
+                }
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $long_net
+            $buffer setLocation {*}[$inst getLocation]
+            $buffer setPlacementStatus PLACED
+            puts "ECO: [$net getName] buffered after $name by [$buffer getName]"
+        }
+    }
+
+    legalize_changes $block $cells_before
+    set changed [route_changes $block $cells_before $nets_before $::env(REPORT_DIR)/11_eco_drc.rpt]
+    write_db $::env(FLOW_DIR)/11_eco.odb
+    lassign [extract_routed $::env(FLOW_DIR)/11_eco.odb $::env(FLOW_DIR)/11_eco.spef] setup hold
+    set misses [electrical_misses]
+    append summary [format "; after slew round %d: setup %.3f ns, hold %.3f ns, %d cells changed, %d pins over" \
+        $slew_rounds $setup $hold $changed [llength $misses]]
 }
 
 # Write the summary
