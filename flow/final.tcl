@@ -5,6 +5,70 @@ source $::env(PROJECT_DIR)/flow/load_timing.tcl
 source $::env(PROJECT_DIR)/flow/checks.tcl
 set block [ord::get_db_block]
 
+# Reroute the neighbourhood of the router's last markers
+# On run 12 the ECO's detailed route kept one Metal2 short to VSS under the
+# via stack of a TopMetal1 strap, where the net's pins on both sides of the
+# rail lay below the strap. Rerouting that net alone, or moving its gate,
+# left a short. Every signal net with a pin within 15 um of a marker loses its
+# wires here, so that the router lays the whole patch again. The window grows
+# to 30 um if markers are left. Clock nets keep their wires.
+proc marker_boxes {report} {
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set boxes {}
+    foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+        lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+    if {[llength $boxes] != [regexp -all -line {^violation type:} $text]} {
+        error "$report has markers without a box"
+    }
+    return $boxes
+}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set dbu [$block getDbUnitsPerMicron]
+set marker_report $::env(REPORT_DIR)/11_eco_drc.rpt
+set markers [marker_boxes $marker_report]
+foreach window {15 30} {
+    if {[llength $markers] == 0} {
+        break
+    }
+    set nets {}
+    foreach box $markers {
+        lassign $box x0 y0 x1 y1
+        set left [expr {round(($x0 - $window) * $dbu)}]
+        set bottom [expr {round(($y0 - $window) * $dbu)}]
+        set right [expr {round(($x1 + $window) * $dbu)}]
+        set top [expr {round(($y1 + $window) * $dbu)}]
+        foreach inst [$block getInsts] {
+            set inst_box [$inst getBBox]
+            if {[$inst_box xMax] < $left || [$inst_box xMin] > $right || [$inst_box yMax] < $bottom || [$inst_box yMin] > $top} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+    }
+    dict for {name net} $nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "Final: [llength $markers] router markers, wires of [dict size $nets] nets within $window um rerouted"
+    set marker_report $::env(REPORT_DIR)/final_drc_$window.rpt
+    detailed_route -output_drc $marker_report -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
+    if {[check_antennas] > 0} {
+        repair_antennas -ratio_margin 10
+        detailed_route -output_drc $marker_report -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
+    }
+    set markers [marker_boxes $marker_report]
+    puts "Final: [llength $markers] router markers left"
+}
+check_antennas -report_file $::env(REPORT_DIR)/final_antennas.rpt
+
 # Fill the rows
 # Only filler cells are used, because the decap cells break Metal1 spacing.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
