@@ -27,7 +27,7 @@ them.
    * - Timing ECO on extracted parasitics
      - ``flow/eco.tcl``
      - ``11_eco.odb``
-   * - Filler cells and final views
+   * - Reroute at the last router markers, filler cells and final views
      - ``flow/final.tcl``
      - ``final.odb``, ``final.def`` and ``final.v``
 
@@ -259,8 +259,8 @@ Detailed routing stops after ``DETAIL_ROUTE_ITERATIONS`` (10) iterations. On
 this floorplan, with the rows cut short of the macros, the router brings about
 58,000 markers down to none in run 10 (a few dozen in earlier runs, most of
 them Metal2 spacing and shorts at the macro edges and beside the lane clock in
-the spine). Markers that are left stand in the sign-off rows. Antennas are repaired after global routing and
-once more on the detailed wires.
+the spine). Antennas are repaired after global routing and once more on the
+detailed wires.
 
 Every stage times the wires as sign-off extracts them. Sign-off extracts
 once with the kit's rules and scales the capacitance by 1.12 at the slow
@@ -279,8 +279,38 @@ hold. The margin covers the rerouting of the changed nets, which took 0.32 ns
 back in run 10. Rebuffering is left out because it stops on routed nets. The firm flops of the pin channels stay untouched
 while setup is repaired. The stage legalizes the new and resized cells with
 every other cell locked, drops the wires of each net whose pins changed or
-moved, and routes those nets again. Filler cells close the rows last. No decap
-cell is used, because the kit's decap cells break a Metal1 spacing rule.
+moved, and routes those nets again.
+
+The first round's ``repair_design`` judges its new buffers on wire-load
+models (EST-0027), so some of its slew fixes fail once the buffers are routed.
+The ECO therefore extracts the chip again and lists every pin over its slew or
+capacitance limit at the slow corner, leaving out the pad pins of the output
+pads, which face the board. Each driver of such a net is sized up in its
+family (``sg13g2_buf_4`` to ``sg13g2_buf_8``, for example) until the extracted
+wires pass. A driver that has no larger size, or that an earlier stage fixed in
+place, gets an ``sg13g2_buf_8`` beside it that takes its long wire. The buffer
+is made in the database, because ``insert_buffer`` crashed on this flat
+netlist (signal 11 in ``makeNewInstName``). The changed nets are routed and the
+chip is extracted again, for at most two rounds. On run 12's routed database
+the first round left 13 pins over (11 SRAM ``A_DIN`` pins behind
+``sg13g2_buf_4`` drivers that also drive a repeater 480 um away, and one
+``sg13g2_a21oi_2`` driving 410 fF). Nine resized buffers and one new buffer
+brought that to none in one round, and setup went from +0.020 to +0.029 ns.
+
+The final stage reroutes the neighbourhood of every router marker that the
+ECO leaves. Each signal net with a pin on a cell within 15 um of a marker
+loses its wires, and the router lays the patch again, so that it can move
+neighbours out of the way. If markers are left, the window grows to 30 um.
+Clock nets keep their wires. The marker that this cures sat under a
+TopMetal1 VSS strap, whose via stack covers every Metal2 track across the
+rail for the strap's 4 um width. A net whose two pins both lay under the
+strap, in the rows on either side of the rail, had to leave the strap on
+Metal3 to cross, and in the crowded history controller the router shorted it
+to the via stack instead. Rerouting that net alone, or moving its gate, left
+a short (run 12). The 15 um window rerouted 136 nets and left no marker.
+
+Filler cells close the rows last. No decap cell is used, because the kit's
+decap cells break a Metal1 spacing rule.
 
 Hand-off views
 --------------
