@@ -192,8 +192,8 @@ a sink's clock pin. Two tables are written beside it:
      - one line per sink with the clock, pin arrival, arrival as counted and
        clock-pin slew of every mode and corner side by side
 
-On the routed chip of run 12 the report reads as follows (slow corner first,
-fast corner second, ns):
+On the routed chip of run 13 (release 1.0) the report reads as follows (slow
+corner first, fast corner second, ns):
 
 .. list-table::
    :header-rows: 1
@@ -204,19 +204,19 @@ fast corner second, ns):
      - Largest clock-pin slew
      - ``fe_clk`` skew, for information
    * - ``func``
-     - 0.450, 0.194
+     - 0.452, 0.194
      - 2.874, 1.275
      - 0.052, 0.022
-     - 0.556, 0.279
+     - 0.557, 0.280
    * - ``shift``
-     - 0.556, 0.280
-     - 2.931, 1.320
-     - 0.052, 0.022
+     - 0.557, 0.280
+     - 2.932, 1.321
+     - 0.055, 0.024
      - counted in ``core_clk``
 
 In ``shift`` the front-end tree still sets the skew: its FIFO words are the
 earliest sinks (2.375 ns at slow) and its write pointer and pointer
-synchronizer the latest (2.931 ns). The hold buffers
+synchronizer the latest (2.932 ns). The hold buffers
 take 0.27% of the standard-cell area (204 cells).
 
 ``make hold-share`` divides the area of the hold buffers in the final database

@@ -213,3 +213,13 @@ committed.
      - 1 router short (Metal2)
      - 83,075
      - 2.628
+   * - :doc:`13_release`
+     - e44202d
+     - release 1.0: rebuilt from synthesis in a clean clone, ECO slew round on extracted wires, reroute at the last router marker, GDS, full and release sign-off runs
+     - +0.031
+     - 0.000
+     - +0.026
+     - 0
+     - 0 router markers, 0 DRC markers, LVS 25 of 25
+     - 83,076
+     - 2.628

@@ -12,57 +12,56 @@ holds ten single-port SRAMs.
 
 ![Routed and filled chip](doc/images/chip.png)
 
-The picture shows the routed chip of run `12` with seal ring and fill, drawn
-from its GDS with the PDK's layer colours: the pad ring, the two columns of
-five SRAMs, and 83,075 placed cells in the spine, the pin channels, the strip
+The picture shows the routed chip of run `13` (release 1.0) with seal ring
+and fill, drawn from its GDS with the PDK's layer colours: the pad ring, the
+two columns of five SRAMs, and 83,076 placed cells in the spine, the pin channels, the strip
 above the stacks and the logic band.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made. Run `12`
-rebuilt the chip from the RTL to a routed, filled GDS with seal ring, and
-`make -k -j4 signoff` judged it from a clean clone of commit e68314a, whose
-stage inputs are those of commit b54201d. `runs/12_signoff_parasitics.rst`
-records the run. Setup and hold now pass in both modes at every corner, and
-the flow's own timing of the ECO database agrees with sign-off's to 1 ps.
-The sign-off run of the groups other than the decks ended with
-`SIGNOFF FAIL` (25 passed): electrical is open on 13 slew misses, and
-routing failed on the one router short, whose `shorts` item had no pending
-row yet. With that row added, the routing group alone gave `SIGNOFF
-PARTIAL` with routing open on its pending rows only. The drc part passed in
-3,351 s with no marker, and the lvs part (1,858 s) passed 24 of its 25 items
-and is open on the same short.
+Release 1.0 is commit e44202d. The design is **not signed off**: the release
+run ended with `SIGNOFF FAIL` (29 groups passed, routing failed), because the routing check's `top_layer` item
+counts the 38 signal bond pads of the pad ring, which the kit draws on
+TopMetal2, as routing above Metal5. That item is a fault of the sign-off
+command for a padded chip of this kit and stands as a `tool:` row in
+`signoff/pending`, with the own check `signal-layers` in its place (no routed
+signal wire above Metal5). Under `--release` an open item fails, so no
+release run of this pad ring can pass until the command is corrected.
 
-Figures of the chip come from run `12` unless the table names another run.
-The bench, coverage and mutant figures come from the same sign-off run, which
-ran the bench of commit e68314a. CI on clean clones of 917b961 and 65d9ebd
-passed its 7 steps in 952 s and 763 s. The commits after e68314a change
-documents, pictures, run records and `signoff/pending` only.
+Run `13` built release 1.0 from the RTL in a clean clone of e44202d with an
+empty build folder, and `runs/13_release.rst` records it. `make -k -j4
+signoff` then judged it. The groups other than the decks gave `SIGNOFF
+PARTIAL` with 26 passed and routing open on its `tool:` row only. The drc part passed with no marker (3 of 3 items, 3,624 s), the lvs part passed all 25 items (2,308 s), the fill density broke no rule, and the views were built and read back (`VIEWS READBACK PASS`). Every sign-off check therefore passed except that `tool:` item, and the own checks passed too.
+`signoff run signoff/jialing_chip.toml --release` then ran once on the same
+build folder and gave `SIGNOFF FAIL jialing_chip (not signed off): 29 passed; failed: routing`. Its only failing item is `top_layer`, which the release bars count as failed because it is open.
+
+Every figure below comes from run `13`. The commits after e44202d change
+documents, pictures and run records only. CI on a clean clone of c21a053 with an empty HOME passed its 7 steps in 994 s.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | setup +0.020 ns in func at slow, sign-off extraction at maximum RC; the flow's ECO read +0.020 ns on the same database | `12`, b54201d |
-| Hold, both modes | no negative slack | +0.026 ns at fast in both modes | `12`, b54201d |
-| Core-clock skew | 0.6 ns | 0.450 ns (func) and 0.556 ns (shift) at slow, 0.194 and 0.280 ns at fast, routed, capacitance scaled as sign-off scales it | `12`, b54201d |
-| Core-clock insertion | 3.5 ns | 2.931 ns at slow, routed | `12`, b54201d |
-| Hold buffers | under 8% of cell area | 0.27% (204 cells) | `12`, b54201d |
-| Scan | 4 chains, balanced within one flop | 1,982, 1,982, 1,982, 1,981 flops, 2 lockup latches; shift simulation passes on the final netlist | `12`, b54201d |
-| Routing | no overflow, no DRC | global route 0 overflow; 1 router short (Metal2, to VSS, under a TopMetal1 strap) after the ECO | `12`, b54201d |
-| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the 38 signal bond pads are TopMetal2 | `12`, b54201d |
-| Antennas | none | none (router's check); the stricter deck on run `10`'s GDS: worst ratio 202.2 against 200 | `12`, b54201d; `10`, c613bec |
-| Electrical | Liberty's limits | 13 slew misses at slow: 11 SRAM `A_DIN` pins (worst 0.732 ns against 0.595 ns) and one 410 fF net (2.711 ns against 2.507 ns); no capacitance or fanout miss | `12`, b54201d |
-| Static IR drop | 3% at most | 0.39% (4.71 mV) | `12`, b54201d |
-| Power | recorded | 61.4 mW at 8.47 ns, typical corner, workload run | `12`, b54201d |
-| DRC, LVS | clean | drc: no marker (run `10`, c613bec: 2 NW.b1); lvs: 24 of 25 items pass, the router short joins one net to VSS | `12`, b54201d |
-| Fill density | the PDK's density rules | no rule broken; Metal2 at 35.82% against a minimum of 35% is the closest | `12`, b54201d |
-| Die area | at most 8,097,480 um2 | 8,097,480 um2 (2,710.00 x 2,988.00 um) | `12`, b54201d |
-| Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) | `12`, e68314a bench |
-| Cells | 93,000 at most at synthesis | 63,386 logic cells at `LANES` = 4 (68,317 with synthesis buffers) | `12`, b54201d |
-| Core utilization | 54% at the floorplan | 54.0% at the floorplan, 58.3% routed | `12`, b54201d |
-| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass; 31.5 s in the full sign-off run | `12`, e68314a |
-| Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches | `12`, e68314a |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | `12`, e68314a |
-| Four-state reset simulation | no control signal unknown after reset | 300 signals known | `12`, e68314a |
+| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | setup +0.031 ns in func at slow, sign-off extraction at maximum RC; the flow's ECO read +0.029 ns before the final stage rerouted 136 nets at the last router marker | `13`, e44202d |
+| Hold, both modes | no negative slack | +0.026 ns at fast in both modes | `13`, e44202d |
+| Core-clock skew | 0.6 ns | 0.452 ns (func) and 0.557 ns (shift) at slow, 0.194 and 0.280 ns at fast, routed, capacitance scaled as sign-off scales it | `13`, e44202d |
+| Core-clock insertion | 3.5 ns | 2.932 ns at slow, routed | `13`, e44202d |
+| Hold buffers | under 8% of cell area | 0.27% (204 cells) | `13`, e44202d |
+| Scan | 4 chains, balanced within one flop | 1,982, 1,982, 1,982, 1,981 flops, 2 lockup latches; shift simulation passes on the final netlist | `13`, e44202d |
+| Routing | no overflow, no DRC | global route 0 overflow; no router marker after the final stage's reroute; sign-off's routing check finds no short and no rule violation | `13`, e44202d |
+| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the 38 signal bond pads are TopMetal2 | `13`, e44202d |
+| Antennas | none | none (sign-off's antenna check); the stricter deck on a GDS of the same final database: one gate inside `u_hist_b1_p2` at a cumulative ratio of 260.9 against 200, the rest at 203.6 or less | `13`, e44202d |
+| Electrical | Liberty's limits | no slew, capacitance or fanout miss at any corner | `13`, e44202d |
+| Static IR drop | 3% at most | 0.39% (4.71 mV) | `13`, e44202d |
+| Power | recorded | 61.4 mW at 8.47 ns, typical corner, workload run | `13`, e44202d |
+| DRC, LVS | clean | drc: no marker (3 of 3 items); lvs: 25 of 25 items pass | `13`, e44202d |
+| Fill density | the PDK's density rules | no rule broken; Metal2 at 35.82% against a minimum of 35% is the closest | `13`, e44202d |
+| Die area | at most 8,097,480 um2 | 8,097,480 um2 (2,710.00 x 2,988.00 um) | `13`, e44202d |
+| Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) | `13`, e44202d |
+| Cells | 93,000 at most at synthesis | 63,386 logic cells at `LANES` = 4 (68,317 with synthesis buffers) | `13`, e44202d |
+| Core utilization | 54% at the floorplan | 54.0% at the floorplan, 58.3% routed | `13`, e44202d |
+| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass; 42.1 s in the sign-off run beside the GDS fill, 32.9 s in CI | `13`, e44202d |
+| Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches | `13`, e44202d |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | `13`, e44202d |
+| Four-state reset simulation | no control signal unknown after reset | 300 signals known | `13`, e44202d |
 
 The RTL is frozen at the outline of the placed chip: die (0, 0) to
 (2,710.00, 2,988.00) um, core (360.00, 362.88) to (2,349.60, 2,627.10) um,
@@ -74,18 +73,20 @@ model, the RTL (frozen), the testbench with coverage and mutants in CI,
 constraints by mode with `scan_en` timed in shift, every flow stage to the
 GDS with seal ring and fill, stages redone on the content of their inputs,
 the flow timed on sign-off's extraction corners, setup and hold in both
-modes, the core-clock skew and insertion, the clock tree's fanout, the
-capacitance limits, the DRC deck, the fill density, scan stitching with its
-shift simulation, the four-state
-reset simulation, the hold-buffer share, the signal-layer check, the hand-off
-views with their readback, the pad and bond list with the lead assignment,
-and the integration notes.
+modes, the core-clock skew and insertion, the electrical limits (slew,
+capacitance and fanout), routing without a marker, the DRC and LVS decks, the fill
+density, scan stitching with its shift simulation, the four-state reset
+simulation, the hold-buffer share, the signal-layer check, the hand-off views
+with their readback, the pad and bond list with the lead assignment, the
+integration notes and release 1.0.
 
-Open: the 13 slew misses, the router short and the LVS short it makes,
-the routing check's `top_layer` item, which counts the 38 TopMetal2 bond pads
-of the pad ring as signal routing (a `tool:` row; the own check
-`signal-layers` stands in for it and passes), and release 1.0.
-`signoff/pending` lists every sign-off check that is still open.
+Open: the routing check's `top_layer` item, which counts the 38 TopMetal2
+bond pads of the pad ring as signal routing (a `tool:` row; the own check
+`signal-layers` stands in for it and passes), and with it sign-off itself.
+The stricter antenna deck, which sign-off does not run, finds one gate input
+of `u_hist_b1_p2` at a cumulative ratio of 260.9 against 200, above the 220
+that may stand. The bench took 42.1 s beside the GDS fill in the release run, over the 40 s target, and 32.9 s in CI. `signoff/pending` lists every sign-off check that
+is still open.
 
 ## Use
 
