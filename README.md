@@ -36,7 +36,7 @@ PARTIAL` with 26 passed and routing open on its `tool:` row only. The drc part p
 build folder and gave `SIGNOFF FAIL jialing_chip (not signed off): 29 passed; failed: routing`. Its only failing item is `top_layer`, which the release bars count as failed because it is open.
 
 Every figure below comes from run `13`. The commits after e44202d change
-documents, pictures and run records only. CI on a clean clone of c21a053 with an empty HOME passed its 7 steps in 994 s.
+documents, pictures and run records only. CI on clean clones of c21a053 and d2f9c94 with an empty HOME passed its 7 steps in 994 s and 719 s.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
