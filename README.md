@@ -35,8 +35,8 @@ PARTIAL` with 26 passed and routing open on its `tool:` row only. The drc part p
 `signoff run signoff/jialing_chip.toml --release` then ran once on the same
 build folder and gave `SIGNOFF FAIL jialing_chip (not signed off): 29 passed; failed: routing`. Its only failing item is `top_layer`, which the release bars count as failed because it is open.
 
-Every figure below comes from run `13`. The commits after e44202d change
-documents, pictures and run records only. CI on clean clones of c21a053 and d2f9c94 with an empty HOME passed its 7 steps in 994 s and 719 s.
+Every figure below comes from run `13` on e44202d, except the CI bench time, which names its commit. The commits after e44202d change
+documents, pictures and run records only. CI on clean clones of c21a053, d2f9c94 and 2fc1d34 with an empty HOME passed its 7 steps in 994 s, 719 s and 704 s.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -58,7 +58,7 @@ documents, pictures and run records only. CI on clean clones of c21a053 and d2f9
 | Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) | `13`, e44202d |
 | Cells | 93,000 at most at synthesis | 63,386 logic cells at `LANES` = 4 (68,317 with synthesis buffers) | `13`, e44202d |
 | Core utilization | 54% at the floorplan | 54.0% at the floorplan, 58.3% routed | `13`, e44202d |
-| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass; 42.1 s in the sign-off run beside the GDS fill, 32.9 s in CI | `13`, e44202d |
+| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass; 42.1 s in the sign-off run beside the GDS fill; 32.9 s in CI | `13`, e44202d; CI, c21a053 |
 | Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches | `13`, e44202d |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | `13`, e44202d |
 | Four-state reset simulation | no control signal unknown after reset | 300 signals known | `13`, e44202d |
@@ -85,7 +85,7 @@ bond pads of the pad ring as signal routing (a `tool:` row; the own check
 `signal-layers` stands in for it and passes), and with it sign-off itself.
 The stricter antenna deck, which sign-off does not run, finds one gate input
 of `u_hist_b1_p2` at a cumulative ratio of 260.9 against 200, above the 220
-that may stand. The bench took 42.1 s beside the GDS fill in the release run, over the 40 s target, and 32.9 s in CI. `signoff/pending` lists every sign-off check that
+that may stand (run `13`, e44202d). The bench took 42.1 s beside the GDS fill in run `13`, over the 40 s target, and 32.9 s in CI on c21a053. `signoff/pending` lists every sign-off check that
 is still open.
 
 ## Use
