@@ -43,6 +43,27 @@ run_case() {
     fi
 }
 
+# Run make -n and compare the stages that it lists
+dry_case() {
+    local name=$1 expected=$2 directory=$3
+    shift 3
+    PATH=$directory/tests/cases/stamps/bin:$PATH make -n -C "$directory" --no-print-directory "$@" \
+        OPENROAD="$directory/tests/cases/stamps/bin/openroad" \
+        'ORFS=$(CURDIR)/tests/cases/stamps/bin/orfs $(ORFS_RESULTS) $(ORFS_REPORTS)' \
+        > "$work/make.log" 2>&1
+    local status=$?
+    local listed
+    listed=$(grep -oE '(bin/openroad|klayout -zz -r) [^ ]+' "$work/make.log" | sed -E 's/.* //; s|.*/||; s/\.(tcl|py)$//' \
+        | tr '\n' ' ' | sed 's/ $//')
+    if [ "$listed" = "$expected" ] && [ $status -eq 0 ]; then
+        echo "PASS  $name: lists [${listed}]"
+    else
+        echo "FAIL  $name: lists [${listed}], expected [${expected}], make exit $status"
+        sed 's/^/      /' "$work/make.log" | grep -v "printf '%s" | tail -n 20
+        failed=$((failed + 1))
+    fi
+}
+
 if ! copy_tracked "$source_dir" "$work/repo"; then
     echo "STAMPS FAIL: cannot copy the tracked files of $source_dir"
     exit 1
@@ -79,6 +100,29 @@ run_case "second make final gds" "" "$repo" final gds
 find "$repo" -path "$repo/build" -prune -o -type f -exec touch {} +
 run_case "touch on every file" "" "$repo" final gds
 
+# Run the ECO on release 1.0's final database
+# The stub reads no ECO script, so an empty file stands in for a missing one.
+mkdir -p "$repo/eco"
+touch "$repo/eco/antenna_eco.tcl"
+eco="antenna_eco"
+if [ -f "$repo/eco/sram_antenna.py" ]; then
+    eco="sram_antenna antenna_eco"
+fi
+run_case "first make eco1-gds" "$eco gds fill" "$repo" eco1-gds
+run_case "second make final gds eco1-gds" "" "$repo" final gds eco1-gds
+dry_case "make -n final gds eco1-gds" "" "$repo" final gds eco1-gds
+
+echo >> "$repo/eco/antenna_eco.tcl"
+run_case "one line of the ECO script" "$eco gds fill" "$repo" final gds eco1-gds
+
+sed -i '1s/$/ /' "$repo/flow/final.tcl"
+dry_case "make -n after one byte of flow/final.tcl" "final gds fill $eco gds fill" "$repo" final gds eco1-gds
+run_case "one byte of flow/final.tcl" "final gds fill $eco gds fill" "$repo" final gds eco1-gds
+
+echo >> "$repo/eco/antenna_eco.tcl"
+EXPECT_FAIL=1 STAMP_TEST_FAIL=antenna_eco run_case "failing ECO" "$eco" "$repo" eco1-gds
+run_case "make after the failing ECO" "$eco gds fill" "$repo" final gds eco1-gds
+
 sed -i '1s/$/ /' "$repo/flow/cts.tcl"
 run_case "one byte of flow/cts.tcl" "cts groute route eco final gds fill" "$repo" final gds
 
@@ -95,7 +139,7 @@ run_case "make after the failing route" "route eco final gds fill" "$repo" final
 
 # Keep the build folder beside a fresh copy
 copy_tracked "$source_dir" "$work/fresh"
-sed -i '1s/$/ /' "$work/fresh/flow/cts.tcl" "$work/fresh/flow/groute.tcl"
+sed -i '1s/$/ /' "$work/fresh/flow/cts.tcl" "$work/fresh/flow/groute.tcl" "$work/fresh/flow/final.tcl"
 rm -rf "$work/fresh/build"
 mv "$repo/build" "$work/fresh/build"
 run_case "fresh copy beside the kept build folder" "" "$work/fresh" final gds
