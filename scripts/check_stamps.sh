@@ -101,13 +101,7 @@ find "$repo" -path "$repo/build" -prune -o -type f -exec touch {} +
 run_case "touch on every file" "" "$repo" final gds
 
 # Run the ECO on release 1.0's final database
-# The stub reads no ECO script, so an empty file stands in for a missing one.
-mkdir -p "$repo/eco"
-touch "$repo/eco/antenna_eco.tcl"
-eco="antenna_eco"
-if [ -f "$repo/eco/sram_antenna.py" ]; then
-    eco="sram_antenna antenna_eco"
-fi
+eco="gate_areas antenna_eco"
 run_case "first make eco1-gds" "$eco gds fill" "$repo" eco1-gds
 run_case "second make final gds eco1-gds" "" "$repo" final gds eco1-gds
 dry_case "make -n final gds eco1-gds" "" "$repo" final gds eco1-gds
