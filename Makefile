@@ -281,7 +281,16 @@ eco1-views: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
 clean-eco:
 	rm -rf $(ECO_DIR)
 
-.PHONY: eco1 eco1-gds eco1-density eco1-views clean-eco
+# Draw release 1.1's chip from its GDS and copy it into the documents
+$(ECO_REPORT_DIR)/chip.png: $(ECO_DIR)/final.gds flow/chip_image.py | $(ECO_REPORT_DIR)
+	IMAGE_GDS=$(ECO_DIR)/final.gds IMAGE_PNG=$@ IMAGE_LAYERS=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	    klayout -zz -r flow/chip_image.py
+
+eco1-chip-image: $(ECO_REPORT_DIR)/chip.png
+	mkdir -p doc/images
+	cp $(ECO_REPORT_DIR)/chip.png doc/images/chip.png
+
+.PHONY: eco1 eco1-gds eco1-density eco1-views eco1-chip-image clean-eco
 
 # Own checks of the finished chip
 CHECK_STAGE ?= final
