@@ -259,7 +259,8 @@ not: a gate inside ``u_hist_b1_p2`` at (1,962.1, 1,668.5) um reads 260.9,
 184.4 of it on Metal3. It sits above the macro's ``A_ADDR[5]`` pin, whose net
 runs 240 um from the repeater ``wire35478`` that the placement stage's
 long-wire repair put in, and carries no diode. Sign-off's antenna check
-passes it, because the SRAM's LEF gives no gate area, and so do the router's
+passes it, because ``check_antennas`` leaves out the wires inside the SRAM
+(the SRAM's LEF does give the gate area, as run 14 found), and so do the router's
 own checks. The cure is a diode beside every SRAM input, placed before global
 routing and kept on the macro's side of any repeater that a later repair
 inserts. It was not made for this release. The deck was not run on run 12's

@@ -223,3 +223,13 @@ committed.
      - 0 router markers, 0 DRC markers, LVS 25 of 25
      - 83,076
      - 2.628
+   * - :doc:`14_antenna_eco`
+     - e50b529
+     - release 1.1: release 1.0 rebuilt in a clean clone, metal-only antenna ECO with Metal5 jumpers at 13 gates, GDS, full and release sign-off runs, strict antenna deck
+     - +0.031
+     - 0.000
+     - +0.026
+     - 0
+     - 0 router markers, 0 DRC markers, LVS 25 of 25, no strict antenna marker
+     - 83,076
+     - 2.628

@@ -12,56 +12,70 @@ holds ten single-port SRAMs.
 
 ![Routed and filled chip](doc/images/chip.png)
 
-The picture shows the routed chip of run `13` (release 1.0) with seal ring
+The picture shows the routed chip of release 1.1 (run `14`) with seal ring
 and fill, drawn from its GDS with the PDK's layer colours: the pad ring, the
-two columns of five SRAMs, and 83,076 placed cells in the spine, the pin channels, the strip
-above the stacks and the logic band.
+two columns of five SRAMs, and 83,076 placed cells in the spine, the pin
+channels, the strip above the stacks and the logic band.
 
 ## Status
 
-Release 1.0 is commit e44202d. The design is **not signed off**: the release
-run ended with `SIGNOFF FAIL` (29 groups passed, routing failed), because the routing check's `top_layer` item
-counts the 38 signal bond pads of the pad ring, which the kit draws on
-TopMetal2, as routing above Metal5. That item is a fault of the sign-off
-command for a padded chip of this kit and stands as a `tool:` row in
-`signoff/pending`, with the own check `signal-layers` in its place (no routed
-signal wire above Metal5). Under `--release` an open item fails, so no
+Release 1.1 is commit e50b529. It is release 1.0 (commit e44202d, the frozen
+start) with a metal-only antenna ECO, and its GDS, `build/eco/final.gds`, is
+the one to hand off. The design is **not signed off**, because the routing
+check's `top_layer` item counts the 38 signal bond pads of the pad ring, which
+the kit draws on TopMetal2, as routing above Metal5. That item is a fault of
+the sign-off command for a padded chip of this kit and stands as a `tool:` row
+in `signoff/pending`, with the own check `signal-layers` in its place (no
+routed signal wire above Metal5). Under `--release` an open item fails, so no
 release run of this pad ring can pass until the command is corrected.
 
-Run `13` built release 1.0 from the RTL in a clean clone of e44202d with an
-empty build folder, and `runs/13_release.rst` records it. `make -k -j4
-signoff` then judged it. The groups other than the decks gave `SIGNOFF
-PARTIAL` with 26 passed and routing open on its `tool:` row only. The drc part passed with no marker (3 of 3 items, 3,624 s), the lvs part passed all 25 items (2,308 s), the fill density broke no rule, and the views were built and read back (`VIEWS READBACK PASS`). Every sign-off check therefore passed except that `tool:` item, and the own checks passed too.
-`signoff run signoff/jialing_chip.toml --release` then ran once on the same
-build folder and gave `SIGNOFF FAIL jialing_chip (not signed off): 29 passed; failed: routing`. Its only failing item is `top_layer`, which the release bars count as failed because it is open.
+Run `14` rebuilt release 1.0 from the RTL in a clean clone with an empty build
+folder, ran the ECO on its final database and judged both with `make -k -j4
+signoff`, and `runs/14_antenna_eco.rst` records it. Release 1.0's
+groups other than the decks gave `SIGNOFF PARTIAL` with 27 passed and routing
+open on its `tool:` row only. The ECO's groups gave `SIGNOFF PARTIAL` with
+27 passed and the same open item, including `frozen` (no cell added, removed,
+moved or resized, and TopMetal1, TopMetal2 and their vias unchanged). Its GDS
+passed drc with no marker (3 of 3 items, 3,368 s) and lvs (25 of 25 items,
+2,672 s), and its fill density broke no rule. The own checks passed on the
+ECO's database, the views were built from it and read back (`VIEWS READBACK
+PASS`), and the strict antenna deck found no marker on the ECO's GDS and
+failed on release 1.0's (260.87), as it must. `make -k -j4 signoff` ended
+with exit 0. `signoff run signoff/jialing_chip_eco1.toml --release` ran once
+beside it and gave `SIGNOFF FAIL jialing_chip-eco1 (not signed off): 30
+passed; failed: routing`. Its only failing item is `top_layer`, which the
+release bars count as failed because it is open.
 
-Every figure below comes from run `13` on e44202d, except the CI bench time, which names its commit. The commits after e44202d change
-documents, pictures and run records only. CI on clean clones of c21a053, d2f9c94 and 2fc1d34 with an empty HOME passed its 7 steps in 994 s, 719 s and 704 s.
+Every figure below comes from run `14` on e50b529, except the CI bench time,
+which names its commit. The commits after e50b529 change documents, pictures
+and run records only. CI on clean clones of e50b529 and 7a16aee with an empty HOME passed
+its 7 steps in 1,009 s and 788 s, beside run `14`'s sign-off.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | setup +0.031 ns in func at slow, sign-off extraction at maximum RC; the flow's ECO read +0.029 ns before the final stage rerouted 136 nets at the last router marker | `13`, e44202d |
-| Hold, both modes | no negative slack | +0.026 ns at fast in both modes | `13`, e44202d |
-| Core-clock skew | 0.6 ns | 0.452 ns (func) and 0.557 ns (shift) at slow, 0.194 and 0.280 ns at fast, routed, capacitance scaled as sign-off scales it | `13`, e44202d |
-| Core-clock insertion | 3.5 ns | 2.932 ns at slow, routed | `13`, e44202d |
-| Hold buffers | under 8% of cell area | 0.27% (204 cells) | `13`, e44202d |
-| Scan | 4 chains, balanced within one flop | 1,982, 1,982, 1,982, 1,981 flops, 2 lockup latches; shift simulation passes on the final netlist | `13`, e44202d |
-| Routing | no overflow, no DRC | global route 0 overflow; no router marker after the final stage's reroute; sign-off's routing check finds no short and no rule violation | `13`, e44202d |
-| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the 38 signal bond pads are TopMetal2 | `13`, e44202d |
-| Antennas | none | none (sign-off's antenna check); the stricter deck on a GDS of the same final database: one gate inside `u_hist_b1_p2` at a cumulative ratio of 260.9 against 200, the rest at 203.6 or less | `13`, e44202d |
-| Electrical | Liberty's limits | no slew, capacitance or fanout miss at any corner | `13`, e44202d |
-| Static IR drop | 3% at most | 0.39% (4.71 mV) | `13`, e44202d |
-| Power | recorded | 61.4 mW at 8.47 ns, typical corner, workload run | `13`, e44202d |
-| DRC, LVS | clean | drc: no marker (3 of 3 items); lvs: 25 of 25 items pass | `13`, e44202d |
-| Fill density | the PDK's density rules | no rule broken; Metal2 at 35.82% against a minimum of 35% is the closest | `13`, e44202d |
-| Die area | at most 8,097,480 um2 | 8,097,480 um2 (2,710.00 x 2,988.00 um) | `13`, e44202d |
-| Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) | `13`, e44202d |
-| Cells | 93,000 at most at synthesis | 63,386 logic cells at `LANES` = 4 (68,317 with synthesis buffers) | `13`, e44202d |
-| Core utilization | 54% at the floorplan | 54.0% at the floorplan, 58.3% routed | `13`, e44202d |
-| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass; 42.1 s in the sign-off run beside the GDS fill; 32.9 s in CI | `13`, e44202d; CI, c21a053 |
-| Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches | `13`, e44202d |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | `13`, e44202d |
-| Four-state reset simulation | no control signal unknown after reset | 300 signals known | `13`, e44202d |
+| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | setup +0.031 ns in func at slow, sign-off extraction at maximum RC (+0.0308 ns against release 1.0's +0.0310 ns) | `14`, e50b529 |
+| Hold, both modes | no negative slack | +0.026 ns at fast in both modes | `14`, e50b529 |
+| Core-clock skew | 0.6 ns | 0.452 ns (func) and 0.557 ns (shift) at slow, 0.194 and 0.280 ns at fast, routed, capacitance scaled as sign-off scales it | `14`, e50b529 |
+| Core-clock insertion | 3.5 ns | 2.932 ns at slow, routed | `14`, e50b529 |
+| Hold buffers | under 8% of cell area | 0.27% (204 cells) | `14`, e50b529 |
+| Scan | 4 chains, balanced within one flop | 1,982, 1,982, 1,982, 1,981 flops, 2 lockup latches; shift simulation passes on the final netlist | `14`, e50b529 |
+| Routing | no overflow, no DRC | global route 0 overflow; no router marker after the antenna ECO; sign-off's routing check finds no short and no rule violation | `14`, e50b529 |
+| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the 38 signal bond pads are TopMetal2 | `14`, e50b529 |
+| Antennas | none | none in sign-off's antenna check, which on the ECO's database counts the SRAMs' inner wires too | `14`, e50b529 |
+| Antennas, strict deck | none above 200, none above 220 where metal alone cannot reach 200 | no marker in any of the deck's 31 categories on release 1.1's GDS; release 1.0's GDS has 6 nets over 200, the worst at 260.87, and the check fails on it as it must | `14`, e50b529 |
+| Electrical | Liberty's limits | no slew, capacitance or fanout miss at any corner | `14`, e50b529 |
+| Static IR drop | 3% at most | 0.39% (4.71 mV) | `14`, e50b529 |
+| Power | recorded | 61.4 mW at 8.47 ns, typical corner, workload run | `14`, e50b529 |
+| DRC, LVS | clean | drc: no marker (3 of 3 items); lvs: 25 of 25 items pass; both on release 1.1's GDS | `14`, e50b529 |
+| Fill density | the PDK's density rules | no rule broken on release 1.1's GDS; Metal2 at 35.82% against a minimum of 35% is the closest | `14`, e50b529 |
+| Die area | at most 8,097,480 um2 | 8,097,480 um2 (2,710.00 x 2,988.00 um) | `14`, e50b529 |
+| Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) | `14`, e50b529 |
+| Cells | 93,000 at most at synthesis | 63,386 logic cells at `LANES` = 4 (68,317 with synthesis buffers) | `14`, e50b529 |
+| Core utilization | 54% at the floorplan | 54.0% at the floorplan, 58.3% routed | `14`, e50b529 |
+| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass; 53.9 s in release 1.0's sign-off run and 85.8 s in the ECO's, each beside other runs; 76.1 s in CI beside run `14` | `14`, e50b529; CI, e50b529 |
+| Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches | `14`, e50b529 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | `14`, e50b529 |
+| Four-state reset simulation | no control signal unknown after reset | 300 signals known | `14`, e50b529 |
 
 The RTL is frozen at the outline of the placed chip: die (0, 0) to
 (2,710.00, 2,988.00) um, core (360.00, 362.88) to (2,349.60, 2,627.10) um,
@@ -78,15 +92,18 @@ capacitance and fanout), routing without a marker, the DRC and LVS decks, the fi
 density, scan stitching with its shift simulation, the four-state reset
 simulation, the hold-buffer share, the signal-layer check, the hand-off views
 with their readback, the pad and bond list with the lead assignment, the
-integration notes and release 1.0.
+integration notes, release 1.0, and release 1.1 with its antenna ECO and the
+strict antenna deck as an own check.
 
 Open: the routing check's `top_layer` item, which counts the 38 TopMetal2
 bond pads of the pad ring as signal routing (a `tool:` row; the own check
 `signal-layers` stands in for it and passes), and with it sign-off itself.
-The stricter antenna deck, which sign-off does not run, finds one gate input
-of `u_hist_b1_p2` at a cumulative ratio of 260.9 against 200, above the 220
-that may stand (run `13`, e44202d). The bench took 42.1 s beside the GDS fill in run `13`, over the 40 s target, and 32.9 s in CI on c21a053. `signoff/pending` lists every sign-off check that
-is still open.
+The bench took 53.9 s and 85.8 s in run `14`'s two sign-off runs and 76.1 s in
+CI on e50b529, each beside other runs, over the 40 s target (32.9 s in CI on
+c21a053, on a machine without other load). The flow of release 1.0 still
+places no antenna diode beside the SRAM inputs, which the next derivative's
+flow must add before global routing. `signoff/pending` lists every sign-off
+check that is still open.
 
 ## Use
 
@@ -107,12 +124,15 @@ stage stamp test with stub tools (`make check-stamps`). It ends with
 | `make cts` | scan stitching and the clock tree, `build/flow/8_cts.odb` |
 | `make final`, `make views` | detailed routing, ECO, fill cells, then GDS with seal ring and fill, and the hand-off views |
 | `make views-readback` | read every hand-off view back in OpenROAD, OpenSTA, Yosys and KLayout |
-| `make -k -j4 signoff` | everything to GDS and the views, then every sign-off group and the own checks, with drc and lvs beside the rest (`build/signoff/full`, `drc`, `lvs`) |
+| `make eco1`, `make eco1-gds` | release 1.1's antenna ECO on release 1.0's final database, then its GDS with seal ring and fill (`build/eco/`) |
+| `make eco1-views` | the hand-off views of release 1.1 in `build/eco/views/` |
+| `make -k -j4 signoff` | everything to release 1.1's GDS and views; release 1.0 judged by every group but the decks (`build/signoff/full`), release 1.1 by every group, both decks, the own checks, the views' readback, the fill density and the strict antenna deck (`build/signoff/eco1`, `eco1-drc`, `eco1-lvs`); fails when any part fails |
+| `make strict-antenna`, `make strict-antenna-cases` | the strict antenna deck on `build/flow/final.gds` (any GDS with `STRICT_GDS`), and its three generated cases |
 | `make clock-report hold-share scan-shift CHECK_STAGE=8_cts` | the own checks on a stage's database (default `final`) |
 | `make reset-x` | the four-state reset simulation |
 | `make early` | `signoff run --early` on the placed database with its scan chains (`7_scan.odb`) |
 | `make check-stamps` | the stage stamps with stub tools: which stages each change redoes |
-| `make chip-image` | the picture of the routed and filled chip from `build/flow/final.gds`, copied to `doc/images/chip.png` |
+| `make chip-image`, `make eco1-chip-image` | the picture of the routed and filled chip from release 1.0's or release 1.1's GDS, copied to `doc/images/chip.png` |
 | `make adopt-stamps` | stamps for a build folder of the date rule, built from exactly these flow files |
 | `python3 model/gen_cases.py` | regenerate the model cases in `tests/cases/` |
 | `make model-limits` | the measured effects of the algorithm's limitations on the model (figures, not a test) |
