@@ -47,8 +47,9 @@ passed; failed: routing`. Its only failing item is `top_layer`, which the
 release bars count as failed because it is open.
 
 Every figure below comes from run `14` on e50b529, except the CI bench time,
-which names its commit. The commits after e50b529 change documents, pictures
-and run records only. CI on clean clones of e50b529 and 7a16aee with an empty HOME passed
+which names its commit. The commits after e50b529 change documents, the chip picture
+and its make target, run records, the recorded sign-off figures and the
+reason text of the pending rows. CI on clean clones of e50b529 and 7a16aee with an empty HOME passed
 its 7 steps in 1,009 s and 788 s, beside run `14`'s sign-off.
 
 | Target | Specification | Measured | Run, commit |
@@ -161,5 +162,5 @@ and NumPy where they are missing.
 | `doc/constraints.rst` | clocks, port budgets and every timing exception |
 | `doc/floorplan.rst` | die, core, pad ring, macro columns and power grid |
 | `doc/integration.rst` | package, bond list, supplies, power, pin timing, reset, scan and the hand-off views |
-| `doc/physical.rst` | scan chains, clock tree, routing stages, clock and hold reports, GDS and views |
+| `doc/physical.rst` | scan chains, clock tree, routing stages, the antenna ECO of release 1.1, clock and hold reports, GDS and views |
 | `runs/index.rst` | every run that decided something, with its record |
