@@ -50,7 +50,8 @@ Every figure below comes from run `14` on e50b529, except the CI bench time,
 which names its commit. The commits after e50b529 change documents, the chip picture
 and its make target, run records, the recorded sign-off figures and the
 reason text of the pending rows. CI on clean clones of e50b529 and 7a16aee with an empty HOME passed
-its 7 steps in 1,009 s and 788 s, beside run `14`'s sign-off.
+its 7 steps in 1,009 s and 788 s, beside run `14`'s sign-off, and on a clean
+clone of 397fb00, after the run, in 783 s.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
