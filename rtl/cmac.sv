@@ -3,6 +3,7 @@
 module cmac (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               scan_en,
 
     input  logic               sample_valid,
     input  logic               sample_first,
@@ -21,6 +22,10 @@ module cmac (
 );
 
     logic               term_valid;
+    logic               accumulator_load;
+    logic               gclk_accumulator;
+    logic               gclk_part_sum;
+    logic               gclk_mul_sum;
     logic signed [17:0] term_i;
     logic signed [17:0] term_q;
     logic [19:0]        low_i;
@@ -84,7 +89,16 @@ module cmac (
     // enters the high half one cycle later. The accumulator is loaded while
     // the first sample is still in the term stage, so no select sits in front
     // of the adders.
-    always_ff @(posedge clk) begin
+    assign accumulator_load = (sample_valid && sample_first) || term_valid;
+
+    clk_gate u_cg_accumulator (
+        .clk         (clk),
+        .enable      (accumulator_load),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_accumulator)
+    );
+
+    always_ff @(posedge gclk_accumulator) begin
         if (sample_valid && sample_first) begin
             low_i   <= 20'd256;
             low_q   <= 20'd256;
@@ -92,7 +106,7 @@ module cmac (
             carry_q <= 1'b0;
             high_i  <= 20'd0;
             high_q  <= 20'd0;
-        end else if (term_valid) begin
+        end else begin
             {carry_i, low_i} <= {1'b0, low_i} + {1'b0, 20'($signed(term_i))};
             {carry_q, low_q} <= {1'b0, low_q} + {1'b0, 20'($signed(term_q))};
             high_i           <= high_i + {20{term_i[17]}} + 20'(carry_i);
@@ -186,11 +200,16 @@ module cmac (
     end
 
     // register the running sum
-    always_ff @(posedge clk) begin
-        if (op_valid) begin
-            part_sum   <= tree_sum;
-            part_carry <= tree_carry;
-        end
+    clk_gate u_cg_part_sum (
+        .clk         (clk),
+        .enable      (op_valid),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_part_sum)
+    );
+
+    always_ff @(posedge gclk_part_sum) begin
+        part_sum   <= tree_sum;
+        part_carry <= tree_carry;
     end
 
     // Resolve the running sum as a carry-select sum, so that the magnitude
@@ -199,10 +218,15 @@ module cmac (
     assign resolve_high0 = part_sum[32:17] + part_carry[32:17];
     assign resolve_high1 = part_sum[32:17] + part_carry[32:17] + 16'd1;
 
-    always_ff @(posedge clk) begin
-        if (part_valid) begin
-            mul_sum <= {resolve_low[17] ? resolve_high1 : resolve_high0, resolve_low[16:0]};
-        end
+    clk_gate u_cg_mul_sum (
+        .clk         (clk),
+        .enable      (part_valid),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_mul_sum)
+    );
+
+    always_ff @(posedge gclk_mul_sum) begin
+        mul_sum <= {resolve_low[17] ? resolve_high1 : resolve_high0, resolve_low[16:0]};
     end
 
 endmodule

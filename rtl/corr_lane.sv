@@ -3,6 +3,7 @@
 module corr_lane (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               scan_en,
 
     input  logic               sample_valid,
     input  logic               sample_first,
@@ -29,6 +30,7 @@ module corr_lane (
     logic               square_q;
     logic signed [15:0] round_i;
     logic signed [15:0] round_q;
+    logic               gclk_gain;
 
     logic               mul_valid;
     logic               mul_clear;
@@ -48,6 +50,7 @@ module corr_lane (
     cmac u_cmac (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .sample_valid (sample_valid),
         .sample_first (sample_first),
         .sample_i     (sample_i),
@@ -81,11 +84,16 @@ module corr_lane (
     assign round_i = gain_round(acc_i);
     assign round_q = gain_round(acc_q);
 
-    always_ff @(posedge clk) begin
-        if (last_acc) begin
-            gain_i <= round_i;
-            gain_q <= round_q;
-        end
+    clk_gate u_cg_gain (
+        .clk         (clk),
+        .enable      (last_acc),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_gain)
+    );
+
+    always_ff @(posedge gclk_gain) begin
+        gain_i <= round_i;
+        gain_q <= round_q;
     end
 
     // square the gain, else take tap operands

@@ -3,6 +3,7 @@
 module est_taps (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               scan_en,
     input  logic               start,
     input  logic               abort,
     input  logic [3:0]         path_count,
@@ -82,6 +83,12 @@ module est_taps (
 
     logic signed [47:0] acc_i;
     logic signed [47:0] acc_q;
+    logic [23:0]        acc_i_low;
+    logic [23:0]        acc_i_high;
+    logic [23:0]        acc_q_low;
+    logic [23:0]        acc_q_high;
+    logic [47:0]        acc_i_next;
+    logic [47:0]        acc_q_next;
     logic               carry;
     logic               add_imag;
     logic [24:0]        low_sum;
@@ -109,6 +116,25 @@ module est_taps (
     logic [27:0]        tap_i;
     logic [27:0]        tap_q;
     logic               read_phase;
+
+    logic               step_load;
+    logic               outer_load;
+    logic               inner_load;
+    logic               read_real;
+    logic               read_imag;
+    logic               rounding;
+    logic               scan_return;
+    logic               take_best;
+    logic               prev_load;
+    logic               gclk_step;
+    logic               gclk_outer;
+    logic               gclk_inner;
+    logic               gclk_acc_i_low;
+    logic               gclk_acc_i_high;
+    logic               gclk_acc_q_low;
+    logic               gclk_acc_q_high;
+    logic               gclk_best;
+    logic               gclk_prev;
 
     // round to b = sat16((A + 32768) >>> 16)
     function automatic logic signed [15:0] metric_round(input logic signed [47:0] value);
@@ -251,13 +277,13 @@ module est_taps (
                    && (!have_prev
                        || cand_metric < prev_metric
                        || (cand_metric == prev_metric && cand_lag > prev_lag));
+    assign take_best = eligible && (!best_found || cand_metric > best_metric);
 
     // sequence the tap phase
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state          <= IDLE;
             done           <= 1'b0;
-            step           <= 8'd0;
             channel        <= 3'd0;
             base           <= 7'd0;
             outer          <= 4'd0;
@@ -266,26 +292,14 @@ module est_taps (
             lag            <= 7'd0;
             read_step      <= 2'd0;
             read_back      <= 2'd0;
-            request_count    <= 7'd0;
+            request_count  <= 7'd0;
             back_count     <= 7'd0;
             best_found     <= 1'b0;
             have_prev      <= 1'b0;
             tap            <= 4'd0;
-            outer_i        <= 16'sd0;
-            outer_q        <= 16'sd0;
-            outer_delay    <= 8'd0;
-            inner_i        <= 16'sd0;
-            inner_q        <= 16'sd0;
-            inner_delay    <= 8'd0;
             swap           <= 1'b0;
             add_imag       <= 1'b0;
-            acc_i          <= 48'sd0;
-            acc_q          <= 48'sd0;
             carry          <= 1'b0;
-            best_metric    <= 32'd0;
-            best_lag       <= 7'd0;
-            prev_metric    <= 32'd0;
-            prev_lag       <= 7'd0;
         end else if (abort) begin
             state          <= IDLE;
             done           <= 1'b0;
@@ -304,14 +318,12 @@ module est_taps (
                 IDLE: begin
                     if (start) begin
                         state <= CLEAR;
-                        step  <= 8'd0;
                     end
                 end
 
                 // zero the lag accumulators
                 CLEAR: begin
                     if (h_gnt) begin
-                        step <= step + 8'd1;
                         if (step == 8'd255) begin
                             state   <= CHANNEL;
                             channel <= 3'd0;
@@ -340,12 +352,9 @@ module est_taps (
                         list_wait <= 1'b1;
                     end
                     if (list_wait && l_rvalid) begin
-                        list_wait   <= 1'b0;
-                        outer_i     <= l_rdata[63:48];
-                        outer_q     <= l_rdata[47:32];
-                        outer_delay <= l_rdata[23:16];
-                        inner       <= outer + 4'd1;
-                        state       <= INNER;
+                        list_wait <= 1'b0;
+                        inner     <= outer + 4'd1;
+                        state     <= INNER;
                     end
                 end
 
@@ -354,11 +363,8 @@ module est_taps (
                         list_wait <= 1'b1;
                     end
                     if (list_wait && l_rvalid) begin
-                        list_wait   <= 1'b0;
-                        inner_i     <= l_rdata[63:48];
-                        inner_q     <= l_rdata[47:32];
-                        inner_delay <= l_rdata[23:16];
-                        state       <= CHECK;
+                        list_wait <= 1'b0;
+                        state     <= CHECK;
                     end
                 end
 
@@ -376,43 +382,27 @@ module est_taps (
                 end
 
                 PRODUCT: begin
-                    if (h_rvalid) begin
-                        if (read_back == 2'd0) begin
-                            acc_i <= h_rdata[47:0];
-                        end else begin
-                            acc_q <= h_rdata[47:0];
-                        end
-                    end
                     if (read_back == 2'd2) begin
                         state <= MULTIPLY;
-                        step  <= 8'd0;
                     end
                 end
 
                 // The real part of conj(g_low) * g_high is ready at step 4 and the
                 // imaginary part at step 7.
                 MULTIPLY: begin
-                    step <= step + 8'd1;
                     case (step)
                         8'd4: begin
-                            acc_i[23:0] <= low_sum[23:0];
-                            carry       <= low_sum[24];
-                        end
-                        8'd5: begin
-                            acc_i[47:24] <= high_sum;
+                            carry <= low_sum[24];
                         end
                         8'd6: begin
                             add_imag <= 1'b1;
                         end
                         8'd7: begin
-                            acc_q[23:0] <= low_sum[23:0];
-                            carry       <= low_sum[24];
+                            carry <= low_sum[24];
                         end
                         8'd8: begin
-                            acc_q[47:24] <= high_sum;
-                            add_imag     <= 1'b0;
-                            state        <= STORE;
-                            step         <= 8'd0;
+                            add_imag <= 1'b0;
+                            state    <= STORE;
                         end
                         default: begin
                         end
@@ -421,7 +411,6 @@ module est_taps (
 
                 STORE: begin
                     if (h_gnt) begin
-                        step <= step + 8'd1;
                         if (step[0]) begin
                             state <= ADVANCE;
                         end
@@ -453,13 +442,6 @@ module est_taps (
 
                 // compute every lag metric
                 METRIC_READ: begin
-                    if (h_rvalid) begin
-                        if (read_back == 2'd0) begin
-                            acc_i <= h_rdata[47:0];
-                        end else begin
-                            acc_q <= h_rdata[47:0];
-                        end
-                    end
                     if (read_back == 2'd2) begin
                         state <= METRIC_ROUND;
                     end
@@ -467,15 +449,11 @@ module est_taps (
 
                 // keep b in place of A, so the squares start from registers
                 METRIC_ROUND: begin
-                    acc_i <= 48'(metric_i);
-                    acc_q <= 48'(metric_q);
                     state <= METRIC_SQUARE;
-                    step  <= 8'd0;
                 end
 
                 // N stays in the multiplier from step 4 until the next lag.
                 METRIC_SQUARE: begin
-                    step <= step + 8'd1;
                     if (step == 8'd4) begin
                         state <= METRIC_STORE;
                     end
@@ -484,12 +462,12 @@ module est_taps (
                 METRIC_STORE: begin
                     if (h_gnt) begin
                         if (lag == 7'd127) begin
-                            state       <= SCAN;
+                            state         <= SCAN;
                             request_count <= 7'd0;
-                            back_count  <= 7'd0;
-                            best_found  <= 1'b0;
-                            have_prev   <= 1'b0;
-                            tap         <= 4'd0;
+                            back_count    <= 7'd0;
+                            best_found    <= 1'b0;
+                            have_prev     <= 1'b0;
+                            tap           <= 4'd0;
                         end else begin
                             state     <= METRIC_READ;
                             lag       <= lag + 7'd1;
@@ -506,10 +484,8 @@ module est_taps (
                     end
                     if (h_rvalid) begin
                         back_count <= back_count + 7'd1;
-                        if (eligible && (!best_found || cand_metric > best_metric)) begin
-                            best_found  <= 1'b1;
-                            best_metric <= cand_metric;
-                            best_lag    <= cand_lag;
+                        if (take_best) begin
+                            best_found <= 1'b1;
                         end
                     end
                     if (back_count == 7'd127) begin
@@ -529,13 +505,6 @@ module est_taps (
                 end
 
                 TAP_READ: begin
-                    if (h_rvalid) begin
-                        if (read_back == 2'd0) begin
-                            acc_i <= h_rdata[47:0];
-                        end else begin
-                            acc_q <= h_rdata[47:0];
-                        end
-                    end
                     if (read_back == 2'd2) begin
                         state <= TAP_ROUND;
                     end
@@ -543,8 +512,6 @@ module est_taps (
 
                 // keep B in place of A, so the list write data comes from registers
                 TAP_ROUND: begin
-                    acc_i <= 48'(tap_i);
-                    acc_q <= 48'(tap_q);
                     state <= TAP_WRITE;
                 end
 
@@ -556,13 +523,11 @@ module est_taps (
                             state <= IDLE;
                             done  <= 1'b1;
                         end else if (best_found) begin
-                            state       <= SCAN;
-                            have_prev   <= 1'b1;
-                            prev_metric <= best_metric;
-                            prev_lag    <= best_lag;
-                            best_found  <= 1'b0;
+                            state         <= SCAN;
+                            have_prev     <= 1'b1;
+                            best_found    <= 1'b0;
                             request_count <= 7'd0;
-                            back_count  <= 7'd0;
+                            back_count    <= 7'd0;
                         end
                     end
                 end
@@ -571,6 +536,216 @@ module est_taps (
                     state <= IDLE;
                 end
             endcase
+        end
+    end
+
+    // step the phase counter
+    assign step_load = !abort
+                    && ((state == IDLE && start)
+                        || (state == CLEAR && h_gnt)
+                        || (state == PRODUCT && read_back == 2'd2)
+                        || state == MULTIPLY
+                        || (state == STORE && h_gnt)
+                        || state == METRIC_ROUND
+                        || state == METRIC_SQUARE);
+
+    clk_gate u_cg_step (
+        .clk         (clk),
+        .enable      (step_load),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_step)
+    );
+
+    always_ff @(posedge gclk_step or negedge rst_n) begin
+        if (!rst_n) begin
+            step <= 8'd0;
+        end else begin
+            case (state)
+                CLEAR, STORE, METRIC_SQUARE: begin
+                    step <= step + 8'd1;
+                end
+                MULTIPLY: begin
+                    step <= step == 8'd8 ? 8'd0 : step + 8'd1;
+                end
+                default: begin
+                    step <= 8'd0;
+                end
+            endcase
+        end
+    end
+
+    // take the outer path
+    assign outer_load = !abort && state == OUTER && list_wait && l_rvalid;
+
+    clk_gate u_cg_outer (
+        .clk         (clk),
+        .enable      (outer_load),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_outer)
+    );
+
+    always_ff @(posedge gclk_outer or negedge rst_n) begin
+        if (!rst_n) begin
+            outer_i     <= 16'sd0;
+            outer_q     <= 16'sd0;
+            outer_delay <= 8'd0;
+        end else begin
+            outer_i     <= l_rdata[63:48];
+            outer_q     <= l_rdata[47:32];
+            outer_delay <= l_rdata[23:16];
+        end
+    end
+
+    // take the inner path
+    assign inner_load = !abort && state == INNER && list_wait && l_rvalid;
+
+    clk_gate u_cg_inner (
+        .clk         (clk),
+        .enable      (inner_load),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_inner)
+    );
+
+    always_ff @(posedge gclk_inner or negedge rst_n) begin
+        if (!rst_n) begin
+            inner_i     <= 16'sd0;
+            inner_q     <= 16'sd0;
+            inner_delay <= 8'd0;
+        end else begin
+            inner_i     <= l_rdata[63:48];
+            inner_q     <= l_rdata[47:32];
+            inner_delay <= l_rdata[23:16];
+        end
+    end
+
+    // Load each accumulator half on its own gate, because the product sum
+    // writes the halves in different steps.
+    assign read_real  = read_phase && h_rvalid && read_back == 2'd0;
+    assign read_imag  = read_phase && h_rvalid && read_back != 2'd0;
+    assign rounding   = state == METRIC_ROUND || state == TAP_ROUND;
+    assign acc_i      = {acc_i_high, acc_i_low};
+    assign acc_q      = {acc_q_high, acc_q_low};
+
+    // pick the accumulator inputs
+    always_comb begin
+        case (state)
+            MULTIPLY: begin
+                acc_i_next = {high_sum, low_sum[23:0]};
+                acc_q_next = {high_sum, low_sum[23:0]};
+            end
+            METRIC_ROUND: begin
+                acc_i_next = 48'(metric_i);
+                acc_q_next = 48'(metric_q);
+            end
+            TAP_ROUND: begin
+                acc_i_next = 48'(tap_i);
+                acc_q_next = 48'(tap_q);
+            end
+            default: begin
+                acc_i_next = h_rdata[47:0];
+                acc_q_next = h_rdata[47:0];
+            end
+        endcase
+    end
+
+    clk_gate u_cg_acc_i_low (
+        .clk         (clk),
+        .enable      (!abort && (read_real || rounding || (state == MULTIPLY && step == 8'd4))),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_acc_i_low)
+    );
+
+    clk_gate u_cg_acc_i_high (
+        .clk         (clk),
+        .enable      (!abort && (read_real || rounding || (state == MULTIPLY && step == 8'd5))),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_acc_i_high)
+    );
+
+    clk_gate u_cg_acc_q_low (
+        .clk         (clk),
+        .enable      (!abort && (read_imag || rounding || (state == MULTIPLY && step == 8'd7))),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_acc_q_low)
+    );
+
+    clk_gate u_cg_acc_q_high (
+        .clk         (clk),
+        .enable      (!abort && (read_imag || rounding || (state == MULTIPLY && step == 8'd8))),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_acc_q_high)
+    );
+
+    always_ff @(posedge gclk_acc_i_low or negedge rst_n) begin
+        if (!rst_n) begin
+            acc_i_low <= 24'd0;
+        end else begin
+            acc_i_low <= acc_i_next[23:0];
+        end
+    end
+
+    always_ff @(posedge gclk_acc_i_high or negedge rst_n) begin
+        if (!rst_n) begin
+            acc_i_high <= 24'd0;
+        end else begin
+            acc_i_high <= acc_i_next[47:24];
+        end
+    end
+
+    always_ff @(posedge gclk_acc_q_low or negedge rst_n) begin
+        if (!rst_n) begin
+            acc_q_low <= 24'd0;
+        end else begin
+            acc_q_low <= acc_q_next[23:0];
+        end
+    end
+
+    always_ff @(posedge gclk_acc_q_high or negedge rst_n) begin
+        if (!rst_n) begin
+            acc_q_high <= 24'd0;
+        end else begin
+            acc_q_high <= acc_q_next[47:24];
+        end
+    end
+
+    // Clock the best metric on every scan return and keep the comparison as a
+    // select. The comparison reads SRAM data, which must not reach a gate.
+    assign scan_return = !abort && state == SCAN && h_rvalid;
+
+    clk_gate u_cg_best (
+        .clk         (clk),
+        .enable      (scan_return),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_best)
+    );
+
+    always_ff @(posedge gclk_best or negedge rst_n) begin
+        if (!rst_n) begin
+            best_metric <= 32'd0;
+            best_lag    <= 7'd0;
+        end else if (take_best) begin
+            best_metric <= cand_metric;
+            best_lag    <= cand_lag;
+        end
+    end
+
+    // keep the last tap for the next scan
+    assign prev_load = !abort && state == TAP_WRITE && l_gnt && tap != 4'd15 && best_found;
+
+    clk_gate u_cg_prev (
+        .clk         (clk),
+        .enable      (prev_load),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_prev)
+    );
+
+    always_ff @(posedge gclk_prev or negedge rst_n) begin
+        if (!rst_n) begin
+            prev_metric <= 32'd0;
+            prev_lag    <= 7'd0;
+        end else begin
+            prev_metric <= best_metric;
+            prev_lag    <= best_lag;
         end
     end
 

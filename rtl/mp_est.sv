@@ -78,6 +78,14 @@ module mp_est #(
     logic [6:0]          path_index;
     logic [31:0]         cycle_count;
     logic                lane_clk;
+    logic                start_taken;
+    logic                channel_open;
+    logic                path_next;
+    logic                pass_continue;
+    logic                gclk_settings;
+    logic                gclk_cycle_count;
+    logic                gclk_est_cycles;
+    logic                gclk_path;
 
     logic                pass_run;
     logic [8:0]          pass_count;
@@ -91,6 +99,9 @@ module mp_est #(
     logic [4:0]          pass_hold;
     logic                pass_end;
     logic [LANES-1:0]    pass_mask;
+    logic                gclk_pass_count;
+    logic                gclk_pass_delay;
+    logic                gclk_result;
 
     logic [7:0]          result_delay;
     logic [LANES-1:0]    result_mask;
@@ -134,6 +145,7 @@ module mp_est #(
     logic                send_write;
     logic                read_granted;
     logic                write_granted;
+    logic                gclk_write_count;
 
     logic                lane_valid;
     logic                lane_first;
@@ -157,6 +169,8 @@ module mp_est #(
     logic [7:0]          best_delay;
     logic [31:0]         best_gain;
     logic                winner_ready;
+    logic                gclk_best;
+    logic                gclk_winner;
 
     record_t             record_state;
     logic [31:0]         record_gain;
@@ -258,32 +272,17 @@ module mp_est #(
         if (!rst_n) begin
             state          <= IDLE;
             busy           <= 1'b0;
-            bank           <= 1'b0;
-            origin         <= 9'd0;
-            path_count     <= 4'd12;
-            channel_mask   <= 8'd0;
             channel        <= 3'd0;
-            path           <= 4'd0;
-            path_index     <= 7'd0;
-            cycle_count    <= 32'd0;
-            est_cycles     <= 32'd0;
             est_done       <= 1'b0;
             est_clear_next <= 1'b0;
             taps_start     <= 1'b0;
             pass_run       <= 1'b0;
-            pass_count     <= 9'd0;
             pass_parity    <= 1'b0;
-            pass_number    <= 5'd0;
             pass_second    <= 1'b0;
             pass_update    <= 1'b0;
             pass_correlate <= 1'b0;
             pass_opening   <= 1'b0;
-            pass_delay     <= 9'd0;
             pass_hold      <= 5'd0;
-            result_delay   <= 8'd0;
-            result_mask    <= '0;
-            result_opening <= 1'b0;
-            result_closing <= 1'b0;
             record_index   <= 7'd0;
         end else if (est_abort) begin
             state          <= IDLE;
@@ -292,43 +291,24 @@ module mp_est #(
             est_clear_next <= 1'b0;
             taps_start     <= 1'b0;
             pass_run       <= 1'b0;
-            pass_count     <= 9'd0;
         end else begin
             est_done       <= 1'b0;
             est_clear_next <= 1'b0;
             taps_start     <= 1'b0;
-            if (busy) begin
-                cycle_count <= cycle_count + 32'd1;
-            end
             if (pass_hold != 5'd0) begin
                 pass_hold <= pass_hold - 5'd1;
-            end
-            if (read_granted) begin
-                pass_count <= pass_count + 9'd1;
             end
 
             // step to the next pass once the last sample is requested
             if (pass_end) begin
-                pass_count   <= 9'd0;
                 pass_update  <= 1'b0;
                 pass_opening <= 1'b0;
                 pass_hold    <= 5'(LANES - 1) + 5'(pass_update);
-                if (pass_correlate) begin
-                    result_delay   <= pass_delay[7:0];
-                    result_mask    <= pass_mask;
-                    result_opening <= pass_opening;
-                    result_closing <= pass_second && pass_number == 5'(PASSES - 1);
-                end
-                if (!pass_correlate || (pass_second && pass_number == 5'(PASSES - 1))) begin
+                if (!pass_continue) begin
                     pass_run <= 1'b0;
                 end else if (pass_number == 5'(PASSES - 1)) begin
                     pass_second <= 1'b1;
                     pass_parity <= !pass_parity;
-                    pass_number <= 5'd0;
-                    pass_delay  <= {8'd0, !pass_parity};
-                end else begin
-                    pass_number <= pass_number + 5'd1;
-                    pass_delay  <= pass_delay + 9'(2 * LANES);
                 end
             end
 
@@ -338,12 +318,7 @@ module mp_est #(
                         state          <= CHANNEL;
                         busy           <= 1'b1;
                         est_clear_next <= 1'b1;
-                        bank           <= est_bank;
-                        origin         <= est_m0[8:0];
-                        path_count     <= paths == 4'd0 || paths > 4'd12 ? 4'd12 : paths;
-                        channel_mask   <= ch_mask;
                         channel        <= 3'd0;
-                        cycle_count    <= 32'd1;
                         pass_hold      <= 5'(LANES);
                     end
                 end
@@ -351,12 +326,8 @@ module mp_est #(
                 CHANNEL: begin
                     if (channel_mask[channel]) begin
                         state          <= SEARCH;
-                        path           <= 4'd0;
-                        path_index     <= 7'({channel, 3'd0}) + 7'({channel, 2'd0});
                         pass_run       <= 1'b1;
                         pass_parity    <= 1'b0;
-                        pass_delay     <= 9'd0;
-                        pass_number    <= 5'd0;
                         pass_second    <= 1'b0;
                         pass_update    <= 1'b0;
                         pass_correlate <= 1'b1;
@@ -375,12 +346,8 @@ module mp_est #(
                         record_index <= path_index;
                         pass_run     <= 1'b1;
                         pass_parity  <= winner_parity;
-                        pass_delay   <= {8'd0, winner_parity};
-                        pass_number  <= 5'd0;
                         pass_update  <= 1'b1;
-                        if (path + 4'd1 < path_count) begin
-                            path           <= path + 4'd1;
-                            path_index     <= path_index + 7'd1;
+                        if (path_next) begin
                             pass_second    <= 1'b0;
                             pass_correlate <= 1'b1;
                             pass_opening   <= 1'b1;
@@ -409,10 +376,9 @@ module mp_est #(
 
                 TAPS: begin
                     if (taps_done) begin
-                        state      <= IDLE;
-                        busy       <= 1'b0;
-                        est_done   <= 1'b1;
-                        est_cycles <= cycle_count + 32'd1;
+                        state    <= IDLE;
+                        busy     <= 1'b0;
+                        est_done <= 1'b1;
                     end
                 end
 
@@ -420,6 +386,156 @@ module mp_est #(
                     state <= IDLE;
                 end
             endcase
+        end
+    end
+
+    // take the settings at the start
+    assign start_taken = !est_abort && state == IDLE && est_start;
+
+    clk_gate u_cg_settings (
+        .clk         (clk),
+        .enable      (start_taken),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_settings)
+    );
+
+    always_ff @(posedge gclk_settings or negedge rst_n) begin
+        if (!rst_n) begin
+            bank         <= 1'b0;
+            origin       <= 9'd0;
+            path_count   <= 4'd12;
+            channel_mask <= 8'd0;
+        end else begin
+            bank         <= est_bank;
+            origin       <= est_m0[8:0];
+            path_count   <= paths == 4'd0 || paths > 4'd12 ? 4'd12 : paths;
+            channel_mask <= ch_mask;
+        end
+    end
+
+    // count the estimate cycles
+    clk_gate u_cg_cycle_count (
+        .clk         (clk),
+        .enable      (start_taken || (!est_abort && busy)),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_cycle_count)
+    );
+
+    always_ff @(posedge gclk_cycle_count or negedge rst_n) begin
+        if (!rst_n) begin
+            cycle_count <= 32'd0;
+        end else if (start_taken) begin
+            cycle_count <= 32'd1;
+        end else begin
+            cycle_count <= cycle_count + 32'd1;
+        end
+    end
+
+    clk_gate u_cg_est_cycles (
+        .clk         (clk),
+        .enable      (!est_abort && state == TAPS && taps_done),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_est_cycles)
+    );
+
+    always_ff @(posedge gclk_est_cycles or negedge rst_n) begin
+        if (!rst_n) begin
+            est_cycles <= 32'd0;
+        end else begin
+            est_cycles <= cycle_count + 32'd1;
+        end
+    end
+
+    // step the path at a channel start and after each winner
+    assign channel_open = state == CHANNEL && channel_mask[channel];
+    assign path_next    = path + 4'd1 < path_count;
+
+    clk_gate u_cg_path (
+        .clk         (clk),
+        .enable      (!est_abort && (channel_open || (closing_now && path_next))),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_path)
+    );
+
+    always_ff @(posedge gclk_path or negedge rst_n) begin
+        if (!rst_n) begin
+            path       <= 4'd0;
+            path_index <= 7'd0;
+        end else if (channel_open) begin
+            path       <= 4'd0;
+            path_index <= 7'({channel, 3'd0}) + 7'({channel, 2'd0});
+        end else begin
+            path       <= path + 4'd1;
+            path_index <= path_index + 7'd1;
+        end
+    end
+
+    // count the granted reads of a pass
+    clk_gate u_cg_pass_count (
+        .clk         (clk),
+        .enable      (est_abort || read_granted),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_pass_count)
+    );
+
+    always_ff @(posedge gclk_pass_count or negedge rst_n) begin
+        if (!rst_n) begin
+            pass_count <= 9'd0;
+        end else if (est_abort || pass_end) begin
+            pass_count <= 9'd0;
+        end else begin
+            pass_count <= pass_count + 9'd1;
+        end
+    end
+
+    // step the pass delay
+    assign pass_continue = pass_correlate && !(pass_second && pass_number == 5'(PASSES - 1));
+
+    clk_gate u_cg_pass_delay (
+        .clk         (clk),
+        .enable      (!est_abort && ((pass_end && pass_continue) || channel_open || closing_now)),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_pass_delay)
+    );
+
+    always_ff @(posedge gclk_pass_delay or negedge rst_n) begin
+        if (!rst_n) begin
+            pass_number <= 5'd0;
+            pass_delay  <= 9'd0;
+        end else if (channel_open) begin
+            pass_number <= 5'd0;
+            pass_delay  <= 9'd0;
+        end else if (closing_now) begin
+            pass_number <= 5'd0;
+            pass_delay  <= {8'd0, winner_parity};
+        end else if (pass_number == 5'(PASSES - 1)) begin
+            pass_number <= 5'd0;
+            pass_delay  <= {8'd0, !pass_parity};
+        end else begin
+            pass_number <= pass_number + 5'd1;
+            pass_delay  <= pass_delay + 9'(2 * LANES);
+        end
+    end
+
+    // hand the pass to the compare
+    clk_gate u_cg_result (
+        .clk         (clk),
+        .enable      (!est_abort && pass_end && pass_correlate),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_result)
+    );
+
+    always_ff @(posedge gclk_result or negedge rst_n) begin
+        if (!rst_n) begin
+            result_delay   <= 8'd0;
+            result_mask    <= '0;
+            result_opening <= 1'b0;
+            result_closing <= 1'b0;
+        end else begin
+            result_delay   <= pass_delay[7:0];
+            result_mask    <= pass_mask;
+            result_opening <= pass_opening;
+            result_closing <= pass_second && pass_number == 5'(PASSES - 1);
         end
     end
 
@@ -492,7 +608,6 @@ module mp_est #(
             queue_tail      <= 2'd0;
             queue_count     <= 3'd0;
             outstanding     <= 3'd0;
-            write_count     <= 8'd0;
             read_last_cycle <= 1'b0;
         end else if (est_abort) begin
             queue_head      <= 2'd0;
@@ -510,18 +625,44 @@ module mp_est #(
             end
             queue_count <= queue_count + 3'(queue_push) - 3'(write_granted);
             outstanding <= outstanding + 3'(read_granted && pass_update) - 3'(write_granted);
-            if (winner_ready) begin
-                write_count <= 8'd0;
-            end else if (write_granted) begin
-                write_count <= write_count + 8'd1;
-            end
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (queue_push) begin
-            write_queue[queue_tail] <= residual_next;
+    // count the write-backs
+    clk_gate u_cg_write_count (
+        .clk         (clk),
+        .enable      (!est_abort && (winner_ready || write_granted)),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_write_count)
+    );
+
+    always_ff @(posedge gclk_write_count or negedge rst_n) begin
+        if (!rst_n) begin
+            write_count <= 8'd0;
+        end else if (winner_ready) begin
+            write_count <= 8'd0;
+        end else begin
+            write_count <= write_count + 8'd1;
         end
+    end
+
+    // gate each queue entry on its own push
+    for (genvar entry = 0; entry < 4; entry++) begin : g_write_queue
+        logic        gclk_write_queue;
+        logic [31:0] word;
+
+        clk_gate u_cg_write_queue (
+            .clk         (clk),
+            .enable      (queue_push && queue_tail == 2'(entry)),
+            .test_enable (scan_en),
+            .gated_clk   (gclk_write_queue)
+        );
+
+        always_ff @(posedge gclk_write_queue) begin
+            word <= residual_next;
+        end
+
+        assign write_queue[entry] = word;
     end
 
     // feed the symbols
@@ -530,6 +671,7 @@ module mp_est #(
     ) u_symbols (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .restart       (est_start && state == IDLE),
         .origin        (est_start && state == IDLE ? est_m0[8:0] : origin),
         .sample_shift  (sample_return && tag_return.correlate),
@@ -546,6 +688,7 @@ module mp_est #(
     corr_lane u_lane [LANES-1:0] (
         .clk          (lane_clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .sample_valid (lane_valid),
         .sample_first (lane_first),
         .sample_last  (lane_last),
@@ -597,22 +740,64 @@ module mp_est #(
     assign winner_parity    = candidate_better ? candidate_delay[0] : best_delay[0];
     assign closing_now      = select_done && result_closing && state == SEARCH;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Clock the running best once a pass and keep the comparison as a select.
+    // The comparison reads the unreset lane results, which must not reach a
+    // gate.
+    clk_gate u_cg_best (
+        .clk         (clk),
+        .enable      (!est_abort && select_done),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_best)
+    );
+
+    always_ff @(posedge gclk_best or negedge rst_n) begin
         if (!rst_n) begin
-            best_magnitude  <= 32'd0;
-            best_delay      <= 8'd0;
-            best_gain       <= 32'd0;
-            winner_ready    <= 1'b0;
+            best_magnitude <= 32'd0;
+            best_delay     <= 8'd0;
+            best_gain      <= 32'd0;
+        end else if (candidate_better) begin
+            best_magnitude <= select_magnitude;
+            best_delay     <= candidate_delay;
+            best_gain      <= candidate_gain;
+        end
+    end
+
+    // hand the winner to the update and the record
+    clk_gate u_cg_winner (
+        .clk         (clk),
+        .enable      (!est_abort && winner_ready),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_winner)
+    );
+
+    always_ff @(posedge gclk_winner or negedge rst_n) begin
+        if (!rst_n) begin
             update_sum      <= 17'sd0;
             update_diff     <= 17'sd0;
             write_parity    <= 1'b0;
             write_pair      <= 2'd0;
             write_half      <= 1'b0;
-            record_state    <= RECORD_IDLE;
             record_gain     <= 32'd0;
             record_delay    <= 8'd0;
             record_exponent <= 6'd0;
-            set_valid       <= 1'b0;
+        end else begin
+            update_sum      <= 17'($signed(best_gain[31:16])) + 17'($signed(best_gain[15:0]));
+            update_diff     <= 17'($signed(best_gain[31:16])) - 17'($signed(best_gain[15:0]));
+            write_parity    <= best_delay[0];
+            write_pair      <= channel[2:1];
+            write_half      <= channel[0];
+            record_gain     <= best_gain;
+            record_delay    <= best_delay;
+            record_exponent <= exponent(best_magnitude);
+        end
+    end
+
+    // write the path record
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            winner_ready <= 1'b0;
+            record_state <= RECORD_IDLE;
+            set_valid    <= 1'b0;
         end else if (est_abort) begin
             winner_ready <= 1'b0;
             record_state <= RECORD_IDLE;
@@ -620,26 +805,9 @@ module mp_est #(
         end else begin
             winner_ready <= closing_now;
             set_valid    <= 1'b0;
-            if (select_done && candidate_better) begin
-                best_magnitude <= select_magnitude;
-                best_delay     <= candidate_delay;
-                best_gain      <= candidate_gain;
-            end
-
-            // hand the winner to the update and the record
             if (winner_ready) begin
-                update_sum      <= 17'($signed(best_gain[31:16])) + 17'($signed(best_gain[15:0]));
-                update_diff     <= 17'($signed(best_gain[31:16])) - 17'($signed(best_gain[15:0]));
-                write_parity    <= best_delay[0];
-                write_pair      <= channel[2:1];
-                write_half      <= channel[0];
-                record_state    <= RECORD_GAIN;
-                record_gain     <= best_gain;
-                record_delay    <= best_delay;
-                record_exponent <= exponent(best_magnitude);
+                record_state <= RECORD_GAIN;
             end
-
-            // write the path record
             if (record_state == RECORD_GAIN && est_l_gnt) begin
                 record_state <= RECORD_STATE;
             end
@@ -654,6 +822,7 @@ module mp_est #(
     est_taps u_taps (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .start        (taps_start),
         .abort        (est_abort),
         .path_count   (path_count),
