@@ -3,6 +3,7 @@
 module cfg_regs (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        spi_cs_n,
     input  logic        spi_wr_req,
     input  logic        spi_rd_req,
@@ -112,6 +113,19 @@ module cfg_regs (
     logic        refused;
     logic [15:0] read_value;
 
+    logic        write_pn_seed;
+    logic        write_estimate_config;
+    logic        write_memory_address;
+    logic        load_command;
+    logic        load_read_data;
+    logic        gclk_request_data;
+    logic        gclk_pn_seed;
+    logic        gclk_estimate_config;
+    logic        gclk_memory_address;
+    logic        gclk_command;
+    logic        gclk_read_data;
+    logic        gclk_read_value;
+
     // synchronize the frame select, never reset
     // It keeps running through reset so that a frame already under way when
     // rst_n rises is recognized and ignored.
@@ -160,15 +174,24 @@ module cfg_regs (
     // capture the frame fields on the synchronized request
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            req_addr  <= 7'd0;
+            req_addr <= 7'd0;
+        end else if (wr_start | rd_start) begin
+            req_addr <= spi_addr;
+        end
+    end
+
+    clk_gate u_cg_request_data (
+        .clk         (clk),
+        .enable      (wr_start),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_request_data)
+    );
+
+    always_ff @(posedge gclk_request_data or negedge rst_n) begin
+        if (!rst_n) begin
             req_wdata <= 16'd0;
         end else begin
-            if (wr_start | rd_start) begin
-                req_addr <= spi_addr;
-            end
-            if (wr_start) begin
-                req_wdata <= spi_wdata;
-            end
+            req_wdata <= spi_wdata;
         end
     end
 
@@ -210,20 +233,14 @@ module cfg_regs (
                    | write_withdraw
                    | mem_abandon;
 
-    // store control and configuration
+    // store control and the narrow fields
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             core_srst <= 1'b0;
             fe_srst   <= 1'b0;
             est_en    <= 1'b1;
-            pn_seed   <= 16'h0001;
-            paths     <= 4'hC;
-            ch_mask   <= 8'hFF;
             out_shift <= 6'h10;
             irq_mask  <= 6'h00;
-            mem_role  <= 2'd0;
-            mem_addr  <= 11'd0;
-            mem_wdata <= 64'd0;
         end else if (do_write) begin
             case (req_addr)
                 ADDR_CTRL: begin
@@ -231,39 +248,95 @@ module cfg_regs (
                     fe_srst   <= req_wdata[1];
                     est_en    <= req_wdata[3];
                 end
-                ADDR_PN_SEED: begin
-                    pn_seed <= req_wdata;
-                end
-                ADDR_EST_CFG: begin
-                    paths   <= req_wdata[3:0];
-                    ch_mask <= req_wdata[15:8];
-                end
                 ADDR_OUT_SHIFT: begin
                     out_shift <= req_wdata[5:0];
                 end
                 ADDR_IRQ_MASK: begin
                     irq_mask <= req_wdata[5:0];
                 end
-                ADDR_MEM_ADDR: begin
-                    mem_role <= req_wdata[15:14];
-                    mem_addr <= req_wdata[10:0];
-                end
-                ADDR_MEM_WDATA: begin
-                    mem_wdata[15:0] <= req_wdata;
-                end
-                ADDR_MEM_WDATA + 7'd1: begin
-                    mem_wdata[31:16] <= req_wdata;
-                end
-                ADDR_MEM_WDATA + 7'd2: begin
-                    mem_wdata[47:32] <= req_wdata;
-                end
-                ADDR_MEM_WDATA + 7'd3: begin
-                    mem_wdata[63:48] <= req_wdata;
-                end
                 default: begin
                 end
             endcase
         end
+    end
+
+    // store the wide fields, each on its own gated clock
+    // The gates of the two fields with non-zero reset values also open while
+    // rst_n is low. A two-state simulator that starts with rst_n already low
+    // sees no falling edge, so only a clock edge can load those values.
+    assign write_pn_seed         = (do_write & (req_addr == ADDR_PN_SEED)) | ~rst_n;
+    assign write_estimate_config = (do_write & (req_addr == ADDR_EST_CFG)) | ~rst_n;
+    assign write_memory_address  = do_write & (req_addr == ADDR_MEM_ADDR);
+
+    clk_gate u_cg_pn_seed (
+        .clk         (clk),
+        .enable      (write_pn_seed),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_pn_seed)
+    );
+
+    always_ff @(posedge gclk_pn_seed or negedge rst_n) begin
+        if (!rst_n) begin
+            pn_seed <= 16'h0001;
+        end else begin
+            pn_seed <= req_wdata;
+        end
+    end
+
+    clk_gate u_cg_estimate_config (
+        .clk         (clk),
+        .enable      (write_estimate_config),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_estimate_config)
+    );
+
+    always_ff @(posedge gclk_estimate_config or negedge rst_n) begin
+        if (!rst_n) begin
+            paths   <= 4'hC;
+            ch_mask <= 8'hFF;
+        end else begin
+            paths   <= req_wdata[3:0];
+            ch_mask <= req_wdata[15:8];
+        end
+    end
+
+    clk_gate u_cg_memory_address (
+        .clk         (clk),
+        .enable      (write_memory_address),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_memory_address)
+    );
+
+    always_ff @(posedge gclk_memory_address or negedge rst_n) begin
+        if (!rst_n) begin
+            mem_role <= 2'd0;
+            mem_addr <= 11'd0;
+        end else begin
+            mem_role <= req_wdata[15:14];
+            mem_addr <= req_wdata[10:0];
+        end
+    end
+
+    for (genvar w = 0; w < 4; w++) begin : g_write_word
+        logic        gclk_write_word;
+        logic [15:0] word;
+
+        clk_gate u_cg_write_word (
+            .clk         (clk),
+            .enable      (do_write & (req_addr == ADDR_MEM_WDATA + 7'(w))),
+            .test_enable (scan_en),
+            .gated_clk   (gclk_write_word)
+        );
+
+        always_ff @(posedge gclk_write_word or negedge rst_n) begin
+            if (!rst_n) begin
+                word <= 16'd0;
+            end else begin
+                word <= req_wdata;
+            end
+        end
+
+        assign mem_wdata[16 * w +: 16] = word;
     end
 
     // detect front-end overflow toggles
@@ -308,10 +381,6 @@ module cfg_regs (
             mem_ready <= 1'b1;
             spi_h_req <= 1'b0;
             spi_l_req <= 1'b0;
-            spi_l_we  <= 1'b0;
-            cmd_bank  <= 1'b0;
-            cmd_addr  <= 11'd0;
-            mem_rdata <= 64'd0;
         end else if (mem_abandon) begin
             mem_ready <= 1'b1;
             spi_h_req <= 1'b0;
@@ -320,9 +389,6 @@ module cfg_regs (
             mem_ready <= 1'b0;
             spi_h_req <= mem_role[1];
             spi_l_req <= ~mem_role[1];
-            spi_l_we  <= cmd_write;
-            cmd_bank  <= mem_role[0];
-            cmd_addr  <= mem_addr;
         end else begin
             if (spi_h_gnt) begin
                 spi_h_req <= 1'b0;
@@ -333,14 +399,51 @@ module cfg_regs (
             if ((spi_l_gnt & spi_l_we) | write_withdraw) begin
                 mem_ready <= 1'b1;
             end
-            if (spi_h_rvalid) begin
-                mem_rdata <= spi_h_rdata;
+            if (spi_h_rvalid | spi_l_rvalid) begin
                 mem_ready <= 1'b1;
             end
-            if (spi_l_rvalid) begin
-                mem_rdata <= spi_l_rdata;
-                mem_ready <= 1'b1;
-            end
+        end
+    end
+
+    // take the command fields on an accepted command
+    assign load_command = cmd_accept & ~mem_abandon;
+
+    clk_gate u_cg_command (
+        .clk         (clk),
+        .enable      (load_command),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_command)
+    );
+
+    always_ff @(posedge gclk_command or negedge rst_n) begin
+        if (!rst_n) begin
+            spi_l_we <= 1'b0;
+            cmd_bank <= 1'b0;
+            cmd_addr <= 11'd0;
+        end else begin
+            spi_l_we <= cmd_write;
+            cmd_bank <= mem_role[0];
+            cmd_addr <= mem_addr;
+        end
+    end
+
+    // take returning read data, the list's over the history's
+    assign load_read_data = ~mem_abandon & ~cmd_accept & (spi_h_rvalid | spi_l_rvalid);
+
+    clk_gate u_cg_read_data (
+        .clk         (clk),
+        .enable      (load_read_data),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_read_data)
+    );
+
+    always_ff @(posedge gclk_read_data or negedge rst_n) begin
+        if (!rst_n) begin
+            mem_rdata <= 64'd0;
+        end else if (spi_l_rvalid) begin
+            mem_rdata <= spi_l_rdata;
+        end else begin
+            mem_rdata <= spi_h_rdata;
         end
     end
 
@@ -383,10 +486,17 @@ module cfg_regs (
     end
 
     // hold the read value until the next request
-    always_ff @(posedge clk or negedge rst_n) begin
+    clk_gate u_cg_read_value (
+        .clk         (clk),
+        .enable      (do_read),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_read_value)
+    );
+
+    always_ff @(posedge gclk_read_value or negedge rst_n) begin
         if (!rst_n) begin
             spi_rdata <= 16'd0;
-        end else if (do_read) begin
+        end else begin
             spi_rdata <= read_value;
         end
     end

@@ -1,6 +1,7 @@
 // Front-end word FIFO across clocks
 
 module fe_fifo (
+    input  logic        scan_en,
     input  logic        wr_clk,
     input  logic        wr_rst_n,
     input  logic        wr_en,
@@ -46,11 +47,23 @@ module fe_fifo (
         end
     end
 
-    // store the word
-    always_ff @(posedge wr_clk) begin
-        if (write) begin
-            words[wr_binary[2:0]] <= wr_data;
+    // store the word, each slot on its own gated clock
+    for (genvar w = 0; w < 8; w++) begin : g_word
+        logic        gclk_word;
+        logic [66:0] word;
+
+        clk_gate u_cg_word (
+            .clk         (wr_clk),
+            .enable      (write && (wr_binary[2:0] == 3'(w))),
+            .test_enable (scan_en),
+            .gated_clk   (gclk_word)
+        );
+
+        always_ff @(posedge gclk_word) begin
+            word <= wr_data;
         end
+
+        assign words[w] = word;
     end
 
     // count reads and show the head word

@@ -3,6 +3,7 @@
 module fe_rx (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        fe_frame,
     input  logic        fe_valid,
     input  logic [7:0]  fe_data,
@@ -22,6 +23,7 @@ module fe_rx (
     logic [4:0]  byte_index;
     logic        accept;
     logic        overflow;
+    logic        gclk_bytes;
 
     // register the pins
     always_ff @(posedge clk or negedge rst_n) begin
@@ -57,7 +59,6 @@ module fe_rx (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             aligned         <= 1'b0;
-            byte_count      <= 5'd0;
             first_sample    <= 1'b0;
             overflow_toggle <= 1'b0;
         end else begin
@@ -65,9 +66,6 @@ module fe_rx (
                 aligned <= 1'b1;
             end else if (overflow) begin
                 aligned <= 1'b0;
-            end
-            if (accept) begin
-                byte_count <= byte_index + 5'd1;
             end
             if (accept & (byte_index == 5'd0)) begin
                 first_sample <= frame_q;
@@ -78,11 +76,25 @@ module fe_rx (
         end
     end
 
-    // collect bytes 0 to 6 of a pair
-    always_ff @(posedge clk) begin
-        if (accept) begin
-            bytes <= {bytes[47:0], data_q};
+    // clock the byte count and collector on accepted bytes only
+    clk_gate u_cg_bytes (
+        .clk         (clk),
+        .enable      (accept),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_bytes)
+    );
+
+    always_ff @(posedge gclk_bytes or negedge rst_n) begin
+        if (!rst_n) begin
+            byte_count <= 5'd0;
+        end else begin
+            byte_count <= byte_index + 5'd1;
         end
+    end
+
+    // collect bytes 0 to 6 of a pair
+    always_ff @(posedge gclk_bytes) begin
+        bytes <= {bytes[47:0], data_q};
     end
 
 endmodule

@@ -209,6 +209,7 @@ module jialing_core #(
     fe_rx u_fe_rx (
         .clk             (fe_clk_int),
         .rst_n           (fe_rst_n),
+        .scan_en         (scan_en),
         .fe_frame        (fe_frame),
         .fe_valid        (fe_valid),
         .fe_data         (fe_data),
@@ -219,6 +220,7 @@ module jialing_core #(
     );
 
     fe_fifo u_fe_fifo (
+        .scan_en  (scan_en),
         .wr_clk   (fe_clk_int),
         .wr_rst_n (fifo_wr_rst_n),
         .wr_en    (fe_wr_en),
@@ -409,6 +411,7 @@ module jialing_core #(
     out_tx u_out_tx (
         .clk        (core_clk),
         .rst_n      (dp_rst_n),
+        .scan_en    (scan_en),
         .soft_valid (soft_valid),
         .soft_i     (soft_i),
         .soft_q     (soft_q),
@@ -419,20 +422,22 @@ module jialing_core #(
 
     // host interface
     spi_slave u_spi_slave (
-        .sck    (spi_clk_int),
-        .rst_n  (spi_rst_n),
-        .mosi   (spi_mosi),
-        .miso   (spi_miso),
-        .wr_req (spi_wr_req),
-        .rd_req (spi_rd_req),
-        .addr   (spi_addr),
-        .wdata  (spi_wdata),
-        .rdata  (spi_rdata)
+        .sck     (spi_clk_int),
+        .rst_n   (spi_rst_n),
+        .scan_en (scan_en),
+        .mosi    (spi_mosi),
+        .miso    (spi_miso),
+        .wr_req  (spi_wr_req),
+        .rd_req  (spi_rd_req),
+        .addr    (spi_addr),
+        .wdata   (spi_wdata),
+        .rdata   (spi_rdata)
     );
 
     cfg_regs u_cfg_regs (
         .clk                (core_clk),
         .rst_n              (core_rst_n),
+        .scan_en            (scan_en),
         .spi_cs_n           (spi_cs_n),
         .spi_wr_req         (spi_wr_req),
         .spi_rd_req         (spi_rd_req),

@@ -3,6 +3,7 @@
 module out_tx (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       scan_en,
     input  logic       soft_valid,
     input  logic [7:0] soft_i,
     input  logic [7:0] soft_q,
@@ -21,6 +22,8 @@ module out_tx (
     logic        pop;
     logic        send_q;
     logic [15:0] head;
+    logic        send;
+    logic        gclk_out_data;
 
     // divide by 16
     // The port takes the top bit straight from its flop, so that the
@@ -41,10 +44,22 @@ module out_tx (
     assign pop  = falling & send_q;
     assign head = symbols[read_slot];
 
-    always_ff @(posedge clk) begin
-        if (push) begin
-            symbols[write_slot] <= {soft_i, soft_q};
+    for (genvar s = 0; s < 4; s++) begin : g_symbol
+        logic        gclk_symbol;
+        logic [15:0] symbol;
+
+        clk_gate u_cg_symbol (
+            .clk         (clk),
+            .enable      (push && (write_slot == 2'(s))),
+            .test_enable (scan_en),
+            .gated_clk   (gclk_symbol)
+        );
+
+        always_ff @(posedge gclk_symbol) begin
+            symbol <= {soft_i, soft_q};
         end
+
+        assign symbols[s] = symbol;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -64,23 +79,33 @@ module out_tx (
     end
 
     // send I then Q as out_clk falls
+    assign send = send_q || (count != 3'd0);
+
+    clk_gate u_cg_out_data (
+        .clk         (clk),
+        .enable      (falling && send),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_out_data)
+    );
+
+    always_ff @(posedge gclk_out_data or negedge rst_n) begin
+        if (!rst_n) begin
+            send_q   <= 1'b0;
+            out_data <= 8'd0;
+        end else if (send_q) begin
+            send_q   <= 1'b0;
+            out_data <= head[7:0];
+        end else begin
+            send_q   <= 1'b1;
+            out_data <= head[15:8];
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            send_q    <= 1'b0;
-            out_data  <= 8'd0;
             out_valid <= 1'b0;
         end else if (falling) begin
-            if (send_q) begin
-                send_q    <= 1'b0;
-                out_data  <= head[7:0];
-                out_valid <= 1'b1;
-            end else if (count != 3'd0) begin
-                send_q    <= 1'b1;
-                out_data  <= head[15:8];
-                out_valid <= 1'b1;
-            end else begin
-                out_valid <= 1'b0;
-            end
+            out_valid <= send;
         end
     end
 

@@ -3,6 +3,7 @@
 module spi_slave (
     input  logic        sck,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        mosi,
     output logic        miso,
     output logic        wr_req,
@@ -16,14 +17,22 @@ module spi_slave (
     logic        write_frame;
     logic [15:0] read_shift;
     logic        in_frame;
+    logic        gclk_frame;
 
     // count rising edges up to 32
     assign in_frame = ~edge_count[5];
 
-    always_ff @(posedge sck or negedge rst_n) begin
+    clk_gate u_cg_frame (
+        .clk         (sck),
+        .enable      (in_frame),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_frame)
+    );
+
+    always_ff @(posedge gclk_frame or negedge rst_n) begin
         if (!rst_n) begin
             edge_count <= 6'd0;
-        end else if (in_frame) begin
+        end else begin
             edge_count <= edge_count + 6'd1;
         end
     end
@@ -53,9 +62,10 @@ module spi_slave (
         if (edge_count == 6'd7) begin
             addr <= {wdata[5:0], mosi};
         end
-        if (in_frame) begin
-            wdata <= {wdata[14:0], mosi};
-        end
+    end
+
+    always_ff @(posedge gclk_frame) begin
+        wdata <= {wdata[14:0], mosi};
     end
 
     // shift read data out from edge 16
