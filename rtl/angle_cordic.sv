@@ -3,6 +3,7 @@
 module angle_cordic (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        start,
     input  logic [15:0] gain_i,
     input  logic [15:0] gain_q,
@@ -22,6 +23,7 @@ module angle_cordic (
     logic signed [19:0] start_x;
     logic signed [19:0] start_y;
     logic               toward;
+    logic               gclk_rotate;
     /* verilator lint_off UNUSEDSIGNAL */
     logic        [20:0] x_sum;
     logic        [20:0] y_sum;
@@ -61,44 +63,57 @@ module angle_cordic (
     assign start_x = {{4{gain_i[15]}}, gain_i};
     assign start_y = {{4{gain_q[15]}}, gain_q};
 
+    // run sixteen steps from each start
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            x         <= '0;
-            y         <= '0;
-            theta     <= '0;
-            step      <= '0;
             running   <= 1'b0;
             zero_gain <= 1'b0;
             done      <= 1'b0;
         end else begin
             done <= 1'b0;
-
-            // fold the left half plane onto the right one
             if (start) begin
                 running   <= 1'b1;
-                step      <= '0;
                 zero_gain <= (gain_i == 16'd0) && (gain_q == 16'd0);
-                if (gain_i[15]) begin
-                    x     <= -start_x;
-                    y     <= -start_y;
-                    theta <= 24'h800000;
-                end else begin
-                    x     <= start_x;
-                    y     <= start_y;
-                    theta <= '0;
-                end
-
-            // rotate toward the x axis
-            end else if (running) begin
-                x     <= x_sum[20:1];
-                y     <= y_sum[20:1];
-                theta <= theta_sum[24:1];
-                step <= step + 4'd1;
-                if (step == 4'd15) begin
-                    running <= 1'b0;
-                    done    <= 1'b1;
-                end
+            end else if (running && (step == 4'd15)) begin
+                running <= 1'b0;
+                done    <= 1'b1;
             end
+        end
+    end
+
+    clk_gate u_cg_rotate (
+        .clk         (clk),
+        .enable      (start || running),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_rotate)
+    );
+
+    always_ff @(posedge gclk_rotate or negedge rst_n) begin
+        if (!rst_n) begin
+            x     <= '0;
+            y     <= '0;
+            theta <= '0;
+            step  <= '0;
+
+        // fold the left half plane onto the right one
+        end else if (start) begin
+            step <= '0;
+            if (gain_i[15]) begin
+                x     <= -start_x;
+                y     <= -start_y;
+                theta <= 24'h800000;
+            end else begin
+                x     <= start_x;
+                y     <= start_y;
+                theta <= '0;
+            end
+
+        // rotate toward the x axis
+        end else begin
+            x     <= x_sum[20:1];
+            y     <= y_sum[20:1];
+            theta <= theta_sum[24:1];
+            step  <= step + 4'd1;
         end
     end
 

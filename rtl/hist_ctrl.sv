@@ -3,6 +3,7 @@
 module hist_ctrl (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        train_req,
     input  logic [66:0] fifo_data,
     input  logic        fifo_empty,
@@ -99,6 +100,10 @@ module hist_ctrl (
     logic [15:0] block_index;
     logic [15:0] prev_index;
     logic [7:0]  pend_low;
+    logic        swap_finish;
+    logic        take_trigger;
+    logic        arm_estimate;
+    logic        start_estimate;
 
     // arbitration
     logic [2:0]  fe_macro;
@@ -128,6 +133,14 @@ module hist_ctrl (
     logic [63:0] mem_wdata;
     logic [1:0]  mem_wmask;
     logic [63:0] mem_rdata [8];
+
+    // gated clocks
+    logic        gclk_write_data;
+    logic        gclk_sample;
+    logic        gclk_block_count;
+    logic        gclk_symbol;
+    logic        gclk_pending;
+    logic        gclk_estimate;
 
     // read return tags
     logic [2:0]  trk_tag_valid;
@@ -221,14 +234,21 @@ module hist_ctrl (
     end
 
     // load the shared write data register
-    always_ff @(posedge clk or negedge rst_n) begin
+    clk_gate u_cg_write_data (
+        .clk         (clk),
+        .enable      (est_write_gnt || fe_gnt),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_write_data)
+    );
+
+    always_ff @(posedge gclk_write_data or negedge rst_n) begin
         if (!rst_n) begin
             mem_wdata <= '0;
             mem_wmask <= '0;
         end else if (est_write_gnt) begin
             mem_wdata <= est_h_wdata;
             mem_wmask <= est_h_wmask;
-        end else if (fe_gnt) begin
+        end else begin
             mem_wdata <= fifo_data[63:0];
             mem_wmask <= 2'b11;
         end
@@ -298,6 +318,8 @@ module hist_ctrl (
     end
 
     // follow the block structure of the front-end stream
+    assign swap_finish = (seq == SEQ_WAIT_SWAP) && swap_done;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             seq         <= SEQ_RUN;
@@ -306,12 +328,9 @@ module hist_ctrl (
             first_ready <= 1'b0;
             in_block0   <= 1'b0;
             cur_bank    <= 1'b0;
-            sample      <= '0;
             pair_expect <= '0;
             block_full  <= 1'b0;
             block_bad   <= 1'b0;
-            prev_good   <= 1'b0;
-            block_count <= '0;
             est_abort   <= 1'b0;
             swap_req    <= 1'b0;
             bad_block   <= 1'b0;
@@ -323,11 +342,8 @@ module hist_ctrl (
             // write or drop the head word
             if (fe_gnt) begin
                 pair_expect <= pair_expect + 2'd1;
-                if (pair_expect == 2'd3) begin
-                    sample <= sample + 9'd1;
-                    if (sample == LAST_SAMPLE) begin
-                        block_full <= 1'b1;
-                    end
+                if ((pair_expect == 2'd3) && (sample == LAST_SAMPLE)) begin
+                    block_full <= 1'b1;
                 end
             end
             if (fe_drop && aligned) begin
@@ -372,22 +388,17 @@ module hist_ctrl (
                         seq         <= SEQ_RUN;
                         first_ready <= 1'b1;
                         aligned     <= 1'b1;
-                        sample      <= '0;
                         pair_expect <= '0;
                         block_full  <= 1'b0;
                         block_bad   <= 1'b0;
                         if (restart) begin
-                            restart     <= 1'b0;
-                            in_block0   <= 1'b1;
-                            cur_bank    <= 1'b0;
-                            prev_good   <= 1'b0;
-                            block_count <= 16'd1;
+                            restart   <= 1'b0;
+                            in_block0 <= 1'b1;
+                            cur_bank  <= 1'b0;
                         end else begin
-                            in_block0   <= 1'b0;
-                            cur_bank    <= !cur_bank;
-                            prev_good   <= block_good;
-                            bad_block   <= !block_good;
-                            block_count <= block_count + 16'd1;
+                            in_block0 <= 1'b0;
+                            cur_bank  <= !cur_bank;
+                            bad_block <= !block_good;
                         end
                     end
                 end
@@ -401,8 +412,6 @@ module hist_ctrl (
                 aligned     <= 1'b0;
                 restart     <= 1'b1;
                 first_ready <= 1'b0;
-                prev_good   <= 1'b0;
-                block_count <= '0;
                 if (est_busy || est_start) begin
                     est_abort <= 1'b1;
                 end
@@ -410,35 +419,65 @@ module hist_ctrl (
         end
     end
 
+    // count samples within the block
+    clk_gate u_cg_sample (
+        .clk         (clk),
+        .enable      (sample_done || swap_finish),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_sample)
+    );
+
+    always_ff @(posedge gclk_sample or negedge rst_n) begin
+        if (!rst_n) begin
+            sample <= '0;
+        end else if (swap_finish) begin
+            sample <= '0;
+        end else begin
+            sample <= sample + 9'd1;
+        end
+    end
+
+    // number the blocks
+    clk_gate u_cg_block_count (
+        .clk         (clk),
+        .enable      (swap_finish || training_start),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_block_count)
+    );
+
+    always_ff @(posedge gclk_block_count or negedge rst_n) begin
+        if (!rst_n) begin
+            prev_good   <= 1'b0;
+            block_count <= '0;
+        end else if (training_start) begin
+            prev_good   <= 1'b0;
+            block_count <= '0;
+        end else if (restart) begin
+            prev_good   <= 1'b0;
+            block_count <= 16'd1;
+        end else begin
+            prev_good   <= block_good;
+            block_count <= block_count + 16'd1;
+        end
+    end
+
     // queue symbol triggers, one running and one waiting
+    assign take_trigger = sym_trigger && (!pend_valid || launch);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pend_valid  <= 1'b0;
-            pend_half   <= '0;
-            pend_bank   <= 1'b0;
             sym_start   <= 1'b0;
-            sym_m       <= '0;
-            sym_n       <= '0;
-            sym_bank    <= 1'b0;
             sym_overrun <= 1'b0;
         end else begin
             sym_start   <= launch;
             sym_overrun <= 1'b0;
-
-            // launch the waiting symbol
-            if (launch) begin
-                sym_n    <= {pend_half, 1'b1};
-                sym_bank <= pend_bank;
-                sym_m    <= {(pend_half >= FIRST_HALF) ? block_index : prev_index, pend_low};
-            end
 
             // take a new trigger or drop it
             if (sym_trigger && pend_valid && !launch) begin
                 sym_overrun <= 1'b1;
             end else if (sym_trigger) begin
                 pend_valid <= 1'b1;
-                pend_half  <= sample[8:1];
-                pend_bank  <= cur_bank;
             end else if (launch) begin
                 pend_valid <= 1'b0;
             end
@@ -449,26 +488,79 @@ module hist_ctrl (
         end
     end
 
+    clk_gate u_cg_pending (
+        .clk         (clk),
+        .enable      (take_trigger),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_pending)
+    );
+
+    always_ff @(posedge gclk_pending or negedge rst_n) begin
+        if (!rst_n) begin
+            pend_half <= '0;
+            pend_bank <= 1'b0;
+        end else begin
+            pend_half <= sample[8:1];
+            pend_bank <= cur_bank;
+        end
+    end
+
+    // launch the waiting symbol
+    clk_gate u_cg_symbol (
+        .clk         (clk),
+        .enable      (launch),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_symbol)
+    );
+
+    always_ff @(posedge gclk_symbol or negedge rst_n) begin
+        if (!rst_n) begin
+            sym_m    <= '0;
+            sym_n    <= '0;
+            sym_bank <= 1'b0;
+        end else begin
+            sym_n    <= {pend_half, 1'b1};
+            sym_bank <= pend_bank;
+            sym_m    <= {(pend_half >= FIRST_HALF) ? block_index : prev_index, pend_low};
+        end
+    end
+
     // start the estimate of the previous block once the tracker is idle
+    assign arm_estimate = sample_done && (sample == DECISION_OFFSET) && prev_good && est_en;
+    assign start_estimate = !arm_estimate && est_armed && trk_idle && (seq == SEQ_RUN) && !seq_begin;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             est_armed <= 1'b0;
             est_start <= 1'b0;
-            est_bank  <= 1'b0;
-            est_m0    <= '0;
         end else begin
             est_start <= 1'b0;
-            if (sample_done && (sample == DECISION_OFFSET) && prev_good && est_en) begin
+            if (arm_estimate) begin
                 est_armed <= 1'b1;
-            end else if (est_armed && trk_idle && (seq == SEQ_RUN) && !seq_begin) begin
+            end else if (start_estimate) begin
                 est_armed <= 1'b0;
                 est_start <= 1'b1;
-                est_bank  <= !cur_bank;
-                est_m0    <= {prev_index, 8'd0};
             end
             if (training_start || (seq == SEQ_WAIT_IDLE)) begin
                 est_armed <= 1'b0;
             end
+        end
+    end
+
+    clk_gate u_cg_estimate (
+        .clk         (clk),
+        .enable      (start_estimate),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_estimate)
+    );
+
+    always_ff @(posedge gclk_estimate or negedge rst_n) begin
+        if (!rst_n) begin
+            est_bank <= 1'b0;
+            est_m0   <= '0;
+        end else begin
+            est_bank <= !cur_bank;
+            est_m0   <= {prev_index, 8'd0};
         end
     end
 

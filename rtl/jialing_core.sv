@@ -237,6 +237,7 @@ module jialing_core #(
     hist_ctrl u_hist_ctrl (
         .clk            (core_clk),
         .rst_n          (dp_rst_n),
+        .scan_en        (scan_en),
         .train_req      (train_req),
         .fifo_data      (fifo_data),
         .fifo_empty     (fifo_empty),
@@ -287,6 +288,7 @@ module jialing_core #(
     plist_ctrl u_plist_ctrl (
         .clk                (core_clk),
         .rst_n              (dp_rst_n),
+        .scan_en            (scan_en),
         .training_start     (training_start),
         .swap_req           (swap_req),
         .swap_done          (swap_done),

@@ -3,6 +3,7 @@
 module plist_ctrl (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        training_start,
     input  logic        swap_req,
     output logic        swap_done,
@@ -97,6 +98,11 @@ module plist_ctrl (
     logic [11:0] ch_next_valid;
     logic [3:0]  pick;
     logic        pick_any;
+    logic        issue_path;
+    logic        decide_finish;
+    logic        load_channel;
+    logic        load_match;
+    logic        load_remaining;
 
     // engine memory requests
     logic        eng_act_rd;
@@ -128,6 +134,9 @@ module plist_ctrl (
     logic signed [20:0] omega_raw;
     logic [23:0] omega_wide;
     logic [23:0] phase_mean;
+    logic        setup_return;
+    logic        add_rate;
+    logic        start_multiply;
 
     // column search
     logic [15:0] col_int;
@@ -162,6 +171,7 @@ module plist_ctrl (
     logic [17:0] best_distance;
     logic [3:0]  best_new;
     logic [3:0]  best_act;
+    logic        closer;
 
     // angles
     logic        cordic_start;
@@ -201,6 +211,16 @@ module plist_ctrl (
     logic [2:0]  est_tag_valid;
     logic [2:0]  spi_tag_valid;
     logic [2:0]  spi_tag_macro;
+
+    // gated clocks
+    logic        gclk_best;
+    logic        gclk_omega_sum;
+    logic        gclk_multiply;
+    logic        gclk_omega_mean;
+    logic        gclk_channel;
+    logic        gclk_match;
+    logic        gclk_remaining;
+    logic        gclk_current;
 
     function automatic logic [7:0] path_word(input logic [7:0] base, input logic [3:0] path, input logic odd);
         return base + {3'd0, path, odd};
@@ -337,23 +357,25 @@ module plist_ctrl (
     end
 
     angle_cordic u_angle_act (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .start  (cordic_start),
-        .gain_i (act_rdata[63:48]),
-        .gain_q (act_rdata[47:32]),
-        .done   (act_done),
-        .angle  (act_angle)
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .start   (cordic_start),
+        .gain_i  (act_rdata[63:48]),
+        .gain_q  (act_rdata[47:32]),
+        .done    (act_done),
+        .angle   (act_angle)
     );
 
     angle_cordic u_angle_new (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .start  (cordic_start),
-        .gain_i (next_rdata[63:48]),
-        .gain_q (next_rdata[47:32]),
-        .done   (new_done),
-        .angle  (new_angle)
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .start   (cordic_start),
+        .gain_i  (next_rdata[63:48]),
+        .gain_q  (next_rdata[47:32]),
+        .done    (new_done),
+        .angle   (new_angle)
     );
 
     // rank each new path against the returning active path
@@ -464,18 +486,18 @@ module plist_ctrl (
     end
 
     // search columns and keep the closest pair
+    assign closer = col_pending && col_found
+                 && (!best_valid || (col_distance < best_distance) || ((col_distance == best_distance) && (col_new < best_new)));
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            col_pending   <= 1'b0;
-            col_found     <= 1'b0;
-            col_new       <= '0;
-            col_act       <= '0;
-            col_code      <= '0;
-            col_f         <= '0;
-            best_valid    <= 1'b0;
-            best_distance <= '0;
-            best_new      <= '0;
-            best_act      <= '0;
+            col_pending <= 1'b0;
+            col_found   <= 1'b0;
+            col_new     <= '0;
+            col_act     <= '0;
+            col_code    <= '0;
+            col_f       <= '0;
+            best_valid  <= 1'b0;
         end else begin
             col_pending <= win_valid;
             col_found   <= |eligible;
@@ -483,17 +505,32 @@ module plist_ctrl (
             col_act     <= win_act;
             col_code    <= delay_code[col_pick];
             col_f       <= win_f;
-            if (col_pending && col_found) begin
-                if (!best_valid || (col_distance < best_distance) || ((col_distance == best_distance) && (col_new < best_new))) begin
-                    best_valid    <= 1'b1;
-                    best_distance <= col_distance;
-                    best_new      <= col_new;
-                    best_act      <= col_act;
-                end
+            if (closer) begin
+                best_valid <= 1'b1;
             end
             if (state == SW_DECIDE) begin
                 best_valid <= 1'b0;
             end
+        end
+    end
+
+    // The enable passes through the distance compare, the deepest gate enable in this unit.
+    clk_gate u_cg_best (
+        .clk         (clk),
+        .enable      (closer),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_best)
+    );
+
+    always_ff @(posedge gclk_best or negedge rst_n) begin
+        if (!rst_n) begin
+            best_distance <= '0;
+            best_new      <= '0;
+            best_act      <= '0;
+        end else begin
+            best_distance <= col_distance;
+            best_new      <= col_new;
+            best_act      <= col_act;
         end
     end
 
@@ -519,58 +556,113 @@ module plist_ctrl (
     assign mul_add = mul_acc + (recip[mul_step] ? {omega_sum[19], omega_sum} : 21'sd0);
     assign omega_raw = (omega_count == 4'd1) ? {omega_sum[19], omega_sum} : mul_acc;
 
+    // pace the sum and the multiplier by the setup reads
+    assign setup_return = (ret_kind == TAG_SETUP);
+    assign add_rate = setup_return && ch_act_valid[ret_index];
+    assign start_multiply = setup_return && (ret_index == 4'd11);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            omega_sum   <= '0;
-            omega_count <= '0;
             mul_busy    <= 1'b0;
             mul_finish  <= 1'b0;
-            mul_step    <= '0;
-            mul_acc     <= '0;
             omega_ready <= 1'b0;
-            omega_mean  <= '0;
         end else begin
             mul_finish <= 1'b0;
             if (state == SW_CHANNEL) begin
-                omega_sum   <= '0;
-                omega_count <= '0;
                 omega_ready <= 1'b0;
             end
-            if ((ret_kind == TAG_SETUP) && ch_act_valid[ret_index]) begin
-                omega_sum   <= omega_sum + {{4{act_rdata[23]}}, act_rdata[23:8]};
-                omega_count <= omega_count + 4'd1;
-            end
-            if ((ret_kind == TAG_SETUP) && (ret_index == 4'd11)) begin
+            if (start_multiply) begin
                 mul_busy <= 1'b1;
-                mul_step <= '0;
-                mul_acc  <= '0;
             end
-            if (mul_busy) begin
-                mul_acc  <= mul_add >>> 1;
-                mul_step <= mul_step + 4'd1;
-                if (mul_step == 4'd15) begin
-                    mul_busy   <= 1'b0;
-                    mul_finish <= 1'b1;
-                end
+            if (mul_busy && (mul_step == 4'd15)) begin
+                mul_busy   <= 1'b0;
+                mul_finish <= 1'b1;
             end
-
-            // keep the full mean for the phase, its low half for the rate field
             if (mul_finish) begin
                 omega_ready <= 1'b1;
-                omega_mean  <= omega_raw;
             end
         end
     end
 
-    // load new-path delays during setup
-    always_ff @(posedge clk or negedge rst_n) begin
+    // sum the phase rates of the channel's active paths
+    clk_gate u_cg_omega_sum (
+        .clk         (clk),
+        .enable      ((state == SW_CHANNEL) || add_rate),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_omega_sum)
+    );
+
+    always_ff @(posedge gclk_omega_sum or negedge rst_n) begin
         if (!rst_n) begin
-            for (int p = 0; p < 12; p++) begin
-                new_delay[p] <= '0;
-            end
-        end else if (ret_kind == TAG_SETUP) begin
-            new_delay[ret_index] <= next_rdata[31:16];
+            omega_sum   <= '0;
+            omega_count <= '0;
+        end else if (add_rate) begin
+            omega_sum   <= omega_sum + {{4{act_rdata[23]}}, act_rdata[23:8]};
+            omega_count <= omega_count + 4'd1;
+        end else begin
+            omega_sum   <= '0;
+            omega_count <= '0;
         end
+    end
+
+    // step the multiplier
+    clk_gate u_cg_multiply (
+        .clk         (clk),
+        .enable      (start_multiply || mul_busy),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_multiply)
+    );
+
+    always_ff @(posedge gclk_multiply or negedge rst_n) begin
+        if (!rst_n) begin
+            mul_step <= '0;
+            mul_acc  <= '0;
+        end else if (mul_busy) begin
+            mul_step <= mul_step + 4'd1;
+            mul_acc  <= mul_add >>> 1;
+        end else begin
+            mul_step <= '0;
+            mul_acc  <= '0;
+        end
+    end
+
+    // keep the full mean for the phase, its low half for the rate field
+    clk_gate u_cg_omega_mean (
+        .clk         (clk),
+        .enable      (mul_finish),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_omega_mean)
+    );
+
+    always_ff @(posedge gclk_omega_mean or negedge rst_n) begin
+        if (!rst_n) begin
+            omega_mean <= '0;
+        end else begin
+            omega_mean <= omega_raw;
+        end
+    end
+
+    // load new-path delays during setup
+    for (genvar p = 0; p < 12; p++) begin : g_new_delay
+        logic        gclk_new_delay;
+        logic [15:0] delay;
+
+        clk_gate u_cg_new_delay (
+            .clk         (clk),
+            .enable      (setup_return && (ret_index == 4'(p))),
+            .test_enable (scan_en),
+            .gated_clk   (gclk_new_delay)
+        );
+
+        always_ff @(posedge gclk_new_delay or negedge rst_n) begin
+            if (!rst_n) begin
+                delay <= '0;
+            end else begin
+                delay <= next_rdata[31:16];
+            end
+        end
+
+        assign new_delay[p] = delay;
     end
 
     // hold the angles until the second word is written
@@ -585,21 +677,16 @@ module plist_ctrl (
     end
 
     // step the swap through the channels
+    assign issue_path = (state == SW_ISSUE) && pick_any && omega_ready && !next_busy;
+    assign decide_finish = !best_valid || ((free_new & ~(12'd1 << best_new)) == 12'd0) || ((free_act & ~(12'd1 << best_act)) == 12'd0);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state       <= SW_IDLE;
-            chan        <= '0;
-            chan_base   <= '0;
-            index       <= '0;
-            wait_count  <= '0;
-            free_new    <= '0;
-            free_act    <= '0;
-            remaining   <= '0;
-            match_valid <= '0;
-            cur_new     <= '0;
-            cur_act     <= '0;
-            swap_done   <= 1'b0;
-            swapped     <= 1'b0;
+            state      <= SW_IDLE;
+            index      <= '0;
+            wait_count <= '0;
+            swap_done  <= 1'b0;
+            swapped    <= 1'b0;
             for (int p = 0; p < 12; p++) begin
                 match_act[p] <= '0;
             end
@@ -608,8 +695,6 @@ module plist_ctrl (
             swapped   <= 1'b0;
             case (state)
                 SW_IDLE: begin
-                    chan      <= '0;
-                    chan_base <= '0;
                     if (swap_req && !ready_now) begin
                         swap_done <= 1'b1;
                     end else if (swap_req && handover_en) begin
@@ -621,18 +706,12 @@ module plist_ctrl (
 
                 // skip a channel without new paths
                 SW_CHANNEL: begin
-                    index       <= '0;
-                    wait_count  <= '0;
-                    free_new    <= ch_next_valid;
-                    free_act    <= ch_act_valid;
-                    match_valid <= '0;
+                    index      <= '0;
+                    wait_count <= '0;
                     if (ch_next_valid != 12'd0) begin
                         state <= SW_SETUP;
                     end else if (chan == 3'd7) begin
                         state <= SW_SWITCH;
-                    end else begin
-                        chan      <= chan + 3'd1;
-                        chan_base <= chan_base + 8'd24;
                     end
                 end
 
@@ -641,10 +720,8 @@ module plist_ctrl (
                     if (!next_busy) begin
                         index <= index + 4'd1;
                         if (index == 4'd11) begin
-                            remaining <= free_act;
                             if ((free_act == 12'd0) || (free_new == 12'd0)) begin
-                                remaining <= ch_next_valid;
-                                state     <= SW_ISSUE;
+                                state <= SW_ISSUE;
                             end else begin
                                 state <= SW_ROUND;
                             end
@@ -654,7 +731,6 @@ module plist_ctrl (
 
                 // read every free active path once per round
                 SW_ROUND: begin
-                    remaining[pick] <= 1'b0;
                     if ((remaining & ~(12'd1 << pick)) == 12'd0) begin
                         state <= SW_DRAIN;
                     end
@@ -668,15 +744,10 @@ module plist_ctrl (
                 // match the closest pair or finish the rounds
                 SW_DECIDE: begin
                     if (best_valid) begin
-                        match_valid[best_new] <= 1'b1;
-                        match_act[best_new]   <= best_act;
-                        free_new[best_new]    <= 1'b0;
-                        free_act[best_act]    <= 1'b0;
-                        remaining             <= free_act & ~(12'd1 << best_act);
+                        match_act[best_new] <= best_act;
                     end
-                    if (!best_valid || ((free_new & ~(12'd1 << best_new)) == 12'd0) || ((free_act & ~(12'd1 << best_act)) == 12'd0)) begin
-                        remaining <= ch_next_valid;
-                        state     <= SW_ISSUE;
+                    if (decide_finish) begin
+                        state <= SW_ISSUE;
                     end else begin
                         state <= SW_ROUND;
                     end
@@ -688,9 +759,6 @@ module plist_ctrl (
                         wait_count <= '0;
                         state      <= SW_FLUSH;
                     end else if (omega_ready && !next_busy) begin
-                        remaining[pick] <= 1'b0;
-                        cur_new         <= pick;
-                        cur_act         <= match_act[pick];
                         if (match_valid[pick]) begin
                             state <= SW_ANGLE;
                         end else begin
@@ -714,8 +782,6 @@ module plist_ctrl (
                     wait_count <= wait_count + 2'd1;
                     if (wait_count == 2'd3) begin
                         wait_count <= '0;
-                        chan       <= chan + 3'd1;
-                        chan_base  <= chan_base + 8'd24;
                         if (chan == 3'd7) begin
                             state <= SW_SWITCH;
                         end else begin
@@ -735,6 +801,114 @@ module plist_ctrl (
                     state <= SW_IDLE;
                 end
             endcase
+        end
+    end
+
+    // move to the next channel
+    assign load_channel = (state == SW_IDLE)
+                       || ((state == SW_CHANNEL) && (ch_next_valid == 12'd0) && (chan != 3'd7))
+                       || ((state == SW_FLUSH) && (wait_count == 2'd3));
+
+    clk_gate u_cg_channel (
+        .clk         (clk),
+        .enable      (load_channel),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_channel)
+    );
+
+    always_ff @(posedge gclk_channel or negedge rst_n) begin
+        if (!rst_n) begin
+            chan      <= '0;
+            chan_base <= '0;
+        end else if (state == SW_IDLE) begin
+            chan      <= '0;
+            chan_base <= '0;
+        end else begin
+            chan      <= chan + 3'd1;
+            chan_base <= chan_base + 8'd24;
+        end
+    end
+
+    // take the channel's free paths, then mark each match
+    assign load_match = (state == SW_CHANNEL) || ((state == SW_DECIDE) && best_valid);
+
+    clk_gate u_cg_match (
+        .clk         (clk),
+        .enable      (load_match),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_match)
+    );
+
+    always_ff @(posedge gclk_match or negedge rst_n) begin
+        if (!rst_n) begin
+            free_new    <= '0;
+            free_act    <= '0;
+            match_valid <= '0;
+        end else if (state == SW_CHANNEL) begin
+            free_new    <= ch_next_valid;
+            free_act    <= ch_act_valid;
+            match_valid <= '0;
+        end else begin
+            free_new    <= free_new & ~(12'd1 << best_new);
+            free_act    <= free_act & ~(12'd1 << best_act);
+            match_valid <= match_valid | (12'd1 << best_new);
+        end
+    end
+
+    // list the paths still to visit in a round or to rewrite
+    assign load_remaining = ((state == SW_SETUP) && !next_busy && (index == 4'd11))
+                         || (state == SW_ROUND)
+                         || (state == SW_DECIDE)
+                         || issue_path;
+
+    clk_gate u_cg_remaining (
+        .clk         (clk),
+        .enable      (load_remaining),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_remaining)
+    );
+
+    always_ff @(posedge gclk_remaining or negedge rst_n) begin
+        if (!rst_n) begin
+            remaining <= '0;
+        end else begin
+            case (state)
+                SW_SETUP: begin
+                    if ((free_act == 12'd0) || (free_new == 12'd0)) begin
+                        remaining <= ch_next_valid;
+                    end else begin
+                        remaining <= free_act;
+                    end
+                end
+                SW_DECIDE: begin
+                    if (decide_finish) begin
+                        remaining <= ch_next_valid;
+                    end else begin
+                        remaining <= free_act & ~(12'd1 << best_act);
+                    end
+                end
+                default: begin
+                    remaining <= remaining & ~(12'd1 << pick);
+                end
+            endcase
+        end
+    end
+
+    // take the path to rewrite
+    clk_gate u_cg_current (
+        .clk         (clk),
+        .enable      (issue_path),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_current)
+    );
+
+    always_ff @(posedge gclk_current or negedge rst_n) begin
+        if (!rst_n) begin
+            cur_new <= '0;
+            cur_act <= '0;
+        end else begin
+            cur_new <= pick;
+            cur_act <= match_act[pick];
         end
     end
 
@@ -849,23 +1023,44 @@ module plist_ctrl (
             mem_en <= '0;
             mem_we <= '0;
             for (int m = 0; m < 2; m++) begin
-                mem_addr[m]  <= '0;
-                mem_wdata[m] <= '0;
+                mem_addr[m] <= '0;
             end
         end else begin
-            mem_en[active_sel]     <= act_en;
-            mem_we[active_sel]     <= act_we;
-            mem_addr[active_sel]   <= act_addr;
-            mem_en[!active_sel]    <= next_en;
-            mem_we[!active_sel]    <= next_we;
-            mem_addr[!active_sel]  <= next_addr;
-            if (act_we) begin
-                mem_wdata[active_sel] <= act_wdata;
-            end
-            if (next_we) begin
-                mem_wdata[!active_sel] <= next_wdata;
+            mem_en[active_sel]    <= act_en;
+            mem_we[active_sel]    <= act_we;
+            mem_addr[active_sel]  <= act_addr;
+            mem_en[!active_sel]   <= next_en;
+            mem_we[!active_sel]   <= next_we;
+            mem_addr[!active_sel] <= next_addr;
+        end
+    end
+
+    // register each macro's write data on the writes of its role
+    for (genvar m = 0; m < 2; m++) begin : g_write_data
+        logic        active;
+        logic        gclk_write_data;
+        logic [63:0] word;
+
+        assign active = (active_sel == 1'(m));
+
+        clk_gate u_cg_write_data (
+            .clk         (clk),
+            .enable      (active ? act_we : next_we),
+            .test_enable (scan_en),
+            .gated_clk   (gclk_write_data)
+        );
+
+        always_ff @(posedge gclk_write_data or negedge rst_n) begin
+            if (!rst_n) begin
+                word <= '0;
+            end else if (active) begin
+                word <= act_wdata;
+            end else begin
+                word <= next_wdata;
             end
         end
+
+        assign mem_wdata[m] = word;
     end
 
     sram_256x64 u_plist_0 (
