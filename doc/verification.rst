@@ -262,6 +262,90 @@ Where the specification leaves a choice, the bench takes the reading below.
      - done within 2 us of its frame (70 core cycles plus the request
        synchronizer)
 
+Timing bench
+------------
+
+``jialing_timing_tb`` in ``tests/jialing_timing_tb.sv`` is a second bench of
+``jialing_chip`` that times the tracker and the list swap at full lists,
+against the two bounds of :doc:`specification` that every derivative keeps:
+200 + 120 V core cycles a symbol and 4,000 core cycles a swap. It drives the
+pins through the same ``spi_host``, ``fe_driver`` and ``out_monitor``, reads
+no case file and writes none. The sign-off configuration lists it as an extra
+bench, so the coverage and mutant checks run it, while the bench check runs
+``jialing_tb`` alone. Its one run, ``full_lists``, lasts about 6 ms of
+simulated time and 1.7 s of CPU time.
+
+The run keeps the estimator off and swaps in two host lists. The first holds
+96 paths, 12 to a channel one half-symbol apart, and 16 valid taps, and is
+swapped in at block 0 with no handover. In the second, each new path lies a
+quarter half-symbol from its own active path and within two half-symbols of
+up to three others, so the swap at block 1 hands over all 96 paths. The
+delays of the active list are then read back, and every path must carry the
+delay of its own active path. Every path has E = 63, so the loops move no
+delay by more than a few LSB during the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 28 12
+
+   * - Figure
+     - Measured at the pins
+     - Bounds
+     - Release 1.1
+   * - ``tracker_cycles``
+     - mean interval between output symbols over 25 intervals, while block 1
+       streams at the full byte rate and ``SYM_OVERRUN`` shows that every
+       finished symbol found the next one waiting
+     - the tracker's time a symbol at 96 valid paths, from above, since an
+       interval also holds any gap between two symbols
+     - 8,415
+   * - ``swap_cycles``
+     - from the ``fe_clk`` edge that takes byte 7 of sample 0 of block 1 to
+       the rise of ``irq``, with ``IRQ_MASK`` set to ``SWAP``
+     - the time from the first word to ``STATUS.SWAP``, from above, with
+       the word's assembly, the FIFO crossing and the ``irq`` register
+     - 3,482
+   * - ``swap_block_start_cycles``
+     - from the same edge to the first symbol of block 1 on the output bus,
+       less the time from the last word of sample 1 to the first symbol of
+       block 2, which starts with no swap
+     - the delay that the swap adds to the start of the block, to within one
+       ``out_clk`` period
+     - 3,461
+   * - ``first_swap_cycles``
+     - as ``swap_cycles``, for the swap at block 0
+     - the overhead that ``swap_cycles`` holds beside the swap
+     - 26
+
+The run fails when ``tracker_cycles`` exceeds 200 + 120 V, with V counted
+in ``ACT_VALID``, when a single interval exceeds that bound by more than one
+``out_clk`` period, or when either of the first two swap figures exceeds
+4,000. Two copies of the RTL show it failing where the twelve runs of
+``jialing_tb`` still pass. One waits 18 more cycles before each path of each
+tracker pass and reads 11,839 cycles a symbol. The other flushes its swap for
+74 cycles a channel in place of 4 and reads 4,042. If that copy also sets
+``STATUS.SWAP`` as the handover starts, ``swap_cycles`` reads 25 and
+``swap_block_start_cycles`` 4,029, and the run fails on the latter.
+
+The bench cannot see the following:
+
+* The start and end of one symbol inside the tracker. The figure is the
+  period of a tracker that always has a symbol waiting. The output bus
+  places each symbol to one ``out_clk`` period (16 cycles), so the mean is
+  exact to under one cycle, but a single symbol that is up to 16 cycles over
+  the bound while the mean stays within it is missed.
+* The moment the swap starts inside the core. ``swap_cycles`` therefore
+  includes some front-end and register latency, at most the 26 cycles that
+  the swap without handover reads.
+* Other path counts and other handover patterns. Only V = 96 and one list
+  layout, with every path matched, are timed.
+
+The stream runs at the full byte rate, so the front end writes history far
+more often than at the top rate, and its writes take priority over the
+tracker's reads. With 100 idle ``fe_clk`` cycles after each sample time (a
+variant of the bench that is not kept) the mean was the same, 8,414.7
+cycles.
+
 Run time
 --------
 

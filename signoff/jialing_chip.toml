@@ -10,3 +10,9 @@ layout = "final"
 synth = "build/flow/1_synth.v"
 odb = "build/flow/$layout.odb"
 gds = "build/flow/final.gds"
+
+# Tracker and swap timing at full lists
+[[extra_bench]]
+top = "jialing_timing_tb"
+files = ["tests/jialing_timing_tb.sv", "tb/fe_driver.sv", "tb/spi_host.sv", "tb/out_monitor.sv"]
+plusargs = ["+test=full_lists"]
