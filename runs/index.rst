@@ -233,3 +233,13 @@ committed.
      - 0 router markers, 0 DRC markers, LVS 25 of 25, no strict antenna marker
      - 83,076
      - 2.628
+   * - :doc:`15_inventory`
+     - e50b529
+     - register inventory before release 2.0: 116 banks of 8 or more flip-flops, load shares on the workload, cells per kind, power per unit and part, gating estimate (run 14's netlists and sign-off)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
