@@ -3,6 +3,7 @@
 module frac_interp (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              scan_en,
     input  logic              start,
     input  logic              derivative,
     input  logic [3:0][15:0]  x_i,
@@ -62,6 +63,13 @@ module frac_interp (
     logic signed [22:0] with_center;
     logic signed [15:0] limited;
 
+    logic              gclk_operands;
+    logic [1:0]        gclk_coefficient;
+    logic              gclk_dy_i;
+    logic              gclk_dy_q;
+    logic              gclk_y_i;
+    logic              gclk_y_q;
+
     function automatic logic signed [15:0] sat16(input logic signed [22:0] value);
         if (value > 23'sd32767) begin
             return 16'sh7fff;
@@ -89,14 +97,19 @@ module frac_interp (
     assign done = running && step == 5'd19;
 
     // hold the fraction and center samples
-    always_ff @(posedge clk) begin
-        if (start) begin
-            with_derivative <= derivative;
-            mu_reg          <= mu;
-            mu_triple       <= {2'b00, mu} + {1'b0, mu, 1'b0};
-            center[0]       <= x_i[1];
-            center[1]       <= x_q[1];
-        end
+    clk_gate u_cg_operands (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_operands)
+    );
+
+    always_ff @(posedge gclk_operands) begin
+        with_derivative <= derivative;
+        mu_reg          <= mu;
+        mu_triple       <= {2'b00, mu} + {1'b0, mu, 1'b0};
+        center[0]       <= x_i[1];
+        center[1]       <= x_q[1];
     end
 
     // form differences, I in the start cycle and Q in the next
@@ -119,12 +132,27 @@ module frac_interp (
     assign a2_next = -(inner <<< 1) - inner - (left <<< 1) - left;
     assign a1_next = (left <<< 1) + left - (inner <<< 2) - (inner <<< 1) - outer;
 
-    always_ff @(posedge clk) begin
-        if (running && (step == 5'd1 || step == 5'd2)) begin
-            a3[step[1]] <= a3_next;
-            a2[step[1]] <= a2_next;
-            a1[step[1]] <= a1_next;
+    for (genvar k = 0; k < 2; k++) begin : g_coefficient
+        logic [19:0] held_a3;
+        logic [19:0] held_a2;
+        logic [19:0] held_a1;
+
+        clk_gate u_cg_coefficient (
+            .clk         (clk),
+            .enable      (running && step == 5'(k + 1)),
+            .test_enable (scan_en),
+            .gated_clk   (gclk_coefficient[k])
+        );
+
+        always_ff @(posedge gclk_coefficient[k]) begin
+            held_a3 <= a3_next;
+            held_a2 <= a2_next;
+            held_a1 <= a1_next;
         end
+
+        assign a3[k] = held_a3;
+        assign a2[k] = held_a2;
+        assign a1[k] = held_a1;
     end
 
     // issue four chains in turn: y of I and Q, then y' of I and Q
@@ -183,19 +211,48 @@ module frac_interp (
     assign with_center = 23'(rounded) + 23'(signed'(center_now));
     assign limited     = sat16(with_center);
 
-    always_ff @(posedge clk) begin
-        if (running && with_derivative && step == 5'd15) begin
-            dy_i <= limited;
-        end
-        if (running && with_derivative && step == 5'd16) begin
-            dy_q <= limited;
-        end
-        if (running && step == 5'd17) begin
-            y_i <= limited;
-        end
-        if (running && step == 5'd18) begin
-            y_q <= limited;
-        end
+    clk_gate u_cg_dy_i (
+        .clk         (clk),
+        .enable      (running && with_derivative && step == 5'd15),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_dy_i)
+    );
+
+    always_ff @(posedge gclk_dy_i) begin
+        dy_i <= limited;
+    end
+
+    clk_gate u_cg_dy_q (
+        .clk         (clk),
+        .enable      (running && with_derivative && step == 5'd16),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_dy_q)
+    );
+
+    always_ff @(posedge gclk_dy_q) begin
+        dy_q <= limited;
+    end
+
+    clk_gate u_cg_y_i (
+        .clk         (clk),
+        .enable      (running && step == 5'd17),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_y_i)
+    );
+
+    always_ff @(posedge gclk_y_i) begin
+        y_i <= limited;
+    end
+
+    clk_gate u_cg_y_q (
+        .clk         (clk),
+        .enable      (running && step == 5'd18),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_y_q)
+    );
+
+    always_ff @(posedge gclk_y_q) begin
+        y_q <= limited;
     end
 
 endmodule

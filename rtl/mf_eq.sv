@@ -94,6 +94,16 @@ module mf_eq (
     logic               round_i;
     logic               round_q;
 
+    logic               fill_load;
+    logic               gclk_fill;
+    logic               gclk_tap;
+    logic               gclk_phase_error;
+    logic               gclk_delay_error;
+    logic               shift_load;
+    logic               gclk_shift;
+    logic               soft_load;
+    logic               gclk_soft;
+
     function automatic logic [7:0] sat8(input logic signed [47:0] value, input logic round);
         if (value > 48'sd126) begin
             return 8'h7f;
@@ -117,12 +127,17 @@ module mf_eq (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (tap_valid) begin
-            tap_symbol <= feedback_symbol;
-            tap_b_i    <= tap_word[63:36];
-            tap_b_q    <= tap_word[35:8];
-        end
+    clk_gate u_cg_tap (
+        .clk         (clk),
+        .enable      (tap_valid),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_tap)
+    );
+
+    always_ff @(posedge gclk_tap) begin
+        tap_symbol <= feedback_symbol;
+        tap_b_i    <= tap_word[63:36];
+        tap_b_q    <= tap_word[35:8];
     end
 
     assign taps_busy = tap_first || tap_second || pending_i;
@@ -233,13 +248,26 @@ module mf_eq (
         restart_error <= step == 4'd4 || step == 4'd8;
     end
 
-    always_ff @(posedge clk) begin
-        if (pending_error) begin
-            phase_error <= (restart_error ? 34'd0 : phase_error) + error_addend + 34'(error_carry);
-        end
-        if (pending_error && restart_error) begin
-            delay_error <= phase_error;
-        end
+    clk_gate u_cg_phase_error (
+        .clk         (clk),
+        .enable      (pending_error),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_phase_error)
+    );
+
+    always_ff @(posedge gclk_phase_error) begin
+        phase_error <= (restart_error ? 34'd0 : phase_error) + error_addend + 34'(error_carry);
+    end
+
+    clk_gate u_cg_delay_error (
+        .clk         (clk),
+        .enable      (pending_error && restart_error),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_delay_error)
+    );
+
+    always_ff @(posedge gclk_delay_error) begin
+        delay_error <= phase_error;
     end
 
     // Feed the feedback sum into U with the opposite sign, so that U ends as V.
@@ -279,6 +307,7 @@ module mf_eq (
     pn_gen u_pn_gen (
         .clk     (clk),
         .rst_n   (rst_n),
+        .scan_en (scan_en),
         .load    (fill_start),
         .seed    (pn_seed),
         .advance (pn_advance),
@@ -296,19 +325,11 @@ module mf_eq (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             training         <= 1'b0;
-            filling          <= 1'b0;
-            fill_count       <= 7'd0;
             decision_pending <= 1'b0;
         end else if (fill_start) begin
             training         <= 1'b1;
-            filling          <= 1'b1;
-            fill_count       <= 7'd0;
             decision_pending <= 1'b0;
         end else begin
-            if (filling && write_taken) begin
-                fill_count <= fill_count + 7'd1;
-                filling    <= fill_count != 7'd127;
-            end
             if (decide) begin
                 decision_pending <= 1'b1;
             end else if (write_taken) begin
@@ -317,6 +338,29 @@ module mf_eq (
             if (decide && training_end) begin
                 training <= 1'b0;
             end
+        end
+    end
+
+    // count the training fill
+    assign fill_load = fill_start || (filling && write_taken);
+
+    clk_gate u_cg_fill (
+        .clk         (clk),
+        .enable      (fill_load),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_fill)
+    );
+
+    always_ff @(posedge gclk_fill or negedge rst_n) begin
+        if (!rst_n) begin
+            filling    <= 1'b0;
+            fill_count <= 7'd0;
+        end else if (fill_start) begin
+            filling    <= 1'b1;
+            fill_count <= 7'd0;
+        end else begin
+            filling    <= fill_count != 7'd127;
+            fill_count <= fill_count + 7'd1;
         end
     end
 
@@ -357,23 +401,39 @@ module mf_eq (
 
     assign symbol_ready = soft_done && !decision_pending;
 
-    always_ff @(posedge clk) begin
+    assign shift_load = decide || (shifting && shift_count != 6'd0);
+
+    clk_gate u_cg_shift (
+        .clk         (clk),
+        .enable      (shift_load),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_shift)
+    );
+
+    always_ff @(posedge gclk_shift) begin
         if (decide) begin
             shift_count <= out_shift;
             round_i     <= 1'b0;
             round_q     <= 1'b0;
-        end else if (shifting && shift_count != 6'd0) begin
+        end else begin
             shift_count <= shift_count - 6'd1;
             round_i     <= sum_i[0];
             round_q     <= sum_q[0];
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (shifting && shift_count == 6'd0) begin
-            soft_i <= sat8(sum_i, round_i);
-            soft_q <= sat8(sum_q, round_q);
-        end
+    assign soft_load = shifting && shift_count == 6'd0;
+
+    clk_gate u_cg_soft (
+        .clk         (clk),
+        .enable      (soft_load),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_soft)
+    );
+
+    always_ff @(posedge gclk_soft) begin
+        soft_i <= sat8(sum_i, round_i);
+        soft_q <= sat8(sum_q, round_q);
     end
 
 endmodule

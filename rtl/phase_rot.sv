@@ -3,6 +3,7 @@
 module phase_rot (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         start,
     input  logic         both,
     input  logic [7:0]   phase,
@@ -37,6 +38,14 @@ module phase_rot (
     logic signed [27:0] pair_sum;
     logic signed [15:0] limited;
 
+    logic               gclk_phase;
+    logic               gclk_sine;
+    logic               gclk_cosine;
+    logic               gclk_z_i;
+    logic               gclk_z_q;
+    logic               gclk_dz_i;
+    logic               gclk_dz_q;
+
     function automatic logic signed [15:0] sat16(input logic signed [16:0] value);
         if (value > 17'sd32767) begin
             return 16'sh7fff;
@@ -63,11 +72,16 @@ module phase_rot (
 
     assign done = running && step == (with_derivative ? 4'd12 : 4'd8);
 
-    always_ff @(posedge clk) begin
-        if (start) begin
-            with_derivative <= both;
-            phase_reg       <= phase;
-        end
+    clk_gate u_cg_phase (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_phase)
+    );
+
+    always_ff @(posedge gclk_phase) begin
+        with_derivative <= both;
+        phase_reg       <= phase;
     end
 
     // look up sine in the start cycle and cosine one quarter later
@@ -82,13 +96,26 @@ module phase_rot (
     assign wave = lookup_phase[7] ? -signed'({1'b0, table_value}) : signed'({1'b0, table_value});
 
     // follow the phase input while idle so that the start cycle needs no enable
-    always_ff @(posedge clk) begin
-        if (!running) begin
-            sine <= wave;
-        end
-        if (running && step == 4'd1) begin
-            cosine <= wave;
-        end
+    clk_gate u_cg_sine (
+        .clk         (clk),
+        .enable      (!running),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_sine)
+    );
+
+    always_ff @(posedge gclk_sine) begin
+        sine <= wave;
+    end
+
+    clk_gate u_cg_cosine (
+        .clk         (clk),
+        .enable      (running && step == 4'd1),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_cosine)
+    );
+
+    always_ff @(posedge gclk_cosine) begin
+        cosine <= wave;
     end
 
     // issue y then y' in pairs that are summed as they leave the multiplier
@@ -109,19 +136,48 @@ module phase_rot (
     assign pair_sum = step[1] ? product[27:0] - product_delayed[27:0] : product[27:0] + product_delayed[27:0];
     assign limited  = sat16(pair_sum[27:11]);
 
-    always_ff @(posedge clk) begin
-        if (running && step == 4'd5) begin
-            z_i <= limited;
-        end
-        if (running && step == 4'd7) begin
-            z_q <= limited;
-        end
-        if (running && step == 4'd9) begin
-            dz_i <= limited;
-        end
-        if (running && step == 4'd11) begin
-            dz_q <= limited;
-        end
+    clk_gate u_cg_z_i (
+        .clk         (clk),
+        .enable      (running && step == 4'd5),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_z_i)
+    );
+
+    always_ff @(posedge gclk_z_i) begin
+        z_i <= limited;
+    end
+
+    clk_gate u_cg_z_q (
+        .clk         (clk),
+        .enable      (running && step == 4'd7),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_z_q)
+    );
+
+    always_ff @(posedge gclk_z_q) begin
+        z_q <= limited;
+    end
+
+    clk_gate u_cg_dz_i (
+        .clk         (clk),
+        .enable      (running && step == 4'd9),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_dz_i)
+    );
+
+    always_ff @(posedge gclk_dz_i) begin
+        dz_i <= limited;
+    end
+
+    clk_gate u_cg_dz_q (
+        .clk         (clk),
+        .enable      (running && step == 4'd11),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_dz_q)
+    );
+
+    always_ff @(posedge gclk_dz_q) begin
+        dz_q <= limited;
     end
 
 endmodule

@@ -3,6 +3,7 @@
 module pn_gen (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        load,
     input  logic [15:0] seed,
     input  logic        advance,
@@ -13,6 +14,7 @@ module pn_gen (
     logic [15:0] after_first;
     logic        first_bit;
     logic        second_bit;
+    logic        gclk_state;
 
     // two steps per symbol, first bit for I and second for Q
     assign first_bit   = state[15] ^ state[13] ^ state[12] ^ state[10];
@@ -21,12 +23,19 @@ module pn_gen (
     assign symbol      = {second_bit, first_bit};
 
     // load the seed, an all-zero seed would lock the register
-    always_ff @(posedge clk or negedge rst_n) begin
+    clk_gate u_cg_state (
+        .clk         (clk),
+        .enable      (load || advance),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_state)
+    );
+
+    always_ff @(posedge gclk_state or negedge rst_n) begin
         if (!rst_n) begin
             state <= 16'd1;
         end else if (load) begin
             state <= (seed == 16'd0) ? 16'd1 : seed;
-        end else if (advance) begin
+        end else begin
             state <= {after_first[14:0], second_bit};
         end
     end

@@ -67,6 +67,9 @@ module tracker (
     logic [8:0]         n_reg;
     logic               bank_reg;
     logic               dp_clk;
+    logic               symbol_load;
+    logic               gclk_symbol;
+    logic               gclk_path;
     logic               symbol_done;
     logic               retire_now;
 
@@ -144,18 +147,12 @@ module tracker (
             state        <= IDLE;
             fill_pending <= 1'b0;
             fill_kick    <= 1'b0;
-            m_reg        <= 24'd0;
-            n_reg        <= 9'd0;
-            bank_reg     <= 1'b0;
         end else begin
             fill_kick <= 1'b0;
             case (state)
                 IDLE: begin
                     if (sym_start) begin
-                        state    <= RUN;
-                        m_reg    <= sym_m;
-                        n_reg    <= sym_n;
-                        bank_reg <= sym_bank;
+                        state <= RUN;
                     end else if (fill_pending || training_start) begin
                         state     <= FILL;
                         fill_kick <= 1'b1;
@@ -177,6 +174,28 @@ module tracker (
             end else if (training_start) begin
                 fill_pending <= 1'b1;
             end
+        end
+    end
+
+    // hold the symbol position from its start
+    assign symbol_load = state == IDLE && sym_start;
+
+    clk_gate u_cg_symbol (
+        .clk         (clk),
+        .enable      (symbol_load),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_symbol)
+    );
+
+    always_ff @(posedge gclk_symbol or negedge rst_n) begin
+        if (!rst_n) begin
+            m_reg    <= 24'd0;
+            n_reg    <= 9'd0;
+            bank_reg <= 1'b0;
+        end else begin
+            m_reg    <= sym_m;
+            n_reg    <= sym_n;
+            bank_reg <= sym_bank;
         end
     end
 
@@ -298,17 +317,22 @@ module tracker (
     assign retire_now   = path_state == WRITE_WORD1 && write_granted && retire_path;
 
     // hold the path fields
-    always_ff @(posedge dp_clk) begin
-        if (interp_start) begin
-            path_index <= record_index;
-            gain_i     <= record_word0[63:48];
-            gain_q     <= record_word0[47:32];
-            delay      <= record_word0[31:0];
-            delay_rate <= record_word1[63:48];
-            phase      <= record_word1[47:24];
-            phase_rate <= record_word1[23:8];
-            exponent   <= record_word1[5:0];
-        end
+    clk_gate u_cg_path (
+        .clk         (dp_clk),
+        .enable      (interp_start),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_path)
+    );
+
+    always_ff @(posedge gclk_path) begin
+        path_index <= record_index;
+        gain_i     <= record_word0[63:48];
+        gain_q     <= record_word0[47:32];
+        delay      <= record_word0[31:0];
+        delay_rate <= record_word1[63:48];
+        phase      <= record_word1[47:24];
+        phase_rate <= record_word1[23:8];
+        exponent   <= record_word1[5:0];
     end
 
     // write back both path words
@@ -327,6 +351,7 @@ module tracker (
     trk_fetch u_fetch (
         .clk           (dp_clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .pass_start    (pass_start),
         .with_taps     (symbol_state == BEGIN_SYMBOL && act_valid != '0),
         .sym_n         (n_reg),
@@ -365,6 +390,7 @@ module tracker (
     frac_interp u_frac_interp (
         .clk             (dp_clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .start           (interp_start),
         .derivative      (second_pass),
         .x_i             (record_x_i),
@@ -385,6 +411,7 @@ module tracker (
     phase_rot u_phase_rot (
         .clk             (dp_clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .start           (interp_done),
         .both            (second_pass),
         .phase           (phase[23:16]),
@@ -443,6 +470,7 @@ module tracker (
     trk_loop u_loop (
         .clk             (dp_clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .start           (combine_done && second_pass),
         .phase_error     (phase_error),
         .delay_error     (delay_error),

@@ -3,6 +3,7 @@
 module trk_fetch (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              scan_en,
     input  logic              pass_start,
     input  logic              with_taps,
     input  logic [8:0]        sym_n,
@@ -80,6 +81,17 @@ module trk_fetch (
     logic [2:0][1:0]   tag_pipe;
     logic [1:0]        return_tag;
     logic [31:0]       sample;
+
+    logic              tap_arrival;
+    logic              word0_arrival;
+    logic              word1_arrival;
+    logic              gclk_tap_word;
+    logic              gclk_record_word0;
+    logic              gclk_record_word1;
+    logic              position_start;
+    logic              position_step;
+    logic              gclk_position;
+    logic [3:0]        gclk_sample;
 
     // find the next valid path
     always_comb begin
@@ -213,42 +225,78 @@ module trk_fetch (
 
     assign return_tag = tag_pipe[2];
 
+    assign tap_arrival   = trk_l_rvalid && return_tag == TAG_TAP;
+    assign word0_arrival = trk_l_rvalid && return_tag == TAG_WORD0;
+    assign word1_arrival = trk_l_rvalid && return_tag == TAG_WORD1;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tap_valid   <= 1'b0;
             word0_ready <= 1'b0;
             word1_ready <= 1'b0;
         end else begin
-            tap_valid <= trk_l_rvalid && return_tag == TAG_TAP;
+            tap_valid <= tap_arrival;
             if (pass_start || record_take) begin
                 word0_ready <= 1'b0;
                 word1_ready <= 1'b0;
-            end else if (trk_l_rvalid && return_tag == TAG_WORD0) begin
+            end else if (word0_arrival) begin
                 word0_ready <= 1'b1;
-            end else if (trk_l_rvalid && return_tag == TAG_WORD1) begin
+            end else if (word1_arrival) begin
                 word1_ready <= 1'b1;
             end
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (trk_l_rvalid && return_tag == TAG_TAP) begin
-            tap_word <= trk_l_rdata;
-        end
-        if (trk_l_rvalid && return_tag == TAG_WORD0) begin
-            record_word0 <= trk_l_rdata;
-        end
-        if (trk_l_rvalid && return_tag == TAG_WORD1) begin
-            record_word1 <= trk_l_rdata;
-        end
+    // capture each list word as it returns
+    clk_gate u_cg_tap_word (
+        .clk         (clk),
+        .enable      (tap_arrival),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_tap_word)
+    );
+
+    always_ff @(posedge gclk_tap_word) begin
+        tap_word <= trk_l_rdata;
+    end
+
+    clk_gate u_cg_record_word0 (
+        .clk         (clk),
+        .enable      (word0_arrival),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_record_word0)
+    );
+
+    always_ff @(posedge gclk_record_word0) begin
+        record_word0 <= trk_l_rdata;
+    end
+
+    clk_gate u_cg_record_word1 (
+        .clk         (clk),
+        .enable      (word1_arrival),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_record_word1)
+    );
+
+    always_ff @(posedge gclk_record_word1) begin
+        record_word1 <= trk_l_rdata;
     end
 
     // Read sample q = n - 261 + I + j. Bit 9 of q is the parity of its block
     // offset, so a negative q reads the other bank.
-    always_ff @(posedge clk) begin
-        if (state == WAIT_DELAY && word0_ready) begin
+    assign position_start = state == WAIT_DELAY && word0_ready;
+    assign position_step  = state == HISTORY && trk_h_gnt;
+
+    clk_gate u_cg_position (
+        .clk         (clk),
+        .enable      (position_start || position_step),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_position)
+    );
+
+    always_ff @(posedge gclk_position) begin
+        if (position_start) begin
             position <= 18'(sym_n) - 18'sd262 + 18'(signed'(record_word0[31:16]));
-        end else if (state == HISTORY && trk_h_gnt) begin
+        end else begin
             position <= position + 18'sd1;
         end
     end
@@ -271,11 +319,22 @@ module trk_fetch (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (trk_h_rvalid) begin
-            record_x_i[history_returned[1:0]] <= sample[31:16];
-            record_x_q[history_returned[1:0]] <= sample[15:0];
+    for (genvar k = 0; k < 4; k++) begin : g_sample
+        logic [31:0] held_sample;
+
+        clk_gate u_cg_sample (
+            .clk         (clk),
+            .enable      (trk_h_rvalid && history_returned[1:0] == 2'(k)),
+            .test_enable (scan_en),
+            .gated_clk   (gclk_sample[k])
+        );
+
+        always_ff @(posedge gclk_sample[k]) begin
+            held_sample <= sample;
         end
+
+        assign record_x_i[k] = held_sample[31:16];
+        assign record_x_q[k] = held_sample[15:0];
     end
 
     assign record_valid = state == FULL && word1_ready && history_returned == 3'd4;

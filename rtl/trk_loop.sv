@@ -3,6 +3,7 @@
 module trk_loop (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         start,
     input  logic [33:0]  phase_error,
     input  logic [33:0]  delay_error,
@@ -36,6 +37,10 @@ module trk_loop (
     logic signed [16:0] drift_sum;
     logic signed [23:0] phase_sum;
     logic signed [31:0] delay_sum;
+
+    logic               gclk_phase_step;
+    logic               gclk_delay_step;
+    logic               gclk_update;
 
     function automatic logic signed [15:0] sat16(input logic signed [16:0] value);
         if (value > 17'sd32767) begin
@@ -79,13 +84,26 @@ module trk_loop (
     end
 
     // track the phase error while idle so that the start cycle needs no enable
-    always_ff @(posedge clk) begin
-        if (!running) begin
-            phase_step <= clamped;
-        end
-        if (running && step == 2'd1) begin
-            delay_step <= clamped;
-        end
+    clk_gate u_cg_phase_step (
+        .clk         (clk),
+        .enable      (!running),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_phase_step)
+    );
+
+    always_ff @(posedge gclk_phase_step) begin
+        phase_step <= clamped;
+    end
+
+    clk_gate u_cg_delay_step (
+        .clk         (clk),
+        .enable      (running && step == 2'd1),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_delay_step)
+    );
+
+    always_ff @(posedge gclk_delay_step) begin
+        delay_step <= clamped;
     end
 
     // second-order updates of phase and delay
@@ -94,13 +112,18 @@ module trk_loop (
     assign delay_sum = signed'(delay) + 32'(signed'(delay_rate) >>> 4) + 32'(delay_step >>> 5);
     assign drift_sum = 17'(signed'(delay_rate)) + 17'(delay_step >>> 9);
 
-    always_ff @(posedge clk) begin
-        if (running && step == 2'd2) begin
-            phase_next      <= phase_sum;
-            phase_rate_next <= sat16(rate_sum);
-            delay_next      <= delay_sum;
-            delay_rate_next <= sat16(drift_sum);
-        end
+    clk_gate u_cg_update (
+        .clk         (clk),
+        .enable      (running && step == 2'd2),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_update)
+    );
+
+    always_ff @(posedge gclk_update) begin
+        phase_next      <= phase_sum;
+        phase_rate_next <= sat16(rate_sum);
+        delay_next      <= delay_sum;
+        delay_rate_next <= sat16(drift_sum);
     end
 
     assign retire = signed'(delay_next) < DELAY_LOW || signed'(delay_next) >= DELAY_HIGH;
