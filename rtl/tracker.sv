@@ -69,7 +69,8 @@ module tracker (
     logic               dp_clk;
     logic               symbol_load;
     logic               gclk_symbol;
-    logic               gclk_path;
+    logic               gclk_word0;
+    logic               gclk_word1;
     logic               symbol_done;
     logic               retire_now;
 
@@ -96,12 +97,11 @@ module tracker (
     logic [63:0]        write_data;
     logic               write_granted;
     logic               tap_valid;
-    logic [63:0]        tap_word;
     logic               taps_busy;
+    logic               word0_valid;
+    logic               word1_valid;
     logic               record_valid;
     logic [6:0]         record_index;
-    logic [63:0]        record_word0;
-    logic [63:0]        record_word1;
     logic [3:0][15:0]   record_x_i;
     logic [3:0][15:0]   record_x_q;
     logic               record_take;
@@ -316,23 +316,33 @@ module tracker (
     assign record_take  = path_state == TAKE;
     assign retire_now   = path_state == WRITE_WORD1 && write_granted && retire_path;
 
-    // hold the path fields
-    clk_gate u_cg_path (
+    // take the path fields straight from the list's read data
+    clk_gate u_cg_word0 (
         .clk         (dp_clk),
-        .enable      (interp_start),
+        .enable      (word0_valid),
         .test_enable (scan_en),
-        .gated_clk   (gclk_path)
+        .gated_clk   (gclk_word0)
     );
 
-    always_ff @(posedge gclk_path) begin
+    always_ff @(posedge gclk_word0) begin
         path_index <= record_index;
-        gain_i     <= record_word0[63:48];
-        gain_q     <= record_word0[47:32];
-        delay      <= record_word0[31:0];
-        delay_rate <= record_word1[63:48];
-        phase      <= record_word1[47:24];
-        phase_rate <= record_word1[23:8];
-        exponent   <= record_word1[5:0];
+        gain_i     <= trk_l_rdata[63:48];
+        gain_q     <= trk_l_rdata[47:32];
+        delay      <= trk_l_rdata[31:0];
+    end
+
+    clk_gate u_cg_word1 (
+        .clk         (dp_clk),
+        .enable      (word1_valid),
+        .test_enable (scan_en),
+        .gated_clk   (gclk_word1)
+    );
+
+    always_ff @(posedge gclk_word1) begin
+        delay_rate <= trk_l_rdata[63:48];
+        phase      <= trk_l_rdata[47:24];
+        phase_rate <= trk_l_rdata[23:8];
+        exponent   <= trk_l_rdata[5:0];
     end
 
     // write back both path words
@@ -375,12 +385,12 @@ module tracker (
         .write_addr    (write_addr),
         .write_data    (write_data),
         .write_granted (write_granted),
+        .fields_free   (path_state == WAIT_RECORD),
         .tap_valid     (tap_valid),
-        .tap_word      (tap_word),
+        .word0_valid   (word0_valid),
+        .word1_valid   (word1_valid),
         .record_valid  (record_valid),
         .record_index  (record_index),
-        .record_word0  (record_word0),
-        .record_word1  (record_word1),
         .record_x_i    (record_x_i),
         .record_x_q    (record_x_q),
         .record_take   (record_take),
@@ -395,7 +405,7 @@ module tracker (
         .derivative      (second_pass),
         .x_i             (record_x_i),
         .x_q             (record_x_q),
-        .mu              (record_word0[15:6]),
+        .mu              (delay[15:6]),
         .mul_a           (interp_mul_a),
         .mul_b           (interp_mul_b),
         .mul_round       (interp_mul_round),
@@ -441,7 +451,7 @@ module tracker (
         .filling         (mf_filling),
         .training        (mf_training),
         .tap_valid       (tap_valid),
-        .tap_word        (tap_word),
+        .tap_word        (trk_l_rdata),
         .taps_busy       (taps_busy),
         .product_start   (rotate_done),
         .second_pass     (second_pass),

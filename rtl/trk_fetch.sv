@@ -27,25 +27,26 @@ module trk_fetch (
     input  logic [7:0]        write_addr,
     input  logic [63:0]       write_data,
     output logic              write_granted,
+    input  logic              fields_free,
     output logic              tap_valid,
-    output logic [63:0]       tap_word,
+    output logic              word0_valid,
+    output logic              word1_valid,
     output logic              record_valid,
     output logic [6:0]        record_index,
-    output logic [63:0]       record_word0,
-    output logic [63:0]       record_word1,
     output logic [3:0][15:0]  record_x_i,
     output logic [3:0][15:0]  record_x_q,
     input  logic              record_take,
     output logic              pass_end
 );
 
-    typedef enum logic [2:0] {
+    typedef enum logic [3:0] {
         IDLE,
         TAPS,
         SCAN,
-        LIST,
+        PROBE,
         WAIT_DELAY,
         HISTORY,
+        RELOAD,
         FULL,
         DONE
     } fetch_state_t;
@@ -60,7 +61,6 @@ module trk_fetch (
     logic              scan_first;
     logic [6:0]        index;
     logic              word_select;
-    logic              word0_ready;
     logic              word1_ready;
     logic [1:0]        history_issued;
     logic [2:0]        history_returned;
@@ -82,12 +82,8 @@ module trk_fetch (
     logic [1:0]        return_tag;
     logic [31:0]       sample;
 
-    logic              tap_arrival;
     logic              word0_arrival;
     logic              word1_arrival;
-    logic              gclk_tap_word;
-    logic              gclk_record_word0;
-    logic              gclk_record_word1;
     logic              position_start;
     logic              position_step;
     logic              gclk_position;
@@ -164,21 +160,18 @@ module trk_fetch (
                     scan_first <= 1'b0;
                     index      <= found_index;
                     if (found) begin
-                        state <= LIST;
+                        state <= PROBE;
                     end else begin
                         state <= DONE;
                     end
                 end
-                LIST: begin
+                PROBE: begin
                     if (read_granted) begin
-                        word_select <= !word_select;
-                        if (word_select) begin
-                            state <= WAIT_DELAY;
-                        end
+                        state <= WAIT_DELAY;
                     end
                 end
                 WAIT_DELAY: begin
-                    if (word0_ready) begin
+                    if (word0_arrival) begin
                         state <= HISTORY;
                     end
                 end
@@ -186,6 +179,14 @@ module trk_fetch (
                     if (trk_h_gnt) begin
                         history_issued <= history_issued + 2'd1;
                         if (history_issued == 2'd3) begin
+                            state <= RELOAD;
+                        end
+                    end
+                end
+                RELOAD: begin
+                    if (read_granted) begin
+                        word_select <= !word_select;
+                        if (word_select) begin
                             state <= FULL;
                         end
                     end
@@ -202,8 +203,10 @@ module trk_fetch (
     end
 
     // Write-backs go ahead of reads. Taps are read every other cycle at most,
-    // because each one takes two accumulator cycles.
-    assign read_req  = (state == TAPS && !tap_wait) || state == LIST;
+    // because each one takes two accumulator cycles. A path's first word is
+    // read twice, for its delay and then with the second word once the path
+    // fields are free.
+    assign read_req  = (state == TAPS && !tap_wait) || state == PROBE || (state == RELOAD && fields_free);
     assign read_addr = (state == TAPS) ? {4'hc, tap_count} : {index, word_select};
     assign read_tag  = (state == TAPS) ? TAG_TAP : (word_select ? TAG_WORD1 : TAG_WORD0);
 
@@ -225,65 +228,27 @@ module trk_fetch (
 
     assign return_tag = tag_pipe[2];
 
-    assign tap_arrival   = trk_l_rvalid && return_tag == TAG_TAP;
+    // Take each returned word in its return cycle, because the next read of
+    // the active list, a host read included, replaces it.
+    assign tap_valid     = trk_l_rvalid && return_tag == TAG_TAP;
     assign word0_arrival = trk_l_rvalid && return_tag == TAG_WORD0;
     assign word1_arrival = trk_l_rvalid && return_tag == TAG_WORD1;
+    assign word0_valid   = word0_arrival && state != WAIT_DELAY;
+    assign word1_valid   = word1_arrival;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            tap_valid   <= 1'b0;
-            word0_ready <= 1'b0;
             word1_ready <= 1'b0;
-        end else begin
-            tap_valid <= tap_arrival;
-            if (pass_start || record_take) begin
-                word0_ready <= 1'b0;
-                word1_ready <= 1'b0;
-            end else if (word0_arrival) begin
-                word0_ready <= 1'b1;
-            end else if (word1_arrival) begin
-                word1_ready <= 1'b1;
-            end
+        end else if (pass_start || record_take) begin
+            word1_ready <= 1'b0;
+        end else if (word1_arrival) begin
+            word1_ready <= 1'b1;
         end
-    end
-
-    // capture each list word as it returns
-    clk_gate u_cg_tap_word (
-        .clk         (clk),
-        .enable      (tap_arrival),
-        .test_enable (scan_en),
-        .gated_clk   (gclk_tap_word)
-    );
-
-    always_ff @(posedge gclk_tap_word) begin
-        tap_word <= trk_l_rdata;
-    end
-
-    clk_gate u_cg_record_word0 (
-        .clk         (clk),
-        .enable      (word0_arrival),
-        .test_enable (scan_en),
-        .gated_clk   (gclk_record_word0)
-    );
-
-    always_ff @(posedge gclk_record_word0) begin
-        record_word0 <= trk_l_rdata;
-    end
-
-    clk_gate u_cg_record_word1 (
-        .clk         (clk),
-        .enable      (word1_arrival),
-        .test_enable (scan_en),
-        .gated_clk   (gclk_record_word1)
-    );
-
-    always_ff @(posedge gclk_record_word1) begin
-        record_word1 <= trk_l_rdata;
     end
 
     // Read sample q = n - 261 + I + j. Bit 9 of q is the parity of its block
     // offset, so a negative q reads the other bank.
-    assign position_start = state == WAIT_DELAY && word0_ready;
+    assign position_start = state == WAIT_DELAY && word0_arrival;
     assign position_step  = state == HISTORY && trk_h_gnt;
 
     clk_gate u_cg_position (
@@ -295,7 +260,7 @@ module trk_fetch (
 
     always_ff @(posedge gclk_position) begin
         if (position_start) begin
-            position <= 18'(sym_n) - 18'sd262 + 18'(signed'(record_word0[31:16]));
+            position <= 18'(sym_n) - 18'sd262 + 18'(signed'(trk_l_rdata[31:16]));
         end else begin
             position <= position + 18'sd1;
         end
@@ -337,8 +302,8 @@ module trk_fetch (
         assign record_x_q[k] = held_sample[15:0];
     end
 
-    assign record_valid = state == FULL && word1_ready && history_returned == 3'd4;
+    assign record_valid = state == FULL && (word1_ready || word1_arrival) && history_returned == 3'd4;
     assign record_index = index;
-    assign pass_end     = state == DONE && tag_pipe == '0 && !tap_valid;
+    assign pass_end     = state == DONE && tag_pipe == '0;
 
 endmodule
