@@ -83,6 +83,7 @@ module angle_cordic (
 
     clk_gate u_cg_rotate (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (start || running),
         .test_enable (scan_en),
         .gated_clk   (gclk_rotate)

@@ -182,6 +182,7 @@ module cfg_regs (
 
     clk_gate u_cg_request_data (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (wr_start),
         .test_enable (scan_en),
         .gated_clk   (gclk_request_data)
@@ -261,15 +262,13 @@ module cfg_regs (
     end
 
     // store the wide fields, each on its own gated clock
-    // The gates of the two fields with non-zero reset values also open while
-    // rst_n is low. A two-state simulator that starts with rst_n already low
-    // sees no falling edge, so only a clock edge can load those values.
-    assign write_pn_seed         = (do_write & (req_addr == ADDR_PN_SEED)) | ~rst_n;
-    assign write_estimate_config = (do_write & (req_addr == ADDR_EST_CFG)) | ~rst_n;
+    assign write_pn_seed         = do_write & (req_addr == ADDR_PN_SEED);
+    assign write_estimate_config = do_write & (req_addr == ADDR_EST_CFG);
     assign write_memory_address  = do_write & (req_addr == ADDR_MEM_ADDR);
 
     clk_gate u_cg_pn_seed (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (write_pn_seed),
         .test_enable (scan_en),
         .gated_clk   (gclk_pn_seed)
@@ -285,6 +284,7 @@ module cfg_regs (
 
     clk_gate u_cg_estimate_config (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (write_estimate_config),
         .test_enable (scan_en),
         .gated_clk   (gclk_estimate_config)
@@ -302,6 +302,7 @@ module cfg_regs (
 
     clk_gate u_cg_memory_address (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (write_memory_address),
         .test_enable (scan_en),
         .gated_clk   (gclk_memory_address)
@@ -323,6 +324,7 @@ module cfg_regs (
 
         clk_gate u_cg_write_word (
             .clk         (clk),
+            .reset_n     (rst_n),
             .enable      (do_write & (req_addr == ADDR_MEM_WDATA + 7'(w))),
             .test_enable (scan_en),
             .gated_clk   (gclk_write_word)
@@ -410,6 +412,7 @@ module cfg_regs (
 
     clk_gate u_cg_command (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (load_command),
         .test_enable (scan_en),
         .gated_clk   (gclk_command)
@@ -432,6 +435,7 @@ module cfg_regs (
 
     clk_gate u_cg_read_data (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (load_read_data),
         .test_enable (scan_en),
         .gated_clk   (gclk_read_data)
@@ -488,6 +492,7 @@ module cfg_regs (
     // hold the read value until the next request
     clk_gate u_cg_read_value (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (do_read),
         .test_enable (scan_en),
         .gated_clk   (gclk_read_value)

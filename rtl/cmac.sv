@@ -93,6 +93,7 @@ module cmac (
 
     clk_gate u_cg_accumulator (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (accumulator_load),
         .test_enable (scan_en),
         .gated_clk   (gclk_accumulator)
@@ -202,6 +203,7 @@ module cmac (
     // register the running sum
     clk_gate u_cg_part_sum (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (op_valid),
         .test_enable (scan_en),
         .gated_clk   (gclk_part_sum)
@@ -220,6 +222,7 @@ module cmac (
 
     clk_gate u_cg_mul_sum (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (part_valid),
         .test_enable (scan_en),
         .gated_clk   (gclk_mul_sum)

@@ -86,6 +86,7 @@ module corr_lane (
 
     clk_gate u_cg_gain (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (last_acc),
         .test_enable (scan_en),
         .gated_clk   (gclk_gain)

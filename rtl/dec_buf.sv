@@ -25,6 +25,7 @@ module dec_buf (
     // no flop needs a hold multiplexer. Position k holds slot newest - k.
     clk_gate u_clk_gate (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (write_request),
         .test_enable (scan_en),
         .gated_clk   (ring_clk)

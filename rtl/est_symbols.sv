@@ -61,6 +61,7 @@ module est_symbols #(
     // step the symbol slot on every shift
     clk_gate u_cg_lane_slot (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (restart || shift),
         .test_enable (scan_en),
         .gated_clk   (gclk_lane_slot)
@@ -81,6 +82,7 @@ module est_symbols #(
     // count the samples of a pass
     clk_gate u_cg_stream_count (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (restart || sample_shift),
         .test_enable (scan_en),
         .gated_clk   (gclk_stream_count)
@@ -99,6 +101,7 @@ module est_symbols #(
     // step the pass at its last sample
     clk_gate u_cg_pass (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (restart || pass_wrap),
         .test_enable (scan_en),
         .gated_clk   (gclk_pass)
@@ -120,6 +123,7 @@ module est_symbols #(
     // shift in at tap 0
     clk_gate u_cg_taps (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (shift),
         .test_enable (scan_en),
         .gated_clk   (gclk_taps)
@@ -138,6 +142,7 @@ module est_symbols #(
     // fetch the update symbols
     clk_gate u_cg_update_slot (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (update_load || update_fetch),
         .test_enable (scan_en),
         .gated_clk   (gclk_update_slot)

@@ -551,6 +551,7 @@ module est_taps (
 
     clk_gate u_cg_step (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (step_load),
         .test_enable (scan_en),
         .gated_clk   (gclk_step)
@@ -579,6 +580,7 @@ module est_taps (
 
     clk_gate u_cg_outer (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (outer_load),
         .test_enable (scan_en),
         .gated_clk   (gclk_outer)
@@ -601,6 +603,7 @@ module est_taps (
 
     clk_gate u_cg_inner (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (inner_load),
         .test_enable (scan_en),
         .gated_clk   (gclk_inner)
@@ -650,6 +653,7 @@ module est_taps (
 
     clk_gate u_cg_acc_i_low (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (!abort && (read_real || rounding || (state == MULTIPLY && step == 8'd4))),
         .test_enable (scan_en),
         .gated_clk   (gclk_acc_i_low)
@@ -657,6 +661,7 @@ module est_taps (
 
     clk_gate u_cg_acc_i_high (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (!abort && (read_real || rounding || (state == MULTIPLY && step == 8'd5))),
         .test_enable (scan_en),
         .gated_clk   (gclk_acc_i_high)
@@ -664,6 +669,7 @@ module est_taps (
 
     clk_gate u_cg_acc_q_low (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (!abort && (read_imag || rounding || (state == MULTIPLY && step == 8'd7))),
         .test_enable (scan_en),
         .gated_clk   (gclk_acc_q_low)
@@ -671,6 +677,7 @@ module est_taps (
 
     clk_gate u_cg_acc_q_high (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (!abort && (read_imag || rounding || (state == MULTIPLY && step == 8'd8))),
         .test_enable (scan_en),
         .gated_clk   (gclk_acc_q_high)
@@ -714,6 +721,7 @@ module est_taps (
 
     clk_gate u_cg_best (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (scan_return),
         .test_enable (scan_en),
         .gated_clk   (gclk_best)
@@ -734,6 +742,7 @@ module est_taps (
 
     clk_gate u_cg_prev (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (prev_load),
         .test_enable (scan_en),
         .gated_clk   (gclk_prev)

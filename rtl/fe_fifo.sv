@@ -54,6 +54,7 @@ module fe_fifo (
 
         clk_gate u_cg_word (
             .clk         (wr_clk),
+            .reset_n     (wr_rst_n),
             .enable      (write && (wr_binary[2:0] == 3'(w))),
             .test_enable (scan_en),
             .gated_clk   (gclk_word)

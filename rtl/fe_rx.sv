@@ -79,6 +79,7 @@ module fe_rx (
     // clock the byte count and collector on accepted bytes only
     clk_gate u_cg_bytes (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (accept),
         .test_enable (scan_en),
         .gated_clk   (gclk_bytes)

@@ -99,6 +99,7 @@ module frac_interp (
     // hold the fraction and center samples
     clk_gate u_cg_operands (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (start),
         .test_enable (scan_en),
         .gated_clk   (gclk_operands)
@@ -139,6 +140,7 @@ module frac_interp (
 
         clk_gate u_cg_coefficient (
             .clk         (clk),
+            .reset_n     (rst_n),
             .enable      (running && step == 5'(k + 1)),
             .test_enable (scan_en),
             .gated_clk   (gclk_coefficient[k])
@@ -213,6 +215,7 @@ module frac_interp (
 
     clk_gate u_cg_dy_i (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (running && with_derivative && step == 5'd15),
         .test_enable (scan_en),
         .gated_clk   (gclk_dy_i)
@@ -224,6 +227,7 @@ module frac_interp (
 
     clk_gate u_cg_dy_q (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (running && with_derivative && step == 5'd16),
         .test_enable (scan_en),
         .gated_clk   (gclk_dy_q)
@@ -235,6 +239,7 @@ module frac_interp (
 
     clk_gate u_cg_y_i (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (running && step == 5'd17),
         .test_enable (scan_en),
         .gated_clk   (gclk_y_i)
@@ -246,6 +251,7 @@ module frac_interp (
 
     clk_gate u_cg_y_q (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (running && step == 5'd18),
         .test_enable (scan_en),
         .gated_clk   (gclk_y_q)

@@ -236,6 +236,7 @@ module hist_ctrl (
     // load the shared write data register
     clk_gate u_cg_write_data (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (est_write_gnt || fe_gnt),
         .test_enable (scan_en),
         .gated_clk   (gclk_write_data)
@@ -422,6 +423,7 @@ module hist_ctrl (
     // count samples within the block
     clk_gate u_cg_sample (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (sample_done || swap_finish),
         .test_enable (scan_en),
         .gated_clk   (gclk_sample)
@@ -440,6 +442,7 @@ module hist_ctrl (
     // number the blocks
     clk_gate u_cg_block_count (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (swap_finish || training_start),
         .test_enable (scan_en),
         .gated_clk   (gclk_block_count)
@@ -490,6 +493,7 @@ module hist_ctrl (
 
     clk_gate u_cg_pending (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (take_trigger),
         .test_enable (scan_en),
         .gated_clk   (gclk_pending)
@@ -508,6 +512,7 @@ module hist_ctrl (
     // launch the waiting symbol
     clk_gate u_cg_symbol (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (launch),
         .test_enable (scan_en),
         .gated_clk   (gclk_symbol)
@@ -549,6 +554,7 @@ module hist_ctrl (
 
     clk_gate u_cg_estimate (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (start_estimate),
         .test_enable (scan_en),
         .gated_clk   (gclk_estimate)

@@ -129,6 +129,7 @@ module mf_eq (
 
     clk_gate u_cg_tap (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (tap_valid),
         .test_enable (scan_en),
         .gated_clk   (gclk_tap)
@@ -250,6 +251,7 @@ module mf_eq (
 
     clk_gate u_cg_phase_error (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (pending_error),
         .test_enable (scan_en),
         .gated_clk   (gclk_phase_error)
@@ -261,6 +263,7 @@ module mf_eq (
 
     clk_gate u_cg_delay_error (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (pending_error && restart_error),
         .test_enable (scan_en),
         .gated_clk   (gclk_delay_error)
@@ -346,6 +349,7 @@ module mf_eq (
 
     clk_gate u_cg_fill (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (fill_load),
         .test_enable (scan_en),
         .gated_clk   (gclk_fill)
@@ -405,6 +409,7 @@ module mf_eq (
 
     clk_gate u_cg_shift (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (shift_load),
         .test_enable (scan_en),
         .gated_clk   (gclk_shift)
@@ -426,6 +431,7 @@ module mf_eq (
 
     clk_gate u_cg_soft (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (soft_load),
         .test_enable (scan_en),
         .gated_clk   (gclk_soft)

@@ -219,6 +219,7 @@ module mp_est #(
     // the tap products.
     clk_gate u_lane_clock (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (busy),
         .test_enable (scan_en),
         .gated_clk   (lane_clk)
@@ -394,6 +395,7 @@ module mp_est #(
 
     clk_gate u_cg_settings (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (start_taken),
         .test_enable (scan_en),
         .gated_clk   (gclk_settings)
@@ -416,6 +418,7 @@ module mp_est #(
     // count the estimate cycles
     clk_gate u_cg_cycle_count (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (start_taken || (!est_abort && busy)),
         .test_enable (scan_en),
         .gated_clk   (gclk_cycle_count)
@@ -433,6 +436,7 @@ module mp_est #(
 
     clk_gate u_cg_est_cycles (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (!est_abort && state == TAPS && taps_done),
         .test_enable (scan_en),
         .gated_clk   (gclk_est_cycles)
@@ -452,6 +456,7 @@ module mp_est #(
 
     clk_gate u_cg_path (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (!est_abort && (channel_open || (closing_now && path_next))),
         .test_enable (scan_en),
         .gated_clk   (gclk_path)
@@ -473,6 +478,7 @@ module mp_est #(
     // count the granted reads of a pass
     clk_gate u_cg_pass_count (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (est_abort || read_granted),
         .test_enable (scan_en),
         .gated_clk   (gclk_pass_count)
@@ -493,6 +499,7 @@ module mp_est #(
 
     clk_gate u_cg_pass_delay (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (!est_abort && ((pass_end && pass_continue) || channel_open || closing_now)),
         .test_enable (scan_en),
         .gated_clk   (gclk_pass_delay)
@@ -520,6 +527,7 @@ module mp_est #(
     // hand the pass to the compare
     clk_gate u_cg_result (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (!est_abort && pass_end && pass_correlate),
         .test_enable (scan_en),
         .gated_clk   (gclk_result)
@@ -631,6 +639,7 @@ module mp_est #(
     // count the write-backs
     clk_gate u_cg_write_count (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (!est_abort && (winner_ready || write_granted)),
         .test_enable (scan_en),
         .gated_clk   (gclk_write_count)
@@ -653,6 +662,7 @@ module mp_est #(
 
         clk_gate u_cg_write_queue (
             .clk         (clk),
+            .reset_n     (rst_n),
             .enable      (queue_push && queue_tail == 2'(entry)),
             .test_enable (scan_en),
             .gated_clk   (gclk_write_queue)
@@ -745,6 +755,7 @@ module mp_est #(
     // gate.
     clk_gate u_cg_best (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (!est_abort && select_done),
         .test_enable (scan_en),
         .gated_clk   (gclk_best)
@@ -765,6 +776,7 @@ module mp_est #(
     // hand the winner to the update and the record
     clk_gate u_cg_winner (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (!est_abort && winner_ready),
         .test_enable (scan_en),
         .gated_clk   (gclk_winner)

@@ -50,6 +50,7 @@ module out_tx (
 
         clk_gate u_cg_symbol (
             .clk         (clk),
+            .reset_n     (rst_n),
             .enable      (push && (write_slot == 2'(s))),
             .test_enable (scan_en),
             .gated_clk   (gclk_symbol)
@@ -83,6 +84,7 @@ module out_tx (
 
     clk_gate u_cg_out_data (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (falling && send),
         .test_enable (scan_en),
         .gated_clk   (gclk_out_data)

@@ -74,6 +74,7 @@ module phase_rot (
 
     clk_gate u_cg_phase (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (start),
         .test_enable (scan_en),
         .gated_clk   (gclk_phase)
@@ -98,6 +99,7 @@ module phase_rot (
     // follow the phase input while idle so that the start cycle needs no enable
     clk_gate u_cg_sine (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (!running),
         .test_enable (scan_en),
         .gated_clk   (gclk_sine)
@@ -109,6 +111,7 @@ module phase_rot (
 
     clk_gate u_cg_cosine (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (running && step == 4'd1),
         .test_enable (scan_en),
         .gated_clk   (gclk_cosine)
@@ -138,6 +141,7 @@ module phase_rot (
 
     clk_gate u_cg_z_i (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (running && step == 4'd5),
         .test_enable (scan_en),
         .gated_clk   (gclk_z_i)
@@ -149,6 +153,7 @@ module phase_rot (
 
     clk_gate u_cg_z_q (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (running && step == 4'd7),
         .test_enable (scan_en),
         .gated_clk   (gclk_z_q)
@@ -160,6 +165,7 @@ module phase_rot (
 
     clk_gate u_cg_dz_i (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (running && step == 4'd9),
         .test_enable (scan_en),
         .gated_clk   (gclk_dz_i)
@@ -171,6 +177,7 @@ module phase_rot (
 
     clk_gate u_cg_dz_q (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (running && step == 4'd11),
         .test_enable (scan_en),
         .gated_clk   (gclk_dz_q)

@@ -517,6 +517,7 @@ module plist_ctrl (
     // The enable passes through the distance compare, the deepest gate enable in this unit.
     clk_gate u_cg_best (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (closer),
         .test_enable (scan_en),
         .gated_clk   (gclk_best)
@@ -587,6 +588,7 @@ module plist_ctrl (
     // sum the phase rates of the channel's active paths
     clk_gate u_cg_omega_sum (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      ((state == SW_CHANNEL) || add_rate),
         .test_enable (scan_en),
         .gated_clk   (gclk_omega_sum)
@@ -608,6 +610,7 @@ module plist_ctrl (
     // step the multiplier
     clk_gate u_cg_multiply (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (start_multiply || mul_busy),
         .test_enable (scan_en),
         .gated_clk   (gclk_multiply)
@@ -629,6 +632,7 @@ module plist_ctrl (
     // keep the full mean for the phase, its low half for the rate field
     clk_gate u_cg_omega_mean (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (mul_finish),
         .test_enable (scan_en),
         .gated_clk   (gclk_omega_mean)
@@ -649,6 +653,7 @@ module plist_ctrl (
 
         clk_gate u_cg_new_delay (
             .clk         (clk),
+            .reset_n     (rst_n),
             .enable      (setup_return && (ret_index == 4'(p))),
             .test_enable (scan_en),
             .gated_clk   (gclk_new_delay)
@@ -811,6 +816,7 @@ module plist_ctrl (
 
     clk_gate u_cg_channel (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (load_channel),
         .test_enable (scan_en),
         .gated_clk   (gclk_channel)
@@ -834,6 +840,7 @@ module plist_ctrl (
 
     clk_gate u_cg_match (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (load_match),
         .test_enable (scan_en),
         .gated_clk   (gclk_match)
@@ -863,6 +870,7 @@ module plist_ctrl (
 
     clk_gate u_cg_remaining (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (load_remaining),
         .test_enable (scan_en),
         .gated_clk   (gclk_remaining)
@@ -897,6 +905,7 @@ module plist_ctrl (
     // take the path to rewrite
     clk_gate u_cg_current (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (issue_path),
         .test_enable (scan_en),
         .gated_clk   (gclk_current)
@@ -1045,6 +1054,7 @@ module plist_ctrl (
 
         clk_gate u_cg_write_data (
             .clk         (clk),
+            .reset_n     (rst_n),
             .enable      (active ? act_we : next_we),
             .test_enable (scan_en),
             .gated_clk   (gclk_write_data)

@@ -25,6 +25,7 @@ module pn_gen (
     // load the seed, an all-zero seed would lock the register
     clk_gate u_cg_state (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (load || advance),
         .test_enable (scan_en),
         .gated_clk   (gclk_state)

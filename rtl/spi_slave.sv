@@ -24,6 +24,7 @@ module spi_slave (
 
     clk_gate u_cg_frame (
         .clk         (sck),
+        .reset_n     (rst_n),
         .enable      (in_frame),
         .test_enable (scan_en),
         .gated_clk   (gclk_frame)

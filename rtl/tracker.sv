@@ -182,6 +182,7 @@ module tracker (
 
     clk_gate u_cg_symbol (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (symbol_load),
         .test_enable (scan_en),
         .gated_clk   (gclk_symbol)
@@ -221,6 +222,7 @@ module tracker (
     // gate the datapath clock between symbols
     clk_gate u_clk_gate (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (busy),
         .test_enable (scan_en),
         .gated_clk   (dp_clk)
@@ -319,6 +321,7 @@ module tracker (
     // take the path fields straight from the list's read data
     clk_gate u_cg_word0 (
         .clk         (dp_clk),
+        .reset_n     (rst_n),
         .enable      (word0_valid),
         .test_enable (scan_en),
         .gated_clk   (gclk_word0)
@@ -333,6 +336,7 @@ module tracker (
 
     clk_gate u_cg_word1 (
         .clk         (dp_clk),
+        .reset_n     (rst_n),
         .enable      (word1_valid),
         .test_enable (scan_en),
         .gated_clk   (gclk_word1)

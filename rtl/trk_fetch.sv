@@ -253,6 +253,7 @@ module trk_fetch (
 
     clk_gate u_cg_position (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (position_start || position_step),
         .test_enable (scan_en),
         .gated_clk   (gclk_position)
@@ -289,6 +290,7 @@ module trk_fetch (
 
         clk_gate u_cg_sample (
             .clk         (clk),
+            .reset_n     (rst_n),
             .enable      (trk_h_rvalid && history_returned[1:0] == 2'(k)),
             .test_enable (scan_en),
             .gated_clk   (gclk_sample[k])

@@ -86,6 +86,7 @@ module trk_loop (
     // track the phase error while idle so that the start cycle needs no enable
     clk_gate u_cg_phase_step (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (!running),
         .test_enable (scan_en),
         .gated_clk   (gclk_phase_step)
@@ -97,6 +98,7 @@ module trk_loop (
 
     clk_gate u_cg_delay_step (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (running && step == 2'd1),
         .test_enable (scan_en),
         .gated_clk   (gclk_delay_step)
@@ -114,6 +116,7 @@ module trk_loop (
 
     clk_gate u_cg_update (
         .clk         (clk),
+        .reset_n     (rst_n),
         .enable      (running && step == 2'd2),
         .test_enable (scan_en),
         .gated_clk   (gclk_update)

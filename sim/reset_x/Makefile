@@ -30,9 +30,14 @@ $(BUILD)/sg13g2_io.v: $(IO_MODELS)
 # Icarus reports the kit's timing blocks as unsupported and ignores them, and
 # makes some always_comb blocks wake on whole vectors, which costs speed only.
 # Those lines are counted, not shown.
-$(BUILD)/reset_x.vvp: $(HERE)/reset_x_tb.sv $(RTL) $(BUILD)/sg13g2_io.v
+# List every clock gate's enable from the RTL
+$(BUILD)/clock_gates.svh: $(RTL) $(ROOT)/scripts/clock_gates.py
+	@mkdir -p $(BUILD)
+	@cd $(ROOT) && python3 scripts/clock_gates.py --csv $(BUILD)/clock_gates.csv --svh $@ --work $(BUILD)/clock_gates
+
+$(BUILD)/reset_x.vvp: $(HERE)/reset_x_tb.sv $(RTL) $(BUILD)/sg13g2_io.v $(BUILD)/clock_gates.svh
 	@echo "reset x: compiling $(words $(RTL)) RTL files with Icarus"
-	@iverilog -g2012 -DFUNCTIONAL -s reset_x_tb -o $@ $(HERE)/reset_x_tb.sv $(RTL) \
+	@iverilog -g2012 -DFUNCTIONAL -I $(BUILD) -s reset_x_tb -o $@ $(HERE)/reset_x_tb.sv $(RTL) \
 	    $(BUILD)/sg13g2_io.v $(CELL_MODELS) $(SRAM_MODELS) > $(BUILD)/build.log 2>&1 \
 	    || { grep -v 'sorry: ifnone' $(BUILD)/build.log; echo "RESET X FAIL: the bench does not build"; rm -f $@; exit 1; }
 	@grep -v 'sorry: ifnone\|sorry: constant selects in always_' $(BUILD)/build.log || true

@@ -25,7 +25,7 @@ module reset_x_tb;
     localparam integer IDLE_CYCLES = 300;
     localparam integer SAMPLES = 2;
     localparam integer TAIL_CYCLES = 300;
-    localparam integer MAX_SIGNALS = 400;
+    localparam integer MAX_SIGNALS = 600;
 
     logic       core_clk = 1'b0;
     logic       fe_clk = 1'b0;
@@ -384,6 +384,9 @@ module reset_x_tb;
             `KNOWN(u_out_tx.read_slot)
             `KNOWN(u_out_tx.count)
             `KNOWN(u_out_tx.send_q)
+
+            // clock gate enables, listed from the RTL at build time
+            `include "clock_gates.svh"
 
             if (signals == 0) begin
                 signals = slot;
