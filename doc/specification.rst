@@ -695,8 +695,459 @@ Clocks
 The three input clocks are asynchronous to each other. Crossings use
 ``sync_2ff``, the Gray-pointer FIFO and the SPI request handshake. In shift
 mode ``clk_mux`` puts the ``fe_clk`` and ``spi_sck`` domains on ``core_clk``.
-Clock gates (``clk_gate``) stop the lanes outside an estimate and the tracker
-datapath between symbols. Their test enable is ``scan_en``.
+Clock gates stop every register bank between its loads, as `Clock gating`_
+describes.
+
+Clock gating
+------------
+
+Every register bank of 8 or more flip-flops that load under one condition is
+clocked through a clock gate of its own (``clk_gate``, the PDK's
+``sg13g2_slgcp_1``) and loads on every edge of its gated clock, so it has no
+hold multiplexer. The gate's latch takes the enable while the clock is low,
+and the enable must be stable by the rising edge at the gate. A bank with a
+synchronous clear or a second load condition is gated on the OR of its
+conditions and keeps the data selection as logic. Registers whose condition
+loads fewer than 8 flip-flops keep their load enable.
+
+Each gate also opens while the reset of its domain is asserted. The
+flip-flops behind it then see clock edges during reset as ungated flip-flops
+do, so a simulation that starts with the reset already low still loads their
+reset values. Every enable is built from reset flip-flops and ports and is
+known once reset has acted. The test enable of every gate is ``scan_en``, so
+all gates are open in shift mode.
+
+The three unit gates stay: the lanes' gate (``u_lane_clock``, open during an
+estimate), the tracker's datapath gate (``u_clk_gate``, open while a symbol is
+processed) and the decided-symbol buffer's gate (open on a write). Bank gates
+inside the lanes and the tracker take the unit's gated clock, so two gates
+are cascaded there, and the decided-symbol buffer's gate sits below the
+tracker's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Flip-flops on gated clocks
+   * - Estimator (``mp_est``, 4 lanes)
+     - 44 and the lanes' gate
+     - 1,890
+   * - Tracker and equalizer
+     - 32, the tracker's gate and the buffer's gate
+     - 2,519
+   * - Path-list control with its two CORDICs
+     - 24
+     - 619
+   * - History control
+     - 6
+     - 160
+   * - Front end and FIFO
+     - 9
+     - 597
+   * - Output bus
+     - 5
+     - 73
+   * - SPI and registers
+     - 12
+     - 236
+   * - Chip
+     - 135
+     - 6,094
+
+The tables below give each bank gate, the registers that it clocks and the
+condition under which they load. A name with ``[k]`` stands for one gate per
+array word, and a gate written ``g_name[k].u_cg_name`` in the RTL is listed
+by its short name.
+
+Estimator
+~~~~~~~~~
+
+The four lanes each have the first four gates, below the lanes' gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Bits
+     - Loads when
+   * - ``u_cmac.u_cg_accumulator``
+     - accumulator halves and carries
+     - 82
+     - the first sample of a pass arrives, or a product term is added
+   * - ``u_cmac.u_cg_part_sum``
+     - partial sum and carry
+     - 66
+     - a multiplier operand is valid
+   * - ``u_cmac.u_cg_mul_sum``
+     - product sum
+     - 33
+     - a partial sum is valid
+   * - ``u_cg_gain``
+     - lane gain, I and Q
+     - 32
+     - the last accumulation of a pass ends
+   * - ``u_cg_settings``
+     - bank, origin, path count, channel mask
+     - 22
+     - an estimate starts
+   * - ``u_cg_cycle_count``
+     - estimate cycle counter
+     - 32
+     - an estimate starts or runs
+   * - ``u_cg_est_cycles``
+     - ``EST_CYCLES``
+     - 32
+     - the tap sums are done
+   * - ``u_cg_path``
+     - path and path index
+     - 11
+     - a channel opens, or a path closes with more to find
+   * - ``u_cg_pass_count``
+     - read count of a pass
+     - 9
+     - a history read is granted, or the estimate aborts
+   * - ``u_cg_pass_delay``
+     - pass number and base delay
+     - 14
+     - a pass ends with another to run, or a channel opens or closes
+   * - ``u_cg_result``
+     - result delay, mask and channel flags
+     - 14
+     - a correlation pass ends
+   * - ``u_cg_write_count``
+     - residual write count
+     - 8
+     - a winner is ready, or a write is granted
+   * - ``write_queue[k]``, 4 gates
+     - one residual queue word each
+     - 32
+     - the word is pushed
+   * - ``u_cg_best``
+     - running best magnitude, delay and gain
+     - 72
+     - each compare of a path search (the hold select stays, see below)
+   * - ``u_cg_winner``
+     - update sum and difference, write position, path record
+     - 84
+     - a winner is ready
+   * - ``u_symbols.u_cg_lane_slot``
+     - lane slot
+     - 9
+     - the symbol register restarts or shifts
+   * - ``u_symbols.u_cg_stream_count``
+     - stream count
+     - 8
+     - the symbol register restarts or a sample shifts in
+   * - ``u_symbols.u_cg_pass``
+     - pass number and base
+     - 12
+     - the symbol register restarts, or the last sample of a pass shifts in
+   * - ``u_symbols.u_cg_taps``
+     - symbol taps
+     - 8
+     - the symbol register shifts
+   * - ``u_symbols.u_cg_update_slot``
+     - update slot
+     - 9
+     - a residual update loads or fetches
+   * - ``u_taps.u_cg_step``
+     - tap-sum step
+     - 8
+     - the tap-sum sequencer advances
+   * - ``u_taps.u_cg_outer``, ``u_taps.u_cg_inner``
+     - outer and inner path, I, Q and delay
+     - 40 each
+     - that path's list word returns
+   * - ``u_taps.u_cg_acc_i_low``, ``_i_high``, ``_q_low``, ``_q_high``
+     - the tap accumulators, in 24-bit halves
+     - 24 each
+     - a read of that part, rounding, or that half's multiply step
+   * - ``u_taps.u_cg_best``
+     - best metric and lag
+     - 39
+     - each metric read of the lag search (the hold select stays, see below)
+   * - ``u_taps.u_cg_prev``
+     - previous metric and lag
+     - 39
+     - a tap is written and another follows
+
+The two running-best registers (``u_cg_best`` in the estimator and in the tap
+sums) are clocked on every compare and keep a hold select, because their exact
+load condition depends on the lanes' unreset results and on SRAM read data,
+which may be unknown after reset. The symbol selection (``est_select``) loads
+every cycle and has no gate.
+
+Tracker and equalizer
+~~~~~~~~~~~~~~~~~~~~~
+
+Every gate but ``u_cg_symbol`` is below the tracker's gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Bits
+     - Loads when
+   * - ``u_cg_symbol``
+     - symbol m, sample n and bank
+     - 34
+     - a symbol starts
+   * - ``u_cg_word0``
+     - path index, gain, delay
+     - 71
+     - word 0 of the path returns for processing
+   * - ``u_cg_word1``
+     - delay rate, phase, phase rate, exponent
+     - 62
+     - word 1 of the path returns
+   * - ``u_fetch.u_cg_position``
+     - history position
+     - 18
+     - the path's delay returns, or a history read is granted
+   * - ``u_fetch.sample[k]``, 4 gates
+     - one history sample each
+     - 32
+     - that sample returns
+   * - ``u_loop.u_cg_update``
+     - next phase, phase rate, delay and delay rate
+     - 88
+     - the loop's last step
+   * - ``u_loop.u_cg_phase_step``
+     - phase step
+     - 18
+     - the loop is idle
+   * - ``u_loop.u_cg_delay_step``
+     - delay step
+     - 18
+     - the loop's first step
+   * - ``u_frac_interp.u_cg_operands``
+     - fraction, derivative flag, centre sample
+     - 55
+     - an interpolation starts
+   * - ``u_frac_interp.coefficient[k]``, 2 gates
+     - Farrow coefficients of one part
+     - 60
+     - that part's coefficient step
+   * - ``u_frac_interp.u_cg_y_i``, ``_y_q``, ``_dy_i``, ``_dy_q``
+     - interpolated sample and derivative
+     - 16 each
+     - that result's step
+   * - ``u_phase_rot.u_cg_phase``
+     - phase
+     - 9
+     - a rotation starts
+   * - ``u_phase_rot.u_cg_sine``
+     - sine
+     - 12
+     - the rotator is idle
+   * - ``u_phase_rot.u_cg_cosine``
+     - cosine
+     - 12
+     - the first rotation step
+   * - ``u_phase_rot.u_cg_z_i``, ``_z_q``, ``_dz_i``, ``_dz_q``
+     - rotated sample and derivative
+     - 16 each
+     - that result's step
+   * - ``u_mf_eq.u_cg_tap``
+     - feedback tap symbol and weight
+     - 58
+     - a tap word returns
+   * - ``u_mf_eq.u_cg_phase_error``, ``_delay_error``
+     - loop errors
+     - 34 each
+     - an error is pending (delay error on a restart)
+   * - ``u_mf_eq.u_cg_shift``
+     - output shift count and rounding
+     - 8
+     - a decision, or while shifting
+   * - ``u_mf_eq.u_cg_soft``
+     - soft values
+     - 16
+     - shifting ends
+   * - ``u_mf_eq.u_cg_fill``
+     - buffer fill count
+     - 8
+     - a fill starts, or a fill write is taken
+   * - ``u_pn_gen.u_cg_state``
+     - PN register
+     - 16
+     - the seed loads, or the sequence advances
+
+The tracker keeps no copy of a path-list word. The feedback tap word goes to
+the equalizer in the cycle it returns, and each path's two words are read
+again once the path registers are free and load them directly (``u_cg_word0``
+and ``u_cg_word1``). That adds one path-list read a path and takes the
+tracker from 8,414 to 9,175 cycles a symbol at 96 paths. The path registers
+themselves stay, because the host can read the active list between the
+tracker's reads and the path's fields are used for 40 to 60 cycles.
+
+Path-list and history control
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Bits
+     - Loads when
+   * - ``u_plist_ctrl.new_delay[k]``, 12 gates
+     - delay of new path k
+     - 16
+     - that path's word returns during the swap set-up
+   * - ``u_plist_ctrl.write_data[k]``, 2 gates
+     - list write data of macro k
+     - 64
+     - that list is written
+   * - ``u_plist_ctrl.u_cg_best``
+     - best distance and pair
+     - 26
+     - a closer pair is found
+   * - ``u_plist_ctrl.u_cg_match``
+     - free flags and match valid
+     - 36
+     - a channel starts, or a pair is decided
+   * - ``u_plist_ctrl.u_cg_omega_sum``
+     - phase-rate sum and count
+     - 24
+     - a channel starts, or a rate is added
+   * - ``u_plist_ctrl.u_cg_multiply``
+     - mean-rate product and step
+     - 25
+     - the multiply starts or runs
+   * - ``u_plist_ctrl.u_cg_omega_mean``
+     - mean phase rate
+     - 21
+     - the multiply ends
+   * - ``u_plist_ctrl.u_cg_channel``
+     - channel and base address
+     - 11
+     - a channel loads
+   * - ``u_plist_ctrl.u_cg_remaining``
+     - paths remaining
+     - 12
+     - the count loads
+   * - ``u_plist_ctrl.u_cg_current``
+     - current new and active path
+     - 8
+     - a path is issued
+   * - ``u_angle_act.u_cg_rotate``, ``u_angle_new.u_cg_rotate``
+     - CORDIC x, y, angle and step
+     - 68 each
+     - the CORDIC starts or runs
+   * - ``u_hist_ctrl.u_cg_write_data``
+     - history write data and mask
+     - 66
+     - an estimator or front-end write is granted
+   * - ``u_hist_ctrl.u_cg_sample``
+     - sample count
+     - 9
+     - a sample time completes, or a swap ends
+   * - ``u_hist_ctrl.u_cg_block_count``
+     - block count and previous-block flag
+     - 17
+     - a swap ends, or training starts
+   * - ``u_hist_ctrl.u_cg_symbol``
+     - symbol m, sample n and bank
+     - 34
+     - a symbol is launched
+   * - ``u_hist_ctrl.u_cg_pending``
+     - pending half and bank
+     - 9
+     - a symbol trigger is taken
+   * - ``u_hist_ctrl.u_cg_estimate``
+     - estimate origin and bank
+     - 25
+     - an armed estimate starts
+
+Front end, output, SPI and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Registers
+     - Bits
+     - Loads when
+   * - ``u_fe_rx.u_cg_bytes``
+     - ``fe_clk``
+     - byte buffer and count
+     - 61
+     - a byte is accepted
+   * - ``u_fe_fifo.word[k]``, 8 gates
+     - ``fe_clk``
+     - FIFO word k
+     - 67
+     - word k is written
+   * - ``u_out_tx.symbol[k]``, 4 gates
+     - ``core_clk``
+     - output buffer word k
+     - 16
+     - word k is pushed
+   * - ``u_out_tx.u_cg_out_data``
+     - ``core_clk``
+     - ``out_data`` and the send flag
+     - 9
+     - ``out_clk`` falls with a byte to send
+   * - ``u_spi_slave.u_cg_frame``
+     - ``spi_sck``
+     - write data and edge count
+     - 22
+     - in a frame
+   * - ``u_cfg_regs.u_cg_request_data``
+     - ``core_clk``
+     - synchronized write data
+     - 16
+     - a write request arrives through its synchronizer
+   * - ``u_cfg_regs.u_cg_pn_seed``, ``u_cg_estimate_config``, ``u_cg_memory_address``
+     - ``core_clk``
+     - ``PN_SEED``, ``EST_CFG``, ``MEM_ADDR``
+     - 16, 12, 13
+     - the register is written
+   * - ``u_cfg_regs.write_word[k]``, 4 gates
+     - ``core_clk``
+     - ``MEM_WDATA`` word k
+     - 16
+     - the word is written
+   * - ``u_cfg_regs.u_cg_command``
+     - ``core_clk``
+     - memory command
+     - 13
+     - a command is accepted
+   * - ``u_cfg_regs.u_cg_read_data``
+     - ``core_clk``
+     - memory read data
+     - 64
+     - a memory read returns
+   * - ``u_cfg_regs.u_cg_read_value``
+     - ``core_clk``
+     - register read value
+     - 16
+     - a register read starts
+
+No flip-flop runs on ``out_clk``, which is itself the divider's flip-flop.
+Synchronizers are never gated.
+
+Savings
+~~~~~~~
+
+Release 1.1's sign-off gives 61.39 mW on the workload at the typical corner,
+28.45 mW of it in the clock network and 22.40 mW in the flip-flops, with three
+clock gates in the chip. Its synthesis counts 63,386 logic cells in the nine
+units at ``LANES`` = 4, where the plan had about 31,000 at 8 lanes. The
+register inventory (run ``15``) found 7,820 enable multiplexer cells and 116
+banks of 8 or more flip-flops under one load condition, which load in 10.6% of
+workload cycles on average (weighted by flip-flops). From those figures,
+gating every bank saves an estimated 18.3 mW (43.1 mW remain, or up to 51.4 mW
+with the Liberty's lower clock-pin energy) and 4,000 to 6,800 cells. The
+targets are at most 50 mW on the same workload and at most 60,000 logic cells,
+counted as release 1.0 counted its 63,386. ``LANES`` stays at 4: the chip
+exceeds 31,000 cells at every lane count from 4 to 16, so 4 is nearest.
 
 Resets
 ------
@@ -806,13 +1257,17 @@ From the bottom each column holds its path list (R0, pins down into the logic
 band), a 30 um halo, and two pairs of history macros: the lower macro of each
 pair MX with pins up, the upper R0 with pins down, facing each other across a
 100 um pin channel that holds the capture and address registers of both. The
-logic band below the columns is about 650 um tall. The core height follows
-from 54% utilization at the floorplan.
+columns are placed so that the lower pin channel faces the ``core_clk`` pad in
+the middle of the west side, and the logic band takes the rest of the core
+below them. The core height follows from 54% utilization at the floorplan.
 
-The RTL is frozen at this outline. The die spans (0, 0) to (2,710.00,
-2,988.00) um and the core (360.00, 362.88) to (2,349.60, 2,627.10) um, at
-54.0% utilization at the floorplan. After freeze, an RTL change needs a reason
-from a report, a review finding or a failing test.
+Release 2.0 keeps the die width and derives its height from the cell area of
+its first synthesis: 970,065 um2 of cells with scan flip-flops and 1,387,180
+um2 of macros at 54% give a core of 1,989.60 x 2,196.18 um. The die spans
+(0, 0) to (2,710.00, 2,920.00) um, 7,913,200 um2, and the core (360.00,
+362.88) to (2,349.60, 2,559.06) um. Release 1.0's die was 2,988.00 um tall.
+An RTL change needs a reason from a report, a review finding or a failing
+test.
 
 Package leads
 ~~~~~~~~~~~~~
@@ -955,6 +1410,12 @@ the flops. Skew across flops and SRAMs, each SRAM counted at its pin arrival
 plus that internal delay, stays within 0.6 ns, and insertion from the pad
 within 3.5 ns.
 
+Each clock gate stands beside its bank, one level above the bank's leaf
+buffers, and a cascaded gate beside the unit gate's sinks. The tree is
+balanced across gated and ungated sinks, so a gate's own delay is taken out
+of the buffers above it. Shift-mode skew, 0.557 ns in release 1.1, has the
+least room.
+
 Budgets
 -------
 
@@ -976,6 +1437,16 @@ Budgets
    * - Estimate
      - 1,631,000 cycles at 4 lanes against 1,850,000 available
    * - Tracker
-     - 11,720 cycles per symbol at 96 paths against 14,750
+     - at most 200 + 120V cycles per symbol at V paths (11,720 at 96 paths, 14,750
+       at the top rate); 9,175 measured at 96 paths
+   * - List swap
+     - at most 4,000 cycles; 3,482 measured at full lists with every path
+       matched
+   * - Power
+     - at most 50 mW on the workload at the typical corner; estimated
+       43.1 mW (up to 51.4 mW)
+   * - Logic cells
+     - at most 60,000 at synthesis without synthesis buffers; estimated
+       56,600 to 59,400
    * - Static IR drop
      - 3% of each rail
