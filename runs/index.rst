@@ -243,3 +243,13 @@ committed.
      - 
      - 
      - 
+   * - :doc:`16_gated_synthesis`
+     - 56ef28e
+     - release 2.0's first RTL with 135 clock gates: bench, coverage, mutants, reset-x, synthesis (55,820 logic cells), outline at 54% (die 2,710 x 2,920 um), detailed placement with release 1.0's flow files
+     - -0.058
+     - -0.060
+     - -0.286
+     - not run
+     - not run
+     - 71,292
+     - 2.445

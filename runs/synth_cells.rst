@@ -15,50 +15,50 @@ The row ``u_core`` holds the logic of the core module itself.
      - Area
      - Buffers
    * - u_mp_est
-     - 22905
-     - 2213
-     - 295326
-     - 1571
+     - 20399
+     - 2207
+     - 273050
+     - 1207
    * - u_tracker
-     - 20391
-     - 2703
-     - 288818
-     - 1542
+     - 18052
+     - 2511
+     - 261149
+     - 1274
    * - u_plist_ctrl
-     - 10578
+     - 9939
      - 1149
-     - 137143
-     - 854
+     - 132459
+     - 742
    * - u_hist_ctrl
-     - 4120
+     - 3902
      - 817
-     - 70146
-     - 433
+     - 69153
+     - 406
    * - u_fe_fifo
-     - 2676
+     - 1541
      - 568
-     - 45515
-     - 227
+     - 36701
+     - 101
    * - u_cfg_regs
-     - 1887
+     - 1407
      - 260
-     - 26040
-     - 167
+     - 22842
+     - 92
    * - u_out_tx
-     - 414
+     - 264
      - 85
-     - 6916
-     - 26
-   * - u_fe_rx
-     - 243
-     - 74
-     - 5045
-     - 12
+     - 5916
+     - 8
    * - u_spi_slave
-     - 172
+     - 146
      - 48
-     - 3511
-     - 7
+     - 3136
+     - 4
+   * - u_fe_rx
+     - 116
+     - 74
+     - 3984
+     - 0
    * - u_core
      - 17
      - 0
@@ -100,7 +100,7 @@ The row ``u_core`` holds the logic of the core module itself.
      - 20
      - 0
    * - Total
-     - 63440
-     - 7927
-     - 879360
-     - 4839
+     - 55820
+     - 7729
+     - 809289
+     - 3834
