@@ -171,3 +171,59 @@ Second review
      - The first word of a block aborts a running estimate and discards its
        list, after every triggered symbol has finished.
      - ``fe_errors``: early ``fe_frame`` during an estimate
+
+Release 2.0 review
+------------------
+
+The release 2.0 plan was reviewed before its RTL was written, and the changed
+specification once more after the RTL was drafted. Findings D1 to D5 come
+from the plan's review, R2.x from the specification's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1. A serial handover match, one compare a cycle, takes about 650
+       cycles a channel, so a full swap (8 channels, 12 new and 12 active
+       paths, all matched) grows from 3,457 to about 8,030 cycles against the
+       4,000 that the cases allow.
+     - serious
+     - The match stays parallel, and the path-list control is not counted on
+       for area.
+     - ``jialing_timing_tb``, ``test=full_lists``: swap 3,482 cycles (run
+       ``16``)
+   * - D2. The cases pace each symbol at 200 + 120V core cycles (11,720 at 96
+       paths), not at the top rate's 14,750. Replayed at 122 cycles a path,
+       ``doppler8`` gives 3 symbol overruns and ``small`` 1.
+     - serious
+     - 200 + 120V cycles a symbol and 4,000 cycles a swap are fixed bounds of
+       every derivative.
+     - ``jialing_timing_tb``: tracker 9,175 cycles at 96 paths (run ``16``)
+   * - D3. The causes first named (a serial tracker and match, copied
+       path-list state) reach about 3,500 cells, not the 18,000 sought: the
+       decided-symbol buffer alone is 1,033 flip-flops that no list holds.
+     - serious
+     - Clock gating of register banks, which removes an enable multiplexer
+       for each gated flip-flop, with targets checked by a second count and
+       the outline computed after the first synthesis.
+     - Run ``15``: cells per unit and kind, flip-flops with load shares
+   * - D4. With the stack placed so that a pin channel faces the
+       ``core_clk`` pad at mid-height, the logic band on a die about 2,705 um
+       tall is near 665 um, not 540 um. Forcing 540 um puts the pad opposite
+       a history macro.
+     - minor
+     - The pad-facing channel stays and the band's depth is not quoted.
+     - ``make check-floorplan`` on run ``16``'s placement
+   * - D5. 7,888 flip-flops, 4,176 of them in 116 banks of 8 or more under one
+       enable, leave at best about 58,700 cells and 50.5 mW when only the
+       banks outside the unit gates are gated, against first targets of
+       58,000 cells and 46 mW.
+     - serious
+     - Targets of 60,000 cells and 50 mW, with the banks inside the gated
+       units gated too, and load shares measured before the RTL.
+     - Run ``15`` (estimate 43.1 mW, 56,600 to 59,400 cells); run ``16``
+       (55,820 cells)
