@@ -175,9 +175,11 @@ Second review
 Release 2.0 review
 ------------------
 
-The release 2.0 plan was reviewed before its RTL was written, and the changed
-specification once more after the RTL was drafted. Findings D1 to D5 come
-from the plan's review, R2.x from the specification's.
+The release 2.0 plan was reviewed before its RTL was written (findings D1 to
+D5). Once the RTL was drafted, the changed specification was reviewed again by
+a reviewer who had no part in the change and read only the requirements and
+the specification (findings R2.1 to R2.11). Each fix below is in the
+specification and in the RTL that landed with it.
 
 .. list-table::
    :header-rows: 1
@@ -227,3 +229,87 @@ from the plan's review, R2.x from the specification's.
        units gated too, and load shares measured before the RTL.
      - Run ``15`` (estimate 43.1 mW, 56,600 to 59,400 cells); run ``16``
        (55,820 cells)
+   * - R2.1. The PN seed load, the training fill and the decided-symbol
+       buffer's gate all stand below the tracker's gate, which the
+       specification opened only while a symbol is processed. Training with
+       no symbol in progress would then load no seed and write no slot.
+     - serious as written
+     - The tracker's gate is open during the training fill too (the tracker's
+       ``FILL`` state), which the specification now states.
+     - ``training``, ``resets`` and every case: the PN symbols and decisions
+       match the model
+   * - R2.2. A gate that loads ``out_data`` and ``out_valid`` only when a
+       byte is to be sent never loads ``out_valid`` low after the second
+       byte, so the board takes a third byte.
+     - serious as written
+     - The gate also opens on a falling ``out_clk`` while ``out_valid`` is
+       high, so ``out_valid`` falls after the second byte. Stated in the
+       gate table.
+     - ``workload`` and every case: the output monitor checks two bytes a
+       symbol
+   * - R2.3. The 50 mW target is met only with sign-off's per-instance
+       clock-pin energy (43.3 fJ a cycle). With the Liberty's hold-state
+       tables (21.1 fJ) the estimate is 51.4 mW.
+     - serious (a limit not shown)
+     - The specification names the basis of the estimate and leaves the
+       target to the measurement on the routed chip.
+     - Sign-off's power check on the full pass
+   * - R2.4. "The reset of its domain" does not say which reset opens a gate.
+       Opened by ``CORE_SRST``, the register banks would load their inputs
+       and lose the state that they must keep.
+     - minor
+     - Each gate opens on its own bank's reset, which the specification now
+       names per unit. The registers take ``rst_n`` alone, and ``fe_rx`` does
+       not take ``CORE_SRST``.
+     - ``fe_errors``: ``EST_CFG`` reads back unchanged after ``CORE_SRST`` in
+       mid-block
+   * - R2.5. At one multiplexer cell a gated flip-flop, the saving cannot
+       exceed the 4,107 flip-flops in bank gates that lose their select, so
+       the estimate of 4,000 to 6,800 cells and the lower bound of 56,600
+       cannot hold.
+     - minor
+     - An enable multiplexer takes 1.7 cells a flip-flop on average (7,820
+       cells for 4,681 flip-flops in run ``15``), which the specification now
+       says.
+     - Run ``16``: 55,820 logic cells
+   * - R2.6. "Every enable is built from reset flip-flops and ports" is not
+       true of the handover's closer pair, the tap search's previous metric
+       and the history control's gates, which compare memory or FIFO data.
+     - minor
+     - The specification names these enables and when they can be unknown
+       in a four-state simulation.
+     - ``make reset-x``: 135 gate enables known after reset
+   * - R2.7. ``sg13g2_slgcp_1`` drives at most 0.3 pF, so a gate cannot sit
+       one level above the leaf buffers of a 1,024-flip-flop bank, and the
+       twice-gated sinks get more insertion.
+     - minor
+     - The specification buffers each gate's output within the cell's limits
+       and names the cascaded sinks as the deepest.
+     - The own clock report on the full pass (skew and insertion in both
+       modes)
+   * - R2.8. The budgets give no skew, insertion or hold-buffer figure for
+       release 2.0, although shift-mode skew had 43 ps of room.
+     - minor
+     - Rows for skew, insertion and hold buffers added to the budgets.
+     - The own clock report and hold share on the full pass
+   * - R2.9. The tap-sum step's load condition omits the abort, so its state
+       on an abort is undefined.
+     - minor
+     - The step is left on an abort and loaded again at the next start, as in
+       release 1.1. Stated in the gate table.
+     - ``fe_errors``: an early block aborts the estimate, and the next
+       estimate's list matches the model
+   * - R2.10. The extra path-list read of each path meets host writes to the
+       active list between the tracker's two reads of a word.
+     - no fault
+     - Host writes to the active list are refused (see the interface's
+       table of requests that meet), and host reads of it take cycles that
+       the tracker leaves free.
+     - ``memory``
+   * - R2.11. The specification does not say whether release 2.0 is an ECO
+       of release 1.0 or a new build, nor whether its targets join the
+       sign-off configuration.
+     - minor
+     - Release 2.0 is a new build with its own outline, whose die area joins
+       the design's sign-off configuration as a goal.
+     - ``signoff/jialing_chip.toml``

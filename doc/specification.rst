@@ -710,16 +710,30 @@ synchronous clear or a second load condition is gated on the OR of its
 conditions and keeps the data selection as logic. Registers whose condition
 loads fewer than 8 flip-flops keep their load enable.
 
-Each gate also opens while the reset of its domain is asserted. The
+Each gate also opens while the reset of its own bank is asserted. The
 flip-flops behind it then see clock edges during reset as ungated flip-flops
 do, so a simulation that starts with the reset already low still loads their
-reset values. Every enable is built from reset flip-flops and ports and is
-known once reset has acted. The test enable of every gate is ``scan_en``, so
-all gates are open in shift mode.
+reset values. The reset is the one that the bank's unit takes (see `Resets`_):
+``rst_n`` alone for the registers, which keep their state across the soft
+resets, ``rst_n`` or ``CTRL.CORE_SRST`` for the datapath units and the output
+bus, ``rst_n`` or ``CTRL.FE_SRST`` for ``fe_rx``, either soft reset for the
+FIFO write side, and ``spi_cs_n`` high for the SPI shift logic. A bank without
+a reset that opens during a soft reset only loads data that its unit discards
+after the reset.
+
+Every enable is known once reset has acted, which the four-state reset
+simulation checks for each gate. Some enables compare words read from
+memories or from the FIFO: the handover's closer pair, the tap search's
+previous metric, and the history control's gates, which read the pair field
+of the FIFO word. They are used only in steps that read written words, and in
+a four-state simulation they are unknown only where such a step reads a word
+that was never written. The test
+enable of every gate is ``scan_en``, so all gates are open in shift mode.
 
 The three unit gates stay: the lanes' gate (``u_lane_clock``, open during an
 estimate), the tracker's datapath gate (``u_clk_gate``, open while a symbol is
-processed) and the decided-symbol buffer's gate (open on a write). Bank gates
+processed and during the training fill, which loads the PN seed and writes
+slots 384 to 511) and the decided-symbol buffer's gate (open on a write). Bank gates
 inside the lanes and the tracker take the unit's gated clock, so two gates
 are cascaded there, and the decided-symbol buffer's gate sits below the
 tracker's.
@@ -855,7 +869,8 @@ The four lanes each have the first four gates, below the lanes' gate.
    * - ``u_taps.u_cg_step``
      - tap-sum step
      - 8
-     - the tap-sum sequencer advances
+     - the tap-sum sequencer starts or advances (an abort leaves it until the
+       next start)
    * - ``u_taps.u_cg_outer``, ``u_taps.u_cg_inner``
      - outer and inner path, I, Q and delay
      - 40 each
@@ -1091,9 +1106,10 @@ Front end, output, SPI and registers
      - word k is pushed
    * - ``u_out_tx.u_cg_out_data``
      - ``core_clk``
-     - ``out_data`` and the send flag
+     - ``out_data`` and ``out_valid``
      - 9
-     - ``out_clk`` falls with a byte to send
+     - ``out_clk`` falls with a byte to send or with ``out_valid`` high, so
+       that ``out_valid`` falls after the second byte
    * - ``u_spi_slave.u_cg_frame``
      - ``spi_sck``
      - write data and edge count
@@ -1142,12 +1158,23 @@ clock gates in the chip. Its synthesis counts 63,386 logic cells in the nine
 units at ``LANES`` = 4, where the plan had about 31,000 at 8 lanes. The
 register inventory (run ``15``) found 7,820 enable multiplexer cells and 116
 banks of 8 or more flip-flops under one load condition, which load in 10.6% of
-workload cycles on average (weighted by flip-flops). From those figures,
-gating every bank saves an estimated 18.3 mW (43.1 mW remain, or up to 51.4 mW
-with the Liberty's lower clock-pin energy) and 4,000 to 6,800 cells. The
+workload cycles on average (weighted by flip-flops). An enable multiplexer
+takes 1.7 cells a flip-flop on average (often a NAND2 and an O21AI), so the
+saving in cells can exceed the count of gated flip-flops. From those figures,
+gating every bank saves an estimated 18.3 mW and 4,000 to 6,800 cells. The
+power estimate takes a holding flip-flop's clock-pin energy from sign-off's
+own per-instance power (43.3 fJ a cycle). With the Liberty's hold-state
+tables alone (21.1 fJ) the saving would be 10.0 mW, which leaves 51.4 mW, so
+the 50 mW target rests on the sign-off figure and is measured on the routed
+chip. The
 targets are at most 50 mW on the same workload and at most 60,000 logic cells,
 counted as release 1.0 counted its 63,386. ``LANES`` stays at 4: the chip
 exceeds 31,000 cells at every lane count from 4 to 16, so 4 is nearest.
+
+Release 2.0 is a new build from its RTL, not an ECO of release 1.0: it is
+synthesized again and gets its own outline, and its die area joins the
+design's sign-off configuration as a goal beside the specification's limit
+of 8,097,480 um2.
 
 Resets
 ------
@@ -1410,11 +1437,14 @@ the flops. Skew across flops and SRAMs, each SRAM counted at its pin arrival
 plus that internal delay, stays within 0.6 ns, and insertion from the pad
 within 3.5 ns.
 
-Each clock gate stands beside its bank, one level above the bank's leaf
-buffers, and a cascaded gate beside the unit gate's sinks. The tree is
-balanced across gated and ungated sinks, so a gate's own delay is taken out
-of the buffers above it. Shift-mode skew, 0.557 ns in release 1.1, has the
-least room.
+Each clock gate stands beside its bank and the tree is buffered from its
+output to the bank's flip-flops within the Liberty limits of
+``sg13g2_slgcp_1`` (an X1 cell, 0.3 pF at most on ``GCLK``), so a large bank,
+such as the decided-symbol buffer's 1,033 flip-flops, gets more than one
+buffer level below its gate. The tree is balanced across gated and ungated
+sinks, so a gate's own delay is taken out of the buffers above it. The deepest
+sinks are behind two cascaded gates. Shift-mode skew, 0.557 ns in release
+1.1, has the least room.
 
 Budgets
 -------
@@ -1447,6 +1477,12 @@ Budgets
        43.1 mW (up to 51.4 mW)
    * - Logic cells
      - at most 60,000 at synthesis without synthesis buffers; estimated
-       56,600 to 59,400
+       56,600 to 59,400, 55,820 at the first synthesis
+   * - Core-clock skew and insertion
+     - at most 0.6 ns of skew across flip-flops and SRAMs (each SRAM at its
+       pin plus its internal delay) and 3.5 ns of insertion from the pad, in
+       both modes at the slow and fast corners
+   * - Hold buffers
+     - under 8% of the cell area
    * - Static IR drop
      - 3% of each rail
