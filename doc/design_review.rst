@@ -178,8 +178,9 @@ Release 2.0 review
 The release 2.0 plan was reviewed before its RTL was written (findings D1 to
 D5). Once the RTL was drafted, the changed specification was reviewed again by
 a reviewer who had no part in the change and read only the requirements and
-the specification (findings R2.1 to R2.11). Each fix below is in the
-specification and in the RTL that landed with it.
+the specification (findings R2.1 to R2.11). Each fix is in the
+specification. The RTL needed no change for them, because it already behaved
+as R2.1, R2.2, R2.4 and R2.9 now state.
 
 .. list-table::
    :header-rows: 1
