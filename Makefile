@@ -116,8 +116,7 @@ STAGES := floorplan pads macros pdn global_place place scan cts groute route eco
 
 # Fail on a project file that a stage script sources or runs but its stamp misses
 check-stamp-inputs:
-	tclsh scripts/check_stamp_inputs.tcl $(foreach stage,$(STAGES),$(stage) "flow/$(stage).tcl $(STAGE_DEPS) $(STAGE_READS_$(stage))") \
-	    eco1 "$(ECO_FILES) $(STAGE_DEPS) $(ECO_READS)"
+	tclsh scripts/check_stamp_inputs.tcl $(foreach stage,$(STAGES),$(stage) "flow/$(stage).tcl $(STAGE_DEPS) $(STAGE_READS_$(stage))")
 
 # Take over a build folder of the old date rule
 # Writes the stamps of the current files for every stage whose output exists
@@ -212,86 +211,6 @@ gds-density: $(REPORT_DIR)/density.rpt
 
 .PHONY: gds gds-density views
 
-# Release 1.1 antenna ECO
-# The ECO is a script on release 1.0's final database and writes a folder of
-# its own. Its stamp holds the files of eco/, the flow settings and release
-# 1.0's final stamp, so the ECO is redone whenever release 1.0 is. FLOW_DIR and
-# REPORT_DIR point into the ECO's folder too, so that a flow script that the
-# ECO sources can never write into release 1.0's.
-ECO_DIR := $(CURDIR)/build/eco
-ECO_LOG_DIR := $(ECO_DIR)/logs
-ECO_REPORT_DIR := $(ECO_DIR)/reports
-ECO_STAMP_DIR := $(ECO_DIR)/stamps
-ECO_GDS_DIR := $(ECO_DIR)/gds
-ECO_SCRIPT := eco/antenna_eco.tcl
-ECO_FILES := $(sort $(wildcard eco/*.tcl eco/*.py eco/*.patch))
-ECO_READS := flow/checks.tcl
-ECO_PREPARE := eco/gate_areas.py
-ECO_ENV := ECO_START=$(FLOW_DIR)/final.odb ECO_DIR=$(ECO_DIR) FLOW_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_REPORT_DIR) \
-           GATE_AREAS=$(ECO_DIR)/gate_areas.tsv
-
-$(ECO_LOG_DIR) $(ECO_REPORT_DIR) $(ECO_STAMP_DIR):
-	mkdir -p $@
-
-$(ECO_STAMP_DIR)/eco1.sha: $(STAMP_DIR)/final.sha $(ECO_SCRIPT) $(ECO_FILES) $(STAGE_DEPS) $(ECO_READS) FORCE | $(ECO_STAMP_DIR)
-	@+$(call write_stamp,$(STAGE_VARIABLES))
-
-# Measure the gate areas in KLayout, then run the ECO
-$(ECO_DIR)/final.odb: $(ECO_STAMP_DIR)/eco1.sha | $(FLOW_DIR)/final.odb $(ECO_LOG_DIR) $(ECO_REPORT_DIR)
-	$(ECO_ENV) klayout -zz -r $(ECO_PREPARE) 2>&1 | tee $(ECO_LOG_DIR)/gate_areas.log
-	$(ECO_ENV) $(OPENROAD) $(ECO_SCRIPT) 2>&1 | tee $(ECO_LOG_DIR)/eco1.log
-
-$(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_DIR)/final.odb ;
-
-# Stream the ECO's GDS with seal ring and fill
-# gds.py names every LEF by its absolute path, which keeps the vias of a DEF
-# outside build/flow.
-$(ECO_STAMP_DIR)/gds_merge.sha: $(ECO_STAMP_DIR)/eco1.sha flow/gds.py flow/config.mk FORCE | $(ECO_STAMP_DIR)
-	@+$(call write_stamp,)
-
-$(ECO_GDS_DIR)/merged.gds: $(ECO_STAMP_DIR)/gds_merge.sha | $(ECO_DIR)/final.def $(ECO_LOG_DIR)
-	FLOW_DIR=$(ECO_DIR) GDS_DEF=$(ECO_DIR)/final.def GDS_MERGED=$@ klayout -zz -r flow/gds.py 2>&1 | \
-	    tee $(ECO_LOG_DIR)/gds_merge.log
-
-$(ECO_STAMP_DIR)/gds_fill.sha: $(ECO_STAMP_DIR)/gds_merge.sha flow/fill.py FORCE | $(ECO_STAMP_DIR)
-	@+$(call write_stamp,)
-
-$(ECO_DIR)/final.gds: $(ECO_STAMP_DIR)/gds_fill.sha | $(ECO_GDS_DIR)/merged.gds $(ECO_LOG_DIR) $(ECO_REPORT_DIR)
-	FLOW_DIR=$(ECO_DIR) GDS_MERGED=$(ECO_GDS_DIR)/merged.gds GDS_FINAL=$@ FILL_REPORT=$(ECO_REPORT_DIR)/fill.rpt \
-	    klayout -zz -r flow/fill.py 2>&1 | tee $(ECO_LOG_DIR)/gds_fill.log
-
-$(ECO_REPORT_DIR)/density.rpt: $(ECO_DIR)/final.gds flow/gds_density.py | $(ECO_LOG_DIR)
-	FLOW_DIR=$(ECO_DIR) GDS_FINAL=$(ECO_DIR)/final.gds REPORT_DIR=$(ECO_REPORT_DIR) \
-	    klayout -zz -r flow/gds_density.py 2>&1 | tee $(ECO_LOG_DIR)/gds_density.log
-
-# Views and own checks of the ECO
-# eco/eco.mk holds the views and the own checks with FLOW_DIR on the ECO's
-# folder and no stage rule, so nothing run through it can rebuild a stage of
-# release 1.0 into that folder. Never run this Makefile with FLOW_DIR set to
-# the ECO's folder: its stage rules would rebuild the whole flow there.
-ECO_MAKEFILE := eco/eco.mk
-
-eco1: $(ECO_DIR)/final.odb
-eco1-gds: $(ECO_DIR)/final.gds
-eco1-density: $(ECO_REPORT_DIR)/density.rpt
-
-eco1-views: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
-	$(MAKE) --no-print-directory -f $(ECO_MAKEFILE) views
-
-clean-eco:
-	rm -rf $(ECO_DIR)
-
-# Draw release 1.1's chip from its GDS and copy it into the documents
-$(ECO_REPORT_DIR)/chip.png: $(ECO_DIR)/final.gds flow/chip_image.py | $(ECO_REPORT_DIR)
-	IMAGE_GDS=$(ECO_DIR)/final.gds IMAGE_PNG=$@ IMAGE_LAYERS=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
-	    klayout -zz -r flow/chip_image.py
-
-eco1-chip-image: $(ECO_REPORT_DIR)/chip.png
-	mkdir -p doc/images
-	cp $(ECO_REPORT_DIR)/chip.png doc/images/chip.png
-
-.PHONY: eco1 eco1-gds eco1-density eco1-views eco1-chip-image clean-eco
-
 # Own checks of the finished chip
 CHECK_STAGE ?= final
 FINAL_ODB := $(FLOW_DIR)/$(CHECK_STAGE).odb
@@ -309,15 +228,11 @@ SIM_DIR := $(CURDIR)/build/sim
 include scripts/own_checks.mk
 
 # Build everything from the RTL to GDS and judge it
-# Release 1.0 is rebuilt and judged by every group but the decks. The ECO,
-# which is what is handed off, is judged in full: every group with its
-# figures recorded, the decks on its GDS, the own checks, the fill density,
-# the views and the strict antenna deck. The decks read the GDS while the
-# other checks read the database, so the parts run side by side under make -j.
-# Each has its own folder, since a run empties its folder first. The parts run
-# under make -k whatever make signoff was given, so a failing part stops none
-# of the others, and make signoff fails at the end if any part failed. Every
-# verdict stays in the log.
+# The decks read the GDS while the other checks read the database, so the
+# parts run side by side under make -j. Each has its own folder, since a run
+# empties its folder first. The parts run under make -k whatever make signoff
+# was given, so a failing part stops none of the others, and make signoff
+# fails at the end if any part failed. Every verdict stays in the log.
 SIGNOFF_DECKS := drc lvs
 SIGNOFF_GROUPS := lock design bench coverage mutants gatesim size equiv rtl structure crossings frozen \
                   placement macros grid routing antenna power ir corners parasitics slack clocks electrical \
@@ -326,19 +241,14 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 SIGNOFF_DECK_CORES ?= 6
-ECO_SIGNOFF_CONFIG := signoff/jialing_chip_eco1.toml
-ECO_SIGNOFF_PARTS := signoff-eco1-checks $(addprefix signoff-eco1-,$(SIGNOFF_DECKS)) signoff-eco1-own signoff-eco1-views \
-                     eco1-density signoff-eco1-antenna signoff-eco1-antenna-bad
+SIGNOFF_PARTS := signoff-checks $(addprefix signoff-,$(SIGNOFF_DECKS)) signoff-own signoff-views gds-density \
+                 signoff-antenna signoff-antenna-cases
 
 signoff:
-	$(MAKE) --no-print-directory -k signoff-checks $(ECO_SIGNOFF_PARTS)
+	$(MAKE) --no-print-directory -k $(SIGNOFF_PARTS)
 
-signoff-eco1:
-	$(MAKE) --no-print-directory -k $(ECO_SIGNOFF_PARTS)
-
-# Release 1.0
 signoff-checks: $(FLOW_DIR)/final.odb
-	signoff run $(SIGNOFF_CONFIG) --only $(subst $(space),$(comma),$(strip $(SIGNOFF_GROUPS))) --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) --only $(subst $(space),$(comma),$(strip $(SIGNOFF_GROUPS))) --record --out build/signoff/full
 
 $(addprefix signoff-,$(SIGNOFF_DECKS)): signoff-%: $(FLOW_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) --only $* -j $(SIGNOFF_DECK_CORES) --out build/signoff/$*
@@ -355,38 +265,21 @@ signoff-views: $(FLOW_DIR)/final.gds
 	$(MAKE) --no-print-directory -k views-readback views-readback-truncated || status=1; \
 	exit $$status
 
-# ECO
-signoff-eco1-checks: $(ECO_DIR)/final.odb
-	signoff run $(ECO_SIGNOFF_CONFIG) --only $(subst $(space),$(comma),$(strip $(SIGNOFF_GROUPS))) --record --out build/signoff/eco1
-
-$(addprefix signoff-eco1-,$(SIGNOFF_DECKS)): signoff-eco1-%: $(ECO_DIR)/final.gds
-	signoff run $(ECO_SIGNOFF_CONFIG) --only $* -j $(SIGNOFF_DECK_CORES) --out build/signoff/eco1-$*
-
-signoff-eco1-own: $(ECO_DIR)/final.odb $(ECO_DIR)/final.v
-	$(MAKE) --no-print-directory -f $(ECO_MAKEFILE) -k $(OWN_CHECKS)
-
-signoff-eco1-views: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
-	status=0; \
-	$(MAKE) --no-print-directory -f $(ECO_MAKEFILE) -k views || status=1; \
-	$(MAKE) --no-print-directory -f $(ECO_MAKEFILE) -k views-readback views-readback-truncated || status=1; \
-	exit $$status
-
-# Run the strict antenna deck on the ECO's GDS
-# The same deck must fail on release 1.0's GDS, whose worst gate is over the
-# limit. Both run through eco/eco.mk, so that their folders, reports and logs
-# are the ECO's, and both fail while the deck's make file is missing.
+# Run the strict antenna deck on the final GDS
+# Its generated cases hold a layout over the limit, which must fail. Both
+# parts fail while the deck's make file is missing.
 STRICT_ANTENNA_MAKE := scripts/strict_antenna.mk
 -include $(STRICT_ANTENNA_MAKE)
 
-signoff-eco1-antenna: $(ECO_DIR)/final.gds
+signoff-antenna: $(FLOW_DIR)/final.gds
 	@test -f $(STRICT_ANTENNA_MAKE) || { echo "strict antenna: FAIL, $(STRICT_ANTENNA_MAKE) is missing"; exit 1; }
-	$(MAKE) --no-print-directory -f $(ECO_MAKEFILE) strict-antenna STRICT_GDS=$(ECO_DIR)/final.gds
+	$(MAKE) --no-print-directory strict-antenna STRICT_GDS=$(FLOW_DIR)/final.gds
 
-signoff-eco1-antenna-bad: $(FLOW_DIR)/final.gds
+signoff-antenna-cases:
 	@test -f $(STRICT_ANTENNA_MAKE) || { echo "strict antenna: FAIL, $(STRICT_ANTENNA_MAKE) is missing"; exit 1; }
-	$(MAKE) --no-print-directory -f $(ECO_MAKEFILE) strict-antenna-bad STRICT_BAD_GDS=$(FLOW_DIR)/final.gds
+	$(MAKE) --no-print-directory strict-antenna-cases
 
-.PHONY: signoff signoff-eco1 signoff-checks $(addprefix signoff-,$(SIGNOFF_DECKS)) signoff-own signoff-views $(ECO_SIGNOFF_PARTS)
+.PHONY: signoff $(SIGNOFF_PARTS)
 
 # Run every CI step, whatever the one before gave, and count them
 CI_STEPS := bench ci-flow check-floorplan early reset-x reset-x-noreset check-stamps

@@ -312,66 +312,27 @@ a short (run 12). The 15 um window rerouted 136 nets and left no marker.
 Filler cells close the rows last. No decap cell is used, because the kit's
 decap cells break a Metal1 spacing rule.
 
-Antenna ECO
------------
+Strict antenna deck
+-------------------
 
-Release 1.1 is release 1.0 with a metal-only antenna ECO. You build it with
-``make eco1`` (database, DEF and netlist in ``build/eco/``) and
-``make eco1-gds`` (``build/eco/final.gds``, seal ring and fill redone by the
-same scripts). The ECO reads release 1.0's ``build/flow/final.odb``, which
-``make`` rebuilds from the frozen flow, and changes wires and vias only. No
-cell is added, removed, moved or resized, filler cells included, and ports,
-pins, the clock tree's cells and the outline stay as released. The stage is
-``eco/antenna_eco.tcl``, and its stamp holds the files of ``eco/``, the flow
-settings and release 1.0's final stamp.
+``make strict-antenna`` runs a strict copy of the PDK's antenna deck on
+``build/flow/final.gds``, or on the GDS that you give as ``STRICT_GDS``. The
+PDK's deck as shipped takes any diffusion on a net as its diode, so it passes
+a gate whose long lower wires join the driver only on a higher metal. The
+copy, written at run time from the PDK's deck, counts a diode only at the
+layers that join it. The check lists every place over a ratio of 200 with its
+rule, gate and instance in ``build/flow/reports/strict_antenna.rpt``, and fails
+on a place over 220 (110% of the limit). ``make strict-antenna-cases`` runs it
+on three generated layouts, at 260.5, 210.3 and 50.0, and only the first may
+fail. ``make signoff`` runs both.
 
-The cause lies in the SRAMs. Their abstracts give every input its gate area,
-which equals the gate area in the macro's GDS (0.20085 um2 on ``A_ADDR[5]``),
-but ``check_antennas`` does not add the wires inside the macro. The PDK's
-antenna deck does: on ``A_ADDR[5]`` they are 14.2 um2 of Metal2 and 0.2 um2 of
-Metal1, a ratio of 70.6 before any outer wire. Where placement's long-wire
-repair left a repeater 240 um from an SRAM input and the router joined the
-driver above the long Metal3 run, ``check_antennas`` read 190.3 and the deck
-read 260.9. Note that the kit's deck as shipped passes such a net, because it
-counts any diffusion on the net as a diode. The strict copy used here counts a
-diode only at the layers that join it.
-
-The ECO works in three steps:
-
-#. ``eco/gate_areas.py`` extracts each SRAM input's net in the macro's GDS as
-   the deck connects it and writes its gate, metal and via areas. Each input
-   gets the gate area that leaves its outer wires the share of the limits that
-   the inner wires leave (200 for metal, 20 for vias). Every other input keeps
-   the gate area of the cell library. All of them are then taken 2% smaller,
-   because the deck read two standard cell gates at 200.2 that
-   ``check_antennas`` put under 200.
-#. ``check_antennas`` lists the nets over the limits with those areas. Each
-   such net loses its wires, and its routing guides on Metal2 to Metal4 are
-   cut within two gcells of the gate. The gate gets a guide stack up to
-   Metal5, and Metal5 guides, marked as jumpers, bridge the gap to where the
-   old route resumes. The gate's wires below Metal5 then end at its own via
-   stack, and the driver is joined on Metal5 at the latest.
-#. The detailed router routes those nets, then ``check_antennas`` runs again.
-   The SRAM masters in the ECO's database keep their effective gate areas, so
-   that sign-off's antenna check on it also counts the wires inside the
-   macros.
-
-Every detailed route on release 1.0's final database, even one with no net
-changed, also respaces 17 clock nets and a few others. The router starts with
-44 markers there, all between clock wires under their double-spacing rule and
-VDD or VSS shapes on Metal1 and Metal2. The release's own last router pass
-had reported none, and the PDK's DRC deck finds nothing there. The ECO keeps
-the respaced wires. Sign-off's ``frozen`` check therefore holds only TopMetal1,
-TopMetal2 and their vias unchanged, and ``eco/route_changes.py`` lists the
-nets and layers that the ECO changed (``build/eco/logs/eco1.log``).
-
-In run 14 the ECO put jumpers at 13 gates (four SRAM inputs and nine
-standard cell inputs) and rerouted 114 nets, with no router marker left. The
-strict antenna deck then found no place on release 1.1's GDS, against six
-nets over 200 on release 1.0's (worst 260.87 at ``u_hist_b1_p2``'s
-``A_ADDR[5]``). Setup moved from +0.0310 to +0.0308 ns and hold stayed at
-+0.026 ns. ``make strict-antenna`` runs the deck on a GDS, and ``make
-signoff`` runs it on both releases' GDS files, where release 1.0's must fail.
+The deck also counts the wires inside each SRAM, which the kit's abstracts
+leave out. On ``A_ADDR[5]`` of the 512x64 macro they are 14.2 um2 of Metal2
+and 0.2 um2 of Metal1 on a gate of 0.20085 um2, a ratio of 70.6 before any
+outer wire. Release 1.0's GDS had six nets over 200 in the strict deck, four
+of them SRAM inputs (worst 260.87 at ``u_hist_b1_p2``'s ``A_ADDR[5]``).
+Release 1.1 (commit e50b529) repaired them with a metal-only ECO on that
+database, and its own commit still builds it.
 
 Hand-off views
 --------------

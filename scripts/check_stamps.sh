@@ -100,22 +100,11 @@ run_case "second make final gds" "" "$repo" final gds
 find "$repo" -path "$repo/build" -prune -o -type f -exec touch {} +
 run_case "touch on every file" "" "$repo" final gds
 
-# Run the ECO on release 1.0's final database
-eco="gate_areas antenna_eco"
-run_case "first make eco1-gds" "$eco gds fill" "$repo" eco1-gds
-run_case "second make final gds eco1-gds" "" "$repo" final gds eco1-gds
-dry_case "make -n final gds eco1-gds" "" "$repo" final gds eco1-gds
-
-echo >> "$repo/eco/antenna_eco.tcl"
-run_case "one line of the ECO script" "$eco gds fill" "$repo" final gds eco1-gds
+dry_case "make -n final gds" "" "$repo" final gds
 
 sed -i '1s/$/ /' "$repo/flow/final.tcl"
-dry_case "make -n after one byte of flow/final.tcl" "final gds fill $eco gds fill" "$repo" final gds eco1-gds
-run_case "one byte of flow/final.tcl" "final gds fill $eco gds fill" "$repo" final gds eco1-gds
-
-echo >> "$repo/eco/antenna_eco.tcl"
-EXPECT_FAIL=1 STAMP_TEST_FAIL=antenna_eco run_case "failing ECO" "$eco" "$repo" eco1-gds
-run_case "make after the failing ECO" "$eco gds fill" "$repo" final gds eco1-gds
+dry_case "make -n after one byte of flow/final.tcl" "final gds fill" "$repo" final gds
+run_case "one byte of flow/final.tcl" "final gds fill" "$repo" final gds
 
 sed -i '1s/$/ /' "$repo/flow/cts.tcl"
 run_case "one byte of flow/cts.tcl" "cts groute route eco final gds fill" "$repo" final gds
