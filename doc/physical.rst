@@ -18,7 +18,7 @@ them.
    * - Clock tree, setup and hold repair
      - ``flow/cts.tcl``
      - ``8_cts.odb``
-   * - Global routing, antenna and timing repair
+   * - SRAM input diodes, global routing, antenna and timing repair
      - ``flow/groute.tcl``
      - ``9_groute.odb``
    * - Detailed routing, antenna repair
@@ -260,7 +260,7 @@ this floorplan, with the rows cut short of the macros, the router brings about
 58,000 markers down to none in run 10 (a few dozen in earlier runs, most of
 them Metal2 spacing and shorts at the macro edges and beside the lane clock in
 the spine). Antennas are repaired after global routing and once more on the
-detailed wires.
+detailed wires (see `Antennas`_).
 
 Every stage times the wires as sign-off extracts them. Sign-off extracts
 once with the kit's rules and scales the capacitance by 1.12 at the slow
@@ -312,8 +312,43 @@ a short (run 12). The 15 um window rerouted 136 nets and left no marker.
 Filler cells close the rows last. No decap cell is used, because the kit's
 decap cells break a Metal1 spacing rule.
 
-Strict antenna deck
--------------------
+Antennas
+--------
+
+Each SRAM input carries wires inside the macro that the kit's abstract leaves
+out of its antenna figures, while the PDK's antenna deck counts them. On
+``A_ADDR[5]`` of the 512x64 macro they are 14.2 um2 of Metal2 and 0.2 um2 of
+Metal1 on a gate of 0.20085 um2, a ratio of 70.6 of the limit of 200 before
+any outer wire. The global routing stage therefore treats the SRAM inputs
+before it routes:
+
+#. Each SRAM input that logic drives gets an ``sg13g2_antennanp`` diode,
+   joined to the pin's net and placed in the first free sites beside the pin.
+   The other cells are locked while the diodes are legalized, so placement
+   and the clock tree keep their places. Inputs tied off by a tie cell get
+   none, because the tie cell's own output diffusion joins the net on
+   Metal1. On release 1.0's tree database this places 1,280 diodes (1,556
+   tied BIST, mask and delay inputs left out), 16.7 um from their pins on
+   average and 163.7 um at most, where the pin row of a macro corner is
+   crowded.
+#. ``flow/gate_areas.py`` extracts each SRAM input's net in the kit's GDS as
+   the deck connects it and measures its gate, metal and via areas. Each
+   input then gets the gate area that leaves its outer wires the share of the
+   limits (200 for metal, 20 for vias) that its inner wires leave, and every
+   gate, standard cells included, is taken 2% smaller, because the deck read
+   two standard cell gates of release 1.0 at 200.2 where ``check_antennas``
+   read just under 200. A master or pin of the table that the database does
+   not hold stops the stage, and so does a macro without a row.
+#. ``repair_antennas`` after global routing and the check and repair after
+   detailed routing then judge the SRAM inputs as the deck does. The masters
+   keep the areas in the database, so every later stage and sign-off's
+   antenna check use them too.
+
+The diodes stay fixed beside their pins, and the SRAM outputs get none. An
+SRAM output is driven by a transistor inside the macro, and its abstract
+gives that diffusion (``ANTENNADIFFAREA`` 0.988 um2 on Metal2), so
+``check_antennas`` already judges the capture flops' inputs as the deck does.
+None of the six places over 200 on release 1.0's GDS was such an input.
 
 ``make strict-antenna`` runs a strict copy of the PDK's antenna deck on
 ``build/flow/final.gds``, or on the GDS that you give as ``STRICT_GDS``. The
@@ -326,12 +361,9 @@ on a place over 220 (110% of the limit). ``make strict-antenna-cases`` runs it
 on three generated layouts, at 260.5, 210.3 and 50.0, and only the first may
 fail. ``make signoff`` runs both.
 
-The deck also counts the wires inside each SRAM, which the kit's abstracts
-leave out. On ``A_ADDR[5]`` of the 512x64 macro they are 14.2 um2 of Metal2
-and 0.2 um2 of Metal1 on a gate of 0.20085 um2, a ratio of 70.6 before any
-outer wire. Release 1.0's GDS had six nets over 200 in the strict deck, four
-of them SRAM inputs (worst 260.87 at ``u_hist_b1_p2``'s ``A_ADDR[5]``).
-Release 1.1 (commit e50b529) repaired them with a metal-only ECO on that
+Release 1.0's GDS had six nets over 200 in the strict deck, four of them SRAM
+inputs (worst 260.87 at ``u_hist_b1_p2``'s ``A_ADDR[5]``). Release 1.1
+(commit e50b529) repaired them with a metal-only ECO on release 1.0's final
 database, and its own commit still builds it.
 
 Hand-off views

@@ -4,7 +4,125 @@ read_db $::env(FLOW_DIR)/8_cts.odb
 source $::env(PROJECT_DIR)/flow/load_timing.tcl
 source $::env(PROJECT_DIR)/flow/checks.tcl
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
+
+# Put a diode beside each SRAM input
+# The wires inside an SRAM bring up to 74 of the antenna ratio of 200 to each
+# input before any outer wire, and the antenna deck gives a diode credit only
+# at the layers that join it. A diode in the first free sites beside the pin
+# is joined on the pin's own layer. Inputs tied off are left out, since the
+# tie cell's output diffusion already joins the net on Metal1. The other
+# cells stay locked, so that placement and the tree keep their places.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set macro_masters {}
+set diodes {}
+foreach inst [$block getInsts] {
+    if {![$inst isBlock]} {
+        continue
+    }
+    set macro_box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} {
+            continue
+        }
+        dict set macro_masters [[$inst getMaster] getName] 1
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+            set y [expr {[$macro_box yMin] - [$diode_master getHeight]}]
+        } else {
+            set y [$macro_box yMax]
+        }
+        set diode [odb::dbInst_create $block $diode_master sram_diode_[llength $diodes]]
+        $diode setLocation [expr {$x - [$diode_master getWidth] / 2}] $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        lappend diodes [list $diode $x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    }
+}
+
+# Legalize the diodes around the locked cells
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getMaster] ne $diode_master} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_connect
+check_supply_pins $block
+
+# Fix the diodes beside their pins and report their distance
+set far 0.0
+set sum 0.0
+foreach entry $diodes {
+    lassign $entry diode x y
+    $diode setPlacementStatus FIRM
+    set box [$diode getBBox]
+    set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
+    set sum [expr {$sum + $distance}]
+    set far [expr {max($far, $distance)}]
+}
+puts [format "SRAM diodes: %d placed, %.1f um from their pins on average, %.1f um at most" \
+    [llength $diodes] [expr {[llength $diodes] ? $sum / [llength $diodes] : 0.0}] $far]
+
+# Give the SRAM inputs their effective gate areas
+# The kit's SRAM abstracts give each input its gates but not the wires inside
+# the macro, which the antenna deck adds to the ratio. flow/gate_areas.py
+# measures those wires in the kit's GDS, and each SRAM input gets the gate area
+# that leaves its outer wires the share of the limits that the inner wires
+# leave. Every gate is also taken 2% smaller, because the deck read two
+# standard cell gates of release 1.0 at 200.2 where check_antennas read just
+# under 200. The masters keep these areas in the database, so the antenna
+# repair and checks of every later stage use them too.
+set gate_table $::env(REPORT_DIR)/gate_areas.tsv
+set ::env(GATE_AREAS) $gate_table
+exec klayout -zz -r $::env(PROJECT_DIR)/flow/gate_areas.py >@ stdout 2>@ stderr
+set gate_margin 0.02
+set channel [open $gate_table]
+set gate_lines [split [string trim [read $channel]] \n]
+close $channel
+set gate_count 0
+foreach line $gate_lines {
+    if {[string match "#*" $line] || [string match "macro\t*" $line]} {
+        continue
+    }
+    set fields [split $line \t]
+    if {[llength $fields] != 11} {
+        error "$gate_table: cannot read the line '$line'"
+    }
+    lassign $fields master_name pin_name layer_name
+    set area [expr {[lindex $fields 10] * (1 - $gate_margin)}]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "$gate_table names $master_name, which the database does not hold"
+    }
+    set mterm [$master findMTerm $pin_name]
+    if {$mterm eq "NULL"} {
+        error "$gate_table names $master_name/$pin_name, which $master_name does not have"
+    }
+    if {$area <= 0} {
+        error "$gate_table gives $master_name/$pin_name no gate area"
+    }
+    set model [$mterm createDefaultAntennaModel]
+    $model addGateAreaEntry $area [[ord::get_db_tech] findLayer $layer_name]
+    dict unset macro_masters $master_name
+    incr gate_count
+}
+if {[dict size $macro_masters] > 0} {
+    error "$gate_table has no gate area for [dict keys $macro_masters]"
+}
+puts "Effective gate areas: $gate_count inputs"
 
 # Route
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
