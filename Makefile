@@ -86,7 +86,7 @@ STAGE_READS_cts := flow/checks.tcl
 STAGE_READS_groute := flow/checks.tcl flow/gate_areas.py
 STAGE_READS_route := flow/checks.tcl
 STAGE_READS_eco := flow/checks.tcl flow/spef_corners.tcl flow/views_spef.tcl
-STAGE_READS_final := flow/checks.tcl
+STAGE_READS_final := flow/checks.tcl flow/route_check.tcl
 
 # The database before is an order-only prerequisite: its content reaches
 # this stage through the stamp before, never through its date.

@@ -309,6 +309,35 @@ Metal3 to cross, and in the crowded history controller the router shorted it
 to the via stack instead. Rerouting that net alone, or moving its gate, left
 a short (run 12). The 15 um window rerouted 136 nets and left no marker.
 
+The clock nets keep the tree builder's double spacing on Metal2 to Metal5.
+Near a pin the router lays a clock wire under the default rule (a taper) and
+judges it so in its own session, but it reads every wire back from the
+database under the net's double spacing. Any new router pass on release 1.0's
+final database therefore found 44 markers at clock pins that the flow's last
+pass had not reported: 36 on Metal1, 7 on Metal2 and 1 on Metal3, between the
+landings of 17 clock nets and the buffers' own VDD and VSS shapes or a
+neighbouring signal wire. The last pass had laid 15 of those nets again
+itself, after it had found older markers of the same kind, and each new pass
+that repairs them lays new ones (33 left after one such pass). Two changes
+close this:
+
+* The route stage gives the clock rules the default spacing on Metal1. No
+  clock wire runs there, and the router cannot hold a landing 0.36 um from a
+  buffer's own supply shape.
+* The final stage checks the written database in a new session and, while it
+  finds markers, routes it again there, for at most four rounds.
+
+On release 1.0's final database the Metal1 rule alone left 8 markers of 44,
+and two rounds in new sessions took them to 3 and then to none, which a third
+session confirmed.
+
+``make route-check`` runs that router pass on ``build/flow/final.odb`` (or on
+the stage given as ``CHECK_STAGE``) in a session of its own, with every rule
+as the database holds it, and ends with ``ROUTER CHECK PASS`` or ``ROUTER
+CHECK FAIL``. It lists the markers in ``build/flow/reports/route_check.rpt``.
+On release 1.0's final database it fails with 44 markers. ``make
+route-check-wide`` holds the clock wires to 0.6 um instead and must fail.
+
 Filler cells close the rows last. No decap cell is used, because the kit's
 decap cells break a Metal1 spacing rule.
 

@@ -82,3 +82,26 @@ foreach net {VDD VSS} {
 write_db $::env(FLOW_DIR)/final.odb
 write_def $::env(FLOW_DIR)/final.def
 write_verilog $::env(FLOW_DIR)/final.v
+
+# Check the routing in a session of its own
+# Near a pin the router lays a clock wire under the default rule (a taper)
+# and judges it so in its own session, but it reads every wire back under the
+# net's double spacing. Any later pass therefore found markers that the pass
+# which laid the wires never saw, 44 at clock pins on release 1.0's final
+# database. Each round checks the written database in a new session and, where
+# it finds markers, routes the database there again.
+set check_report $::env(REPORT_DIR)/final_route_check.rpt
+for {set round 1} {$round <= 4} {incr round} {
+    exec env ROUTE_CHECK_REPORT=$check_report ROUTE_CHECK_REPAIR=1 \
+        openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) $::env(PROJECT_DIR)/flow/route_check.tcl >@ stdout 2>@ stderr
+    set channel [open $check_report]
+    set markers [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    puts "Final: round $round, $markers router markers in a new session"
+    if {$markers == 0} {
+        break
+    }
+}
+if {$markers > 0} {
+    puts "Final: the last round routed $markers markers again, and only the router check of make signoff judges the result"
+}
