@@ -47,23 +47,32 @@ $(FLOW_DIR) $(LOG_DIR) $(REPORT_DIR) $(ORFS_WORK) $(STAMP_DIR):
 # rewritten only when that hash changes, so a stage is redone on a change of
 # content or settings and never on file dates alone. Paths inside the checkout
 # are hashed relative to it. The Makefile itself is not hashed: after a change
-# of a recipe, delete the stamps of the stages that it concerns. The stamp
-# recipes run under make -n as well, so that a dry run lists only the stages
-# that would run. Otherwise make takes every stamp as new and lists them all.
+# of a recipe, delete the stamps of the stages that it concerns.
+# The hashes are taken when make reads this file, and only a stamp that is
+# missing or holds another hash depends on FORCE. A dry run (make -n) then
+# lists exactly the stages that would run, and writes no stamp.
 SYNTH_VARIABLES := $(filter-out PROJECT_DIR,$(shell sed -n 's/^export \([A-Z0-9_]*\) .*/\1/p' flow/config.mk))
 STAGE_VARIABLES := $(SYNTH_VARIABLES) $(shell sed -n 's/^export \([A-Z0-9_]*\) .*/\1/p' flow/settings.mk)
 
-write_stamp = mkdir -p $(@D); { printf '%s\n' $(foreach variable,$(1),'$(variable)=$(subst $(CURDIR)/,,$($(variable)))'); \
-                     sha256sum $(filter-out FORCE,$^) | sed 's| $(CURDIR)/| |'; } | sha256sum | cut -c1-64 > $@.$$$$; \
-                   if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "Stamp $(notdir $@) changed"; fi
+# Hash the variables, the stamp before and the files, in that order
+# $(call stamp_hash,FILES,VARIABLES,STAMP BEFORE)
+stamp_hash = $(shell { printf '%s\n' $(foreach variable,$(2),'$(variable)=$(subst $(CURDIR)/,,$($(variable)))'); \
+                       $(if $(3),printf '%s\n' $(STAMP_HASH_$(3)) | sha256sum | sed 's|-$$|$(subst $(CURDIR)/,,$(STAMP_DIR))/$(3).sha|';) \
+                       sha256sum $(1) | sed 's| $(CURDIR)/| |'; } | sha256sum | cut -c1-64)
+
+# $(call stamp,NAME,FILES,VARIABLES,STAMP BEFORE)
+define stamp
+STAMP_HASH_$(1) := $$(call stamp_hash,$(2),$(3),$(4))
+$$(STAMP_DIR)/$(1).sha: $$(if $$(filter $$(STAMP_HASH_$(1)),$$(file <$$(STAMP_DIR)/$(1).sha)),,FORCE) | $$(STAMP_DIR)
+	@echo $$(STAMP_HASH_$(1)) > $$@; echo "Stamp $$(@F) changed"
+endef
 
 FORCE:
 
 # Synthesis
 synth: $(FLOW_DIR)/1_synth.odb
 
-$(STAMP_DIR)/synth.sha: $(VERILOG_FILES) $(FLOW_SDC) flow/config.mk scripts/synth_cells.tcl FORCE | $(STAMP_DIR)
-	@+$(call write_stamp,$(SYNTH_VARIABLES))
+$(eval $(call stamp,synth,$(VERILOG_FILES) $(FLOW_SDC) flow/config.mk scripts/synth_cells.tcl,$(SYNTH_VARIABLES)))
 
 $(FLOW_DIR)/1_synth.odb: $(STAMP_DIR)/synth.sha | $(ORFS_WORK) $(REPORT_DIR)
 	$(ORFS) clean_synth
@@ -85,14 +94,13 @@ STAGE_READS_scan := flow/checks.tcl
 STAGE_READS_cts := flow/checks.tcl
 STAGE_READS_groute := flow/checks.tcl flow/gate_areas.py
 STAGE_READS_route := flow/checks.tcl
-STAGE_READS_eco := flow/checks.tcl flow/spef_corners.tcl flow/views_spef.tcl
+STAGE_READS_eco := flow/checks.tcl flow/spef_scale.tcl flow/views_spef.tcl
 STAGE_READS_final := flow/checks.tcl flow/route_check.tcl
 
 # The database before is an order-only prerequisite: its content reaches
 # this stage through the stamp before, never through its date.
 define stage
-$(STAMP_DIR)/$(1).sha: $(STAMP_DIR)/$(3).sha flow/$(1).tcl $(STAGE_DEPS) $(STAGE_READS_$(1)) FORCE | $(STAMP_DIR)
-	@+$$(call write_stamp,$(STAGE_VARIABLES))
+$(call stamp,$(1),flow/$(1).tcl $(STAGE_DEPS) $(STAGE_READS_$(1)),$(STAGE_VARIABLES),$(3))
 
 $(FLOW_DIR)/$(2).odb: $(STAMP_DIR)/$(1).sha | $(FLOW_DIR)/$(4).odb $(LOG_DIR) $(REPORT_DIR)
 	$(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOG_DIR)/$(2).log
@@ -189,14 +197,12 @@ early: $(SCAN_ODB)
 # Hand-off views
 GDS_DIR := $(FLOW_DIR)/gds
 
-$(STAMP_DIR)/gds_merge.sha: $(STAMP_DIR)/final.sha flow/gds.py flow/config.mk FORCE | $(STAMP_DIR)
-	@+$(call write_stamp,)
+$(eval $(call stamp,gds_merge,flow/gds.py flow/config.mk,,final))
 
 $(GDS_DIR)/merged.gds: $(STAMP_DIR)/gds_merge.sha | $(FLOW_DIR)/final.odb $(LOG_DIR)
 	klayout -zz -r flow/gds.py 2>&1 | tee $(LOG_DIR)/gds_merge.log
 
-$(STAMP_DIR)/gds_fill.sha: $(STAMP_DIR)/gds_merge.sha flow/fill.py FORCE | $(STAMP_DIR)
-	@+$(call write_stamp,)
+$(eval $(call stamp,gds_fill,flow/fill.py,,gds_merge))
 
 $(FLOW_DIR)/final.gds: $(STAMP_DIR)/gds_fill.sha | $(GDS_DIR)/merged.gds $(LOG_DIR) $(REPORT_DIR)
 	klayout -zz -r flow/fill.py 2>&1 | tee $(LOG_DIR)/gds_fill.log

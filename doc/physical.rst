@@ -43,7 +43,9 @@ GDS merge and fill hash their own scripts on the stamp of the final stage. A
 fresh checkout beside a kept build folder therefore redoes nothing, while a
 changed byte in ``flow/cts.tcl`` redoes the clock tree and every stage after
 it. The Makefile itself is not hashed, so after you change a recipe you must
-delete the stamps of the stages that it concerns.
+delete the stamps of the stages that it concerns. The hashes are taken when
+make reads the Makefile, so ``make -n`` lists exactly the stages that would
+run and writes no stamp.
 
 A build folder made before the stamps existed has databases but no stamps.
 If, and only if, it was built from exactly the flow files of your checkout,
@@ -51,7 +53,8 @@ If, and only if, it was built from exactly the flow files of your checkout,
 without running a stage. ``make check-stamp-inputs`` fails when a stage script
 sources or runs a project file that its stamp does not list (add it to that
 stage's ``STAGE_READS`` variable), and ``make check-stamps`` runs the flow with
-stub tools in a copy of the checkout and checks which stages every case redoes.
+stub tools in a copy of the checkout and checks which stages every case redoes,
+and that no dry run changes a file of the build folder.
 The test was run once on a copy that kept the date rule (the Makefile of commit
 ``7e01768``), and it failed 6 of its 14 cases there: a ``touch`` of every file
 and a fresh copy each redid all 15 steps, a return to the default SDC redid
@@ -267,7 +270,7 @@ once with the kit's rules and scales the capacitance by 1.12 at the slow
 corner and by 0.88 at the fast one (``RC_SCALE_SLOW``, ``RC_SCALE_FAST``).
 The stages scale the kit's layer values for their wire estimates per corner
 by the same factors, and the ECO writes a copy of its SPEF for each corner
-with the scaled unit (``flow/spef_corners.tcl``). On run 10's routed chip the
+with the scaled unit (``flow/spef_scale.tcl``). On run 10's routed chip the
 flow's timer then read setup -0.3455 ns, TNS -1.343 ns and hold +0.0279 ns,
 exactly sign-off's figures. Before, the flow read its one nominal SPEF at both
 corners, and its ECO ended at +0.079 ns where sign-off read -0.345 ns.
@@ -423,7 +426,8 @@ The rules are in ``flow/views.mk``.
      - timing model of the functional mode at each corner
    * - ``jialing_chip.func.sdc``, ``jialing_chip.shift.sdc``
      - constraints of each mode, written against the final netlist with
-       propagated clocks
+       propagated clocks and the mode's input transition or driving cell on
+       every input, clock ports included
    * - ``jialing_chip.clock_report.txt``, ``.clock_sinks.tsv``,
        ``.clock_arrivals.tsv``
      - the clock report on the corner SPEF files, with the arrival and slew
@@ -466,6 +470,11 @@ Each timing model is written in an OpenROAD session of its own, because with
 several corners loaded the fast model takes the slow corner's delays. The
 model sessions delete the ``out_clk`` generated clock first, so that the
 ``out_clk`` port gets its arc from ``core_clk``. The SDC views keep it.
+
+The SDC views are written by OpenSTA from the mode's own SDC. Their rule
+fails when a written view lacks the input transition or driving cell of an
+input, because the pad delays, and with them the clock latencies that
+sign-off reads, follow the board's edge on the clock ports.
 
 When the clock report fails, the report is kept among the views, dated back
 so that the next ``make views`` runs it again, and make stops with an error.

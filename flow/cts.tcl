@@ -342,6 +342,7 @@ foreach inst [$block getInsts] {
     }
 }
 set delayed 0
+set leaf_targets {}
 dict for {root tree} $leaves {
     set sum 0.0
     set count 0
@@ -352,6 +353,7 @@ dict for {root tree} $leaves {
         set latest [expr {max($latest, [lindex $leaf 1])}]
     }
     set target [expr {max($sum / $count, $latest - $::leaf_spread)}]
+    dict set leaf_targets $root $target
     puts [format "%s: %d leaves, mean %.3f ns, latest %.3f ns, target %.3f ns" $root [llength $tree] [expr {$sum / $count}] $latest $target]
     foreach leaf $tree {
         lassign $leaf inst arrival
@@ -377,17 +379,8 @@ set fe_root_net [[$fe_mux findITerm X] getNet]
 set far_groups {}
 set far_pins {}
 set far_before {}
-set fe_tree [dict get $leaves [$fe_mux getName]]
-set fe_sum 0.0
-set fe_count 0
-set fe_latest 0.0
-foreach leaf $fe_tree {
-    set fe_sum [expr {$fe_sum + [lindex $leaf 1] * [lindex $leaf 2]}]
-    incr fe_count [lindex $leaf 2]
-    set fe_latest [expr {max($fe_latest, [lindex $leaf 1])}]
-}
-set fe_target [expr {max($fe_sum / $fe_count, $fe_latest - $leaf_spread)}]
-foreach leaf $fe_tree {
+set fe_target [dict get $leaf_targets [$fe_mux getName]]
+foreach leaf [dict get $leaves [$fe_mux getName]] {
     lassign $leaf inst arrival
     if {$arrival <= $fe_target + 0.15} {
         continue

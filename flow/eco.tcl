@@ -3,7 +3,7 @@
 read_db $::env(FLOW_DIR)/10_route.odb
 source $::env(PROJECT_DIR)/flow/load_timing.tcl
 source $::env(PROJECT_DIR)/flow/checks.tcl
-source $::env(PROJECT_DIR)/flow/spef_corners.tcl
+source $::env(PROJECT_DIR)/flow/spef_scale.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -1,4 +1,4 @@
-# Corner SPEF from a nominal one
+# Corner SPEF
 
 # Copy a SPEF with its capacitance unit scaled. Sign-off scales the nominal
 # extraction the same way, so only the header's *C_UNIT line differs.
@@ -27,4 +27,15 @@ proc write_scaled_spef {nominal scaled factor} {
     close $in
     close $out
     file rename -force $scaled.tmp $scaled
+}
+
+# Read a scaled copy of a SPEF at each corner of the session
+proc read_spef_corners {spef_file} {
+    foreach corner $::env(CORNERS) {
+        set factor $::env(RC_SCALE_[string toupper $corner])
+        set corner_file [file rootname $spef_file]_$corner.spef
+        write_scaled_spef $spef_file $corner_file $factor
+        read_spef -corner $corner $corner_file
+        puts "Read $corner_file at the $corner corner, capacitance scaled by $factor"
+    }
 }

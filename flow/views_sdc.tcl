@@ -16,5 +16,26 @@ source $::env(PROJECT_DIR)/flow/load_timing.tcl
 # The mode files leave clocks ideal for the stages before the tree. The
 # hand-off copy propagates them, because it goes with the routed netlist.
 set_propagated_clock [all_clocks]
-write_sdc -no_timestamp $views/$design.$mode.sdc
-puts "Wrote $views/$design.$mode.sdc"
+set sdc_file $views/$design.$mode.sdc
+write_sdc -no_timestamp $sdc_file
+
+# Check the board edge of every input
+# The mode's SDC drives every input, clock ports included, and sign-off
+# times the pads with that edge, so a view that loses one would give the
+# user other clock latencies.
+set channel [open $sdc_file]
+set driven {}
+foreach {line name} [regexp -all -line -inline {^set_(?:input_transition|driving_cell) .*\[get_ports \{(.*)\}\]$} [read $channel]] {
+    dict set driven $name 1
+}
+close $channel
+set undriven {}
+foreach port [all_inputs] {
+    if {![dict exists $driven [get_full_name $port]]} {
+        lappend undriven [get_full_name $port]
+    }
+}
+if {[llength $undriven] > 0} {
+    error "$sdc_file has no input transition or driving cell on [join $undriven {, }]"
+}
+puts "Wrote $sdc_file, with the board edge on [llength [all_inputs]] inputs"

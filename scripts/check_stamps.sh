@@ -43,22 +43,36 @@ run_case() {
     fi
 }
 
+# List every file of the build folder with its size and date
+build_state() {
+    if [ -d "$1/build" ]; then
+        find "$1/build" -printf '%P %s %T@\n' | sort
+    fi
+}
+
 # Run make -n and compare the stages that it lists
+# A dry run must leave the build folder as it was, stamps included.
 dry_case() {
     local name=$1 expected=$2 directory=$3
     shift 3
+    local before after
+    before=$(build_state "$directory")
     PATH=$directory/tests/cases/stamps/bin:$PATH make -n -C "$directory" --no-print-directory "$@" \
         OPENROAD="$directory/tests/cases/stamps/bin/openroad" \
         'ORFS=$(CURDIR)/tests/cases/stamps/bin/orfs $(ORFS_RESULTS) $(ORFS_REPORTS)' \
         > "$work/make.log" 2>&1
     local status=$?
+    after=$(build_state "$directory")
     local listed
-    listed=$(grep -oE '(bin/openroad|klayout -zz -r) [^ ]+' "$work/make.log" | sed -E 's/.* //; s|.*/||; s/\.(tcl|py)$//' \
-        | tr '\n' ' ' | sed 's/ $//')
-    if [ "$listed" = "$expected" ] && [ $status -eq 0 ]; then
-        echo "PASS  $name: lists [${listed}]"
+    listed=$(sed -nE 's/.*bin\/orfs .* (synth)$/\1/p; s/.*(bin\/openroad|klayout -zz -r) ([^ ]+).*/\2/p' "$work/make.log" \
+        | sed -E 's|.*/||; s/\.(tcl|py)$//' | tr '\n' ' ' | sed 's/ $//')
+    local written
+    written=$(diff <(echo "$before") <(echo "$after") | grep -c '^>')
+    if [ "$listed" = "$expected" ] && [ $status -eq 0 ] && [ "$written" -eq 0 ]; then
+        echo "PASS  $name: lists [${listed}], writes nothing"
     else
-        echo "FAIL  $name: lists [${listed}], expected [${expected}], make exit $status"
+        echo "FAIL  $name: lists [${listed}], expected [${expected}], make exit $status, $written files written or changed"
+        diff <(echo "$before") <(echo "$after") | grep '^>' | head -n 5 | sed 's/^/      /'
         sed 's/^/      /' "$work/make.log" | grep -v "printf '%s" | tail -n 20
         failed=$((failed + 1))
     fi
@@ -94,6 +108,7 @@ fi
 cp "$work/route.tcl" "$repo/flow/route.tcl"
 
 # Run the stages
+dry_case "make -n on an empty build folder" "$all_stages" "$repo" final gds
 run_case "first make -j4 final gds" "$all_stages" "$repo" -j4 final gds
 run_case "second make final gds" "" "$repo" final gds
 
