@@ -94,18 +94,14 @@ and get branches of their own afterwards:
   its edges, up to 1 mm away,
 * the test inputs of the two clock muxes, so that in shift mode the
   front-end and SPI flops end with the core flops,
-* the three clock gates.
+* the unit clock gates (see `Clock gates`_).
 
 Every branch hangs at the root of the tree. It has a driver there, a buffer at
 the middle of its sinks and one leaf buffer for each group of 8 sinks, with a
 middle buffer for every 8 leaves where a channel has more. The five SRAM
 branches of each macro column share a buffer at the root, and the two column
 buffers share one more, so that no clock driver has more than 8 loads. The
-free flops get a driver of their own too. A nested gate hangs right after its
-parent gate's drive buffer, and the tracker gate is moved to the point where
-its own tree and the nested gate's part, so that the nested branch does not
-cross the logic band twice. A strong buffer takes each clock gate's output,
-because the gate cell is too weak for the wire to its branch.
+free flops get a driver of their own too.
 
 A gated branch ends 0.7 to 1.0 ns after the free flops even when fed from the
 root, so the other branches are delayed to it instead. The stage measures
@@ -116,10 +112,67 @@ buffers would end a level early, so they get a leaf buffer of their own. Any
 leaf more than 0.1 ns ahead of its target then gets buffers in front of it.
 The target is the mean of its tree, or 0.35 ns before the tree's latest leaf
 where the tree spreads wider. Once every branch is balanced, the pad's loads
-(12 branch drivers) are shared among two buffers at the root, which adds the
-same stage to every branch and keeps the pad within the fanout limit of 8.
+(12 branch drivers in release 1.0) are shared among buffers at the root, a
+level of at most 8 at a time, which adds the same stages to every branch and
+keeps the pad within the fanout limit of 8.
 Buffers of the built tree that are left without loads are removed before
 setup and hold are repaired.
+
+Clock gates
+~~~~~~~~~~~
+
+A clock gate is any cell with a ``GCLK`` output, and the stages find the
+gates and their nesting from the netlist. A gate belongs one level above the
+flops that it clocks. Global placement weighs a gate's enable against a clock
+net of hundreds of pins and left release 1.0's three gates 328, 636 and
+1,244 um from the middle of their flops, so the placement stage moves every
+gate to the mean place of the pins that it clocks before it legalizes, inner
+gates first.
+
+The tree stage sorts the gates into two kinds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Rule
+     - Tree
+   * - Unit gate
+     - clocks other gates or more than 128 flops
+     - moves onto the root of its register tree, gets a strong buffer at its
+       output, because the gate cell is too weak for the wire to its tree's
+       first buffers, and hangs on a branch of its own from its parent's net
+   * - Bank gate
+     - any other gate
+     - stays a sink of the tree that the tree builder made from its parent's
+       net, beside its bank, and adds only its own delay above it
+
+A unit gate's branch starts at the driver of its parent's net, the pad's
+output or the parent gate's strong buffer, so a nested branch hangs right
+after its parent's buffer and moves with its parent's delay stages. A unit
+gate that clocks other unit gates is moved to the point where its own tree
+and theirs part, so that the nested branch does not cross the logic band
+twice (the tracker gate in release 1.0). Within each net, the bank gates are
+first delayed at their clock pins to the latest of them. Then whichever ends
+earlier, the subtree that holds the bank gates or the one that holds the
+other flops, gets delay stages at its top, and the branches are balanced as
+above.
+
+Release 1.0 has three unit gates and no bank gate, and the stage builds the
+same tree as before (every branch within 6 ps of its earlier arrival, setup
+-0.032 ns and hold +0.051 ns on placement estimates). A test database with
+120 bank gates added in front of groups of 12 to 24 flops of release 1.0, 40
+on the pad's tree and 80 inside the three unit gates, placed at their parent
+gate or the core's middle, ran through the placement, scan and tree stages:
+the placement stage moved the added gates 98 to 1,741 um to their banks,
+and the tree stage found 3 unit gates and 120 bank gates. It balanced the
+banks of each net with 452 delay stages at their clock pins and delayed the
+flops beside them by 0 to 6 stages (setup -0.002 ns and hold +0.050 ns on
+placement estimates). The core clock's flops then spread from 2.878 to
+3.771 ns, against 2.792 to 3.083 ns without the added gates. The banked
+flops ended 0.15 ns after the others on average, and one bank on the pad's
+tree ended at 3.77 ns. That spread is over the skew limit, and the tree stage
+must be measured again on the real banks of the new RTL.
 
 The tree stage judges its branches on placement estimates, which understate
 the routes around the macro columns to the far SRAMs. At the end of global

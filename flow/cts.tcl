@@ -26,7 +26,8 @@ foreach mux {u_core/u_fe_clk_mux/u_cell u_core/u_spi_clk_mux/u_cell} {
 # Find the read-data flops in the pin channels
 # Each channel holds the capture flops of the macros that face it. The tree
 # builder treats each macro column as one blockage and puts their leaves at
-# its edges, up to 1 mm away, so these flops get leaves of their own.
+# its edges, up to 1 mm away, so these flops get leaves of their own. Flops
+# behind a clock gate stay with their gate, which stands beside them.
 set capture_pins {}
 foreach iterm $sram_pins {
     set macro [$iterm getInst]
@@ -37,7 +38,8 @@ foreach iterm $sram_pins {
         }
         foreach load [[$out getNet] getITerms] {
             set flop [$load getInst]
-            if {[[$load getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[$flop getMaster] getName]]} {
+            if {[[$load getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[$flop getMaster] getName]]
+                && [[$flop findITerm CLK] getNet] eq $root_net} {
                 dict lappend capture_pins $channel [$flop findITerm CLK]
             }
         }
@@ -143,41 +145,100 @@ proc clock_arrival {pins} {
 proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
-proc flop_clock_pins {block pattern {others {}}} {
+
+# Trace a clock pin back through the tree's buffers to the pad, clock mux or
+# clock gate that drives it
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# Find the clock gates and the flops below each clock root
+# A gate is any cell with a GCLK output, and a flop belongs to the first pad,
+# mux or gate on its way back to the clock.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+        lappend gates $inst
+    }
+}
+set flop_roots {}
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [$clock_pin getNet] ne "NULL"} {
+        dict lappend flop_roots [clock_root $clock_pin] [get_pins [pin_name $clock_pin]]
+    }
+}
+estimate_parasitics -placement
+set core_pins [dict get $flop_roots [[[$root_net getFirstOutput] getInst] getName]]
+lassign [clock_arrival $core_pins] flop_mean flop_low flop_high
+puts [format "Core flops: mean %.3f ns, %.3f to %.3f ns" $flop_mean $flop_low $flop_high]
+
+# Find the net that clocks each gate: the pad's, a clock mux's or another
+# gate's output
+proc clock_parent {iterm root_net gated_nets} {
+    set net [$iterm getNet]
+    while {$net ne $root_net && $net ni [dict values $gated_nets]} {
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+proc inner_gates {gate gate_parents gated_nets} {
+    set inner {}
+    dict for {other parent} $gate_parents {
+        if {$parent eq [dict get $gated_nets $gate]} {
+            lappend inner $other
+        }
+    }
+    return $inner
+}
+proc flops_below {gate flop_roots gate_parents gated_nets} {
     set pins {}
-    foreach inst [$block getInsts] {
-        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set clock_net [[$inst findITerm CLK] getNet]
-        if {$clock_net eq "NULL"} {
-            continue
-        }
-        set net [string map {\\ {}} [$clock_net getName]]
-        if {![string match $pattern $net]} {
-            continue
-        }
-        set excluded 0
-        foreach other $others {
-            if {[string match $other $net]} {
-                set excluded 1
-            }
-        }
-        if {!$excluded} {
-            lappend pins [get_pins [pin_name [$inst findITerm CLK]]]
-        }
+    if {[dict exists $flop_roots [$gate getName]]} {
+        set pins [dict get $flop_roots [$gate getName]]
+    }
+    foreach inner [inner_gates $gate $gate_parents $gated_nets] {
+        lappend pins {*}[flops_below $inner $flop_roots $gate_parents $gated_nets]
     }
     return $pins
 }
-set gated_nets {u_core/u_mp_est/lane_clk u_core/u_tracker/dp_clk u_core/u_tracker/u_mf_eq/u_dec_buf/ring_clk}
-set branch_patterns {*fe_clk_int* *spi_clk_int*}
-foreach net $gated_nets {
-    lappend branch_patterns *${net}*
+set gated_nets {}
+foreach gate $gates {
+    dict set gated_nets $gate [[$gate findITerm GCLK] getNet]
 }
-estimate_parasitics -placement
-set core_pins [flop_clock_pins $block * $branch_patterns]
-lassign [clock_arrival $core_pins] flop_mean flop_low flop_high
-puts [format "Core flops: mean %.3f ns, %.3f to %.3f ns" $flop_mean $flop_low $flop_high]
+set gate_parents {}
+foreach gate $gates {
+    dict set gate_parents $gate [clock_parent [$gate findITerm CLK] $root_net $gated_nets]
+}
+
+# Sort the gates into unit and bank gates
+# A gate that clocks other gates or more than 128 flops is a unit gate, like
+# release 1.0's three, and gets a strong buffer and a branch of its own. Any
+# other gate clocks one register bank beside it and stays a sink of the tree
+# built from its parent's net, so that it adds only its own delay above the
+# bank.
+set unit_gates {}
+set bank_gates {}
+foreach gate $gates {
+    if {[llength [inner_gates $gate $gate_parents $gated_nets]] > 0
+        || [llength [flops_below $gate $flop_roots $gate_parents $gated_nets]] > 128} {
+        lappend unit_gates $gate
+    } else {
+        lappend bank_gates $gate
+    }
+}
+puts "[llength $unit_gates] unit gates and [llength $bank_gates] bank gates"
 
 # Hang groups of sinks on a tap
 # A driver sits at the tap and feeds a buffer at the middle of all groups, which
@@ -237,11 +298,11 @@ proc hang_branch {block name tap_net tap_location groups} {
     return $driver
 }
 
-# Delay a driver by a chain of buffers at its input
-proc add_delay {block driver count} {
+# Delay a driver by a chain of buffers at its clock input
+proc add_delay {block driver count {pin A}} {
     set db [ord::get_db]
     for {set index 0} {$index < $count} {incr index} {
-        set input [$driver findITerm A]
+        set input [$driver findITerm $pin]
         set net [$input getNet]
         set name [$driver getName]_delay_[incr ::delay_count]
         set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] $name]
@@ -257,17 +318,6 @@ proc add_delay {block driver count} {
 }
 set delay_count 0
 
-proc clock_root {iterm} {
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        set driver [[$net getFirstOutput] getInst]
-        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-            return [$driver getName]
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    return ""
-}
 # Give the flops on mixed tree nets a leaf of their own
 # A tree buffer that drives both buffers and flops clocks those flops a level
 # early, 0.4 ns before the rest of the front-end tree, and the step below
@@ -419,22 +469,23 @@ if {[llength $far_groups] > 0} {
 lassign [clock_arrival $core_pins] flop_mean flop_low flop_high
 puts [format "Core flops: mean %.3f ns, %.3f to %.3f ns" $flop_mean $flop_low $flop_high]
 
-# Buffer each gate's output at its branch
-# The weak gate cell cannot drive the wire to its branch's first buffers, so
-# the gate moves to the root of its register tree and a strong buffer takes
-# its output.
-foreach net $gated_nets {
-    set gated [$block findNet $net]
-    set gate [[$gated getFirstOutput] getInst]
+# Put each gate on the root of its register tree
+# The weak gate cell cannot drive the wire to a large tree's first buffers, so
+# a strong buffer also takes a unit gate's output.
+foreach gate $gates {
+    set gated [dict get $gated_nets $gate]
     foreach iterm [$gated getITerms] {
         if {[$iterm isInputSignal] && [string match clkbuf_regs_* [[$iterm getInst] getName]]} {
             $gate setLocation {*}[[$iterm getInst] getLocation]
         }
     }
-    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] [file tail $net]_drive]
+    if {$gate ni $unit_gates} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] [$gated getName]_drive]
     $buffer setLocation {*}[$gate getLocation]
     $buffer setPlacementStatus PLACED
-    set gate_out [odb::dbNet_create $block [file tail $net]_gate]
+    set gate_out [odb::dbNet_create $block [$gated getName]_gate]
     $gate_out setSigType CLOCK
     [$gate findITerm GCLK] disconnect
     [$gate findITerm GCLK] connect $gate_out
@@ -442,38 +493,30 @@ foreach net $gated_nets {
     [$buffer findITerm X] connect $gated
 }
 
-# Move each gate to where its own tree and its nested gate's part
-# Their routes from the clock root part at the median of the three points. A
-# gate left at its own tree's root sends the nested gate's clock back across
-# the band, and that branch ends almost 1 ns after the free flops.
-proc clock_parent {block iterm root_net gated_nets} {
-    set net [$iterm getNet]
-    while {$net ne $root_net && [$net getName] ni $gated_nets} {
-        set driver [[$net getFirstOutput] getInst]
-        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-            error "clock of [[$iterm getInst] getName] comes through [$driver getName]"
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    return $net
-}
+# Move each unit gate that clocks other unit gates to where the trees part
+# Their routes from the clock root part at the median of the root, the gate
+# and the middle of the inner unit gates. A gate left at its own tree's root
+# sends the inner gates' clock back across the band, and in release 1.0 the
+# tracker's nested branch then ended almost 1 ns after the free flops.
 set root_location [[[$root_net getFirstOutput] getInst] getLocation]
-foreach net $gated_nets {
-    set gate [[[$block findNet [file tail $net]_gate] getFirstOutput] getInst]
-    foreach inner_net $gated_nets {
-        set inner [[[$block findNet [file tail $inner_net]_gate] getFirstOutput] getInst]
-        if {[[clock_parent $block [$inner findITerm CLK] $root_net $gated_nets] getName] ne $net} {
-            continue
+foreach gate $unit_gates {
+    set inner {}
+    foreach other [inner_gates $gate $gate_parents $gated_nets] {
+        if {$other in $unit_gates} {
+            lappend inner [$other findITerm CLK]
         }
-        set point {}
-        foreach axis {0 1} {
-            set values [list [lindex $root_location $axis] [lindex [$gate getLocation] $axis] [lindex [$inner getLocation] $axis]]
-            lappend point [lindex [lsort -integer $values] 1]
-        }
-        $gate setLocation {*}$point
-        [$block findInst [file tail $net]_drive] setLocation {*}$point
-        puts "[$gate getName] moved to [expr {[lindex $point 0] / $dbu}] [expr {[lindex $point 1] / $dbu}] um"
     }
+    if {[llength $inner] == 0} {
+        continue
+    }
+    set point {}
+    foreach axis {0 1} {
+        set values [list [lindex $root_location $axis] [lindex [$gate getLocation] $axis] [lindex [middle $inner] $axis]]
+        lappend point [lindex [lsort -integer $values] 1]
+    }
+    $gate setLocation {*}$point
+    [$block findInst [[dict get $gated_nets $gate] getName]_drive] setLocation {*}$point
+    puts "[$gate getName] moved to [expr {[lindex $point 0] / $dbu}] [expr {[lindex $point 1] / $dbu}] um"
 }
 
 # Hang every branch at the root
@@ -516,24 +559,168 @@ dict for {channel pins} $capture_pins {
 
 foreach branch {fe spi} iterm $mux_pins {
     set driver [hang_branch $block ${branch}_test_clk $root_net $root_location [list [list $iterm]]]
-    dict set branches ${branch}_test_clk [list $driver [flop_clock_pins $block *${branch}_clk_int*] 0.0]
+    dict set branches ${branch}_test_clk [list $driver [dict get $flop_roots [[$iterm getInst] getName]] 0.0]
 }
 
+# Hang each unit gate on a branch of its own
+# The branch starts at the driver of the gate's parent net, the pad's output
+# or the parent gate's drive buffer, so a nested branch hangs right after it.
+# Outer gates come first, so that a nested branch can name its parent's. A
+# branch is judged by the flops right below its gate, or by all flops below
+# where the gate clocks only other gates.
 set gate_branches {}
+set gate_branch {}
 set nested {}
-foreach net $gated_nets {
-    set gate [[[$block findNet [file tail $net]_gate] getFirstOutput] getInst]
-    set clock_pin [$gate findITerm CLK]
-    set parent [clock_parent $block $clock_pin $root_net $gated_nets]
-    $clock_pin disconnect
-    set name [file tail $net]_tap
-    set location [[[$parent getFirstOutput] getInst] getLocation]
-    set driver [hang_branch $block $name $parent $location [list [list $clock_pin]]]
-    dict set branches $name [list $driver [flop_clock_pins $block *${net}*] 0.0]
-    lappend gate_branches $name
-    if {$parent ne $root_net} {
-        dict set nested $name [file tail [$parent getName]]_tap
+set parents [list $root_net]
+for {set index 0} {$index < [llength $parents]} {incr index} {
+    set parent [lindex $parents $index]
+    foreach gate $unit_gates {
+        if {[dict get $gate_parents $gate] ne $parent} {
+            continue
+        }
+        set clock_pin [$gate findITerm CLK]
+        $clock_pin disconnect
+        set name [[dict get $gated_nets $gate] getName]_tap
+        set location [[[$parent getFirstOutput] getInst] getLocation]
+        set driver [hang_branch $block $name $parent $location [list [list $clock_pin]]]
+        set flops {}
+        if {[dict exists $flop_roots [$gate getName]]} {
+            set flops [dict get $flop_roots [$gate getName]]
+        } else {
+            set flops [flops_below $gate $flop_roots $gate_parents $gated_nets]
+        }
+        dict set branches $name [list $driver $flops 0.0]
+        dict set gate_branch $gate $name
+        lappend gate_branches $name
+        lappend parents [dict get $gated_nets $gate]
+        if {$parent ne $root_net} {
+            dict for {outer net} $gated_nets {
+                if {$net eq $parent} {
+                    dict set nested $name [dict get $gate_branch $outer]
+                }
+            }
+        }
     }
+}
+
+# Balance the bank gates against the flops beside them
+# A bank gate hangs on the tree that the tree builder made from its parent's
+# net, with the gates on one subtree and the flops on another. Within each
+# such net the banks are first delayed to the latest of them, at the gate's
+# clock pin. Then whichever subtree ends earlier, the gates' or the flops',
+# gets delay stages at its top, so that the banked flops end with the
+# others. The steps are taken outer nets first.
+proc subtree_sinks {iterm} {
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        return [list $inst]
+    }
+    set sinks {}
+    foreach load [[[$inst findITerm X] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            lappend sinks {*}[subtree_sinks $load]
+        }
+    }
+    return $sinks
+}
+
+# List the topmost subtrees that hold only bank gates or only other sinks
+proc pure_tops {iterm banks} {
+    set kinds {}
+    foreach sink [subtree_sinks $iterm] {
+        dict set kinds [expr {$sink in $banks ? "gate" : "flop"}] 1
+    }
+    if {[dict size $kinds] == 1} {
+        return [list [list $iterm [dict keys $kinds]]]
+    }
+    set tops {}
+    foreach load [[[[$iterm getInst] findITerm X] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            lappend tops {*}[pure_tops $load $banks]
+        }
+    }
+    return $tops
+}
+set branch_drivers [lmap branch [dict values $branches] {[lindex $branch 0] getName}]
+lappend branch_drivers sram_clk_root
+set bank_delays 0
+if {[llength $bank_gates] > 0} {
+    estimate_parasitics -placement
+    repair_clock_nets -max_wire_length $clock_wire_length
+}
+foreach parent $parents {
+    set banks {}
+    foreach gate $bank_gates {
+        if {[dict get $gate_parents $gate] eq $parent} {
+            lappend banks $gate
+        }
+    }
+    if {[llength $banks] == 0} {
+        continue
+    }
+    foreach round {1 2} {
+        estimate_parasitics -placement
+        set bank_arrivals {}
+        foreach gate $banks {
+            if {[dict exists $flop_roots [$gate getName]]} {
+                dict set bank_arrivals $gate [lindex [clock_arrival [dict get $flop_roots [$gate getName]]] 0]
+            }
+        }
+        if {[dict size $bank_arrivals] == 0} {
+            break
+        }
+        set latest [tcl::mathfunc::max {*}[dict values $bank_arrivals]]
+        dict for {gate arrival} $bank_arrivals {
+            set count [expr {int(round(($latest - $arrival) / 0.14))}]
+            if {$latest - $arrival > 0.1 && $count > 0} {
+                add_delay $block $gate $count CLK
+                incr bank_delays $count
+            }
+        }
+    }
+
+    # Compare the banked flops with the flops beside them
+    estimate_parasitics -placement
+    set banked {}
+    foreach gate $banks {
+        if {[dict exists $flop_roots [$gate getName]]} {
+            lappend banked {*}[dict get $flop_roots [$gate getName]]
+        }
+    }
+    set owner [clock_root [[lindex $banks 0] findITerm CLK]]
+    set direct [expr {[dict exists $flop_roots $owner] ? [dict get $flop_roots $owner] : {}}]
+    if {[llength $banked] == 0 || [llength $direct] == 0} {
+        puts "[$parent getName]: [llength $banks] banks, [llength $banked] flops behind them and [llength $direct] beside them"
+        continue
+    }
+    set bank_mean [lindex [clock_arrival $banked] 0]
+    set direct_mean [lindex [clock_arrival $direct] 0]
+    set early [expr {$bank_mean < $direct_mean ? "gate" : "flop"}]
+    set count [expr {int(round(abs($bank_mean - $direct_mean) / 0.14))}]
+    set tops {}
+    foreach iterm [$parent getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getInst] getName] in $branch_drivers} {
+            continue
+        }
+        foreach top [pure_tops $iterm $banks] {
+            if {[lindex $top 1] eq $early} {
+                lappend tops [lindex $top 0]
+            }
+        }
+    }
+    if {abs($bank_mean - $direct_mean) > 0.1 && $count > 0} {
+        foreach iterm $tops {
+            add_delay $block [$iterm getInst] $count [[$iterm getMTerm] getName]
+            incr bank_delays $count
+        }
+    }
+    puts [format "%s: %d banks at %.3f ns, flops beside them at %.3f ns, %d %s subtrees delayed by %d stages" \
+        [$parent getName] [llength $banks] $bank_mean $direct_mean [llength $tops] $early $count]
+}
+puts "$bank_delays delay stages for the bank gates"
+if {$bank_delays > 0} {
+    estimate_parasitics -placement
+    set flop_mean [lindex [clock_arrival $core_pins] 0]
 }
 
 # Measure every branch
@@ -558,7 +745,8 @@ dict for {name arrival} $arrivals {
 # A gated branch carries a gate and a drive buffer more than the free tree and
 # ends 0.7 to 1.0 ns after the free flops even from the root, so the free tree
 # and the other branches are delayed instead. Each stage is a buffer at the
-# branch driver's input. A nested gate's branch also moves with its parent's.
+# branch driver's input. A nested gate's branch also moves with its parent's,
+# and gets only the stages that its parent's leave to add.
 set target $flop_mean
 foreach name $gate_branches {
     set target [expr {max($target, [dict get $arrivals $name])}]
@@ -583,13 +771,13 @@ dict set arrivals free_clk $flop_mean
 set stage_delay 0.15
 for {set round 0} {$round < 3} {incr round} {
     set added {}
+    set shifts {}
     dict for {name branch} $branches {
         lassign $branch driver pins offset
         set count [expr {int(floor(($target + $offset - [dict get $arrivals $name]) / $stage_delay + 0.3))}]
-        dict set added $name [expr {max(0, $count)}]
-    }
-    dict for {name parent} $nested {
-        dict set added $name [expr {max(0, [dict get $added $name] - [dict get $added $parent])}]
+        set above [expr {[dict exists $nested $name] ? [dict get $shifts [dict get $nested $name]] : 0}]
+        dict set shifts $name [expr {max($count, $above)}]
+        dict set added $name [expr {[dict get $shifts $name] - $above}]
     }
     dict for {name count} $added {
         add_delay $block [lindex [dict get $branches $name] 0] $count
@@ -606,31 +794,39 @@ unset_case_analysis [get_ports test_mode]
 # Split the root within the fanout limit
 # The clock pad's output feeds every branch driver, 12 in run 10, and the kit's
 # fanout limit of 8 binds clock nets too. Its loads are shared among buffers at
-# the root, so every branch gains the same stage and the balance holds.
-set root_loads {}
+# the root, a level at a time, so every branch gains the same stages and the
+# balance holds.
+set loads {}
 foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal]} {
-        lappend root_loads $iterm
+        lappend loads $iterm
     }
 }
-set split_count [expr {([llength $root_loads] + 7) / 8}]
-if {$split_count > 1} {
-    set per_split [expr {([llength $root_loads] + $split_count - 1) / $split_count}]
+set load_count [llength $loads]
+set levels 0
+while {[llength $loads] > 8} {
+    set split_count [expr {([llength $loads] + 7) / 8}]
+    set per_split [expr {([llength $loads] + $split_count - 1) / $split_count}]
+    set prefix core_clk_split_[expr {$levels ? "${levels}_" : ""}]
+    set split_inputs {}
     for {set split 0} {$split < $split_count} {incr split} {
-        set split_net [odb::dbNet_create $block core_clk_split_$split]
+        set split_net [odb::dbNet_create $block $prefix$split]
         $split_net setSigType CLOCK
-        foreach iterm [lrange $root_loads [expr {$split * $per_split}] [expr {($split + 1) * $per_split - 1}]] {
+        foreach iterm [lrange $loads [expr {$split * $per_split}] [expr {($split + 1) * $per_split - 1}]] {
             $iterm disconnect
             $iterm connect $split_net
         }
-        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] core_clk_split_${split}_root]
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] $prefix${split}_root]
         $buffer setLocation {*}$root_location
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $root_net
         [$buffer findITerm X] connect $split_net
+        lappend split_inputs [$buffer findITerm A]
     }
+    set loads $split_inputs
+    incr levels
 }
-puts "[llength $root_loads] loads of the clock pad shared among $split_count root buffers"
+puts "$load_count loads of the clock pad shared in $levels levels of root buffers"
 
 # Remove tree buffers left without loads
 # Sinks moved to taps of their own can leave a buffer of the old tree idle,

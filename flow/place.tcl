@@ -6,6 +6,62 @@ source $::env(PROJECT_DIR)/flow/checks.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Move each clock gate to the middle of its fanout
+# Global placement weighs a gate's enable against a clock net of hundreds of
+# pins, and left the three unit gates of release 1.0 328 to 1,244 um from the
+# middle of their flops. A gate belongs one level above its bank, so it moves
+# to the mean place of the pins that it clocks before legalization. Inner
+# gates move first, so that a gate that clocks other gates sees them at their
+# new places.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+        lappend gates $inst
+    }
+}
+set pending $gates
+set moved {}
+while {[llength $pending] > 0} {
+    set waiting {}
+    foreach gate $pending {
+        set loads {}
+        set inner 0
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {$load in $pending && $load ni $moved} {
+                set inner 1
+            }
+            lappend loads $iterm
+        }
+        if {$inner} {
+            lappend waiting $gate
+            continue
+        }
+        set x 0
+        set y 0
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            incr x $pin_x
+            incr y $pin_y
+        }
+        set box [$gate getBBox]
+        set x [expr {$x / [llength $loads] - [$box getDX] / 2}]
+        set y [expr {$y / [llength $loads] - [$box getDY] / 2}]
+        puts [format "%s: moved %.1f um to the middle of its %d loads" [$gate getName] \
+            [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($dbu)}] [llength $loads]]
+        $gate setLocation $x $y
+        lappend moved $gate
+    }
+    if {[llength $waiting] == [llength $pending]} {
+        error "clock gates [lmap gate $waiting {$gate getName}] clock each other"
+    }
+    set pending $waiting
+}
+puts "[llength $moved] clock gates moved to the middle of their loads"
+
 # Fix slew, capacitance, fanout and long wires
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(REPAIR_MAX_WIRE_LENGTH)
