@@ -18,7 +18,7 @@ them.
    * - Clock tree, setup and hold repair
      - ``flow/cts.tcl``
      - ``8_cts.odb``
-   * - Global routing, antenna and timing repair
+   * - SRAM input diodes, global routing, antenna and timing repair
      - ``flow/groute.tcl``
      - ``9_groute.odb``
    * - Detailed routing, antenna repair
@@ -43,7 +43,9 @@ GDS merge and fill hash their own scripts on the stamp of the final stage. A
 fresh checkout beside a kept build folder therefore redoes nothing, while a
 changed byte in ``flow/cts.tcl`` redoes the clock tree and every stage after
 it. The Makefile itself is not hashed, so after you change a recipe you must
-delete the stamps of the stages that it concerns.
+delete the stamps of the stages that it concerns. The hashes are taken when
+make reads the Makefile, so ``make -n`` lists exactly the stages that would
+run and writes no stamp.
 
 A build folder made before the stamps existed has databases but no stamps.
 If, and only if, it was built from exactly the flow files of your checkout,
@@ -51,7 +53,8 @@ If, and only if, it was built from exactly the flow files of your checkout,
 without running a stage. ``make check-stamp-inputs`` fails when a stage script
 sources or runs a project file that its stamp does not list (add it to that
 stage's ``STAGE_READS`` variable), and ``make check-stamps`` runs the flow with
-stub tools in a copy of the checkout and checks which stages every case redoes.
+stub tools in a copy of the checkout and checks which stages every case redoes,
+and that no dry run changes a file of the build folder.
 The test was run once on a copy that kept the date rule (the Makefile of commit
 ``7e01768``), and it failed 6 of its 14 cases there: a ``touch`` of every file
 and a fresh copy each redid all 15 steps, a return to the default SDC redid
@@ -91,18 +94,14 @@ and get branches of their own afterwards:
   its edges, up to 1 mm away,
 * the test inputs of the two clock muxes, so that in shift mode the
   front-end and SPI flops end with the core flops,
-* the three clock gates.
+* the unit clock gates (see `Clock gates`_).
 
 Every branch hangs at the root of the tree. It has a driver there, a buffer at
 the middle of its sinks and one leaf buffer for each group of 8 sinks, with a
 middle buffer for every 8 leaves where a channel has more. The five SRAM
 branches of each macro column share a buffer at the root, and the two column
 buffers share one more, so that no clock driver has more than 8 loads. The
-free flops get a driver of their own too. A nested gate hangs right after its
-parent gate's drive buffer, and the tracker gate is moved to the point where
-its own tree and the nested gate's part, so that the nested branch does not
-cross the logic band twice. A strong buffer takes each clock gate's output,
-because the gate cell is too weak for the wire to its branch.
+free flops get a driver of their own too.
 
 A gated branch ends 0.7 to 1.0 ns after the free flops even when fed from the
 root, so the other branches are delayed to it instead. The stage measures
@@ -113,10 +112,67 @@ buffers would end a level early, so they get a leaf buffer of their own. Any
 leaf more than 0.1 ns ahead of its target then gets buffers in front of it.
 The target is the mean of its tree, or 0.35 ns before the tree's latest leaf
 where the tree spreads wider. Once every branch is balanced, the pad's loads
-(12 branch drivers) are shared among two buffers at the root, which adds the
-same stage to every branch and keeps the pad within the fanout limit of 8.
+(12 branch drivers in release 1.0) are shared among buffers at the root, a
+level of at most 8 at a time, which adds the same stages to every branch and
+keeps the pad within the fanout limit of 8.
 Buffers of the built tree that are left without loads are removed before
 setup and hold are repaired.
+
+Clock gates
+~~~~~~~~~~~
+
+A clock gate is any cell with a ``GCLK`` output, and the stages find the
+gates and their nesting from the netlist. A gate belongs one level above the
+flops that it clocks. Global placement weighs a gate's enable against a clock
+net of hundreds of pins and left release 1.0's three gates 328, 636 and
+1,244 um from the middle of their flops, so the placement stage moves every
+gate to the mean place of the pins that it clocks before it legalizes, inner
+gates first.
+
+The tree stage sorts the gates into two kinds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Rule
+     - Tree
+   * - Unit gate
+     - clocks other gates or more than 128 flops
+     - moves onto the root of its register tree, gets a strong buffer at its
+       output, because the gate cell is too weak for the wire to its tree's
+       first buffers, and hangs on a branch of its own from its parent's net
+   * - Bank gate
+     - any other gate
+     - stays a sink of the tree that the tree builder made from its parent's
+       net, beside its bank, and adds only its own delay above it
+
+A unit gate's branch starts at the driver of its parent's net, the pad's
+output or the parent gate's strong buffer, so a nested branch hangs right
+after its parent's buffer and moves with its parent's delay stages. A unit
+gate that clocks other unit gates is moved to the point where its own tree
+and theirs part, so that the nested branch does not cross the logic band
+twice (the tracker gate in release 1.0). Within each net, the bank gates are
+first delayed at their clock pins to the latest of them. Then whichever ends
+earlier, the subtree that holds the bank gates or the one that holds the
+other flops, gets delay stages at its top, and the branches are balanced as
+above.
+
+Release 1.0 has three unit gates and no bank gate, and the stage builds the
+same tree as before (every branch within 6 ps of its earlier arrival, setup
+-0.032 ns and hold +0.051 ns on placement estimates). A test database with
+120 bank gates added in front of groups of 12 to 24 flops of release 1.0, 40
+on the pad's tree and 80 inside the three unit gates, placed at their parent
+gate or the core's middle, ran through the placement, scan and tree stages:
+the placement stage moved the added gates 98 to 1,741 um to their banks,
+and the tree stage found 3 unit gates and 120 bank gates. It balanced the
+banks of each net with 452 delay stages at their clock pins and delayed the
+flops beside them by 0 to 6 stages (setup -0.002 ns and hold +0.050 ns on
+placement estimates). The core clock's flops then spread from 2.878 to
+3.771 ns, against 2.792 to 3.083 ns without the added gates. The banked
+flops ended 0.15 ns after the others on average, and one bank on the pad's
+tree ended at 3.77 ns. That spread is over the skew limit, and the tree stage
+must be measured again on the real banks of the new RTL.
 
 The tree stage judges its branches on placement estimates, which understate
 the routes around the macro columns to the far SRAMs. At the end of global
@@ -260,14 +316,14 @@ this floorplan, with the rows cut short of the macros, the router brings about
 58,000 markers down to none in run 10 (a few dozen in earlier runs, most of
 them Metal2 spacing and shorts at the macro edges and beside the lane clock in
 the spine). Antennas are repaired after global routing and once more on the
-detailed wires.
+detailed wires (see `Antennas`_).
 
 Every stage times the wires as sign-off extracts them. Sign-off extracts
 once with the kit's rules and scales the capacitance by 1.12 at the slow
 corner and by 0.88 at the fast one (``RC_SCALE_SLOW``, ``RC_SCALE_FAST``).
 The stages scale the kit's layer values for their wire estimates per corner
 by the same factors, and the ECO writes a copy of its SPEF for each corner
-with the scaled unit (``flow/spef_corners.tcl``). On run 10's routed chip the
+with the scaled unit (``flow/spef_scale.tcl``). On run 10's routed chip the
 flow's timer then read setup -0.3455 ns, TNS -1.343 ns and hold +0.0279 ns,
 exactly sign-off's figures. Before, the flow read its one nominal SPEF at both
 corners, and its ECO ended at +0.079 ns where sign-off read -0.345 ns.
@@ -309,69 +365,91 @@ Metal3 to cross, and in the crowded history controller the router shorted it
 to the via stack instead. Rerouting that net alone, or moving its gate, left
 a short (run 12). The 15 um window rerouted 136 nets and left no marker.
 
+The clock nets keep the tree builder's double spacing on Metal2 to Metal5.
+Near a pin the router lays a clock wire under the default rule (a taper) and
+judges it so in its own session, but it reads every wire back from the
+database under the net's double spacing. Any new router pass on release 1.0's
+final database therefore found 44 markers at clock pins that the flow's last
+pass had not reported: 36 on Metal1, 7 on Metal2 and 1 on Metal3, between the
+landings of 17 clock nets and the buffers' own VDD and VSS shapes or a
+neighbouring signal wire. The last pass had laid 15 of those nets again
+itself, after it had found older markers of the same kind, and each new pass
+that repairs them lays new ones (33 left after one such pass). Two changes
+close this:
+
+* The route stage gives the clock rules the default spacing on Metal1. No
+  clock wire runs there, and the router cannot hold a landing 0.36 um from a
+  buffer's own supply shape.
+* The final stage checks the written database in a new session and, while it
+  finds markers, routes it again there, for at most four rounds.
+
+On release 1.0's final database the Metal1 rule alone left 8 markers of 44,
+and two rounds in new sessions took them to 3 and then to none, which a third
+session confirmed.
+
+``make route-check`` runs that router pass on ``build/flow/final.odb`` (or on
+the stage given as ``CHECK_STAGE``) in a session of its own, with every rule
+as the database holds it, and ends with ``ROUTER CHECK PASS`` or ``ROUTER
+CHECK FAIL``. It lists the markers in ``build/flow/reports/route_check.rpt``.
+On release 1.0's final database it fails with 44 markers. ``make
+route-check-wide`` holds the clock wires to 0.6 um instead and must fail.
+
 Filler cells close the rows last. No decap cell is used, because the kit's
 decap cells break a Metal1 spacing rule.
 
-Antenna ECO
------------
+Antennas
+--------
 
-Release 1.1 is release 1.0 with a metal-only antenna ECO. You build it with
-``make eco1`` (database, DEF and netlist in ``build/eco/``) and
-``make eco1-gds`` (``build/eco/final.gds``, seal ring and fill redone by the
-same scripts). The ECO reads release 1.0's ``build/flow/final.odb``, which
-``make`` rebuilds from the frozen flow, and changes wires and vias only. No
-cell is added, removed, moved or resized, filler cells included, and ports,
-pins, the clock tree's cells and the outline stay as released. The stage is
-``eco/antenna_eco.tcl``, and its stamp holds the files of ``eco/``, the flow
-settings and release 1.0's final stamp.
+Each SRAM input carries wires inside the macro that the kit's abstract leaves
+out of its antenna figures, while the PDK's antenna deck counts them. On
+``A_ADDR[5]`` of the 512x64 macro they are 14.2 um2 of Metal2 and 0.2 um2 of
+Metal1 on a gate of 0.20085 um2, a ratio of 70.6 of the limit of 200 before
+any outer wire. The global routing stage therefore treats the SRAM inputs
+before it routes:
 
-The cause lies in the SRAMs. Their abstracts give every input its gate area,
-which equals the gate area in the macro's GDS (0.20085 um2 on ``A_ADDR[5]``),
-but ``check_antennas`` does not add the wires inside the macro. The PDK's
-antenna deck does: on ``A_ADDR[5]`` they are 14.2 um2 of Metal2 and 0.2 um2 of
-Metal1, a ratio of 70.6 before any outer wire. Where placement's long-wire
-repair left a repeater 240 um from an SRAM input and the router joined the
-driver above the long Metal3 run, ``check_antennas`` read 190.3 and the deck
-read 260.9. Note that the kit's deck as shipped passes such a net, because it
-counts any diffusion on the net as a diode. The strict copy used here counts a
-diode only at the layers that join it.
+#. Each SRAM input that logic drives gets an ``sg13g2_antennanp`` diode,
+   joined to the pin's net and placed in the first free sites beside the pin.
+   The other cells are locked while the diodes are legalized, so placement
+   and the clock tree keep their places. Inputs tied off by a tie cell get
+   none, because the tie cell's own output diffusion joins the net on
+   Metal1. On release 1.0's tree database this places 1,280 diodes (1,556
+   tied BIST, mask and delay inputs left out), 16.7 um from their pins on
+   average and 163.7 um at most, where the pin row of a macro corner is
+   crowded.
+#. ``flow/gate_areas.py`` extracts each SRAM input's net in the kit's GDS as
+   the deck connects it and measures its gate, metal and via areas. Each
+   input then gets the gate area that leaves its outer wires the share of the
+   limits (200 for metal, 20 for vias) that its inner wires leave, and every
+   gate, standard cells included, is taken 2% smaller, because the deck read
+   two standard cell gates of release 1.0 at 200.2 where ``check_antennas``
+   read just under 200. A master or pin of the table that the database does
+   not hold stops the stage, and so does a macro without a row.
+#. ``repair_antennas`` after global routing and the check and repair after
+   detailed routing then judge the SRAM inputs as the deck does. The masters
+   keep the areas in the database, so every later stage and sign-off's
+   antenna check use them too.
 
-The ECO works in three steps:
+The diodes stay fixed beside their pins, and the SRAM outputs get none. An
+SRAM output is driven by a transistor inside the macro, and its abstract
+gives that diffusion (``ANTENNADIFFAREA`` 0.988 um2 on Metal2), so
+``check_antennas`` already judges the capture flops' inputs as the deck does.
+None of the six places over 200 on release 1.0's GDS was such an input.
 
-#. ``eco/gate_areas.py`` extracts each SRAM input's net in the macro's GDS as
-   the deck connects it and writes its gate, metal and via areas. Each input
-   gets the gate area that leaves its outer wires the share of the limits that
-   the inner wires leave (200 for metal, 20 for vias). Every other input keeps
-   the gate area of the cell library. All of them are then taken 2% smaller,
-   because the deck read two standard cell gates at 200.2 that
-   ``check_antennas`` put under 200.
-#. ``check_antennas`` lists the nets over the limits with those areas. Each
-   such net loses its wires, and its routing guides on Metal2 to Metal4 are
-   cut within two gcells of the gate. The gate gets a guide stack up to
-   Metal5, and Metal5 guides, marked as jumpers, bridge the gap to where the
-   old route resumes. The gate's wires below Metal5 then end at its own via
-   stack, and the driver is joined on Metal5 at the latest.
-#. The detailed router routes those nets, then ``check_antennas`` runs again.
-   The SRAM masters in the ECO's database keep their effective gate areas, so
-   that sign-off's antenna check on it also counts the wires inside the
-   macros.
+``make strict-antenna`` runs a strict copy of the PDK's antenna deck on
+``build/flow/final.gds``, or on the GDS that you give as ``STRICT_GDS``. The
+PDK's deck as shipped takes any diffusion on a net as its diode, so it passes
+a gate whose long lower wires join the driver only on a higher metal. The
+copy, written at run time from the PDK's deck, counts a diode only at the
+layers that join it. The check lists every place over a ratio of 200 with its
+rule, gate and instance in ``build/flow/reports/strict_antenna.rpt``, and fails
+on a place over 220 (110% of the limit). ``make strict-antenna-cases`` runs it
+on three generated layouts, at 260.5, 210.3 and 50.0, and only the first may
+fail. ``make signoff`` runs both.
 
-Every detailed route on release 1.0's final database, even one with no net
-changed, also respaces 17 clock nets and a few others. The router starts with
-44 markers there, all between clock wires under their double-spacing rule and
-VDD or VSS shapes on Metal1 and Metal2. The release's own last router pass
-had reported none, and the PDK's DRC deck finds nothing there. The ECO keeps
-the respaced wires. Sign-off's ``frozen`` check therefore holds only TopMetal1,
-TopMetal2 and their vias unchanged, and ``eco/route_changes.py`` lists the
-nets and layers that the ECO changed (``build/eco/logs/eco1.log``).
-
-In run 14 the ECO put jumpers at 13 gates (four SRAM inputs and nine
-standard cell inputs) and rerouted 114 nets, with no router marker left. The
-strict antenna deck then found no place on release 1.1's GDS, against six
-nets over 200 on release 1.0's (worst 260.87 at ``u_hist_b1_p2``'s
-``A_ADDR[5]``). Setup moved from +0.0310 to +0.0308 ns and hold stayed at
-+0.026 ns. ``make strict-antenna`` runs the deck on a GDS, and ``make
-signoff`` runs it on both releases' GDS files, where release 1.0's must fail.
+Release 1.0's GDS had six nets over 200 in the strict deck, four of them SRAM
+inputs (worst 260.87 at ``u_hist_b1_p2``'s ``A_ADDR[5]``). Release 1.1
+(commit e50b529) repaired them with a metal-only ECO on release 1.0's final
+database, and its own commit still builds it.
 
 Hand-off views
 --------------
@@ -401,7 +479,8 @@ The rules are in ``flow/views.mk``.
      - timing model of the functional mode at each corner
    * - ``jialing_chip.func.sdc``, ``jialing_chip.shift.sdc``
      - constraints of each mode, written against the final netlist with
-       propagated clocks
+       propagated clocks and the mode's input transition or driving cell on
+       every input, clock ports included
    * - ``jialing_chip.clock_report.txt``, ``.clock_sinks.tsv``,
        ``.clock_arrivals.tsv``
      - the clock report on the corner SPEF files, with the arrival and slew
@@ -444,6 +523,11 @@ Each timing model is written in an OpenROAD session of its own, because with
 several corners loaded the fast model takes the slow corner's delays. The
 model sessions delete the ``out_clk`` generated clock first, so that the
 ``out_clk`` port gets its arc from ``core_clk``. The SDC views keep it.
+
+The SDC views are written by OpenSTA from the mode's own SDC. Their rule
+fails when a written view lacks the input transition or driving cell of an
+input, because the pad delays, and with them the clock latencies that
+sign-off reads, follow the board's edge on the clock ports.
 
 When the clock report fails, the report is kept among the views, dated back
 so that the next ``make views`` runs it again, and make stops with an error.

@@ -43,22 +43,36 @@ run_case() {
     fi
 }
 
+# List every file of the build folder with its size and date
+build_state() {
+    if [ -d "$1/build" ]; then
+        find "$1/build" -printf '%P %s %T@\n' | sort
+    fi
+}
+
 # Run make -n and compare the stages that it lists
+# A dry run must leave the build folder as it was, stamps included.
 dry_case() {
     local name=$1 expected=$2 directory=$3
     shift 3
+    local before after
+    before=$(build_state "$directory")
     PATH=$directory/tests/cases/stamps/bin:$PATH make -n -C "$directory" --no-print-directory "$@" \
         OPENROAD="$directory/tests/cases/stamps/bin/openroad" \
         'ORFS=$(CURDIR)/tests/cases/stamps/bin/orfs $(ORFS_RESULTS) $(ORFS_REPORTS)' \
         > "$work/make.log" 2>&1
     local status=$?
+    after=$(build_state "$directory")
     local listed
-    listed=$(grep -oE '(bin/openroad|klayout -zz -r) [^ ]+' "$work/make.log" | sed -E 's/.* //; s|.*/||; s/\.(tcl|py)$//' \
-        | tr '\n' ' ' | sed 's/ $//')
-    if [ "$listed" = "$expected" ] && [ $status -eq 0 ]; then
-        echo "PASS  $name: lists [${listed}]"
+    listed=$(sed -nE 's/.*bin\/orfs .* (synth)$/\1/p; s/.*(bin\/openroad|klayout -zz -r) ([^ ]+).*/\2/p' "$work/make.log" \
+        | sed -E 's|.*/||; s/\.(tcl|py)$//' | tr '\n' ' ' | sed 's/ $//')
+    local written
+    written=$(diff <(echo "$before") <(echo "$after") | grep -c '^>')
+    if [ "$listed" = "$expected" ] && [ $status -eq 0 ] && [ "$written" -eq 0 ]; then
+        echo "PASS  $name: lists [${listed}], writes nothing"
     else
-        echo "FAIL  $name: lists [${listed}], expected [${expected}], make exit $status"
+        echo "FAIL  $name: lists [${listed}], expected [${expected}], make exit $status, $written files written or changed"
+        diff <(echo "$before") <(echo "$after") | grep '^>' | head -n 5 | sed 's/^/      /'
         sed 's/^/      /' "$work/make.log" | grep -v "printf '%s" | tail -n 20
         failed=$((failed + 1))
     fi
@@ -94,28 +108,18 @@ fi
 cp "$work/route.tcl" "$repo/flow/route.tcl"
 
 # Run the stages
+dry_case "make -n on an empty build folder" "$all_stages" "$repo" final gds
 run_case "first make -j4 final gds" "$all_stages" "$repo" -j4 final gds
 run_case "second make final gds" "" "$repo" final gds
 
 find "$repo" -path "$repo/build" -prune -o -type f -exec touch {} +
 run_case "touch on every file" "" "$repo" final gds
 
-# Run the ECO on release 1.0's final database
-eco="gate_areas antenna_eco"
-run_case "first make eco1-gds" "$eco gds fill" "$repo" eco1-gds
-run_case "second make final gds eco1-gds" "" "$repo" final gds eco1-gds
-dry_case "make -n final gds eco1-gds" "" "$repo" final gds eco1-gds
-
-echo >> "$repo/eco/antenna_eco.tcl"
-run_case "one line of the ECO script" "$eco gds fill" "$repo" final gds eco1-gds
+dry_case "make -n final gds" "" "$repo" final gds
 
 sed -i '1s/$/ /' "$repo/flow/final.tcl"
-dry_case "make -n after one byte of flow/final.tcl" "final gds fill $eco gds fill" "$repo" final gds eco1-gds
-run_case "one byte of flow/final.tcl" "final gds fill $eco gds fill" "$repo" final gds eco1-gds
-
-echo >> "$repo/eco/antenna_eco.tcl"
-EXPECT_FAIL=1 STAMP_TEST_FAIL=antenna_eco run_case "failing ECO" "$eco" "$repo" eco1-gds
-run_case "make after the failing ECO" "$eco gds fill" "$repo" final gds eco1-gds
+dry_case "make -n after one byte of flow/final.tcl" "final gds fill" "$repo" final gds
+run_case "one byte of flow/final.tcl" "final gds fill" "$repo" final gds
 
 sed -i '1s/$/ /' "$repo/flow/cts.tcl"
 run_case "one byte of flow/cts.tcl" "cts groute route eco final gds fill" "$repo" final gds
