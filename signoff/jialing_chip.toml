@@ -138,3 +138,20 @@ reason = "the read value settles within a few core cycles of the eighth rising s
 top = "jialing_timing_tb"
 files = ["tests/jialing_timing_tb.sv", "tb/fe_driver.sv", "tb/spi_host.sv", "tb/out_monitor.sv"]
 plusargs = ["+test=full_lists"]
+
+# Release 2.0's own outline, derived at 54% utilization from its first synthesis:
+# die 2,710.00 x 2,920.00 um, core 1,989.60 x 2,196.18 um
+[[goal]]
+figure = "die_area_um2"
+max = 7913200
+
+# Release 2.0's power and area recovery: at most 50 mW on the workload at the
+# typical corner (61.39 mW in release 1.1) and at most 60,000 logic cells
+# (63,386 in release 1.0)
+[[goal]]
+figure = "power_mw"
+max = 50
+
+[[goal]]
+figure = "logic_cells"
+max = 60000
