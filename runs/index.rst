@@ -253,3 +253,13 @@ committed.
      - not run
      - 71,292
      - 2.445
+   * - :doc:`17_gated_tree`
+     - da97e7a
+     - release 2.0's flow through global route: gates beside their banks, tree for 135 gates, 1,280 SRAM diodes, antenna repair with effective gate areas (worst path a scan lockup half-cycle path; worst functional -0.042 ns)
+     - -0.223
+     - -0.349
+     - +0.040
+     - 0
+     - not run
+     - 
+     - 
