@@ -9,11 +9,11 @@ the target utilization. The flow scripts in ``flow/`` build the floorplan from
 the netlist every time, so every figure below is recomputed when the RTL
 changes.
 
-.. image:: images/layout_place.png
+.. image:: images/place_2_0.png
    :width: 60%
 
-The picture shows the placed design of run 12 (cells in green, flip-flops
-darker, SRAMs in blue, pad ring in brown, halos in tan).
+The picture shows the placed design of release 2.0 in run 17 (cells in green,
+flip-flops darker, SRAMs in blue, pad ring in brown, halos in tan).
 
 Die and core
 ------------
@@ -46,23 +46,33 @@ macro area is 8 x 150,100 + 2 x 93,180 um2 = 1.387 mm2.
 
    * - Figure
      - Plan
-     - Current RTL
+     - Release 1.0
+     - Release 2.0
    * - Cell area at the floorplan
      - 0.6 mm2
      - 1.044 mm2
+     - 0.970 mm2
    * - Core
      - 1,990 x 1,850 um
      - 1,990 x 2,264 um
+     - 1,990 x 2,196 um
    * - Die
      - 2,710 x 2,570 um
      - 2,710 x 2,988 um
+     - 2,710 x 2,920 um
+   * - Die area
+     -
+     - 8,097,480 um2
+     - 7,913,200 um2
    * - Utilization at the floorplan
      - 54%
      - 54.0%
+     - 53.9%
 
-Note that the current RTL (``LANES`` = 4) has 1.7 times the planned cell area,
-so the core is 414 um taller than the plan and the pads of the west, north
-and east sides stand further apart.
+Release 2.0's clock gating removed 7,620 logic cells, so its core is 68 um
+lower than release 1.0's (run ``16``). Both are taller than the plan, because
+the RTL at ``LANES`` = 4 has about 1.6 times the planned cell area, and the
+pads of the west, north and east sides stand further apart.
 
 Pad ring
 --------
@@ -157,8 +167,8 @@ pair across the second halo.
 The stacks are placed so that the centre of the first pin channel lies at the
 height of the ``core_clk`` pad. The root clock buffer can then stand at the
 west core edge in that channel, and the clock enters the core without passing
-a macro. The logic band below the stacks is what remains, 817 um with the
-current RTL (650 um in the plan).
+a macro. The logic band below the stacks is what remains: 817 um in release
+1.0 and 778.68 um in release 2.0 (650 um in the plan).
 
 Read capture flops
 ------------------

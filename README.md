@@ -42,7 +42,7 @@ release 2.0 passes its release run.
 
 ![Release 2.0 placed](doc/images/place_2_0.png)
 
-The second picture is release 2.0's placed chip from run `16`, on the new
+The second picture is release 2.0's placed chip from run `17`, on the new
 outline.
 
 ## Releases
