@@ -346,6 +346,67 @@ tracker's reads. With 100 idle ``fe_clk`` cycles after each sample time (a
 variant of the bench that is not kept) the mean was the same, 8,414.7
 cycles.
 
+Test-mode and retired-path bench
+--------------------------------
+
+``jialing_mode_tb`` in ``tests/jialing_mode_tb.sv`` is a third bench of
+``jialing_chip``. It drives the pins through the same ``spi_host``,
+``fe_driver`` and ``out_monitor`` as the timing bench, reads no case file and
+writes none, and the sign-off configuration lists it as an extra bench. Its
+two runs cover behaviour that changes nothing in the runs of ``jialing_tb``.
+``capture_spi`` lasts 3.4 us of simulated time and ``retired_path`` 0.3 ms,
+together under 0.5 s of CPU time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - Run
+     - Checks
+     - Covers
+   * - ``capture_spi``
+     - ``test_mode`` high, ``scan_en`` low and ``core_clk`` at the 40 ns of
+       shift mode. In test mode the SPI domain runs on ``core_clk``,
+       ``rst_n`` reaches it directly and the ``spi_cs_n`` clear is held off,
+       so a frame starts at the first rising ``core_clk`` edge after ``rst_n``
+       rises. Two read frames are shifted on ``core_clk`` in this way, one
+       after each release of ``rst_n``, and each bit is sampled before its
+       rising edge. They must return ``ID`` (0x4A44) and the reset value of
+       ``EST_CFG`` (0xFF0C) in bits 15:0 and 0 in bits 31:16.
+     - the test-mode clock of the SPI domain
+   * - ``retired_path``
+     - The estimator is off. A host list with one path (channel 0, gain
+       1000 + 500j, delay 259.81 half-symbols, ρ = 32,767, E = 63) and 16
+       zero tap words is swapped in at block 0, and block 1 streams 24
+       sample times at the full byte rate. The path moves by 2,047 / 65,536
+       half-symbol a symbol, so the update of symbol 5 takes it past 260.0
+       and retires it. ``ACT_VALID`` must then read 0, symbol 5 must have a
+       soft value other than 0, and symbols 6 to 11, which have no valid
+       path and no valid tap, must be exactly 0000. The bus must carry 12
+       symbols.
+     - retirement, the soft value of a symbol with no valid path
+
+The delay of 259.81 keeps every symbol from sample 3 of the block on
+reading samples of block 1 that have been written. E = 63 holds the delay
+error to at most one LSB a symbol, against a margin of 1,000 LSB, so the
+retirement falls on the same symbol whatever the samples. A soft value of 0 before the retirement would leave the
+check with nothing to detect, so the run fails in that case as well.
+
+Each run was seen to fail on a copy of the RTL that has the fault it is
+meant to find, and to pass on the RTL. With the ``core_clk`` input of
+``u_spi_clk_mux`` tied to 0, ``capture_spi`` reads ``00000000`` for ``ID``.
+With ``soft_done`` set at the decision, ``retired_path`` reads ``7f7f`` for
+symbol 6, the soft value of symbol 5, because a symbol with no valid path
+then ends before its shift is done and the tracker's clock stops with the
+soft registers unloaded.
+
+An earlier form of ``retired_path`` swapped in an empty list at block 2
+after a 16-sample block 1, and the faulty copy passed it. The first symbol of
+block 2 is 249 slots after the last one of block 1, so the decided-symbol
+buffer turns for 249 cycles before it takes the decision, the shift ends
+first, and that symbol loads its 0. The run now retires the path in
+mid-block, where the slots are consecutive.
+
 Run time
 --------
 
@@ -474,16 +535,17 @@ activity.
 Coverage
 --------
 
-The coverage check merges line and branch coverage over the twelve runs. On
-the current testbench it reports 99.1% of lines (2,345 of 2,366) and 97.9% of
-branches (1,108 of 1,132), against a limit of 90%. The 24 branches not
-reached are default arms of state machines, the saturation of the lane gain,
-the lag metric and the tap value, grants that are never refused (the
-tracker's list grant, the estimator's write-backs outside the SPI yield), and
-the upper half of the lane compare tree, which is tied to zero at four lanes.
-The tap clear waiting for its grant is reached only when the yield cycle of a
-posted read falls in its 256 cycles, which happens once, in ``doppler``, so a
-change of timing in the bench can lose it. Coverage runs in CI.
+The coverage check merges line and branch coverage over the twelve runs of
+``jialing_tb`` and the three runs of the two extra benches. On the release 2.0
+RTL it reports 99.2% of lines (2,440 of 2,459) and 98.0% of branches (1,105 of
+1,127), against a limit of 90%, and ``jialing_tb`` alone, which is what binds
+at a release, also reaches 99.2% and 98.0%. The 22 branches not reached are
+default arms of state machines and of the sine table, the saturation of the
+lane gain, the lag metric and the tap value, grants that are never refused
+(the tracker's list reads and writes, the swap's wait for the next list, and
+the estimator's writes of tap sums, metrics and taps), and the upper half of
+the lane compare tree, which is tied to zero at four lanes. Coverage runs in
+CI.
 
 Mutants
 -------

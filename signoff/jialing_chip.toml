@@ -16,3 +16,9 @@ gds = "build/flow/final.gds"
 top = "jialing_timing_tb"
 files = ["tests/jialing_timing_tb.sv", "tb/fe_driver.sv", "tb/spi_host.sv", "tb/out_monitor.sv"]
 plusargs = ["+test=full_lists"]
+
+# SPI on core_clk in test mode, and soft values after the last path is retired
+[[extra_bench]]
+top = "jialing_mode_tb"
+files = ["tests/jialing_mode_tb.sv", "tb/fe_driver.sv", "tb/spi_host.sv", "tb/out_monitor.sv"]
+plusargs = ["+test=capture_spi", "+test=retired_path"]
