@@ -550,16 +550,15 @@ CI.
 Mutants
 -------
 
-The runs catch 27 of the 30 mutants drawn over all modules and 17 of the 20
-in control logic, in the command of ``make bench`` run with ``-j 2`` on
-commit c15744b. The
-same run on the bench before it caught 27 and 16. ``mutants/mutants.csv`` in
-the run's output folder names each mutant by the number used below. The
-inverted ``swap_done`` is now caught by the ``spi`` run. Every other survivor
-is either equivalent at the pins or changes only a cycle count that the
-specification leaves open. The ``EST_CYCLES`` figures of mutant 5 come from
-the bench that the mutant check builds, run by hand with
-``+signoff_mutant=5`` and with no mutant.
+The mutant check draws 30 mutants over all modules and 20 in control logic,
+and the benches must catch 26 and 14 of them. On the release 2.0 RTL (commit
+56ef28e) ``jialing_tb`` and the timing bench caught 27 of 30 and 15 of 20.
+With the test-mode and retired-path bench added they catch 28 of 30 and 16 of
+20, in a run of ``signoff run signoff/jialing_chip.toml --only mutants -j 4``
+that took 938 s. ``jialing_tb`` alone, which is what binds at a release,
+still catches 27 and 15. ``mutants/mutants.csv`` in the run's output folder
+names each mutant by the number used below. The draw comes from the RTL's own
+text, so the same mutants are drawn as long as the RTL stands.
 
 .. list-table::
    :header-rows: 1
@@ -567,64 +566,57 @@ the bench that the mutant check builds, run by hand with
 
    * - Mutant
      - Outcome
-   * - 5, ``mp_est.sv:512``, bit 2 of the next ``outstanding`` count stuck
+   * - 30, ``clk_mux.sv:10``, the ``core_clk`` input (A1) of
+       ``u_spi_clk_mux`` stuck at 0
+     - Caught by ``capture_spi``. In test mode the SPI shift logic then has
+       no clock, so ``spi_miso`` stays at its reset value and the read of
+       ``ID`` returns 0. Functional mode never selects that input, and no run
+       of ``jialing_tb`` shifts a frame with ``test_mode`` high.
+   * - 110, ``mf_eq.sv:399``, ``soft_done`` set with ``shifting`` at the
+       decision
+     - Caught by ``retired_path``. ``soft_done`` then rises at the decision,
+       so a symbol ends once its second pass is done and its decision is in
+       the buffer, whether or not the shift by ``OUT_SHIFT`` has ended. With
+       a valid path the second pass took longer than the shift in every run
+       of ``jialing_tb``, which the mutant passes. With no valid path it takes
+       a few cycles, the tracker's clock stops before the soft registers
+       load, and the symbol leaves with the soft values of the one before.
+   * - 5, ``mp_est.sv:635``, bit 2 of the next ``outstanding`` count stuck
        at 0
-     - Not caught. The count then wraps at 4, so the throttle
-       ``outstanding < 4`` never stops a read. In a fused pass the estimator reads every second cycle
-       and writes back in the cycles between, and the count reaches 4 only
-       in a write cycle, where ``read_last_cycle`` blocks the read anyway.
-       The throttle binds only after a write-back is refused. The front end
-       writes the other bank and its writes lose to estimator writes, and the
-       tracker never reads the bank under estimate, so only the SPI yield
-       refuses the estimator. The yield comes after an SPI request has waited
-       63 cycles, and a read of the bank under estimate waits on the
-       estimator alone, so it is served in the yield cycle and refuses the
-       estimator once. A read of the other bank waits on the front end and
-       the tracker instead. In ``rmw`` and ``doppler`` with their reads moved
-       to that bank (a variant of the bench that is not kept, with a probe
-       on ``hist_ctrl``), no request waited more than one cycle and no yield
-       occurred. This is measured on those two runs only and is not a proof
-       that such a read can never yield. After each refusal the
-       mutant issues the next read in place of the late write, and its queue
-       holds one more word until the pass ends. The four-word queue would
-       overflow and corrupt a residual only at the fourth refusal in one
-       512-cycle fused pass, but two SPI requests are at least 2.56 us (302
-       core cycles) apart, so a pass sees at most two. What does change is
-       ``EST_CYCLES``: in ``rmw``, with reads posted during the estimate, the
-       mutant reads 70,045 and the design 70,046. The specification does not
-       fix the estimate's length under SPI traffic, so no check uses it.
-   * - 26, ``clk_gate.sv:10``, test enable of the lane clock gate
-       (``u_mp_est.u_lane_clock``) stuck at 1
-     - Equivalent at the pins. The check names the net after the
-       decided-symbol buffer's gate, because both test enables are
-       ``scan_en``, but the pin is ``SCE`` of the lane gate. The lanes are
-       then clocked outside estimates as well. With ``scan_en`` high the
-       design also opens the gate, so a run in test mode cannot tell the two
-       apart, and a run with ``scan_en`` high would shift the scan chains of
-       the netlists on which the same bench runs. With ``scan_en`` low and
-       ``busy`` low, ``lane_valid``, ``lane_last`` and the lane 0 tap
-       ``mul_valid`` are 0, so every lane flop with a valid bit or an enable
-       keeps its value or loads 0. The free-running ``term_i``, ``term_q``,
-       ``op_a``, ``op_b``, ``op_clear`` and ``op_negate`` are read only in
-       the cycle after their valid bit was set, and they are loaded in the
-       same cycle. Valid bits that an abort leaves set are flushed by the
-       mutant at once and by the design in the first cycles of the next
-       estimate, in both cases long before ``est_select`` takes a pass
-       result.
+     - Not caught, and no test can judge it within the specification. The
+       count then wraps at 4, so the throttle ``outstanding < 4`` never stops
+       a read. In a fused pass the estimator reads every second cycle and
+       writes back in the cycles between, and the count reaches 4 only in a
+       write cycle, where ``read_last_cycle`` blocks the read anyway. The
+       throttle binds only after a write-back is refused. Front-end writes
+       go to the other bank and lose to estimator writes, and the tracker
+       never reads the bank under estimate, so only the SPI yield refuses the
+       estimator. A read of the bank under estimate waits on the estimator
+       alone and is served in the yield cycle, so it refuses the estimator
+       once. A read of the other bank waits only on the front end's and the
+       tracker's accesses to its macro, a few cycles each, and never reaches
+       the yield. After each refused write-back the mutant issues the next
+       read in place of the late write, and its queue holds one more word
+       until the pass ends. The four-word queue would overflow and corrupt a
+       residual only at the fourth refusal in one 512-cycle fused pass, but
+       two SPI requests are at least 2.56 us (302 core cycles) apart, so a
+       pass sees at most two. What does change is ``EST_CYCLES``, one cycle
+       less for each refusal. In ``rmw``, with 288 reads posted during the
+       estimate, a copy of the RTL with the mutant reads 70,045 and the RTL
+       70,046. The specification does not fix the estimate's length under
+       SPI traffic, so no check uses it.
    * - 28, ``est_select.sv:87``, ``done`` never reset
      - Equivalent at the pins. ``done`` copies ``middle_valid``, which the
-       reset clears at once, at every ``core_clk`` edge. A reset of the
-       estimator spans at least 11 edges (``rst_n`` for 100 ns, released
-       through ``rst_sync``, or ``CORE_SRST`` for a frame), so ``done`` is 0
-       when it ends. Before the first edge, ``done`` reaches only
-       ``winner_ready`` and the best-result registers, which are held in the
-       same reset.
-   * - 91, ``plist_ctrl.sv:728``, ``swap_done`` register input inverted
-     - Caught by ``spi``. ``swap_done`` then reads 1 in every cycle but one,
-       so ``hist_ctrl`` writes the first word of the block, and counts the
-       block, while the handover still runs. The run fails with
-       ``BLOCK_COUNT reached 2 before SWAP was set``.
-   * - 100, ``cmac.sv:109``, ``op_valid`` of lane 3 stuck at 1
+       reset clears at once, at every ``core_clk`` edge. In functional mode
+       the estimator's reset is released through ``rst_sync``, so it spans
+       at least two edges and ``done`` is 0 when it ends. In test mode
+       ``rst_n`` passes straight through, and a pulse between two edges
+       leaves ``done`` high for the first edge after it. That edge loads
+       the running best from the last pass result, but ``closing_now``
+       needs the state ``SEARCH``, so no winner is taken, and the first pass
+       result of the next estimate has ``result_opening`` set and replaces
+       the running best before anything reads it.
+   * - 98, ``cmac.sv:124``, ``op_valid`` of lane 3 stuck at 1
      - Equivalent at the pins. The tap operands of lanes 1 to 3 are tied to
        0, so between squarings lane 3 adds the Booth tree of 0 x 0, whose
        rows sum to 0x0_5555_0000 and with ``SIGN_CONSTANT``
@@ -632,23 +624,41 @@ the bench that the mutant check builds, run by hand with
        running sum and ``mul_sum`` therefore keep their values, and each
        pass end still starts the squaring with ``op_clear``, so the
        magnitude that ``est_select`` takes is the design's.
-   * - 103, ``tracker.sv:197``, ``retire_now`` inverted as the enable of
+   * - 99, ``tracker.sv:217``, ``retire_now`` inverted as the enable of
        ``retire_index``
      - Equivalent at the pins. ``retire_index`` is used only while
        ``retire`` is high, one cycle after ``retire_now``. The mutant then
        holds ``path_index`` from one cycle before ``retire_now``, when the
        path was in ``WRITE_WORD0`` or ``WRITE_WORD1``. ``path_index`` is
-       loaded only at ``interp_start`` in ``WAIT_RECORD``, so both values
-       are the index of the retiring path.
-   * - 108, ``trk_fetch.sv:202``, ``trk_l_gnt`` stuck at 1 in
+       loaded only from the second read of the path's first word, which
+       ``trk_fetch`` issues while the path is in ``WAIT_RECORD`` and which
+       returns before the path can leave it, so both values are the index
+       of the retiring path. ``retired_path`` retires a path and passes on
+       the mutant.
+   * - 103, ``trk_fetch.sv:217``, ``trk_l_gnt`` stuck at 1 in
        ``write_granted``
      - Equivalent at the pins. The grant differs from the request only
        while ``swap_busy`` is high. ``hist_ctrl`` requests a swap only after
        it has seen the tracker idle with no symbol waiting, and no symbol is
        triggered until the first word of the block is written after the
-       swap, so ``write_req`` is low for the whole swap. ``plist_ctrl``
-       states the same in its assertion that the tracker makes no list
-       request during a swap.
+       swap, so ``write_req`` is low for the whole swap. Host reads of the
+       active list wait for a cycle that the tracker leaves free and never
+       refuse it. ``plist_ctrl`` states the same in its assertion that the
+       tracker makes no list request during a swap.
+   * - 107, ``mf_eq.sv:408``, ``shift_count != 0`` stuck at 1 in
+       ``shift_load``
+     - Equivalent at the pins. The shift registers then load once more, in
+       the cycle in which ``shifting`` is high with a count of 0 and the soft
+       registers load. ``shift_count`` wraps to 63 and the rounding bits take
+       bit 0 of the sum, but the soft registers take the old rounding bits at
+       that same edge and ``shifting`` clears. Neither register is read
+       again until the next decision reloads both. This holds for every
+       ``OUT_SHIFT``, 0 included, where the extra load is the cycle after the
+       decision.
+
+Each mutant above was also applied by hand to a copy of the RTL outside the
+repository and run on ``jialing_mode_tb``. Only 30 and 110 fail there, each
+in the run named above.
 
 Scan shift and reset simulations
 --------------------------------
