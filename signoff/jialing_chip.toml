@@ -139,6 +139,12 @@ top = "jialing_timing_tb"
 files = ["tests/jialing_timing_tb.sv", "tb/fe_driver.sv", "tb/spi_host.sv", "tb/out_monitor.sv"]
 plusargs = ["+test=full_lists"]
 
+# SPI on core_clk in test mode, and soft values after the last path is retired
+[[extra_bench]]
+top = "jialing_mode_tb"
+files = ["tests/jialing_mode_tb.sv", "tb/fe_driver.sv", "tb/spi_host.sv", "tb/out_monitor.sv"]
+plusargs = ["+test=capture_spi", "+test=retired_path"]
+
 # Release 2.0's own outline, derived at 54% utilization from its first synthesis:
 # die 2,710.00 x 2,920.00 um, core 1,989.60 x 2,196.18 um
 [[goal]]
