@@ -44,8 +44,14 @@ about 8 cycles a path.
 The eight survivors are listed by the mutant check. Five are in control
 logic: an enable of a lane's multiplier stuck at 1, the tracker's retire index
 condition inverted, a path-list grant stuck at 1 in the tracker's write-back,
-and two stuck conditions of the equalizer's output shift. Each gets a test in
-an added bench before release.
+and two stuck conditions of the equalizer's output shift. An added bench
+(``jialing_mode_tb``, runs ``test=capture_spi`` and ``test=retired_path``)
+then caught two of them, the SPI clock multiplexer's test input and the
+equalizer's early ``soft_done``, and the mutant check on commit 307a49d gave
+28 of 30 and 16 of 20. Of the six left, five change nothing at the pins and
+one changes only ``EST_CYCLES``, by one cycle for each write-back that an SPI
+yield refuses, which the specification leaves open. ``doc/verification.rst``
+gives the reasoning for each.
 
 Cells
 -----

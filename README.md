@@ -84,7 +84,7 @@ their commits.
 | Core utilization | 54% at the floorplan | 54.0% at the floorplan, 58.3% routed (`14`) | 53.9% at the floorplan (`16`, 56ef28e) |
 | Testbench | twelve runs pass, under 40 s together | 12 of 12 pass; 53.9 s in release 1.0's sign-off run and 85.8 s in the ECO's, each beside other runs; 76.1 s in CI beside run `14` (`14`) | 12 of 12 pass, 70 s beside other runs; the timing bench gives 9,175 tracker cycles a symbol at 96 paths (bound 11,720) and a 3,482-cycle swap (bound 4,000) (`16`, 56ef28e) |
 | Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches (`14`) | 99.2% of lines, 98.0% of branches (`16`, 56ef28e) |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 (`14`) | 27 of 30, 15 of 20, eight survivors to answer with tests (`16`, 56ef28e) |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 (`14`) | 28 of 30, 16 of 20 with the added mode bench; the six survivors are explained in `doc/verification.rst` (`16`, 307a49d) |
 | Four-state reset simulation | no control signal unknown after reset | 300 signals known (`14`) | 435 signals known, the enables of all 135 clock gates among them (`16`, 56ef28e) |
 
 Closed for release 1.1: the specification and interface, the design review,
@@ -108,8 +108,7 @@ writing no stamp). Release 1.1's ECO stage left main with its configuration
 and pending row, and the strict antenna deck stays as an own check.
 
 Open for release 2.0: the clock tree with the gates, routing, the full pass
-and closure to every target, the measured power against 50 mW, eight mutant
-survivors that need better tests, the bench's 70 s against the 40 s aim, the
+and closure to every target, the measured power against 50 mW, the bench's 70 s against the 40 s aim, the
 hand-off views, pad list and bond list for the new die, the chip picture and
 the release run. Open for both: the routing check's `top_layer` item (a
 `tool:` row), and with it sign-off. `signoff/pending` lists every sign-off
