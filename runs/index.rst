@@ -263,3 +263,13 @@ committed.
      - not run
      - 
      - 
+   * - :doc:`18_first_full_pass`
+     - da97e7a
+     - release 2.0's first full pass: detailed routing, routed-chip ECO, sign-off groups on the ECO database (power 50.32 mW, one setup endpoint, shift-mode skew, clock fanout and slew missed)
+     - -0.132
+     - -0.132
+     - +0.025
+     - 0
+     - 184 router markers after the ECO
+     - 76,850
+     - 2.597
