@@ -35,10 +35,24 @@ package, SRAMs, clocks and modes, and gates the clock of every register bank
 of 8 or more flip-flops (135 clock gates), drops the tracker's copies of
 path-list words, re-derives the die height at 54% utilization (2,710 x 2,920
 um) and puts antenna diodes beside the SRAM inputs in the flow. Its RTL,
-specification, design review, register inventory (run `15`) and first
-synthesis, outline and placement (run `16`) have landed. Its full pass,
-closure and release run have not, so release 1.1 stays the hand-off until
-release 2.0 passes its release run.
+specification, design review, register inventory (run `15`), first
+synthesis, outline and placement (run `16`), the flow through global route
+(run `17`) and a first full pass to the routed-chip ECO (run `18`) have
+landed. Run `18` measured 50.32 mW on the workload (61.39 mW in release 1.1)
+and missed five targets, each listed in `signoff/pending` with its figure
+and the fix for the closure run: setup at one endpoint (-0.132 ns), the
+shift-mode skew and insertion and the clock slew of the front-end tree, the
+fanout of 17 gated-subtree buffers, the power goal by 0.32 mW, and 184 router
+markers left after the ECO. Closure, the GDS with its decks and the release
+run have not been done, so release 1.1 stays the hand-off until release 2.0
+passes its release run.
+
+Every release 2.0 figure names its run and commit. Runs `17` and `18` ran
+on da97e7a. The later commits change documents, records and
+`signoff/pending`, and one flow fix, which leaves the SRAM diodes movable
+(see `doc/physical.rst`), came after run `18`. CI on a clean clone of 9f855dc
+passed its 7 steps in 1,698 s beside run `18`, over the 20-minute aim, 1,054 s
+of it in the mutant check.
 
 ![Release 2.0 placed](doc/images/place_2_0.png)
 
@@ -63,22 +77,22 @@ their commits.
 
 | Target | Specification | Release 1.1 | Release 2.0 |
 |---|---|---|---|
-| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | setup +0.031 ns in func at slow, sign-off extraction at maximum RC (+0.0308 ns against release 1.0's +0.0310 ns) (`14`) | not yet routed; placement at -0.058 ns with ideal clocks, OCV and uncertainty (`16`, 56ef28e) |
-| Hold, both modes | no negative slack | +0.026 ns at fast in both modes (`14`) | not yet measured |
-| Core-clock skew | 0.6 ns | 0.452 ns (func) and 0.557 ns (shift) at slow, 0.194 and 0.280 ns at fast, routed, capacitance scaled as sign-off scales it (`14`) | not yet measured |
-| Core-clock insertion | 3.5 ns | 2.932 ns at slow, routed (`14`) | not yet measured |
-| Hold buffers | under 8% of cell area | 0.27% (204 cells) (`14`) | not yet measured |
+| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | setup +0.031 ns in func at slow, sign-off extraction at maximum RC (+0.0308 ns against release 1.0's +0.0310 ns) (`14`) | setup -0.132 ns at one endpoint in func at slow on the routed-chip ECO database; placement -0.058 ns (`18`, da97e7a) |
+| Hold, both modes | no negative slack | +0.026 ns at fast in both modes (`14`) | +0.025 ns at fast in both modes (`18`, da97e7a) |
+| Core-clock skew | 0.6 ns | 0.452 ns (func) and 0.557 ns (shift) at slow, 0.194 and 0.280 ns at fast, routed, capacitance scaled as sign-off scales it (`14`) | 0.590 ns (func) and 1.634 ns (shift) at slow, 0.248 and 0.670 ns at fast; shift fails on the front-end tree (`18`, da97e7a) |
+| Core-clock insertion | 3.5 ns | 2.932 ns at slow, routed (`14`) | 3.277 ns in func and 4.321 ns in shift at slow; shift fails (`18`, da97e7a) |
+| Hold buffers | under 8% of cell area | 0.27% (204 cells) (`14`) | 0.98% (724 cells) (`18`, da97e7a) |
 | Scan | 4 chains, balanced within one flop | 1,982, 1,982, 1,982, 1,981 flops, 2 lockup latches; shift simulation passes on the final netlist (`14`) | not yet measured |
-| Routing | no overflow, no DRC | global route 0 overflow; no router marker after the antenna ECO; sign-off's routing check finds no short and no rule violation (`14`) | not yet measured |
+| Routing | no overflow, no DRC | global route 0 overflow; no router marker after the antenna ECO; sign-off's routing check finds no short and no rule violation (`14`) | global route 0 overflow; 184 router markers after the routed-chip ECO, final stage not finished (`17`, `18`, da97e7a) |
 | Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the 38 signal bond pads are TopMetal2 (`14`) | not yet measured |
-| Antennas | none | none in sign-off's antenna check, which on the ECO's database counts the SRAMs' inner wires too (`14`) | not yet measured |
+| Antennas | none | none in sign-off's antenna check, which on the ECO's database counts the SRAMs' inner wires too (`14`) | none in sign-off's antenna check on the ECO database, with the SRAMs' inner wires counted in the flow and 1,280 SRAM diodes (`18`, da97e7a) |
 | Antennas, strict deck | none above 200, none above 220 where metal alone cannot reach 200 | no marker in any of the deck's 31 categories on release 1.1's GDS; release 1.0's GDS has 6 nets over 200, the worst at 260.87, and the check fails on it as it must (`14`) | not yet measured |
-| Electrical | Liberty's limits | no slew, capacitance or fanout miss at any corner (`14`) | not yet measured |
-| Static IR drop | 3% at most | 0.39% (4.71 mV) (`14`) | not yet measured |
-| Power | recorded | 61.4 mW at 8.47 ns, typical corner, workload run (`14`) | not yet measured; estimated 43.1 mW (up to 51.4 mW), goal 50 mW (`15`) |
+| Electrical | Liberty's limits | no slew, capacitance or fanout miss at any corner (`14`) | 17 clock buffers at fanout 16 against 8 at the top of gated subtrees; no slew or capacitance miss (`18`, da97e7a) |
+| Static IR drop | 3% at most | 0.39% (4.71 mV) (`14`) | 0.28% (3.32 mV) (`18`, da97e7a) |
+| Power | recorded | 61.4 mW at 8.47 ns, typical corner, workload run (`14`) | 50.32 mW at the typical corner on the workload, goal 50 mW: flip-flops 12.24 mW (22.40), clock network 27.53 mW (28.45) (`18`, da97e7a); estimated 43.1 mW (`15`) |
 | DRC, LVS | clean | drc: no marker (3 of 3 items); lvs: 25 of 25 items pass; both on release 1.1's GDS (`14`) | not yet measured |
 | Fill density | the PDK's density rules | no rule broken on release 1.1's GDS; Metal2 at 35.82% against a minimum of 35% is the closest (`14`) | not yet measured |
-| Die area | at most 8,097,480 um2 | 8,097,480 um2 (2,710.00 x 2,988.00 um) (`14`) | 7,913,200 um2 (2,710.00 x 2,920.00 um), derived at 54% from the first synthesis (`16`, 56ef28e) |
+| Die area | at most 8,097,480 um2 | 8,097,480 um2 (2,710.00 x 2,988.00 um) (`14`) | 7,913,200 um2 (2,710.00 x 2,920.00 um), derived at 54% from the first synthesis; the goal passes (`16`, `18`) |
 | Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) (`14`) | 1,631,136 cycles (`16`, 56ef28e) |
 | Cells | 93,000 at most at synthesis | 63,386 logic cells at `LANES` = 4 (68,317 with synthesis buffers) (`14`) | 55,820 logic cells at `LANES` = 4, against the goal of 60,000 (`16`, 56ef28e) |
 | Core utilization | 54% at the floorplan | 54.0% at the floorplan, 58.3% routed (`14`) | 53.9% at the floorplan (`16`, 56ef28e) |
@@ -107,10 +121,13 @@ database, one SPEF scaling script, gates placed beside their banks, `make -n`
 writing no stamp). Release 1.1's ECO stage left main with its configuration
 and pending row, and the strict antenna deck stays as an own check.
 
-Open for release 2.0: the clock tree with the gates, routing, the full pass
-and closure to every target, the measured power against 50 mW, the bench's 70 s against the 40 s aim, the
-hand-off views, pad list and bond list for the new die, the chip picture and
-the release run. Open for both: the routing check's `top_layer` item (a
+Open for release 2.0: closure to every target (the five misses of run `18`
+in `signoff/pending`, and the final stage's router markers), the GDS with
+drc, lvs, fill density and the strict antenna deck, the fresh router check on
+the final database, the scan shift simulation and signal layers on the
+routed netlist, gate-level simulation and equivalence, the bench's 70 s
+against the 40 s aim, CI's 28 minutes against 20, the hand-off views, pad
+list and bond list for the new die, the chip picture and the release run. Open for both: the routing check's `top_layer` item (a
 `tool:` row), and with it sign-off. `signoff/pending` lists every sign-off
 check that is still open.
 
