@@ -429,7 +429,9 @@ before it routes:
    keep the areas in the database, so every later stage and sign-off's
    antenna check use them too.
 
-The diodes stay fixed beside their pins, and the SRAM outputs get none. An
+The diodes stay movable, because fixed diodes beside the fixed capture flops
+stopped the stage's placement check once ``repair_timing`` had sized two of
+those flops up. The SRAM outputs get no diode. An
 SRAM output is driven by a transistor inside the macro, and its abstract
 gives that diffusion (``ANTENNADIFFAREA`` 0.988 um2 on Metal2), so
 ``check_antennas`` already judges the capture flops' inputs as the deck does.

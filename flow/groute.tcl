@@ -62,12 +62,14 @@ foreach inst $locked {
 global_connect
 check_supply_pins $block
 
-# Fix the diodes beside their pins and report their distance
+# Report the diodes' distance from their pins
+# The diodes stay movable. Fixed beside the fixed capture flops, they stopped
+# the placement check of this stage once repair_timing had sized two of those
+# flops up into them.
 set far 0.0
 set sum 0.0
 foreach entry $diodes {
     lassign $entry diode x y
-    $diode setPlacementStatus FIRM
     set box [$diode getBBox]
     set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
     set sum [expr {$sum + $distance}]
