@@ -174,6 +174,25 @@ flops ended 0.15 ns after the others on average, and one bank on the pad's
 tree ended at 3.77 ns. That spread is over the skew limit, and the tree stage
 must be measured again on the real banks of the new RTL.
 
+On release 2.0's RTL (runs 17 and 18) the placement stage moved the 135
+gates to their loads, the tracker's gate by 720 um, and the tree stage found
+3 unit gates and 132 bank gates and added 340 delay stages for the banks.
+The core flops then ended from 2.939 to 3.168 ns on placement estimates.
+Routed and extracted, the core tree met its limits in function (skew 0.590
+ns and insertion 3.277 ns at slow), but three faults remain for the closure
+run:
+
+- The delay stages are ``sg13g2_buf_16`` cells above the bank gates, so they
+  switch in every cycle. The chip's 564 delay stages took 10.17 mW of the
+  27.53 mW clock network power.
+- The front-end tree, with its nine bank gates, spreads 1.22 ns, and in shift
+  mode, where ``clk_mux`` puts it on ``core_clk``, it ends 1.36 ns after the
+  core flops' mean (skew 1.634 ns and insertion 4.321 ns at slow), with a
+  clock slew of 256 ps at ``u_fe_rx``'s bank.
+- The first buffer of 17 gated subtrees drives 16 sinks against the fanout
+  limit of 8, and each subtree's root gets the tree builder's double spacing,
+  which left 184 router markers in the spine after the routed-chip ECO.
+
 The tree stage judges its branches on placement estimates, which understate
 the routes around the macro columns to the far SRAMs. At the end of global
 routing the SRAM branches are therefore measured again on the global routes
