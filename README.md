@@ -115,10 +115,11 @@ its review, the gated RTL with the locked bench passing bit-exact, the timing
 bench for the tracker and swap bounds, coverage, the four-state reset
 simulation with every gate's enable, the first synthesis (55,820 logic cells,
 under the goal of 60,000), the outline, placement within 1% of the period,
-and the flow changes (antenna diodes beside the SRAM inputs with their
-effective gate areas in the antenna repair, a fresh router check on the final
-database, one SPEF scaling script, gates placed beside their banks, `make -n`
-writing no stamp). Release 1.1's ECO stage left main with its configuration
+and the flow changes as written (antenna diodes beside the SRAM inputs with
+their effective gate areas in the antenna repair, router rounds in new
+sessions and the fresh router check on the final database, one SPEF scaling
+script, gates placed beside their banks, `make -n` writing no stamp), whose
+results on the routed chip are measured in the closure run. Release 1.1's ECO stage left main with its configuration
 and pending row, and the strict antenna deck stays as an own check.
 
 Open for release 2.0: closure to every target (the five misses of run `18`
