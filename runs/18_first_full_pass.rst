@@ -53,13 +53,30 @@ more roots, most of them in the spine, which was already the most crowded
 region. The fix for the closure run is to keep the double spacing on the
 pad's own tree and route the bank gates' subtrees under the default rule.
 
+Final stage
+-----------
+
+The final stage rerouted the wires of 729 nets within 15 um of the ECO's 184
+markers. Its router ended that round at 72 markers, the antenna check found
+8 violations on the new wires, and the next round stood at 77 markers after
+ten passes:
+
+.. code-block:: text
+
+   Final: 184 router markers, wires of 729 nets within 15 um rerouted
+   [INFO DRT-0199]   Number of violations = 72.
+   [INFO GRT-0012] Found 8 antenna violations.
+   [INFO DRT-0199]   Number of violations = 77.
+
+The markers stayed in the spine beside the gated subtrees' double-spaced
+roots, so the stage was stopped there, before it wrote ``final.odb``. The
+closure run builds the tree again without that rule on the gated subtrees.
+
 Sign-off on the ECO database
 ----------------------------
 
-The final stage, which reroutes around the markers, places the fillers and
-checks the routing in new sessions, was still running when this record was
-written. The sign-off command judged the ECO's database instead, with
-``-D layout=11_eco`` and the groups that read the layout and its extraction:
+The sign-off command judged the ECO's database, with ``-D layout=11_eco``
+and the groups that read the layout and its extraction:
 
 .. code-block:: text
 

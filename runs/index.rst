@@ -270,6 +270,6 @@ committed.
      - -0.132
      - +0.025
      - 0
-     - 184 router markers after the ECO
+     - 184 router markers after the ECO, 77 when the final stage was stopped
      - 76,850
      - 2.597
