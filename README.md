@@ -43,7 +43,7 @@ and missed five targets, each listed in `signoff/pending` with its figure
 and the fix for the closure run: setup at one endpoint (-0.132 ns), the
 shift-mode skew and insertion and the clock slew of the front-end tree, the
 fanout of 17 gated-subtree buffers, the power goal by 0.32 mW, and 184 router
-markers left after the ECO. Closure, the GDS with its decks and the release
+markers left after the ECO (77 when the final stage was stopped). Closure, the GDS with its decks and the release
 run have not been done, so release 1.1 stays the hand-off until release 2.0
 passes its release run.
 
@@ -83,7 +83,7 @@ their commits.
 | Core-clock insertion | 3.5 ns | 2.932 ns at slow, routed (`14`) | 3.277 ns in func and 4.321 ns in shift at slow; shift fails (`18`, da97e7a) |
 | Hold buffers | under 8% of cell area | 0.27% (204 cells) (`14`) | 0.98% (724 cells) (`18`, da97e7a) |
 | Scan | 4 chains, balanced within one flop | 1,982, 1,982, 1,982, 1,981 flops, 2 lockup latches; shift simulation passes on the final netlist (`14`) | not yet measured |
-| Routing | no overflow, no DRC | global route 0 overflow; no router marker after the antenna ECO; sign-off's routing check finds no short and no rule violation (`14`) | global route 0 overflow; 184 router markers after the routed-chip ECO, final stage not finished (`17`, `18`, da97e7a) |
+| Routing | no overflow, no DRC | global route 0 overflow; no router marker after the antenna ECO; sign-off's routing check finds no short and no rule violation (`14`) | global route 0 overflow; 184 router markers after the routed-chip ECO and 77 when the final stage was stopped, before it wrote final.odb (`17`, `18`, da97e7a) |
 | Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the 38 signal bond pads are TopMetal2 (`14`) | not yet measured |
 | Antennas | none | none in sign-off's antenna check, which on the ECO's database counts the SRAMs' inner wires too (`14`) | none in sign-off's antenna check on the ECO database, with the SRAMs' inner wires counted in the flow and 1,280 SRAM diodes (`18`, da97e7a) |
 | Antennas, strict deck | none above 200, none above 220 where metal alone cannot reach 200 | no marker in any of the deck's 31 categories on release 1.1's GDS; release 1.0's GDS has 6 nets over 200, the worst at 260.87, and the check fails on it as it must (`14`) | not yet measured |
