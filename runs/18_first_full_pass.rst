@@ -48,9 +48,10 @@ net on one side: the roots of the bank gates' subtrees
 ``clknet_0_u_core/u_mp_est/u_lane[0]/u_cmac/gclk_mul_sum``,
 ``clknet_1_0_0_u_core/u_fe_fifo/g_word[1].gclk_word``) beside estimator
 and history-control signal nets. The tree builder gives each tree root a
-non-default rule of double spacing, and with 135 gates the chip now has 135
+non-default rule of double spacing, and with 135 gates the chip now has many
 more roots, most of them in the spine, which was already the most crowded
-region. The fix for the closure run is to keep the double spacing on the
+region. The tree database holds 318 clock nets under such a rule (release
+1.0's held 33). The fix for the closure run is to keep the double spacing on the
 pad's own tree and route the bank gates' subtrees under the default rule.
 
 Final stage
