@@ -94,7 +94,11 @@ and the groups that read the layout and its extraction:
    SIGNOFF FAIL jialing_chip (not signed off): 8 passed; failed: slack, clocks, electrical, goals
 
 Placement, macros, grid, antenna, power, IR drop, corners and parasitics
-passed. The goals ``bench_estimate_cycles`` and ``logic_cells`` have no
+passed. With the misses listed in ``signoff/pending``, a second run of the
+power, slack, clocks, electrical and goals groups on the same database
+(``build/signoff/eco_pass2``) gave slack, clocks and electrical as open and
+the power goal as open, and failed goals only on the figures that such a run
+does not measure. The goals ``bench_estimate_cycles`` and ``logic_cells`` have no
 figure in a run without the bench and synthesis groups, and the die area
 goals passed (7,913,200 um2). The own clock report and hold share on the same
 database gave:
