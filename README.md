@@ -26,9 +26,9 @@ draws on TopMetal2, as routing above Metal5. That item is a fault of the
 sign-off command for a padded chip of this kit and stands as a `tool:` row in
 `signoff/pending`, with the own check `signal-layers` in its place (no routed
 signal wire above Metal5). Under `--release` an open item fails, so no release
-run of this pad ring can pass until the command is corrected. signoff 1.6d
-gave the same 38 nets again on release 1.0's final database on this commit's
-day.
+run of this pad ring can pass until the command is corrected. signoff 1.6d,
+run again on release 1.0's final database on 2026-12-26, gave the same 38
+nets.
 
 Release 2.0 is being built on main. It keeps the function, ports, pads,
 package, SRAMs, clocks and modes, and gates the clock of every register bank
@@ -39,7 +39,7 @@ specification, design review, register inventory (run `15`), first
 synthesis, outline and placement (run `16`), the flow through global route
 (run `17`) and a first full pass to the routed-chip ECO (run `18`) have
 landed. Run `18` measured 50.32 mW on the workload (61.39 mW in release 1.1)
-and missed five targets, each listed in `signoff/pending` with its figure
+and missed these targets, each listed in `signoff/pending` with its figure
 and the fix for the closure run: setup at one endpoint (-0.132 ns), the
 shift-mode skew and insertion and the clock slew of the front-end tree, the
 fanout of 17 gated-subtree buffers, the power goal by 0.32 mW, and 184 router
