@@ -66,7 +66,7 @@ outline.
 |---|---|---|---|
 | 1.0 | e44202d | the first complete chip, die 2,710 x 2,988 um | check out e44202d in a clean clone with an empty build folder and run `make -k -j4 signoff`; the GDS is `build/flow/final.gds` |
 | 1.1 | e50b529 | release 1.0 with a metal-only antenna ECO; the hand-off | check out e50b529 in a clean clone with an empty build folder and run `make -k -j4 signoff`, which builds release 1.0 and then the ECO; the GDS is `build/eco/final.gds` |
-| 2.0 | main, not released | clock gating, 55,820 logic cells, die 2,710 x 2,920 um | `make -k -j4 signoff` on main; the GDS is `build/flow/final.gds` |
+| 2.0 | main, not released | clock gating, 55,820 logic cells and a die of 2,710 x 2,920 um (run `16`, 56ef28e) | `make -k -j4 signoff` on main; the GDS is `build/flow/final.gds` |
 
 Release 1.1's figures come from run `14` on e50b529 (`runs/14_antenna_eco.rst`),
 which rebuilt release 1.0 in a clean clone, ran the ECO and judged both with
