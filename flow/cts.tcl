@@ -255,8 +255,8 @@ proc middle {iterms} {
     }
     return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
-proc add_buffer {block name location input output} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+proc add_buffer {block name location input output {master sg13g2_buf_16}} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input
@@ -298,14 +298,118 @@ proc hang_branch {block name tap_net tap_location groups} {
     return $driver
 }
 
+# Rebuild the tree below each bank gate
+# The tree builder gives a bank gate's output the same H-tree as a large net:
+# in run 18 a bank of 67 flops had five levels of sg13g2_buf_16 below its gate
+# (1.04 ns from the gate's clock pin to the flops), the first buffer of 17
+# such trees drove 16 loads against the kit's fanout limit of 8, and every
+# level kept the tree builder's double spacing. Each bank gate now drives one
+# buffer beside it, which drives one leaf buffer for each group of at most 8
+# sinks, with a middle level for banks of more than 64. The groups are cut by
+# location: a set to be split into k groups is halved across its longer side,
+# in proportion to the groups that each half gets, so no group holds more
+# than 8. The new nets take the default routing rule.
+proc cut_groups {items count} {
+    # items: {object x y} triples; returns count lists of objects
+    if {$count <= 1} {
+        return [list [lmap item $items {lindex $item 0}]]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $items]
+    set first_count [expr {$count / 2}]
+    set first_size [expr {int(round(double([llength $items]) * $first_count / $count))}]
+    return [concat [cut_groups [lrange $sorted 0 [expr {$first_size - 1}]] $first_count] \
+        [cut_groups [lrange $sorted $first_size end] [expr {$count - $first_count}]]]
+}
+proc located {iterms} {
+    return [lmap iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        list $iterm $x $y
+    }]
+}
+proc rebuild_bank_tree {block gate} {
+    set gated [[$gate findITerm GCLK] getNet]
+
+    # Collect the sinks and the tree builder's buffers below the gate
+    set sinks {}
+    set buffers {}
+    set nets [list $gated]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend nets [[$inst findITerm X] getNet]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    foreach iterm $sinks {
+        $iterm disconnect
+    }
+    foreach inst $buffers {
+        set out [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+    }
+    $gated setNonDefaultRule NULL
+
+    # Cut the sinks into groups of at most 8, and the groups into sets of at
+    # most 8 where there are more than 8 groups
+    set name [$gated getName]
+    set group_count [expr {([llength $sinks] + 7) / 8}]
+    set groups [cut_groups [located $sinks] $group_count]
+    set driver [add_buffer $block ${name}_bank [$gate getLocation] $gated ${name}_bank]
+    set feed [[$driver findITerm X] getNet]
+    if {$group_count <= 8} {
+        set sets [list $groups]
+        set trunks [list $feed]
+    } else {
+        set middles [lmap group $groups {list $group {*}[middle $group]}]
+        set sets [cut_groups $middles [expr {($group_count + 7) / 8}]]
+        set trunks {}
+        set part 0
+        foreach set_groups $sets {
+            set location [middle [concat {*}$set_groups]]
+            lappend trunks [[[add_buffer $block ${name}_middle_$part $location $feed ${name}_middle_$part] findITerm X] getNet]
+            incr part
+        }
+    }
+    set index 0
+    foreach set_groups $sets trunk $trunks {
+        foreach group $set_groups {
+            set leaf [[[add_buffer $block ${name}_leaf_$index [middle $group] $trunk ${name}_leaf_$index sg13g2_buf_8] findITerm X] getNet]
+            foreach iterm $group {
+                $iterm connect $leaf
+            }
+            incr index
+        }
+    }
+    return [list [llength $sinks] [llength $buffers] [expr {$index + [llength $trunks] + ($group_count > 8)}]]
+}
+
 # Delay a driver by a chain of buffers at its clock input
+# Each stage is the kit's smallest buffer, which drives only the next stage
+# beside it. Release 2.0's first full pass (run 18) used sg13g2_buf_16 for
+# its 564 stages, which took 10.2 mW of the workload's power. Stacked on one
+# spot before legalization, an sg13g2_buf_2 stage adds 0.11 ns at the slow
+# corner; legalized and globally routed, 0.13 to 0.17 ns (run 19's first
+# tree), since legalization spreads a chain over a few rows. Counts use
+# 0.14 ns, and the branches are measured legalized.
+set stage_delay 0.14
 proc add_delay {block driver count {pin A}} {
     set db [ord::get_db]
     for {set index 0} {$index < $count} {incr index} {
         set input [$driver findITerm $pin]
         set net [$input getNet]
         set name [$driver getName]_delay_[incr ::delay_count]
-        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] $name]
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $name]
         $buffer setLocation {*}[$driver getLocation]
         $buffer setPlacementStatus PLACED
         set link [odb::dbNet_create $block ${name}_net]
@@ -317,6 +421,19 @@ proc add_delay {block driver count {pin A}} {
     }
 }
 set delay_count 0
+
+set rebuilt_sinks 0
+set removed_buffers 0
+set added_buffers 0
+foreach gate $bank_gates {
+    lassign [rebuild_bank_tree $block $gate] sinks removed added
+    incr rebuilt_sinks $sinks
+    incr removed_buffers $removed
+    incr added_buffers $added
+}
+puts "[llength $bank_gates] bank trees rebuilt: $rebuilt_sinks sinks, $removed_buffers tree builder buffers replaced by $added_buffers"
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $clock_wire_length
 
 # Give the flops on mixed tree nets a leaf of their own
 # A tree buffer that drives both buffers and flops clocks those flops a level
@@ -408,7 +525,7 @@ dict for {root tree} $leaves {
     foreach leaf $tree {
         lassign $leaf inst arrival
         if {$arrival < $target - 0.1} {
-            add_delay $block $inst [expr {int(round(($target - $arrival) / 0.14))}]
+            add_delay $block $inst [expr {int(round(($target - $arrival) / $::stage_delay))}]
             incr delayed
         }
     }
@@ -457,7 +574,7 @@ if {[llength $far_groups] > 0} {
     estimate_parasitics -placement
     set far_pin_names [lmap iterm $far_pins {get_pins [pin_name $iterm]}]
     set far_arrival [lindex [clock_arrival $far_pin_names] 0]
-    set stages [expr {int(round(($fe_target - $far_arrival) / 0.14))}]
+    set stages [expr {int(round(($fe_target - $far_arrival) / $stage_delay))}]
     if {$stages > 0} {
         add_delay $block $far_driver $stages
         estimate_parasitics -placement
@@ -544,6 +661,10 @@ foreach iterm $sram_pins {
     dict set branches $name [list $driver [list [get_pins [pin_name $iterm]]] -1.0]
 }
 
+# The capture branches share one buffer at the root, so that the pad drives
+# at most 8 branch drivers and the tree needs no level of root buffers, which
+# added 0.17 ns to every clock pin in run 19's first tree.
+set capture_net [[[add_buffer $block capture_clk_root $root_location $root_net capture_clk] findITerm X] getNet]
 dict for {channel pins} $capture_pins {
     set ordered [lsort -command {apply {{a b} {
         expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
@@ -553,13 +674,26 @@ dict for {channel pins} $capture_pins {
         lappend groups [lrange $ordered $first [expr {$first + 7}]]
     }
     set name [file tail $channel]_capture
-    set driver [hang_branch $block $name $root_net $root_location $groups]
+    set driver [hang_branch $block $name $capture_net $root_location $groups]
     dict set branches $name [list $driver [lmap iterm $pins {get_pins [pin_name $iterm]}] 0.0]
 }
 
+# A mux's branch is judged by every flop below the mux, the banks behind its
+# gates too. Run 18 judged it by the free flops alone, and the front-end banks
+# then ended 1.2 ns after the core flops in shift mode.
+set mux_nets {}
 foreach branch {fe spi} iterm $mux_pins {
     set driver [hang_branch $block ${branch}_test_clk $root_net $root_location [list [list $iterm]]]
-    dict set branches ${branch}_test_clk [list $driver [dict get $flop_roots [[$iterm getInst] getName]] 0.0]
+    set mux [$iterm getInst]
+    set mux_net [[$mux findITerm X] getNet]
+    lappend mux_nets $mux_net
+    set pins [dict get $flop_roots [$mux getName]]
+    foreach gate $gates {
+        if {[dict get $gate_parents $gate] eq $mux_net} {
+            lappend pins {*}[flops_below $gate $flop_roots $gate_parents $gated_nets]
+        }
+    }
+    dict set branches ${branch}_test_clk [list $driver $pins 0.0]
 }
 
 # Hang each unit gate on a branch of its own
@@ -606,7 +740,8 @@ for {set index 0} {$index < [llength $parents]} {incr index} {
 # Balance the bank gates against the flops beside them
 # A bank gate hangs on the tree that the tree builder made from its parent's
 # net, with the gates on one subtree and the flops on another. Within each
-# such net the banks are first delayed to the latest of them, at the gate's
+# such net each gate is first hung higher up the tree, then the banks are
+# delayed to the flops beside them (or to the latest bank), at the gate's
 # clock pin. Then whichever subtree ends earlier, the gates' or the flops',
 # gets delay stages at its top, so that the banked flops end with the
 # others. The steps are taken outer nets first.
@@ -642,13 +777,15 @@ proc pure_tops {iterm banks} {
     return $tops
 }
 set branch_drivers [lmap branch [dict values $branches] {[lindex $branch 0] getName}]
-lappend branch_drivers sram_clk_root
+lappend branch_drivers sram_clk_root capture_clk_root
 set bank_delays 0
 if {[llength $bank_gates] > 0} {
     estimate_parasitics -placement
     repair_clock_nets -max_wire_length $clock_wire_length
 }
-foreach parent $parents {
+# The clock muxes' nets count as parents too: the front-end tree holds nine
+# bank gates and only 34 free flops.
+foreach parent [concat $parents $mux_nets] {
     set banks {}
     foreach gate $bank_gates {
         if {[dict get $gate_parents $gate] eq $parent} {
@@ -658,6 +795,76 @@ foreach parent $parents {
     if {[llength $banks] == 0} {
         continue
     }
+
+    # Hang each bank gate higher up its parent's tree
+    # The gate and the buffer beside it put a bank about 0.45 ns after the
+    # flops beside it on the same tree. Run 18 delayed those flops instead,
+    # and with measured stages that put the tracker's tree, and with it the
+    # whole core tree, 0.45 ns later. Each gate's clock pin now moves up
+    # through the tree builder's buffers, one level at a time, while its bank
+    # would still end no more than 0.05 ns before the flops beside it and the
+    # net above has room under the fanout limit.
+    estimate_parasitics -placement
+    set owner [clock_root [[lindex $banks 0] findITerm CLK]]
+    set beside_mean ""
+    if {[dict exists $flop_roots $owner]} {
+        set beside_mean [lindex [clock_arrival [dict get $flop_roots $owner]] 0]
+    }
+    set hoists 0
+    array unset hoist_loads
+    if {$beside_mean ne ""} {
+        set plans {}
+        foreach gate $banks {
+            if {![dict exists $flop_roots [$gate getName]]} {
+                continue
+            }
+            set clock_pin [$gate findITerm CLK]
+            set latency [expr {[lindex [clock_arrival [dict get $flop_roots [$gate getName]]] 0]
+                - [get_property [get_pins [pin_name $clock_pin]] arrival_max_rise]}]
+            set net [$clock_pin getNet]
+            set levels 0
+            while {$net ne $parent} {
+                set driver [[$net getFirstOutput] getInst]
+                if {![string match sg13g2_buf_* [[$driver getMaster] getName]]
+                    || [$driver getName] in $branch_drivers} {
+                    break
+                }
+                set input [$driver findITerm A]
+                set above [$input getNet]
+                if {$above eq $parent} {
+                    break
+                }
+                if {![info exists hoist_loads($above)]} {
+                    set hoist_loads($above) 0
+                    foreach iterm [$above getITerms] {
+                        if {[$iterm isInputSignal]} {
+                            incr hoist_loads($above)
+                        }
+                    }
+                }
+                set arrival [get_property [get_pins [pin_name $input]] arrival_max_rise]
+                if {$arrival + $latency < $beside_mean - 0.05 || $hoist_loads($above) >= 8} {
+                    break
+                }
+                set net $above
+                incr levels
+            }
+            if {$levels > 0} {
+                incr hoist_loads($net)
+                lappend plans $clock_pin $net
+                incr hoists $levels
+            }
+        }
+        foreach {clock_pin net} $plans {
+            $clock_pin disconnect
+            $clock_pin connect $net
+        }
+        puts [format "%s: %d of %d bank gates moved up %d tree levels in all" \
+            [$parent getName] [expr {[llength $plans] / 2}] [llength $banks] $hoists]
+    }
+
+    # Delay the early banks to the flops beside them, or to the latest bank
+    # where no flops stand beside them
     foreach round {1 2} {
         estimate_parasitics -placement
         set bank_arrivals {}
@@ -669,9 +876,9 @@ foreach parent $parents {
         if {[dict size $bank_arrivals] == 0} {
             break
         }
-        set latest [tcl::mathfunc::max {*}[dict values $bank_arrivals]]
+        set latest [expr {$beside_mean ne "" ? $beside_mean : [tcl::mathfunc::max {*}[dict values $bank_arrivals]]}]
         dict for {gate arrival} $bank_arrivals {
-            set count [expr {int(round(($latest - $arrival) / 0.14))}]
+            set count [expr {int(round(($latest - $arrival) / $stage_delay))}]
             if {$latest - $arrival > 0.1 && $count > 0} {
                 add_delay $block $gate $count CLK
                 incr bank_delays $count
@@ -696,7 +903,7 @@ foreach parent $parents {
     set bank_mean [lindex [clock_arrival $banked] 0]
     set direct_mean [lindex [clock_arrival $direct] 0]
     set early [expr {$bank_mean < $direct_mean ? "gate" : "flop"}]
-    set count [expr {int(round(abs($bank_mean - $direct_mean) / 0.14))}]
+    set count [expr {int(round(abs($bank_mean - $direct_mean) / $stage_delay))}]
     set tops {}
     foreach iterm [$parent getITerms] {
         if {![$iterm isInputSignal] || [[$iterm getInst] getName] in $branch_drivers} {
@@ -724,9 +931,12 @@ if {$bank_delays > 0} {
 }
 
 # Measure every branch
-# The muxes are measured in shift mode, where they pass core_clk.
+# The muxes are measured in shift mode, where they pass core_clk. The tree is
+# legalized first, so that each delay chain is measured with the wires
+# between its stages.
 set_case_analysis 1 [get_ports test_mode]
 proc measure_branches {branches} {
+    detailed_placement
     estimate_parasitics -placement
     repair_clock_nets -max_wire_length $::clock_wire_length
     estimate_parasitics -placement
@@ -736,28 +946,23 @@ proc measure_branches {branches} {
     }
     return $arrivals
 }
-set arrivals [measure_branches $branches]
-dict for {name arrival} $arrivals {
-    puts [format "%s: %.3f ns from the root" $name $arrival]
-}
-
 # Delay every branch to the latest gated branch
 # A gated branch carries a gate and a drive buffer more than the free tree and
 # ends 0.7 to 1.0 ns after the free flops even from the root, so the free tree
 # and the other branches are delayed instead. Each stage is a buffer at the
 # branch driver's input. A nested gate's branch also moves with its parent's,
-# and gets only the stages that its parent's leave to add.
-set target $flop_mean
-foreach name $gate_branches {
-    set target [expr {max($target, [dict get $arrivals $name])}]
-}
+# and gets only the stages that its parent's leave to add. The free tree gets
+# its own driver first, and the branches are measured after that: measured
+# before it, with the whole free tree on the pad's output, every branch ended
+# about 0.3 ns later, and that target left three stages on the latest gated
+# branch.
 set free_driver [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] free_clk_root]
 $free_driver setLocation {*}$root_location
 $free_driver setPlacementStatus PLACED
 set free_net [odb::dbNet_create $block free_clk]
 $free_net setSigType CLOCK
 set branch_drivers [lmap branch [dict values $branches] {[lindex $branch 0] getName}]
-lappend branch_drivers sram_clk_root
+lappend branch_drivers sram_clk_root capture_clk_root
 foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $branch_drivers} {
         $iterm disconnect
@@ -767,8 +972,14 @@ foreach iterm [$root_net getITerms] {
 [$free_driver findITerm A] connect $root_net
 [$free_driver findITerm X] connect $free_net
 dict set branches free_clk [list $free_driver $core_pins 0.0]
-dict set arrivals free_clk $flop_mean
-set stage_delay 0.15
+set arrivals [measure_branches $branches]
+dict for {name arrival} $arrivals {
+    puts [format "%s: %.3f ns from the root" $name $arrival]
+}
+set target [dict get $arrivals free_clk]
+foreach name $gate_branches {
+    set target [expr {max($target, [dict get $arrivals $name])}]
+}
 for {set round 0} {$round < 3} {incr round} {
     set added {}
     set shifts {}
@@ -877,6 +1088,27 @@ check_placement -verbose
 # Join the new cells to the grid
 global_connect
 check_supply_pins $block
+
+# Keep the double spacing off the gated trees
+# The tree builder gives each net that it buffers a non-default rule of double
+# spacing. Release 1.0 had 33 such nets; with 135 gates run 18 had 318, which
+# crowded the spine and left the router with markers it could not clear. The
+# gated trees keep the default rule, and the trees from the pads and muxes
+# keep theirs.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [string match *gclk* [$net getName]]} {
+        $net setNonDefaultRule NULL
+        incr cleared
+    }
+}
+set kept 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        incr kept
+    }
+}
+puts "$cleared gated tree nets set to the default rule, $kept clock nets keep double spacing"
 
 write_db $::env(FLOW_DIR)/8_cts.odb
 
