@@ -435,6 +435,69 @@ puts "[llength $bank_gates] bank trees rebuilt: $rebuilt_sinks sinks, $removed_b
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length $clock_wire_length
 
+# Give far flops of a leaf a buffer beside them
+# A leaf can hold a flop that placement put far from the rest of its bank or
+# cluster. In run 19's first tree one such flop, 460 um from its leaf, saw
+# 0.41 ns of clock slew at the slow corner. Flops more than 250 um from
+# their leaf get a buffer beside them, shared by far flops within 60 um of
+# each other. The leaf then drives buffers and flops, and the next step
+# splits it, so near and far flops keep the same number of levels.
+set far_limit [expr {250 * $dbu}]
+set far_share [expr {60 * $dbu}]
+set far_flops 0
+set far_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set leaf [[$inst findITerm X] getNet]
+    if {$leaf eq "NULL" || [$leaf getSigType] ne "CLOCK"} {
+        continue
+    }
+    lassign [$inst getLocation] leaf_x leaf_y
+    set far {}
+    foreach iterm [$leaf getITerms] {
+        if {![$iterm isInputSignal] || ![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $leaf_x) + abs($y - $leaf_y) > $far_limit} {
+            lappend far [list $iterm $x $y]
+        }
+    }
+    set groups {}
+    foreach item $far {
+        lassign $item iterm x y
+        set joined 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index] group_x group_y members
+            if {[llength $members] < 8 && abs($x - $group_x) + abs($y - $group_y) <= $far_share} {
+                lset groups $index 2 [concat $members [list $iterm]]
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} {
+            lappend groups [list $x $y [list $iterm]]
+        }
+    }
+    set index 0
+    foreach group $groups {
+        lassign $group x y members
+        set name [$inst getName]_far_$index
+        set buffer [add_buffer $block $name [middle $members] $leaf ${name}_net sg13g2_buf_8]
+        set far_net [[$buffer findITerm X] getNet]
+        foreach iterm $members {
+            $iterm disconnect
+            $iterm connect $far_net
+        }
+        incr far_flops [llength $members]
+        incr far_buffers
+        incr index
+    }
+}
+puts "$far_flops far flops moved to $far_buffers buffers beside them"
+
 # Give the flops on mixed tree nets a leaf of their own
 # A tree buffer that drives both buffers and flops clocks those flops a level
 # early, 0.4 ns before the rest of the front-end tree, and the step below
@@ -803,7 +866,8 @@ foreach parent [concat $parents $mux_nets] {
     # whole core tree, 0.45 ns later. Each gate's clock pin now moves up
     # through the tree builder's buffers, one level at a time, while its bank
     # would still end no more than 0.05 ns before the flops beside it and the
-    # net above has room under the fanout limit.
+    # net above has room under the fanout limit. A full net is passed over
+    # for a higher one with room.
     estimate_parasitics -placement
     set owner [clock_root [[lindex $banks 0] findITerm CLK]]
     set beside_mean ""
@@ -823,6 +887,7 @@ foreach parent [concat $parents $mux_nets] {
                 - [get_property [get_pins [pin_name $clock_pin]] arrival_max_rise]}]
             set net [$clock_pin getNet]
             set levels 0
+            set hoist_net ""
             while {$net ne $parent} {
                 set driver [[$net getFirstOutput] getInst]
                 if {![string match sg13g2_buf_* [[$driver getMaster] getName]]
@@ -843,16 +908,20 @@ foreach parent [concat $parents $mux_nets] {
                     }
                 }
                 set arrival [get_property [get_pins [pin_name $input]] arrival_max_rise]
-                if {$arrival + $latency < $beside_mean - 0.05 || $hoist_loads($above) >= 8} {
+                if {$arrival + $latency < $beside_mean - 0.05} {
                     break
                 }
                 set net $above
                 incr levels
+                if {$hoist_loads($above) < 8} {
+                    set hoist_net $above
+                    set hoist_levels $levels
+                }
             }
-            if {$levels > 0} {
-                incr hoist_loads($net)
-                lappend plans $clock_pin $net
-                incr hoists $levels
+            if {$hoist_net ne ""} {
+                incr hoist_loads($hoist_net)
+                lappend plans $clock_pin $hoist_net
+                incr hoists $hoist_levels
             }
         }
         foreach {clock_pin net} $plans {
@@ -923,6 +992,28 @@ foreach parent [concat $parents $mux_nets] {
     }
     puts [format "%s: %d banks at %.3f ns, flops beside them at %.3f ns, %d %s subtrees delayed by %d stages" \
         [$parent getName] [llength $banks] $bank_mean $direct_mean [llength $tops] $early $count]
+
+    # Delay the banks left early by that step
+    # Once the flops beside them are delayed, the banks that ended with those
+    # flops are early again: in run 19's first tree they set the skew.
+    if {$early eq "flop" && $count > 0} {
+        estimate_parasitics -placement
+        set direct_mean [lindex [clock_arrival $direct] 0]
+        set late_banks 0
+        foreach gate $banks {
+            if {![dict exists $flop_roots [$gate getName]]} {
+                continue
+            }
+            set arrival [lindex [clock_arrival [dict get $flop_roots [$gate getName]]] 0]
+            set stages [expr {int(round(($direct_mean - $arrival) / $stage_delay))}]
+            if {$direct_mean - $arrival > 0.1 && $stages > 0} {
+                add_delay $block $gate $stages CLK
+                incr bank_delays $stages
+                incr late_banks
+            }
+        }
+        puts [format "%s: %d early banks delayed to the flops beside them at %.3f ns" [$parent getName] $late_banks $direct_mean]
+    }
 }
 puts "$bank_delays delay stages for the bank gates"
 if {$bank_delays > 0} {

@@ -308,6 +308,158 @@ foreach round {1 2} {
     }
 }
 
+# Balance the mux branches and the early banks on the global routes
+# Placement estimates miss the long wires of the gates that the tree stage
+# hangs high up their trees. In run 19's first tree the lanes' banks spread
+# over 0.6 ns at global route, and in shift mode the front end's bytes bank
+# ended 0.45 ns after the core flops' mean. In shift mode, where every flop
+# is on core_clk, each mux branch now gains or loses delay stages at its
+# driver until the flops below the mux end at the core flops' mean. Then a
+# bank gate whose flops end more than 0.15 ns from that mean gains stages at
+# its clock pin, or loses those that the tree stage put there.
+proc clock_chain {iterm} {
+    set chain {}
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set inst [[$net getFirstOutput] getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            set net [[$inst findITerm A] getNet]
+            continue
+        }
+        lappend chain $inst
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[string match sg13g2_mux2_* $master]} {
+            set net [[$inst findITerm A1] getNet]
+        } else {
+            break
+        }
+    }
+    return $chain
+}
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Shift a clock pin by delay stages
+# A positive count adds stages in front of the pin, a negative one removes
+# stages that stand there, as far as there are any.
+proc shift_pin {block inst pin count} {
+    set removed 0
+    set master [[ord::get_db] findMaster sg13g2_buf_2]
+    while {$count < 0} {
+        set input [[$inst findITerm $pin] getNet]
+        set delay [[$input getFirstOutput] getInst]
+        set prefix [$inst getName]_
+        if {![string equal -length [string length $prefix] $prefix [$delay getName]]
+            || ![string match *delay_* [string range [$delay getName] [string length $prefix] end]]} {
+            break
+        }
+        set upstream [[$delay findITerm A] getNet]
+        foreach load [$input getITerms] {
+            if {[$load isInputSignal]} {
+                $load disconnect
+                $load connect $upstream
+            }
+        }
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $input
+        incr count
+        incr removed -1
+    }
+    while {$count > 0} {
+        set input [$inst findITerm $pin]
+        set name [$inst getName]_route_delay_[incr ::delay_count]
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        set link [odb::dbNet_create $block ${name}_net]
+        $link setSigType CLOCK
+        set upstream [$input getNet]
+        $input disconnect
+        [$buffer findITerm A] connect $upstream
+        [$buffer findITerm X] connect $link
+        $input connect $link
+        incr count -1
+        incr removed
+    }
+    return $removed
+}
+
+set bank_stage 0.14
+set_case_analysis 1 [get_ports test_mode]
+set core_pins {}
+set mux_pins {}
+set bank_pins {}
+set parents {}
+set flop_chains {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] eq "NULL"} {
+        continue
+    }
+    set chain [clock_chain [$inst findITerm CLK]]
+    lappend flop_chains [get_pins "[$inst getName]/CLK"] $chain
+    foreach outer [lrange $chain 1 end] {
+        dict set parents [$outer getName] 1
+    }
+}
+foreach {pin chain} $flop_chains {
+    set mux ""
+    foreach inst $chain {
+        if {[string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+            set mux $inst
+        }
+    }
+    if {$mux eq ""} {
+        lappend core_pins $pin
+    } else {
+        dict lappend mux_pins [$mux getName] $pin
+    }
+    set first [lindex $chain 0]
+    if {[$first findITerm GCLK] ne "NULL" && ![dict exists $parents [$first getName]]} {
+        dict lappend bank_pins [$first getName] $pin
+    }
+}
+foreach round {1 2} {
+    estimate_parasitics -global_routing
+    set core_mean [mean_arrival $core_pins]
+    global_route -start_incremental
+    set moves {}
+    if {$round == 1} {
+        dict for {mux pins} $mux_pins {
+            set branch [expr {[string match *fe_clk* $mux] ? "fe" : "spi"}]
+            set driver [$block findInst ${branch}_test_clk_root]
+            set error [expr {([mean_arrival $pins] - $core_mean) / $::bank_stage}]
+            set count [expr {($error < 0 ? 1 : -1) * int(floor(abs($error) + 0.4))}]
+            lappend moves [format "%s %+d" ${branch}_test_clk [shift_pin $block $driver A $count]]
+        }
+    } else {
+        dict for {gate pins} $bank_pins {
+            set offset [expr {[mean_arrival $pins] - $core_mean}]
+            if {abs($offset) > 0.15} {
+                set count [expr {-int(round($offset / $::bank_stage))}]
+                set moved [shift_pin $block [$block findInst $gate] CLK $count]
+                if {$moved != 0} {
+                    lappend moves [format "%s %+d" $gate $moved]
+                }
+            }
+        }
+    }
+    detailed_placement
+    global_route -end_incremental
+    puts [format "Round %d: core flops at %.3f ns in shift mode, delay stages moved: %s" $round $core_mean [join $moves ", "]]
+}
+estimate_parasitics -global_routing
+dict for {mux pins} $mux_pins {
+    puts [format "Flops below %s: %.3f ns against the core flops' %.3f ns" $mux [mean_arrival $pins] [mean_arrival $core_pins]]
+}
+unset_case_analysis [get_ports test_mode]
+
 check_placement -verbose
 
 # Join the new cells to the grid
