@@ -103,20 +103,29 @@ branches of each macro column share a buffer at the root, and the two column
 buffers share one more, so that no clock driver has more than 8 loads. The
 free flops get a driver of their own too.
 
-A gated branch ends 0.7 to 1.0 ns after the free flops even when fed from the
-root, so the other branches are delayed to it instead. The stage measures
-every branch, adds chains of ``sg13g2_buf_16`` at the branch drivers' inputs
-in three rounds and measures again after each. Clock wires longer than 600 um
-are buffered. Flops that the tree builder hangs on a buffer that also drives
-buffers would end a level early, so they get a leaf buffer of their own. Any
-leaf more than 0.1 ns ahead of its target then gets buffers in front of it.
+A gated branch ends later than the free flops even when fed from the root, so
+the other branches are delayed to the latest gated branch instead. The free
+flops first get a driver of their own at the root, and the stage then
+measures every branch, adds delay stages at the branch drivers' inputs in
+three rounds and measures again after each, with the tree legalized before
+each measurement. A delay stage is an ``sg13g2_buf_2`` that drives only the
+next stage, about 0.14 ns at the slow corner once legalized and routed.
+Release 2.0's first full pass used ``sg13g2_buf_16`` stages, and its 564
+stages took 10.17 mW of the workload's power. The capture branches share a
+buffer at the root, as the SRAM branches do, so the pad drives 7 loads and
+the tree needs no level of root buffers.
+
+Clock wires longer than 600 um are buffered. A flop more than 250 um from its
+leaf, where placement left it apart from its bank or cluster, gets a buffer
+beside it (59 flops in run ``19``; one of them, 460 um from its leaf, had
+0.41 ns of clock slew). Flops that hang on a buffer that also drives buffers
+would end a level early, so they get a leaf buffer of their own. Any leaf
+more than 0.1 ns ahead of its target then gets delay stages in front of it.
 The target is the mean of its tree, or 0.35 ns before the tree's latest leaf
-where the tree spreads wider. Once every branch is balanced, the pad's loads
-(12 branch drivers in release 1.0) are shared among buffers at the root, a
-level of at most 8 at a time, which adds the same stages to every branch and
-keeps the pad within the fanout limit of 8.
-Buffers of the built tree that are left without loads are removed before
-setup and hold are repaired.
+where the tree spreads wider. If the pad still drives more than 8 loads,
+they are shared among buffers at the root, a level at a time. Buffers of the
+built tree that are left without loads are removed before setup and hold are
+repaired.
 
 Clock gates
 ~~~~~~~~~~~
@@ -145,18 +154,41 @@ The tree stage sorts the gates into two kinds:
    * - Bank gate
      - any other gate
      - stays a sink of the tree that the tree builder made from its parent's
-       net, beside its bank, and adds only its own delay above it
+       net, beside its bank, and drives a tree of its own: one buffer beside
+       the gate and a leaf for each group of at most 8 sinks, with a middle
+       level for banks of more than 64
 
 A unit gate's branch starts at the driver of its parent's net, the pad's
 output or the parent gate's strong buffer, so a nested branch hangs right
 after its parent's buffer and moves with its parent's delay stages. A unit
 gate that clocks other unit gates is moved to the point where its own tree
 and theirs part, so that the nested branch does not cross the logic band
-twice (the tracker gate in release 1.0). Within each net, the bank gates are
-first delayed at their clock pins to the latest of them. Then whichever ends
+twice (the tracker gate in release 1.0).
+
+The tree builder would give a bank gate's output the same H-tree as a large
+net. In run ``18`` a bank of 67 flops had five levels of ``sg13g2_buf_16``
+below its gate (1.04 ns from the gate's clock pin to the flops), the first
+buffer of 17 such trees drove 16 loads against the fanout limit, and every
+level kept the tree builder's double spacing. The tree stage therefore
+removes those buffers and builds each bank's tree itself. The sinks are cut
+into groups by location: a set that must become k groups is halved across its
+longer side, in proportion to the groups that each half gets, so no group
+holds more than 8 sinks. These nets take the default routing rule, and 39
+clock nets keep the double spacing (318 in run ``18``).
+
+A bank gate and the buffer beside it still put the bank about 0.45 ns after
+the flops beside it on the same tree. Within each parent net, the net of the
+pad, of a clock mux or of a unit gate, each bank gate's clock pin therefore
+climbs the tree builder's buffers a level at a time, while its bank would end
+no more than 0.05 ns before the flops beside it, onto the highest net on the
+way with room under the fanout limit. The banks still early after that are
+delayed at their clock pins to the flops beside them. Then whichever ends
 earlier, the subtree that holds the bank gates or the one that holds the
-other flops, gets delay stages at its top, and the branches are balanced as
-above.
+other flops, gets delay stages at its top, the banks left early by that get
+stages once more, and the branches are balanced as above. A clock mux's
+branch is judged by every flop below the mux, the banks behind its gates
+included. In run ``18`` it was judged by the free flops alone, and the
+front-end banks ended 1.36 ns after the core flops' mean in shift mode.
 
 Release 1.0 has three unit gates and no bank gate, and the stage builds the
 same tree as before (every branch within 6 ps of its earlier arrival, setup
@@ -174,24 +206,14 @@ flops ended 0.15 ns after the others on average, and one bank on the pad's
 tree ended at 3.77 ns. That spread is over the skew limit, and the tree stage
 must be measured again on the real banks of the new RTL.
 
-On release 2.0's RTL (runs 17 and 18) the placement stage moved the 135
-gates to their loads, the tracker's gate by 720 um, and the tree stage found
-3 unit gates and 132 bank gates and added 340 delay stages for the banks.
-The core flops then ended from 2.939 to 3.168 ns on placement estimates.
-Routed and extracted, the core tree met its limits in function (skew 0.590
-ns and insertion 3.277 ns at slow), but three faults remain for the closure
-run:
-
-- The delay stages are ``sg13g2_buf_16`` cells above the bank gates, so they
-  switch in every cycle. The chip's 564 delay stages took 10.17 mW of the
-  27.53 mW clock network power.
-- The front-end tree, with its nine bank gates, spreads 1.22 ns, and in shift
-  mode, where ``clk_mux`` puts it on ``core_clk``, it ends 1.36 ns after the
-  core flops' mean (skew 1.634 ns and insertion 4.321 ns at slow), with a
-  clock slew of 256 ps at ``u_fe_rx``'s bank.
-- The first buffer of 17 gated subtrees drives 16 sinks against the fanout
-  limit of 8, and each subtree's root gets the tree builder's double spacing,
-  which left 184 router markers in the spine after the routed-chip ECO.
+On release 2.0's RTL (run ``19``) the placement stage moved the 135 gates to
+their loads, and the tree stage found 3 unit gates and 132 bank gates,
+replaced 1,225 of the tree builder's buffers below the bank gates by 729,
+moved 58 bank gates up 84 levels in all and added 115 delay stages for the
+banks. The tree then holds 1,724 clock buffers and 243 delay stages (235 of
+them ``sg13g2_buf_2``), against run ``18``'s 564 ``sg13g2_buf_16`` stages,
+and the free core flops end from 2.669 to 2.897 ns on placement estimates
+(2.939 to 3.168 ns in run ``18``).
 
 The tree stage judges its branches on placement estimates, which understate
 the routes around the macro columns to the far SRAMs. At the end of global
@@ -203,6 +225,18 @@ corner). A branch that has no delay stage left to remove stays late, and the
 log names it. The step comes after the repairs of that stage, because
 ``repair_design`` and ``repair_timing`` refuse to start (EST-0104) once
 clock nets have been edited on global-route parasitics.
+
+Placement estimates also miss the long wires of the gates that climbed their
+trees: in run ``19``'s first tree the lanes' banks spread over 0.6 ns at
+global route, and the front end's bytes bank ended 0.45 ns after the core
+flops' mean in shift mode. The same stage therefore measures shift mode,
+where every flop is on ``core_clk``, on the global routes. Each clock mux's
+branch gains or loses delay stages at its driver until the flops below the
+mux end at the core flops' mean. Then each bank gate whose flops end more
+than 0.15 ns from that mean gains ``sg13g2_buf_2`` stages at its clock pin,
+or loses the stages that the tree stage put there. In run ``19`` the
+front-end branch lost one stage, and 19 banks moved (11 gained and 8 lost
+stages).
 
 Clock and hold reports
 ----------------------

@@ -1441,8 +1441,11 @@ Each clock gate stands beside its bank and the tree is buffered from its
 output to the bank's flip-flops within the Liberty limits of
 ``sg13g2_slgcp_1`` (an X1 cell, 0.3 pF at most on ``GCLK``), so a large bank,
 such as the decided-symbol buffer's 1,033 flip-flops, gets more than one
-buffer level below its gate. The tree is balanced across gated and ungated
-sinks, so a gate's own delay is taken out of the buffers above it. The deepest
+buffer level below its gate. A bank gate drives a tree of its own, with
+leaves of at most 8 flip-flops, routed at the default spacing. The tree is
+balanced across gated and ungated sinks, so a gate's own delay is taken out
+of the buffers above it: a bank gate is hung higher up its parent's tree
+than the flip-flops beside it. The deepest
 sinks are behind two cascaded gates. Shift-mode skew, 0.557 ns in release
 1.1, has the least room.
 

@@ -273,3 +273,13 @@ committed.
      - 184 router markers after the ECO, 77 when the final stage was stopped
      - 76,850
      - 2.597
+   * - :doc:`19_closure`
+     - 85a4fb3
+     - release 2.0's closure from run ``17``'s scan database: own trees below the bank gates, gates hung up their parent trees, small delay stages, mux branches and banks balanced at global route; own clock report passes at global route (skew 0.543 ns func, 0.586 ns shift)
+     - -0.043
+     - -0.088
+     - +0.002
+     - 0
+     - routing in progress
+     - 
+     - 
