@@ -365,7 +365,7 @@ proc rebuild_bank_tree {block gate} {
     set name [$gated getName]
     set group_count [expr {([llength $sinks] + 7) / 8}]
     set groups [cut_groups [located $sinks] $group_count]
-    set driver [add_buffer $block ${name}_bank [$gate getLocation] $gated ${name}_bank]
+    set driver [add_buffer $block ${name}_bank [$gate getLocation] $gated ${name}_bank_clk]
     set feed [[$driver findITerm X] getNet]
     if {$group_count <= 8} {
         set sets [list $groups]
@@ -377,14 +377,14 @@ proc rebuild_bank_tree {block gate} {
         set part 0
         foreach set_groups $sets {
             set location [middle [concat {*}$set_groups]]
-            lappend trunks [[[add_buffer $block ${name}_middle_$part $location $feed ${name}_middle_$part] findITerm X] getNet]
+            lappend trunks [[[add_buffer $block ${name}_middle_$part $location $feed ${name}_middle_${part}_clk] findITerm X] getNet]
             incr part
         }
     }
     set index 0
     foreach set_groups $sets trunk $trunks {
         foreach group $set_groups {
-            set leaf [[[add_buffer $block ${name}_leaf_$index [middle $group] $trunk ${name}_leaf_$index sg13g2_buf_8] findITerm X] getNet]
+            set leaf [[[add_buffer $block ${name}_leaf_$index [middle $group] $trunk ${name}_leaf_${index}_clk sg13g2_buf_8] findITerm X] getNet]
             foreach iterm $group {
                 $iterm connect $leaf
             }
@@ -1200,6 +1200,21 @@ foreach net [$block getNets] {
     }
 }
 puts "$cleared gated tree nets set to the default rule, $kept clock nets keep double spacing"
+
+# Stop on a net named like an instance
+# A SPEF node "name:N" of such a net reads as a pin of the instance, so the
+# reader drops it. Run 19's first routed tree lost the parasitics of over
+# 272 bank tree nets that way.
+set clashes 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        puts "Net [$net getName] has the name of an instance"
+        incr clashes
+    }
+}
+if {$clashes > 0} {
+    error "$clashes nets have the names of instances"
+}
 
 write_db $::env(FLOW_DIR)/8_cts.odb
 
