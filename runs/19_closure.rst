@@ -3,10 +3,11 @@ Closure of release 2.0
 
 This run rebuilt release 2.0's clock tree from run ``17``'s scan database
 with the tree and global-route stages changed for run ``18``'s misses, and
-took it through detailed routing, the routed-chip ECO and the final stage.
-The tree was judged at global route with the own clock report before
-routing started. The flow files are those of commit 85a4fb3, and the run
-used 8 threads.
+took it through detailed routing into the routed-chip ECO. The tree was
+judged at global route with the own clock report before routing started.
+The flow files are those of commit 85a4fb3, and the run used 8 threads. It
+decided the flow of the release run (run ``20``, commit 4ce727c), whose tree
+and global route came out with the same figures.
 
 Causes and fixes
 ----------------
@@ -96,3 +97,52 @@ CHECK_STAGE=9_groute``, global-route parasitics):
    * - Hold at global route
      - +0.040 ns
      - +0.002 ns
+
+Detailed routing
+----------------
+
+The router's first run went from 53,804 markers in its first pass to none in
+its ninth. The antenna check then found 90 nets, one round of repair added
+119 diodes, and the second run went from 2,713 markers to none:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 53804.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO GRT-0012] Found 90 antenna violations.
+   [INFO GRT-0015] Inserted 119 diodes.
+   [INFO DRT-0199]   Number of violations = 2713.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 4423880 um.
+
+Run ``18`` ended its routing at 264 markers, and release 1.1's wires were
+4,751,445 um long.
+
+Bank tree nets named like their buffers
+---------------------------------------
+
+The ECO stage extracted the routed chip at -0.652 ns of setup slack, against
+-0.043 ns at global route, and its log held over 1,000 warnings of this
+kind:
+
+.. code-block:: text
+
+   [WARNING STA-1652] .../10_route_slow.spef line 151413, pin u_core/u_plist_ctrl/gclk_channel_leaf_0:69 not found.
+
+The tree stage had given each new net of a bank tree the name of the buffer
+that drives it. A SPEF node ``NAME:N`` of such a net reads as pin ``N`` of
+that buffer, so the reader dropped those nodes and the clock arrivals of the
+banks were computed on broken parasitics. The stage was stopped there. The
+nets now end in ``_clk``, and the tree stage stops if any net has the name of
+an instance. The check, run alone on this run's tree database, stops with
+729 such nets:
+
+.. code-block:: text
+
+   Error: clash.tcl, 11 729 nets have the names of instances
+
+Not checked
+-----------
+
+This run's ECO and final stage were stopped, so it has no routed figures
+beyond the router's. The release run carries them.
