@@ -206,6 +206,10 @@ listed as ``[[crossing]]`` entries in ``signoff/jialing_chip.toml``:
      - held until the frame ends, taken on the synchronized request
    * - ``spi_cs_n``
      - ``sync_2ff`` in ``cfg_regs``, never reset
+   * - ``spi_cs_n`` to the SPI frame logic and its clock gate
+     - held in reset with the gate open while high, released with
+       ``spi_sck`` low at least half an SPI period before its first rising
+       edge
    * - ``cfg_regs`` read value to the SPI shift register
      - settled eight ``spi_sck`` periods before it is loaded
    * - ``rst_n`` and the soft reset bits

@@ -103,7 +103,7 @@ reason = "Gray-coded FIFO pointers, one sync_2ff for each bit; synthesis merges 
 
 [[crossing]]
 scheme = "qualified"
-from = ["*u_fe_fifo*words*"]
+from = ["*u_fe_fifo*g_word*"]
 reason = "a FIFO word is read only once the synchronized write pointer shows it, and is not written again until the synchronized read pointer frees it"
 
 [[crossing]]
@@ -121,6 +121,13 @@ reason = "request levels that stay high until spi_cs_n rises"
 scheme = "qualified"
 from = ["*u_spi_slave*addr*", "*u_spi_slave*wdata*"]
 reason = "address and write data are held from their request until the frame ends, and the core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["spi_cs_n"]
+to = ["*u_spi_slave*"]
+modes = ["func"]
+reason = "spi_cs_n high holds the SPI frame logic in reset and its frame gate open; it falls with spi_sck low, at least half an SPI period before the first rising edge, so the flops and the gate's latch leave reset and settle before spi_sck clocks them"
 
 [[crossing]]
 scheme = "synchroniser"
