@@ -275,11 +275,21 @@ committed.
      - 2.597
    * - :doc:`19_closure`
      - 85a4fb3
-     - release 2.0's closure from run ``17``'s scan database: own trees below the bank gates, gates hung up their parent trees, small delay stages, mux branches and banks balanced at global route; own clock report passes at global route (skew 0.543 ns func, 0.586 ns shift)
+     - release 2.0's closure from run ``17``'s scan database: own trees below the bank gates, gates hung up their parent trees, small delay stages, mux branches and banks balanced at global route; own clock report passes at global route (skew 0.543 ns func, 0.586 ns shift); routed with no marker; stopped in the ECO on the bank tree nets' names
      - -0.043
      - -0.088
      - +0.002
      - 0
-     - routing in progress
+     - 0 router markers after detailed routing
      - 
      - 
+   * - :doc:`20_release`
+     - 4ce727c
+     - release 2.0 from a clean clone with ``make -k -j4 signoff``: 40.12 mW, every group but slack (13 endpoints) and crossings (configuration, mended in 3f44457) passes or is open on the tool row; routed skew 0.719 ns; decks and views not ended at the time of the record
+     - -0.116
+     - -0.802
+     - +0.004
+     - 0
+     - 0 router markers in the final stage's second round
+     - 75,806
+     - 2.538

@@ -34,26 +34,33 @@ Release 2.0 is being built on main. It keeps the function, ports, pads,
 package, SRAMs, clocks and modes, and gates the clock of every register bank
 of 8 or more flip-flops (135 clock gates), drops the tracker's copies of
 path-list words, re-derives the die height at 54% utilization (2,710 x 2,920
-um) and puts antenna diodes beside the SRAM inputs in the flow. Its RTL,
-specification, design review, register inventory (run `15`), first
-synthesis, outline and placement (run `16`), the flow through global route
-(run `17`) and a first full pass to the routed-chip ECO (run `18`) have
-landed. Run `18` measured 50.32 mW on the workload (61.39 mW in release 1.1)
-and missed these targets, each listed in `signoff/pending` with its figure
-and the fix for the closure run: setup at one endpoint (-0.132 ns), the
-shift-mode skew and insertion and the clock slew of the front-end tree, the
-fanout of 17 gated-subtree buffers, the power goal by 0.32 mW, and 184 router
-markers left after the ECO (77 when the final stage was stopped). Closure, the GDS with its decks and the release
-run have not been done, so release 1.1 stays the hand-off until release 2.0
-passes its release run.
+um) and puts antenna diodes beside the SRAM inputs in the flow. Run `19`
+rebuilt the clock tree for run `18`'s misses, and run `20` (commit 4ce727c)
+built the chip from a clean clone with `make -k -j4 signoff`. It measured
+40.12 mW on the workload (61.39 mW in release 1.1). Of the sign-off
+groups apart from the decks, all passed except two, with routing open on
+the `tool:` row:
+
+- setup at the slow corner, -0.116 ns at 13 endpoints, from skew between the
+  history SRAMs' capture flops and the estimator's tap flops;
+- crossings, from two entries of `signoff/jialing_chip.toml` that the gated
+  RTL outdated, mended in 3f44457 and passing when run alone on run `20`'s
+  build.
+
+The own clock report also fails on skew (0.719 ns against 0.6 ns at slow in
+both modes), because the routed wires move the tree away from the estimates
+it was balanced on. Both misses are rows in `signoff/pending` with their
+cause and fix: a balance of the tree on the extracted wires in the ECO
+stage. When the README was last updated, run `20`'s GDS fill, drc, lvs, the
+strict antenna deck on the chip, the fill density and the hand-off views had
+not ended, and `signoff run --release` was not started. Release 1.1 stays
+the hand-off until release 2.0 passes its release run.
 
 Every release 2.0 figure names its run and commit. Runs `17` and `18` ran
-on da97e7a. The later commits change documents, records and
-`signoff/pending`, and one flow fix, which leaves the SRAM diodes movable
-(see `doc/physical.rst`), came after run `18`. CI on a clean clone of 9f855dc
-passed its 7 steps in 1,698 s beside run `18`'s routing, 1,054 s of it in the
-mutant check, and on a clean clone of a2ef54d, with the movable diodes, in
-1,139 s beside a trial of the tree stage, each on 8 of the 15 cores.
+on da97e7a, run `19` on 85a4fb3 and run `20` on 4ce727c. The later commits
+change documents, records, `signoff/pending` and the crossing entries. CI
+on a clean clone of 4ce727c passed its 7 steps in 1,203 s on 7 of the 15
+cores beside run `20`.
 
 ![Release 2.0 placed](doc/images/place_2_0.png)
 
@@ -66,41 +73,41 @@ outline.
 |---|---|---|---|
 | 1.0 | e44202d | the first complete chip, die 2,710 x 2,988 um | check out e44202d in a clean clone with an empty build folder and run `make -k -j4 signoff`; the GDS is `build/flow/final.gds` |
 | 1.1 | e50b529 | release 1.0 with a metal-only antenna ECO; the hand-off | check out e50b529 in a clean clone with an empty build folder and run `make -k -j4 signoff`, which builds release 1.0 and then the ECO; the GDS is `build/eco/final.gds` |
-| 2.0 | main, not released | clock gating, 55,820 logic cells and a die of 2,710 x 2,920 um (run `16`, 56ef28e) | `make -k -j4 signoff` on main; the GDS is `build/flow/final.gds` |
+| 2.0 | main, not released | clock gating, 55,820 logic cells, a die of 2,710 x 2,920 um and 40.12 mW (run `20`, 4ce727c) | `make -k -j4 signoff` on main; the GDS is `build/flow/final.gds` |
 
 Release 1.1's figures come from run `14` on e50b529 (`runs/14_antenna_eco.rst`),
 which rebuilt release 1.0 in a clean clone, ran the ECO and judged both with
 `make -k -j4 signoff` (exit 0). Its groups gave `SIGNOFF PARTIAL` with 27
 passed and routing open on the `tool:` row only, drc and lvs passed on its
 GDS, and `signoff run --release` gave `SIGNOFF FAIL` on the open `top_layer`
-item alone. Release 2.0's figures come from runs `15` and `16`, which name
-their commits.
+item alone. Release 2.0's figures come from runs `15`, `16` and `20`, which
+name their commits.
 
 | Target | Specification | Release 1.1 | Release 2.0 |
 |---|---|---|---|
-| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | setup +0.031 ns in func at slow, sign-off extraction at maximum RC (+0.0308 ns against release 1.0's +0.0310 ns) (`14`) | setup -0.132 ns at one endpoint in func at slow on the routed-chip ECO database; placement -0.058 ns (`18`, da97e7a) |
-| Hold, both modes | no negative slack | +0.026 ns at fast in both modes (`14`) | +0.025 ns at fast in both modes (`18`, da97e7a) |
-| Core-clock skew | 0.6 ns | 0.452 ns (func) and 0.557 ns (shift) at slow, 0.194 and 0.280 ns at fast, routed, capacitance scaled as sign-off scales it (`14`) | 0.590 ns (func) and 1.634 ns (shift) at slow, 0.248 and 0.670 ns at fast; shift fails on the front-end tree (`18`, da97e7a) |
-| Core-clock insertion | 3.5 ns | 2.932 ns at slow, routed (`14`) | 3.277 ns in func and 4.321 ns in shift at slow; shift fails (`18`, da97e7a) |
-| Hold buffers | under 8% of cell area | 0.27% (204 cells) (`14`) | 0.98% (724 cells) (`18`, da97e7a) |
-| Scan | 4 chains, balanced within one flop | 1,982, 1,982, 1,982, 1,981 flops, 2 lockup latches; shift simulation passes on the final netlist (`14`) | not yet measured |
-| Routing | no overflow, no DRC | global route 0 overflow; no router marker after the antenna ECO; sign-off's routing check finds no short and no rule violation (`14`) | global route 0 overflow; 184 router markers after the routed-chip ECO and 77 when the final stage was stopped, before it wrote final.odb (`17`, `18`, da97e7a) |
-| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the 38 signal bond pads are TopMetal2 (`14`) | not yet measured |
-| Antennas | none | none in sign-off's antenna check, which on the ECO's database counts the SRAMs' inner wires too (`14`) | none in sign-off's antenna check on the ECO database, with the SRAMs' inner wires counted in the flow and 1,280 SRAM diodes (`18`, da97e7a) |
-| Antennas, strict deck | none above 200, none above 220 where metal alone cannot reach 200 | no marker in any of the deck's 31 categories on release 1.1's GDS; release 1.0's GDS has 6 nets over 200, the worst at 260.87, and the check fails on it as it must (`14`) | not yet measured |
-| Electrical | Liberty's limits | no slew, capacitance or fanout miss at any corner (`14`) | 17 clock buffers at fanout 16 against 8 at the top of gated subtrees; no slew or capacitance miss (`18`, da97e7a) |
-| Static IR drop | 3% at most | 0.39% (4.71 mV) (`14`) | 0.28% (3.32 mV) (`18`, da97e7a) |
-| Power | recorded | 61.4 mW at 8.47 ns, typical corner, workload run (`14`) | 50.32 mW at the typical corner on the workload, goal 50 mW: flip-flops 12.24 mW (22.40), clock network 27.53 mW (28.45) (`18`, da97e7a); estimated 43.1 mW (`15`) |
-| DRC, LVS | clean | drc: no marker (3 of 3 items); lvs: 25 of 25 items pass; both on release 1.1's GDS (`14`) | not yet measured |
-| Fill density | the PDK's density rules | no rule broken on release 1.1's GDS; Metal2 at 35.82% against a minimum of 35% is the closest (`14`) | not yet measured |
-| Die area | at most 8,097,480 um2 | 8,097,480 um2 (2,710.00 x 2,988.00 um) (`14`) | 7,913,200 um2 (2,710.00 x 2,920.00 um), derived at 54% from the first synthesis; the goal passes (`16`, `18`) |
-| Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) (`14`) | 1,631,136 cycles (`16`, 56ef28e) |
-| Cells | 93,000 at most at synthesis | 63,386 logic cells at `LANES` = 4 (68,317 with synthesis buffers) (`14`) | 55,820 logic cells at `LANES` = 4, against the goal of 60,000 (`16`, 56ef28e) |
-| Core utilization | 54% at the floorplan | 54.0% at the floorplan, 58.3% routed (`14`) | 53.9% at the floorplan (`16`, 56ef28e) |
-| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass; 53.9 s in release 1.0's sign-off run and 85.8 s in the ECO's, each beside other runs; 76.1 s in CI beside run `14` (`14`) | 12 of 12 pass, 70 s beside other runs; the timing bench gives 9,175 tracker cycles a symbol at 96 paths (bound 11,720) and a 3,482-cycle swap (bound 4,000) (`16`, 56ef28e) |
-| Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches (`14`) | 99.2% of lines, 98.0% of branches (`16`, 56ef28e) |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 (`14`) | 28 of 30, 16 of 20 with the added mode bench; the six survivors are explained in `doc/verification.rst` (`16`, 307a49d) |
-| Four-state reset simulation | no control signal unknown after reset | 300 signals known (`14`) | 435 signals known, the enables of all 135 clock gates among them (`16`, 56ef28e) |
+| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | setup +0.031 ns in func at slow, sign-off extraction at maximum RC (+0.0308 ns against release 1.0's +0.0310 ns) (`14`) | setup -0.116 ns at 13 endpoints in func at slow, sign-off extraction at maximum RC; every other mode and corner passes (`20`, 4ce727c) |
+| Hold, both modes | no negative slack | +0.026 ns at fast in both modes (`14`) | +0.004 ns at fast in both modes (`20`) |
+| Core-clock skew | 0.6 ns | 0.452 ns (func) and 0.557 ns (shift) at slow, 0.194 and 0.280 ns at fast, routed, capacitance scaled as sign-off scales it (`14`) | 0.719 ns at slow in both modes, 0.269 ns (func) and 0.300 ns (shift) at fast; slow fails (`20`) |
+| Core-clock insertion | 3.5 ns | 2.932 ns at slow, routed (`14`) | 3.001 ns at slow in both modes (`20`) |
+| Hold buffers | under 8% of cell area | 0.27% (204 cells) (`14`) | 0.64% (450 cells) (`20`) |
+| Scan | 4 chains, balanced within one flop | 1,982, 1,982, 1,982, 1,981 flops, 2 lockup latches; shift simulation passes on the final netlist (`14`) | 1,933, 1,932, 1,932, 1,932 flops; shift simulation passes on the final netlist (`20`) |
+| Routing | no overflow, no DRC | global route 0 overflow; no router marker after the antenna ECO; sign-off's routing check finds no short and no rule violation (`14`) | global route 0 overflow; no marker in the final stage's second router round or in the fresh router check; sign-off's routing check open on `top_layer` alone (`20`) |
+| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the 38 signal bond pads are TopMetal2 (`14`) | no routed signal wire above Metal5 (`20`) |
+| Antennas | none | none in sign-off's antenna check, which on the ECO's database counts the SRAMs' inner wires too (`14`) | none in sign-off's antenna check, with the SRAMs' inner wires counted in the flow and 1,280 SRAM diodes (`20`) |
+| Antennas, strict deck | none above 200, none above 220 where metal alone cannot reach 200 | no marker in any of the deck's 31 categories on release 1.1's GDS; release 1.0's GDS has 6 nets over 200, the worst at 260.87, and the check fails on it as it must (`14`) | not ended on run `20`'s GDS when this was written; its three generated cases behave as they must (`20`) |
+| Electrical | Liberty's limits | no slew, capacitance or fanout miss at any corner (`14`) | no slew, capacitance or fanout miss at any corner (`20`) |
+| Static IR drop | 3% at most | 0.39% (4.71 mV) (`14`) | 0.21% (2.49 mV) (`20`) |
+| Power | recorded | 61.4 mW at 8.47 ns, typical corner, workload run (`14`) | 40.12 mW at the typical corner on the workload, goal 50 mW: clock network 17.38 mW, flip-flops 12.24, combinational 3.94, SRAMs 5.61, pads 0.95 (`20`) |
+| DRC, LVS | clean | drc: no marker (3 of 3 items); lvs: 25 of 25 items pass; both on release 1.1's GDS (`14`) | not ended on run `20`'s GDS when this was written |
+| Fill density | the PDK's density rules | no rule broken on release 1.1's GDS; Metal2 at 35.82% against a minimum of 35% is the closest (`14`) | not ended on run `20`'s GDS when this was written |
+| Die area | at most 8,097,480 um2 | 8,097,480 um2 (2,710.00 x 2,988.00 um) (`14`) | 7,913,200 um2 (2,710.00 x 2,920.00 um), derived at 54% from the first synthesis; the goal passes (`16`, `20`) |
+| Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) (`14`) | 1,631,136 cycles (`20`) |
+| Cells | 93,000 at most at synthesis | 63,386 logic cells at `LANES` = 4 (68,317 with synthesis buffers) (`14`) | 55,820 logic cells at `LANES` = 4 (55,766 in the nine units, 59,692 with synthesis buffers), against the goal of 60,000 (`16`, `20`) |
+| Core utilization | 54% at the floorplan | 54.0% at the floorplan, 58.3% routed (`14`) | 53.9% at the floorplan, 58.1% routed (`16`, `20`) |
+| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass; 53.9 s in release 1.0's sign-off run and 85.8 s in the ECO's, each beside other runs; 76.1 s in CI beside run `14` (`14`) | 12 of 12 pass, 239 s in run `20` beside its other groups; the timing bench gives 9,175 tracker cycles a symbol at 96 paths (bound 11,720) and a 3,482-cycle swap (bound 4,000) (`16`, `20`) |
+| Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches (`14`) | 99.2% of lines, 98.0% of branches (`20`) |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 (`14`) | 28 of 30, 16 of 20 with the added mode bench; the six survivors are explained in `doc/verification.rst` (`20`) |
+| Four-state reset simulation | no control signal unknown after reset | 300 signals known (`14`) | 435 signals known, the enables of all 135 clock gates among them (`20`) |
 
 Closed for release 1.1: the specification and interface, the design review,
 the reference model, the RTL, the testbench with coverage and mutants in CI,
@@ -113,25 +120,30 @@ notes, and the antenna ECO with the strict antenna deck.
 
 Closed for release 2.0: the register inventory, the changed specification and
 its review, the gated RTL with the locked bench passing bit-exact, the timing
-bench for the tracker and swap bounds, coverage, the four-state reset
-simulation with every gate's enable, the first synthesis (55,820 logic cells,
-under the goal of 60,000), the outline, placement within 1% of the period,
-and the flow changes as written (antenna diodes beside the SRAM inputs with
-their effective gate areas in the antenna repair, router rounds in new
-sessions and the fresh router check on the final database, one SPEF scaling
-script, gates placed beside their banks, `make -n` writing no stamp), whose
-results on the routed chip are measured in the closure run. Release 1.1's ECO stage left main with its configuration
-and pending row, and the strict antenna deck stays as an own check.
+bench for the tracker and swap bounds, coverage, mutants, gate-level
+simulation and equivalence, the four-state reset simulation with every gate's
+enable, synthesis (55,820 logic cells, under the goal of 60,000), the outline,
+placement, power (40.12 mW, under the goal of 50), the clock tree's slew,
+port skew and fanout, insertion, hold in both modes, the hold-buffer share,
+routing with no marker and the fresh router check, sign-off's antenna check
+with the SRAM diodes, the electrical limits, static IR drop, scan with its
+shift simulation on the routed netlist, the signal layers, and the flow
+changes as written (antenna diodes beside the SRAM inputs with their
+effective gate areas in the antenna repair, router rounds in new sessions,
+one SPEF scaling script, gates placed beside their banks and balanced across
+gated and ungated sinks, `make -n` writing no stamp). Release 1.1's ECO stage
+left main with its configuration and pending row, and the strict antenna deck
+stays as an own check.
 
-Open for release 2.0: closure to every target (the five misses of run `18`
-in `signoff/pending`, and the final stage's router markers), the GDS with
-drc, lvs, fill density and the strict antenna deck, the fresh router check on
-the final database, the scan shift simulation and signal layers on the
-routed netlist, gate-level simulation and equivalence, the bench's 70 s
-against the 40 s aim, CI's time near the 20-minute aim (19 to 28 minutes beside other runs), the hand-off views, pad
-list and bond list for the new die, the chip picture and the release run. Open for both: the routing check's `top_layer` item (a
-`tool:` row), and with it sign-off. `signoff/pending` lists every sign-off
-check that is still open.
+Open for release 2.0: setup at the slow corner (-0.116 ns) and the own
+skew limit (0.719 ns), both from balancing the tree on estimates rather than
+on the extracted wires; drc, lvs, fill density, the strict antenna deck, the
+hand-off views and their readback on run `20`'s GDS, which had not ended when
+this was written; the pad and bond list and the chip picture from a passing
+run; the bench's time against the 40 s aim (239 s in run `20` beside its other
+groups); and the release run. Open for both: the routing check's `top_layer`
+item (a `tool:` row), and with it sign-off. `signoff/pending` lists every
+sign-off check that is still open.
 
 ## Use
 
