@@ -7,9 +7,9 @@ with an empty build folder, at 8 threads, with ``make -k -j4 signoff`` from
 every group of the sign-off command and the own checks. The sign-off groups
 failed on setup and on the crossings, so ``signoff run --release`` was not
 started: it is kept for a chip that passes the groups. When this record was
-written, the GDS fill was running and the decks (drc, lvs), the strict
-antenna deck on the chip's GDS, the fill density and the hand-off views had
-not ended. Their results and the exit status of ``make -k -j4 signoff`` are
+written, the GDS had been filled (03:26 UTC), and the decks (drc, lvs), the
+strict antenna deck on the chip's GDS, the fill density and the hand-off
+views had not ended. Their results and the exit status of ``make -k -j4 signoff`` are
 therefore not in this record.
 
 Stages
@@ -245,4 +245,5 @@ Not checked or not finished
 - The pad and bond list of the new die stays the one written from run
   ``17``'s pad ring in ``doc/integration.rst``; it was not rebuilt from this
   run's views.
-- The chip picture was not redrawn, since the filled GDS did not exist yet.
+- The chip picture (``doc/images/chip_2_0.png``) was drawn from this run's
+  filled GDS with ``make chip-image`` in the clone, once the GDS existed.

@@ -62,10 +62,11 @@ change documents, records, `signoff/pending` and the crossing entries. CI
 on a clean clone of 4ce727c passed its 7 steps in 1,203 s on 7 of the 15
 cores beside run `20`.
 
-![Release 2.0 placed](doc/images/place_2_0.png)
+![Release 2.0 routed and filled](doc/images/chip_2_0.png)
 
-The second picture is release 2.0's placed chip from run `17`, on the new
-outline.
+The second picture is release 2.0's routed and filled chip from run `20`'s
+GDS (commit 4ce727c), on the new outline, drawn by `make chip-image`. It is
+not a released chip.
 
 ## Releases
 
@@ -139,8 +140,7 @@ Open for release 2.0: setup at the slow corner (-0.116 ns) and the own
 skew limit (0.719 ns), both from balancing the tree on estimates rather than
 on the extracted wires; drc, lvs, fill density, the strict antenna deck, the
 hand-off views and their readback on run `20`'s GDS, which had not ended when
-this was written; the pad and bond list and the chip picture from a passing
-run; the bench's time against the 40 s aim (239 s in run `20` beside its other
+this was written; the pad and bond list from a passing run; the bench's time against the 40 s aim (239 s in run `20` beside its other
 groups); and the release run. Open for both: the routing check's `top_layer`
 item (a `tool:` row), and with it sign-off. `signoff/pending` lists every
 sign-off check that is still open.
