@@ -59,8 +59,9 @@ the hand-off until release 2.0 passes its release run.
 Every release 2.0 figure names its run and commit. Runs `17` and `18` ran
 on da97e7a, run `19` on 85a4fb3 and run `20` on 4ce727c. The later commits
 change documents, records, `signoff/pending` and the crossing entries. CI
-on a clean clone of 4ce727c passed its 7 steps in 1,203 s on 7 of the 15
-cores beside run `20`.
+on a clean clone of 4ce727c passed its 7 steps in 1,203 s, and on one of
+2e98113 (with the mended crossing entries) in 1,331 s, each on 7 of the 15
+cores beside run `20`'s sign-off.
 
 ![Release 2.0 routed and filled](doc/images/chip_2_0.png)
 
