@@ -7,9 +7,8 @@ with an empty build folder, at 8 threads, with ``make -k -j4 signoff`` from
 every group of the sign-off command and the own checks. The sign-off groups
 failed on setup and on the crossings, so ``signoff run --release`` was not
 started: it is kept for a chip that passes the groups. When this record was
-written, the GDS had been filled (03:26 UTC), and the decks (drc, lvs), the
-strict antenna deck on the chip's GDS, the fill density and the hand-off
-views had not ended. Their results and the exit status of ``make -k -j4 signoff`` are
+written, the GDS had been filled (03:26 UTC) and the views written, and the
+decks (drc, lvs) and the strict antenna deck on the chip's GDS had not ended. Their results and the exit status of ``make -k -j4 signoff`` are
 therefore not in this record.
 
 Stages
@@ -234,13 +233,32 @@ at sign-off with 5% OCV, skew and insertion from the own clock report.
      - 0.39% (4.71 mV)
      - 0.21% (2.49 mV)
 
+GDS, density and views
+----------------------
+
+The GDS was merged at 02:53 UTC and filled at 03:26 UTC. The kit's density
+deck passed every chip-wide density (Activ 36.70%, Metal2 36.23%, the
+closest to their minimum of 35%) and failed one local window:
+
+.. code-block:: text
+
+   5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00
+   window_bbox_um    : (800.000,400.000) - (1600.000,1200.000)
+   ratio_percent     : 24.734
+
+The window lies over the logic band, where the routing leaves the fill
+little room. The hand-off views were written from the final database and
+read back (``VIEWS READBACK PASS``), and the truncated LEF failed the
+readback as it must. They carry the setup miss, and the clock report among
+them ends with ``CLOCK REPORT FAIL``, so they are not handed off.
+
 Not checked or not finished
 ---------------------------
 
-- drc, lvs, the strict antenna deck on the chip's GDS, the fill density and
-  the hand-off views with their readback were running when this record was
-  written, and the exit status of ``make -k -j4 signoff`` was not yet known.
-  They are not judged here.
+- drc, lvs and the strict antenna deck on the chip's GDS were running when
+  this record was written, and the exit status of ``make -k -j4 signoff`` was
+  not yet known. It cannot be 0, since the sign-off groups, the clock report
+  and the density check failed.
 - ``signoff run --release`` was not run (see above).
 - The pad and bond list of the new die stays the one written from run
   ``17``'s pad ring in ``doc/integration.rst``; it was not rebuilt from this

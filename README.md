@@ -101,7 +101,7 @@ name their commits.
 | Static IR drop | 3% at most | 0.39% (4.71 mV) (`14`) | 0.21% (2.49 mV) (`20`) |
 | Power | recorded | 61.4 mW at 8.47 ns, typical corner, workload run (`14`) | 40.12 mW at the typical corner on the workload, goal 50 mW: clock network 17.38 mW, flip-flops 12.24, combinational 3.94, SRAMs 5.61, pads 0.95 (`20`) |
 | DRC, LVS | clean | drc: no marker (3 of 3 items); lvs: 25 of 25 items pass; both on release 1.1's GDS (`14`) | not ended on run `20`'s GDS when this was written |
-| Fill density | the PDK's density rules | no rule broken on release 1.1's GDS; Metal2 at 35.82% against a minimum of 35% is the closest (`14`) | not ended on run `20`'s GDS when this was written |
+| Fill density | the PDK's density rules | no rule broken on release 1.1's GDS; Metal2 at 35.82% against a minimum of 35% is the closest (`14`) | one 800 um window over the logic band at 24.73% of Metal2 against 25% (M2Fil.h); every chip-wide density passes, Metal2 at 36.23% (`20`) |
 | Die area | at most 8,097,480 um2 | 8,097,480 um2 (2,710.00 x 2,988.00 um) (`14`) | 7,913,200 um2 (2,710.00 x 2,920.00 um), derived at 54% from the first synthesis; the goal passes (`16`, `20`) |
 | Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) (`14`) | 1,631,136 cycles (`20`) |
 | Cells | 93,000 at most at synthesis | 63,386 logic cells at `LANES` = 4 (68,317 with synthesis buffers) (`14`) | 55,820 logic cells at `LANES` = 4 (55,766 in the nine units, 59,692 with synthesis buffers), against the goal of 60,000 (`16`, `20`) |
@@ -139,9 +139,9 @@ stays as an own check.
 
 Open for release 2.0: setup at the slow corner (-0.116 ns) and the own
 skew limit (0.719 ns), both from balancing the tree on estimates rather than
-on the extracted wires; drc, lvs, fill density, the strict antenna deck, the
-hand-off views and their readback on run `20`'s GDS, which had not ended when
-this was written; the pad and bond list from a passing run; the bench's time against the 40 s aim (239 s in run `20` beside its other
+on the extracted wires; the local Metal2 density of one window (24.73%
+against 25%); drc, lvs and the strict antenna deck on run `20`'s GDS, which
+had not ended when this was written; the pad and bond list from a passing run; the bench's time against the 40 s aim (239 s in run `20` beside its other
 groups); and the release run. Open for both: the routing check's `top_layer`
 item (a `tool:` row), and with it sign-off. `signoff/pending` lists every
 sign-off check that is still open.
