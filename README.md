@@ -51,10 +51,12 @@ The own clock report also fails on skew (0.719 ns against 0.6 ns at slow in
 both modes), because the routed wires move the tree away from the estimates
 it was balanced on. Both misses are rows in `signoff/pending` with their
 cause and fix: a balance of the tree on the extracted wires in the ECO
-stage. When the README was last updated, run `20`'s GDS fill, drc, lvs, the
-strict antenna deck on the chip, the fill density and the hand-off views had
-not ended, and `signoff run --release` was not started. Release 1.1 stays
-the hand-off until release 2.0 passes its release run.
+stage. The kit's density deck fails one 800 um window over the logic band
+(Metal2 at 24.73% against 25%), also a row of `signoff/pending`. The
+hand-off views were written and read back, but carry these misses. When the
+README was last updated, run `20`'s drc, lvs and strict antenna deck on the
+chip had not ended, and `signoff run --release` was not started. Release 1.1
+stays the hand-off until release 2.0 passes its release run.
 
 Every release 2.0 figure names its run and commit. Runs `17` and `18` ran
 on da97e7a, run `19` on 85a4fb3 and run `20` on 4ce727c. The later commits
