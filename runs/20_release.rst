@@ -7,8 +7,8 @@ with an empty build folder, at 8 threads, with ``make -k -j4 signoff`` from
 every group of the sign-off command and the own checks. The sign-off groups
 failed on setup and on the crossings, so ``signoff run --release`` was not
 started: it is kept for a chip that passes the groups. When this record was
-written, the GDS had been filled (03:26 UTC) and the views written, and the
-decks (drc, lvs) and the strict antenna deck on the chip's GDS had not ended. Their results and the exit status of ``make -k -j4 signoff`` are
+written, the GDS had been filled (03:26 UTC), the views written, lvs and the
+strict antenna deck had passed, and drc had not ended. Their results and the exit status of ``make -k -j4 signoff`` are
 therefore not in this record.
 
 Stages
@@ -255,9 +255,10 @@ them ends with ``CLOCK REPORT FAIL``, so they are not handed off.
 Not checked or not finished
 ---------------------------
 
-- drc, lvs and the strict antenna deck on the chip's GDS were running when
-  this record was written, and the exit status of ``make -k -j4 signoff`` was
-  not yet known. It cannot be 0, since the sign-off groups, the clock report
+- lvs passed (24 of 24 items, 2,541 s) and the strict antenna deck found no
+  place over the limit on the chip's GDS (``strict antenna: PASS, 0 places
+  over the limit``), with no ECO. drc was still running when this record was
+  written, and the exit status of ``make -k -j4 signoff`` was not yet known. It cannot be 0, since the sign-off groups, the clock report
   and the density check failed.
 - ``signoff run --release`` was not run (see above).
 - The pad and bond list of the new die stays the one written from run
