@@ -8,7 +8,7 @@ every group of the sign-off command and the own checks. The sign-off groups
 failed on setup and on the crossings, so ``signoff run --release`` was not
 started: it is kept for a chip that passes the groups. When this record was
 written, the GDS had been filled (03:26 UTC), the views written, lvs and the
-strict antenna deck had passed, and drc had not ended. Their results and the exit status of ``make -k -j4 signoff`` are
+strict antenna deck had passed, and drc had not ended. Its result and the exit status of ``make -k -j4 signoff`` are
 therefore not in this record.
 
 Stages

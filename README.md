@@ -131,7 +131,8 @@ enable, synthesis (55,820 logic cells, under the goal of 60,000), the outline,
 placement, power (40.12 mW, under the goal of 50), the clock tree's slew,
 port skew and fanout, insertion, hold in both modes, the hold-buffer share,
 routing with no marker and the fresh router check, sign-off's antenna check
-with the SRAM diodes, the electrical limits, static IR drop, scan with its
+with the SRAM diodes, lvs, the strict antenna deck with no ECO, the
+electrical limits, static IR drop, scan with its
 shift simulation on the routed netlist, the signal layers, and the flow
 changes as written (antenna diodes beside the SRAM inputs with their
 effective gate areas in the antenna repair, router rounds in new sessions,
