@@ -85,8 +85,9 @@ which rebuilt release 1.0 in a clean clone, ran the ECO and judged both with
 `make -k -j4 signoff` (exit 0). Its groups gave `SIGNOFF PARTIAL` with 27
 passed and routing open on the `tool:` row only, drc and lvs passed on its
 GDS, and `signoff run --release` gave `SIGNOFF FAIL` on the open `top_layer`
-item alone. Release 2.0's figures come from runs `15`, `16` and `20`, which
-name their commits.
+item alone. Release 2.0's figures come from run `15` (the inventory, on
+e50b529's outputs), run `16` (56ef28e) and run `20` (4ce727c); the crossings
+group's pass on run `20`'s build used the configuration of 3f44457.
 
 | Target | Specification | Release 1.1 | Release 2.0 |
 |---|---|---|---|
