@@ -64,7 +64,9 @@ on da97e7a, run `19` on 85a4fb3 and run `20` on 4ce727c. The later commits
 change documents, records, `signoff/pending` and the crossing entries. CI
 on a clean clone of 4ce727c passed its 7 steps in 1,203 s, and on one of
 2e98113 (with the mended crossing entries) in 1,331 s, each on 7 of the 15
-cores beside run `20`'s sign-off.
+cores beside run `20`'s sign-off, and on one of a6adfb1, with an empty HOME
+and a bare environment, in 1,251 s on 8 cores. The commits after a6adfb1
+change only this README.
 
 ![Release 2.0 routed and filled](doc/images/chip_2_0.png)
 
