@@ -8,8 +8,8 @@ every group of the sign-off command and the own checks. The sign-off groups
 failed on setup and on the crossings, so ``signoff run --release`` was not
 started: it is kept for a chip that passes the groups. When this record was
 written, the GDS had been filled (03:26 UTC), the views written, lvs and the
-strict antenna deck had passed, and drc had not ended. Its result and the exit status of ``make -k -j4 signoff`` are
-therefore not in this record.
+strict antenna deck had passed, and drc had not ended; its result and the
+exit status were added afterwards.
 
 Stages
 ------
@@ -257,9 +257,9 @@ Not checked or not finished
 
 - lvs passed (24 of 24 items, 2,541 s) and the strict antenna deck found no
   place over the limit on the chip's GDS (``strict antenna: PASS, 0 places
-  over the limit``), with no ECO. drc was still running when this record was
-  written, and the exit status of ``make -k -j4 signoff`` was not yet known. It cannot be 0, since the sign-off groups, the clock report
-  and the density check failed.
+  over the limit``), with no ECO. drc failed on the density window alone
+  (``fail rule/M2Fil.h: 1 of ... at (1200.00, 800.00)``, 3 of 4 items,
+  3,325 s), and ``make -k -j4 signoff`` ended with exit 2 at 04:21:34 UTC.
 - ``signoff run --release`` was not run (see above).
 - The pad and bond list of the new die stays the one written from run
   ``17``'s pad ring in ``doc/integration.rst``; it was not rebuilt from this

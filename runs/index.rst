@@ -285,7 +285,7 @@ committed.
      - 
    * - :doc:`20_release`
      - 4ce727c
-     - release 2.0 from a clean clone with ``make -k -j4 signoff``: 40.12 mW, every group but slack (13 endpoints) and crossings (configuration, mended in 3f44457) passes or is open on the tool row; routed skew 0.719 ns; decks and views not ended at the time of the record
+     - release 2.0 from a clean clone with ``make -k -j4 signoff``: 40.12 mW, every group but slack (13 endpoints) and crossings (configuration, mended in 3f44457) passes or is open on the tool row; routed skew 0.719 ns; lvs and the strict antenna deck pass, drc and the density check fail on one Metal2 window; exit 2
      - -0.116
      - -0.802
      - +0.004

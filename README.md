@@ -55,8 +55,9 @@ stage. The kit's density deck fails one 800 um window over the logic band
 (Metal2 at 24.73% against 25%), also a row of `signoff/pending`. The
 hand-off views were written and read back, but carry these misses. Run `20`'s
 lvs passed (24 of 24 items) and the strict antenna deck found no place over
-the limit with no ECO. When the README was last updated its drc had not
-ended, and `signoff run --release` was not started. Release 1.1
+the limit with no ECO. drc found that density window too (M2Fil.h, its only
+marker), and `make -k -j4 signoff` ended with exit 2 at 04:21 UTC.
+`signoff run --release` was not started. Release 1.1
 stays the hand-off until release 2.0 passes its release run.
 
 Every release 2.0 figure names its run and commit. Runs `17` and `18` ran
@@ -106,7 +107,7 @@ group's pass on run `20`'s build used the configuration of 3f44457.
 | Electrical | Liberty's limits | no slew, capacitance or fanout miss at any corner (`14`) | no slew, capacitance or fanout miss at any corner (`20`) |
 | Static IR drop | 3% at most | 0.39% (4.71 mV) (`14`) | 0.21% (2.49 mV) (`20`) |
 | Power | recorded | 61.4 mW at 8.47 ns, typical corner, workload run (`14`) | 40.12 mW at the typical corner on the workload, goal 50 mW: clock network 17.38 mW, flip-flops 12.24, combinational 3.94, SRAMs 5.61, pads 0.95 (`20`) |
-| DRC, LVS | clean | drc: no marker (3 of 3 items); lvs: 25 of 25 items pass; both on release 1.1's GDS (`14`) | lvs: 24 of 24 items pass on run `20`'s GDS; drc had not ended when this was written (`20`) |
+| DRC, LVS | clean | drc: no marker (3 of 3 items); lvs: 25 of 25 items pass; both on release 1.1's GDS (`14`) | drc: one marker, M2Fil.h, in the Metal2 density window over the logic band, and no other rule broken (3 of 4 items); lvs: 24 of 24 items pass; both on run `20`'s GDS (`20`) |
 | Fill density | the PDK's density rules | no rule broken on release 1.1's GDS; Metal2 at 35.82% against a minimum of 35% is the closest (`14`) | one 800 um window over the logic band at 24.73% of Metal2 against 25% (M2Fil.h); every chip-wide density passes, Metal2 at 36.23% (`20`) |
 | Die area | at most 8,097,480 um2 | 8,097,480 um2 (2,710.00 x 2,988.00 um) (`14`) | 7,913,200 um2 (2,710.00 x 2,920.00 um), derived at 54% from the first synthesis; the goal passes (`16`, `20`) |
 | Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) (`14`) | 1,631,136 cycles (`20`) |
@@ -147,8 +148,7 @@ stays as an own check.
 Open for release 2.0: setup at the slow corner (-0.116 ns) and the own
 skew limit (0.719 ns), both from balancing the tree on estimates rather than
 on the extracted wires; the local Metal2 density of one window (24.73%
-against 25%); drc on run `20`'s GDS, which had not ended when this was
-written; the pad and bond list from a passing run; the bench's time against the 40 s aim (239 s in run `20` beside its other
+against 25%), which sign-off's drc also finds; the pad and bond list from a passing run; the bench's time against the 40 s aim (239 s in run `20` beside its other
 groups); and the release run. Open for both: the routing check's `top_layer`
 item (a `tool:` row), and with it sign-off. `signoff/pending` lists every
 sign-off check that is still open.
