@@ -67,7 +67,7 @@ on a clean clone of 4ce727c passed its 7 steps in 1,203 s, and on one of
 2e98113 (with the mended crossing entries) in 1,331 s, each on 7 of the 15
 cores beside run `20`'s sign-off, and on one of a6adfb1, with an empty HOME
 and a bare environment, in 1,251 s on 8 cores. The commits after a6adfb1
-change only this README.
+change only this README, the run records and `signoff/pending`.
 
 ![Release 2.0 routed and filled](doc/images/chip_2_0.png)
 
