@@ -390,6 +390,36 @@ while setup is repaired. The stage legalizes the new and resized cells with
 every other cell locked, drops the wires of each net whose pins changed or
 moved, and routes those nets again.
 
+Ahead of the repair the ECO balances the clock tree once more, now on the
+extracted wires (``flow/clock_balance.tcl``). The tree and global-route
+stages balance on estimates, and run ``20``'s extracted tree spread 0.719 ns
+at slow. Each ``core_clk`` flop is measured in ``func`` mode without the OCV
+derate. A flop that ends more than ``ECO_CLOCK_LATE`` (0.30 ns) after the
+mean usually hangs on a chain of single-load buffers (a repeater and the
+buffer of a far flop). The top of that chain is moved to the input net of
+the buffer that feeds it, and that buffer is removed once it drives nothing.
+Then each subtree whose earliest flop lies more than ``ECO_CLOCK_SKEW``
+(0.45 ns) before the chip's latest flop gets ``sg13g2_buf_2`` stages at its
+input, as many as bring the earliest flop into the band without pushing the
+subtree's latest flop past the chip's latest. The cells above an SRAM or a
+scan clock mux are never changed, so the SRAMs' lead and the shift-mode
+balance of the global-route stage are kept. The changed nets are routed and
+the chip is extracted again before the repair.
+
+The repair's own timer sees every endpoint met after resizing, while the
+extracted chip can still miss (-0.120 ns on run ``20``'s routed database).
+The ECO therefore extracts the repaired chip and, if setup is within half of
+``ECO_SETUP_MARGIN``, delays the capture clock of each flop that ends within
+that half. The flop's leaf takes one ``sg13g2_buf_2`` stage at a time, or the
+flop's own clock pin does if another flop on the leaf cannot afford one,
+until the flop has half the margin or ``ECO_CLOCK_SKEW_STAGES`` (4) stages.
+A flop affords a stage while its launched paths keep the setup margin after
+it, its captured paths keep 0.02 ns of hold slack after
+``ECO_CLOCK_STAGE_FAST`` (0.08 ns) at the fast corner, and its clock ends at
+most 0.1 ns past the balance band. The new stages' nets are a few microns
+long, so the timer's figures for them hold once routed. The changed nets
+are routed and the chip is extracted once more.
+
 The first round's ``repair_design`` judges its new buffers on wire-load
 models (EST-0027), so some of its slew fixes fail once the buffers are routed.
 The ECO therefore extracts the chip again and lists every pin over its slew or

@@ -4,6 +4,7 @@ read_db $::env(FLOW_DIR)/10_route.odb
 source $::env(PROJECT_DIR)/flow/load_timing.tcl
 source $::env(PROJECT_DIR)/flow/checks.tcl
 source $::env(PROJECT_DIR)/flow/spef_scale.tcl
+source $::env(PROJECT_DIR)/flow/clock_balance.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -63,9 +64,9 @@ proc legalize_changes {block cells_before} {
 }
 
 # Route the nets of new, resized and moved cells and of changed pins
-# Ending the incremental global route leaves straight-line wires on the
-# changed nets, which the detailed router refuses, so their wires are
-# dropped after it.
+# A changed net that still has wires after the incremental global route has
+# them dropped, since the detailed router refuses the straight-line wires
+# that an older release left there. In runs 20 and 21 none was left.
 proc route_changes {block cells_before nets_before report} {
     set changed_cells 0
     set changed_nets {}
@@ -98,7 +99,7 @@ proc route_changes {block cells_before nets_before report} {
             incr destroyed
         }
     }
-    puts "ECO: $changed_cells cells new, resized or moved, wires of $destroyed nets rerouted"
+    puts "ECO: $changed_cells cells new, resized or moved, [dict size $changed_nets] nets to route again, $destroyed of them with wires left to drop"
 
     set route_args [list -output_drc $report -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1]
     detailed_route {*}$route_args
@@ -110,6 +111,22 @@ proc route_changes {block cells_before nets_before report} {
     check_supply_pins $block
     return $changed_cells
 }
+
+# Balance the tree on the extracted wires
+# The tree and global-route stages balance on estimates, and run 20's
+# extracted tree spread 0.719 ns at slow. The changed clock nets are routed
+# and the chip extracted again, so that the repair sees their wires.
+set cells_before [cell_states $block]
+set nets_before [net_sizes $block]
+global_route -start_incremental
+balance_tree $block
+legalize_changes $block $cells_before
+route_changes $block $cells_before $nets_before $::env(REPORT_DIR)/11_eco_clock_drc.rpt
+write_db $::env(FLOW_DIR)/11_eco_clock.odb
+lassign [extract_routed $::env(FLOW_DIR)/11_eco_clock.odb $::env(FLOW_DIR)/11_eco_clock.spef] setup hold
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+append summary [format "; after the clock balance: setup %.3f ns, hold %.3f ns, %d slew and capacitance misses" \
+    $setup $hold $electrical]
 
 # Repair what the extracted timing still fails
 # The repair sees the extracted parasitics of every net it leaves alone, at
@@ -184,6 +201,22 @@ if {$setup < $setup_margin || $hold < 0.0 || ($electrical > 0 && $::env(ECO_REPA
     write_db $::env(FLOW_DIR)/11_eco.odb
     lassign [extract_routed $::env(FLOW_DIR)/11_eco.odb $::env(FLOW_DIR)/11_eco.spef] setup hold
     append summary [format "; after the ECO: setup %.3f ns, hold %.3f ns, %d cells changed" $setup $hold $changed_cells]
+}
+
+# Skew the endpoints that the repair left
+# The repair's own timer sees every endpoint met, while the extracted chip
+# still misses (-0.120 ns in run 21's trial), so the capture clocks of the
+# endpoints that miss are delayed on the extracted timing.
+if {$setup < $setup_margin / 2} {
+    set cells_before [cell_states $block]
+    set nets_before [net_sizes $block]
+    global_route -start_incremental
+    skew_endpoints $block
+    legalize_changes $block $cells_before
+    set changed_cells [route_changes $block $cells_before $nets_before $::env(REPORT_DIR)/11_eco_skew_drc.rpt]
+    write_db $::env(FLOW_DIR)/11_eco.odb
+    lassign [extract_routed $::env(FLOW_DIR)/11_eco.odb $::env(FLOW_DIR)/11_eco.spef] setup hold
+    append summary [format "; after the skew: setup %.3f ns, hold %.3f ns, %d cells changed" $setup $hold $changed_cells]
 }
 
 # Repair the slew misses that the routed wires still show

@@ -82,3 +82,17 @@ export DETAIL_ROUTE_ITERATIONS = 10
 export ECO_SETUP_MARGIN = 0.10
 # Repair slew and capacitance on the routed chip too (0 or 1)
 export ECO_REPAIR_DESIGN = 1
+# Clock balance ahead of the repair, in ns: sinks later than the mean by
+# ECO_CLOCK_LATE are lifted, and subtrees earlier than the latest sink by more
+# than ECO_CLOCK_SKEW get stages of ECO_CLOCK_STAGE_CELL, each taken at
+# ECO_CLOCK_STAGE at slow and ECO_CLOCK_STAGE_FAST at fast. The skew is
+# 0.15 ns inside the specification's 0.6 ns, since the lifted sinks and the
+# new stages are judged before routing, and the endpoints that still miss
+# setup after the repair may take stages up to 0.1 ns past it.
+export ECO_CLOCK_LATE = 0.30
+export ECO_CLOCK_SKEW = 0.45
+export ECO_CLOCK_STAGE = 0.14
+export ECO_CLOCK_STAGE_FAST = 0.08
+# At most this many stages for one failing endpoint
+export ECO_CLOCK_SKEW_STAGES = 4
+export ECO_CLOCK_STAGE_CELL = sg13g2_buf_2

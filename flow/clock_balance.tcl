@@ -1,0 +1,336 @@
+# Clock balance on extracted wires
+
+# Find a clock cell's clock input
+proc clock_input {inst} {
+    set master [[$inst getMaster] getName]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+        return [$inst findITerm CLK]
+    }
+    if {[string match sg13g2_buf_* $master]} {
+        return [$inst findITerm A]
+    }
+    return NULL
+}
+
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+set clock_derate 1.05
+set stage_serial 0
+proc nominal_arrival {iterm} {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    return [expr {[get_property $pin arrival_max_rise] / $::clock_derate}]
+}
+
+# Delay the capture clock of the last failing endpoints
+# Each flop that ends within half the setup margin after the repair, and so
+# may miss after the final stage's reroutes, takes delay stages in
+# front of its leaf, or in front of its own clock pin where another flop on
+# the leaf cannot afford one. A flop affords a stage while its launched paths
+# keep the setup margin, its captured paths keep their hold slack and its
+# clock stays within the skew band.
+proc flop_slack {inst pin kind} {
+    return [get_property [get_pins "[$inst getName]/$pin"] slack_$kind]
+}
+
+proc skew_affordable {flops count} {
+    set stage_slow [expr {$count * $::env(ECO_CLOCK_STAGE) * 1.05}]
+    set stage_fast [expr {$count * $::env(ECO_CLOCK_STAGE_FAST)}]
+    foreach flop $flops {
+        if {[flop_slack $flop Q max] < $stage_slow + $::env(ECO_SETUP_MARGIN)
+            || [flop_slack $flop D min] < $stage_fast + 0.02
+            || [nominal_arrival [$flop findITerm CLK]] + $count * $::env(ECO_CLOCK_STAGE) > $::skew_ceiling} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc add_stages {block inst count} {
+    set master [[ord::get_db] findMaster $::env(ECO_CLOCK_STAGE_CELL)]
+    for {set index 0} {$index < $count} {incr index} {
+        set input [clock_input $inst]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm CLK]
+        }
+        set name [$inst getName]_eco_delay_$::stage_serial
+        incr ::stage_serial
+        set stage [odb::dbInst_create $block $master $name]
+        $stage setLocation {*}[$inst getLocation]
+        $stage setPlacementStatus PLACED
+        set link [odb::dbNet_create $block ${name}_clk]
+        $link setSigType CLOCK
+        set upstream [$input getNet]
+        $input disconnect
+        [$stage findITerm A] connect $upstream
+        [$stage findITerm X] connect $link
+        $input connect $link
+    }
+}
+
+proc skew_endpoints {block} {
+    set_case_analysis 0 [get_ports test_mode]
+    set failing {}
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] eq "NULL"} {
+            continue
+        }
+        set slack [flop_slack $inst D max]
+        if {$slack < $::env(ECO_SETUP_MARGIN) / 2} {
+            lappend failing [list $slack $inst]
+        }
+    }
+    set moved 0
+    set done {}
+    foreach entry [lsort -real -index 0 $failing] {
+        set flop [lindex $entry 1]
+        set slack [flop_slack $flop D max]
+        if {[dict exists $done [$flop getName]] || $slack >= $::env(ECO_SETUP_MARGIN) / 2} {
+            continue
+        }
+        set leaf [[[$flop findITerm CLK] getNet] getFirstOutput]
+        if {$leaf eq "NULL" || [clock_input [$leaf getInst]] eq "NULL"} {
+            continue
+        }
+        set leaf [$leaf getInst]
+        set output [$leaf findITerm X]
+        if {$output eq "NULL"} {
+            set output [$leaf findITerm GCLK]
+        }
+        set flops {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set sink [$iterm getInst]
+                if {![string match sg13g2_sdf* [[$sink getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+                    set flops {}
+                    break
+                }
+                lappend flops $sink
+            }
+        }
+
+        # Add one stage at a time until the endpoint has half the margin
+        # A new stage's net has no wires yet, but it is a few microns long,
+        # so the timer's figure for it holds once routed (+0.011 ns before and
+        # +0.029 ns after routing in run 21's trial).
+        if {[llength $flops] > 0 && [skew_affordable $flops 1]} {
+            set target $leaf
+        } elseif {[skew_affordable [list $flop] 1]} {
+            set target $flop
+            set flops [list $flop]
+        } else {
+            puts [format "Clock skew: %s at %.3f ns cannot take a stage" [$flop getName] $slack]
+            continue
+        }
+        set count 0
+        while {$count < $::env(ECO_CLOCK_SKEW_STAGES)} {
+            add_stages $block $target 1
+            incr count
+            set now [flop_slack $flop D max]
+            if {$now >= $::env(ECO_SETUP_MARGIN) / 2 || ![skew_affordable $flops 1]} {
+                break
+            }
+        }
+        foreach sink $flops {
+            dict set done [$sink getName] 1
+        }
+        incr moved
+        puts [format "Clock skew: %s gets %d stages for %s, %.3f to %.3f ns, %d flops" \
+            [$target getName] $count [$flop getName] $slack $now [llength $flops]]
+    }
+    unset_case_analysis [get_ports test_mode]
+    puts "Clock skew: [llength $failing] flops within half the margin, $moved moved"
+}
+
+# Keep the cells above a scan clock mux in place
+proc mark_fixed {mux} {
+    foreach iterm [$mux getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        while {[$net getFirstOutput] ne "NULL"} {
+            set driver [[$net getFirstOutput] getInst]
+            set input [clock_input $driver]
+            if {$input eq "NULL"} {
+                break
+            }
+            dict set ::fixed_nodes [$driver getName] 1
+            set net [$input getNet]
+        }
+    }
+}
+
+# Balance the tree
+proc balance_tree {block} {
+    # Walk each core_clk sink up to the pad
+    # A sink below a scan clock mux is left out, since it runs on fe_clk or
+    # spi_sck in func mode, and the cells above the mux and above each SRAM stay
+    # in place, so that shift mode and the SRAMs' offsets keep their balance.
+    set_case_analysis 0 [get_ports test_mode]
+    set sink_arrivals {}
+    set sink_chains {}
+    set ::fixed_nodes {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_sdf* $master]} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[string match RM_IHPSG13* $master]} {
+            set iterm [$inst findITerm A_CLK]
+        } else {
+            continue
+        }
+        if {[$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set chain {}
+        set net [$iterm getNet]
+        set muxed 0
+        while {[$net getFirstOutput] ne "NULL"} {
+            set driver [[$net getFirstOutput] getInst]
+            set input [clock_input $driver]
+            if {$input eq "NULL"} {
+                set driver_master [[$driver getMaster] getName]
+                if {[string match sg13g2_mux2_* $driver_master]} {
+                    set muxed 1
+                    mark_fixed $driver
+                } elseif {![$driver isPad]} {
+                    error "clock balance: [$driver getName] ($driver_master) drives a clock net and is no buffer, gate, mux or pad"
+                }
+                break
+            }
+            lappend chain [$driver getName]
+            set net [$input getNet]
+        }
+        if {$muxed} {
+            continue
+        }
+        if {[string match RM_IHPSG13* $master]} {
+            foreach node $chain {
+                dict set ::fixed_nodes $node 1
+            }
+            continue
+        }
+        dict set sink_arrivals $iterm [nominal_arrival $iterm]
+        dict set sink_chains $iterm $chain
+    }
+    set arrivals [dict values $sink_arrivals]
+    set core_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set core_min [tcl::mathfunc::min {*}$arrivals]
+    set core_max [tcl::mathfunc::max {*}$arrivals]
+    puts [format "Clock balance: %d core_clk flops from %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
+        [llength $arrivals] $core_min $core_max $core_mean [expr {$core_max - $core_min}]]
+
+    # Lift the late sinks by one level
+    # A sink far from its leaf hangs on repeaters and a buffer of its own, which
+    # can put it 0.45 ns behind the mean (run 20). The top of that single-load
+    # chain moves to the input net of the buffer that feeds it, and the buffer is
+    # removed once it drives nothing.
+    set late_limit [expr {$core_mean + $::env(ECO_CLOCK_LATE)}]
+    set lifted {}
+    set predicted $sink_arrivals
+    dict for {iterm arrival} $sink_arrivals {
+        if {$arrival <= $late_limit} {
+            continue
+        }
+        set head $iterm
+        set chain [dict get $sink_chains $iterm]
+        set level 0
+        while {$level < [llength $chain]} {
+            set node [$block findInst [lindex $chain $level]]
+            if {[$node findITerm X] eq "NULL" || [load_count [[$node findITerm X] getNet]] > 1} {
+                break
+            }
+            set head [clock_input $node]
+            incr level
+        }
+        if {$level >= [llength $chain]} {
+            continue
+        }
+        set feeder [$block findInst [lindex $chain $level]]
+        if {![string match sg13g2_buf_* [[$feeder getMaster] getName]] || [dict exists $::fixed_nodes [$feeder getName]]} {
+            continue
+        }
+        set saving [expr {[nominal_arrival [$feeder findITerm X]] - [nominal_arrival [$feeder findITerm A]]}]
+        dict set lifted $head [list $feeder $saving]
+    }
+    dict for {head entry} $lifted {
+        lassign $entry feeder saving
+        set upstream [[$feeder findITerm A] getNet]
+        $head disconnect
+        $head connect $upstream
+        puts [format "Clock balance: %s/%s lifted over %s, %.3f ns earlier" \
+            [[$head getInst] getName] [[$head getMTerm] getName] [$feeder getName] $saving]
+        dict for {iterm chain} $sink_chains {
+            if {[lsearch -exact $chain [$feeder getName]] >= 0 && [lsearch -exact $chain [[$head getInst] getName]] >= 0
+                || $iterm eq $head} {
+                dict set predicted $iterm [expr {[dict get $predicted $iterm] - $saving}]
+                dict set sink_chains $iterm [lsearch -all -inline -not -exact $chain [$feeder getName]]
+            }
+        }
+        set output [[$feeder findITerm X] getNet]
+        if {[load_count $output] == 0} {
+            puts "Clock balance: [$feeder getName] removed, since it drives nothing"
+            odb::dbInst_destroy $feeder
+            odb::dbNet_destroy $output
+        }
+    }
+
+    # Delay the early subtrees
+    # Each subtree that starts below the band gets delay stages at its input, as
+    # many as bring its earliest sink into the band without pushing its latest
+    # sink past the latest sink of the chip.
+    set band_top [tcl::mathfunc::max {*}[dict values $predicted]]
+    set band_bottom [expr {$band_top - $::env(ECO_CLOCK_SKEW)}]
+    set stage_delay $::env(ECO_CLOCK_STAGE)
+    set node_ranges {}
+    dict for {iterm chain} $sink_chains {
+        set arrival [dict get $predicted $iterm]
+        foreach node $chain {
+            if {[dict exists $node_ranges $node]} {
+                lassign [dict get $node_ranges $node] low high
+                dict set node_ranges $node [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+            } else {
+                dict set node_ranges $node [list $arrival $arrival]
+            }
+        }
+    }
+    set delayed {}
+    dict for {iterm chain} $sink_chains {
+        foreach node [lreverse $chain] {
+            if {[dict exists $delayed $node]} {
+                break
+            }
+            if {[dict exists $::fixed_nodes $node]} {
+                continue
+            }
+            lassign [dict get $node_ranges $node] low high
+            if {$low >= $band_bottom} {
+                break
+            }
+            set count [expr {min(int(ceil(($band_bottom - $low) / $stage_delay)), int(floor(($band_top - $high) / $stage_delay)))}]
+            if {$count >= 1} {
+                dict set delayed $node $count
+                break
+            }
+        }
+    }
+    set stage_total 0
+    dict for {node count} $delayed {
+        add_stages $block [$block findInst $node] $count
+        incr stage_total $count
+        lassign [dict get $node_ranges $node] low high
+        puts [format "Clock balance: %s from %.3f to %.3f ns, %d stages" $node $low $high $count]
+    }
+    unset_case_analysis [get_ports test_mode]
+    set ::skew_ceiling [expr {$band_bottom + $::env(ECO_CLOCK_SKEW) + 0.10}]
+    puts [format "Clock balance: %d sinks lifted, %d subtrees delayed by %d stages, band %.3f to %.3f ns" \
+        [dict size $lifted] [dict size $delayed] $stage_total $band_bottom $band_top]
+}
