@@ -293,3 +293,13 @@ committed.
      - 0 router markers in the final stage's second round
      - 75,806
      - 2.538
+   * - :doc:`21_eco_clock`
+     - fdc2722
+     - the ECO's new clock balance and skew step on run ``20``'s routed database: setup -0.120 ns after resizing, +0.088 ns after the skew step; own clock report 0.514 ns (func) and 0.559 ns (shift) on the ECO database
+     - +0.088
+     - 
+     - +0.005
+     - 0
+     - not run past the ECO
+     - 
+     - 
