@@ -1,5 +1,6 @@
 # Metal and active fill
 
+import math
 import os
 import re
 import time
@@ -104,8 +105,17 @@ for name, number in metal_numbers.items():
 for spec in specs[1:3]:
     spec["clearance"] = 0.45
 specs[1]["shapes"] = [(4.0, 4.0, 0.6)] + metal_shapes
-specs[1]["leftover"] = [(2.0, 2.0, 1.0), (1.0, 4.0, 0.6), (1.0, 2.0, 0.6), (1.0, 1.0, 0.8)]
+specs[1]["leftover"] = [(2.0, 2.0, 1.0)]
 specs[2]["leftover"] = [(2.0, 2.0, 1.0), (4.0, 1.0, 0.6), (2.0, 1.0, 0.6), (1.0, 1.0, 0.8)]
+
+# Let Metal2 strips take the short channels
+# Most of the room left between the logic band's Metal2 routes lies in
+# channels 1.3 or 1.8 um wide and 1 to 6 um long, where a footprint, with half
+# the space added to the clearance and on the global grid, rarely fits. The
+# band's worst window thus came to 24.73% against the 25% of M2Fil.h (run 20).
+# Strips of the minimum width go there at exactly the clearance and the space,
+# longest first, each channel on its own origin.
+specs[1]["strips"] = [(1.0, 5.0, 0.6), (1.0, 3.0, 0.6), (1.0, 2.0, 0.6), (1.0, 1.0, 0.6)]
 
 # Let Metal1 fill reach between the rails
 # The rails of a filler cell leave 3.34 um of Metal1 free. With 0.6 um of
@@ -150,6 +160,7 @@ def fill_cell(spec, width, height, space):
 for spec in specs:
     spec["cells"] = [fill_cell(spec, *shape) for shape in spec["shapes"]]
     spec["leftover_cells"] = [fill_cell(spec, *shape) for shape in spec["leftover"]]
+    spec["strip_cells"] = [fill_cell(spec, *shape) for shape in spec.get("strips", [])]
     spec["skip"] = [cell.cell_index() for cell in spec["skip"]]
     spec["area"] = 0
 
@@ -181,6 +192,47 @@ def place(entry, free):
             used.insert(footprint.transformed(trans))
             count += 1
     return trial, area * count, free - used
+
+
+def gap(first, second):
+    dx = max(first.left - second.right, second.left - first.right, 0)
+    dy = max(first.bottom - second.top, second.bottom - first.top, 0)
+    return math.hypot(dx, dy)
+
+
+def place_strips(entry, free):
+    """Fill free with strips at their pitch, each part on its own origin: (trial cell, fill area, area left over).
+
+    fill_region opens free into parts and gives each part its own origin, so
+    strips of two parts can come closer than the space. Those are dropped, and
+    their room is left over for the next, shorter strip.
+    """
+    cell, footprint, area = entry
+    shape = cell.bbox()
+    space = footprint.width() - shape.width()
+    trial = layout.create_cell("fill_trial")
+    trial.fill_region(free, cell.cell_index(), shape, pya.Vector(footprint.width(), 0),
+                      pya.Vector(0, footprint.height()), None, None)
+    strips = [shape.transformed(trans) for instance in trial.each_inst() for trans in instance.cell_inst.each_trans()]
+
+    # Drop the strips that crowd one kept before
+    kept = []
+    near = {}
+    for strip in strips:
+        column, row = strip.left // footprint.width(), strip.bottom // footprint.height()
+        neighbours = [other for i in (-1, 0, 1) for j in (-1, 0, 1) for other in near.get((column + i, row + j), [])]
+        if all(gap(strip, other) >= space for other in neighbours):
+            kept.append(strip)
+            near.setdefault((column, row), []).append(strip)
+    if len(kept) < len(strips):
+        trial.clear_insts()
+        for strip in kept:
+            trial.insert(pya.CellInstArray(cell.cell_index(), pya.Trans(strip.p1 - shape.p1)))
+
+    used = pya.Region()
+    for strip in kept:
+        used.insert(strip)
+    return trial, area * len(kept), free - used.sized(space)
 
 
 def accept(spec, trial, area):
@@ -239,6 +291,15 @@ for spec in specs:
             for entry in spec["leftover_cells"]:
                 trial, area, remaining = place(entry, remaining)
                 accept(spec, trial, area)
+
+            # Fill the channels with strips
+            if spec["strip_cells"]:
+                space = um(spec["strips"][0][2])
+                placed = shapes_in([layout.layer(*spec["fill"])], tile.enlarged(space, space), None)
+                remaining = free - placed.sized(space)
+                for entry in spec["strip_cells"]:
+                    trial, area, remaining = place_strips(entry, remaining)
+                    accept(spec, trial, area)
     spec["density"] = spec["area"] / die.area() * 100
     print(f"{spec['name']}: fill adds {spec['density']:.1f}% of the die in {time.time() - layer_started:.0f} s")
 
@@ -246,7 +307,7 @@ for spec in specs:
 for layer in (cell_outline, pad_outline, memory_outline):
     layout.delete_layer(layer)
 for spec in specs:
-    for cell, _, _ in spec["cells"] + spec["leftover_cells"]:
+    for cell, _, _ in spec["cells"] + spec["leftover_cells"] + spec["strip_cells"]:
         if cell.parent_cells() == 0:
             cell.delete()
 
