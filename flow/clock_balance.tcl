@@ -232,9 +232,12 @@ proc balance_tree {block} {
     # A sink far from its leaf hangs on repeaters and a buffer of its own, which
     # can put it 0.45 ns behind the mean (run 20). The top of that single-load
     # chain moves to the input net of the buffer that feeds it, and the buffer is
-    # removed once it drives nothing.
+    # removed once it drives nothing. A net takes no more lifted sinks than the
+    # kit's fanout limit of 8 leaves room for, since run 22 lifted seven flops
+    # of one leaf onto a net of five loads.
     set late_limit [expr {$core_mean + $::env(ECO_CLOCK_LATE)}]
     set lifted {}
+    set net_loads {}
     set predicted $sink_arrivals
     dict for {iterm arrival} $sink_arrivals {
         if {$arrival <= $late_limit} {
@@ -258,6 +261,14 @@ proc balance_tree {block} {
         if {![string match sg13g2_buf_* [[$feeder getMaster] getName]] || [dict exists $::fixed_nodes [$feeder getName]]} {
             continue
         }
+        set upstream [[$feeder findITerm A] getNet]
+        if {![dict exists $net_loads [$upstream getName]]} {
+            dict set net_loads [$upstream getName] [load_count $upstream]
+        }
+        if {[dict exists $lifted $head] || [dict get $net_loads [$upstream getName]] >= 8} {
+            continue
+        }
+        dict incr net_loads [$upstream getName]
         set saving [expr {[nominal_arrival [$feeder findITerm X]] - [nominal_arrival [$feeder findITerm A]]}]
         dict set lifted $head [list $feeder $saving]
     }
