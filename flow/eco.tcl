@@ -133,7 +133,11 @@ append summary [format "; after the clock balance: setup %.3f ns, hold %.3f ns, 
 # sign-off's corners. The setup margin covers only what is left between the
 # two timers.
 set setup_margin $::env(ECO_SETUP_MARGIN)
-if {$setup < $setup_margin || $hold < 0.0 || ($electrical > 0 && $::env(ECO_REPAIR_DESIGN))} {
+# A hold slack of exactly zero is repaired too, since the clock balance can
+# leave one (+0.00007 ns on run 22's routed database once its lifts kept the
+# fanout limit).
+set hold_floor 0.01
+if {$setup < $setup_margin || $hold < $hold_floor || ($electrical > 0 && $::env(ECO_REPAIR_DESIGN))} {
     set cells_before [cell_states $block]
     set nets_before [net_sizes $block]
     global_route -start_incremental
@@ -170,7 +174,7 @@ if {$setup < $setup_margin || $hold < 0.0 || ($electrical > 0 && $::env(ECO_REPA
     foreach inst $firm {
         $inst setDoNotTouch 0
     }
-    if {$hold < 0.0} {
+    if {$hold < $hold_floor} {
         set before_hold [cell_states $block]
         repair_timing -hold -hold_margin 0.03
 
