@@ -397,7 +397,10 @@ at slow. Each ``core_clk`` flop is measured in ``func`` mode without the OCV
 derate. A flop that ends more than ``ECO_CLOCK_LATE`` (0.30 ns) after the
 mean usually hangs on a chain of single-load buffers (a repeater and the
 buffer of a far flop). The top of that chain is moved to the input net of
-the buffer that feeds it, and that buffer is removed once it drives nothing.
+the buffer that feeds it, as long as that net stays within the fanout limit
+of 8, and the buffer is removed once it drives nothing. Run ``22`` lifted
+seven flops of one leaf onto a net of five loads before the limit was kept,
+and failed the electrical group on that net.
 Then each subtree whose earliest flop lies more than ``ECO_CLOCK_SKEW``
 (0.45 ns) before the chip's latest flop gets ``sg13g2_buf_2`` stages at its
 input, as many as bring the earliest flop into the band without pushing the
@@ -589,9 +592,15 @@ folder, so the script writes its own copy with absolute paths to
 because the pad cells already carry much of the upper metals while the
 memories and pads carry little Metal2. Metal2 and Metal3 fill keeps 0.45 um
 from drawn metal and takes 1 um strips between the routes, so that the logic
-band reaches the 25% of every 800 um window. TopMetal fill uses 8 um squares,
-and
-Activ and GatPoly fill stand in separate 20 um squares outside every cell.
+band reaches the 25% of every 800 um window. The logic band's Metal2 routes
+leave most of their room in channels 1.3 or 1.8 um wide, where a fill shape
+on one grid for the whole tile rarely fits. Metal2 therefore takes 1 um
+strips of 5, 3, 2 and 1 um length at exactly the clearance and 0.6 um of
+space, each channel on its own origin, and drops a strip that comes closer
+than the space to a strip of the next channel. On run ``20``'s merged GDS
+this raised the worst window, (800, 400) to (1,600, 1,200) um, from 24.73%
+to 28.76%. TopMetal fill uses 8 um squares, and Activ and GatPoly fill stand
+in separate 20 um squares outside every cell.
 No fill enters a pad cell or a bond pad, and none below Metal5 enters a
 memory. ``make gds-density`` runs the PDK's density deck on the final GDS,
 writes the density of each layer to ``build/flow/reports/density.rpt`` and

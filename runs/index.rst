@@ -303,3 +303,13 @@ committed.
      - not run past the ECO
      - 
      - 
+   * - :doc:`22_release`
+     - eb37bcc
+     - release 2.0 from a clean clone with ``make -k -j4 signoff``: setup, hold, the own clock report (0.514 / 0.559 ns) and the density deck pass; electrical fails on one clock net's fanout (11 against 8) from the ECO's lift, fixed in 78c1bf9 and tried on this run's routed database (setup +0.036 ns, shift skew 0.605 ns)
+     - +0.089
+     - 
+     - +0.006
+     - 0
+     - 0 router markers in the final stage's second round
+     - 75,823
+     - 2.538
