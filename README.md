@@ -60,8 +60,9 @@ on da97e7a, run `19` on 85a4fb3, run `20` on 4ce727c, run `21` on fdc2722
 and run `22` on eb37bcc. The commits after eb37bcc change the clock
 balance's lifts (78c1bf9), the ECO's hold floor (46fac7e), documents, run
 records and `signoff/pending`. CI on a clean clone of fdc2722 with an empty
-HOME passed its 7 steps in 965 s. CI on a clean clone of 78c1bf9 was
-running when this README was written.
+HOME passed its 7 steps in 965 s, and on one of 78c1bf9 in 1,163 s beside
+run `22`'s decks. The commits after 78c1bf9 change the ECO's hold floor,
+which CI does not run, and documents.
 
 ![Release 2.0 routed and filled](doc/images/chip_2_0.png)
 
