@@ -195,9 +195,7 @@ limit of 8. It was tried on this run's routed database (identical to run
 ``gclk_write_data_middle_0`` then drives 8 loads (five leaves and three
 lifted flops). Hold ends at +0.00007 ns, because the third delayed subtree
 moved capture clocks later and the hold repair ran only for negative slack.
-The ECO now repairs hold below 0.01 ns too (commit 46fac7e), which was tried on the same database but had not ended when this record was written.
-
-The own clock report on the trial's ECO database (with its own SPEF, before
+The own clock report on that trial's ECO database (with its own SPEF, before
 any final stage) fails by 0.005 ns in ``shift`` at slow:
 
 .. code-block:: text
@@ -215,15 +213,30 @@ work before the next release run: the balance should also judge the sinks
 below the clock muxes in ``shift`` mode, and a sink that far from its leaf
 should get a branch of its own rather than a lift.
 
+Commit 46fac7e then lets the ECO repair hold below 0.01 ns too. Its ECO,
+tried on the same routed database, repaired hold ahead of the skew step and
+ended with setup +0.057 ns and hold +0.030 ns. The own clock report on its
+ECO database passes, but with 0.002 ns to spare in ``shift``:
+
+.. code-block:: text
+
+   Routed: setup -0.535 ns, hold 0.006 ns, 32 slew and capacitance misses; after the clock balance: setup -0.546 ns, hold 0.000 ns, 32 slew and capacitance misses; after the ECO: setup -0.066 ns, hold 0.030 ns, 95 cells changed; after the skew: setup 0.057 ns, hold 0.030 ns, 8 cells changed
+   func  slow core_clk  7051   10  2.374  2.588  2.944  0.570  2.944  0.124  10-20  ok
+   shift slow core_clk  7729   10  2.346  2.585  2.944  0.598  2.944  0.145   7-20  ok
+
 Not checked or not finished
 ---------------------------
 
-- drc, lvs and the strict antenna deck on the chip's GDS had not ended when
-  this record was written. Their results are added below when they end.
+- drc passed (3 of 3 items, 3,231 s), so run ``20``'s M2Fil.h marker is
+  closed, and lvs passed (24 of 24 items, 2,401 s). The strict antenna deck
+  read no marker in its 31 categories on the chip's GDS (2,056 s), with no
+  ECO. ``make -k -j4 signoff`` ended with exit 2 at 10:57:32 UTC, and only
+  its ``signoff-checks`` part failed (the electrical group).
 - ``signoff run --release`` was not run, since the electrical group fails.
 - No release run of 78c1bf9 and 46fac7e was made. Their ECO was judged on
-  this run's routed database only, and the sign-off groups, the final stage
-  and the decks were not run on it.
+  this run's routed database only, with the own clock report on the ECO
+  database. The sign-off groups, the final stage and the decks were not run
+  on it.
 - The bond list that ``make views`` wrote from this run's final database is
   the list in ``doc/integration.rst``, line for line. The chip picture
   (``doc/images/chip_2_0.png``) was drawn from this run's filled GDS with

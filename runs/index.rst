@@ -305,7 +305,7 @@ committed.
      - 
    * - :doc:`22_release`
      - eb37bcc
-     - release 2.0 from a clean clone with ``make -k -j4 signoff``: setup, hold, the own clock report (0.514 / 0.559 ns) and the density deck pass; electrical fails on one clock net's fanout (11 against 8) from the ECO's lift, fixed in 78c1bf9 and tried on this run's routed database (setup +0.036 ns, shift skew 0.605 ns)
+     - release 2.0 from a clean clone with ``make -k -j4 signoff``: setup, hold, the own clock report (0.514 / 0.559 ns), the density deck, drc, lvs and the strict antenna deck pass; electrical fails on one clock net's fanout (11 against 8) from the ECO's lift, fixed in 78c1bf9 and 46fac7e and tried on this run's routed database (setup +0.057 ns, hold +0.030 ns, shift skew 0.598 ns); exit 2
      - +0.089
      - 
      - +0.006

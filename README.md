@@ -48,10 +48,13 @@ rose to 11 against 8. Commit 78c1bf9 keeps each lift within the fanout
 limit. On run `22`'s routed database the ECO then ends with that net at 8
 loads, setup +0.036 ns and hold +0.00007 ns, and commit 46fac7e lets the
 ECO repair such a hold slack too. The own clock report on that trial's ECO
-database reads 0.605 ns in `shift` at slow, 0.005 ns over the limit. A new release run with both was not
+database reads 0.605 ns in `shift` at slow, 0.005 ns over the limit. With
+46fac7e the trial ends at setup +0.057 ns and hold +0.030 ns, and its clock
+report passes at 0.598 ns in `shift`, 0.002 ns inside the limit. A new release run with both was not
 started, because it takes three hours. The kit's density deck broke no
-rule on run `22`'s GDS and the views were read back. Its drc, lvs and strict
-antenna deck had not ended when this README was written, and
+rule on run `22`'s GDS, the views were read back, drc (3 of 3 items), lvs
+(24 of 24) and the strict antenna deck passed, and `make -k -j4 signoff`
+ended with exit 2 at 10:57 UTC from the electrical group alone.
 `signoff run --release` was not started. Release 1.1
 stays the hand-off until release 2.0 passes its release run.
 
@@ -98,11 +101,11 @@ balance on run `20`'s routed database) and run `22` (eb37bcc).
 | Routing | no overflow, no DRC | global route 0 overflow; no router marker after the antenna ECO; sign-off's routing check finds no short and no rule violation (`14`) | global route 0 overflow; no marker in the final stage's second router round or in the fresh router check; sign-off's routing check open on `top_layer` alone (`22`) |
 | Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the 38 signal bond pads are TopMetal2 (`14`) | no routed signal wire above Metal5 (`22`) |
 | Antennas | none | none in sign-off's antenna check, which on the ECO's database counts the SRAMs' inner wires too (`14`) | none in sign-off's antenna check, with the SRAMs' inner wires counted in the flow and 1,280 SRAM diodes (`22`) |
-| Antennas, strict deck | none above 200, none above 220 where metal alone cannot reach 200 | no marker in any of the deck's 31 categories on release 1.1's GDS; release 1.0's GDS has 6 nets over 200, the worst at 260.87, and the check fails on it as it must (`14`) | no place over the limit on run `20`'s GDS, with no ECO (`20`); run `22`'s had not ended when this README was written, and its three generated cases behave as they must (`22`) |
+| Antennas, strict deck | none above 200, none above 220 where metal alone cannot reach 200 | no marker in any of the deck's 31 categories on release 1.1's GDS; release 1.0's GDS has 6 nets over 200, the worst at 260.87, and the check fails on it as it must (`14`) | no marker in the deck's 31 categories on run `22`'s GDS, with no ECO; its three generated cases behave as they must (`22`) |
 | Electrical | Liberty's limits | no slew, capacitance or fanout miss at any corner (`14`) | no slew or capacitance miss; one clock net (`gclk_write_data_middle_0`) drives 11 loads against 8 after the ECO's balance, in both modes at every corner (`22`); 8 loads with the fix of 78c1bf9 on the same routed database (`22`, trial) |
 | Static IR drop | 3% at most | 0.39% (4.71 mV) (`14`) | 0.21% (2.49 mV) (`22`) |
 | Power | recorded | 61.4 mW at 8.47 ns, typical corner, workload run (`14`) | 40.13 mW at the typical corner on the workload, goal 50 mW: clock network 17.40 mW, flip-flops 12.24, combinational 3.94, SRAMs 5.61, pads 0.95 (`22`) |
-| DRC, LVS | clean | drc: no marker (3 of 3 items); lvs: 25 of 25 items pass; both on release 1.1's GDS (`14`) | drc: one marker, M2Fil.h, in the Metal2 density window over the logic band, and no other rule broken (3 of 4 items); lvs: 24 of 24 items pass; both on run `20`'s GDS (`20`); run `22`'s had not ended when this README was written |
+| DRC, LVS | clean | drc: no marker (3 of 3 items); lvs: 25 of 25 items pass; both on release 1.1's GDS (`14`) | drc: 3 of 3 items pass; lvs: 24 of 24 items pass; both on run `22`'s GDS (`22`) |
 | Fill density | the PDK's density rules | no rule broken on release 1.1's GDS; Metal2 at 35.82% against a minimum of 35% is the closest (`14`) | no rule broken on run `22`'s GDS, Metal2 at 37.86% over the chip; run `20`'s window at 24.73% (M2Fil.h) reaches 28.76% with the Metal2 strips on run `20`'s merged GDS (`22`) |
 | Die area | at most 8,097,480 um2 | 8,097,480 um2 (2,710.00 x 2,988.00 um) (`14`) | 7,913,200 um2 (2,710.00 x 2,920.00 um), derived at 54% from the first synthesis; the goal passes (`16`, `22`) |
 | Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) (`14`) | 1,631,136 cycles (`22`) |
@@ -131,7 +134,8 @@ placement, power (40.13 mW, under the goal of 50), setup and hold in both
 modes at every corner, the own clock report (skew and insertion in both
 modes), the clock tree's slew and port skew, the crossings, the hold-buffer
 share, routing with no marker and the fresh router check, sign-off's antenna
-check with the SRAM diodes, the kit's density deck, static IR drop, scan with
+check with the SRAM diodes, the strict antenna deck with no ECO, drc and lvs,
+the kit's density deck, static IR drop, scan with
 its shift simulation on the routed netlist, the signal layers, the views'
 readback and the bond list (run `22`'s views give the documented list line
 for line), and the flow changes as written (antenna diodes beside the SRAM
@@ -143,11 +147,10 @@ the strict antenna deck stays as an own check.
 
 Open for release 2.0: the fanout of one clock net (11 against 8) that the
 ECO's balance made in run `22`, fixed in 78c1bf9 and 46fac7e but not yet
-built in a release run; the own skew limit in `shift` on the trial of that
-fix (0.605 ns against 0.6 ns, from a sink 630 um from its leaf and the
-front-end branch below its clock mux, which the ECO's balance does not
-judge); run `22`'s drc, lvs and strict antenna deck, which had not ended
-when this README was written; the release run of the fixed commit and
+built in a release run; the margin of the own skew limit in `shift` on the
+trials of that fix (0.605 and 0.598 ns against 0.6 ns, set by a sink 630 um
+from its leaf and by the front-end branch below its clock mux, which the
+ECO's balance does not judge); the release run of the fixed commit and
 `signoff run --release` after it; and the bench's time against the 40 s aim
 (182 s in run `22` beside its other groups). Open for both: the routing
 check's `top_layer` item (a `tool:` row), and with it sign-off.
