@@ -88,7 +88,9 @@ passed and routing open on the `tool:` row only, drc and lvs passed on its
 GDS, and `signoff run --release` gave `SIGNOFF FAIL` on the open `top_layer`
 item alone. Release 2.0's figures come from run `15` (the inventory, on
 e50b529's outputs), run `16` (56ef28e), run `21` (fdc2722, the ECO's clock
-balance on run `20`'s routed database) and run `22` (eb37bcc).
+balance on run `20`'s routed database) and run `22` (eb37bcc), and the
+figures of the fanout and hold fixes from their ECO on run `22`'s routed
+database with 78c1bf9 and 46fac7e (`runs/22_release.rst`).
 
 | Target | Specification | Release 1.1 | Release 2.0 |
 |---|---|---|---|
@@ -102,11 +104,11 @@ balance on run `20`'s routed database) and run `22` (eb37bcc).
 | Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the 38 signal bond pads are TopMetal2 (`14`) | no routed signal wire above Metal5 (`22`) |
 | Antennas | none | none in sign-off's antenna check, which on the ECO's database counts the SRAMs' inner wires too (`14`) | none in sign-off's antenna check, with the SRAMs' inner wires counted in the flow and 1,280 SRAM diodes (`22`) |
 | Antennas, strict deck | none above 200, none above 220 where metal alone cannot reach 200 | no marker in any of the deck's 31 categories on release 1.1's GDS; release 1.0's GDS has 6 nets over 200, the worst at 260.87, and the check fails on it as it must (`14`) | no marker in the deck's 31 categories on run `22`'s GDS, with no ECO; its three generated cases behave as they must (`22`) |
-| Electrical | Liberty's limits | no slew, capacitance or fanout miss at any corner (`14`) | no slew or capacitance miss; one clock net (`gclk_write_data_middle_0`) drives 11 loads against 8 after the ECO's balance, in both modes at every corner (`22`); 8 loads with the fix of 78c1bf9 on the same routed database (`22`, trial) |
+| Electrical | Liberty's limits | no slew, capacitance or fanout miss at any corner (`14`) | no slew or capacitance miss; one clock net (`gclk_write_data_middle_0`) drives 11 loads against 8 after the ECO's balance, in both modes at every corner (`22`); 8 loads with the fix of 78c1bf9 when its ECO ran on run `22`'s routed database in a scratch folder (`runs/22_release.rst`) |
 | Static IR drop | 3% at most | 0.39% (4.71 mV) (`14`) | 0.21% (2.49 mV) (`22`) |
 | Power | recorded | 61.4 mW at 8.47 ns, typical corner, workload run (`14`) | 40.13 mW at the typical corner on the workload, goal 50 mW: clock network 17.40 mW, flip-flops 12.24, combinational 3.94, SRAMs 5.61, pads 0.95 (`22`) |
 | DRC, LVS | clean | drc: no marker (3 of 3 items); lvs: 25 of 25 items pass; both on release 1.1's GDS (`14`) | drc: 3 of 3 items pass; lvs: 24 of 24 items pass; both on run `22`'s GDS (`22`) |
-| Fill density | the PDK's density rules | no rule broken on release 1.1's GDS; Metal2 at 35.82% against a minimum of 35% is the closest (`14`) | no rule broken on run `22`'s GDS, Metal2 at 37.86% over the chip; run `20`'s window at 24.73% (M2Fil.h) reaches 28.76% with the Metal2 strips on run `20`'s merged GDS (`22`) |
+| Fill density | the PDK's density rules | no rule broken on release 1.1's GDS; Metal2 at 35.82% against a minimum of 35% is the closest (`14`) | no rule broken on run `22`'s GDS, Metal2 at 37.86% over the chip (`22`); run `20`'s window at 24.73% (M2Fil.h, `20`) reached 28.76% when eb37bcc's fill script filled run `20`'s merged GDS in a scratch folder (`doc/physical.rst`) |
 | Die area | at most 8,097,480 um2 | 8,097,480 um2 (2,710.00 x 2,988.00 um) (`14`) | 7,913,200 um2 (2,710.00 x 2,920.00 um), derived at 54% from the first synthesis; the goal passes (`16`, `22`) |
 | Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) (`14`) | 1,631,136 cycles (`22`) |
 | Cells | 93,000 at most at synthesis | 63,386 logic cells at `LANES` = 4 (68,317 with synthesis buffers) (`14`) | 55,820 logic cells at `LANES` = 4 (55,766 in the nine units, 59,692 with synthesis buffers), against the goal of 60,000 (`16`, `22`) |
