@@ -64,8 +64,8 @@ and run `22` on eb37bcc. The commits after eb37bcc change the clock
 balance's lifts (78c1bf9), the ECO's hold floor (46fac7e), documents, run
 records and `signoff/pending`. CI on a clean clone of fdc2722 with an empty
 HOME passed its 7 steps in 965 s, and on one of 78c1bf9 in 1,163 s beside
-run `22`'s decks. The commits after 78c1bf9 change the ECO's hold floor,
-which CI does not run, and documents.
+run `22`'s decks, and on one of ca5d8ce (with the ECO's hold floor) in
+958 s. The later commits change only this README.
 
 ![Release 2.0 routed and filled](doc/images/chip_2_0.png)
 
