@@ -76,6 +76,21 @@ proc add_stages {block inst count} {
 }
 
 proc skew_endpoints {block} {
+    # Measure the earliest flop in shift mode
+    # Every flop is on core_clk there, so the band's lower end is taken from
+    # the extracted chip rather than from the balance's prediction, which put
+    # it 0.022 ns too high on run 22's routed database.
+    set_case_analysis 1 [get_ports test_mode]
+    set earliest {}
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+            lappend earliest [nominal_arrival [$inst findITerm CLK]]
+        }
+    }
+    set ::skew_ceiling [expr {[tcl::mathfunc::min {*}$earliest] + $::env(ECO_CLOCK_SKEW) + 0.10}]
+    puts [format "Clock skew: earliest flop at %.3f ns in shift mode, stages end by %.3f ns" \
+        [tcl::mathfunc::min {*}$earliest] $::skew_ceiling]
+
     set_case_analysis 0 [get_ports test_mode]
     set failing {}
     foreach inst [$block getInsts] {
@@ -170,11 +185,15 @@ proc mark_fixed {mux} {
 
 # Balance the tree
 proc balance_tree {block} {
-    # Walk each core_clk sink up to the pad
-    # A sink below a scan clock mux is left out, since it runs on fe_clk or
-    # spi_sck in func mode, and the cells above the mux and above each SRAM stay
-    # in place, so that shift mode and the SRAMs' offsets keep their balance.
-    set_case_analysis 0 [get_ports test_mode]
+    # Walk each core_clk sink up to the pad or its scan clock mux
+    # The sinks are measured in shift mode, where the muxes pass core_clk to
+    # the front-end and SPI flops, so that those count too (run 22's earliest
+    # shift sink sat below the front-end mux). The cells above each mux and
+    # above each SRAM stay in place, so that the global-route stage's balance
+    # of the muxed branches and the SRAMs' offsets are kept. A change below a
+    # mux moves fe_clk or spi_sck by as much in func mode. Their periods of 122
+    # and 80 ns absorb that, and the repair takes their hold with the core's.
+    set_case_analysis 1 [get_ports test_mode]
     set sink_arrivals {}
     set sink_chains {}
     set ::fixed_nodes {}
@@ -192,14 +211,12 @@ proc balance_tree {block} {
         }
         set chain {}
         set net [$iterm getNet]
-        set muxed 0
         while {[$net getFirstOutput] ne "NULL"} {
             set driver [[$net getFirstOutput] getInst]
             set input [clock_input $driver]
             if {$input eq "NULL"} {
                 set driver_master [[$driver getMaster] getName]
                 if {[string match sg13g2_mux2_* $driver_master]} {
-                    set muxed 1
                     mark_fixed $driver
                 } elseif {![$driver isPad]} {
                     error "clock balance: [$driver getName] ($driver_master) drives a clock net and is no buffer, gate, mux or pad"
@@ -208,9 +225,6 @@ proc balance_tree {block} {
             }
             lappend chain [$driver getName]
             set net [$input getNet]
-        }
-        if {$muxed} {
-            continue
         }
         if {[string match RM_IHPSG13* $master]} {
             foreach node $chain {
@@ -225,7 +239,7 @@ proc balance_tree {block} {
     set core_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set core_min [tcl::mathfunc::min {*}$arrivals]
     set core_max [tcl::mathfunc::max {*}$arrivals]
-    puts [format "Clock balance: %d core_clk flops from %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
+    puts [format "Clock balance: %d core_clk flops in shift mode from %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
         [llength $arrivals] $core_min $core_max $core_mean [expr {$core_max - $core_min}]]
 
     # Lift the late sinks by one level
@@ -236,6 +250,7 @@ proc balance_tree {block} {
     # kit's fanout limit of 8 leaves room for, since run 22 lifted seven flops
     # of one leaf onto a net of five loads.
     set late_limit [expr {$core_mean + $::env(ECO_CLOCK_LATE)}]
+    set reach [expr {$::env(ECO_CLOCK_LIFT_REACH) * 1000}]
     set lifted {}
     set net_loads {}
     set predicted $sink_arrivals
@@ -243,42 +258,64 @@ proc balance_tree {block} {
         if {$arrival <= $late_limit} {
             continue
         }
-        set head $iterm
+        set heads [list $iterm]
         set chain [dict get $sink_chains $iterm]
-        set level 0
-        while {$level < [llength $chain]} {
-            set node [$block findInst [lindex $chain $level]]
+        set top 0
+        while {$top < [llength $chain]} {
+            set node [$block findInst [lindex $chain $top]]
             if {[$node findITerm X] eq "NULL" || [load_count [[$node findITerm X] getNet]] > 1} {
                 break
             }
-            set head [clock_input $node]
-            incr level
+            lappend heads [clock_input $node]
+            incr top
         }
-        if {$level >= [llength $chain]} {
-            continue
+
+        # Lift the sink over its own buffer first
+        # Only the nets next to the sink are routed again then. The top of the
+        # chain is lifted where that buffer drives other sinks or lies out of
+        # reach. Either way the saving is taken as the feeder's delay, which
+        # holds only while the upstream net grows by a short branch. On run 22's
+        # routed database the top of lane 1's mul_sum[32] chain was lifted 563 um
+        # away from every pin of the upstream net and ended 0.14 ns later than
+        # predicted.
+        foreach level [lsort -unique -integer [list 0 $top]] {
+            if {$level >= [llength $chain]} {
+                continue
+            }
+            set head [lindex $heads $level]
+            set feeder [$block findInst [lindex $chain $level]]
+            if {![string match sg13g2_buf_* [[$feeder getMaster] getName]] || [dict exists $::fixed_nodes [$feeder getName]]} {
+                continue
+            }
+            set upstream [[$feeder findITerm A] getNet]
+            lassign [[$head getInst] getLocation] head_x head_y
+            set distance {}
+            foreach pin [$upstream getITerms] {
+                lassign [[$pin getInst] getLocation] x y
+                lappend distance [expr {abs($x - $head_x) + abs($y - $head_y)}]
+            }
+            if {[tcl::mathfunc::min {*}$distance] > $reach} {
+                continue
+            }
+            if {![dict exists $net_loads [$upstream getName]]} {
+                dict set net_loads [$upstream getName] [load_count $upstream]
+            }
+            if {[dict exists $lifted $head] || [dict get $net_loads [$upstream getName]] >= 8} {
+                continue
+            }
+            dict incr net_loads [$upstream getName]
+            set saving [expr {[nominal_arrival [$feeder findITerm X]] - [nominal_arrival [$feeder findITerm A]]}]
+            dict set lifted $head [list $feeder $saving [expr {[tcl::mathfunc::min {*}$distance] / 1000.0}]]
+            break
         }
-        set feeder [$block findInst [lindex $chain $level]]
-        if {![string match sg13g2_buf_* [[$feeder getMaster] getName]] || [dict exists $::fixed_nodes [$feeder getName]]} {
-            continue
-        }
-        set upstream [[$feeder findITerm A] getNet]
-        if {![dict exists $net_loads [$upstream getName]]} {
-            dict set net_loads [$upstream getName] [load_count $upstream]
-        }
-        if {[dict exists $lifted $head] || [dict get $net_loads [$upstream getName]] >= 8} {
-            continue
-        }
-        dict incr net_loads [$upstream getName]
-        set saving [expr {[nominal_arrival [$feeder findITerm X]] - [nominal_arrival [$feeder findITerm A]]}]
-        dict set lifted $head [list $feeder $saving]
     }
     dict for {head entry} $lifted {
-        lassign $entry feeder saving
+        lassign $entry feeder saving distance
         set upstream [[$feeder findITerm A] getNet]
         $head disconnect
         $head connect $upstream
-        puts [format "Clock balance: %s/%s lifted over %s, %.3f ns earlier" \
-            [[$head getInst] getName] [[$head getMTerm] getName] [$feeder getName] $saving]
+        puts [format "Clock balance: %s/%s lifted over %s, %.0f um from the upstream net, %.3f ns earlier" \
+            [[$head getInst] getName] [[$head getMTerm] getName] [$feeder getName] $distance $saving]
         dict for {iterm chain} $sink_chains {
             if {[lsearch -exact $chain [$feeder getName]] >= 0 && [lsearch -exact $chain [[$head getInst] getName]] >= 0
                 || $iterm eq $head} {
@@ -341,7 +378,6 @@ proc balance_tree {block} {
         puts [format "Clock balance: %s from %.3f to %.3f ns, %d stages" $node $low $high $count]
     }
     unset_case_analysis [get_ports test_mode]
-    set ::skew_ceiling [expr {$band_bottom + $::env(ECO_CLOCK_SKEW) + 0.10}]
     puts [format "Clock balance: %d sinks lifted, %d subtrees delayed by %d stages, band %.3f to %.3f ns" \
         [dict size $lifted] [dict size $delayed] $stage_total $band_bottom $band_top]
 }

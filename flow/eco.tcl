@@ -9,6 +9,15 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Give the incremental router every track
+# The share of the tracks that the global-route stage keeps back for the
+# detailed router is released, since every net is detail-routed by now and
+# the ECO reroutes only a few. With it held back, the first balance trial on
+# run 22's routed database had three of its changed clock nets sent 740 to
+# 970 um out of their way, and 36 flops ended 0.3 to 0.4 ns late.
+set routing_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $routing_layers 0
+
 # Extract the routed wires in a session of their own
 # Extraction drops the router's patches and leaves slanted wires that the
 # detailed router then refuses, so this session only reads the SPEF. Each
@@ -91,6 +100,30 @@ proc route_changes {block cells_before nets_before report} {
     }
 
     global_route -end_incremental
+
+    # Report the changed clock nets that leave their pins' box
+    foreach net [dict values $changed_nets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getGuides]] == 0} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            lappend xs [$box xMin] [$box xMax]
+            lappend ys [$box yMin] [$box yMax]
+        }
+        set excess 0
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set excess [expr {max($excess, [tcl::mathfunc::min {*}$xs] - [$box xMin], [$box xMax] - [tcl::mathfunc::max {*}$xs],
+                [tcl::mathfunc::min {*}$ys] - [$box yMin], [$box yMax] - [tcl::mathfunc::max {*}$ys])}]
+        }
+        if {$excess > 100000} {
+            puts [format "ECO: clock net %s is routed up to %.0f um outside its pins" [$net getName] [expr {$excess / 1000.0}]]
+        }
+    }
+
     set destroyed 0
     dict for {name net} $changed_nets {
         set wire [$net getWire]
@@ -210,8 +243,11 @@ if {$setup < $setup_margin || $hold < $hold_floor || ($electrical > 0 && $::env(
 # Skew the endpoints that the repair left
 # The repair's own timer sees every endpoint met, while the extracted chip
 # still misses (-0.120 ns in run 21's trial), so the capture clocks of the
-# endpoints that miss are delayed on the extracted timing.
-if {$setup < $setup_margin / 2} {
+# endpoints that miss are delayed on the extracted timing. A second round
+# takes the endpoints that the first one leaves within half the margin once
+# its stages are routed (best_lag of the tap search at +0.026 ns in the
+# second balance trial on run 22's routed database).
+for {set round 1} {$round <= 2 && $setup < $setup_margin / 2} {incr round} {
     set cells_before [cell_states $block]
     set nets_before [net_sizes $block]
     global_route -start_incremental
@@ -220,7 +256,8 @@ if {$setup < $setup_margin / 2} {
     set changed_cells [route_changes $block $cells_before $nets_before $::env(REPORT_DIR)/11_eco_skew_drc.rpt]
     write_db $::env(FLOW_DIR)/11_eco.odb
     lassign [extract_routed $::env(FLOW_DIR)/11_eco.odb $::env(FLOW_DIR)/11_eco.spef] setup hold
-    append summary [format "; after the skew: setup %.3f ns, hold %.3f ns, %d cells changed" $setup $hold $changed_cells]
+    append summary [format "; after skew round %d: setup %.3f ns, hold %.3f ns, %d cells changed" \
+        $round $setup $hold $changed_cells]
 }
 
 # Repair the slew misses that the routed wires still show
@@ -350,6 +387,12 @@ while {[llength $misses] > 0 && $slew_rounds < 2} {
     set misses [electrical_misses]
     append summary [format "; after slew round %d: setup %.3f ns, hold %.3f ns, %d cells changed, %d pins over" \
         $slew_rounds $setup $hold $changed [llength $misses]]
+}
+
+# Restore the global-route stage's track adjustment for the later stages
+set_global_routing_layer_adjustment $routing_layers $::env(GRT_ADJUSTMENT)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
 }
 
 # Write the summary

@@ -93,6 +93,8 @@ export ECO_CLOCK_LATE = 0.30
 export ECO_CLOCK_SKEW = 0.45
 export ECO_CLOCK_STAGE = 0.14
 export ECO_CLOCK_STAGE_FAST = 0.08
+# Longest branch that a lifted sink may add to the net it moves to, in um
+export ECO_CLOCK_LIFT_REACH = 250
 # At most this many stages for one failing endpoint
 export ECO_CLOCK_SKEW_STAGES = 4
 export ECO_CLOCK_STAGE_CELL = sg13g2_buf_2
