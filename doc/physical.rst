@@ -393,21 +393,41 @@ moved, and routes those nets again.
 Ahead of the repair the ECO balances the clock tree once more, now on the
 extracted wires (``flow/clock_balance.tcl``). The tree and global-route
 stages balance on estimates, and run ``20``'s extracted tree spread 0.719 ns
-at slow. Each ``core_clk`` flop is measured in ``func`` mode without the OCV
-derate. A flop that ends more than ``ECO_CLOCK_LATE`` (0.30 ns) after the
-mean usually hangs on a chain of single-load buffers (a repeater and the
-buffer of a far flop). The top of that chain is moved to the input net of
-the buffer that feeds it, as long as that net stays within the fanout limit
-of 8, and the buffer is removed once it drives nothing. Run ``22`` lifted
-seven flops of one leaf onto a net of five loads before the limit was kept,
-and failed the electrical group on that net.
+at slow. Each flop is measured in ``shift`` mode without the OCV derate, so
+the front-end and SPI flops below the scan clock muxes count as
+``core_clk`` sinks too. Run ``23`` missed the skew limit by 0.2 ps in
+``shift`` because its earliest flop sat below the front-end mux, which the
+balance then left out. A change below a mux moves ``fe_clk`` or ``spi_sck``
+by as much in ``func`` mode, which their periods of 122 and 80 ns absorb.
+
+A flop that ends more than ``ECO_CLOCK_LATE`` (0.30 ns) after the mean
+usually hangs on a chain of single-load buffers (a repeater and the buffer of
+a far flop). The flop's clock pin is moved to the input net of the buffer
+that drives it. Where that move is refused, the top of the flop's chain of
+single-load buffers is moved to the input net of the buffer that feeds the
+chain. Either move is made only while the moved pin lies within
+``ECO_CLOCK_LIFT_REACH`` (250 um) of a pin of its new net and that net stays
+within the fanout limit of 8. A buffer that
+drives nothing afterwards is removed. The saving is predicted as the
+bypassed buffer's delay, which holds only for a short new branch. In run
+``23`` the top of lane 1's ``mul_sum[32]`` chain moved 563 um from the
+nearest pin of its new net, and the flop ended 0.14 ns later than predicted, at the
+chip's latest arrival. Run ``22`` lifted seven flops of one leaf onto a net
+of five loads before the fanout limit was kept, and failed the electrical
+group on that net.
+
 Then each subtree whose earliest flop lies more than ``ECO_CLOCK_SKEW``
 (0.45 ns) before the chip's latest flop gets ``sg13g2_buf_2`` stages at its
 input, as many as bring the earliest flop into the band without pushing the
 subtree's latest flop past the chip's latest. The cells above an SRAM or a
-scan clock mux are never changed, so the SRAMs' lead and the shift-mode
-balance of the global-route stage are kept. The changed nets are routed and
-the chip is extracted again before the repair.
+scan clock mux are never changed, so the SRAMs' lead and the global-route
+stage's balance of the muxed branches are kept. The changed nets are routed
+and the chip is extracted again before the repair. The ECO routes its
+changed nets with no tracks held back (the global-route stage keeps 10% of
+them for the detailed router), since every other net is already routed. With
+the 10% held back, a trial on run ``22``'s routed database sent three
+changed clock nets 740 to 970 um out of their way. The ECO reports each
+changed clock net whose route leaves its pins' box by more than 100 um.
 
 The repair's own timer sees every endpoint met after resizing, while the
 extracted chip can still miss (-0.120 ns on run ``20``'s routed database).
@@ -419,9 +439,11 @@ until the flop has half the margin or ``ECO_CLOCK_SKEW_STAGES`` (4) stages.
 A flop affords a stage while its launched paths keep the setup margin after
 it, its captured paths keep 0.02 ns of hold slack after
 ``ECO_CLOCK_STAGE_FAST`` (0.08 ns) at the fast corner, and its clock ends at
-most 0.1 ns past the balance band. The new stages' nets are a few microns
-long, so the timer's figures for them hold once routed. The changed nets
-are routed and the chip is extracted once more.
+most 0.55 ns after the earliest flop of the extracted chip in ``shift`` mode.
+The new stages' nets are a few microns long, so the timer's figures for them
+hold once routed. The changed nets are routed and the chip is extracted once
+more. A second round takes the flops that the first one leaves within half
+the margin.
 
 The first round's ``repair_design`` judges its new buffers on wire-load
 models (EST-0027), so some of its slew fixes fail once the buffers are routed.

@@ -313,3 +313,23 @@ committed.
      - 0 router markers in the final stage's second round
      - 75,823
      - 2.538
+   * - :doc:`23_release`
+     - 599ef49
+     - release 2.0 from a clean clone with ``make -k -j4 signoff``: the fanout fix holds and every group passes or is open on the tool row, apart from the six stale fanout rows of ``signoff/pending``; drc, lvs, the density deck and the strict antenna deck pass; the own clock report fails at 0.6002 ns in ``shift`` against 0.6 ns; exit 2
+     - +0.057
+     - 
+     - +0.029
+     - 0
+     - 0 router markers in the final stage's second round
+     - 75,858
+     - 2.538
+   * - :doc:`24_eco_balance`
+     - eebce15
+     - the ECO's balance in ``shift`` mode, with a reach limit on lifts, the ECO's nets routed with every track and a second skew round, on run ``23``'s routed database through the final stage: own clock report 0.447 ns (func) and 0.477 ns (shift); slack, clocks, electrical and the other layout groups pass, routing open on the tool row
+     - +0.067
+     - 
+     - +0.025
+     - 0
+     - 0 router markers in the final stage's second round
+     - 75,846
+     - 2.538

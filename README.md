@@ -34,38 +34,37 @@ Release 2.0 is being built on main. It keeps the function, ports, pads,
 package, SRAMs, clocks and modes, and gates the clock of every register bank
 of 8 or more flip-flops (135 clock gates), drops the tracker's copies of
 path-list words, re-derives the die height at 54% utilization (2,710 x 2,920
-um) and puts antenna diodes beside the SRAM inputs in the flow. Run `22`
-(commit eb37bcc) built it from a clean clone with `make -k -j4 signoff`,
-with the ECO's clock balance on the extracted wires (run `21`) and the
-Metal2 strips of the fill. It measured 40.13 mW on the workload (61.39 mW in
-release 1.1). Setup now passes at every corner (+0.089 ns at slow), hold
-too (+0.006 ns at fast), and the own clock report passes with a skew of
-0.514 ns (func) and 0.559 ns (shift) against 0.6 ns at slow. Of the sign-off
-groups apart from the decks, all passed except electrical, with routing open
-on the `tool:` row. The electrical group fails on one clock net: the ECO's
-balance lifted seven flops onto the net of a middle buffer, whose fanout
-rose to 11 against 8. Commit 78c1bf9 keeps each lift within the fanout
-limit. On run `22`'s routed database the ECO then ends with that net at 8
-loads, setup +0.036 ns and hold +0.00007 ns, and commit 46fac7e lets the
-ECO repair such a hold slack too. The own clock report on that trial's ECO
-database reads 0.605 ns in `shift` at slow, 0.005 ns over the limit. With
-46fac7e the trial ends at setup +0.057 ns and hold +0.030 ns, and its clock
-report passes at 0.598 ns in `shift`, 0.002 ns inside the limit. A new release run with both was not
-started, because it takes three hours. The kit's density deck broke no
-rule on run `22`'s GDS, the views were read back, drc (3 of 3 items), lvs
-(24 of 24) and the strict antenna deck passed, and `make -k -j4 signoff`
-ended with exit 2 at 10:57 UTC from the electrical group alone.
-`signoff run --release` was not started. Release 1.1
-stays the hand-off until release 2.0 passes its release run.
+um) and puts antenna diodes beside the SRAM inputs in the flow. Run `23`
+(commit 599ef49) built it from a clean clone with `make -k -j4 signoff`. It
+measured 40.13 mW on the workload (61.39 mW in release 1.1), setup passes at
+every corner (+0.057 ns at slow) and hold too (+0.029 ns at fast). Every
+sign-off group passed or was open on the `tool:` row, except that the
+electrical group failed on six `signoff/pending` rows for run `22`'s fanout
+miss, under which nothing failed any more (the rows are gone since
+32480c1). drc (3 of 3 items), lvs (24 of 24), the kit's density deck and the
+strict antenna deck passed on its GDS, and the views were read back. The own
+clock report failed by 0.2 ps: the `shift` skew at slow was 0.6002 ns against
+0.6 ns. Both its ends came from the ECO's clock balance, which left out the
+front-end branch below its clock mux and lifted a far flop 563 um from its
+new net. `make -k -j4 signoff` ended with exit 2, and `signoff run
+--release` was not started.
+
+Commit eebce15 balances every flop in `shift` mode, lifts a flop only within
+250 um of its new net, routes the ECO's nets with no tracks held back and
+adds a second skew round. On run `23`'s routed database (run `24`, in a
+scratch folder, through the final stage) the own clock report reads 0.447 ns
+(`func`) and 0.477 ns (`shift`) at slow, setup +0.067 ns and hold +0.025 ns,
+and the sign-off groups slack, clocks, electrical, crossings, antenna,
+power, ir and the other layout groups pass, with routing open on the
+`tool:` row. No release run of eebce15 has finished, so release 1.1 stays
+the hand-off until release 2.0 passes its release run.
 
 Every release 2.0 figure names its run and commit. Runs `17` and `18` ran
-on da97e7a, run `19` on 85a4fb3, run `20` on 4ce727c, run `21` on fdc2722
-and run `22` on eb37bcc. The commits after eb37bcc change the clock
-balance's lifts (78c1bf9), the ECO's hold floor (46fac7e), documents, run
-records and `signoff/pending`. CI on a clean clone of fdc2722 with an empty
-HOME passed its 7 steps in 965 s, and on one of 78c1bf9 in 1,163 s beside
-run `22`'s decks, and on one of ca5d8ce (with the ECO's hold floor) in
-958 s. The later commits change only this README.
+on da97e7a, run `19` on 85a4fb3, run `20` on 4ce727c, run `21` on fdc2722,
+run `22` on eb37bcc, run `23` on 599ef49 and run `24` on eebce15. The
+commits after eebce15 change only run records, documents and this README.
+CI on a clean clone of fdc2722 with an empty HOME passed its 7 steps in
+965 s, on one of 78c1bf9 in 1,163 s and on one of ca5d8ce in 958 s.
 
 ![Release 2.0 routed and filled](doc/images/chip_2_0.png)
 
@@ -79,7 +78,7 @@ not a released chip.
 |---|---|---|---|
 | 1.0 | e44202d | the first complete chip, die 2,710 x 2,988 um | check out e44202d in a clean clone with an empty build folder and run `make -k -j4 signoff`; the GDS is `build/flow/final.gds` |
 | 1.1 | e50b529 | release 1.0 with a metal-only antenna ECO; the hand-off | check out e50b529 in a clean clone with an empty build folder and run `make -k -j4 signoff`, which builds release 1.0 and then the ECO; the GDS is `build/eco/final.gds` |
-| 2.0 | main, not released | clock gating, 55,820 logic cells, a die of 2,710 x 2,920 um and 40.13 mW (run `22`, eb37bcc) | `make -k -j4 signoff` on main; the GDS is `build/flow/final.gds` |
+| 2.0 | main, not released | clock gating, 55,820 logic cells, a die of 2,710 x 2,920 um and 40.13 mW (run `23`, 599ef49) | `make -k -j4 signoff` on main; the GDS is `build/flow/final.gds` |
 
 Release 1.1's figures come from run `14` on e50b529 (`runs/14_antenna_eco.rst`),
 which rebuilt release 1.0 in a clean clone, ran the ECO and judged both with
@@ -88,35 +87,35 @@ passed and routing open on the `tool:` row only, drc and lvs passed on its
 GDS, and `signoff run --release` gave `SIGNOFF FAIL` on the open `top_layer`
 item alone. Release 2.0's figures come from run `15` (the inventory, on
 e50b529's outputs), run `16` (56ef28e), run `21` (fdc2722, the ECO's clock
-balance on run `20`'s routed database) and run `22` (eb37bcc), and the
-figures of the fanout and hold fixes from their ECO on run `22`'s routed
-database with 78c1bf9 and 46fac7e (`runs/22_release.rst`).
+balance on run `20`'s routed database), run `22` (eb37bcc), run `23`
+(599ef49) and run `24` (eebce15, the ECO's balance in `shift` mode on run
+`23`'s routed database, through the final stage).
 
 | Target | Specification | Release 1.1 | Release 2.0 |
 |---|---|---|---|
-| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | setup +0.031 ns in func at slow, sign-off extraction at maximum RC (+0.0308 ns against release 1.0's +0.0310 ns) (`14`) | setup +0.089 ns in func at slow, sign-off extraction at maximum RC; every mode and corner passes (`22`, eb37bcc) |
-| Hold, both modes | no negative slack | +0.026 ns at fast in both modes (`14`) | +0.006 ns at fast in both modes (`22`) |
-| Core-clock skew | 0.6 ns | 0.452 ns (func) and 0.557 ns (shift) at slow, 0.194 and 0.280 ns at fast, routed, capacitance scaled as sign-off scales it (`14`) | 0.514 ns (func) and 0.559 ns (shift) at slow, 0.242 and 0.311 ns at fast, routed (`22`) |
-| Core-clock insertion | 3.5 ns | 2.932 ns at slow, routed (`14`) | 2.876 ns (func) and 2.898 ns (shift) at slow (`22`) |
-| Hold buffers | under 8% of cell area | 0.27% (204 cells) (`14`) | 0.64% (450 cells) (`22`) |
-| Scan | 4 chains, balanced within one flop | 1,982, 1,982, 1,982, 1,981 flops, 2 lockup latches; shift simulation passes on the final netlist (`14`) | 1,933, 1,932, 1,932, 1,932 flops; shift simulation passes on the final netlist (`22`) |
-| Routing | no overflow, no DRC | global route 0 overflow; no router marker after the antenna ECO; sign-off's routing check finds no short and no rule violation (`14`) | global route 0 overflow; no marker in the final stage's second router round or in the fresh router check; sign-off's routing check open on `top_layer` alone (`22`) |
-| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the 38 signal bond pads are TopMetal2 (`14`) | no routed signal wire above Metal5 (`22`) |
-| Antennas | none | none in sign-off's antenna check, which on the ECO's database counts the SRAMs' inner wires too (`14`) | none in sign-off's antenna check, with the SRAMs' inner wires counted in the flow and 1,280 SRAM diodes (`22`) |
-| Antennas, strict deck | none above 200, none above 220 where metal alone cannot reach 200 | no marker in any of the deck's 31 categories on release 1.1's GDS; release 1.0's GDS has 6 nets over 200, the worst at 260.87, and the check fails on it as it must (`14`) | no marker in the deck's 31 categories on run `22`'s GDS, with no ECO; its three generated cases behave as they must (`22`) |
-| Electrical | Liberty's limits | no slew, capacitance or fanout miss at any corner (`14`) | no slew or capacitance miss; one clock net (`gclk_write_data_middle_0`) drives 11 loads against 8 after the ECO's balance, in both modes at every corner (`22`); 8 loads with the fix of 78c1bf9 when its ECO ran on run `22`'s routed database in a scratch folder (`runs/22_release.rst`) |
-| Static IR drop | 3% at most | 0.39% (4.71 mV) (`14`) | 0.21% (2.49 mV) (`22`) |
-| Power | recorded | 61.4 mW at 8.47 ns, typical corner, workload run (`14`) | 40.13 mW at the typical corner on the workload, goal 50 mW: clock network 17.40 mW, flip-flops 12.24, combinational 3.94, SRAMs 5.61, pads 0.95 (`22`) |
-| DRC, LVS | clean | drc: no marker (3 of 3 items); lvs: 25 of 25 items pass; both on release 1.1's GDS (`14`) | drc: 3 of 3 items pass; lvs: 24 of 24 items pass; both on run `22`'s GDS (`22`) |
-| Fill density | the PDK's density rules | no rule broken on release 1.1's GDS; Metal2 at 35.82% against a minimum of 35% is the closest (`14`) | no rule broken on run `22`'s GDS, Metal2 at 37.86% over the chip (`22`); run `20`'s window at 24.73% (M2Fil.h, `20`) reached 28.76% when eb37bcc's fill script filled run `20`'s merged GDS in a scratch folder (`doc/physical.rst`) |
-| Die area | at most 8,097,480 um2 | 8,097,480 um2 (2,710.00 x 2,988.00 um) (`14`) | 7,913,200 um2 (2,710.00 x 2,920.00 um), derived at 54% from the first synthesis; the goal passes (`16`, `22`) |
-| Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) (`14`) | 1,631,136 cycles (`22`) |
-| Cells | 93,000 at most at synthesis | 63,386 logic cells at `LANES` = 4 (68,317 with synthesis buffers) (`14`) | 55,820 logic cells at `LANES` = 4 (55,766 in the nine units, 59,692 with synthesis buffers), against the goal of 60,000 (`16`, `22`) |
-| Core utilization | 54% at the floorplan | 54.0% at the floorplan, 58.3% routed (`14`) | 53.9% at the floorplan, 58.1% routed (`16`, `22`) |
-| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass; 53.9 s in release 1.0's sign-off run and 85.8 s in the ECO's, each beside other runs; 76.1 s in CI beside run `14` (`14`) | 12 of 12 pass, 182 s in run `22` beside its other groups (239 s in run `20`); the timing bench gives 9,175 tracker cycles a symbol at 96 paths (bound 11,720) and a 3,482-cycle swap (bound 4,000) (`16`, `22`) |
-| Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches (`14`) | 99.2% of lines, 98.0% of branches (`22`) |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 (`14`) | 28 of 30, 16 of 20 with the added mode bench; the six survivors are explained in `doc/verification.rst` (`22`) |
-| Four-state reset simulation | no control signal unknown after reset | 300 signals known (`14`) | 435 signals known, the enables of all 135 clock gates among them (`22`) |
+| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | setup +0.031 ns in func at slow, sign-off extraction at maximum RC (+0.0308 ns against release 1.0's +0.0310 ns) (`14`) | setup +0.057 ns in func at slow, sign-off extraction at maximum RC; every mode and corner passes (`23`, 599ef49); +0.067 ns with eebce15 (`24`) |
+| Hold, both modes | no negative slack | +0.026 ns at fast in both modes (`14`) | +0.029 ns at fast in both modes (`23`); +0.025 ns with eebce15 (`24`) |
+| Core-clock skew | 0.6 ns | 0.452 ns (func) and 0.557 ns (shift) at slow, 0.194 and 0.280 ns at fast, routed, capacitance scaled as sign-off scales it (`14`) | 0.573 ns (func) and **0.6002 ns (shift), over the limit**, at slow, 0.254 and 0.319 ns at fast, routed (`23`); 0.447 and 0.477 ns at slow, 0.233 and 0.284 ns at fast with eebce15 (`24`) |
+| Core-clock insertion | 3.5 ns | 2.932 ns at slow, routed (`14`) | 2.945 ns at slow in both modes (`23`); 2.853 ns with eebce15 (`24`) |
+| Hold buffers | under 8% of cell area | 0.27% (204 cells) (`14`) | 0.70% (488 cells) (`23`); 0.69% (480 cells) with eebce15 (`24`) |
+| Scan | 4 chains, balanced within one flop | 1,982, 1,982, 1,982, 1,981 flops, 2 lockup latches; shift simulation passes on the final netlist (`14`) | 1,933, 1,932, 1,932, 1,932 flops; shift simulation passes on the final netlist (`23`) |
+| Routing | no overflow, no DRC | global route 0 overflow; no router marker after the antenna ECO; sign-off's routing check finds no short and no rule violation (`14`) | global route 0 overflow; no marker in the final stage's second router round or in the fresh router check; sign-off's routing check open on `top_layer` alone (`23`, `24`) |
+| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the 38 signal bond pads are TopMetal2 (`14`) | no routed signal wire above Metal5 (`23`) |
+| Antennas | none | none in sign-off's antenna check, which on the ECO's database counts the SRAMs' inner wires too (`14`) | none in sign-off's antenna check, with the SRAMs' inner wires counted in the flow and 1,280 SRAM diodes (`23`, `24`) |
+| Antennas, strict deck | none above 200, none above 220 where metal alone cannot reach 200 | no marker in any of the deck's 31 categories on release 1.1's GDS; release 1.0's GDS has 6 nets over 200, the worst at 260.87, and the check fails on it as it must (`14`) | no marker in the deck's 31 categories on run `23`'s GDS, with no ECO; its three generated cases behave as they must (`23`) |
+| Electrical | Liberty's limits | no slew, capacitance or fanout miss at any corner (`14`) | no slew, capacitance or fanout miss at any corner in either mode (`23`, `24`); run `22`'s clock net of 11 loads is at 8 since 78c1bf9 |
+| Static IR drop | 3% at most | 0.39% (4.71 mV) (`14`) | 0.21% (2.49 mV) (`23`, `24`) |
+| Power | recorded | 61.4 mW at 8.47 ns, typical corner, workload run (`14`) | 40.13 mW at the typical corner on the workload, goal 50 mW: clock network 17.39 mW, flip-flops 12.24, combinational 3.94, SRAMs 5.61, pads 0.95 (`23`); 40.13 mW with eebce15 (`24`) |
+| DRC, LVS | clean | drc: no marker (3 of 3 items); lvs: 25 of 25 items pass; both on release 1.1's GDS (`14`) | drc: 3 of 3 items pass; lvs: 24 of 24 items pass; both on run `23`'s GDS (`23`) |
+| Fill density | the PDK's density rules | no rule broken on release 1.1's GDS; Metal2 at 35.82% against a minimum of 35% is the closest (`14`) | no rule broken on run `23`'s GDS, Metal2 at 37.85% over the chip (`23`); run `20`'s window at 24.73% (M2Fil.h, `20`) reached 28.76% when eb37bcc's fill script filled run `20`'s merged GDS in a scratch folder (`doc/physical.rst`) |
+| Die area | at most 8,097,480 um2 | 8,097,480 um2 (2,710.00 x 2,988.00 um) (`14`) | 7,913,200 um2 (2,710.00 x 2,920.00 um), derived at 54% from the first synthesis; the goal passes (`16`, `23`) |
+| Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) (`14`) | 1,631,136 cycles (`23`) |
+| Cells | 93,000 at most at synthesis | 63,386 logic cells at `LANES` = 4 (68,317 with synthesis buffers) (`14`) | 55,820 logic cells at `LANES` = 4 (55,766 in the nine units, 59,692 with synthesis buffers), against the goal of 60,000 (`16`, `23`) |
+| Core utilization | 54% at the floorplan | 54.0% at the floorplan, 58.3% routed (`14`) | 53.9% at the floorplan, 58.1% routed (`16`, `23`) |
+| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass; 53.9 s in release 1.0's sign-off run and 85.8 s in the ECO's, each beside other runs; 76.1 s in CI beside run `14` (`14`) | 12 of 12 pass, 251 s in run `23` beside its other groups, 79 s of it in the runs (182 s in run `22`); the timing bench gives 9,175 tracker cycles a symbol at 96 paths (bound 11,720) and a 3,482-cycle swap (bound 4,000) (`16`, `23`) |
+| Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches (`14`) | 99.2% of lines, 98.0% of branches (`23`) |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 (`14`) | 28 of 30, 16 of 20 with the added mode bench; the six survivors are explained in `doc/verification.rst` (`23`) |
+| Four-state reset simulation | no control signal unknown after reset | 300 signals known (`14`) | 435 signals known, the enables of all 135 clock gates among them (`23`) |
 
 Closed for release 1.1: the specification and interface, the design review,
 the reference model, the RTL, the testbench with coverage and mutants in CI,
@@ -133,29 +132,27 @@ bench for the tracker and swap bounds, coverage, mutants, gate-level
 simulation and equivalence, the four-state reset simulation with every gate's
 enable, synthesis (55,820 logic cells, under the goal of 60,000), the outline,
 placement, power (40.13 mW, under the goal of 50), setup and hold in both
-modes at every corner, the own clock report (skew and insertion in both
-modes), the clock tree's slew and port skew, the crossings, the hold-buffer
+modes at every corner, the electrical limits (run `22`'s fanout miss is
+closed in run `23`), the clock tree's slew and port skew, the crossings, the hold-buffer
 share, routing with no marker and the fresh router check, sign-off's antenna
 check with the SRAM diodes, the strict antenna deck with no ECO, drc and lvs,
 the kit's density deck, static IR drop, scan with
 its shift simulation on the routed netlist, the signal layers, the views'
-readback and the bond list (run `22`'s views give the documented list line
-for line), and the flow changes as written (antenna diodes beside the SRAM
+readback and the bond list (the views of runs `22` and `23` give the
+documented list line for line), and the flow changes as written (antenna diodes beside the SRAM
 inputs with their effective gate areas in the antenna repair, router rounds
 in new sessions, one SPEF scaling script, gates placed beside their banks and
 balanced across gated and ungated sinks, `make -n` writing no stamp).
 Release 1.1's ECO stage left main with its configuration and pending row, and
 the strict antenna deck stays as an own check.
 
-Open for release 2.0: the fanout of one clock net (11 against 8) that the
-ECO's balance made in run `22`, fixed in 78c1bf9 and 46fac7e but not yet
-built in a release run; the margin of the own skew limit in `shift` on the
-trials of that fix (0.605 and 0.598 ns against 0.6 ns, set by a sink 630 um
-from its leaf and by the front-end branch below its clock mux, which the
-ECO's balance does not judge); the release run of the fixed commit and
-`signoff run --release` after it; and the bench's time against the 40 s aim
-(182 s in run `22` beside its other groups). Open for both: the routing
-check's `top_layer` item (a `tool:` row), and with it sign-off.
+Open for release 2.0: the own clock report, which run `23` failed at
+0.6002 ns in `shift` against 0.6 ns and which passes at 0.477 ns with
+eebce15 on that run's routed database (run `24`); a release run of eebce15
+and `signoff run --release` after it; and the bench's time against the
+40 s aim (the runs took 79 s in run `23`, beside its other groups). Open for
+both: the routing check's `top_layer` item (a `tool:` row), and with it
+sign-off.
 `signoff/pending` lists every sign-off check that is still open.
 
 ## Use
