@@ -333,3 +333,13 @@ committed.
      - 0 router markers in the final stage's second round
      - 75,846
      - 2.538
+   * - :doc:`25_release`
+     - eebce15
+     - release 2.0 from a clean clone with ``make -k -j4 signoff``: final database bit for bit run ``24``'s; every sign-off group passes, routing open on the tool row alone; every own check passes (skew 0.447 / 0.477 ns); the decks and ``make``'s exit status are not in this record
+     - +0.067
+     - 
+     - +0.025
+     - 0
+     - 0 router markers in the final stage's second round
+     - 75,846
+     - 2.538

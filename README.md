@@ -27,8 +27,8 @@ sign-off command for a padded chip of this kit and stands as a `tool:` row in
 `signoff/pending`, with the own check `signal-layers` in its place (no routed
 signal wire above Metal5). Under `--release` an open item fails, so no release
 run of this pad ring can pass until the command is corrected. signoff 1.6d,
-run again on release 1.0's final database on 2026-12-26 and on run `20`'s
-on 2026-12-27, gave the same 38 nets.
+run again on release 1.0's final database on 2026-12-26 and on the final
+databases of runs `20` and `22` on 2026-12-27, gave the same 38 nets.
 
 Release 2.0 is being built on main. It keeps the function, ports, pads,
 package, SRAMs, clocks and modes, and gates the clock of every register bank
@@ -51,20 +51,26 @@ new net. `make -k -j4 signoff` ended with exit 2, and `signoff run
 
 Commit eebce15 balances every flop in `shift` mode, lifts a flop only within
 250 um of its new net, routes the ECO's nets with no tracks held back and
-adds a second skew round. On run `23`'s routed database (run `24`, in a
-scratch folder, through the final stage) the own clock report reads 0.447 ns
-(`func`) and 0.477 ns (`shift`) at slow, setup +0.067 ns and hold +0.025 ns,
-and the sign-off groups slack, clocks, electrical, crossings, antenna,
-power, ir and the other layout groups pass, with routing open on the
-`tool:` row. No release run of eebce15 has finished, so release 1.1 stays
-the hand-off until release 2.0 passes its release run.
+adds a second skew round. It was tried on run `23`'s routed database (run
+`24`), and run `25` then built it from a clean clone with `make -k -j4
+signoff`, at 14:36 UTC. Its final database is bit for bit run `24`'s. Every
+sign-off group passed, with routing open on the `tool:` row alone, and
+every own check passed: setup +0.067 ns at slow, hold +0.025 ns at fast,
+skew 0.447 ns (`func`) and 0.477 ns (`shift`) at slow, insertion 2.853 ns,
+40.13 mW. Its GDS fill, drc, lvs, the density and strict antenna decks, the
+views and the exit status of `make` had not finished when these figures were
+recorded, and `signoff run --release` was not started. Release 1.1 stays the
+hand-off until release 2.0 passes its release run.
 
 Every release 2.0 figure names its run and commit. Runs `17` and `18` ran
 on da97e7a, run `19` on 85a4fb3, run `20` on 4ce727c, run `21` on fdc2722,
-run `22` on eb37bcc, run `23` on 599ef49 and run `24` on eebce15. The
-commits after eebce15 change only run records, documents and this README.
+run `22` on eb37bcc, run `23` on 599ef49, and runs `24` and `25` on
+eebce15. The commits after eebce15 change only run records, documents,
+`signoff/pending` and this README.
 CI on a clean clone of fdc2722 with an empty HOME passed its 7 steps in
-965 s, on one of 78c1bf9 in 1,163 s and on one of ca5d8ce in 958 s.
+965 s, on one of 78c1bf9 in 1,163 s, on one of ca5d8ce in 958 s and on one
+of 7fa0d52 (eebce15 with the records of runs `23` and `24`) in 1,394 s,
+beside run `25`.
 
 ![Release 2.0 routed and filled](doc/images/chip_2_0.png)
 
@@ -78,7 +84,7 @@ not a released chip.
 |---|---|---|---|
 | 1.0 | e44202d | the first complete chip, die 2,710 x 2,988 um | check out e44202d in a clean clone with an empty build folder and run `make -k -j4 signoff`; the GDS is `build/flow/final.gds` |
 | 1.1 | e50b529 | release 1.0 with a metal-only antenna ECO; the hand-off | check out e50b529 in a clean clone with an empty build folder and run `make -k -j4 signoff`, which builds release 1.0 and then the ECO; the GDS is `build/eco/final.gds` |
-| 2.0 | main, not released | clock gating, 55,820 logic cells, a die of 2,710 x 2,920 um and 40.13 mW (run `23`, 599ef49) | `make -k -j4 signoff` on main; the GDS is `build/flow/final.gds` |
+| 2.0 | main, not released | clock gating, 55,820 logic cells, a die of 2,710 x 2,920 um and 40.13 mW (run `25`, eebce15) | `make -k -j4 signoff` on main; the GDS is `build/flow/final.gds` |
 
 Release 1.1's figures come from run `14` on e50b529 (`runs/14_antenna_eco.rst`),
 which rebuilt release 1.0 in a clean clone, ran the ECO and judged both with
@@ -88,34 +94,35 @@ GDS, and `signoff run --release` gave `SIGNOFF FAIL` on the open `top_layer`
 item alone. Release 2.0's figures come from run `15` (the inventory, on
 e50b529's outputs), run `16` (56ef28e), run `21` (fdc2722, the ECO's clock
 balance on run `20`'s routed database), run `22` (eb37bcc), run `23`
-(599ef49) and run `24` (eebce15, the ECO's balance in `shift` mode on run
-`23`'s routed database, through the final stage).
+(599ef49), run `24` (eebce15, the ECO's balance in `shift` mode on run
+`23`'s routed database, through the final stage) and run `25` (eebce15,
+from a clean clone, without its decks).
 
 | Target | Specification | Release 1.1 | Release 2.0 |
 |---|---|---|---|
-| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | setup +0.031 ns in func at slow, sign-off extraction at maximum RC (+0.0308 ns against release 1.0's +0.0310 ns) (`14`) | setup +0.057 ns in func at slow, sign-off extraction at maximum RC; every mode and corner passes (`23`, 599ef49); +0.067 ns with eebce15 (`24`) |
-| Hold, both modes | no negative slack | +0.026 ns at fast in both modes (`14`) | +0.029 ns at fast in both modes (`23`); +0.025 ns with eebce15 (`24`) |
-| Core-clock skew | 0.6 ns | 0.452 ns (func) and 0.557 ns (shift) at slow, 0.194 and 0.280 ns at fast, routed, capacitance scaled as sign-off scales it (`14`) | 0.573 ns (func) and **0.6002 ns (shift), over the limit**, at slow, 0.254 and 0.319 ns at fast, routed (`23`); 0.447 and 0.477 ns at slow, 0.233 and 0.284 ns at fast with eebce15 (`24`) |
-| Core-clock insertion | 3.5 ns | 2.932 ns at slow, routed (`14`) | 2.945 ns at slow in both modes (`23`); 2.853 ns with eebce15 (`24`) |
-| Hold buffers | under 8% of cell area | 0.27% (204 cells) (`14`) | 0.70% (488 cells) (`23`); 0.69% (480 cells) with eebce15 (`24`) |
-| Scan | 4 chains, balanced within one flop | 1,982, 1,982, 1,982, 1,981 flops, 2 lockup latches; shift simulation passes on the final netlist (`14`) | 1,933, 1,932, 1,932, 1,932 flops; shift simulation passes on the final netlist (`23`) |
-| Routing | no overflow, no DRC | global route 0 overflow; no router marker after the antenna ECO; sign-off's routing check finds no short and no rule violation (`14`) | global route 0 overflow; no marker in the final stage's second router round or in the fresh router check; sign-off's routing check open on `top_layer` alone (`23`, `24`) |
-| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the 38 signal bond pads are TopMetal2 (`14`) | no routed signal wire above Metal5 (`23`) |
-| Antennas | none | none in sign-off's antenna check, which on the ECO's database counts the SRAMs' inner wires too (`14`) | none in sign-off's antenna check, with the SRAMs' inner wires counted in the flow and 1,280 SRAM diodes (`23`, `24`) |
-| Antennas, strict deck | none above 200, none above 220 where metal alone cannot reach 200 | no marker in any of the deck's 31 categories on release 1.1's GDS; release 1.0's GDS has 6 nets over 200, the worst at 260.87, and the check fails on it as it must (`14`) | no marker in the deck's 31 categories on run `23`'s GDS, with no ECO; its three generated cases behave as they must (`23`) |
-| Electrical | Liberty's limits | no slew, capacitance or fanout miss at any corner (`14`) | no slew, capacitance or fanout miss at any corner in either mode (`23`, `24`); run `22`'s clock net of 11 loads is at 8 since 78c1bf9 |
-| Static IR drop | 3% at most | 0.39% (4.71 mV) (`14`) | 0.21% (2.49 mV) (`23`, `24`) |
-| Power | recorded | 61.4 mW at 8.47 ns, typical corner, workload run (`14`) | 40.13 mW at the typical corner on the workload, goal 50 mW: clock network 17.39 mW, flip-flops 12.24, combinational 3.94, SRAMs 5.61, pads 0.95 (`23`); 40.13 mW with eebce15 (`24`) |
-| DRC, LVS | clean | drc: no marker (3 of 3 items); lvs: 25 of 25 items pass; both on release 1.1's GDS (`14`) | drc: 3 of 3 items pass; lvs: 24 of 24 items pass; both on run `23`'s GDS (`23`) |
-| Fill density | the PDK's density rules | no rule broken on release 1.1's GDS; Metal2 at 35.82% against a minimum of 35% is the closest (`14`) | no rule broken on run `23`'s GDS, Metal2 at 37.85% over the chip (`23`); run `20`'s window at 24.73% (M2Fil.h, `20`) reached 28.76% when eb37bcc's fill script filled run `20`'s merged GDS in a scratch folder (`doc/physical.rst`) |
+| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | setup +0.031 ns in func at slow, sign-off extraction at maximum RC (+0.0308 ns against release 1.0's +0.0310 ns) (`14`) | setup +0.067 ns in func at slow, sign-off extraction at maximum RC; every mode and corner passes (`25`, eebce15; +0.057 ns in `23`) |
+| Hold, both modes | no negative slack | +0.026 ns at fast in both modes (`14`) | +0.027 ns (func) and +0.025 ns (shift) at fast (`25`) |
+| Core-clock skew | 0.6 ns | 0.452 ns (func) and 0.557 ns (shift) at slow, 0.194 and 0.280 ns at fast, routed, capacitance scaled as sign-off scales it (`14`) | 0.447 ns (func) and 0.477 ns (shift) at slow, 0.233 and 0.284 ns at fast, routed (`25`); run `23` read 0.6002 ns in shift, over the limit |
+| Core-clock insertion | 3.5 ns | 2.932 ns at slow, routed (`14`) | 2.823 ns (func) and 2.853 ns (shift) at slow (`25`) |
+| Hold buffers | under 8% of cell area | 0.27% (204 cells) (`14`) | 0.69% (480 cells) (`25`) |
+| Scan | 4 chains, balanced within one flop | 1,982, 1,982, 1,982, 1,981 flops, 2 lockup latches; shift simulation passes on the final netlist (`14`) | 1,933, 1,932, 1,932, 1,932 flops; shift simulation passes on the final netlist (`23`, `25`) |
+| Routing | no overflow, no DRC | global route 0 overflow; no router marker after the antenna ECO; sign-off's routing check finds no short and no rule violation (`14`) | global route 0 overflow; no marker in the final stage's second router round or in the fresh router check; sign-off's routing check open on `top_layer` alone (`23`, `25`) |
+| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the 38 signal bond pads are TopMetal2 (`14`) | no routed signal wire above Metal5 (`23`, `25`) |
+| Antennas | none | none in sign-off's antenna check, which on the ECO's database counts the SRAMs' inner wires too (`14`) | none in sign-off's antenna check, with the SRAMs' inner wires counted in the flow and 1,280 SRAM diodes (`23`, `25`) |
+| Antennas, strict deck | none above 200, none above 220 where metal alone cannot reach 200 | no marker in any of the deck's 31 categories on release 1.1's GDS; release 1.0's GDS has 6 nets over 200, the worst at 260.87, and the check fails on it as it must (`14`) | no marker in the deck's 31 categories on run `23`'s GDS, with no ECO; its three generated cases behave as they must (`23`); not yet on run `25`'s |
+| Electrical | Liberty's limits | no slew, capacitance or fanout miss at any corner (`14`) | no slew, capacitance or fanout miss at any corner in either mode (`23`, `25`); run `22`'s clock net of 11 loads is at 8 since 78c1bf9 |
+| Static IR drop | 3% at most | 0.39% (4.71 mV) (`14`) | 0.21% (2.49 mV) (`23`, `25`) |
+| Power | recorded | 61.4 mW at 8.47 ns, typical corner, workload run (`14`) | 40.13 mW at the typical corner on the workload, goal 50 mW: clock network 17.40 mW, flip-flops 12.24, combinational 3.93, SRAMs 5.61, pads 0.95 (`25`) |
+| DRC, LVS | clean | drc: no marker (3 of 3 items); lvs: 25 of 25 items pass; both on release 1.1's GDS (`14`) | drc: 3 of 3 items pass; lvs: 24 of 24 items pass; both on run `23`'s GDS (`23`); not yet on run `25`'s |
+| Fill density | the PDK's density rules | no rule broken on release 1.1's GDS; Metal2 at 35.82% against a minimum of 35% is the closest (`14`) | no rule broken on run `23`'s GDS, Metal2 at 37.85% over the chip (`23`); not yet on run `25`'s; run `20`'s window at 24.73% (M2Fil.h, `20`) reached 28.76% when eb37bcc's fill script filled run `20`'s merged GDS in a scratch folder (`doc/physical.rst`) |
 | Die area | at most 8,097,480 um2 | 8,097,480 um2 (2,710.00 x 2,988.00 um) (`14`) | 7,913,200 um2 (2,710.00 x 2,920.00 um), derived at 54% from the first synthesis; the goal passes (`16`, `23`) |
-| Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) (`14`) | 1,631,136 cycles (`23`) |
-| Cells | 93,000 at most at synthesis | 63,386 logic cells at `LANES` = 4 (68,317 with synthesis buffers) (`14`) | 55,820 logic cells at `LANES` = 4 (55,766 in the nine units, 59,692 with synthesis buffers), against the goal of 60,000 (`16`, `23`) |
-| Core utilization | 54% at the floorplan | 54.0% at the floorplan, 58.3% routed (`14`) | 53.9% at the floorplan, 58.1% routed (`16`, `23`) |
-| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass; 53.9 s in release 1.0's sign-off run and 85.8 s in the ECO's, each beside other runs; 76.1 s in CI beside run `14` (`14`) | 12 of 12 pass, 251 s in run `23` beside its other groups, 79 s of it in the runs (182 s in run `22`); the timing bench gives 9,175 tracker cycles a symbol at 96 paths (bound 11,720) and a 3,482-cycle swap (bound 4,000) (`16`, `23`) |
-| Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches (`14`) | 99.2% of lines, 98.0% of branches (`23`) |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 (`14`) | 28 of 30, 16 of 20 with the added mode bench; the six survivors are explained in `doc/verification.rst` (`23`) |
-| Four-state reset simulation | no control signal unknown after reset | 300 signals known (`14`) | 435 signals known, the enables of all 135 clock gates among them (`23`) |
+| Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) (`14`) | 1,631,136 cycles (`25`) |
+| Cells | 93,000 at most at synthesis | 63,386 logic cells at `LANES` = 4 (68,317 with synthesis buffers) (`14`) | 55,820 logic cells at `LANES` = 4 (55,766 in the nine units, 59,692 with synthesis buffers), against the goal of 60,000 (`16`, `25`) |
+| Core utilization | 54% at the floorplan | 54.0% at the floorplan, 58.3% routed (`14`) | 53.9% at the floorplan, 58.1% routed (`16`, `25`) |
+| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass; 53.9 s in release 1.0's sign-off run and 85.8 s in the ECO's, each beside other runs; 76.1 s in CI beside run `14` (`14`) | 12 of 12 pass, 193 s in run `25` beside its other groups, 78 s of it in the runs; the timing bench gives 9,175 tracker cycles a symbol at 96 paths (bound 11,720) and a 3,482-cycle swap (bound 4,000) (`16`, `25`) |
+| Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches (`14`) | 99.2% of lines, 98.0% of branches (`25`) |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 (`14`) | 28 of 30, 16 of 20 with the added mode bench; the six survivors are explained in `doc/verification.rst` (`25`) |
+| Four-state reset simulation | no control signal unknown after reset | 300 signals known (`14`) | 435 signals known, the enables of all 135 clock gates among them (`23`, `25`) |
 
 Closed for release 1.1: the specification and interface, the design review,
 the reference model, the RTL, the testbench with coverage and mutants in CI,
@@ -132,7 +139,8 @@ bench for the tracker and swap bounds, coverage, mutants, gate-level
 simulation and equivalence, the four-state reset simulation with every gate's
 enable, synthesis (55,820 logic cells, under the goal of 60,000), the outline,
 placement, power (40.13 mW, under the goal of 50), setup and hold in both
-modes at every corner, the electrical limits (run `22`'s fanout miss is
+modes at every corner, the own clock report (run `23`'s miss in `shift` is
+closed in run `25`), the electrical limits (run `22`'s fanout miss is
 closed in run `23`), the clock tree's slew and port skew, the crossings, the hold-buffer
 share, routing with no marker and the fresh router check, sign-off's antenna
 check with the SRAM diodes, the strict antenna deck with no ECO, drc and lvs,
@@ -146,13 +154,12 @@ balanced across gated and ungated sinks, `make -n` writing no stamp).
 Release 1.1's ECO stage left main with its configuration and pending row, and
 the strict antenna deck stays as an own check.
 
-Open for release 2.0: the own clock report, which run `23` failed at
-0.6002 ns in `shift` against 0.6 ns and which passes at 0.477 ns with
-eebce15 on that run's routed database (run `24`); a release run of eebce15
-and `signoff run --release` after it; and the bench's time against the
-40 s aim (the runs took 79 s in run `23`, beside its other groups). Open for
-both: the routing check's `top_layer` item (a `tool:` row), and with it
-sign-off.
+Open for release 2.0: the end of run `25` (its GDS fill, drc, lvs, the
+density and strict antenna decks, the views and the exit status of `make`),
+then `signoff run --release` on it; and the bench's time against the 40 s
+that the sign-off command advises (the runs took 78 s in run `25`, beside its
+other groups). Open for both: the routing check's `top_layer` item (a
+`tool:` row), and with it sign-off.
 `signoff/pending` lists every sign-off check that is still open.
 
 ## Use
