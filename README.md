@@ -68,9 +68,10 @@ run `22` on eb37bcc, run `23` on 599ef49, and runs `24` and `25` on
 eebce15. The commits after eebce15 change only run records, documents,
 `signoff/pending` and this README.
 CI on a clean clone of fdc2722 with an empty HOME passed its 7 steps in
-965 s, on one of 78c1bf9 in 1,163 s, on one of ca5d8ce in 958 s and on one
-of 7fa0d52 (eebce15 with the records of runs `23` and `24`) in 1,394 s,
-beside run `25`.
+965 s, on one of 78c1bf9 in 1,163 s, on one of ca5d8ce in 958 s, on one
+of 7fa0d52 (eebce15 with the records of runs `23` and `24`) in 1,394 s
+beside run `25`, and on one of edcfa8c (with run `25`'s record) in 1,103 s.
+The later commits change only this README.
 
 ![Release 2.0 routed and filled](doc/images/chip_2_0.png)
 
