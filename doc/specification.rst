@@ -487,9 +487,11 @@ no handover at the first swap after training. For each channel:
   the 254 symbols from the middle of the estimated block to the swap.
 
 ω̄ is the mean phase rate of the channel's valid active paths before the swap,
-``(Σω × R[n]) >>> 16`` with n paths and R = 65536, 32768, 21845, 16384,
+``sat16((Σω × R[n]) >>> 16)`` with n paths and R = 65536, 32768, 21845, 16384,
 13107, 10923, 9362, 8192, 7282, 6554, 5958, 5461 for n = 1 to 12, and 0 when
-the channel has none.
+the channel has none. R rounds some reciprocals up, so the product can leave
+the 16-bit range by up to 2; sat16 clamps it to -32768 to 32767, and the rate field and φ
+both take the clamped value.
 
 θ(g) is the angle of g in units of 2^-24 circle, by CORDIC:
 
@@ -715,8 +717,8 @@ flip-flops behind it then see clock edges during reset as ungated flip-flops
 do, so a simulation that starts with the reset already low still loads their
 reset values. The reset is the one that the bank's unit takes (see `Resets`_):
 ``rst_n`` alone for the registers, which keep their state across the soft
-resets, ``rst_n`` or ``CTRL.CORE_SRST`` for the datapath units and the output
-bus, ``rst_n`` or ``CTRL.FE_SRST`` for ``fe_rx``, either soft reset for the
+resets, and for the output bus, which a soft reset clears synchronously (see
+`Output bus`_), ``rst_n`` or ``CTRL.CORE_SRST`` for the datapath units, ``rst_n`` or ``CTRL.FE_SRST`` for ``fe_rx``, either soft reset for the
 FIFO write side, and ``spi_cs_n`` high for the SPI shift logic. A bank without
 a reset that opens during a soft reset only loads data that its unit discards
 after the reset.
@@ -1192,8 +1194,10 @@ Resets
      - 100 ns
    * - ``CTRL.CORE_SRST`` = 1
      - core datapath (history control, estimator, tracker, equalizer, lists'
-       valid bits, output) and both FIFO pointers, then training starts;
-       registers and the SPI side keep their state
+       valid bits) and both FIFO pointers, then training starts; the output
+       queue and bus are cleared where ``out_clk`` falls, and ``out_clk``
+       runs on (see `Output bus`_); registers and the SPI side keep their
+       state
      - 250 ns (two ``fe_clk`` periods, for the FIFO write side)
    * - ``CTRL.FE_SRST`` = 1
      - ``fe_rx`` and both FIFO pointers; the core drops words until the next
@@ -1238,6 +1242,14 @@ Output bus
 samples them on the rising edge, 67.8 ns after each change. Each decided
 symbol sends two bytes on consecutive ``out_clk`` cycles with ``out_valid``
 high: soft I, then soft Q. ``out_valid`` is low otherwise.
+
+Only ``rst_n`` stops ``out_clk``, which is low while ``rst_n`` is low. While
+``CTRL.CORE_SRST`` is 1, ``out_clk`` runs on with every high phase 8 core
+cycles long. At the first fall of ``out_clk`` after ``CORE_SRST`` is set, or
+at the next one where a symbol's Q byte is still to go, the queued decisions
+are discarded and ``out_valid`` and ``out_data`` go to 0; they stay 0 until
+the first decision after ``CORE_SRST`` is released, and change only where
+``out_clk`` falls.
 
 Scan
 ----

@@ -538,7 +538,7 @@ class JialingModel:
             return [], [], None
 
         omega_sum = sum(path.omega for path in actives.values())
-        mean_rate = (omega_sum * MEAN_WEIGHTS[len(actives)]) >> 16
+        mean_rate = saturate((omega_sum * MEAN_WEIGHTS[len(actives)]) >> 16, 16)
 
         candidates = []
         for p, arrival in arrivals.items():

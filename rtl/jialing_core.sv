@@ -410,9 +410,12 @@ module jialing_core #(
     );
 
     // output bus
+    // The divider that makes out_clk runs on the chip reset; the datapath
+    // reset clears the queue and the bus synchronously where out_clk falls.
     out_tx u_out_tx (
         .clk        (core_clk),
-        .rst_n      (dp_rst_n),
+        .rst_n      (core_rst_n),
+        .srst       (!dp_rst_n),
         .scan_en    (scan_en),
         .soft_valid (soft_valid),
         .soft_i     (soft_i),

@@ -3,6 +3,7 @@
 module out_tx (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       srst,
     input  logic       scan_en,
     input  logic       soft_valid,
     input  logic [7:0] soft_i,
@@ -23,11 +24,15 @@ module out_tx (
     logic        send_q;
     logic [15:0] head;
     logic        send;
+    logic        clear_pend;
+    logic        clearing;
+    logic        flush;
     logic        gclk_out_data;
 
     // divide by 16
     // The port takes the top bit straight from its flop, so that the
-    // generated clock is defined at a register pin.
+    // generated clock is defined at a register pin. The divider runs on the
+    // chip reset alone, so that a soft reset never cuts a phase of out_clk.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             divider <= 4'd0;
@@ -39,8 +44,24 @@ module out_tx (
     assign out_clk = divider[3];
     assign falling = divider == 4'd15;
 
+    // A soft reset clears the queue and the bus where out_clk falls: at the
+    // first fall after srst rises, or at the next one if a symbol's Q byte is
+    // still to go, and at the first fall after srst is released.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clear_pend <= 1'b0;
+        end else if (srst) begin
+            clear_pend <= 1'b1;
+        end else if (falling) begin
+            clear_pend <= 1'b0;
+        end
+    end
+
+    assign clearing = srst || clear_pend;
+    assign flush = falling && clearing && !send_q;
+
     // queue symbols
-    assign push = soft_valid & (count != 3'd4);
+    assign push = soft_valid & (count != 3'd4) & !clearing;
     assign pop  = falling & send_q;
     assign head = symbols[read_slot];
 
@@ -69,23 +90,29 @@ module out_tx (
             read_slot  <= 2'd0;
             count      <= 3'd0;
         end else begin
-            if (push) begin
-                write_slot <= write_slot + 2'd1;
+            if (flush) begin
+                write_slot <= 2'd0;
+                read_slot  <= 2'd0;
+                count      <= 3'd0;
+            end else begin
+                if (push) begin
+                    write_slot <= write_slot + 2'd1;
+                end
+                if (pop) begin
+                    read_slot <= read_slot + 2'd1;
+                end
+                count <= count + {2'd0, push} - {2'd0, pop};
             end
-            if (pop) begin
-                read_slot <= read_slot + 2'd1;
-            end
-            count <= count + {2'd0, push} - {2'd0, pop};
         end
     end
 
-    // send I then Q as out_clk falls
-    assign send = send_q || (count != 3'd0);
+    // send I then Q as out_clk falls; a clear lets a started symbol finish
+    assign send = send_q || ((count != 3'd0) && !clearing);
 
     clk_gate u_cg_out_data (
         .clk         (clk),
         .reset_n     (rst_n),
-        .enable      (falling && send),
+        .enable      (falling && (send || clearing)),
         .test_enable (scan_en),
         .gated_clk   (gclk_out_data)
     );
@@ -97,6 +124,9 @@ module out_tx (
         end else if (send_q) begin
             send_q   <= 1'b0;
             out_data <= head[7:0];
+        end else if (clearing) begin
+            send_q   <= 1'b0;
+            out_data <= 8'd0;
         end else begin
             send_q   <= 1'b1;
             out_data <= head[15:8];

@@ -130,8 +130,9 @@ module plist_ctrl (
     logic signed [20:0] mul_add;
     logic [15:0] recip;
     logic        omega_ready;
-    logic signed [20:0] omega_mean;
+    logic signed [15:0] omega_mean;
     logic signed [20:0] omega_raw;
+    logic signed [15:0] omega_sat;
     logic [23:0] omega_wide;
     logic [23:0] phase_mean;
     logic        setup_return;
@@ -329,7 +330,7 @@ module plist_ctrl (
     end
 
     // compose the next-list word of a returning read
-    assign omega_wide = {{3{omega_mean[20]}}, omega_mean};
+    assign omega_wide = {{8{omega_mean[15]}}, omega_mean};
     assign phase_mean = (omega_wide << 10) - (omega_wide << 3);
     assign phase_handed = act_rdata[47:24] + act_angle - new_angle;
     assign cordic_start = (ret_kind == TAG_GAIN);
@@ -337,7 +338,7 @@ module plist_ctrl (
     always_comb begin
         eng_next_wr = next_busy;
         eng_next_wr_addr = path_word(chan_base, ret_index, 1'b1);
-        eng_wdata = {16'd0, phase_mean, omega_mean[15:0], 2'b00, next_rdata[5:0]};
+        eng_wdata = {16'd0, phase_mean, omega_mean, 2'b00, next_rdata[5:0]};
         case (ret_kind)
             TAG_GAIN: begin
                 eng_next_wr_addr = path_word(chan_base, ret_index, 1'b0);
@@ -351,7 +352,7 @@ module plist_ctrl (
                 eng_wdata = {next_rdata[63:16], 16'd0};
             end
             default: begin
-                eng_wdata = {16'd0, phase_mean, omega_mean[15:0], 2'b00, next_rdata[5:0]};
+                eng_wdata = {16'd0, phase_mean, omega_mean, 2'b00, next_rdata[5:0]};
             end
         endcase
     end
@@ -557,6 +558,17 @@ module plist_ctrl (
     assign mul_add = mul_acc + (recip[mul_step] ? {omega_sum[19], omega_sum} : 21'sd0);
     assign omega_raw = (omega_count == 4'd1) ? {omega_sum[19], omega_sum} : mul_acc;
 
+    // clamp the mean to the 16-bit rate field
+    always_comb begin
+        if (omega_raw > 21'sd32767) begin
+            omega_sat = 16'sd32767;
+        end else if (omega_raw < -21'sd32768) begin
+            omega_sat = -16'sd32768;
+        end else begin
+            omega_sat = omega_raw[15:0];
+        end
+    end
+
     // pace the sum and the multiplier by the setup reads
     assign setup_return = (ret_kind == TAG_SETUP);
     assign add_rate = setup_return && ch_act_valid[ret_index];
@@ -629,7 +641,7 @@ module plist_ctrl (
         end
     end
 
-    // keep the full mean for the phase, its low half for the rate field
+    // keep the clamped mean for the rate field and the phase
     clk_gate u_cg_omega_mean (
         .clk         (clk),
         .reset_n     (rst_n),
@@ -642,7 +654,7 @@ module plist_ctrl (
         if (!rst_n) begin
             omega_mean <= '0;
         end else begin
-            omega_mean <= omega_raw;
+            omega_mean <= omega_sat;
         end
     end
 
