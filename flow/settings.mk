@@ -82,15 +82,18 @@ export DETAIL_ROUTE_ITERATIONS = 10
 export ECO_SETUP_MARGIN = 0.10
 # Repair slew and capacitance on the routed chip too (0 or 1)
 export ECO_REPAIR_DESIGN = 1
-# Clock balance ahead of the repair, in ns: sinks later than the mean by
-# ECO_CLOCK_LATE are lifted, and subtrees earlier than the latest sink by more
-# than ECO_CLOCK_SKEW get stages of ECO_CLOCK_STAGE_CELL, each taken at
-# ECO_CLOCK_STAGE at slow and ECO_CLOCK_STAGE_FAST at fast. The skew is
-# 0.15 ns inside the specification's 0.6 ns, since the lifted sinks and the
-# new stages are judged before routing, and the endpoints that still miss
-# setup after the repair may take stages up to 0.1 ns past it.
+# Clock balance ahead of the repair, in ns at slow: sinks later than the
+# nominal mean by ECO_CLOCK_LATE are lifted, and subtrees get stages of
+# ECO_CLOCK_STAGE_CELL, each taken at ECO_CLOCK_STAGE at slow and
+# ECO_CLOCK_STAGE_FAST at fast, until the skew under the SDC's 5% derates is
+# at most ECO_CLOCK_SKEW: the latest sink at 1.05 times its arrival against
+# the earliest at 0.95 times, less the common-path credit at the tree's first
+# branch. The skew is 0.1 ns inside the specification's 0.6 ns, since the
+# lifted sinks and the new stages are judged before routing, and the
+# endpoints that still miss setup after the repair may take stages up to
+# 0.05 ns past it.
 export ECO_CLOCK_LATE = 0.30
-export ECO_CLOCK_SKEW = 0.45
+export ECO_CLOCK_SKEW = 0.50
 export ECO_CLOCK_STAGE = 0.14
 export ECO_CLOCK_STAGE_FAST = 0.08
 # Longest branch that a lifted sink may add to the net it moves to, in um
