@@ -64,7 +64,7 @@ Mode pins
      - free, its own paths cut
    * - ``scan_en``
      - case analysis 0
-     - case analysis 1
+     - free, timed as a tester input
      - free, timed as a scan input
 
 ``test_mode`` is a static strap. With ``test_mode`` at 0 the clock muxes pass
@@ -120,7 +120,7 @@ Inputs see a 1.0 ns edge from the board, and every output drives 10 pF.
      - ``core_clk``
      - 0 ns in
      - 2.12 ns in (25%)
-   * - every input but the clocks and mode pins
+   * - every input but the clocks and ``test_mode``
      - ``shift``
      - ``core_clk``
      - 0 ns in
@@ -154,9 +154,12 @@ Exceptions
    * - Exception
      - Mode
      - Reason
-   * - ``set_case_analysis`` on ``test_mode`` and ``scan_en``
+   * - ``set_case_analysis`` on ``test_mode``
      - both
      - selects the mode
+   * - ``set_case_analysis`` on ``scan_en``
+     - ``func``
+     - no flip-flop takes its scan data in functional use
    * - ``set_multicycle_path -setup -start 8`` and ``-hold -start 15`` from
        ``core_clk`` to the output bus
      - ``func``

@@ -92,8 +92,9 @@ Registers
 ---------
 
 Registers are 16 bits wide at 7-bit addresses. Unlisted addresses read 0 and
-ignore writes. Reset values apply after ``rst_n``; the soft resets leave the
-registers alone.
+ignore writes. Bits outside the listed fields read 0, and ``MEM_CMD`` reads 0.
+Reset values apply after ``rst_n``; the soft resets leave the registers
+alone.
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +232,9 @@ Where requests meet
    * - first word of a block while the tracker works
      - the word waits until every triggered symbol is finished
    * - first word of block k + 2 while the estimate of block k runs
-     - the estimate is aborted, its list discarded, ``EST_ABORT`` set, no swap
+     - the estimate is aborted, ``EST_ABORT`` is set and its list is not
+       swapped in. The words that it wrote and the next-list valid bits that
+       it set stay.
    * - symbol trigger while one symbol runs and one waits
      - dropped, ``SYM_OVERRUN`` set, no output for that symbol
    * - FIFO full when a word is formed
@@ -240,7 +243,11 @@ Where requests meet
      - ``BAD_BLOCK`` set, the block is not estimated, its triggered symbols
        are still decided
    * - ``TRAIN`` while an estimate runs
-     - the estimate is aborted and training starts
+     - the estimate is aborted (``EST_ABORT``) and training starts
+   * - ``CTRL`` write with ``TRAIN`` and ``COMMIT``
+     - training starts, ``LIST_READY`` reads 0 and no swap follows. A swap
+       that starts in the cycle of the write or the next still exchanges the
+       roles and sets ``SWAP``, with no valid path in either list.
    * - ``COMMIT`` and a complete estimate at one swap
      - both mean ready; the swap happens once
    * - ``rst_n`` released during an SPI frame

@@ -89,9 +89,10 @@ History
 into bank k mod 2. Word n of macro ``hist_b<b>_p<p>`` holds sample n of the
 channel pair p in the FIFO word layout above.
 
-* After any reset or training request, and after an error, it drops words
-  until a first-of-block word. That word starts block 0 after a reset or
-  training request, and otherwise the next block.
+* After ``rst_n``, ``CORE_SRST`` or a training request, and after an error,
+  it drops words until a first-of-block word. That word starts block 0 after
+  ``rst_n``, ``CORE_SRST`` or a training request, and otherwise the next
+  block.
 * A word whose pair number is not the expected one (0, 1, 2, 3 in turn) is an
   error. The block is marked bad.
 * Sample n is complete once its pair 3 word is written. A block is good when
@@ -122,6 +123,10 @@ later symbol reads bank k mod 2. The estimate must end before block k + 2
 begins, which leaves 251 sample times (1.85 million cycles at the top rate).
 The specification's goal for ``estimate_cycles`` is 1,800,000.
 
+``EST_EN`` is tested when sample 261 is complete. An estimate takes
+``EST_CFG`` as it stands at its start, and clearing ``EST_EN`` after that
+does not stop it.
+
 Output
 ~~~~~~
 
@@ -133,11 +138,13 @@ Matching pursuit
 
 The estimate of block k runs over the channels c that ``EST_CFG.CH_MASK``
 enables, in increasing order, and finds P paths for each
-(``EST_CFG.PATHS``, 1 to 12; 0 and values above 12 read as 12). It uses the
-samples r[n], n = 0 to 511, of block k and the decided symbols s[256k + t],
-t = -127 to 255. Path index i = 12c + p addresses the path list.
+(``EST_CFG.PATHS``, 1 to 12). The estimator takes 0 and 13 to 15 as 12, and
+the field reads back as written. It uses the samples r[n], n = 0 to 511, of
+block k and the decided symbols s[256k + t], t = -127 to 255. Path index
+i = 12c + p addresses the path list.
 
-At the start of an estimate the 96 valid bits of the next list are cleared.
+At the start of an estimate the 96 valid bits of the next list and
+``LIST_READY`` are cleared, which cancels an earlier ``COMMIT``.
 
 Correlation
 ~~~~~~~~~~~
@@ -209,9 +216,8 @@ lag L = (d_q - d_p) / 2 at most 127:
    A[L].i += g_p.i * g_q.i + g_p.q * g_q.q
    A[L].q += g_p.i * g_q.q - g_p.q * g_q.i
 
-The accumulators are 48 bits wide. They are kept in words 0 to 255 of pair 0
-of the estimated bank (A.i of lag L at word L, A.q at word 128 + L), and the
-metrics below in words 256 to 383, because the residuals there are no longer
+The accumulators are 48 bits wide and are kept, with the metrics below, in
+pair 0 of the estimated bank, because the residuals there are no longer
 needed. Each lag then gets a metric:
 
 .. code-block:: text
@@ -219,6 +225,23 @@ needed. Each lag then gets a metric:
    b.i = sat16((A[L].i + 32768) >>> 16)
    b.q = sat16((A[L].q + 32768) >>> 16)
    N[L] = b.i * b.i + b.q * b.q
+
+Symbols after a short block can read these words as samples. Once the tap sums
+are done, pair 0 holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Contents
+   * - L, for L = 0 to 127
+     - A[L].i, sign-extended to 64 bits (0 for lag 0)
+   * - 128 + L
+     - A[L].q, sign-extended to 64 bits (0 for lag 0)
+   * - 256 + L, for L = 1 to 127
+     - N[L] in bits 31:0, bits 63:32 zero
+   * - 256, and 384 to 511
+     - the residual
 
 Up to 16 lags with N > 0 become taps 0 to 15, in decreasing N, and among equal
 N the smaller lag first. Tap t stores lag L and
@@ -337,7 +360,7 @@ words in the SRAM:
    V    = U - (F << 12)
 
 The decision is ŝi = +1 if V.i >= 0, else -1, and likewise ŝq. While training
-runs the PN symbol of m takes its place (see `Training`_). The decision goes
+runs a PN symbol takes its place (see `Training`_). The decision goes
 into the decided-symbol buffer at slot m mod 512. The soft values are
 
 .. code-block:: text
@@ -372,7 +395,11 @@ half-symbol per symbol. The updated path is written back. If τ is now below
 bit in the active list is cleared.
 
 The tracker finishes a symbol within 200 + 120 x (valid paths) core cycles,
-11,720 at 96 paths, against 14,750 available at the top rate.
+11,720 at 96 paths, against 14,750 available at the top rate. The first
+symbol after skipped symbol numbers (a short block or a dropped trigger) can
+take one more cycle per skipped number, at most 511, because the
+decided-symbol buffer turns one slot a cycle past the skipped slots before it
+takes the decision.
 
 Decided-symbol buffer
 ~~~~~~~~~~~~~~~~~~~~~
@@ -387,17 +414,19 @@ Training
 
 Training starts after ``rst_n``, after the core soft reset and on a write of
 ``CTRL.TRAIN``. It clears the valid bits of both lists, aborts a running
-estimate, clears ``LIST_READY`` and restarts block numbering at the next
-first-of-block word. The PN generator is loaded from ``PN_SEED`` (0 is taken
-as 1) and at once fills slots 384 to 511 of the decided-symbol buffer with the
-PN symbols of m = -128 to -1. Symbols m = 0 to 511 then take their PN symbol
-as the decision, for the buffer and for the loops. ``STATUS.TRAINING`` is set
-until symbol 511 has been decided.
+estimate (``STATUS.EST_ABORT``), clears ``LIST_READY`` and restarts block
+numbering at the next first-of-block word. A symbol in progress when
+``TRAIN`` is written finishes and is output, and a waiting trigger is dropped
+without ``SYM_OVERRUN``. The PN generator is then loaded from ``PN_SEED`` (0
+is taken as 1) and fills slots 384 to 511 of the decided-symbol buffer with
+the PN symbols of m = -128 to -1. Each decided symbol takes the next PN
+symbol as its decision, for the buffer and for the loops, up to and including
+the first decided symbol with m >= 511, which ends training. A skipped or
+dropped symbol takes none. ``STATUS.TRAINING`` is set until training ends.
 
 The PN generator is a 16-bit Fibonacci shift register. One step computes
 ``b = s[15] ^ s[13] ^ s[12] ^ s[10]`` and sets ``s = {s[14:0], b}``. A symbol
-takes two steps: the first bit gives ŝi, the second ŝq, 1 meaning -1. The
-generator advances once per decided symbol.
+takes two steps: the first bit gives ŝi, the second ŝq, 1 meaning -1.
 
 The first swap after training is at the start of block 2, with the list of
 block 0, from symbol 382 on. The 130 PN symbols that remain let the loops lock
@@ -456,14 +485,16 @@ Bits 7:6 of word 2i + 1 are written as zero.
 
 Each list has 96 valid bits in flip-flops. Valid bits belong to a list and
 change role with it. The estimator sets only next-list bits, and retirement
-clears only active-list bits.
+clears only active-list bits. ``rst_n`` and ``CORE_SRST`` make ``plist_0``
+the active list and leave the words of both lists as they were.
 
 Swap
 ~~~~
 
 At the first word of a block, after the tracker is idle, ``plist_ctrl``
 checks the next list. If an estimate is still running it is aborted
-(``STATUS.EST_ABORT``) and its list is discarded. If the next list is ready
+(``STATUS.EST_ABORT``) and its list is not swapped in. The words that it
+wrote and the next-list valid bits that it set stay. If the next list is ready
 (estimate complete, or ``CTRL.COMMIT`` from the host) the lists swap roles,
 the new next list's valid bits are cleared, ``LIST_READY`` clears and
 ``STATUS.SWAP`` is set. The swap ends within 4,000 core cycles.
@@ -1200,8 +1231,9 @@ Resets
        state
      - 250 ns (two ``fe_clk`` periods, for the FIFO write side)
    * - ``CTRL.FE_SRST`` = 1
-     - ``fe_rx`` and both FIFO pointers; the core drops words until the next
-       first-of-block word, so the interrupted block is bad
+     - ``fe_rx`` and both FIFO pointers. Block numbering goes on from the
+       next first-of-block word. A block that the reset cuts short is bad,
+       and a complete block stays good.
      - 250 ns
    * - ``spi_cs_n`` high
      - SPI bit counter and frame state
@@ -1483,7 +1515,9 @@ Budgets
      - 1,631,000 cycles at 4 lanes against 1,850,000 available
    * - Tracker
      - at most 200 + 120V cycles per symbol at V paths (11,720 at 96 paths, 14,750
-       at the top rate); 9,175 measured at 96 paths
+       at the top rate), plus one cycle per skipped symbol number, at most
+       511, for the first symbol after skipped numbers; 9,175 measured at 96
+       paths
    * - List swap
      - at most 4,000 cycles; 3,482 measured at full lists with every path
        matched
