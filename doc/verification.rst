@@ -407,6 +407,57 @@ buffer turns for 249 cycles before it takes the decision, the shift ends
 first, and that symbol loads its 0. The run now retires the path in
 mid-block, where the slots are consecutive.
 
+Fault bench
+-----------
+
+``jialing_fault_tb`` in ``tests/jialing_fault_tb.sv`` is a fourth bench of
+``jialing_chip``, built from the same ``spi_host``, ``fe_driver`` and
+``out_monitor`` and listed as an extra bench. It reads no case file. Its two
+runs hold the handover's mean rate and the output bus to the specification
+at the edges where the RTL once broke them. ``mean_rate_clamp`` lasts
+1.15 ms of simulated time and ``out_clk_srst`` 1.02 ms, about 2 s of CPU time
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - Run
+     - Checks
+     - Covers
+   * - ``mean_rate_clamp``
+     - Three cases, each from reset with ``TRAIN`` set: n zero-gain paths on
+       channel 0 at one rate are committed and swapped in at block 0, then
+       one new path (g = 1000, delay 10.0, E = 21) is committed and swapped
+       in with handover at block 1, where it is unmatched. Cases: 6 paths at
+       -32,768 (the product gives -32,769), 10 at +32,767 (+32,768) and 10 at
+       -32,768 (-32,770). Word 1 of the new path must hold ω =
+       sat16((Σω × R[n]) >>> 16), φ = 1016 ω̄ mod 2^24 and ρ = 0, and word 0
+       its gain and delay.
+     - the clamp of the mean phase rate
+   * - ``out_clk_srst``
+     - A one-path list keeps the bus busy. In 16 trials a write of ``CTRL`` =
+       0x0009 lands one core cycle later in the divider's phase each time,
+       and ``CTRL`` = 0x0008 follows 300 core cycles after it. At the pins,
+       every phase of ``out_clk`` must last 8 core cycles, ``out_data`` and
+       ``out_valid`` may change only in a core cycle where ``out_clk`` falls,
+       every symbol must send both bytes, and the bus must read 0 while
+       ``CORE_SRST`` is held.
+     - ``out_clk`` and the bus through ``CORE_SRST``
+
+Both runs fail on the RTL of commit 52ab094, which kept the 21-bit mean and
+reset the divider with the datapath: ``mean_rate_clamp`` reads a rate of
+32,767 for the six paths at -32,768 (6 of 24 checks fail), and
+``out_clk_srst`` finds 8 of 6,852 high phases cut to 0 to 7 core cycles and
+11 symbols cut to one byte (20 of 22 checks fail). Both pass on the current
+RTL.
+
+The bench cannot see the delay from the 32nd SPI edge to the clear, which
+the specification does not give, so the bus is held to 0 only from the
+second fall of ``out_clk`` after the frame. A clear one ``out_clk`` period
+late would pass. ``CORE_SRST`` is held for about 620 core cycles, so its
+minimum length is not exercised.
+
 Run time
 --------
 

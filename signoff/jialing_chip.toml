@@ -152,6 +152,12 @@ top = "jialing_mode_tb"
 files = ["tests/jialing_mode_tb.sv", "tb/fe_driver.sv", "tb/spi_host.sv", "tb/out_monitor.sv"]
 plusargs = ["+test=capture_spi", "+test=retired_path"]
 
+# Mean-rate clamp of an unmatched new path, and out_clk and the output bus through CORE_SRST
+[[extra_bench]]
+top = "jialing_fault_tb"
+files = ["tests/jialing_fault_tb.sv", "tb/fe_driver.sv", "tb/spi_host.sv", "tb/out_monitor.sv"]
+plusargs = ["+test=mean_rate_clamp", "+test=out_clk_srst"]
+
 # Release 2.0's own outline, derived at 54% utilization from its first synthesis:
 # die 2,710.00 x 2,920.00 um, core 1,989.60 x 2,196.18 um
 [[goal]]
