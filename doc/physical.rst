@@ -245,23 +245,35 @@ Clock and hold reports
 of the database that you give as ``CLOCK_ODB``, in both modes at the slow and
 fast corners. Each mode and corner is timed in its own OpenROAD session,
 because OpenSTA mixes slow and fast latencies when both corners are loaded.
-Clocks are propagated and the OCV derate is removed, so an arrival is the
-nominal delay from the clock port, pad included.
+Clocks are propagated and the SDC's on-chip variation derates stay on (late
+1.05, early 0.95, on cells and nets), so each sink has a late and an early
+arrival from the clock port, pad included. A session whose SDC sets no late
+or no early derate fails.
 
 Every flop, latch and SRAM clock pin is a sink. An SRAM counts at its
 ``A_CLK`` arrival plus the sampling delay of the macro, which is taken from
 the SRAM Liberty as the midpoint between the ``A_DIN`` setup and hold limits
-at the pin's clock slew. It is about 1.0 ns at the slow corner and 0.36 ns at
-the fast corner.
+at the pin's clock slew, derated as the cells are. It is about 1.0 ns at the
+slow corner and 0.36 ns at the fast corner.
+
+Skew is taken with common-path pessimism removed. For two sinks it is the
+late arrival of one less the early arrival of the other, less the credit of
+their common path, which is the late less the early arrival at the deepest
+tree node (clock cell output) that both lie below. The report judges every
+pair this way and names the worst pair and the node where its paths part.
+Every ``core_clk`` tree of this chip parts at the output of the ``core_clk``
+pad, whose credit is about 0.02 ns at slow, so the skew is close to the
+latest late arrival less the earliest early one.
 
 .. list-table::
    :header-rows: 1
 
    * - Check, per mode and corner
      - Limit
-   * - ``core_clk`` skew, latest minus earliest sink as counted
+   * - ``core_clk`` skew, worst pair as counted, late against early, less
+       the common-path credit
      - 0.6 ns
-   * - ``core_clk`` insertion, latest clock pin arrival
+   * - ``core_clk`` insertion, latest late clock pin arrival
      - 3.5 ns
    * - clock buffers ahead of every sink, which traces back to its clock port
      - none missing
@@ -285,8 +297,10 @@ source it used.
 
 The report (``build/flow/reports/clock_report.txt``) ends with ``CLOCK REPORT
 PASS`` or ``CLOCK REPORT FAIL``, and make stops on a failure. Its summary
-gives each clock's skew, its insertion from the port and the largest slew at
-a sink's clock pin. Two tables are written beside it:
+gives each clock's earliest early and latest late sink, its skew, the spread
+with the derates taken out (nominal, for comparison with older runs), its
+insertion from the port and the largest slew at a sink's clock pin. Two
+tables are written beside it:
 
 .. list-table::
    :header-rows: 1
@@ -295,11 +309,13 @@ a sink's clock pin. Two tables are written beside it:
      - Content
    * - ``clock_sinks.tsv``
      - one line per sink and session: mode, corner, clock, kind, pin,
-       master, pin arrival, SRAM sampling delay, arrival as counted, clock-pin
-       slew, buffers ahead of it, gates and muxes on its way, root
+       master, late pin arrival, SRAM sampling delay, late arrival as counted,
+       clock-pin slew, buffers ahead of it, gates and muxes on its way, root,
+       early pin arrival, early arrival as counted, the tree node that drives
+       it
    * - ``clock_arrivals.tsv``
-     - one line per sink with the clock, pin arrival, arrival as counted and
-       clock-pin slew of every mode and corner side by side
+     - one line per sink with the clock, late and early arrivals, pin and as
+       counted, and clock-pin slew of every mode and corner side by side
 
 On the routed chip of run 13 (release 1.0) the report reads as follows (slow
 corner first, fast corner second, ns):
@@ -339,8 +355,8 @@ fillers, decaps, taps or antenna diodes. The check also fails when neither the
 list nor a name finds any hold buffer.
 
 The constraint sets in ``tests/cases/clock_slew_limit``,
-``tests/cases/clock_late_branch`` and ``tests/cases/clock_source_latency``
-each make one check of the clock report fail. Give one as
+``tests/cases/clock_late_branch``, ``tests/cases/clock_source_latency`` and
+``tests/cases/clock_no_derate`` each make one check of the clock report fail. Give one as
 ``CLOCK_SDC=tests/cases/<case>/jialing_chip.%m.sdc``.
 
 Routing
@@ -393,12 +409,21 @@ moved, and routes those nets again.
 Ahead of the repair the ECO balances the clock tree once more, now on the
 extracted wires (``flow/clock_balance.tcl``). The tree and global-route
 stages balance on estimates, and run ``20``'s extracted tree spread 0.719 ns
-at slow. Each flop is measured in ``shift`` mode without the OCV derate, so
-the front-end and SPI flops below the scan clock muxes count as
-``core_clk`` sinks too. Run ``23`` missed the skew limit by 0.2 ps in
-``shift`` because its earliest flop sat below the front-end mux, which the
-balance then left out. A change below a mux moves ``fe_clk`` or ``spi_sck``
-by as much in ``func`` mode, which their periods of 122 and 80 ns absorb.
+at slow. Each flop and each SRAM (at its pin plus its sampling delay) is
+measured in ``shift`` mode, so the front-end and SPI flops below the scan
+clock muxes count as ``core_clk`` sinks too. Run ``23`` missed the skew
+limit by 0.2 ps in ``shift`` because its earliest flop sat below the
+front-end mux, which the balance then left out. A change below a mux moves
+``fe_clk`` or ``spi_sck`` by as much in ``func`` mode, which their periods of
+122 and 80 ns absorb.
+
+The balance works on nominal arrivals A and judges its band as the clock
+report does, with the derates: the latest sink at 1.05 A against the
+earliest at 0.95 A, less the credit of the common path, which ends at the
+``core_clk`` pad's output for every pair (0.1 A there, about 0.02 ns). Since
+the tree below the pad is about 2.6 ns deep, the derates add about 0.25 ns
+to the nominal spread, and the band of ``ECO_CLOCK_SKEW`` (0.50 ns derated)
+is about 0.25 ns of nominal spread.
 
 A flop that ends more than ``ECO_CLOCK_LATE`` (0.30 ns) after the mean
 usually hangs on a chain of single-load buffers (a repeater and the buffer of
@@ -416,13 +441,18 @@ chip's latest arrival. Run ``22`` lifted seven flops of one leaf onto a net
 of five loads before the fanout limit was kept, and failed the electrical
 group on that net.
 
-Then each subtree whose earliest flop lies more than ``ECO_CLOCK_SKEW``
-(0.45 ns) before the chip's latest flop gets ``sg13g2_buf_2`` stages at its
-input, as many as bring the earliest flop into the band without pushing the
-subtree's latest flop past the chip's latest. The cells above an SRAM or a
-scan clock mux are never changed, so the SRAMs' lead and the global-route
-stage's balance of the muxed branches are kept. The changed nets are routed
-and the chip is extracted again before the repair. The ECO routes its
+Then each subtree whose earliest sink lies below the band gets
+``sg13g2_buf_2`` stages at its input, as many as bring the earliest sink into
+the band without pushing the subtree's latest sink past the chip's latest.
+A subtree that also holds late sinks takes what it can, and its early
+branches take the rest in up to three more passes. The cells above an SRAM
+or a scan clock mux are never changed, so the global-route stage's balance
+of the muxed branches is kept. An SRAM takes its stages at its own clock pin,
+placed just outside the macro beside the pin, so that it moves with the
+flops around it. The changed nets are routed and the chip is extracted
+again. The stages' delays are predicted before routing, so a second round
+balances what the extracted chip still shows, and the chip is routed and
+extracted again before the repair. The ECO routes its
 changed nets with no tracks held back (the global-route stage keeps 10% of
 them for the detailed router), since every other net is already routed. With
 the 10% held back, a trial on run ``22``'s routed database sent three
@@ -438,8 +468,9 @@ flop's own clock pin does if another flop on the leaf cannot afford one,
 until the flop has half the margin or ``ECO_CLOCK_SKEW_STAGES`` (4) stages.
 A flop affords a stage while its launched paths keep the setup margin after
 it, its captured paths keep 0.02 ns of hold slack after
-``ECO_CLOCK_STAGE_FAST`` (0.08 ns) at the fast corner, and its clock ends at
-most 0.55 ns after the earliest flop of the extracted chip in ``shift`` mode.
+``ECO_CLOCK_STAGE_FAST`` (0.08 ns) at the fast corner, and its clock keeps
+the derated skew against the earliest sink of the extracted chip in ``shift``
+mode within ``ECO_CLOCK_SKEW`` + 0.05 ns.
 The new stages' nets are a few microns long, so the timer's figures for them
 hold once routed. The changed nets are routed and the chip is extracted once
 more. A second round takes the flops that the first one leaves within half

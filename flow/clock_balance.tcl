@@ -29,6 +29,98 @@ proc nominal_arrival {iterm} {
     return [expr {[get_property $pin arrival_max_rise] / $::clock_derate}]
 }
 
+# Count an SRAM at its clock pin plus its sampling delay at slow
+source $::env(PROJECT_DIR)/flow/sram_sampling.tcl
+set sram_tables {}
+proc sram_counted {iterm} {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![dict exists $::sram_tables $master]} {
+        dict set ::sram_tables $master [sampling_table $master slow]
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set sampling [interpolate [dict get $::sram_tables $master] [get_property $pin slew_max_rise]]
+    return [expr {[nominal_arrival $iterm] + $sampling}]
+}
+
+# Find the common path of every core_clk sink in shift mode
+# The walk passes a scan clock mux on its A1 input, which carries core_clk
+# in shift mode. The deepest clock cell output that every flop and SRAM clock
+# pin lies below ends the common path, and its arrival gives the smallest
+# common-path credit of any two sinks.
+proc upward_outputs {net} {
+    if {[dict exists $::upward $net]} {
+        return [dict get $::upward $net]
+    }
+    set driver [$net getFirstOutput]
+    set outputs {}
+    if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        set input [clock_input $inst]
+        if {$input eq "NULL" && [string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+            set input [$inst findITerm A1]
+        }
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+            set outputs [upward_outputs [$input getNet]]
+        }
+        lappend outputs $driver
+    }
+    dict set ::upward $net $outputs
+    return $outputs
+}
+
+proc common_arrival {block} {
+    set ::upward {}
+    set common {}
+    set first 1
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_sdf* $master]} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[string match RM_IHPSG13* $master]} {
+            set iterm [$inst findITerm A_CLK]
+        } else {
+            continue
+        }
+        if {[$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set outputs [upward_outputs [$iterm getNet]]
+        if {$first} {
+            set common $outputs
+            set first 0
+            continue
+        }
+        set length 0
+        foreach a $common b $outputs {
+            if {$a eq "" || $b eq "" || $a ne $b} {
+                break
+            }
+            incr length
+        }
+        set common [lrange $common 0 [expr {$length - 1}]]
+    }
+    if {$common eq ""} {
+        error "clock balance: the core_clk sinks share no clock cell"
+    }
+    set last [lindex $common end]
+    set arrival [nominal_arrival $last]
+    puts [format "Clock balance: common path ends at %s/%s, %.3f ns nominal, credit %.3f ns" \
+        [[$last getInst] getName] [[$last getMTerm] getName] $arrival [expr {0.10 * $arrival}]]
+    return $arrival
+}
+
+# Give the latest nominal arrival that keeps the derated skew
+# A sink at nominal arrival A is taken at 1.05 A late and 0.95 A early, and
+# two sinks share at least the common path, whose credit is 0.1 times its
+# arrival.
+proc derated_ceiling {earliest common skew} {
+    return [expr {($skew + 0.95 * $earliest + 0.10 * $common) / 1.05}]
+}
+
+proc derated_floor {latest common skew} {
+    return [expr {(1.05 * $latest - 0.10 * $common - $skew) / 0.95}]
+}
+
 # Delay the capture clock of the last failing endpoints
 # Each flop that ends within half the setup margin after the repair, and so
 # may miss after the final stage's reroutes, takes delay stages in
@@ -60,10 +152,22 @@ proc add_stages {block inst count} {
         if {$input eq "NULL"} {
             set input [$inst findITerm CLK]
         }
+        set location [$inst getLocation]
+        if {$input eq "NULL"} {
+            # Put an SRAM's stage beside its clock pin, outside the macro
+            set input [$inst findITerm A_CLK]
+            set pin [$input getBBox]
+            set macro [$inst getBBox]
+            if {[$pin yMin] - [$macro yMin] < [$macro yMax] - [$pin yMax]} {
+                set location [list [$pin xMin] [expr {[$macro yMin] - 10000}]]
+            } else {
+                set location [list [$pin xMin] [expr {[$macro yMax] + 5000}]]
+            }
+        }
         set name [$inst getName]_eco_delay_$::stage_serial
         incr ::stage_serial
         set stage [odb::dbInst_create $block $master $name]
-        $stage setLocation {*}[$inst getLocation]
+        $stage setLocation {*}$location
         $stage setPlacementStatus PLACED
         set link [odb::dbNet_create $block ${name}_clk]
         $link setSigType CLOCK
@@ -83,11 +187,15 @@ proc skew_endpoints {block} {
     set_case_analysis 1 [get_ports test_mode]
     set earliest {}
     foreach inst [$block getInsts] {
-        if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_sdf* $master] && [[$inst findITerm CLK] getNet] ne "NULL"} {
             lappend earliest [nominal_arrival [$inst findITerm CLK]]
+        } elseif {[string match RM_IHPSG13* $master] && [[$inst findITerm A_CLK] getNet] ne "NULL"} {
+            lappend earliest [sram_counted [$inst findITerm A_CLK]]
         }
     }
-    set ::skew_ceiling [expr {[tcl::mathfunc::min {*}$earliest] + $::env(ECO_CLOCK_SKEW) + 0.10}]
+    set common [common_arrival $block]
+    set ::skew_ceiling [derated_ceiling [tcl::mathfunc::min {*}$earliest] $common [expr {$::env(ECO_CLOCK_SKEW) + 0.05}]]
     puts [format "Clock skew: earliest flop at %.3f ns in shift mode, stages end by %.3f ns" \
         [tcl::mathfunc::min {*}$earliest] $::skew_ceiling]
 
@@ -196,6 +304,7 @@ proc balance_tree {block} {
     set_case_analysis 1 [get_ports test_mode]
     set sink_arrivals {}
     set sink_chains {}
+    set sram_sinks {}
     set ::fixed_nodes {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
@@ -230,6 +339,9 @@ proc balance_tree {block} {
             foreach node $chain {
                 dict set ::fixed_nodes $node 1
             }
+            dict set sram_sinks $iterm 1
+            dict set sink_arrivals $iterm [sram_counted $iterm]
+            dict set sink_chains $iterm [linsert $chain 0 [$inst getName]]
             continue
         }
         dict set sink_arrivals $iterm [nominal_arrival $iterm]
@@ -239,8 +351,10 @@ proc balance_tree {block} {
     set core_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set core_min [tcl::mathfunc::min {*}$arrivals]
     set core_max [tcl::mathfunc::max {*}$arrivals]
-    puts [format "Clock balance: %d core_clk flops in shift mode from %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
-        [llength $arrivals] $core_min $core_max $core_mean [expr {$core_max - $core_min}]]
+    set common [common_arrival $block]
+    puts [format "Clock balance: %d core_clk sinks in shift mode from %.3f to %.3f ns, mean %.3f ns, skew %.3f ns, derated %.3f ns" \
+        [llength $arrivals] $core_min $core_max $core_mean [expr {$core_max - $core_min}] \
+        [expr {1.05 * $core_max - 0.95 * $core_min - 0.10 * $common}]]
 
     # Lift the late sinks by one level
     # A sink far from its leaf hangs on repeaters and a buffer of its own, which
@@ -255,7 +369,7 @@ proc balance_tree {block} {
     set net_loads {}
     set predicted $sink_arrivals
     dict for {iterm arrival} $sink_arrivals {
-        if {$arrival <= $late_limit} {
+        if {$arrival <= $late_limit || [dict exists $sram_sinks $iterm]} {
             continue
         }
         set heads [list $iterm]
@@ -334,50 +448,80 @@ proc balance_tree {block} {
     # Delay the early subtrees
     # Each subtree that starts below the band gets delay stages at its input, as
     # many as bring its earliest sink into the band without pushing its latest
-    # sink past the latest sink of the chip.
+    # sink past the latest sink of the chip. The band's foot is where the
+    # derated skew against that latest sink reaches ECO_CLOCK_SKEW. A subtree
+    # that holds late sinks as well takes what it can, and its early branches
+    # take the rest in the next pass, up to four passes.
     set band_top [tcl::mathfunc::max {*}[dict values $predicted]]
-    set band_bottom [expr {$band_top - $::env(ECO_CLOCK_SKEW)}]
+    set band_bottom [derated_floor $band_top $common $::env(ECO_CLOCK_SKEW)]
     set stage_delay $::env(ECO_CLOCK_STAGE)
-    set node_ranges {}
-    dict for {iterm chain} $sink_chains {
-        set arrival [dict get $predicted $iterm]
-        foreach node $chain {
-            if {[dict exists $node_ranges $node]} {
-                lassign [dict get $node_ranges $node] low high
-                dict set node_ranges $node [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
-            } else {
-                dict set node_ranges $node [list $arrival $arrival]
+    set delayed {}
+    set first_ranges {}
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        set node_ranges {}
+        dict for {iterm chain} $sink_chains {
+            set arrival [dict get $predicted $iterm]
+            foreach node $chain {
+                if {[dict exists $node_ranges $node]} {
+                    lassign [dict get $node_ranges $node] low high
+                    dict set node_ranges $node [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+                } else {
+                    dict set node_ranges $node [list $arrival $arrival]
+                }
             }
         }
-    }
-    set delayed {}
-    dict for {iterm chain} $sink_chains {
-        foreach node [lreverse $chain] {
-            if {[dict exists $delayed $node]} {
-                break
+        set chosen {}
+        dict for {iterm chain} $sink_chains {
+            foreach node [lreverse $chain] {
+                if {[dict exists $chosen $node]} {
+                    break
+                }
+                if {[dict exists $::fixed_nodes $node]} {
+                    continue
+                }
+                lassign [dict get $node_ranges $node] low high
+                if {$low >= $band_bottom} {
+                    break
+                }
+                set count [expr {min(int(ceil(($band_bottom - $low) / $stage_delay)), int(floor(($band_top - $high) / $stage_delay)))}]
+                if {$count >= 1} {
+                    dict set chosen $node $count
+                    break
+                }
             }
-            if {[dict exists $::fixed_nodes $node]} {
-                continue
+        }
+        if {[dict size $chosen] == 0} {
+            break
+        }
+        dict for {iterm chain} $sink_chains {
+            set shift 0.0
+            foreach node $chain {
+                if {[dict exists $chosen $node]} {
+                    set shift [expr {$shift + [dict get $chosen $node] * $stage_delay}]
+                }
             }
-            lassign [dict get $node_ranges $node] low high
-            if {$low >= $band_bottom} {
-                break
+            dict set predicted $iterm [expr {[dict get $predicted $iterm] + $shift}]
+        }
+        dict for {node count} $chosen {
+            if {![dict exists $delayed $node]} {
+                dict set first_ranges $node [dict get $node_ranges $node]
             }
-            set count [expr {min(int(ceil(($band_bottom - $low) / $stage_delay)), int(floor(($band_top - $high) / $stage_delay)))}]
-            if {$count >= 1} {
-                dict set delayed $node $count
-                break
-            }
+            dict incr delayed $node $count
         }
     }
     set stage_total 0
     dict for {node count} $delayed {
         add_stages $block [$block findInst $node] $count
         incr stage_total $count
-        lassign [dict get $node_ranges $node] low high
+        lassign [dict get $first_ranges $node] low high
         puts [format "Clock balance: %s from %.3f to %.3f ns, %d stages" $node $low $high $count]
     }
     unset_case_analysis [get_ports test_mode]
+    set low [tcl::mathfunc::min {*}[dict values $predicted]]
+    set high [tcl::mathfunc::max {*}[dict values $predicted]]
     puts [format "Clock balance: %d sinks lifted, %d subtrees delayed by %d stages, band %.3f to %.3f ns" \
         [dict size $lifted] [dict size $delayed] $stage_total $band_bottom $band_top]
+    puts [format "Clock balance: predicted sinks from %.3f to %.3f ns, derated skew %.3f ns" \
+        $low $high [expr {1.05 * $high - 0.95 * $low - 0.10 * $common}]]
+    return [expr {[dict size $lifted] + $stage_total}]
 }

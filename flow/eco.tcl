@@ -148,18 +148,27 @@ proc route_changes {block cells_before nets_before report} {
 # Balance the tree on the extracted wires
 # The tree and global-route stages balance on estimates, and run 20's
 # extracted tree spread 0.719 ns at slow. The changed clock nets are routed
-# and the chip extracted again, so that the repair sees their wires.
-set cells_before [cell_states $block]
-set nets_before [net_sizes $block]
-global_route -start_incremental
-balance_tree $block
-legalize_changes $block $cells_before
-route_changes $block $cells_before $nets_before $::env(REPORT_DIR)/11_eco_clock_drc.rpt
-write_db $::env(FLOW_DIR)/11_eco_clock.odb
-lassign [extract_routed $::env(FLOW_DIR)/11_eco_clock.odb $::env(FLOW_DIR)/11_eco_clock.spef] setup hold
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-append summary [format "; after the clock balance: setup %.3f ns, hold %.3f ns, %d slew and capacitance misses" \
-    $setup $hold $electrical]
+# and the chip extracted again, so that the repair sees their wires. A new
+# stage's delay is predicted before it is routed, and on run 26's tree
+# database the prediction put the earliest flop 0.15 ns too late, so a second
+# round balances what the extracted chip still shows.
+for {set round 1} {$round <= 2} {incr round} {
+    set cells_before [cell_states $block]
+    set nets_before [net_sizes $block]
+    global_route -start_incremental
+    set changes [balance_tree $block]
+    if {$changes == 0} {
+        global_route -end_incremental
+        break
+    }
+    legalize_changes $block $cells_before
+    route_changes $block $cells_before $nets_before $::env(REPORT_DIR)/11_eco_clock${round}_drc.rpt
+    write_db $::env(FLOW_DIR)/11_eco_clock.odb
+    lassign [extract_routed $::env(FLOW_DIR)/11_eco_clock.odb $::env(FLOW_DIR)/11_eco_clock.spef] setup hold
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    append summary [format "; after clock balance round %d: setup %.3f ns, hold %.3f ns, %d slew and capacitance misses" \
+        $round $setup $hold $electrical]
+}
 
 # Repair what the extracted timing still fails
 # The repair sees the extracted parasitics of every net it leaves alone, at

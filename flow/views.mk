@@ -50,7 +50,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME).pads.txt: $(VIEWS_ODB) scripts/pad_list.tcl | $(LOG_
 # A failing report is handed off all the same, so it is kept and dated back
 # to 1970: the next make runs the report again and fails again.
 .PRECIOUS: $(VIEWS_DIR)/$(DESIGN_NAME).clock_report.txt
-$(VIEWS_DIR)/$(DESIGN_NAME).clock_report.txt: $(VIEWS_ODB) $(VIEW_SPEF) scripts/clock_report.tcl scripts/clock_arrivals.tcl \
+$(VIEWS_DIR)/$(DESIGN_NAME).clock_report.txt: $(VIEWS_ODB) $(VIEW_SPEF) scripts/clock_report.tcl scripts/clock_arrivals.tcl flow/sram_sampling.tcl \
         $(STAGE_DEPS) $(foreach mode,$(VIEW_MODES),constraints/$(DESIGN_NAME).$(mode).sdc) | $(LOG_DIR)
 	CLOCK_ODB=$(VIEWS_ODB) CLOCK_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_%c.spef CLOCK_PARTS=$(REPORT_DIR)/views_clock_parts \
 	    CLOCK_REPORT=$@ CLOCK_SINKS=$(VIEWS_DIR)/$(DESIGN_NAME).clock_sinks.tsv CLOCK_ARRIVALS=$(VIEWS_DIR)/$(DESIGN_NAME).clock_arrivals.tsv \

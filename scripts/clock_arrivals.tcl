@@ -83,72 +83,47 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 }
 puts "clock arrivals: parasitics $parasitics"
 
-# Measure without the OCV derate
-# The 5% derate belongs to the path checks. The tree is reported at its
-# nominal delays so that skew and insertion are not inflated by it.
-unset_timing_derate
-
-# Read the SRAM sampling delay from the Liberty
-# The macro samples A_DIN midway between its setup and hold limits. The rise
-# constraints at the smallest data slew are taken, one value per clock slew.
-proc sampling_table {master} {
-    global corner
-    foreach lib $::env([string toupper $corner]_LIB_FILES) {
-        set channel [open $lib]
-        set text [read $channel]
-        close $channel
-        set start [string first "cell($master)" $text]
-        if {$start >= 0} {
-            break
-        }
+# Read the derates
+# Skew and insertion are judged with the SDC's on-chip variation, late at the
+# latest sink and early at the earliest, so a session without both derates on
+# cells and nets measures nothing.
+set derates {}
+set channel [open $part.sdc]
+foreach line [split [read $channel] \n] {
+    if {![string match "set_timing_derate *" $line]} {
+        continue
     }
-    if {$start < 0} {
-        error "no Liberty cell $master at the $corner corner"
+    if {[string first "\[" $line] >= 0} {
+        lappend notes "derate of single objects not applied to the tree: $line"
+        continue
     }
-    set start [string first "bus(A_DIN)" $text $start]
-    set end [string first "pin(A_BIST_EN)" $text $start]
-    set bus [string range $text $start $end]
-    set tables {}
-    regsub -all {timing\s*\(\s*\)} $bus \x01 bus
-    foreach group [lrange [split $bus \x01] 1 end] {
-        if {![regexp {timing_type\s*:\s*(setup_rising|hold_rising)} $group -> type]} {
-            continue
-        }
-        regexp {rise_constraint.*?index_1\s*\(\s*"([^"]*)"} $group -> slews
-        regexp {rise_constraint.*?values\s*\(([^)]*)\)} $group -> rows
-        set first {}
-        foreach row [regexp -all -inline {"[^"]*"} $rows] {
-            lappend first [lindex [split [string trim $row \"] ,] 0]
-        }
-        dict set tables $type [list [split $slews ,] $first]
+    set words [lrange $line 1 end]
+    set factor [lindex $words end]
+    set kinds [lsearch -all -inline -regexp $words {^-(cell_delay|net_delay|cell_check)$}]
+    if {$kinds eq ""} {
+        set kinds {-cell_delay -net_delay}
     }
-    if {[dict size $tables] != 2} {
-        error "no A_DIN setup and hold tables in $master at the $corner corner"
+    if {"-data" in $words && "-clock" ni $words} {
+        continue
     }
-    lassign [dict get $tables setup_rising] slews setup
-    set hold [lindex [dict get $tables hold_rising] 1]
-    set delays {}
-    foreach s $setup h $hold {
-        lappend delays [format %.4f [expr {($h - $s) / 2.0}]]
-    }
-    return [list $slews $delays]
-}
-
-proc interpolate {table x} {
-    lassign $table xs ys
-    if {$x <= [lindex $xs 0]} {
-        return [lindex $ys 0]
-    }
-    for {set i 1} {$i < [llength $xs]} {incr i} {
-        set x1 [lindex $xs $i]
-        if {$x <= $x1 || $i == [llength $xs] - 1} {
-            set x0 [lindex $xs [expr {$i - 1}]]
-            set y0 [lindex $ys [expr {$i - 1}]]
-            set y1 [lindex $ys $i]
-            return [expr {$y0 + ($y1 - $y0) * (min($x, $x1) - $x0) / ($x1 - $x0)}]
+    foreach side {early late} {
+        if {"-$side" in $words} {
+            foreach kind $kinds {
+                dict set derates $side,[string range $kind 1 end] $factor
+            }
         }
     }
 }
+close $channel
+foreach key {early,cell_delay early,net_delay late,cell_delay late,net_delay} {
+    if {![dict exists $derates $key]} {
+        error "the $mode SDC sets no $key derate, so skew cannot be judged with on-chip variation"
+    }
+}
+set late_derate [dict get $derates late,cell_delay]
+set early_derate [dict get $derates early,cell_delay]
+
+source $::env(PROJECT_DIR)/flow/sram_sampling.tcl
 
 # Walk from a clock pin back to its port
 # Each net is visited once per clock. The walk enters only the cell inputs
@@ -161,11 +136,29 @@ proc clock_names {pin} {
     return [lsort -unique $names]
 }
 
+# Each clock cell output is a node of the tree with its late and early
+# arrival, and a node's parent is the node that drives the clock input of its
+# cell, so that two sinks' common path ends at their deepest shared node.
+proc add_node {clock name parent pin} {
+    global nodes inverting
+    if {[info exists nodes($clock\x01$name)]} {
+        return
+    }
+    if {$pin eq ""} {
+        set late 0.0
+        set early 0.0
+    } else {
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+    }
+    set nodes($clock\x01$name) [list $parent [format %.4f $late] [format %.4f $early]]
+}
+
 proc walk {pin clock} {
-    global walked tree_pins
+    global walked tree_pins inverting
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} {
-        return [list 0 {} unconnected]
+        return [list 0 {} unconnected -]
     }
     set key "[get_full_name $net] $clock"
     if {[info exists walked($key)]} {
@@ -173,10 +166,12 @@ proc walk {pin clock} {
     }
     set port [get_ports -quiet -of_objects $net]
     if {$port ne ""} {
-        set walked($key) [list 0 {} "port [get_full_name $port]"]
+        set node "port [get_full_name $port]"
+        add_node $clock $node - ""
+        set walked($key) [list 0 {} $node $node]
         return $walked($key)
     }
-    set result [list 0 {} "no driver"]
+    set result [list 0 {} "no driver" -]
     set drivers {}
     foreach driver [sta::net_driver_pins $net] {
         if {[get_property $driver direction] eq "output"} {
@@ -193,13 +188,19 @@ proc walk {pin clock} {
                 lappend inputs $input
             }
         }
+        set node [get_full_name $driver]
         if {$inputs eq ""} {
-            set result [list 0 {} "clock starts at [get_full_name $driver]"]
+            add_node $clock $node - $driver
+            set result [list 0 {} "clock starts at $node" $node]
             break
         }
         # Leave out the pad input, whose slew is the board's
         set input [lindex $inputs 0]
-        lassign [walk $input $clock] buffers via root
+        lassign [walk $input $clock] buffers via root parent
+        add_node $clock $node $parent $driver
+        if {[get_property $lib_cell is_inverter]} {
+            incr inverting
+        }
         if {![string match PAD* [[sta::sta_to_db_master $lib_cell] getType]]} {
             dict set tree_pins($clock) [get_full_name $input] $input
             if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
@@ -208,7 +209,7 @@ proc walk {pin clock} {
                 lappend via [get_full_name $cell]
             }
         }
-        set result [list $buffers $via $root]
+        set result [list $buffers $via $root $node]
         break
     }
     set walked($key) $result
@@ -216,8 +217,10 @@ proc walk {pin clock} {
 }
 
 # Collect the sinks
-# Every flop, latch and SRAM clock pin is a sink. An SRAM counts at its pin
-# arrival plus the sampling delay of its macro at this corner.
+# Every flop, latch and SRAM clock pin is a sink, taken at its late and its
+# early arrival. An SRAM counts at its pin arrival plus the sampling delay of
+# its macro at this corner, derated as the cells are.
+set inverting 0
 set latch_pins {}
 foreach pin [all_registers -level_sensitive -clock_pins] {
     dict set latch_pins [get_full_name $pin] 1
@@ -241,12 +244,13 @@ foreach pin [all_registers -clock_pins] {
     }
     set clock [lindex $clocks 0]
     set arrival [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
     set slew [get_property $pin slew_max_rise]
     set sampling 0.0
     if {[get_property $lib_cell is_memory]} {
         set kind sram
         if {![dict exists $sram_tables $master]} {
-            dict set sram_tables $master [sampling_table $master]
+            dict set sram_tables $master [sampling_table $master $corner]
         }
         set sampling [interpolate [dict get $sram_tables $master] $slew]
     } elseif {[dict exists $latch_pins $name]} {
@@ -255,11 +259,12 @@ foreach pin [all_registers -clock_pins] {
         set kind flop
     }
     dict set tree_pins($clock) $name $pin
-    lassign [walk $pin $clock] buffers via root
+    lassign [walk $pin $clock] buffers via root node
     set via [expr {$via eq "" ? "-" : [join $via ,]}]
     lappend sinks [list $clock $kind $name $master \
-        [format %.4f $arrival] [format %.4f $sampling] [format %.4f [expr {$arrival + $sampling}]] \
-        [format %.4f $slew] $buffers $via $root]
+        [format %.4f $arrival] [format %.4f $sampling] [format %.4f [expr {$arrival + $late_derate * $sampling}]] \
+        [format %.4f $slew] $buffers $via $root \
+        [format %.4f $early] [format %.4f [expr {$early + $early_derate * $sampling}]] $node]
 }
 puts "clock arrivals: [llength $sinks] sinks, $unclocked without a clock"
 
@@ -267,6 +272,14 @@ puts "clock arrivals: [llength $sinks] sinks, $unclocked without a clock"
 set channel [open $part.sinks.tsv w]
 foreach sink $sinks {
     puts $channel [join $sink \t]
+}
+close $channel
+
+# Write the tree's nodes
+set channel [open $part.nodes.tsv w]
+foreach key [lsort [array names nodes]] {
+    lassign [split $key \x01] clock name
+    puts $channel [join [concat [list $clock $name] $nodes($key)] \t]
 }
 close $channel
 
@@ -285,6 +298,8 @@ set channel [open $part.info w]
 puts $channel [list parasitics $parasitics]
 puts $channel [list slew_limits $slew_limits]
 puts $channel [list unclocked $unclocked]
+puts $channel [list derates $derates]
+puts $channel [list inverting $inverting]
 set macros 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} {

@@ -26,6 +26,104 @@ proc out {args} {
     lappend lines [join $args]
 }
 
+# Find the largest skew with common-path pessimism removed
+# A pair of sinks counts the late arrival of one less the early arrival of
+# the other, less the credit of their common path: late minus early arrival
+# at the deepest tree node that both lie below. Each node keeps the latest
+# late and earliest early sink of its subtree, so every pair is judged once,
+# at the node where its paths part.
+proc crpr_skew {sinks node_lines clock} {
+    set parent {}
+    set credit {}
+    foreach line $node_lines {
+        lassign $line node_clock name up late early
+        if {$node_clock ne $clock} {
+            continue
+        }
+        dict set parent $name [expr {$up eq "-" ? "" : $up}]
+        dict set credit $name [expr {$late - $early}]
+    }
+    dict set parent "" -
+    dict set credit "" 0.0
+    set entries {}
+    foreach sink $sinks {
+        lassign $sink sink_clock kind pin master arrival sampling counted slew buffers via root early counted_early node
+        if {$sink_clock ne $clock} {
+            continue
+        }
+        if {![dict exists $parent $node]} {
+            error "sink $pin hangs on $node, which is no node of $clock"
+        }
+        dict lappend entries $node [list $counted $pin $counted_early $pin]
+    }
+    set depth {}
+    foreach name [dict keys $parent] {
+        set chain {}
+        set at $name
+        while {$at ne "-" && ![dict exists $depth $at]} {
+            lappend chain $at
+            set at [dict get $parent $at]
+        }
+        set base [expr {$at eq "-" ? -1 : [dict get $depth $at]}]
+        foreach item [lreverse $chain] {
+            incr base
+            dict set depth $item $base
+        }
+    }
+    set order [lsort -integer -decreasing -stride 2 -index 1 [dict get $depth]]
+    set worst [list -1e9 - - - 0.0]
+    foreach {name level} $order {
+        if {![dict exists $entries $name]} {
+            continue
+        }
+        set items [dict get $entries $name]
+        set late_first {}
+        set late_second {}
+        set early_first {}
+        set early_second {}
+        set index 0
+        foreach item $items {
+            lassign $item late late_pin early early_pin
+            if {$late_first eq "" || $late > [lindex $late_first 0]} {
+                set late_second $late_first
+                set late_first [list $late $late_pin $index]
+            } elseif {$late_second eq "" || $late > [lindex $late_second 0]} {
+                set late_second [list $late $late_pin $index]
+            }
+            if {$early_first eq "" || $early < [lindex $early_first 0]} {
+                set early_second $early_first
+                set early_first [list $early $early_pin $index]
+            } elseif {$early_second eq "" || $early < [lindex $early_second 0]} {
+                set early_second [list $early $early_pin $index]
+            }
+            incr index
+        }
+        if {[llength $items] > 1} {
+            set pairs {}
+            if {[lindex $late_first 2] != [lindex $early_first 2]} {
+                lappend pairs [list $late_first $early_first]
+            } else {
+                lappend pairs [list $late_first $early_second] [list $late_second $early_first]
+            }
+            foreach pair $pairs {
+                lassign $pair late_entry early_entry
+                set value [expr {[lindex $late_entry 0] - [lindex $early_entry 0] - [dict get $credit $name]}]
+                if {$value > [lindex $worst 0]} {
+                    set worst [list $value [lindex $late_entry 1] [lindex $early_entry 1] $name [dict get $credit $name]]
+                }
+            }
+        }
+        set up [dict get $parent $name]
+        if {$up ne "-"} {
+            dict lappend entries $up [list [lindex $late_first 0] [lindex $late_first 1] [lindex $early_first 0] [lindex $early_first 1]]
+        }
+    }
+    if {[lindex $worst 0] < 0} {
+        lset worst 0 0.0
+    }
+    return $worst
+}
+
 proc stats {values} {
     set sum 0.0
     foreach value $values {
@@ -89,7 +187,7 @@ foreach mode {func shift} {
 
 # Read the measurements
 set channel [open $sinks_file w]
-puts $channel [join {mode corner clock kind pin master arrival_ns sampling_ns counted_ns slew_ns buffers via root} \t]
+puts $channel [join {mode corner clock kind pin master late_ns sampling_ns counted_late_ns slew_ns buffers via root early_ns counted_early_ns node} \t]
 foreach session $sessions {
     lassign $session mode corner
     set part $part_dir/${mode}_$corner
@@ -112,6 +210,9 @@ foreach session $sessions {
     set tree_channel [open $part.tree.tsv]
     set tree($mode,$corner) [lmap line [split [string trim [read $tree_channel]] \n] {split $line \t}]
     close $tree_channel
+    set node_channel [open $part.nodes.tsv]
+    set nodes($mode,$corner) [lmap line [split [string trim [read $node_channel]] \n] {split $line \t}]
+    close $node_channel
 }
 close $channel
 
@@ -120,12 +221,13 @@ set columns {}
 set by_pin {}
 foreach session $sessions {
     lassign $session mode corner
-    lappend columns ${mode}_${corner}_clock ${mode}_${corner}_arrival_ns ${mode}_${corner}_counted_ns ${mode}_${corner}_slew_ns
+    lappend columns ${mode}_${corner}_clock ${mode}_${corner}_late_ns ${mode}_${corner}_counted_late_ns \
+        ${mode}_${corner}_early_ns ${mode}_${corner}_counted_early_ns ${mode}_${corner}_slew_ns
     foreach sink $sinks($mode,$corner) {
-        lassign $sink clock kind pin master arrival sampling counted slew
+        lassign $sink clock kind pin master arrival sampling counted slew buffers via root early counted_early
         dict set by_pin $pin kind $kind
         dict set by_pin $pin master $master
-        dict set by_pin $pin $mode,$corner [list $clock $arrival $counted $slew]
+        dict set by_pin $pin $mode,$corner [list $clock $arrival $counted $early $counted_early $slew]
     }
 }
 set channel [open $arrivals_file w]
@@ -138,7 +240,7 @@ foreach pin [lsort [dict keys $by_pin]] {
         if {[dict exists $entry $mode,$corner]} {
             lappend fields {*}[dict get $entry $mode,$corner]
         } else {
-            lappend fields - - - -
+            lappend fields - - - - - -
         }
     }
     puts $channel [join $fields \t]
@@ -151,11 +253,21 @@ foreach session $sessions {
     out "Parasitics, $mode $corner: [dict get $info($mode,$corner) parasitics]"
 }
 out ""
-out "Each SRAM counts at its A_CLK arrival plus the macro's sampling delay, taken"
-out "midway between the A_DIN setup and hold limits of the corner's Liberty at the"
-out "pin's clock slew. Arrivals are nominal, without the 5% OCV derate, and"
-out "insertion is the latest clock pin arrival from the core_clk port. The slew"
-out "column is the largest slew at a sink's clock pin."
+out "Arrivals carry the SDC's on-chip variation derates. Each sink is taken late"
+out "at its latest and early at its earliest arrival. Skew is the largest late"
+out "arrival of one sink less the early arrival of another, less the credit of"
+out "their common path (late less early arrival at the deepest tree node that"
+out "both lie below). Each SRAM counts at its A_CLK arrival plus the macro's"
+out "sampling delay, taken midway between the A_DIN setup and hold limits of the"
+out "corner's Liberty at the pin's clock slew and derated as the cells are."
+out "Insertion is the latest late clock pin arrival from the core_clk port. The"
+out "nominal column is the spread of the counted arrivals with the derates taken"
+out "out, for comparison, and the slew column is the largest slew at a sink's"
+out "clock pin."
+foreach session $sessions {
+    lassign $session mode corner
+    out "Derates, $mode $corner: [dict get $info($mode,$corner) derates]"
+}
 set shown {}
 foreach session $sessions {
     lassign $session mode corner
@@ -173,13 +285,16 @@ foreach session $sessions {
 # Summarize each clock
 out ""
 out "Summary (ns)"
-out [format "%-5s %-4s %-8s %5s %4s %6s %6s %6s %6s %6s %6s %6s  %s" \
-    mode corner clock flops sram min mean max skew insert slew buffers result]
+out [format "%-5s %-4s %-8s %5s %4s %6s %6s %6s %6s %6s %6s %6s %6s  %s" \
+    mode corner clock flops sram early mean late skew nominal insert slew buffers result]
 foreach session $sessions {
     lassign $session mode corner
     set facts $info($mode,$corner)
     if {[dict get $facts unclocked] > 0} {
         fail "$mode $corner: [dict get $facts unclocked] register clock pins see no clock"
+    }
+    if {[dict get $facts inverting] > 0} {
+        fail "$mode $corner: [dict get $facts inverting] clock cells invert, and the common-path credit is taken on rising arrivals"
     }
     set clocks {}
     foreach sink $sinks($mode,$corner) {
@@ -193,6 +308,7 @@ foreach session $sessions {
     foreach clock [lsort [dict keys $clocks]] {
         set pins {}
         set counted_values {}
+        set early_values {}
         set flop_values {}
         set srams 0
         set unbuffered 0
@@ -200,9 +316,10 @@ foreach session $sessions {
         set slews {}
         set stray 0
         foreach sink [dict get $clocks $clock] {
-            lassign $sink clock kind pin master arrival sampling counted slew buffers via root
+            lassign $sink clock kind pin master arrival sampling counted slew buffers via root early counted_early
             lappend pins $arrival
             lappend counted_values $counted
+            lappend early_values $counted_early
             lappend buffer_counts $buffers
             lappend slews $slew
             if {$kind eq "flop"} {
@@ -217,10 +334,14 @@ foreach session $sessions {
                 incr stray
             }
         }
-        set low [tcl::mathfunc::min {*}$counted_values]
+        set low [tcl::mathfunc::min {*}$early_values]
         set high [tcl::mathfunc::max {*}$counted_values]
         set mean [expr {$flop_values eq "" ? 0.0 : [lindex [stats $flop_values] 1]}]
-        set skew [expr {$high - $low}]
+        set late_factor [dict get $facts derates late,cell_delay]
+        set early_factor [dict get $facts derates early,cell_delay]
+        set nominal [expr {$high / $late_factor - $low / $early_factor}]
+        lassign [crpr_skew [dict get $clocks $clock] $nodes($mode,$corner) $clock] skew late_pin early_pin common credit
+        set worst_pair($mode,$corner,$clock) [list $skew $late_pin $early_pin $common $credit]
         set insertion [tcl::mathfunc::max {*}$pins]
         set mean_flop($mode,$corner,$clock) $mean
         set result ok
@@ -248,14 +369,25 @@ foreach session $sessions {
             fail "$mode $corner: $stray $clock sinks do not trace back to the $clock port"
             set result FAIL
         }
-        out [format "%-5s %-4s %-8s %5d %4d %6.3f %6.3f %6.3f %6.3f %6.3f %6.3f %3d-%-2d  %s" \
-            $mode $corner $clock [llength $flop_values] $srams $low $mean $high $skew $insertion \
+        out [format "%-5s %-4s %-8s %5d %4d %6.3f %6.3f %6.3f %6.3f %6.3f %6.3f %6.3f %3d-%-2d  %s" \
+            $mode $corner $clock [llength $flop_values] $srams $low $mean $high $skew $nominal $insertion \
             [tcl::mathfunc::max {*}$slews] [tcl::mathfunc::min {*}$buffer_counts] [tcl::mathfunc::max {*}$buffer_counts] $result]
     }
 }
 out ""
 out "Limits: core_clk skew $skew_limit ns over flops and SRAMs as counted, insertion $insertion_limit ns."
 out "fe_clk and spi_sck have no limit of their own and are listed for information."
+
+# Name the pair that sets each skew
+out ""
+out "Worst pair of each clock: late sink, early sink, the node where their paths part, credit (ns)"
+foreach key [lsort [array names worst_pair]] {
+    lassign [split $key ,] mode corner clock
+    lassign $worst_pair($key) skew late_pin early_pin common credit
+    out [format "%-5s %-4s %-8s %6.3f late %s" $mode $corner $clock $skew $late_pin]
+    out [format "%-5s %-4s %-8s %6s early %s" $mode $corner $clock "" $early_pin]
+    out [format "%-5s %-4s %-8s %6s parting at %s, credit %.3f" $mode $corner $clock "" $common $credit]
+}
 
 # Compare each SRAM with the flop mean
 out ""
@@ -297,7 +429,7 @@ foreach session $sessions {
 
 # List the earliest and latest sinks
 out ""
-out "Earliest and latest core_clk sinks as counted"
+out "Earliest core_clk sinks as counted early, and latest as counted late"
 foreach session $sessions {
     lassign $session mode corner
     set core {}
@@ -306,10 +438,13 @@ foreach session $sessions {
             lappend core $sink
         }
     }
-    set core [lsort -real -index 6 $core]
-    foreach sink [concat [lrange $core 0 2] [lrange $core end-2 end]] {
+    foreach sink [lrange [lsort -real -index 12 $core] 0 2] {
+        lassign $sink clock kind pin master arrival sampling counted slew buffers via root early counted_early
+        out [format "%-5s %-4s %6.3f early %-5s %s" $mode $corner $counted_early $kind $pin]
+    }
+    foreach sink [lrange [lsort -real -index 6 $core] end-2 end] {
         lassign $sink clock kind pin master arrival sampling counted
-        out [format "%-5s %-4s %6.3f %-5s %s" $mode $corner $counted $kind $pin]
+        out [format "%-5s %-4s %6.3f late  %-5s %s" $mode $corner $counted $kind $pin]
     }
 }
 
