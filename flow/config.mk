@@ -8,7 +8,7 @@ export KIT_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # Runs repeat exactly only at a fixed thread count
-export NUM_CORES = 8
+export NUM_CORES = 14
 
 # Libraries
 export SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist

@@ -62,19 +62,19 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# Size the core from the pad ring and the target utilization
+# Fit the core rows inside the pad ring
 # The core's lower edge is raised onto the row grid, because rows count from
 # the die origin.
 set margin [expr {$::env(SEAL_RING) + $::env(BOND_PAD) + $::env(PAD_DEPTH) + $::env(CORE_RING_SPACE)}]
 set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
 set core_width [expr {$die_width - 2 * $margin}]
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set rows [expr {int(ceil(($cell_area + $macro_area) / $utilization / $core_width / $row_height))}]
 set core_bottom [expr {ceil($margin / $row_height) * $row_height}]
+set rows [expr {int(floor(($die_height - $margin - $core_bottom) / $row_height))}]
 set core_top [expr {$core_bottom + $rows * $row_height}]
-set die_height [expr {ceil($core_top + $margin)}]
-puts [format "Cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.0f x %.0f um" \
-    $cell_area $macro_area $core_width [expr {$core_top - $core_bottom}] $die_width $die_height]
+puts [format "Cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.0f x %.0f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width [expr {$core_top - $core_bottom}] $die_width $die_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * ($core_top - $core_bottom))}]]
 
 # Create the die, core and rows
 initialize_floorplan \

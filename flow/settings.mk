@@ -2,6 +2,10 @@
 
 # Floorplan
 export DIE_WIDTH = 2710
+# Release 2.0's outline, derived at 54% utilization from its first synthesis
+# (55,820 logic cells). It stays fixed, because the pad ring and the bond list
+# follow it, and the SRAM columns and their channels were routed on it.
+export DIE_HEIGHT = 2920
 export SEAL_RING = 70
 export BOND_PAD = 70
 export PAD_DEPTH = 180
