@@ -1479,7 +1479,12 @@ about 1.0 ns ahead of the mean flop arrival at the slow corner, so that with
 the macro's internal delay (1.0 ns slow, 0.35 ns fast) the macro samples with
 the flops. Skew across flops and SRAMs, each SRAM counted at its pin arrival
 plus that internal delay, stays within 0.6 ns, and insertion from the pad
-within 3.5 ns.
+within 3.5 ns. Both are taken with the 5% on-chip variation derates: a sink
+late at 1.05 times its delays against another early at 0.95 times, less the
+credit of their common path. The tree's seven roots (the SRAM, capture,
+free-running, lane, datapath and two test-clock branches) all hang on the
+pad's output, so that credit is about 0.02 ns, and the derates add about
+0.25 ns to the nominal spread of a tree 2.6 ns deep below the pad.
 
 Each clock gate stands beside its bank and the tree is buffered from its
 output to the bank's flip-flops within the Liberty limits of
@@ -1490,8 +1495,8 @@ leaves of at most 8 flip-flops, routed at the default spacing. The tree is
 balanced across gated and ungated sinks, so a gate's own delay is taken out
 of the buffers above it: a bank gate is hung higher up its parent's tree
 than the flip-flops beside it. The deepest
-sinks are behind two cascaded gates. Shift-mode skew, 0.557 ns in release
-1.1, has the least room.
+sinks are behind two cascaded gates. Shift mode, where the front-end and
+SPI flops join ``core_clk`` through the clock muxes, has the least room.
 
 Budgets
 -------
@@ -1530,7 +1535,8 @@ Budgets
    * - Core-clock skew and insertion
      - at most 0.6 ns of skew across flip-flops and SRAMs (each SRAM at its
        pin plus its internal delay) and 3.5 ns of insertion from the pad, in
-       both modes at the slow and fast corners
+       both modes at the slow and fast corners, with the 5% derates and
+       common-path pessimism removed
    * - Hold buffers
      - under 8% of the cell area
    * - Static IR drop
