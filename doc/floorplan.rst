@@ -4,10 +4,11 @@ Floorplan
 Jialing-DFE is a pad-limited chip. The 23 pads of the south row set the die
 width, the ten SRAMs stand in two columns against the west and east core edges,
 and the standard cells fill the spine between the columns, the pin channels
-and the logic band below them. The core height follows from the cell area at
-the target utilization. The flow scripts in ``flow/`` build the floorplan from
-the netlist every time, so every figure below is recomputed when the RTL
-changes.
+and the logic band below them. Release 2.0's die height was derived from the
+cell area of its first synthesis at the target utilization and is now fixed
+(``DIE_HEIGHT``), since the pad ring and the bond list follow it. The flow
+scripts in ``flow/`` build the rest of the floorplan from the netlist every
+time.
 
 .. image:: images/place_2_0.png
    :width: 60%
@@ -28,8 +29,8 @@ so it starts 360 um from the die edge and is 2,710 - 2 x 360 = 1,990 um wide.
 Its lower edge is raised to 362.88 um, the next multiple of the 3.78 um row
 height, because rows count from the die origin.
 
-The core height is the smallest whole number of rows for which the cells and
-macros fill 54% of the core:
+The die height was derived as the smallest whole number of rows for which the
+cells and macros of release 2.0's first synthesis fill 54% of the core:
 
 .. code-block:: text
 
@@ -37,9 +38,13 @@ macros fill 54% of the core:
    core height = rows x 3.78 um
    die height  = core height + 2 x 360 um, rounded up to a whole micrometre
 
-The cell area is taken after the synthesis buffers are removed and after scan
-replacement and tie splitting, so it counts every scan flop and tie cell. The
-macro area is 8 x 150,100 + 2 x 93,180 um2 = 1.387 mm2.
+That gave 581 rows and a die 2,920 um high, which ``DIE_HEIGHT`` now holds.
+The floorplan fits as many rows as the die leaves inside the pad ring (581)
+and reports the utilization that the current netlist gives, which
+``check-floorplan`` holds to within one point of 54%. The cell area is taken
+after the synthesis buffers are removed and after scan replacement and tie
+splitting, so it counts every scan flop and tie cell. The macro area is 8 x
+150,100 + 2 x 93,180 um2 = 1.387 mm2.
 
 .. list-table::
    :header-rows: 1
