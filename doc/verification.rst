@@ -353,9 +353,9 @@ Test-mode and retired-path bench
 ``jialing_chip``. It drives the pins through the same ``spi_host``,
 ``fe_driver`` and ``out_monitor`` as the timing bench, reads no case file and
 writes none, and the sign-off configuration lists it as an extra bench. Its
-two runs cover behaviour that changes nothing in the runs of ``jialing_tb``.
-``capture_spi`` lasts 3.4 us of simulated time and ``retired_path`` 0.3 ms,
-together under 0.5 s of CPU time.
+three runs cover behaviour that changes nothing in the runs of ``jialing_tb``.
+``capture_spi`` lasts 3.4 us of simulated time, ``test_reset`` 28.9 us and
+``retired_path`` 0.3 ms, together under 1 s of CPU time.
 
 .. list-table::
    :header-rows: 1
@@ -374,6 +374,17 @@ together under 0.5 s of CPU time.
        rising edge. They must return ``ID`` (0x4A44) and the reset value of
        ``EST_CFG`` (0xFF0C) in bits 15:0 and 0 in bits 31:16.
      - the test-mode clock of the SPI domain
+   * - ``test_reset``
+     - In functional mode 0x0001 is written to ``NEXT_VALID0`` and
+       ``CTRL.COMMIT`` is set while no block arrives. ``NEXT_VALID`` must
+       then hold path 0 only and ``STATUS`` must read 0x0D00, with
+       ``LIST_READY`` set. Two read frames are then shifted on ``core_clk``
+       in test mode as in ``capture_spi``. The release of ``rst_n`` before
+       each must reset the datapath as well as the registers, so they must
+       return the reset value of ``STATUS`` (0x0900) and 0x0000 in
+       ``NEXT_VALID0``. The run fails with the datapath reset held off in
+       test mode.
+     - the datapath reset by ``rst_n`` in test mode
    * - ``retired_path``
      - The estimator is off. A host list with one path (channel 0, gain
        1000 + 500j, delay 259.81 half-symbols, ρ = 32,767, E = 63) and 16

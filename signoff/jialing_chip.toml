@@ -146,11 +146,12 @@ top = "jialing_timing_tb"
 files = ["tests/jialing_timing_tb.sv", "tb/fe_driver.sv", "tb/spi_host.sv", "tb/out_monitor.sv"]
 plusargs = ["+test=full_lists"]
 
-# SPI on core_clk in test mode, and soft values after the last path is retired
+# SPI on core_clk in test mode, the datapath reset by rst_n in test mode, and soft values after
+# the last path is retired
 [[extra_bench]]
 top = "jialing_mode_tb"
 files = ["tests/jialing_mode_tb.sv", "tb/fe_driver.sv", "tb/spi_host.sv", "tb/out_monitor.sv"]
-plusargs = ["+test=capture_spi", "+test=retired_path"]
+plusargs = ["+test=capture_spi", "+test=test_reset", "+test=retired_path"]
 
 # Mean-rate clamp of an unmatched new path, and out_clk and the output bus through CORE_SRST
 [[extra_bench]]

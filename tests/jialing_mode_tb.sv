@@ -14,15 +14,18 @@ module jialing_mode_tb;
   localparam logic [6:0] ACT_VALID0  = 7'h20;
   localparam logic [6:0] NEXT_VALID0 = 7'h28;
 
+  localparam logic [15:0] EST_EN = 16'h0008;
   localparam logic [15:0] COMMIT = 16'h0010;
 
-  localparam logic [15:0] REFUSED   = 16'h0008;
-  localparam logic [15:0] SWAP      = 16'h0020;
-  localparam logic [15:0] STICKY    = 16'h003F;
-  localparam logic [15:0] MEM_READY = 16'h0800;
+  localparam logic [15:0] REFUSED    = 16'h0008;
+  localparam logic [15:0] SWAP       = 16'h0020;
+  localparam logic [15:0] STICKY     = 16'h003F;
+  localparam logic [15:0] LIST_READY = 16'h0400;
+  localparam logic [15:0] MEM_READY  = 16'h0800;
 
   localparam logic [15:0] ID_VALUE      = 16'h4A44;
   localparam logic [15:0] EST_CFG_RESET = 16'hFF0C;
+  localparam logic [15:0] STATUS_RESET  = 16'h0900;
 
   localparam int ROLE_NEXT = 1;
   localparam int TAPS = 16;
@@ -56,7 +59,7 @@ module jialing_mode_tb;
   logic out_valid;
   logic irq;
 
-  // The test-mode run drives the SPI pins on core_clk, the other runs through the host model.
+  // In test mode the SPI pins are driven on core_clk, otherwise through the host model.
   logic host_cs_n;
   logic host_mosi;
   logic capture_cs_n = 1'b1;
@@ -277,6 +280,43 @@ module jialing_mode_tb;
     capture_read(EST_CFG, EST_CFG_RESET, "EST_CFG");
   endtask
 
+  // Run: datapath reset by rst_n in test mode
+
+  task automatic run_test_reset();
+    logic [15:0] status;
+    logic [95:0] valid;
+
+    // power up in functional mode
+    rst_n = 1'b0;
+    #(200.0);
+    rst_n = 1'b1;
+    #(1000.0);
+
+    // take the lists out of their reset state
+    note("functional mode, NEXT_VALID0 = 0001 and COMMIT");
+    reg_write(NEXT_VALID0, 16'h0001);
+    reg_write(CTRL, EST_EN | COMMIT);
+    reg_read(STATUS, status);
+    read_valid(NEXT_VALID0, valid);
+    note($sformatf("STATUS reads %04h, NEXT_VALID %024h", status, valid));
+
+    // The test-mode reads below can fail only if the datapath has left its reset state.
+    if (status !== (STATUS_RESET | LIST_READY)) begin
+      fail($sformatf("STATUS reads %04h after COMMIT, expected %04h", status, STATUS_RESET | LIST_READY));
+    end
+    if (valid !== 96'h1) fail($sformatf("NEXT_VALID is %024h after the write, expected path 0 only", valid));
+
+    // Each test-mode frame follows a release of rst_n, which must reset the datapath as well as
+    // the registers, since the reset synchronizers pass rst_n straight through.
+    note($sformatf("test_mode high, scan_en low, core_clk at %0.1f ns", TEST_PERIOD));
+    core_period = TEST_PERIOD;
+    test_mode = 1'b1;
+    capture_active = 1'b1;
+    #(200.0);
+    capture_read(STATUS, STATUS_RESET, "STATUS");
+    capture_read(NEXT_VALID0, 16'h0000, "NEXT_VALID0");
+  endtask
+
   // Run: soft values once the last path is retired
 
   // Fill the next list with one path (channel 0, path 0) and 16 empty taps. The path starts at
@@ -354,6 +394,7 @@ module jialing_mode_tb;
     note($sformatf("core_clk period %0.3f ns", core_period));
     if (test_name == "capture_spi") run_capture_spi();
     else if (test_name == "retired_path") run_retired_path();
+    else if (test_name == "test_reset") run_test_reset();
     else fail($sformatf("unknown test %s", test_name));
     note("done");
     if (!failed && !u_monitor.failed) $display("BENCH PASS");
