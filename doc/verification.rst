@@ -613,14 +613,13 @@ Mutants
 -------
 
 The mutant check draws 30 mutants over all modules and 20 in control logic,
-and the benches must catch 26 and 14 of them. On the release 2.0 RTL (commit
-56ef28e) ``jialing_tb`` and the timing bench caught 27 of 30 and 15 of 20.
-With the test-mode and retired-path bench added they catch 28 of 30 and 16 of
-20, in a run of ``signoff run signoff/jialing_chip.toml --only mutants -j 4``
-that took 938 s. ``jialing_tb`` alone, which is what binds at a release,
-still catches 27 and 15. ``mutants/mutants.csv`` in the run's output folder
-names each mutant by the number used below. The draw comes from the RTL's own
-text, so the same mutants are drawn as long as the RTL stands.
+and the benches must catch 26 and 14 of them. The draw comes from the RTL's
+own text, so it changes with the RTL. On the RTL of ae65655 (the handover
+clamp and ``out_clk`` mends), in the CI run on a clean clone, the benches
+caught 26 of 30 (one more proved equivalent) and 16 of 20 (two more
+equivalent). Mutant 19 survived that run, and ``test_reset`` of the mode
+bench now catches it. ``mutants/mutants.csv`` in the run's output folder
+names each mutant by the number used below.
 
 .. list-table::
    :header-rows: 1
@@ -667,6 +666,19 @@ text, so the same mutants are drawn as long as the RTL stands.
        estimate, a copy of the RTL with the mutant reads 70,045 and the RTL
        70,046. The specification does not fix the estimate's length under
        SPI traffic, so no check uses it.
+   * - 19, ``rst_sync.sv:24``, ``rst_in_n`` of ``u_dp_rst_sync`` stuck at
+       1 in test mode
+     - Caught by ``test_reset``. The datapath is then never reset by
+       ``rst_n`` in test mode, so ``STATUS`` keeps ``LIST_READY`` from a
+       commit made before the reset.
+   * - 23, ``out_tx.sv:50``, ``clear_pend`` stuck at 0
+     - Not caught, and no stimulus within the specification tells it apart.
+       The pending clear matters only when the datapath reset ends before
+       the next fall of ``out_clk``. That reset lasts as long as
+       ``CTRL.CORE_SRST``, which two SPI frames at least 2.56 us (302 core
+       cycles) apart set and clear, so at least 18 falls pass while it is
+       held and the bus is cleared at one of them. In test mode the soft
+       resets are masked, and ``rst_n`` clears ``out_tx`` at once.
    * - 28, ``est_select.sv:87``, ``done`` never reset
      - Equivalent at the pins. ``done`` copies ``middle_valid``, which the
        reset clears at once, at every ``core_clk`` edge. In functional mode
@@ -707,7 +719,7 @@ text, so the same mutants are drawn as long as the RTL stands.
        active list wait for a cycle that the tracker leaves free and never
        refuse it. ``plist_ctrl`` states the same in its assertion that the
        tracker makes no list request during a swap.
-   * - 107, ``mf_eq.sv:408``, ``shift_count != 0`` stuck at 1 in
+   * - 108, ``mf_eq.sv:408``, ``shift_count != 0`` stuck at 1 in
        ``shift_load``
      - Equivalent at the pins. The shift registers then load once more, in
        the cycle in which ``shifting`` is high with a count of 0 and the soft
@@ -718,9 +730,11 @@ text, so the same mutants are drawn as long as the RTL stands.
        ``OUT_SHIFT``, 0 included, where the extra load is the cycle after the
        decision.
 
-Each mutant above was also applied by hand to a copy of the RTL outside the
-repository and run on ``jialing_mode_tb``. Only 30 and 110 fail there, each
-in the run named above.
+Mutants 30 and 110 come from the draw of the RTL before the mends, where they
+were applied by hand to a copy of the RTL outside the repository and run on
+``jialing_mode_tb``. Only those two failed there, each in the run named
+above. Mutant 19 was applied by hand in the same way to the current RTL and
+fails ``test_reset``.
 
 Scan shift and reset simulations
 --------------------------------

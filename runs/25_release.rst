@@ -48,6 +48,10 @@ for bit run ``24``'s, so run ``24``'s figures for it hold here:
 Own checks
 ----------
 
+The own clock report of this run removed the SDC's derates before it read
+any arrival, so its skew and insertion below are nominal. The derated skew
+of this layout was not measured.
+
 .. code-block:: text
 
    CLOCK REPORT PASS
