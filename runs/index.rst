@@ -343,3 +343,33 @@ committed.
      - 0 router markers in the final stage's second round
      - 75,846
      - 2.538
+   * - :doc:`26_route_stopped`
+     - 677e6c3 to ae65655
+     - the mended RTL from a clean clone at 8 threads; the floorplan derived a die of 2,710 x 2,916 um from the new synthesis; detailed routing stopped in its third iteration at 35,164 violations, a stop that run ``27`` shows was too early; its tree database served to try the derated clock measure (0.876 ns in ``shift`` on placement estimates)
+     - 
+     - 
+     - 
+     - 0
+     - stopped
+     - 
+     - 
+   * - :doc:`27_release`
+     - 0470168
+     - the mended RTL on the fixed 2,710 x 2,920 um outline from a clean clone with ``make -k -j4 signoff`` at 14 threads: routed with 101 markers left for the final stage; the extracted routed chip misses setup by 1.357 ns before the ECO, whose first balance round predicts 0.527 ns of derated skew; the rest had not finished at this record
+     - -1.357
+     - 
+     - -0.125
+     - 0
+     - 101 markers after detailed routing
+     - 
+     - 
+   * - :doc:`28_route_adjust`
+     - a4ee73c (not on main)
+     - global routing with 65% of Metal2's and 50% of Metal3's tracks left out, started beside run ``27`` as a fallback; stopped in its 22nd extra iteration against overflow
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -33,45 +33,51 @@ databases of runs `20` and `22` on 2026-12-27, gave the same 38 nets.
 Release 2.0 is being built on main. It keeps the function, ports, pads,
 package, SRAMs, clocks and modes, and gates the clock of every register bank
 of 8 or more flip-flops (135 clock gates), drops the tracker's copies of
-path-list words, re-derives the die height at 54% utilization (2,710 x 2,920
-um) and puts antenna diodes beside the SRAM inputs in the flow. Run `23`
-(commit 599ef49) built it from a clean clone with `make -k -j4 signoff`. It
-measured 40.13 mW on the workload (61.39 mW in release 1.1), setup passes at
-every corner (+0.057 ns at slow) and hold too (+0.029 ns at fast). Every
-sign-off group passed or was open on the `tool:` row, except that the
-electrical group failed on six `signoff/pending` rows for run `22`'s fanout
-miss, under which nothing failed any more (the rows are gone since
-32480c1). drc (3 of 3 items), lvs (24 of 24), the kit's density deck and the
-strict antenna deck passed on its GDS, and the views were read back. The own
-clock report failed by 0.2 ps: the `shift` skew at slow was 0.6002 ns against
-0.6 ns. Both its ends came from the ECO's clock balance, which left out the
-front-end branch below its clock mux and lifted a far flop 563 um from its
-new net. `make -k -j4 signoff` ended with exit 2, and `signoff run
---release` was not started.
+path-list words, holds a die of 2,710 x 2,920 um (derived at 54% utilization
+from its first synthesis) and puts antenna diodes beside the SRAM inputs in
+the flow. Its last complete layout, run `25` on eebce15, passed every sign-off
+group apart from the `tool:` row and every own check, at 40.13 mW, with
+setup +0.067 ns at slow. That layout is superseded, for three reasons that
+main now corrects:
 
-Commit eebce15 balances every flop in `shift` mode, lifts a flop only within
-250 um of its new net, routes the ECO's nets with no tracks held back and
-adds a second skew round. It was tried on run `23`'s routed database (run
-`24`), and run `25` then built it from a clean clone with `make -k -j4
-signoff`, at 14:36 UTC. Its final database is bit for bit run `24`'s. Every
-sign-off group passed, with routing open on the `tool:` row alone, and
-every own check passed: setup +0.067 ns at slow, hold +0.025 ns at fast,
-skew 0.447 ns (`func`) and 0.477 ns (`shift`) at slow, insertion 2.853 ns,
-40.13 mW. Its GDS fill, drc, lvs, the density and strict antenna decks, the
-views and the exit status of `make` had not finished when these figures were
-recorded, and `signoff run --release` was not started. Release 1.1 stays the
-hand-off until release 2.0 passes its release run.
+- The handover gave an unmatched new path the opposite phase rate when the
+  mean of the channel's rates left 16 bits (six paths at -32,768 gave
+  +32,767). The mean is clamped since 677e6c3.
+- Setting `CTRL.CORE_SRST` reset the divider that makes `out_clk`, so the
+  forwarded clock's high phase could be cut to a runt. The divider runs on
+  `rst_n` alone since 677e6c3, and the bus clears where `out_clk` falls.
+- The own clock report removed the SDC's 5% derates before it read an
+  arrival, so run `25`'s skew of 0.447 ns (`func`) and 0.477 ns (`shift`) was
+  a nominal spread, and the derated skew of that layout was never measured.
+  Since ae65655 the report and the ECO's clock balance take skew and
+  insertion with the derates and common-path pessimism removed, as the
+  specification sets them. Every branch of the tree parts at the `core_clk`
+  pad's output (credit 0.02 ns), so the derates add about 0.25 ns to the
+  nominal spread.
+
+The added bench `tests/jialing_fault_tb.sv` fails on the old RTL and passes
+on the mended one for both faults. Run `27` lays the mended chip out from a
+clean clone of 0470168 with `make -k -j4 signoff`, at 14 threads, from 05:29
+UTC. By 08:33 UTC, when this README was written, it had routed the chip
+(101 markers left for the final stage, as in earlier runs) and started the
+ECO: the extracted routed chip missed setup by 1.357 ns at slow before the
+repair, and the first balance round predicted 0.527 ns of derated skew
+(0.927 ns before it). The ECO, the final stage, the own checks, the sign-off
+groups, the GDS and the decks had not finished, so no layout of the mended
+RTL is judged yet and release 1.1 stays the hand-off. Run `26` (677e6c3 to
+ae65655) was stopped in detailed routing, too early, on a die that the
+floorplan had derived one row lower from the new synthesis; the die height
+is fixed since 0470168.
 
 Every release 2.0 figure names its run and commit. Runs `17` and `18` ran
 on da97e7a, run `19` on 85a4fb3, run `20` on 4ce727c, run `21` on fdc2722,
-run `22` on eb37bcc, run `23` on 599ef49, and runs `24` and `25` on
-eebce15. The commits after eebce15 change only run records, documents,
-`signoff/pending` and this README.
-CI on a clean clone of fdc2722 with an empty HOME passed its 7 steps in
-965 s, on one of 78c1bf9 in 1,163 s, on one of ca5d8ce in 958 s, on one
-of 7fa0d52 (eebce15 with the records of runs `23` and `24`) in 1,394 s
-beside run `25`, and on one of edcfa8c (with run `25`'s record) in 1,103 s.
-The later commits change only this README.
+run `22` on eb37bcc, run `23` on 599ef49, runs `24` and `25` on eebce15,
+run `26` on 677e6c3 to ae65655 and run `27` on 0470168. The commits after
+0470168 change only documents, run records, `signoff/pending` and this
+README. CI on a clean clone of ae65655 with an empty HOME passed its 7 steps
+in 2,741 s, beside run `26`, and one of 2204479 (the mode bench's
+`test_reset` and the fixed outline) ran beside run `27` at this writing; its
+result is in the closing record of this work, not here.
 
 ![Release 2.0 routed and filled](doc/images/chip_2_0.png)
 
@@ -85,7 +91,7 @@ not a released chip.
 |---|---|---|---|
 | 1.0 | e44202d | the first complete chip, die 2,710 x 2,988 um | check out e44202d in a clean clone with an empty build folder and run `make -k -j4 signoff`; the GDS is `build/flow/final.gds` |
 | 1.1 | e50b529 | release 1.0 with a metal-only antenna ECO; the hand-off | check out e50b529 in a clean clone with an empty build folder and run `make -k -j4 signoff`, which builds release 1.0 and then the ECO; the GDS is `build/eco/final.gds` |
-| 2.0 | main, not released | clock gating, 55,820 logic cells, a die of 2,710 x 2,920 um and 40.13 mW (run `25`, eebce15) | `make -k -j4 signoff` on main; the GDS is `build/flow/final.gds` |
+| 2.0 | main, not released | clock gating, 55,558 logic cells, a die of 2,710 x 2,920 um; last complete layout run `25` (eebce15, before the RTL mends), 40.13 mW | `make -k -j4 signoff` on main; the GDS is `build/flow/final.gds` |
 
 Release 1.1's figures come from run `14` on e50b529 (`runs/14_antenna_eco.rst`),
 which rebuilt release 1.0 in a clean clone, ran the ECO and judged both with
@@ -96,15 +102,16 @@ item alone. Release 2.0's figures come from run `15` (the inventory, on
 e50b529's outputs), run `16` (56ef28e), run `21` (fdc2722, the ECO's clock
 balance on run `20`'s routed database), run `22` (eb37bcc), run `23`
 (599ef49), run `24` (eebce15, the ECO's balance in `shift` mode on run
-`23`'s routed database, through the final stage) and run `25` (eebce15,
-from a clean clone, without its decks).
+`23`'s routed database, through the final stage), run `25` (eebce15,
+from a clean clone, without its decks) and run `27` (0470168, through
+detailed routing). Figures of run `25` are of the RTL before the mends.
 
 | Target | Specification | Release 1.1 | Release 2.0 |
 |---|---|---|---|
 | Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | setup +0.031 ns in func at slow, sign-off extraction at maximum RC (+0.0308 ns against release 1.0's +0.0310 ns) (`14`) | setup +0.067 ns in func at slow, sign-off extraction at maximum RC; every mode and corner passes (`25`, eebce15; +0.057 ns in `23`) |
 | Hold, both modes | no negative slack | +0.026 ns at fast in both modes (`14`) | +0.027 ns (func) and +0.025 ns (shift) at fast (`25`) |
-| Core-clock skew | 0.6 ns | 0.452 ns (func) and 0.557 ns (shift) at slow, 0.194 and 0.280 ns at fast, routed, capacitance scaled as sign-off scales it (`14`) | 0.447 ns (func) and 0.477 ns (shift) at slow, 0.233 and 0.284 ns at fast, routed (`25`); run `23` read 0.6002 ns in shift, over the limit |
-| Core-clock insertion | 3.5 ns | 2.932 ns at slow, routed (`14`) | 2.823 ns (func) and 2.853 ns (shift) at slow (`25`) |
+| Core-clock skew | 0.6 ns | 0.452 ns (func) and 0.557 ns (shift) at slow, 0.194 and 0.280 ns at fast, routed, capacitance scaled as sign-off scales it, nominal with the derates removed (`14`) | not known with the derates: run `25`'s 0.447 ns (func) and 0.477 ns (shift) at slow were nominal, with the derates removed, and that layout was not measured again; the mended chip of run `27` had not reached its final database (its ECO's first round predicts 0.527 ns derated in shift) |
+| Core-clock insertion | 3.5 ns | 2.932 ns at slow, routed, nominal (`14`) | not known with the late derate: run `25`'s 2.823 ns (func) and 2.853 ns (shift) were nominal; 1.05 times the latter is 2.996 ns |
 | Hold buffers | under 8% of cell area | 0.27% (204 cells) (`14`) | 0.69% (480 cells) (`25`) |
 | Scan | 4 chains, balanced within one flop | 1,982, 1,982, 1,982, 1,981 flops, 2 lockup latches; shift simulation passes on the final netlist (`14`) | 1,933, 1,932, 1,932, 1,932 flops; shift simulation passes on the final netlist (`23`, `25`) |
 | Routing | no overflow, no DRC | global route 0 overflow; no router marker after the antenna ECO; sign-off's routing check finds no short and no rule violation (`14`) | global route 0 overflow; no marker in the final stage's second router round or in the fresh router check; sign-off's routing check open on `top_layer` alone (`23`, `25`) |
@@ -116,13 +123,13 @@ from a clean clone, without its decks).
 | Power | recorded | 61.4 mW at 8.47 ns, typical corner, workload run (`14`) | 40.13 mW at the typical corner on the workload, goal 50 mW: clock network 17.40 mW, flip-flops 12.24, combinational 3.93, SRAMs 5.61, pads 0.95 (`25`) |
 | DRC, LVS | clean | drc: no marker (3 of 3 items); lvs: 25 of 25 items pass; both on release 1.1's GDS (`14`) | drc: 3 of 3 items pass; lvs: 24 of 24 items pass; both on run `23`'s GDS (`23`); not yet on run `25`'s |
 | Fill density | the PDK's density rules | no rule broken on release 1.1's GDS; Metal2 at 35.82% against a minimum of 35% is the closest (`14`) | no rule broken on run `23`'s GDS, Metal2 at 37.85% over the chip (`23`); not yet on run `25`'s; run `20`'s window at 24.73% (M2Fil.h, `20`) reached 28.76% when eb37bcc's fill script filled run `20`'s merged GDS in a scratch folder (`doc/physical.rst`) |
-| Die area | at most 8,097,480 um2 | 8,097,480 um2 (2,710.00 x 2,988.00 um) (`14`) | 7,913,200 um2 (2,710.00 x 2,920.00 um), derived at 54% from the first synthesis; the goal passes (`16`, `23`) |
+| Die area | at most 8,097,480 um2 | 8,097,480 um2 (2,710.00 x 2,988.00 um) (`14`) | 7,913,200 um2 (2,710.00 x 2,920.00 um), derived at 54% from the first synthesis and fixed as `DIE_HEIGHT` since 0470168; the goal passes (`16`, `23`; `27` at the floorplan) |
 | Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) (`14`) | 1,631,136 cycles (`25`) |
-| Cells | 93,000 at most at synthesis | 63,386 logic cells at `LANES` = 4 (68,317 with synthesis buffers) (`14`) | 55,820 logic cells at `LANES` = 4 (55,766 in the nine units, 59,692 with synthesis buffers), against the goal of 60,000 (`16`, `25`) |
-| Core utilization | 54% at the floorplan | 54.0% at the floorplan, 58.3% routed (`14`) | 53.9% at the floorplan, 58.1% routed (`16`, `25`) |
+| Cells | 93,000 at most at synthesis | 63,386 logic cells at `LANES` = 4 (68,317 with synthesis buffers) (`14`) | 55,558 logic cells at `LANES` = 4 with the mended RTL, against the goal of 60,000 (`27`); 55,820 before the mends (`16`, `25`) |
+| Core utilization | 54% at the floorplan | 54.0% at the floorplan, 58.3% routed (`14`) | 53.9% at the floorplan (`27`); 58.1% routed (`25`) |
 | Testbench | twelve runs pass, under 40 s together | 12 of 12 pass; 53.9 s in release 1.0's sign-off run and 85.8 s in the ECO's, each beside other runs; 76.1 s in CI beside run `14` (`14`) | 12 of 12 pass, 193 s in run `25` beside its other groups, 78 s of it in the runs; the timing bench gives 9,175 tracker cycles a symbol at 96 paths (bound 11,720) and a 3,482-cycle swap (bound 4,000) (`16`, `25`) |
 | Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches (`14`) | 99.2% of lines, 98.0% of branches (`25`) |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 (`14`) | 28 of 30, 16 of 20 with the added mode bench; the six survivors are explained in `doc/verification.rst` (`25`) |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 (`14`) | 26 of 30 and 16 of 20 on the mended RTL's draw (CI on ae65655); of the survivors, mutant 19 is caught by `test_reset` since 2bca3ed (not yet in a mutant run), the others are explained in `doc/verification.rst` |
 | Four-state reset simulation | no control signal unknown after reset | 300 signals known (`14`) | 435 signals known, the enables of all 135 clock gates among them (`23`, `25`) |
 
 Closed for release 1.1: the specification and interface, the design review,
@@ -134,33 +141,33 @@ the four-state reset simulation, the hold-buffer share, the signal layers, the
 hand-off views with their readback, the pad and bond list, the integration
 notes, and the antenna ECO with the strict antenna deck.
 
-Closed for release 2.0: the register inventory, the changed specification and
-its review, the gated RTL with the locked bench passing bit-exact, the timing
-bench for the tracker and swap bounds, coverage, mutants, gate-level
-simulation and equivalence, the four-state reset simulation with every gate's
-enable, synthesis (55,820 logic cells, under the goal of 60,000), the outline,
+Closed for release 2.0 on the RTL before the mends (runs `16` to `25`): the
+register inventory, the changed specification and its review, the gated RTL
+with the locked bench passing bit-exact, the timing bench for the tracker and
+swap bounds, coverage, mutants, gate-level simulation and equivalence, the
+four-state reset simulation with every gate's enable, synthesis, the outline,
 placement, power (40.13 mW, under the goal of 50), setup and hold in both
-modes at every corner, the own clock report (run `23`'s miss in `shift` is
-closed in run `25`), the electrical limits (run `22`'s fanout miss is
-closed in run `23`), the clock tree's slew and port skew, the crossings, the hold-buffer
-share, routing with no marker and the fresh router check, sign-off's antenna
-check with the SRAM diodes, the strict antenna deck with no ECO, drc and lvs,
-the kit's density deck, static IR drop, scan with
-its shift simulation on the routed netlist, the signal layers, the views'
-readback and the bond list (the views of runs `22` and `23` give the
-documented list line for line), and the flow changes as written (antenna diodes beside the SRAM
-inputs with their effective gate areas in the antenna repair, router rounds
-in new sessions, one SPEF scaling script, gates placed beside their banks and
-balanced across gated and ungated sinks, `make -n` writing no stamp).
-Release 1.1's ECO stage left main with its configuration and pending row, and
-the strict antenna deck stays as an own check.
+modes at every corner, the electrical limits, the clock tree's slew and port
+skew, the crossings, the hold-buffer share, routing with no marker and the
+fresh router check, sign-off's antenna check with the SRAM diodes, the strict
+antenna deck, drc and lvs, the kit's density deck, static IR drop, scan with
+its shift simulation, the signal layers, and the views' readback with the
+bond list.
 
-Open for release 2.0: the end of run `25` (its GDS fill, drc, lvs, the
-density and strict antenna decks, the views and the exit status of `make`),
-then `signoff run --release` on it; and the bench's time against the 40 s
-that the sign-off command advises (the runs took 78 s in run `25`, beside its
-other groups). Open for both: the routing check's `top_layer` item (a
-`tool:` row), and with it sign-off.
+Closed on main since: the handover's mean-rate clamp and `out_clk` through
+`CORE_SRST`, each with a test that fails on the old RTL; the specification
+and interface corrections; the own clock report and the ECO's balance with
+the derates and common-path pessimism removed, with a constraint set that
+must fail (`tests/cases/clock_no_derate`); the fixed outline; `test_reset`
+for the surviving mutant 19; a mutant run and CI on ae65655 (7 of 7).
+
+Open for release 2.0: the rest of run `27` (the ECO, the final stage, the own
+checks, the sign-off groups, the GDS, the decks and the views), and with it
+the derated core-clock skew against 0.6 ns and insertion against 3.5 ns,
+which no layout has been judged on yet; a mutant run with `test_reset`; and
+the bench's time against the 40 s that the sign-off command advises (its runs
+took 187 s in CI on ae65655). Open for both: the routing check's `top_layer`
+item (a `tool:` row), and with it sign-off.
 `signoff/pending` lists every sign-off check that is still open.
 
 ## Use
