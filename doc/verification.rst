@@ -617,8 +617,8 @@ and the benches must catch 26 and 14 of them. The draw comes from the RTL's
 own text, so it changes with the RTL. On the RTL of ae65655 (the handover
 clamp and ``out_clk`` mends), in the CI run on a clean clone, the benches
 caught 26 of 30 (one more proved equivalent) and 16 of 20 (two more
-equivalent). Mutant 19 survived that run, and ``test_reset`` of the mode
-bench now catches it. ``mutants/mutants.csv`` in the run's output folder
+equivalent). Mutant 19 survived that run. With ``test_reset`` added to the
+mode bench, CI on 2204479 caught 27 of 30 and 16 of 20. ``mutants/mutants.csv`` in the run's output folder
 names each mutant by the number used below.
 
 .. list-table::

@@ -129,7 +129,7 @@ detailed routing). Figures of run `25` are of the RTL before the mends.
 | Core utilization | 54% at the floorplan | 54.0% at the floorplan, 58.3% routed (`14`) | 53.9% at the floorplan (`27`); 58.1% routed (`25`) |
 | Testbench | twelve runs pass, under 40 s together | 12 of 12 pass; 53.9 s in release 1.0's sign-off run and 85.8 s in the ECO's, each beside other runs; 76.1 s in CI beside run `14` (`14`) | 12 of 12 pass, 193 s in run `25` beside its other groups, 78 s of it in the runs; the timing bench gives 9,175 tracker cycles a symbol at 96 paths (bound 11,720) and a 3,482-cycle swap (bound 4,000) (`16`, `25`) |
 | Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches (`14`) | 99.2% of lines, 98.0% of branches (`25`) |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 (`14`) | 26 of 30 and 16 of 20 on the mended RTL's draw (CI on ae65655); of the survivors, mutant 19 is caught by `test_reset` since 2bca3ed (not yet in a mutant run), the others are explained in `doc/verification.rst` |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 (`14`) | 27 of 30 and 16 of 20 on the mended RTL's draw (CI on 2204479, with `test_reset`, which catches mutant 19; 26 of 30 on ae65655 without it); the survivors are explained in `doc/verification.rst` |
 | Four-state reset simulation | no control signal unknown after reset | 300 signals known (`14`) | 435 signals known, the enables of all 135 clock gates among them (`23`, `25`) |
 
 Closed for release 1.1: the specification and interface, the design review,
@@ -159,12 +159,12 @@ Closed on main since: the handover's mean-rate clamp and `out_clk` through
 and interface corrections; the own clock report and the ECO's balance with
 the derates and common-path pessimism removed, with a constraint set that
 must fail (`tests/cases/clock_no_derate`); the fixed outline; `test_reset`
-for the surviving mutant 19; a mutant run and CI on ae65655 (7 of 7).
+for the surviving mutant 19 (27 of 30 mutants caught in CI on 2204479); CI on ae65655 (7 of 7).
 
 Open for release 2.0: the rest of run `27` (the ECO, the final stage, the own
 checks, the sign-off groups, the GDS, the decks and the views), and with it
 the derated core-clock skew against 0.6 ns and insertion against 3.5 ns,
-which no layout has been judged on yet; a mutant run with `test_reset`; and
+which no layout has been judged on yet; and
 the bench's time against the 40 s that the sign-off command advises (its runs
 took 187 s in CI on ae65655). Open for both: the routing check's `top_layer`
 item (a `tool:` row), and with it sign-off.
