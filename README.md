@@ -76,8 +76,8 @@ run `26` on 677e6c3 to ae65655 and run `27` on 0470168. The commits after
 0470168 change only documents, run records, `signoff/pending` and this
 README. CI on a clean clone of ae65655 with an empty HOME passed its 7 steps
 in 2,741 s, beside run `26`, and one of 2204479 (the mode bench's
-`test_reset` and the fixed outline) ran beside run `27` at this writing; its
-result is in the closing record of this work, not here.
+`test_reset` and the fixed outline) in 1,959 s, beside run `27`. The later
+commits change only this README, the run records and `doc/verification.rst`.
 
 ![Release 2.0 routed and filled](doc/images/chip_2_0.png)
 
