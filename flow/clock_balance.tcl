@@ -23,6 +23,16 @@ proc load_count {net} {
 }
 
 set clock_derate 1.05
+
+# Insertion limit of the requirements and the margin that the balance keeps
+set clock_insertion_limit 3.5
+set clock_insertion_margin 0.10
+
+# Buffers that a lift leaves without loads
+# They are removed by the caller once the incremental global route has ended,
+# since run 27's ECO crashed (signal 11) in the global route that followed a
+# balance round which had removed 40 buffers while it was open.
+set dead_feeders {}
 set stage_serial 0
 proc nominal_arrival {iterm} {
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -438,10 +448,9 @@ proc balance_tree {block} {
             }
         }
         set output [[$feeder findITerm X] getNet]
-        if {[load_count $output] == 0} {
-            puts "Clock balance: [$feeder getName] removed, since it drives nothing"
-            odb::dbInst_destroy $feeder
-            odb::dbNet_destroy $output
+        if {[load_count $output] == 0 && [lsearch -exact $::dead_feeders [$feeder getName]] < 0} {
+            puts "Clock balance: [$feeder getName] to be removed, since it drives nothing"
+            lappend ::dead_feeders [$feeder getName]
         }
     }
 
@@ -452,7 +461,15 @@ proc balance_tree {block} {
     # derated skew against that latest sink reaches ECO_CLOCK_SKEW. A subtree
     # that holds late sinks as well takes what it can, and its early branches
     # take the rest in the next pass, up to four passes.
-    set band_top [tcl::mathfunc::max {*}[dict values $predicted]]
+    # The band ends below the insertion limit less a margin for the routes
+    # that the prediction does not see, since on run 27's routed database the
+    # second round raised every subtree to a sink at 3.85 ns, 4.04 ns late.
+    set latest [tcl::mathfunc::max {*}[dict values $predicted]]
+    set insertion_cap [expr {($::clock_insertion_limit - $::clock_insertion_margin) / $::clock_derate}]
+    set band_top [expr {min($latest, $insertion_cap)}]
+    if {$latest > $insertion_cap} {
+        puts [format "Clock balance: latest sink at %.3f ns, band held to %.3f ns by the insertion limit" $latest $insertion_cap]
+    }
     set band_bottom [derated_floor $band_top $common $::env(ECO_CLOCK_SKEW)]
     set stage_delay $::env(ECO_CLOCK_STAGE)
     set delayed {}

@@ -55,6 +55,152 @@ proc net_sizes {block} {
     return $sizes
 }
 
+# Note the global routes of the clock nets before a clock change
+proc clock_guides {block} {
+    set saved {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set via [$guide getViaLayer]
+            lappend guides [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]]
+        }
+        if {[llength $guides] > 0} {
+            dict set saved [$net getName] $guides
+        }
+    }
+    return $saved
+}
+set saved_guides {}
+
+# Give a changed clock net its earlier global route back
+# On run 27's routed database the incremental global route sent changed clock
+# nets 109 to 745 um out of their way: u_core/fe_clk_int, whose pins lie
+# within 275 by 598 um and whose first route crossed the SRAM column on
+# Metal5, went round the column's west end, and the fe_clk flops and every
+# sink below them ended 0.7 ns later than the balance had predicted. A
+# changed clock net whose new route leaves the box of its earlier route and
+# its pins by more than a gcell keeps its earlier route, and each pin off that
+# route gets an L-shaped branch of one gcell's width, on every routing layer,
+# to the nearest earlier guide.
+proc routing_layer_names {} {
+    set tech [ord::get_db_tech]
+    set low [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+    set high [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+    set names {}
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $low && [$layer getRoutingLevel] <= $high} {
+            lappend names [$layer getName]
+        }
+    }
+    return $names
+}
+
+proc add_guide {net layer via x0 y0 x1 y1 term} {
+    set tech [ord::get_db_tech]
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+    if {$term} {
+        $guide setIsConnectedToTerm 1
+    }
+}
+
+proc keep_clock_routes {block changed_nets} {
+    if {[dict size $::saved_guides] == 0} {
+        return 0
+    }
+    set grid [$block getGCellGrid]
+    set grid_x [$grid getGridX]
+    set grid_y [$grid getGridY]
+    set step_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+    set step_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+    set origin_x [lindex $grid_x 0]
+    set origin_y [lindex $grid_y 0]
+    set layers [routing_layer_names]
+    set kept 0
+    dict for {name net} $changed_nets {
+        if {[$net getSigType] ne "CLOCK" || ![dict exists $::saved_guides $name] || [llength [$net getGuides]] == 0} {
+            continue
+        }
+        set old [dict get $::saved_guides $name]
+        set xs {}
+        set ys {}
+        foreach entry $old {
+            lassign $entry layer via x0 y0 x1 y1
+            lappend xs $x0 $x1
+            lappend ys $y0 $y1
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+            set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+            lappend pins $cx $cy
+            lappend xs $cx
+            lappend ys $cy
+        }
+        set min_x [expr {[tcl::mathfunc::min {*}$xs] - $step_x}]
+        set max_x [expr {[tcl::mathfunc::max {*}$xs] + $step_x}]
+        set min_y [expr {[tcl::mathfunc::min {*}$ys] - $step_y}]
+        set max_y [expr {[tcl::mathfunc::max {*}$ys] + $step_y}]
+        set excess 0
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set excess [expr {max($excess, $min_x - [$box xMin], [$box xMax] - $max_x, $min_y - [$box yMin], [$box yMax] - $max_y)}]
+        }
+        if {$excess <= 0} {
+            continue
+        }
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        foreach entry $old {
+            lassign $entry layer via x0 y0 x1 y1 term
+            add_guide $net $layer [expr {$via eq "" ? $layer : $via}] $x0 $y0 $x1 $y1 $term
+        }
+        set branches 0
+        foreach {cx cy} $pins {
+            set best {}
+            foreach entry $old {
+                lassign $entry layer via x0 y0 x1 y1
+                set px [expr {min(max($cx, $x0), $x1)}]
+                set py [expr {min(max($cy, $y0), $y1)}]
+                set distance [expr {abs($px - $cx) + abs($py - $cy)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $px $py]
+                }
+            }
+            lassign $best distance px py
+            if {$distance == 0} {
+                continue
+            }
+            # Gcells of the pin, the corner and the end of the branch
+            set gx [expr {$origin_x + (($cx - $origin_x) / $step_x) * $step_x}]
+            set gy [expr {$origin_y + (($cy - $origin_y) / $step_y) * $step_y}]
+            set tx [expr {$origin_x + (($px - $origin_x) / $step_x) * $step_x}]
+            set ty [expr {$origin_y + (($py - $origin_y) / $step_y) * $step_y}]
+            add_guide $net Metal1 [lindex $layers 0] $gx $gy [expr {$gx + $step_x}] [expr {$gy + $step_y}] 1
+            foreach layer $layers {
+                add_guide $net $layer $layer [expr {min($gx, $tx)}] $gy [expr {max($gx, $tx) + $step_x}] [expr {$gy + $step_y}] 0
+                add_guide $net $layer $layer $tx [expr {min($gy, $ty)}] [expr {$tx + $step_x}] [expr {max($gy, $ty) + $step_y}] 0
+            }
+            foreach lower [lrange $layers 0 end-1] upper [lrange $layers 1 end] {
+                foreach {x y} [list $gx $gy $tx $gy $tx $ty] {
+                    add_guide $net $lower $upper $x $y [expr {$x + $step_x}] [expr {$y + $step_y}] 0
+                }
+            }
+            incr branches
+        }
+        puts [format "ECO: clock net %s keeps its earlier route, which the new one left by %.0f um, with %d branches" \
+            $name [expr {$excess / 1000.0}] $branches]
+        incr kept
+    }
+    return $kept
+}
+
 # Legalize new and resized cells around the untouched ones
 proc legalize_changes {block cells_before} {
     set locked {}
@@ -100,6 +246,21 @@ proc route_changes {block cells_before nets_before report} {
     }
 
     global_route -end_incremental
+
+    # Remove the buffers that the clock balance left without loads
+    foreach name $::dead_feeders {
+        set inst [$block findInst $name]
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+            dict unset changed_nets [$output getName]
+            odb::dbNet_destroy $output
+        }
+        odb::dbInst_destroy $inst
+        puts "ECO: $name removed, since it drives nothing"
+    }
+    set ::dead_feeders {}
+    keep_clock_routes $block $changed_nets
+    set ::saved_guides {}
 
     # Report the changed clock nets that leave their pins' box
     foreach net [dict values $changed_nets] {
@@ -155,6 +316,7 @@ proc route_changes {block cells_before nets_before report} {
 for {set round 1} {$round <= 2} {incr round} {
     set cells_before [cell_states $block]
     set nets_before [net_sizes $block]
+    set saved_guides [clock_guides $block]
     global_route -start_incremental
     set changes [balance_tree $block]
     if {$changes == 0} {
@@ -259,6 +421,7 @@ if {$setup < $setup_margin || $hold < $hold_floor || ($electrical > 0 && $::env(
 for {set round 1} {$round <= 2 && $setup < $setup_margin / 2} {incr round} {
     set cells_before [cell_states $block]
     set nets_before [net_sizes $block]
+    set saved_guides [clock_guides $block]
     global_route -start_incremental
     skew_endpoints $block
     legalize_changes $block $cells_before
