@@ -317,32 +317,40 @@ tables are written beside it:
      - one line per sink with the clock, late and early arrivals, pin and as
        counted, and clock-pin slew of every mode and corner side by side
 
-On the routed chip of run 13 (release 1.0) the report reads as follows (slow
-corner first, fast corner second, ns):
+No final database has been measured with the derates yet. On run ``27``'s
+database after the ECO's first clock balance round (routed and extracted,
+capacitance scaled as sign-off scales it), the report reads as follows (ns):
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode
-     - ``core_clk`` skew
-     - Insertion
-     - Largest clock-pin slew
-     - ``fe_clk`` skew, for information
-   * - ``func``
-     - 0.452, 0.194
-     - 2.874, 1.275
-     - 0.052, 0.022
-     - 0.557, 0.280
-   * - ``shift``
-     - 0.557, 0.280
-     - 2.932, 1.321
-     - 0.055, 0.024
-     - counted in ``core_clk``
+   * - Mode, corner
+     - ``core_clk`` skew, derated
+     - Nominal spread
+     - Insertion, late
+     - Result
+   * - ``func``, slow
+     - 0.962
+     - 0.670
+     - 3.585
+     - fail
+   * - ``shift``, slow
+     - 1.455
+     - 1.144
+     - 4.042
+     - fail
+   * - ``shift``, fast
+     - 0.588
+     - 0.460
+     - 1.657
+     - pass
 
-In ``shift`` the front-end tree still sets the skew: its FIFO words are the
-earliest sinks (2.375 ns at slow) and its write pointer and pointer
-synchronizer the latest (2.932 ns). The hold buffers
-take 0.27% of the standard-cell area (204 cells).
+The latest sinks there hang on clock nets that the ECO's incremental global
+route had sent round the SRAM column. With those nets kept on their earlier
+routes (below), run ``29``'s database after the same first round gives
+0.601 ns (``func``) and 0.712 ns (``shift``) of derated skew and 3.299 ns of
+insertion at slow; the latest ``shift`` sink there is a scan lockup latch,
+which the balance does not take as a sink.
 
 ``make hold-share`` divides the area of the hold buffers in the final database
 by the standard-cell area and ends with ``HOLD SHARE PASS`` below 8%. A hold
@@ -458,6 +466,20 @@ them for the detailed router), since every other net is already routed. With
 the 10% held back, a trial on run ``22``'s routed database sent three
 changed clock nets 740 to 970 um out of their way. The ECO reports each
 changed clock net whose route leaves its pins' box by more than 100 um.
+
+Even so, on run ``27``'s routed database the incremental global route sent
+seven changed clock nets 109 to 745 um out of their way: ``u_core/fe_clk_int``,
+whose first route crossed the SRAM column on Metal5, went round the column's
+west end, and the sinks below it ended about 0.7 ns later than predicted. So
+a changed clock net whose new global route leaves the box of its earlier
+route and its pins by more than a gcell keeps its earlier route, and each
+of its pins off that route gets an L-shaped branch, one gcell wide on every
+routing layer, to the nearest earlier guide. The band never reaches above
+the insertion limit less 0.10 ns (3.238 ns nominal), since run ``27``'s
+second round would have raised every subtree to a 3.85 ns sink. A buffer
+that a lift leaves without loads is removed only after the incremental
+global route has ended: run ``27``'s ECO crashed (signal 11) in that route
+after its second round had removed 40 buffers while the route was open.
 
 The repair's own timer sees every endpoint met after resizing, while the
 extracted chip can still miss (-0.120 ns on run ``20``'s routed database).

@@ -355,12 +355,12 @@ committed.
      - 
    * - :doc:`27_release`
      - 0470168
-     - the mended RTL on the fixed 2,710 x 2,920 um outline from a clean clone with ``make -k -j4 signoff`` at 14 threads: routed with 101 markers left for the final stage; the extracted routed chip misses setup by 1.357 ns before the ECO, whose first balance round predicts 0.527 ns of derated skew; the rest had not finished at this record
+     - the mended RTL on the fixed 2,710 x 2,920 um outline from a clean clone with ``make -k -j4 signoff`` at 14 threads: routed with 101 markers left for the final stage; the extracted routed chip misses setup by 1.357 ns before the ECO; the first balance round predicted 0.527 ns of derated skew, and its extracted database gave 1.455 ns in ``shift`` and 4.042 ns insertion, since seven changed clock nets were routed round the SRAM column; the ECO crashed (signal 11) in its second round, so no final database
      - -1.357
      - 
      - -0.125
      - 0
-     - 101 markers after detailed routing
+     - 101 markers after detailed routing; ECO crashed
      - 
      - 
    * - :doc:`28_route_adjust`
@@ -371,5 +371,15 @@ committed.
      - 
      - 
      - 
+     - 
+     - 
+   * - :doc:`29_eco_trial`
+     - 297555a
+     - the ECO alone on run ``27``'s routed database, with changed clock nets kept on their earlier routes: after the first balance round the extracted chip gives 0.601 ns (``func``) and 0.712 ns (``shift``) derated skew and 3.299 ns insertion at slow; the latest ``shift`` sink is a lockup latch that the balance does not count; the second round and the rest were not recorded
+     - -1.395
+     - 
+     - -0.079
+     - 
+     - 3 markers in the ECO's router
      - 
      - 

@@ -56,28 +56,40 @@ main now corrects:
   nominal spread.
 
 The added bench `tests/jialing_fault_tb.sv` fails on the old RTL and passes
-on the mended one for both faults. Run `27` lays the mended chip out from a
-clean clone of 0470168 with `make -k -j4 signoff`, at 14 threads, from 05:29
-UTC. By 08:33 UTC, when this README was written, it had routed the chip
-(101 markers left for the final stage, as in earlier runs) and started the
-ECO: the extracted routed chip missed setup by 1.357 ns at slow before the
-repair, and the first balance round predicted 0.527 ns of derated skew
-(0.927 ns before it). The ECO, the final stage, the own checks, the sign-off
-groups, the GDS and the decks had not finished, so no layout of the mended
-RTL is judged yet and release 1.1 stays the hand-off. Run `26` (677e6c3 to
-ae65655) was stopped in detailed routing, too early, on a die that the
-floorplan had derived one row lower from the new synthesis; the die height
-is fixed since 0470168.
+on the mended one for both faults. No layout of the mended RTL has reached a
+final database, so release 1.1 stays the hand-off:
+
+- Run `27` (clean clone of 0470168, `make -k -j4 signoff`, 14 threads)
+  routed the chip (101 markers left for the final stage, as in earlier runs)
+  and crashed (signal 11) in the ECO's second clock balance round. The
+  extracted routed chip missed setup by 1.357 ns at slow before any repair.
+  Its first balance round predicted 0.527 ns of derated skew, but the
+  extracted result gave 1.455 ns in `shift` and 4.042 ns of insertion,
+  because the incremental global route had sent seven changed clock nets
+  109 to 745 um round the SRAM column.
+- 297555a keeps such a net's earlier route, holds the balance band below
+  the insertion limit and removes unloaded buffers only after the
+  incremental route. Run `29` tries it on run `27`'s routed database:
+  after its first balance round the extracted chip gives 0.601 ns
+  (`func`) and 0.712 ns (`shift`) of derated skew at slow, against 0.6 ns,
+  and 3.299 ns of insertion, against 3.5 ns. The latest `shift` sink is a
+  scan lockup latch, which the clock report counts and the balance does
+  not. Its second round, repair, final stage and sign-off were still to run
+  when this README was written.
+
+Run `26` (677e6c3 to ae65655) was stopped in detailed routing, too early,
+on a die that the floorplan had derived one row lower from the new
+synthesis; the die height is fixed since 0470168.
 
 Every release 2.0 figure names its run and commit. Runs `17` and `18` ran
 on da97e7a, run `19` on 85a4fb3, run `20` on 4ce727c, run `21` on fdc2722,
 run `22` on eb37bcc, run `23` on 599ef49, runs `24` and `25` on eebce15,
-run `26` on 677e6c3 to ae65655 and run `27` on 0470168. The commits after
-0470168 change only documents, run records, `signoff/pending` and this
-README. CI on a clean clone of ae65655 with an empty HOME passed its 7 steps
-in 2,741 s, beside run `26`, and one of 2204479 (the mode bench's
-`test_reset` and the fixed outline) in 1,959 s, beside run `27`. The later
-commits change only this README, the run records and `doc/verification.rst`.
+run `26` on 677e6c3 to ae65655, run `27` on 0470168 and run `29` on
+297555a (its ECO stage only). Between 0470168 and 297555a only documents,
+run records, the mode bench and this README changed. CI on a clean clone of
+733e17a (297555a's flow with run `27`'s record) with an empty HOME passed its
+7 steps in 1,949 s, beside run `29`. The later commits change only this
+README, the run records and `doc/physical.rst`.
 
 ![Release 2.0 routed and filled](doc/images/chip_2_0.png)
 
@@ -104,14 +116,14 @@ balance on run `20`'s routed database), run `22` (eb37bcc), run `23`
 (599ef49), run `24` (eebce15, the ECO's balance in `shift` mode on run
 `23`'s routed database, through the final stage), run `25` (eebce15,
 from a clean clone, without its decks) and run `27` (0470168, through
-detailed routing). Figures of run `25` are of the RTL before the mends.
+detailed routing and the ECO's first balance round) and run `29` (297555a, the ECO's balance on run `27`'s routed database). Figures of run `25` are of the RTL before the mends.
 
 | Target | Specification | Release 1.1 | Release 2.0 |
 |---|---|---|---|
 | Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | setup +0.031 ns in func at slow, sign-off extraction at maximum RC (+0.0308 ns against release 1.0's +0.0310 ns) (`14`) | setup +0.067 ns in func at slow, sign-off extraction at maximum RC; every mode and corner passes (`25`, eebce15; +0.057 ns in `23`) |
 | Hold, both modes | no negative slack | +0.026 ns at fast in both modes (`14`) | +0.027 ns (func) and +0.025 ns (shift) at fast (`25`) |
-| Core-clock skew | 0.6 ns | 0.452 ns (func) and 0.557 ns (shift) at slow, 0.194 and 0.280 ns at fast, routed, capacitance scaled as sign-off scales it, nominal with the derates removed (`14`) | not known with the derates: run `25`'s 0.447 ns (func) and 0.477 ns (shift) at slow were nominal, with the derates removed, and that layout was not measured again; the mended chip of run `27` had not reached its final database (its ECO's first round predicts 0.527 ns derated in shift) |
-| Core-clock insertion | 3.5 ns | 2.932 ns at slow, routed, nominal (`14`) | not known with the late derate: run `25`'s 2.823 ns (func) and 2.853 ns (shift) were nominal; 1.05 times the latter is 2.996 ns |
+| Core-clock skew | 0.6 ns | 0.452 ns (func) and 0.557 ns (shift) at slow, 0.194 and 0.280 ns at fast, routed, capacitance scaled as sign-off scales it, nominal with the derates removed (`14`) | **not met, no final database**: with the derates, 0.962 ns (func) and 1.455 ns (shift) at slow on run `27`'s database after the ECO's first balance round (`27`); 0.601 ns (func) and 0.712 ns (shift) on run `29`'s database after its first round (`29`); run `25`'s 0.447 and 0.477 ns were nominal, with the derates removed |
+| Core-clock insertion | 3.5 ns | 2.932 ns at slow, routed, nominal (`14`) | **not met, no final database**: 3.585 ns (func) and 4.042 ns (shift) late at slow on run `27`'s database after the ECO's first balance round (`27`); 3.225 ns (func) and 3.299 ns (shift), under the limit, on run `29`'s database after its first round (`29`); run `25`'s 2.823 and 2.853 ns were nominal |
 | Hold buffers | under 8% of cell area | 0.27% (204 cells) (`14`) | 0.69% (480 cells) (`25`) |
 | Scan | 4 chains, balanced within one flop | 1,982, 1,982, 1,982, 1,981 flops, 2 lockup latches; shift simulation passes on the final netlist (`14`) | 1,933, 1,932, 1,932, 1,932 flops; shift simulation passes on the final netlist (`23`, `25`) |
 | Routing | no overflow, no DRC | global route 0 overflow; no router marker after the antenna ECO; sign-off's routing check finds no short and no rule violation (`14`) | global route 0 overflow; no marker in the final stage's second router round or in the fresh router check; sign-off's routing check open on `top_layer` alone (`23`, `25`) |
@@ -159,15 +171,19 @@ Closed on main since: the handover's mean-rate clamp and `out_clk` through
 and interface corrections; the own clock report and the ECO's balance with
 the derates and common-path pessimism removed, with a constraint set that
 must fail (`tests/cases/clock_no_derate`); the fixed outline; `test_reset`
-for the surviving mutant 19 (27 of 30 mutants caught in CI on 2204479); CI on ae65655 (7 of 7).
+for the surviving mutant 19 (27 of 30 mutants caught in CI on 2204479); CI on 733e17a (7 of 7).
 
-Open for release 2.0: the rest of run `27` (the ECO, the final stage, the own
-checks, the sign-off groups, the GDS, the decks and the views), and with it
-the derated core-clock skew against 0.6 ns and insertion against 3.5 ns,
-which no layout has been judged on yet; and
-the bench's time against the 40 s that the sign-off command advises (its runs
-took 187 s in CI on ae65655). Open for both: the routing check's `top_layer`
-item (a `tool:` row), and with it sign-off.
+Open for release 2.0: a complete layout of the mended RTL. Run `27` has no
+final database, so its ECO's repair (setup -1.357 ns before it), the final
+stage, the own checks, the sign-off groups, the GDS, the decks and the views
+are not known for the mended chip. The derated core-clock skew (0.6 ns) and
+insertion (3.5 ns) miss on every database measured so far (run `27`'s
+first balance round; run `29`); two attempts have been judged, not three,
+so the miss is not yet a row of `signoff/pending` and stands here and in the
+target table. Also open: the bench's time against the 40 s that the
+sign-off command advises (its runs took 187 s in CI on ae65655). Open for
+both releases: the routing check's `top_layer` item (a `tool:` row), and
+with it sign-off.
 `signoff/pending` lists every sign-off check that is still open.
 
 ## Use
