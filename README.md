@@ -84,12 +84,12 @@ synthesis; the die height is fixed since 0470168.
 Every release 2.0 figure names its run and commit. Runs `17` and `18` ran
 on da97e7a, run `19` on 85a4fb3, run `20` on 4ce727c, run `21` on fdc2722,
 run `22` on eb37bcc, run `23` on 599ef49, runs `24` and `25` on eebce15,
-run `26` on 677e6c3 to ae65655, run `27` on 0470168 and run `29` on
-297555a (its ECO stage only). Between 0470168 and 297555a only documents,
+run `26` on 677e6c3 to ae65655, run `27` on 0470168, run `28` on a4ee73c
+(not on main, no figure used) and run `29` on 297555a (its ECO stage only). Between 0470168 and 297555a only documents,
 run records, the mode bench and this README changed. CI on a clean clone of
-733e17a (297555a's flow with run `27`'s record) with an empty HOME passed its
-7 steps in 1,949 s, beside run `29`. The later commits change only this
-README, the run records and `doc/physical.rst`.
+dd17fa2 (297555a's flow with the records of runs `27` and `29`) with an
+empty HOME passed its 7 steps in 2,123 s, beside run `29`. The commit after
+it changes only this README.
 
 ![Release 2.0 routed and filled](doc/images/chip_2_0.png)
 
@@ -171,16 +171,20 @@ Closed on main since: the handover's mean-rate clamp and `out_clk` through
 and interface corrections; the own clock report and the ECO's balance with
 the derates and common-path pessimism removed, with a constraint set that
 must fail (`tests/cases/clock_no_derate`); the fixed outline; `test_reset`
-for the surviving mutant 19 (27 of 30 mutants caught in CI on 2204479); CI on 733e17a (7 of 7).
+for the surviving mutant 19 (27 of 30 mutants caught in CI on 2204479); CI on dd17fa2 (7 of 7).
 
 Open for release 2.0: a complete layout of the mended RTL. Run `27` has no
 final database, so its ECO's repair (setup -1.357 ns before it), the final
 stage, the own checks, the sign-off groups, the GDS, the decks and the views
-are not known for the mended chip. The derated core-clock skew (0.6 ns) and
-insertion (3.5 ns) miss on every database measured so far (run `27`'s
-first balance round; run `29`); two attempts have been judged, not three,
-so the miss is not yet a row of `signoff/pending` and stands here and in the
-target table. Also open: the bench's time against the 40 s that the
+are not known for the mended chip. The derated core-clock skew (0.6 ns) misses on both databases
+measured so far: 1.455 ns on run `27`'s after the ECO's first balance round
+(0470168) and 0.712 ns on run `29`'s after the same round with 297555a's
+kept clock routes. Insertion (3.5 ns) missed on the first (4.042 ns) and
+meets on the second (3.299 ns), neither of them a final database. Two
+attempts have been judged, not three, so the skew miss is not yet a row of
+`signoff/pending` and stands here and in the target table. The ECO's kept
+clock routes, its insertion cap and its later buffer removal (297555a) have
+landed and are judged only on run `29`'s first round. Also open: the bench's time against the 40 s that the
 sign-off command advises (its runs took 187 s in CI on ae65655). Open for
 both releases: the routing check's `top_layer` item (a `tool:` row), and
 with it sign-off.
