@@ -39,6 +39,28 @@ proc nominal_arrival {iterm} {
     return [expr {[get_property $pin arrival_max_rise] / $::clock_derate}]
 }
 
+# Give a core_clk sink's clock pin, or NULL for a cell that is no sink
+# Scan flops, the scan lockup latches (sg13g2_dllrq, clocked on GATE_N) and
+# the SRAMs are sinks, as in the clock report. The latches were left out
+# until run 29, whose first balance round put lockup latch scan_lockup_0_33
+# 0.074 ns behind every flop, the latest sink of shift mode.
+proc sink_pin {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+        set iterm [$inst findITerm CLK]
+    } elseif {[string match sg13g2_dllrq* $master]} {
+        set iterm [$inst findITerm GATE_N]
+    } elseif {[string match RM_IHPSG13* $master]} {
+        set iterm [$inst findITerm A_CLK]
+    } else {
+        return NULL
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return NULL
+    }
+    return $iterm
+}
+
 # Count an SRAM at its clock pin plus its sampling delay at slow
 source $::env(PROJECT_DIR)/flow/sram_sampling.tcl
 set sram_tables {}
@@ -54,9 +76,9 @@ proc sram_counted {iterm} {
 
 # Find the common path of every core_clk sink in shift mode
 # The walk passes a scan clock mux on its A1 input, which carries core_clk
-# in shift mode. The deepest clock cell output that every flop and SRAM clock
-# pin lies below ends the common path, and its arrival gives the smallest
-# common-path credit of any two sinks.
+# in shift mode. The deepest clock cell output that every flop, lockup latch
+# and SRAM clock pin lies below ends the common path, and its arrival gives
+# the smallest common-path credit of any two sinks.
 proc upward_outputs {net} {
     if {[dict exists $::upward $net]} {
         return [dict get $::upward $net]
@@ -83,15 +105,8 @@ proc common_arrival {block} {
     set common {}
     set first 1
     foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_sdf* $master]} {
-            set iterm [$inst findITerm CLK]
-        } elseif {[string match RM_IHPSG13* $master]} {
-            set iterm [$inst findITerm A_CLK]
-        } else {
-            continue
-        }
-        if {[$iterm getNet] eq "NULL"} {
+        set iterm [sink_pin $inst]
+        if {$iterm eq "NULL"} {
             continue
         }
         set outputs [upward_outputs [$iterm getNet]]
@@ -190,18 +205,21 @@ proc add_stages {block inst count} {
 }
 
 proc skew_endpoints {block} {
-    # Measure the earliest flop in shift mode
+    # Measure the earliest sink in shift mode
     # Every flop is on core_clk there, so the band's lower end is taken from
     # the extracted chip rather than from the balance's prediction, which put
     # it 0.022 ns too high on run 22's routed database.
     set_case_analysis 1 [get_ports test_mode]
     set earliest {}
     foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_sdf* $master] && [[$inst findITerm CLK] getNet] ne "NULL"} {
-            lappend earliest [nominal_arrival [$inst findITerm CLK]]
-        } elseif {[string match RM_IHPSG13* $master] && [[$inst findITerm A_CLK] getNet] ne "NULL"} {
-            lappend earliest [sram_counted [$inst findITerm A_CLK]]
+        set iterm [sink_pin $inst]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        if {[string match RM_IHPSG13* [[$inst getMaster] getName]]} {
+            lappend earliest [sram_counted $iterm]
+        } else {
+            lappend earliest [nominal_arrival $iterm]
         }
     }
     set common [common_arrival $block]
@@ -318,14 +336,8 @@ proc balance_tree {block} {
     set ::fixed_nodes {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {[string match sg13g2_sdf* $master]} {
-            set iterm [$inst findITerm CLK]
-        } elseif {[string match RM_IHPSG13* $master]} {
-            set iterm [$inst findITerm A_CLK]
-        } else {
-            continue
-        }
-        if {[$iterm getNet] eq "NULL"} {
+        set iterm [sink_pin $inst]
+        if {$iterm eq "NULL"} {
             continue
         }
         set chain {}
