@@ -250,6 +250,10 @@ Where requests meet
        roles and sets ``SWAP``, with no valid path in either list.
    * - ``COMMIT`` and a complete estimate at one swap
      - both mean ready; the swap happens once
+   * - ``STATUS`` read in the cycle where an estimate ends or starts
+     - ``EST_BUSY`` changes one core cycle before ``LIST_READY``, so the
+       read can show both 0 at the end, or both 1 at a start that cancels a
+       ``COMMIT``
    * - ``rst_n`` released during an SPI frame
      - the frame is ignored
    * - ``MEM_CMD`` while ``CORE_SRST`` is set, or an access waiting when it
