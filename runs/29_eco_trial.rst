@@ -68,6 +68,8 @@ Second balance round
    Clock balance: predicted sinks from 2.755 to 3.071 ns, derated skew 0.592 ns
 
 The round was routing its changes at 15:35 UTC, when this record was
-written. Its result, the repair (setup -1.395 ns before it), the skew
-rounds, the final stage, sign-off and the decks are not recorded; the run
-ends with the session.
+written. The run stopped with the session at 16:12 UTC, in the second
+round's pin access, so its result, the repair (setup -1.395 ns before it),
+the skew rounds, the final stage, sign-off and the decks were never made.
+The ECO was run again with the lockup latches counted as sinks in run
+``30``.
