@@ -74,9 +74,13 @@ synth: $(FLOW_DIR)/1_synth.odb
 
 $(eval $(call stamp,synth,$(VERILOG_FILES) $(FLOW_SDC) flow/config.mk scripts/synth_cells.tcl,$(SYNTH_VARIABLES)))
 
+# ORFS names 1_2_yosys.v and 1_2_yosys.sdc as two targets of one rule, so a
+# parallel make may start that synthesis twice at once in one folder; under
+# make -j4 the two runs clashed on mem.json and synthesis failed. ORFS's
+# synthesis therefore runs with one job.
 $(FLOW_DIR)/1_synth.odb: $(STAMP_DIR)/synth.sha | $(ORFS_WORK) $(REPORT_DIR)
 	$(ORFS) clean_synth
-	$(ORFS) synth
+	$(ORFS) -j1 synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/1_synth.v
 	cp $(ORFS_REPORTS)/synth_stat.txt $(REPORT_DIR)/synth_stat.txt
 	tclsh scripts/synth_cells.tcl $(REPORT_DIR)/synth_stat.txt $(REPORT_DIR)/synth_cells.rst $(LANES)
