@@ -317,9 +317,8 @@ tables are written beside it:
      - one line per sink with the clock, late and early arrivals, pin and as
        counted, and clock-pin slew of every mode and corner side by side
 
-No final database has been measured with the derates yet. On run ``27``'s
-database after the ECO's first clock balance round (routed and extracted,
-capacitance scaled as sign-off scales it), the report reads as follows (ns):
+On run ``30``'s final database (da61c4a; routed, extracted, capacitance
+scaled as sign-off scales it), the report reads as follows (ns):
 
 .. list-table::
    :header-rows: 1
@@ -330,27 +329,29 @@ capacitance scaled as sign-off scales it), the report reads as follows (ns):
      - Insertion, late
      - Result
    * - ``func``, slow
-     - 0.962
-     - 0.670
-     - 3.585
-     - fail
+     - 0.513
+     - 0.238
+     - 3.244
+     - pass
+   * - ``func``, fast
+     - 0.346
+     - 0.229
+     - 1.415
+     - pass
    * - ``shift``, slow
-     - 1.455
-     - 1.144
-     - 4.042
-     - fail
+     - 0.572
+     - 0.288
+     - 3.297
+     - pass
    * - ``shift``, fast
-     - 0.588
-     - 0.460
-     - 1.657
+     - 0.346
+     - 0.229
+     - 1.415
      - pass
 
-The latest sinks there hang on clock nets that the ECO's incremental global
-route had sent round the SRAM column. With those nets kept on their earlier
-routes (below), run ``29``'s database after the same first round gives
-0.601 ns (``func``) and 0.712 ns (``shift``) of derated skew and 3.299 ns of
-insertion at slow; the latest ``shift`` sink there is a scan lockup latch,
-which the balance does not take as a sink.
+Every worst pair parts at the ``core_clk`` pad's output (credit 0.016 ns at
+slow). The latest ``shift`` sink at slow is a front-end FIFO flop
+(``u_fe_fifo/g_word[3].word[65]``), the earliest a phase rotator flop.
 
 ``make hold-share`` divides the area of the hold buffers in the final database
 by the standard-cell area and ends with ``HOLD SHARE PASS`` below 8%. A hold
@@ -417,8 +418,8 @@ moved, and routes those nets again.
 Ahead of the repair the ECO balances the clock tree once more, now on the
 extracted wires (``flow/clock_balance.tcl``). The tree and global-route
 stages balance on estimates, and run ``20``'s extracted tree spread 0.719 ns
-at slow. Each flop and each SRAM (at its pin plus its sampling delay) is
-measured in ``shift`` mode, so the front-end and SPI flops below the scan
+at slow. Each flop, each scan lockup latch (at ``GATE_N``) and each SRAM
+(at its pin plus its sampling delay) is measured in ``shift`` mode, so the front-end and SPI flops below the scan
 clock muxes count as ``core_clk`` sinks too. Run ``23`` missed the skew
 limit by 0.2 ps in ``shift`` because its earliest flop sat below the
 front-end mux, which the balance then left out. A change below a mux moves
@@ -554,6 +555,12 @@ as the database holds it, and ends with ``ROUTER CHECK PASS`` or ``ROUTER
 CHECK FAIL``. It lists the markers in ``build/flow/reports/route_check.rpt``.
 On release 1.0's final database it fails with 44 markers. ``make
 route-check-wide`` holds the clock wires to 0.6 um instead and must fail.
+On run ``30``'s final database it fails with 2 markers at one place: the
+pad's net ``core_clk_core`` passes 0.28 um from the net of a root delay
+buffer on Metal2, beside seven root delay buffers placed side by side at
+the ``core_clk`` pad, under the clock rule's double spacing. The final
+stage's four rounds ended there with 2 markers, and sign-off's routing
+check, which judges the kit's rules, reports no violation.
 
 Filler cells close the rows last. No decap cell is used, because the kit's
 decap cells break a Metal1 spacing rule.

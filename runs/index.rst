@@ -383,3 +383,13 @@ committed.
      - 3 markers in the ECO's router
      - 
      - 
+   * - :doc:`30_release`
+     - da61c4a
+     - release 2.0 of the mended RTL from a clean clone with ``make -k -j4 signoff`` at 14 threads, with the lockup latches counted by the ECO's clock balance: derated ``core_clk`` skew 0.513 (``func``) and 0.572 ns (``shift``), insertion 3.297 ns at slow, all met; every sign-off group passes but routing, open on the tool row alone; the own router check fails with 2 markers at the ``core_clk`` pad
+     - +0.082
+     - 
+     - +0.031
+     - 0
+     - 2 markers in the own router check; sign-off's routing check 0
+     - 75,989
+     - 2.542
