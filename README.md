@@ -30,72 +30,62 @@ run of this pad ring can pass until the command is corrected. signoff 1.6d,
 run again on release 1.0's final database on 2026-12-26 and on the final
 databases of runs `20` and `22` on 2026-12-27, gave the same 38 nets.
 
-Release 2.0 is being built on main. It keeps the function, ports, pads,
+Release 2.0 is built on main. It keeps the function, ports, pads,
 package, SRAMs, clocks and modes, and gates the clock of every register bank
 of 8 or more flip-flops (135 clock gates), drops the tracker's copies of
 path-list words, holds a die of 2,710 x 2,920 um (derived at 54% utilization
 from its first synthesis) and puts antenna diodes beside the SRAM inputs in
-the flow. Its last complete layout, run `25` on eebce15, passed every sign-off
-group apart from the `tool:` row and every own check, at 40.13 mW, with
-setup +0.067 ns at slow. That layout is superseded, for three reasons that
-main now corrects:
+the flow. Against release 1.1 it also mends two RTL faults, each with a test
+in the added bench `tests/jialing_fault_tb.sv` that fails on the old RTL and
+passes on the mended one:
 
-- The handover gave an unmatched new path the opposite phase rate when the
-  mean of the channel's rates left 16 bits (six paths at -32,768 gave
-  +32,767). The mean is clamped since 677e6c3.
-- Setting `CTRL.CORE_SRST` reset the divider that makes `out_clk`, so the
-  forwarded clock's high phase could be cut to a runt. The divider runs on
-  `rst_n` alone since 677e6c3, and the bus clears where `out_clk` falls.
-- The own clock report removed the SDC's 5% derates before it read an
-  arrival, so run `25`'s skew of 0.447 ns (`func`) and 0.477 ns (`shift`) was
-  a nominal spread, and the derated skew of that layout was never measured.
-  Since ae65655 the report and the ECO's clock balance take skew and
-  insertion with the derates and common-path pessimism removed, as the
-  specification sets them. Every branch of the tree parts at the `core_clk`
-  pad's output (credit 0.02 ns), so the derates add about 0.25 ns to the
-  nominal spread.
+- The handover clamps the mean phase rate that it gives an unmatched new
+  path to 16 bits (six paths at -32,768 gave +32,767 before).
+- `CTRL.CORE_SRST` no longer resets the divider that makes `out_clk`, which
+  runs on `rst_n` alone; the output bus clears where `out_clk` falls, so the
+  forwarded clock carries no runt.
 
-The added bench `tests/jialing_fault_tb.sv` fails on the old RTL and passes
-on the mended one for both faults. No layout of the mended RTL has reached a
-final database, so release 1.1 stays the hand-off:
+The own clock report and the ECO's clock balance take core-clock skew and
+insertion with the SDC's 5% derates and common-path pessimism removed, as
+the specification sets them, in both modes and counting each SRAM's
+sampling delay.
 
-- Run `27` (clean clone of 0470168, `make -k -j4 signoff`, 14 threads)
-  routed the chip (101 markers left for the final stage, as in earlier runs)
-  and crashed (signal 11) in the ECO's second clock balance round. The
-  extracted routed chip missed setup by 1.357 ns at slow before any repair.
-  Its first balance round predicted 0.527 ns of derated skew, but the
-  extracted result gave 1.455 ns in `shift` and 4.042 ns of insertion,
-  because the incremental global route had sent seven changed clock nets
-  109 to 745 um round the SRAM column.
-- 297555a keeps such a net's earlier route, holds the balance band below
-  the insertion limit and removes unloaded buffers only after the
-  incremental route. Run `29` tries it on run `27`'s routed database:
-  after its first balance round the extracted chip gives 0.601 ns
-  (`func`) and 0.712 ns (`shift`) of derated skew at slow, against 0.6 ns,
-  and 3.299 ns of insertion, against 3.5 ns. The latest `shift` sink is a
-  scan lockup latch, which the clock report counts and the balance does
-  not. Its second round, repair, final stage and sign-off were still to run
-  when this README was written.
+Run `30` built release 2.0 from a clean clone of da61c4a with
+`make -k -j4 signoff` at 14 threads (20:52 to DECKS_END UTC). Its final
+database meets the derated skew and insertion limits in both modes
+(0.513 ns in `func` and 0.572 ns in `shift` against 0.6 ns, insertion
+3.297 ns against 3.5 ns), setup at +0.082 ns at slow and hold at +0.031 ns
+at fast. Every sign-off group passes apart from routing, which is open on
+the `tool:` row alone (`SIGNOFF PARTIAL` for the groups, DECKS_SENTENCE).
+Release 2.0 is **not released**: besides the `tool:` row, the project's own
+router check fails with 2 Metal2 spacing markers at one place beside the
+`core_clk` pad, where the pad's net passes 0.28 um from a root delay
+buffer's net under the clock rule's double spacing. Sign-off's routing
+check, on the kit's rules, finds no violation there. That row stands in
+`signoff/pending` as the project's own. `make -k -j4 signoff` therefore
+exits MAKE_EXIT. Release 1.1 stays the last release, with the two RTL faults
+that release 2.0 mends.
 
-Run `26` (677e6c3 to ae65655) was stopped in detailed routing, too early,
-on a die that the floorplan had derived one row lower from the new
-synthesis; the die height is fixed since 0470168.
+The derated skew took three attempts: run `27` (0470168) measured
+1.455 ns in `shift` after the ECO's first balance round, because its
+incremental global route sent changed clock nets round the SRAM column;
+run `29` (297555a, changed clock nets kept on their earlier routes)
+measured 0.712 ns, its latest sink a scan lockup latch that the balance did
+not count; run `30` (f16d749 counts the latches, da61c4a runs ORFS's
+synthesis with one job) met it.
 
 Every release 2.0 figure names its run and commit. Runs `17` and `18` ran
 on da97e7a, run `19` on 85a4fb3, run `20` on 4ce727c, run `21` on fdc2722,
 run `22` on eb37bcc, run `23` on 599ef49, runs `24` and `25` on eebce15,
 run `26` on 677e6c3 to ae65655, run `27` on 0470168, run `28` on a4ee73c
-(not on main, no figure used) and run `29` on 297555a (its ECO stage only). Between 0470168 and 297555a only documents,
-run records, the mode bench and this README changed. CI on a clean clone of
-dd17fa2 (297555a's flow with the records of runs `27` and `29`) with an
-empty HOME passed its 7 steps in 2,123 s, beside run `29`. The commit after
-it changes only this README.
+(not on main, no figure used), run `29` on 297555a (its ECO stage only) and
+run `30` on da61c4a. After da61c4a only documents, run records,
+`signoff/pending`, the picture and this README changed. CI_SENTENCE
 
 ![Release 2.0 routed and filled](doc/images/chip_2_0.png)
 
-The second picture is release 2.0's routed and filled chip from run `22`'s
-GDS (commit eb37bcc), on the new outline, drawn by `make chip-image`. It is
-not a released chip.
+The second picture is release 2.0's routed and filled chip from run `30`'s
+GDS (da61c4a), drawn by `make chip-image`.
 
 ## Releases
 
