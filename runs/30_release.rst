@@ -36,6 +36,10 @@ Stages
    * - Routed-chip ECO: two clock balance rounds, repair, two skew rounds,
        one slew round
      - 23:33
+   * - Final stage (two windows, four router rounds in new sessions)
+     - 00:32
+   * - GDS merge, fill
+     - 00:33, 01:05
 
 Detailed routing gave run ``27``'s violation counts iteration by iteration
 (55,452, 35,685, 33,909, 2,621, ... 68; 93 antenna violations, 119 diodes;
@@ -196,3 +200,21 @@ Figures from its ``report.json``:
 
 The picture ``doc/images/chip_2_0.png`` is drawn from this run's
 ``build/flow/final.gds`` by the rule of ``make chip-image``.
+
+Decks and views
+---------------
+
+.. code-block:: text
+
+   PASS  lvs          24 of 24 items passed, 2092 s
+   PASS  drc          3 of 3 items passed, 3528 s
+   strict antenna: read 0 markers in 0 of 31 categories; PASS, 0 places over the limit
+   Density of build/flow/final.gds, kit density deck: No density rule is broken (Metal2 38.01%)
+   VIEWS READBACK PASS
+
+The drc run notes 926 markers inside black boxes, where a bond pad meets
+its I/O cell, which it does not count; run ``13`` recorded the same 926. The strict antenna deck's three generated cases and the truncated
+views' readback failed or passed as each must.
+
+``make`` ended at 02:05 UTC with exit 2, on ``signoff-own`` alone, whose
+``route-check`` failed with the 2 markers above.

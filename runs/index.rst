@@ -385,7 +385,7 @@ committed.
      - 
    * - :doc:`30_release`
      - da61c4a
-     - release 2.0 of the mended RTL from a clean clone with ``make -k -j4 signoff`` at 14 threads, with the lockup latches counted by the ECO's clock balance: derated ``core_clk`` skew 0.513 (``func``) and 0.572 ns (``shift``), insertion 3.297 ns at slow, all met; every sign-off group passes but routing, open on the tool row alone; the own router check fails with 2 markers at the ``core_clk`` pad
+     - release 2.0 of the mended RTL from a clean clone with ``make -k -j4 signoff`` at 14 threads, with the lockup latches counted by the ECO's clock balance: derated ``core_clk`` skew 0.513 (``func``) and 0.572 ns (``shift``), insertion 3.297 ns at slow, all met; every sign-off group passes but routing, open on the tool row alone; drc 3 of 3 and lvs 24 of 24 pass, strict antenna and density decks clean; the own router check fails with 2 markers at the ``core_clk`` pad, so ``make`` exits 2
      - +0.082
      - 
      - +0.031

@@ -27,8 +27,9 @@ sign-off command for a padded chip of this kit and stands as a `tool:` row in
 `signoff/pending`, with the own check `signal-layers` in its place (no routed
 signal wire above Metal5). Under `--release` an open item fails, so no release
 run of this pad ring can pass until the command is corrected. signoff 1.6d,
-run again on release 1.0's final database on 2026-12-26 and on the final
-databases of runs `20` and `22` on 2026-12-27, gave the same 38 nets.
+run again on release 1.0's final database on 2026-12-26, on the final
+databases of runs `20` and `22` on 2026-12-27 and on run `30`'s on
+2026-12-29, gave the same 38 nets.
 
 Release 2.0 is built on main. It keeps the function, ports, pads,
 package, SRAMs, clocks and modes, and gates the clock of every register bank
@@ -51,28 +52,20 @@ the specification sets them, in both modes and counting each SRAM's
 sampling delay.
 
 Run `30` built release 2.0 from a clean clone of da61c4a with
-`make -k -j4 signoff` at 14 threads (20:52 to DECKS_END UTC). Its final
+`make -k -j4 signoff` at 14 threads (20:52 to 02:05 UTC). Its final
 database meets the derated skew and insertion limits in both modes
 (0.513 ns in `func` and 0.572 ns in `shift` against 0.6 ns, insertion
 3.297 ns against 3.5 ns), setup at +0.082 ns at slow and hold at +0.031 ns
 at fast. Every sign-off group passes apart from routing, which is open on
-the `tool:` row alone (`SIGNOFF PARTIAL` for the groups, DECKS_SENTENCE).
+the `tool:` row alone (`SIGNOFF PARTIAL` for the groups), drc passes 3 of 3 items and lvs 24 of 24 on its GDS, the strict antenna and density decks find nothing, and the hand-off views read back.
 Release 2.0 is **not released**: besides the `tool:` row, the project's own
 router check fails with 2 Metal2 spacing markers at one place beside the
 `core_clk` pad, where the pad's net passes 0.28 um from a root delay
 buffer's net under the clock rule's double spacing. Sign-off's routing
 check, on the kit's rules, finds no violation there. That row stands in
 `signoff/pending` as the project's own. `make -k -j4 signoff` therefore
-exits MAKE_EXIT. Release 1.1 stays the last release, with the two RTL faults
+exits 2, on that part alone. Release 1.1 stays the last release, with the two RTL faults
 that release 2.0 mends.
-
-The derated skew took three attempts: run `27` (0470168) measured
-1.455 ns in `shift` after the ECO's first balance round, because its
-incremental global route sent changed clock nets round the SRAM column;
-run `29` (297555a, changed clock nets kept on their earlier routes)
-measured 0.712 ns, its latest sink a scan lockup latch that the balance did
-not count; run `30` (f16d749 counts the latches, da61c4a runs ORFS's
-synthesis with one job) met it.
 
 Every release 2.0 figure names its run and commit. Runs `17` and `18` ran
 on da97e7a, run `19` on 85a4fb3, run `20` on 4ce727c, run `21` on fdc2722,
@@ -80,7 +73,9 @@ run `22` on eb37bcc, run `23` on 599ef49, runs `24` and `25` on eebce15,
 run `26` on 677e6c3 to ae65655, run `27` on 0470168, run `28` on a4ee73c
 (not on main, no figure used), run `29` on 297555a (its ECO stage only) and
 run `30` on da61c4a. After da61c4a only documents, run records,
-`signoff/pending`, the picture and this README changed. CI_SENTENCE
+`signoff/pending`, the picture, the ORFS stub of the stamp test
+(`tests/cases/stamps/bin/orfs`, which now takes make's options) and this
+README changed. CI on a clean clone of 263be55 with an empty HOME passed its 7 steps in 1,082 s; the commit after it changes only this README and the run records.
 
 ![Release 2.0 routed and filled](doc/images/chip_2_0.png)
 
@@ -93,46 +88,43 @@ GDS (da61c4a), drawn by `make chip-image`.
 |---|---|---|---|
 | 1.0 | e44202d | the first complete chip, die 2,710 x 2,988 um | check out e44202d in a clean clone with an empty build folder and run `make -k -j4 signoff`; the GDS is `build/flow/final.gds` |
 | 1.1 | e50b529 | release 1.0 with a metal-only antenna ECO; the hand-off | check out e50b529 in a clean clone with an empty build folder and run `make -k -j4 signoff`, which builds release 1.0 and then the ECO; the GDS is `build/eco/final.gds` |
-| 2.0 | main, not released | clock gating, 55,558 logic cells, a die of 2,710 x 2,920 um; last complete layout run `25` (eebce15, before the RTL mends), 40.13 mW | `make -k -j4 signoff` on main; the GDS is `build/flow/final.gds` |
+| 2.0 | main, not released | clock gating, the two RTL mends, 55,558 logic cells, a die of 2,710 x 2,920 um; complete layout run `30` (da61c4a), 40.51 mW; the own router check fails with 2 markers | `make -k -j4 signoff` on main; the GDS is `build/flow/final.gds` |
 
 Release 1.1's figures come from run `14` on e50b529 (`runs/14_antenna_eco.rst`),
 which rebuilt release 1.0 in a clean clone, ran the ECO and judged both with
 `make -k -j4 signoff` (exit 0). Its groups gave `SIGNOFF PARTIAL` with 27
 passed and routing open on the `tool:` row only, drc and lvs passed on its
 GDS, and `signoff run --release` gave `SIGNOFF FAIL` on the open `top_layer`
-item alone. Release 2.0's figures come from run `15` (the inventory, on
-e50b529's outputs), run `16` (56ef28e), run `21` (fdc2722, the ECO's clock
-balance on run `20`'s routed database), run `22` (eb37bcc), run `23`
-(599ef49), run `24` (eebce15, the ECO's balance in `shift` mode on run
-`23`'s routed database, through the final stage), run `25` (eebce15,
-from a clean clone, without its decks) and run `27` (0470168, through
-detailed routing and the ECO's first balance round) and run `29` (297555a, the ECO's balance on run `27`'s routed database). Figures of run `25` are of the RTL before the mends.
+item alone. Release 2.0's figures come from run `30` (da61c4a, `runs/30_release.rst`),
+which built it from a clean clone with `make -k -j4 signoff`, apart from
+the timing bench's tracker and swap bounds (runs `16` and `25`) and the
+two earlier skew attempts (runs `27` and `29`).
 
 | Target | Specification | Release 1.1 | Release 2.0 |
 |---|---|---|---|
-| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | setup +0.031 ns in func at slow, sign-off extraction at maximum RC (+0.0308 ns against release 1.0's +0.0310 ns) (`14`) | setup +0.067 ns in func at slow, sign-off extraction at maximum RC; every mode and corner passes (`25`, eebce15; +0.057 ns in `23`) |
-| Hold, both modes | no negative slack | +0.026 ns at fast in both modes (`14`) | +0.027 ns (func) and +0.025 ns (shift) at fast (`25`) |
-| Core-clock skew | 0.6 ns | 0.452 ns (func) and 0.557 ns (shift) at slow, 0.194 and 0.280 ns at fast, routed, capacitance scaled as sign-off scales it, nominal with the derates removed (`14`) | **not met, no final database**: with the derates, 0.962 ns (func) and 1.455 ns (shift) at slow on run `27`'s database after the ECO's first balance round (`27`); 0.601 ns (func) and 0.712 ns (shift) on run `29`'s database after its first round (`29`); run `25`'s 0.447 and 0.477 ns were nominal, with the derates removed |
-| Core-clock insertion | 3.5 ns | 2.932 ns at slow, routed, nominal (`14`) | **not met, no final database**: 3.585 ns (func) and 4.042 ns (shift) late at slow on run `27`'s database after the ECO's first balance round (`27`); 3.225 ns (func) and 3.299 ns (shift), under the limit, on run `29`'s database after its first round (`29`); run `25`'s 2.823 and 2.853 ns were nominal |
-| Hold buffers | under 8% of cell area | 0.27% (204 cells) (`14`) | 0.69% (480 cells) (`25`) |
-| Scan | 4 chains, balanced within one flop | 1,982, 1,982, 1,982, 1,981 flops, 2 lockup latches; shift simulation passes on the final netlist (`14`) | 1,933, 1,932, 1,932, 1,932 flops; shift simulation passes on the final netlist (`23`, `25`) |
-| Routing | no overflow, no DRC | global route 0 overflow; no router marker after the antenna ECO; sign-off's routing check finds no short and no rule violation (`14`) | global route 0 overflow; no marker in the final stage's second router round or in the fresh router check; sign-off's routing check open on `top_layer` alone (`23`, `25`) |
-| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the 38 signal bond pads are TopMetal2 (`14`) | no routed signal wire above Metal5 (`23`, `25`) |
-| Antennas | none | none in sign-off's antenna check, which on the ECO's database counts the SRAMs' inner wires too (`14`) | none in sign-off's antenna check, with the SRAMs' inner wires counted in the flow and 1,280 SRAM diodes (`23`, `25`) |
-| Antennas, strict deck | none above 200, none above 220 where metal alone cannot reach 200 | no marker in any of the deck's 31 categories on release 1.1's GDS; release 1.0's GDS has 6 nets over 200, the worst at 260.87, and the check fails on it as it must (`14`) | no marker in the deck's 31 categories on run `23`'s GDS, with no ECO; its three generated cases behave as they must (`23`); not yet on run `25`'s |
-| Electrical | Liberty's limits | no slew, capacitance or fanout miss at any corner (`14`) | no slew, capacitance or fanout miss at any corner in either mode (`23`, `25`); run `22`'s clock net of 11 loads is at 8 since 78c1bf9 |
-| Static IR drop | 3% at most | 0.39% (4.71 mV) (`14`) | 0.21% (2.49 mV) (`23`, `25`) |
-| Power | recorded | 61.4 mW at 8.47 ns, typical corner, workload run (`14`) | 40.13 mW at the typical corner on the workload, goal 50 mW: clock network 17.40 mW, flip-flops 12.24, combinational 3.93, SRAMs 5.61, pads 0.95 (`25`) |
-| DRC, LVS | clean | drc: no marker (3 of 3 items); lvs: 25 of 25 items pass; both on release 1.1's GDS (`14`) | drc: 3 of 3 items pass; lvs: 24 of 24 items pass; both on run `23`'s GDS (`23`); not yet on run `25`'s |
-| Fill density | the PDK's density rules | no rule broken on release 1.1's GDS; Metal2 at 35.82% against a minimum of 35% is the closest (`14`) | no rule broken on run `23`'s GDS, Metal2 at 37.85% over the chip (`23`); not yet on run `25`'s; run `20`'s window at 24.73% (M2Fil.h, `20`) reached 28.76% when eb37bcc's fill script filled run `20`'s merged GDS in a scratch folder (`doc/physical.rst`) |
-| Die area | at most 8,097,480 um2 | 8,097,480 um2 (2,710.00 x 2,988.00 um) (`14`) | 7,913,200 um2 (2,710.00 x 2,920.00 um), derived at 54% from the first synthesis and fixed as `DIE_HEIGHT` since 0470168; the goal passes (`16`, `23`; `27` at the floorplan) |
-| Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) (`14`) | 1,631,136 cycles (`25`) |
-| Cells | 93,000 at most at synthesis | 63,386 logic cells at `LANES` = 4 (68,317 with synthesis buffers) (`14`) | 55,558 logic cells at `LANES` = 4 with the mended RTL, against the goal of 60,000 (`27`); 55,820 before the mends (`16`, `25`) |
-| Core utilization | 54% at the floorplan | 54.0% at the floorplan, 58.3% routed (`14`) | 53.9% at the floorplan (`27`); 58.1% routed (`25`) |
-| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass; 53.9 s in release 1.0's sign-off run and 85.8 s in the ECO's, each beside other runs; 76.1 s in CI beside run `14` (`14`) | 12 of 12 pass, 193 s in run `25` beside its other groups, 78 s of it in the runs; the timing bench gives 9,175 tracker cycles a symbol at 96 paths (bound 11,720) and a 3,482-cycle swap (bound 4,000) (`16`, `25`) |
-| Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches (`14`) | 99.2% of lines, 98.0% of branches (`25`) |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 (`14`) | 27 of 30 and 16 of 20 on the mended RTL's draw (CI on 2204479, with `test_reset`, which catches mutant 19; 26 of 30 on ae65655 without it); the survivors are explained in `doc/verification.rst` |
-| Four-state reset simulation | no control signal unknown after reset | 300 signals known (`14`) | 435 signals known, the enables of all 135 clock gates among them (`23`, `25`) |
+| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | setup +0.031 ns in func at slow, sign-off extraction at maximum RC (+0.0308 ns against release 1.0's +0.0310 ns) (`14`) | setup +0.082 ns in func at slow, sign-off extraction at maximum RC; every mode and corner passes (`30`) |
+| Hold, both modes | no negative slack | +0.026 ns at fast in both modes (`14`) | +0.031 ns (func) and +0.031 ns (shift) at fast (`30`) |
+| Core-clock skew | 0.6 ns | 0.452 ns (func) and 0.557 ns (shift) at slow, 0.194 and 0.280 ns at fast, routed, capacitance scaled as sign-off scales it, nominal with the derates removed (`14`) | 0.513 ns (func) and 0.572 ns (shift) at slow, 0.346 ns at fast, routed and extracted, with the SDC's 5% derates and common-path pessimism removed, each SRAM at its sampling delay (`30`); the two earlier attempts missed: 1.455 ns (`27`), 0.712 ns (`29`, first balance round) |
+| Core-clock insertion | 3.5 ns | 2.932 ns at slow, routed, nominal (`14`) | 3.244 ns (func) and 3.297 ns (shift) late at slow, derated (`30`) |
+| Hold buffers | under 8% of cell area | 0.27% (204 cells) (`14`) | 0.92% (648 cells) (`30`) |
+| Scan | 4 chains, balanced within one flop | 1,982, 1,982, 1,982, 1,981 flops, 2 lockup latches; shift simulation passes on the final netlist (`14`) | 1,932, 1,932, 1,931, 1,931 flops; shift simulation passes on the final netlist (`30`) |
+| Routing | no overflow, no DRC | global route 0 overflow; no router marker after the antenna ECO; sign-off's routing check finds no short and no rule violation (`14`) | global route 0 overflow; sign-off's routing check: 0 rule violations, 0 shorts, open on `top_layer` alone; **the own router check fails with 2 Metal2 spacing markers at one place under the clock rule's double spacing**, beside the `core_clk` pad (`30`) |
+| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the 38 signal bond pads are TopMetal2 (`14`) | no routed signal wire above Metal5 (`30`) |
+| Antennas | none | none in sign-off's antenna check, which on the ECO's database counts the SRAMs' inner wires too (`14`) | none in sign-off's antenna check, with the SRAMs' inner wires counted in the flow (`30`) |
+| Antennas, strict deck | none above 200, none above 220 where metal alone cannot reach 200 | no marker in any of the deck's 31 categories on release 1.1's GDS; release 1.0's GDS has 6 nets over 200, the worst at 260.87, and the check fails on it as it must (`14`) | no marker in the deck's 31 categories on run `30`'s GDS; its three generated cases behave as they must (`30`) |
+| Electrical | Liberty's limits | no slew, capacitance or fanout miss at any corner (`14`) | no slew, capacitance or fanout miss at any corner in either mode (`30`) |
+| Static IR drop | 3% at most | 0.39% (4.71 mV) (`14`) | 0.22% (2.58 mV) (`30`) |
+| Power | recorded | 61.4 mW at 8.47 ns, typical corner, workload run (`14`) | 40.51 mW at the typical corner on the workload, goal 50 mW: clock network 17.67 mW, flip-flops 12.25, combinational 4.03, SRAMs 5.61, pads 0.94 (`30`) |
+| DRC, LVS | clean | drc: no marker (3 of 3 items); lvs: 25 of 25 items pass; both on release 1.1's GDS (`14`) | drc: 3 of 3 items pass; lvs: 24 of 24 items pass; both on run `30`'s GDS (`30`) |
+| Fill density | the PDK's density rules | no rule broken on release 1.1's GDS; Metal2 at 35.82% against a minimum of 35% is the closest (`14`) | no rule broken on run `30`'s GDS, Metal2 at 38.01% over the chip against a minimum of 35% (`30`) |
+| Die area | at most 8,097,480 um2 | 8,097,480 um2 (2,710.00 x 2,988.00 um) (`14`) | 7,913,200 um2 (2,710.00 x 2,920.00 um), fixed as `DIE_HEIGHT` since 0470168; the goal passes (`30`) |
+| Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) (`14`) | 1,631,136 cycles (`30`) |
+| Cells | 93,000 at most at synthesis | 63,386 logic cells at `LANES` = 4 (68,317 with synthesis buffers) (`14`) | 55,558 logic cells at `LANES` = 4 at synthesis, against the goal of 60,000 (`30`) |
+| Core utilization | 54% at the floorplan | 54.0% at the floorplan, 58.3% routed (`14`) | 53.9% at the floorplan (`27`, `30`); 58.2% routed (`30`) |
+| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass; 53.9 s in release 1.0's sign-off run and 85.8 s in the ECO's, each beside other runs; 76.1 s in CI beside run `14` (`14`) | 12 of 12 pass, 201 s in run `30` beside its other groups, 74 s of it in the runs; the timing bench gives 9,175 tracker cycles a symbol at 96 paths (bound 11,720) and a 3,482-cycle swap (bound 4,000) (`16`, `25`) |
+| Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches (`14`) | 99.2% of lines, 98.1% of branches (`30`) |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 (`14`) | 27 of 30 and 16 of 20 (`30`); the survivors are explained in `doc/verification.rst` |
+| Four-state reset simulation | no control signal unknown after reset | 300 signals known (`14`) | 435 signals known, the enables of all 135 clock gates among them (`30`) |
 
 Closed for release 1.1: the specification and interface, the design review,
 the reference model, the RTL, the testbench with coverage and mutants in CI,
@@ -161,23 +153,23 @@ Closed on main since: the handover's mean-rate clamp and `out_clk` through
 and interface corrections; the own clock report and the ECO's balance with
 the derates and common-path pessimism removed, with a constraint set that
 must fail (`tests/cases/clock_no_derate`); the fixed outline; `test_reset`
-for the surviving mutant 19 (27 of 30 mutants caught in CI on 2204479); CI on dd17fa2 (7 of 7).
+for the surviving mutant 19; and run `30`, the complete layout of the
+mended RTL, whose final database meets the derated skew (0.513 and
+0.572 ns) and insertion (3.297 ns), setup and hold, and passes every
+sign-off group but the `tool:` row, drc and lvs, the strict antenna and density decks and the views' readback.
 
-Open for release 2.0: a complete layout of the mended RTL. Run `27` has no
-final database, so its ECO's repair (setup -1.357 ns before it), the final
-stage, the own checks, the sign-off groups, the GDS, the decks and the views
-are not known for the mended chip. The derated core-clock skew (0.6 ns) misses on both databases
-measured so far: 1.455 ns on run `27`'s after the ECO's first balance round
-(0470168) and 0.712 ns on run `29`'s after the same round with 297555a's
-kept clock routes. Insertion (3.5 ns) missed on the first (4.042 ns) and
-meets on the second (3.299 ns), neither of them a final database. Two
-attempts have been judged, not three, so the skew miss is not yet a row of
-`signoff/pending` and stands here and in the target table. The ECO's kept
-clock routes, its insertion cap and its later buffer removal (297555a) have
-landed and are judged only on run `29`'s first round. Also open: the bench's time against the 40 s that the
-sign-off command advises (its runs took 187 s in CI on ae65655). Open for
-both releases: the routing check's `top_layer` item (a `tool:` row), and
-with it sign-off.
+Open for release 2.0: the project's own router check, which fails on run
+`30`'s final database with 2 Metal2 spacing markers at one place beside
+the `core_clk` pad, under the clock rule's double spacing (listed in
+`signoff/pending`; sign-off's routing check finds no violation there).
+Rerouting the pad's net whole on a copy of the database left 1 marker at
+the same place; spreading the seven root delay buffers there was not
+tried. `make -k -j4 signoff` exits 2 because of it. Also open: the
+bench's time against the 40 s that the sign-off command advises (74 s in
+its runs in run `30`, 201 s with its set-up beside other groups). Open for
+both releases: the routing check's `top_layer` item (a `tool:` row, tried
+again on run `30`'s final database with the same 38 nets), and with it
+sign-off.
 `signoff/pending` lists every sign-off check that is still open.
 
 ## Use
