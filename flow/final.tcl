@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 # rail lay below the strap. Rerouting that net alone, or moving its gate,
 # left a short. Every signal net with a pin within 15 um of a marker loses its
 # wires here, so that the router lays the whole patch again. The window grows
-# to 30 um if markers are left. Clock nets keep their wires.
+# to 30 um if markers are left. Clock nets keep their wires here.
 proc marker_boxes {report} {
     set channel [open $report]
     set text [read $channel]
@@ -26,14 +26,93 @@ proc marker_boxes {report} {
     return $boxes
 }
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Turn the root buffers at a clock pad away from their neighbours' pins
+# The router reaches an input pin of a double-spaced clock net through a
+# tapered wire under the default rule, but a new session reads that taper
+# under the net's double spacing, so a taper that passes close to the pin of
+# another net is a marker there. The root buffers on the core_clk pad net sit
+# side by side, and such a taper can run between two cells. Each input pin of
+# a non-default-rule clock net that a pad drives is measured to the nearest
+# pin of another net on the cells beside it in its row. Where the cell
+# mirrored about its vertical axis leaves more room, it is mirrored in place,
+# and the nets on it lose their wires, clock nets included.
+proc pad_driven {net} {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isPad] && [$iterm isOutputSignal]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc row_gap {block inst low high net reach} {
+    set box [$inst getBBox]
+    set gap inf
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {$other eq $inst || [$other_box yMin] != [$box yMin] || [$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} {
+            continue
+        }
+        foreach iterm [$other getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq $net} {
+                continue
+            }
+            set pin_box [$iterm getBBox]
+            set gap [expr {min($gap, max([$pin_box xMin] - $high, $low - [$pin_box xMax], 0))}]
+        }
+    }
+    return $gap
+}
+
 set dbu [$block getDbUnitsPerMicron]
+set mirror_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL" || ![pad_driven $net]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![[$inst getMaster] isCore]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set pin_box [$iterm getBBox]
+        set gap [row_gap $block $inst [$pin_box xMin] [$pin_box xMax] $net [expr {5 * $dbu}]]
+        set mirrored_gap [row_gap $block $inst [expr {[$box xMin] + [$box xMax] - [$pin_box xMax]}] \
+            [expr {[$box xMin] + [$box xMax] - [$pin_box xMin]}] $net [expr {5 * $dbu}]]
+        if {$mirrored_gap <= $gap} {
+            continue
+        }
+        set orient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+        lassign [list [$box xMin] [$box yMin]] x y
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        foreach pin [$inst getITerms] {
+            set pin_net [$pin getNet]
+            if {$pin_net ne "NULL" && [$pin_net getSigType] ni {POWER GROUND}} {
+                dict set mirror_nets [$pin_net getName] $pin_net
+            }
+        }
+        puts [format "Final: %s mirrored to %s on pad net %s, room at its pin %.3f um, was %.3f um" \
+            [$inst getName] $orient [$net getName] [expr {$mirrored_gap / double($dbu)}] [expr {$gap / double($dbu)}]]
+    }
+}
+dict for {name net} $mirror_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "Final: wires of [dict size $mirror_nets] nets on mirrored cells removed"
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set marker_report $::env(REPORT_DIR)/11_eco_drc.rpt
 set markers [marker_boxes $marker_report]
+set unrouted [dict size $mirror_nets]
 foreach window {15 30} {
-    if {[llength $markers] == 0} {
+    if {[llength $markers] == 0 && $unrouted == 0} {
         break
     }
+    set unrouted 0
     set nets {}
     foreach box $markers {
         lassign $box x0 y0 x1 y1
