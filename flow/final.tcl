@@ -170,7 +170,7 @@ write_verilog $::env(FLOW_DIR)/final.v
 # database. Each round checks the written database in a new session and, where
 # it finds markers, routes the database there again.
 set check_report $::env(REPORT_DIR)/final_route_check.rpt
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 8} {incr round} {
     exec env ROUTE_CHECK_REPORT=$check_report ROUTE_CHECK_REPAIR=1 \
         openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) $::env(PROJECT_DIR)/flow/route_check.tcl >@ stdout 2>@ stderr
     set channel [open $check_report]
