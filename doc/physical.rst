@@ -543,11 +543,23 @@ close this:
   clock wire runs there, and the router cannot hold a landing 0.36 um from a
   buffer's own supply shape.
 * The final stage checks the written database in a new session and, while it
-  finds markers, routes it again there, for at most four rounds.
+  finds markers, routes it again there, for at most eight rounds.
 
 On release 1.0's final database the Metal1 rule alone left 8 markers of 44,
 and two rounds in new sessions took them to 3 and then to none, which a third
 session confirmed.
+
+The root buffers on the ``core_clk`` pad's net ``core_clk_core`` stand side
+by side at the pad, and a taper to one input pin can pass close to the
+output pin of the next cell in the row. Before its windows, the final stage
+therefore measures each input pin of a non-default-rule clock net that a pad
+drives against the nearest pin of another net on the cells beside it in its
+row. Where the cell mirrored about its vertical axis leaves more room, the
+stage mirrors it in place and routes the nets on it again. On run ``31`` it
+mirrored ``free_clk_root_delay_195``, whose input pin had 0.930 um to the
+next cell's output pin and has 1.425 um now. The rounds in new sessions then
+found 24, 19, 8, 4 and 2 markers, the last two at the input pin of another
+root buffer on that net, and none in the sixth round.
 
 ``make route-check`` runs that router pass on ``build/flow/final.odb`` (or on
 the stage given as ``CHECK_STAGE``) in a session of its own, with every rule
@@ -555,12 +567,7 @@ as the database holds it, and ends with ``ROUTER CHECK PASS`` or ``ROUTER
 CHECK FAIL``. It lists the markers in ``build/flow/reports/route_check.rpt``.
 On release 1.0's final database it fails with 44 markers. ``make
 route-check-wide`` holds the clock wires to 0.6 um instead and must fail.
-On run ``30``'s final database it fails with 2 markers at one place: the
-pad's net ``core_clk_core`` passes 0.28 um from the net of a root delay
-buffer on Metal2, beside seven root delay buffers placed side by side at
-the ``core_clk`` pad, under the clock rule's double spacing. The final
-stage's four rounds ended there with 2 markers, and sign-off's routing
-check, which judges the kit's rules, reports no violation.
+On run ``31``'s final database it passes with no marker.
 
 Filler cells close the rows last. No decap cell is used, because the kit's
 decap cells break a Metal1 spacing rule.

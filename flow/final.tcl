@@ -170,16 +170,37 @@ write_verilog $::env(FLOW_DIR)/final.v
 # database. Each round checks the written database in a new session and, where
 # it finds markers, routes the database there again.
 set check_report $::env(REPORT_DIR)/final_route_check.rpt
-for {set round 1} {$round <= 8} {incr round} {
-    exec env ROUTE_CHECK_REPORT=$check_report ROUTE_CHECK_REPAIR=1 \
-        openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) $::env(PROJECT_DIR)/flow/route_check.tcl >@ stdout 2>@ stderr
-    set channel [open $check_report]
-    set markers [regexp -all -line {^violation type:} [read $channel]]
+proc router_rounds {check_report} {
+    for {set round 1} {$round <= 8} {incr round} {
+        exec env ROUTE_CHECK_REPORT=$check_report ROUTE_CHECK_REPAIR=1 \
+            openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) $::env(PROJECT_DIR)/flow/route_check.tcl >@ stdout 2>@ stderr
+        set channel [open $check_report]
+        set markers [regexp -all -line {^violation type:} [read $channel]]
+        close $channel
+        puts "Final: round $round, $markers router markers in a new session"
+        if {$markers == 0} {
+            break
+        }
+    }
+    return $markers
+}
+
+# Repair antennas on the written database, then check the routing again
+# flow/final_antennas.tcl runs in a session of its own. Where it changed the
+# database, the router rounds run again, and the two alternate at most twice.
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set markers [router_rounds $check_report]
+    exec openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) $::env(PROJECT_DIR)/flow/final_antennas.tcl >@ stdout 2>@ stderr
+    set channel [open $::env(REPORT_DIR)/final_antenna_repair.txt]
+    lassign [read $channel] antennas_before antennas_after
     close $channel
-    puts "Final: round $round, $markers router markers in a new session"
-    if {$markers == 0} {
+    puts "Final: antenna pass $pass, $antennas_before nets broke an antenna rule, $antennas_after left"
+    if {$antennas_before == 0} {
         break
     }
+}
+if {$antennas_before > 0} {
+    set markers [router_rounds $check_report]
 }
 if {$markers > 0} {
     puts "Final: the last round routed $markers markers again, and only the router check of make signoff judges the result"
