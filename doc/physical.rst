@@ -561,6 +561,14 @@ next cell's output pin and has 1.425 um now. The rounds in new sessions then
 found 24, 19, 8, 4 and 2 markers, the last two at the input pin of another
 root buffer on that net, and none in the sixth round.
 
+The windows' second route can take a new path after the stage's own antenna
+repair, and the router rounds route without an antenna check. After the
+rounds, ``flow/final_antennas.tcl`` therefore checks the written database in
+a session of its own. Where a net breaks an antenna rule, it takes the
+fillers out, lets ``repair_antennas`` add diodes, routes, checks again for at
+most three passes and places the fillers again, and the final stage then runs
+its router rounds once more.
+
 ``make route-check`` runs that router pass on ``build/flow/final.odb`` (or on
 the stage given as ``CHECK_STAGE``) in a session of its own, with every rule
 as the database holds it, and ends with ``ROUTER CHECK PASS`` or ``ROUTER

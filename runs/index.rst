@@ -393,3 +393,13 @@ committed.
      - 2 markers in the own router check; sign-off's routing check 0
      - 75,989
      - 2.542
+   * - :doc:`31_final_mirror`
+     - 6093573
+     - final stage again from run ``30``'s ECO database, with a root buffer at the ``core_clk`` pad mirrored and up to eight router rounds: the own router check passes (0 markers after round 6); sign-off's antenna group fails on one net that the final stage's 30 um window left at a Metal4 ratio of 266.51; stopped in the GDS fill, no drc or lvs
+     - +0.063
+     - 
+     - +0.031
+     - 0
+     - 0 in the own router check; 1 antenna violation
+     - 75,986
+     - 2.542
