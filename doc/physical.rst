@@ -317,7 +317,7 @@ tables are written beside it:
      - one line per sink with the clock, late and early arrivals, pin and as
        counted, and clock-pin slew of every mode and corner side by side
 
-On run ``30``'s final database (da61c4a; routed, extracted, capacitance
+On run ``32``'s final database (7afde3e; routed, extracted, capacitance
 scaled as sign-off scales it), the report reads as follows (ns):
 
 .. list-table::
@@ -329,24 +329,24 @@ scaled as sign-off scales it), the report reads as follows (ns):
      - Insertion, late
      - Result
    * - ``func``, slow
-     - 0.513
+     - 0.515
      - 0.238
-     - 3.244
+     - 3.238
      - pass
    * - ``func``, fast
-     - 0.346
-     - 0.229
-     - 1.415
+     - 0.343
+     - 0.226
+     - 1.411
      - pass
    * - ``shift``, slow
-     - 0.572
-     - 0.288
-     - 3.297
+     - 0.575
+     - 0.291
+     - 3.294
      - pass
    * - ``shift``, fast
-     - 0.346
-     - 0.229
-     - 1.415
+     - 0.343
+     - 0.226
+     - 1.411
      - pass
 
 Every worst pair parts at the ``core_clk`` pad's output (credit 0.016 ns at
@@ -555,7 +555,7 @@ output pin of the next cell in the row. Before its windows, the final stage
 therefore measures each input pin of a non-default-rule clock net that a pad
 drives against the nearest pin of another net on the cells beside it in its
 row. Where the cell mirrored about its vertical axis leaves more room, the
-stage mirrors it in place and routes the nets on it again. On run ``31`` it
+stage mirrors it in place and routes the nets on it again. On run ``32`` it
 mirrored ``free_clk_root_delay_195``, whose input pin had 0.930 um to the
 next cell's output pin and has 1.425 um now. The rounds in new sessions then
 found 24, 19, 8, 4 and 2 markers, the last two at the input pin of another
@@ -567,7 +567,10 @@ rounds, ``flow/final_antennas.tcl`` therefore checks the written database in
 a session of its own. Where a net breaks an antenna rule, it takes the
 fillers out, lets ``repair_antennas`` add diodes, routes, checks again for at
 most three passes and places the fillers again, and the final stage then runs
-its router rounds once more.
+its router rounds once more. On run ``32`` the windows left one net,
+``u_core/spi_h_rdata[55]``, at a Metal4 ratio of 266.51 against 200 on a
+378 um run to one gate; one diode and one route cleared it, and the next
+round in a new session found no marker.
 
 ``make route-check`` runs that router pass on ``build/flow/final.odb`` (or on
 the stage given as ``CHECK_STAGE``) in a session of its own, with every rule
@@ -575,7 +578,7 @@ as the database holds it, and ends with ``ROUTER CHECK PASS`` or ``ROUTER
 CHECK FAIL``. It lists the markers in ``build/flow/reports/route_check.rpt``.
 On release 1.0's final database it fails with 44 markers. ``make
 route-check-wide`` holds the clock wires to 0.6 um instead and must fail.
-On run ``31``'s final database it passes with no marker.
+On run ``32``'s final database it passes with no marker.
 
 Filler cells close the rows last. No decap cell is used, because the kit's
 decap cells break a Metal1 spacing rule.
