@@ -96,3 +96,24 @@ TopMetal2 of the ``tool:`` row; its ``rules``, ``shorts``, ``opens`` and
 
 The group ran beside the other parts of ``make -k -j4`` and the last part of
 the CI run above, on the same machine; run ``30`` gave 74 s of simulation.
+
+The picture ``doc/images/chip_2_0.png`` is drawn from this run's
+``build/flow/final.gds`` by the rule of ``make chip-image``.
+
+Decks and views
+---------------
+
+.. code-block:: text
+
+   PASS  lvs          24 of 24 items passed, 2221 s
+   PASS  drc          3 of 3 items passed, 3683 s
+   strict antenna: read 0 markers in 0 of 31 categories; PASS, 0 places over the limit
+   Density of build/flow/final.gds, kit density deck: No density rule is broken (Metal2 38.01%)
+   VIEWS READBACK PASS
+
+The drc run notes 926 markers inside black boxes, where a bond pad meets
+its I/O cell, which it does not count; runs ``13`` and ``30`` recorded the
+same 926. The strict antenna deck's three generated cases and the truncated
+views' readback failed or passed as each must.
+
+``make`` ended at 07:35 UTC with exit 0.

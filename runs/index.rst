@@ -403,3 +403,13 @@ committed.
      - 0 in the own router check; 1 antenna violation
      - 75,986
      - 2.542
+   * - :doc:`32_release`
+     - 7afde3e
+     - release 2.0's final stage and sign-off from run ``30``'s ECO database, with the antenna repair on the written database: the own router check passes with no marker and every own check passes; derated ``core_clk`` skew 0.515 (``func``) and 0.575 ns (``shift``), insertion 3.294 ns, all met; every sign-off group passes but routing, open on the tool row alone; drc 3 of 3 and lvs 24 of 24 pass, strict antenna and density decks clean; ``make`` exits 0
+     - +0.063
+     - 
+     - +0.031
+     - 0
+     - 0 in the own router check; sign-off's routing check 0
+     - 75,987
+     - 2.542

@@ -19,8 +19,12 @@ channels, the strip above the stacks and the logic band.
 
 ## Status
 
-Release 1.1 (commit e50b529) is the hand-off: release 1.0 with a metal-only
-antenna ECO. It is **not signed off**, because the routing check's
+Release 1.1 (commit e50b529) is the hand-off that `doc/integration.rst`
+describes: release 1.0 with a metal-only antenna ECO. Release 2.0 (commit
+7afde3e, figures from run `32`) is complete and passes every check that
+release 1.1 passes, with the two RTL mends below; `doc/integration.rst` has
+not yet been brought to its figures. Neither is **signed off**, because the
+routing check's
 `top_layer` item counts the 38 signal bond pads of the pad ring, which the kit
 draws on TopMetal2, as routing above Metal5. That item is a fault of the
 sign-off command for a padded chip of this kit and stands as a `tool:` row in
@@ -28,10 +32,10 @@ sign-off command for a padded chip of this kit and stands as a `tool:` row in
 signal wire above Metal5). Under `--release` an open item fails, so no release
 run of this pad ring can pass until the command is corrected. signoff 1.6d,
 run again on release 1.0's final database on 2026-12-26, on the final
-databases of runs `20` and `22` on 2026-12-27 and on run `30`'s on
-2026-12-29, gave the same 38 nets.
+databases of runs `20` and `22` on 2026-12-27 and on those of runs `30`
+and `32` on 2026-12-29, gave the same 38 nets.
 
-Release 2.0 is built on main. It keeps the function, ports, pads,
+Release 2.0 keeps the function, ports, pads,
 package, SRAMs, clocks and modes, and gates the clock of every register bank
 of 8 or more flip-flops (135 clock gates), drops the tracker's copies of
 path-list words, holds a die of 2,710 x 2,920 um (derived at 54% utilization
@@ -51,36 +55,38 @@ insertion with the SDC's 5% derates and common-path pessimism removed, as
 the specification sets them, in both modes and counting each SRAM's
 sampling delay.
 
-Run `30` built release 2.0 from a clean clone of da61c4a with
-`make -k -j4 signoff` at 14 threads (20:52 to 02:05 UTC). Its final
-database meets the derated skew and insertion limits in both modes
-(0.513 ns in `func` and 0.572 ns in `shift` against 0.6 ns, insertion
-3.297 ns against 3.5 ns), setup at +0.082 ns at slow and hold at +0.031 ns
-at fast. Every sign-off group passes apart from routing, which is open on
-the `tool:` row alone (`SIGNOFF PARTIAL` for the groups), drc passes 3 of 3 items and lvs 24 of 24 on its GDS, the strict antenna and density decks find nothing, and the hand-off views read back.
-Release 2.0 is **not released**: besides the `tool:` row, the project's own
-router check fails with 2 Metal2 spacing markers at one place beside the
-`core_clk` pad, where the pad's net passes 0.28 um from a root delay
-buffer's net under the clock rule's double spacing. Sign-off's routing
-check, on the kit's rules, finds no violation there. That row stands in
-`signoff/pending` as the project's own. `make -k -j4 signoff` therefore
-exits 2, on that part alone. Release 1.1 stays the last release, with the two RTL faults
-that release 2.0 mends.
+Run `32` built release 2.0's final stage and everything after it on
+7afde3e (`make -k -j4 signoff` at 14 threads, 04:15 to 07:35 UTC). It reused
+run `30`'s stages from synthesis to the ECO, which built the mended RTL from
+a clean clone of da61c4a; their stamps matched, since no file that they
+read changed between the two commits. A full rebuild from the RTL on
+7afde3e was not run. The final database meets the derated skew and
+insertion limits in both modes (0.515 ns in `func` and 0.575 ns in `shift`
+against 0.6 ns, insertion 3.294 ns against 3.5 ns), setup at +0.063 ns at
+slow and hold at +0.031 ns at fast. Every sign-off group passes apart from
+routing, which is open on the `tool:` row alone (`SIGNOFF PARTIAL` for the
+groups), drc passes 3 of 3 items and lvs 24 of 24 on its GDS, the strict
+antenna and density decks find nothing, and the hand-off views read back.
+The project's own router check, which reads the clock wires
+under their double spacing in a new session, passes with no marker, and so
+do the other own checks. `make -k -j4 signoff` exits 0.
 
 Every release 2.0 figure names its run and commit. Runs `17` and `18` ran
 on da97e7a, run `19` on 85a4fb3, run `20` on 4ce727c, run `21` on fdc2722,
 run `22` on eb37bcc, run `23` on 599ef49, runs `24` and `25` on eebce15,
 run `26` on 677e6c3 to ae65655, run `27` on 0470168, run `28` on a4ee73c
-(not on main, no figure used), run `29` on 297555a (its ECO stage only) and
-run `30` on da61c4a. After da61c4a only documents, run records,
-`signoff/pending`, the picture, the ORFS stub of the stamp test
-(`tests/cases/stamps/bin/orfs`, which now takes make's options) and this
-README changed. CI on a clean clone of 263be55 with an empty HOME passed its 7 steps in 1,082 s; the commit after it changes only this README and the run records.
+(not on main, no figure used), run `29` on 297555a (its ECO stage only),
+run `30` on da61c4a, run `31` on 6093573 (its final stage and sign-off
+groups) and run `32` on 7afde3e. After 7afde3e only documents, run records,
+`signoff/pending`, the picture and this README changed. CI on a clean clone
+of 550d8fa, whose files other than the documents and run records are those
+of 7afde3e, with an empty HOME passed its 7 steps in 1,745 s, beside run
+`32`.
 
 ![Release 2.0 routed and filled](doc/images/chip_2_0.png)
 
-The second picture is release 2.0's routed and filled chip from run `30`'s
-GDS (da61c4a), drawn by `make chip-image`.
+The second picture is release 2.0's routed and filled chip from run `32`'s
+GDS (7afde3e), drawn by the rule of `make chip-image`.
 
 ## Releases
 
@@ -88,43 +94,45 @@ GDS (da61c4a), drawn by `make chip-image`.
 |---|---|---|---|
 | 1.0 | e44202d | the first complete chip, die 2,710 x 2,988 um | check out e44202d in a clean clone with an empty build folder and run `make -k -j4 signoff`; the GDS is `build/flow/final.gds` |
 | 1.1 | e50b529 | release 1.0 with a metal-only antenna ECO; the hand-off | check out e50b529 in a clean clone with an empty build folder and run `make -k -j4 signoff`, which builds release 1.0 and then the ECO; the GDS is `build/eco/final.gds` |
-| 2.0 | main, not released | clock gating, the two RTL mends, 55,558 logic cells, a die of 2,710 x 2,920 um; complete layout run `30` (da61c4a), 40.51 mW; the own router check fails with 2 markers | `make -k -j4 signoff` on main; the GDS is `build/flow/final.gds` |
+| 2.0 | 7afde3e | clock gating, the two RTL mends, 55,558 logic cells, a die of 2,710 x 2,920 um, 40.51 mW; complete, its final stage and sign-off are run `32`; the integration notes still describe release 1.1 | check out 7afde3e (or main) in a clean clone with an empty build folder and run `make -k -j4 signoff`; the GDS is `build/flow/final.gds` |
 
 Release 1.1's figures come from run `14` on e50b529 (`runs/14_antenna_eco.rst`),
 which rebuilt release 1.0 in a clean clone, ran the ECO and judged both with
 `make -k -j4 signoff` (exit 0). Its groups gave `SIGNOFF PARTIAL` with 27
 passed and routing open on the `tool:` row only, drc and lvs passed on its
 GDS, and `signoff run --release` gave `SIGNOFF FAIL` on the open `top_layer`
-item alone. Release 2.0's figures come from run `30` (da61c4a, `runs/30_release.rst`),
-which built it from a clean clone with `make -k -j4 signoff`, apart from
-the timing bench's tracker and swap bounds (runs `16` and `25`) and the
-two earlier skew attempts (runs `27` and `29`).
+item alone. Release 2.0's figures come from run `32` (7afde3e,
+`runs/32_release.rst`), whose stages up to the ECO are run `30`'s
+(da61c4a, `runs/30_release.rst`, from a clean clone), apart from the
+synthesis count and outline of run `30`, the timing bench's tracker and
+swap bounds (runs `16` and `25`), the two earlier skew attempts (runs `27`
+and `29`) and run `31`'s antenna miss.
 
 | Target | Specification | Release 1.1 | Release 2.0 |
 |---|---|---|---|
-| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | setup +0.031 ns in func at slow, sign-off extraction at maximum RC (+0.0308 ns against release 1.0's +0.0310 ns) (`14`) | setup +0.082 ns in func at slow, sign-off extraction at maximum RC; every mode and corner passes (`30`) |
-| Hold, both modes | no negative slack | +0.026 ns at fast in both modes (`14`) | +0.031 ns (func) and +0.031 ns (shift) at fast (`30`) |
-| Core-clock skew | 0.6 ns | 0.452 ns (func) and 0.557 ns (shift) at slow, 0.194 and 0.280 ns at fast, routed, capacitance scaled as sign-off scales it, nominal with the derates removed (`14`) | 0.513 ns (func) and 0.572 ns (shift) at slow, 0.346 ns at fast, routed and extracted, with the SDC's 5% derates and common-path pessimism removed, each SRAM at its sampling delay (`30`); the two earlier attempts missed: 1.455 ns (`27`), 0.712 ns (`29`, first balance round) |
-| Core-clock insertion | 3.5 ns | 2.932 ns at slow, routed, nominal (`14`) | 3.244 ns (func) and 3.297 ns (shift) late at slow, derated (`30`) |
-| Hold buffers | under 8% of cell area | 0.27% (204 cells) (`14`) | 0.92% (648 cells) (`30`) |
-| Scan | 4 chains, balanced within one flop | 1,982, 1,982, 1,982, 1,981 flops, 2 lockup latches; shift simulation passes on the final netlist (`14`) | 1,932, 1,932, 1,931, 1,931 flops; shift simulation passes on the final netlist (`30`) |
-| Routing | no overflow, no DRC | global route 0 overflow; no router marker after the antenna ECO; sign-off's routing check finds no short and no rule violation (`14`) | global route 0 overflow; sign-off's routing check: 0 rule violations, 0 shorts, open on `top_layer` alone; **the own router check fails with 2 Metal2 spacing markers at one place under the clock rule's double spacing**, beside the `core_clk` pad (`30`) |
-| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the 38 signal bond pads are TopMetal2 (`14`) | no routed signal wire above Metal5 (`30`) |
-| Antennas | none | none in sign-off's antenna check, which on the ECO's database counts the SRAMs' inner wires too (`14`) | none in sign-off's antenna check, with the SRAMs' inner wires counted in the flow (`30`) |
-| Antennas, strict deck | none above 200, none above 220 where metal alone cannot reach 200 | no marker in any of the deck's 31 categories on release 1.1's GDS; release 1.0's GDS has 6 nets over 200, the worst at 260.87, and the check fails on it as it must (`14`) | no marker in the deck's 31 categories on run `30`'s GDS; its three generated cases behave as they must (`30`) |
-| Electrical | Liberty's limits | no slew, capacitance or fanout miss at any corner (`14`) | no slew, capacitance or fanout miss at any corner in either mode (`30`) |
-| Static IR drop | 3% at most | 0.39% (4.71 mV) (`14`) | 0.22% (2.58 mV) (`30`) |
-| Power | recorded | 61.4 mW at 8.47 ns, typical corner, workload run (`14`) | 40.51 mW at the typical corner on the workload, goal 50 mW: clock network 17.67 mW, flip-flops 12.25, combinational 4.03, SRAMs 5.61, pads 0.94 (`30`) |
-| DRC, LVS | clean | drc: no marker (3 of 3 items); lvs: 25 of 25 items pass; both on release 1.1's GDS (`14`) | drc: 3 of 3 items pass; lvs: 24 of 24 items pass; both on run `30`'s GDS (`30`) |
-| Fill density | the PDK's density rules | no rule broken on release 1.1's GDS; Metal2 at 35.82% against a minimum of 35% is the closest (`14`) | no rule broken on run `30`'s GDS, Metal2 at 38.01% over the chip against a minimum of 35% (`30`) |
-| Die area | at most 8,097,480 um2 | 8,097,480 um2 (2,710.00 x 2,988.00 um) (`14`) | 7,913,200 um2 (2,710.00 x 2,920.00 um), fixed as `DIE_HEIGHT` since 0470168; the goal passes (`30`) |
-| Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) (`14`) | 1,631,136 cycles (`30`) |
+| Core clock | 8.47 ns at 1.08 V, 125 C, 5% OCV | setup +0.031 ns in func at slow, sign-off extraction at maximum RC (+0.0308 ns against release 1.0's +0.0310 ns) (`14`) | setup +0.063 ns in func at slow, sign-off extraction at maximum RC; every mode and corner passes (`32`) |
+| Hold, both modes | no negative slack | +0.026 ns at fast in both modes (`14`) | +0.031 ns (func) and +0.031 ns (shift) at fast (`32`) |
+| Core-clock skew | 0.6 ns | 0.452 ns (func) and 0.557 ns (shift) at slow, 0.194 and 0.280 ns at fast, routed, capacitance scaled as sign-off scales it, nominal with the derates removed (`14`) | 0.515 ns (func) and 0.575 ns (shift) at slow, 0.343 ns at fast, routed and extracted, with the SDC's 5% derates and common-path pessimism removed, each SRAM at its sampling delay (`32`); the two earlier attempts missed: 1.455 ns (`27`), 0.712 ns (`29`, first balance round) |
+| Core-clock insertion | 3.5 ns | 2.932 ns at slow, routed, nominal (`14`) | 3.238 ns (func) and 3.294 ns (shift) late at slow, derated (`32`) |
+| Hold buffers | under 8% of cell area | 0.27% (204 cells) (`14`) | 0.92% (648 cells) (`32`) |
+| Scan | 4 chains, balanced within one flop | 1,982, 1,982, 1,982, 1,981 flops, 2 lockup latches; shift simulation passes on the final netlist (`14`) | 1,932, 1,932, 1,931, 1,931 flops; shift simulation passes on the final netlist (`32`) |
+| Routing | no overflow, no DRC | global route 0 overflow; no router marker after the antenna ECO; sign-off's routing check finds no short and no rule violation (`14`) | global route 0 overflow (`30`); sign-off's routing check: 0 rule violations, 0 shorts, 0 opens, open on `top_layer` alone; the own router check, clock nets' double spacing included, finds no marker (`32`) |
+| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5; the 38 signal bond pads are TopMetal2 (`14`) | no routed signal wire above Metal5 (`32`) |
+| Antennas | none | none in sign-off's antenna check, which on the ECO's database counts the SRAMs' inner wires too (`14`) | none in sign-off's antenna check, with the SRAMs' inner wires counted in the flow (`32`); run `31`'s final database had one net at 266.51 on Metal4, which the final stage now repairs |
+| Antennas, strict deck | none above 200, none above 220 where metal alone cannot reach 200 | no marker in any of the deck's 31 categories on release 1.1's GDS; release 1.0's GDS has 6 nets over 200, the worst at 260.87, and the check fails on it as it must (`14`) | no marker in the deck's 31 categories on run `32`'s GDS; its three generated cases behave as they must (`32`) |
+| Electrical | Liberty's limits | no slew, capacitance or fanout miss at any corner (`14`) | no slew, capacitance or fanout miss at any corner in either mode (`32`) |
+| Static IR drop | 3% at most | 0.39% (4.71 mV) (`14`) | 0.22% (2.58 mV) (`32`) |
+| Power | recorded | 61.4 mW at 8.47 ns, typical corner, workload run (`14`) | 40.51 mW at the typical corner on the workload, goal 50 mW: clock network 17.67 mW, flip-flops 12.25, combinational 4.03, SRAMs 5.61, pads 0.94 (`32`) |
+| DRC, LVS | clean | drc: no marker (3 of 3 items); lvs: 25 of 25 items pass; both on release 1.1's GDS (`14`) | drc: 3 of 3 items pass; lvs: 24 of 24 items pass; both on run `32`'s GDS (`32`) |
+| Fill density | the PDK's density rules | no rule broken on release 1.1's GDS; Metal2 at 35.82% against a minimum of 35% is the closest (`14`) | no rule broken on run `32`'s GDS, Metal2 at 38.01% over the chip against a minimum of 35% (`32`) |
+| Die area | at most 8,097,480 um2 | 8,097,480 um2 (2,710.00 x 2,988.00 um) (`14`) | 7,913,200 um2 (2,710.00 x 2,920.00 um), fixed as `DIE_HEIGHT` since 0470168; the goal passes (`32`) |
+| Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) (`14`) | 1,631,136 cycles (`32`) |
 | Cells | 93,000 at most at synthesis | 63,386 logic cells at `LANES` = 4 (68,317 with synthesis buffers) (`14`) | 55,558 logic cells at `LANES` = 4 at synthesis, against the goal of 60,000 (`30`) |
-| Core utilization | 54% at the floorplan | 54.0% at the floorplan, 58.3% routed (`14`) | 53.9% at the floorplan (`27`, `30`); 58.2% routed (`30`) |
-| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass; 53.9 s in release 1.0's sign-off run and 85.8 s in the ECO's, each beside other runs; 76.1 s in CI beside run `14` (`14`) | 12 of 12 pass, 201 s in run `30` beside its other groups, 74 s of it in the runs; the timing bench gives 9,175 tracker cycles a symbol at 96 paths (bound 11,720) and a 3,482-cycle swap (bound 4,000) (`16`, `25`) |
-| Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches (`14`) | 99.2% of lines, 98.1% of branches (`30`) |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 (`14`) | 27 of 30 and 16 of 20 (`30`); the survivors are explained in `doc/verification.rst` |
-| Four-state reset simulation | no control signal unknown after reset | 300 signals known (`14`) | 435 signals known, the enables of all 135 clock gates among them (`30`) |
+| Core utilization | 54% at the floorplan | 54.0% at the floorplan, 58.3% routed (`14`) | 53.9% at the floorplan (`27`, `30`); 58.2% routed (`32`) |
+| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass; 53.9 s in release 1.0's sign-off run and 85.8 s in the ECO's, each beside other runs; 76.1 s in CI beside run `14` (`14`) | 12 of 12 pass; 130 s of simulation in run `32`, 333 s for the group, beside its other parts and a CI run; 74 s in run `30`; the timing bench gives 9,175 tracker cycles a symbol at 96 paths (bound 11,720) and a 3,482-cycle swap (bound 4,000) (`16`, `25`) |
+| Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches (`14`) | 99.2% of lines, 98.1% of branches (`32`) |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 (`14`) | 27 of 30 and 16 of 20 (`32`); the survivors are explained in `doc/verification.rst` |
+| Four-state reset simulation | no control signal unknown after reset | 300 signals known (`14`) | 435 signals known, the enables of all 135 clock gates among them (`32`) |
 
 Closed for release 1.1: the specification and interface, the design review,
 the reference model, the RTL, the testbench with coverage and mutants in CI,
@@ -148,28 +156,25 @@ antenna deck, drc and lvs, the kit's density deck, static IR drop, scan with
 its shift simulation, the signal layers, and the views' readback with the
 bond list.
 
-Closed on main since: the handover's mean-rate clamp and `out_clk` through
-`CORE_SRST`, each with a test that fails on the old RTL; the specification
-and interface corrections; the own clock report and the ECO's balance with
-the derates and common-path pessimism removed, with a constraint set that
-must fail (`tests/cases/clock_no_derate`); the fixed outline; `test_reset`
-for the surviving mutant 19; and run `30`, the complete layout of the
-mended RTL, whose final database meets the derated skew (0.513 and
-0.572 ns) and insertion (3.297 ns), setup and hold, and passes every
-sign-off group but the `tool:` row, drc and lvs, the strict antenna and density decks and the views' readback.
+Closed for release 2.0 since: the handover's mean-rate clamp and
+`out_clk` through `CORE_SRST`, each with a test that fails on the old RTL;
+the specification and interface corrections; the own clock report and the
+ECO's balance with the derates and common-path pessimism removed, with a
+constraint set that must fail (`tests/cases/clock_no_derate`); the fixed
+outline; `test_reset` for the surviving mutant 19; and the complete layout
+of the mended RTL (runs `30` and `32`), whose final database meets the
+derated skew (0.515 and 0.575 ns) and insertion (3.294 ns), setup and hold,
+passes every sign-off group but the `tool:` row, drc and lvs, the strict
+antenna and density decks, the views' readback and every own
+check, the fresh router check with the clock nets' double spacing included.
 
-Open for release 2.0: the project's own router check, which fails on run
-`30`'s final database with 2 Metal2 spacing markers at one place beside
-the `core_clk` pad, under the clock rule's double spacing (listed in
-`signoff/pending`; sign-off's routing check finds no violation there).
-Rerouting the pad's net whole on a copy of the database left 1 marker at
-the same place; spreading the seven root delay buffers there was not
-tried. `make -k -j4 signoff` exits 2 because of it. Also open: the
-bench's time against the 40 s that the sign-off command advises (74 s in
-its runs in run `30`, 201 s with its set-up beside other groups). Open for
-both releases: the routing check's `top_layer` item (a `tool:` row, tried
-again on run `30`'s final database with the same 38 nets), and with it
-sign-off.
+Open: the bench's time against the 40 s that the sign-off command advises
+(130 s of simulation in run `32` beside other work, 74 s in run `30`), and
+for both releases the routing check's `top_layer` item (a `tool:` row, tried
+again on run `32`'s final database with the same 38 nets), and with it
+sign-off. `signoff run --release` was not run on release 2.0; on release
+1.1 it failed on that item alone. Also open: `doc/integration.rst` gives
+release 1.1's figures and names it the hand-off.
 `signoff/pending` lists every sign-off check that is still open.
 
 ## Use
