@@ -81,7 +81,8 @@ groups) and run `32` on 7afde3e. After 7afde3e only documents, run records,
 `signoff/pending`, the picture and this README changed. CI on a clean clone
 of 550d8fa, whose files other than the documents and run records are those
 of 7afde3e, with an empty HOME passed its 7 steps in 1,745 s, beside run
-`32`.
+`32`, and CI on a clean clone of d41b97a passed them in 877 s; the commit
+after d41b97a changes only this sentence.
 
 ![Release 2.0 routed and filled](doc/images/chip_2_0.png)
 
