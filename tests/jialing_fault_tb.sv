@@ -1,4 +1,4 @@
-// Mean-rate clamp and output-bus soft reset testbench
+// Fault testbench
 `timescale 1ns/1ps
 
 module jialing_fault_tb;
@@ -643,6 +643,55 @@ module jialing_fault_tb;
           $sformatf("%0d nonzero bus samples after the clear, %0d one-byte symbols", hold_errors, single_bytes));
   endtask
 
+  // Run: the valid bits of both lists while CORE_SRST is held
+
+  // Check both lists' valid bits
+  task automatic check_valid_words(input logic [95:0] act_expected, input logic [95:0] next_expected,
+                                   input string when);
+    logic [95:0] valid;
+    read_valid(ACT_VALID0, valid);
+    check(valid === act_expected, $sformatf("%s: ACT_VALID %024h, expected %024h", when, valid, act_expected));
+    read_valid(NEXT_VALID0, valid);
+    check(valid === next_expected, $sformatf("%s: NEXT_VALID %024h, expected %024h", when, valid, next_expected));
+  endtask
+
+  // Read the lists while CORE_SRST is held, because training clears them at the first edge after
+  // any reset ends and rst_n holds the SPI logic as well.
+  task automatic run_srst_valid_bits();
+    logic [63:0] last;
+    logic [95:0] pattern;
+    logic [15:0] value;
+
+    power_up(16'h0000);
+    check_valid_words(96'h0, 96'h0, "after rst_n");
+
+    // two zero-gain paths on channel 0 and zero taps, swapped in at block 0
+    last = 'x;
+    for (int path = 0; path < 2; path++) begin
+      write_list_word(2 * path, {32'h0000_0000, 16'(FIRST_DELAY + DELAY_STEP * path), 16'h0000}, last);
+      write_list_word(2 * path + 1, {16'h0000, 24'h00_0000, 16'h0000, 2'b00, EXPONENT}, last);
+    end
+    for (int tap = 0; tap < TAPS; tap++) write_list_word(192 + tap, 64'h0, last);
+    commit_list(16'h0003, 16'h0000, "the two-path list");
+    u_fe.send_sample(1'b1, random_sample());
+    wait_swap("swap of the two-path list");
+
+    // a host pattern in every word of the next list, bits 95 and 0 among them
+    pattern = 96'h8000_5A5A_C3C3_0F0F_A5A5_0001;
+    for (int word = 0; word < 6; word++) reg_write(NEXT_VALID0 + 7'(word), pattern[16 * word +: 16]);
+    expect_status(16'h0000, REFUSED, "NEXT_VALID writes with no estimate running");
+    check_valid_words(96'h3, pattern, "before CORE_SRST");
+
+    // hold CORE_SRST over two passes of reads
+    reg_write(CTRL, CORE_SRST);
+    reg_read(CTRL, value);
+    check(value === CORE_SRST, $sformatf("CTRL reads %04h with CORE_SRST held, expected %04h", value, CORE_SRST));
+    check_valid_words(96'h0, 96'h0, "with CORE_SRST held");
+    check_valid_words(96'h0, 96'h0, "with CORE_SRST held, second pass");
+    reg_write(CTRL, 16'h0000);
+    check_valid_words(96'h0, 96'h0, "after CORE_SRST");
+  endtask
+
   // Run dispatch
 
   initial begin
@@ -656,6 +705,7 @@ module jialing_fault_tb;
     note($sformatf("core_clk period %0.3f ns", core_period));
     if (test_name == "mean_rate_clamp") run_mean_rate_clamp();
     else if (test_name == "out_clk_srst") run_out_clk_srst();
+    else if (test_name == "srst_valid_bits") run_srst_valid_bits();
     else fail($sformatf("unknown test %s", test_name));
     note("done");
     if (check_failures > 0) fail($sformatf("%0d of %0d checks failed", check_failures, checks));
