@@ -423,11 +423,12 @@ Fault bench
 
 ``jialing_fault_tb`` in ``tests/jialing_fault_tb.sv`` is a fourth bench of
 ``jialing_chip``, built from the same ``spi_host``, ``fe_driver`` and
-``out_monitor`` and listed as an extra bench. It reads no case file. Its two
-runs hold the handover's mean rate and the output bus to the specification
-at the edges where the RTL once broke them. ``mean_rate_clamp`` lasts
-1.15 ms of simulated time and ``out_clk_srst`` 1.02 ms, about 2 s of CPU time
-each.
+``out_monitor`` and listed as an extra bench. It reads no case file. Its
+three runs hold the handover's mean rate, the output bus and the lists'
+valid bits to the specification at edges that the other runs do not reach.
+``mean_rate_clamp`` lasts 1.15 ms of simulated time and ``out_clk_srst``
+1.02 ms, about 2 s of CPU time each, and ``srst_valid_bits`` 0.35 ms, under
+1 s.
 
 .. list-table::
    :header-rows: 1
@@ -455,15 +456,39 @@ each.
        every symbol must send both bytes, and the bus must read 0 while
        ``CORE_SRST`` is held.
      - ``out_clk`` and the bus through ``CORE_SRST``
+   * - ``srst_valid_bits``
+     - The estimator is off. Every ``ACT_VALID`` and ``NEXT_VALID`` word
+       must read 0x0000 after ``rst_n``. A host list of two zero-gain paths
+       on channel 0 and 16 zero taps is committed with ``NEXT_VALID0`` =
+       0x0003 and swapped in at block 0, and the six ``NEXT_VALID`` words
+       are written with 0x0001, 0xA5A5, 0x0F0F, 0xC3C3, 0x5A5A and 0x8000
+       and must read back so, with ``ACT_VALID0`` at 0x0003. ``CTRL`` =
+       0x0001 then sets ``CORE_SRST``, and all twelve words must read
+       0x0000 in two passes of reads while it is held and once more after
+       ``CTRL`` = 0x0000.
+     - the reset value of both lists' valid bits
 
-Both runs fail on the RTL of commit 52ab094, which kept the 21-bit mean and
-reset the divider with the datapath: ``mean_rate_clamp`` reads a rate of
-32,767 for the six paths at -32,768 (6 of 24 checks fail), and
-``out_clk_srst`` finds 8 of 6,852 high phases cut to 0 to 7 core cycles and
-11 symbols cut to one byte (20 of 22 checks fail). Both pass on the current
-RTL.
+The reset value of the valid bits shows at the pins only while the datapath
+reset is held. ``rst_n`` holds the SPI logic as well, and training clears
+both lists at the first ``core_clk`` edge after either reset ends, so a read
+after the release finds 0 whatever the reset value. ``CORE_SRST`` holds the
+datapath while the registers and SPI keep running, so ``srst_valid_bits``
+reads the lists then.
 
-The bench cannot see the delay from the 32nd SPI edge to the clear, which
+``mean_rate_clamp`` and ``out_clk_srst`` fail on the RTL of commit 52ab094,
+which kept the 21-bit mean and reset the divider with the datapath.
+``mean_rate_clamp`` reads a rate of 32,767 for the six paths at -32,768 (6
+of 24 checks fail), and ``out_clk_srst`` finds 8 of 6,852 high phases cut to
+0 to 7 core cycles and 11 symbols cut to one byte (20 of 22 checks fail).
+Both pass on the current RTL.
+
+``srst_valid_bits`` was run by the coverage check on two copies of the RTL
+outside the repository, with 2 of its 11 checks failing on each. With
+``next_valid`` reset to all ones in ``plist_ctrl``, ``NEXT_VALID`` reads
+0xFFFF in every word while ``CORE_SRST`` is held, and with ``act_valid``
+reset to all ones, ``ACT_VALID`` does. It passes on the RTL.
+
+``out_clk_srst`` cannot see the delay from the 32nd SPI edge to the clear, which
 the specification does not give, so the bus is held to 0 only from the
 second fall of ``out_clk`` after the frame. A clear one ``out_clk`` period
 late would pass. ``CORE_SRST`` is held for about 620 core cycles, so its
@@ -598,10 +623,11 @@ Coverage
 --------
 
 The coverage check merges line and branch coverage over the twelve runs of
-``jialing_tb`` and the three runs of the two extra benches. On the release 2.0
-RTL it reports 99.2% of lines (2,440 of 2,459) and 98.0% of branches (1,105 of
-1,127), against a limit of 90%, and ``jialing_tb`` alone, which is what binds
-at a release, also reaches 99.2% and 98.0%. The 22 branches not reached are
+``jialing_tb`` and the seven runs of the three extra benches. On the release
+2.0 RTL, in the CI run on a clean clone of 24c06b9, it reports 99.2% of lines
+(2,462 of 2,481) and 98.1% of branches (1,115 of 1,137), against a limit of
+90%, and ``jialing_tb`` alone, which is what binds at a release, reaches
+99.1% and 97.9%. The 22 branches not reached are
 default arms of state machines and of the sine table, the saturation of the
 lane gain, the lag metric and the tap value, grants that are never refused
 (the tracker's list reads and writes, the swap's wait for the next list, and
@@ -618,7 +644,9 @@ own text, so it changes with the RTL. On the RTL of ae65655 (the handover
 clamp and ``out_clk`` mends), in the CI run on a clean clone, the benches
 caught 26 of 30 (one more proved equivalent) and 16 of 20 (two more
 equivalent). Mutant 19 survived that run. With ``test_reset`` added to the
-mode bench, CI on 2204479 caught 27 of 30 and 16 of 20. ``mutants/mutants.csv`` in the run's output folder
+mode bench, CI on 2204479 caught 27 of 30 and 16 of 20, and so did CI on
+24c06b9, with ``srst_valid_bits`` added to the fault bench, where mutants 5,
+23, 28, 98, 99, 103 and 108 survived. ``mutants/mutants.csv`` in the run's output folder
 names each mutant by the number used below.
 
 .. list-table::
@@ -729,6 +757,10 @@ names each mutant by the number used below.
        again until the next decision reloads both. This holds for every
        ``OUT_SHIFT``, 0 included, where the extra load is the cycle after the
        decision.
+
+A fault outside the draw, ``next_valid`` reset to all ones in ``plist_ctrl``,
+passes every run of ``jialing_tb`` and of the other extra benches and is
+caught by ``srst_valid_bits`` (see `Fault bench`_).
 
 Mutants 30 and 110 come from the draw of the RTL before the mends, where they
 were applied by hand to a copy of the RTL outside the repository and run on

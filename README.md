@@ -77,12 +77,15 @@ run `22` on eb37bcc, run `23` on 599ef49, runs `24` and `25` on eebce15,
 run `26` on 677e6c3 to ae65655, run `27` on 0470168, run `28` on a4ee73c
 (not on main, no figure used), run `29` on 297555a (its ECO stage only),
 run `30` on da61c4a, run `31` on 6093573 (its final stage and sign-off
-groups) and run `32` on 7afde3e. After 7afde3e only documents, run records,
-`signoff/pending`, the picture and this README changed. CI on a clean clone
-of 550d8fa, whose files other than the documents and run records are those
-of 7afde3e, with an empty HOME passed its 7 steps in 1,745 s, beside run
-`32`, and CI on a clean clone of d41b97a passed them in 877 s; the commit
-after d41b97a changes only this sentence.
+groups) and run `32` on 7afde3e. After 7afde3e the RTL and every file that
+the flow reads stayed as they were. Documents, run records,
+`signoff/pending`, the picture and this README changed, and 24c06b9 added
+the run `srst_valid_bits` to the fault bench and to the sign-off
+configuration's extra benches. CI on a clean clone of 24c06b9 with an empty
+HOME passed its 7 steps in 1,563 s, and its coverage and mutant figures are
+below. The sign-off groups and decks were not run again after 7afde3e. Of
+them only the coverage and mutant checks run the extra benches, and CI on
+24c06b9 ran both.
 
 ![Release 2.0 routed and filled](doc/images/chip_2_0.png)
 
@@ -130,9 +133,9 @@ and `29`) and run `31`'s antenna miss.
 | Estimate of one block | at most 1,800,000 cycles | 1,631,136 cycles (`bench_estimate_cycles`) (`14`) | 1,631,136 cycles (`32`) |
 | Cells | 93,000 at most at synthesis | 63,386 logic cells at `LANES` = 4 (68,317 with synthesis buffers) (`14`) | 55,558 logic cells at `LANES` = 4 at synthesis, against the goal of 60,000 (`30`) |
 | Core utilization | 54% at the floorplan | 54.0% at the floorplan, 58.3% routed (`14`) | 53.9% at the floorplan (`27`, `30`); 58.2% routed (`32`) |
-| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass; 53.9 s in release 1.0's sign-off run and 85.8 s in the ECO's, each beside other runs; 76.1 s in CI beside run `14` (`14`) | 12 of 12 pass; 130 s of simulation in run `32`, 333 s for the group, beside its other parts and a CI run; 74 s in run `30`; the timing bench gives 9,175 tracker cycles a symbol at 96 paths (bound 11,720) and a 3,482-cycle swap (bound 4,000) (`16`, `25`) |
-| Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches (`14`) | 99.2% of lines, 98.1% of branches (`32`) |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 (`14`) | 27 of 30 and 16 of 20 (`32`); the survivors are explained in `doc/verification.rst` |
+| Testbench | twelve runs pass, under 40 s together | 12 of 12 pass; 53.9 s in release 1.0's sign-off run and 85.8 s in the ECO's, each beside other runs; 76.1 s in CI beside run `14` (`14`) | 12 of 12 pass; 130 s of simulation in run `32`, 333 s for the group, beside its other parts and a CI run; 74 s in run `30`; 169 s in CI on 24c06b9, beside the coverage and mutant checks; the timing bench gives 9,175 tracker cycles a symbol at 96 paths (bound 11,720) and a 3,482-cycle swap (bound 4,000) (`16`, `25`) |
+| Coverage | 90% of lines and branches | 99.1% of lines, 97.9% of branches (`14`) | 99.2% of lines, 98.1% of branches (`32`, and CI on 24c06b9 with `srst_valid_bits`) |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 (`14`) | 27 of 30 and 16 of 20 (`32`, and CI on 24c06b9); the survivors are explained in `doc/verification.rst`, and `srst_valid_bits` catches `next_valid` reset to all ones, a fault outside the draw |
 | Four-state reset simulation | no control signal unknown after reset | 300 signals known (`14`) | 435 signals known, the enables of all 135 clock gates among them (`32`) |
 
 Closed for release 1.1: the specification and interface, the design review,
@@ -162,7 +165,9 @@ Closed for release 2.0 since: the handover's mean-rate clamp and
 the specification and interface corrections; the own clock report and the
 ECO's balance with the derates and common-path pessimism removed, with a
 constraint set that must fail (`tests/cases/clock_no_derate`); the fixed
-outline; `test_reset` for the surviving mutant 19; and the complete layout
+outline; `test_reset` for the surviving mutant 19; `srst_valid_bits`,
+which reads both lists' valid bits while `CORE_SRST` is held and fails on
+`next_valid` reset to all ones; and the complete layout
 of the mended RTL (runs `30` and `32`), whose final database meets the
 derated skew (0.515 and 0.575 ns) and insertion (3.294 ns), setup and hold,
 passes every sign-off group but the `tool:` row, drc and lvs, the strict
@@ -170,7 +175,8 @@ antenna and density decks, the views' readback and every own
 check, the fresh router check with the clock nets' double spacing included.
 
 Open: the bench's time against the 40 s that the sign-off command advises
-(130 s of simulation in run `32` beside other work, 74 s in run `30`), and
+(130 s of simulation in run `32` beside other work, 74 s in run `30`, 169 s
+in CI on 24c06b9), and
 for both releases the routing check's `top_layer` item (a `tool:` row, tried
 again on run `32`'s final database with the same 38 nets), and with it
 sign-off. `signoff run --release` was not run on release 2.0; on release
