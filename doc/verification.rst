@@ -491,8 +491,8 @@ reset to all ones, ``ACT_VALID`` does. It passes on the RTL.
 ``out_clk_srst`` cannot see the delay from the 32nd SPI edge to the clear, which
 the specification does not give, so the bus is held to 0 only from the
 second fall of ``out_clk`` after the frame. A clear one ``out_clk`` period
-late would pass. ``CORE_SRST`` is held for about 620 core cycles, so its
-minimum length is not exercised.
+late would pass. ``CORE_SRST`` is held for about 620 core cycles, and in
+``srst_valid_bits`` for about 70 us, so its minimum length is not exercised.
 
 Run time
 --------
