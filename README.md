@@ -85,7 +85,9 @@ configuration's extra benches. CI on a clean clone of 24c06b9 with an empty
 HOME passed its 7 steps in 1,563 s, and its coverage and mutant figures are
 below. The sign-off groups and decks were not run again after 7afde3e. Of
 them only the coverage and mutant checks run the extra benches, and CI on
-24c06b9 ran both.
+24c06b9 ran both. The commits after 24c06b9 change only documents, and CI on
+a clean clone of bc69685 passed its 7 steps in 1,537 s; the commit after
+bc69685 changes only this sentence.
 
 ![Release 2.0 routed and filled](doc/images/chip_2_0.png)
 
