@@ -464,7 +464,9 @@ module hist_ctrl (
         end
     end
 
-    // queue symbol triggers, one running and one waiting
+    // Queue symbol triggers, one running and one waiting. A launch in the
+    // cycle of training_start would start after the lists clear, so it is
+    // dropped with the waiting trigger.
     assign take_trigger = sym_trigger && (!pend_valid || launch);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -473,7 +475,7 @@ module hist_ctrl (
             sym_start   <= 1'b0;
             sym_overrun <= 1'b0;
         end else begin
-            sym_start   <= launch;
+            sym_start   <= launch && !training_start;
             sym_overrun <= 1'b0;
 
             // take a new trigger or drop it

@@ -66,6 +66,7 @@ module tracker (
     logic [23:0]        m_reg;
     logic [8:0]         n_reg;
     logic               bank_reg;
+    logic [95:0]        sym_valid;
     logic               dp_clk;
     logic               symbol_load;
     logic               gclk_symbol;
@@ -177,7 +178,8 @@ module tracker (
         end
     end
 
-    // hold the symbol position from its start
+    // Hold the symbol position and the active list's valid bits from its
+    // start, so that training clearing the list leaves this symbol whole.
     assign symbol_load = state == IDLE && sym_start;
 
     clk_gate u_cg_symbol (
@@ -190,13 +192,15 @@ module tracker (
 
     always_ff @(posedge gclk_symbol or negedge rst_n) begin
         if (!rst_n) begin
-            m_reg    <= 24'd0;
-            n_reg    <= 9'd0;
-            bank_reg <= 1'b0;
+            m_reg     <= 24'd0;
+            n_reg     <= 9'd0;
+            bank_reg  <= 1'b0;
+            sym_valid <= '0;
         end else begin
-            m_reg    <= sym_m;
-            n_reg    <= sym_n;
-            bank_reg <= sym_bank;
+            m_reg     <= sym_m;
+            n_reg     <= sym_n;
+            bank_reg  <= sym_bank;
+            sym_valid <= act_valid;
         end
     end
 
@@ -360,17 +364,18 @@ module tracker (
         end
     end
 
-    // Skip the taps while no path is valid, because the tap words of a list
-    // that was never estimated hold whatever the SRAM powered up with.
+    // Skip the taps while no path of the symbol is valid, because the tap
+    // words of a list that was never estimated hold whatever the SRAM
+    // powered up with.
     trk_fetch u_fetch (
         .clk           (dp_clk),
         .rst_n         (rst_n),
         .scan_en       (scan_en),
         .pass_start    (pass_start),
-        .with_taps     (symbol_state == BEGIN_SYMBOL && act_valid != '0),
+        .with_taps     (symbol_state == BEGIN_SYMBOL && sym_valid != '0),
         .sym_n         (n_reg),
         .sym_bank      (bank_reg),
-        .act_valid     (act_valid),
+        .act_valid     (sym_valid),
         .trk_h_req     (trk_h_req),
         .trk_h_bank    (trk_h_bank),
         .trk_h_pair    (trk_h_pair),
