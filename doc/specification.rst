@@ -283,7 +283,10 @@ Tracker and equalizer
 ---------------------
 
 For each triggered symbol m the tracker processes the valid paths of the
-active list in increasing index i, in two passes.
+active list in increasing index i, in two passes. It takes the active list's
+valid bits when the symbol starts and uses them, for the paths and for the
+feedback taps, until the symbol ends, so that a clear by training leaves a
+symbol in progress whole.
 
 Interpolation
 ~~~~~~~~~~~~~
@@ -782,7 +785,7 @@ tracker's.
      - 1,890
    * - Tracker and equalizer
      - 32, the tracker's gate and the buffer's gate
-     - 2,519
+     - 2,615
    * - Path-list control with its two CORDICs
      - 24
      - 619
@@ -940,8 +943,8 @@ Every gate but ``u_cg_symbol`` is below the tracker's gate.
      - Bits
      - Loads when
    * - ``u_cg_symbol``
-     - symbol m, sample n and bank
-     - 34
+     - symbol m, sample n, bank and the active list's valid bits
+     - 130
      - a symbol starts
    * - ``u_cg_word0``
      - path index, gain, delay

@@ -153,12 +153,14 @@ top = "jialing_mode_tb"
 files = ["tests/jialing_mode_tb.sv", "tb/fe_driver.sv", "tb/spi_host.sv", "tb/out_monitor.sv"]
 plusargs = ["+test=capture_spi", "+test=test_reset", "+test=retired_path"]
 
-# Mean-rate clamp of an unmatched new path, out_clk and the output bus through CORE_SRST, and
-# the valid bits of both lists while CORE_SRST is held
+# Mean-rate clamp of an unmatched new path, out_clk and the output bus through CORE_SRST, the
+# valid bits of both lists while CORE_SRST is held, and a symbol in progress when TRAIN is
+# written, in its taps and among its paths
 [[extra_bench]]
 top = "jialing_fault_tb"
 files = ["tests/jialing_fault_tb.sv", "tb/fe_driver.sv", "tb/spi_host.sv", "tb/out_monitor.sv"]
-plusargs = ["+test=mean_rate_clamp", "+test=out_clk_srst", "+test=srst_valid_bits"]
+plusargs = ["+test=mean_rate_clamp", "+test=out_clk_srst", "+test=srst_valid_bits", "+test=train_in_taps",
+            "+test=train_in_paths"]
 
 # Release 2.0's own outline, derived at 54% utilization from its first synthesis:
 # die 2,710.00 x 2,920.00 um, core 1,989.60 x 2,196.18 um

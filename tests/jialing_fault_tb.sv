@@ -6,6 +6,10 @@ module jialing_fault_tb;
   // Register map
   localparam logic [6:0] CTRL        = 7'h01;
   localparam logic [6:0] STATUS      = 7'h02;
+  localparam logic [6:0] PN_SEED     = 7'h03;
+  localparam logic [6:0] EST_CFG     = 7'h04;
+  localparam logic [6:0] OUT_SHIFT   = 7'h05;
+  localparam logic [6:0] IRQ_MASK    = 7'h06;
   localparam logic [6:0] MEM_ADDR    = 7'h10;
   localparam logic [6:0] MEM_CMD     = 7'h11;
   localparam logic [6:0] MEM_RDATA0  = 7'h12;
@@ -18,10 +22,12 @@ module jialing_fault_tb;
   localparam logic [15:0] EST_EN    = 16'h0008;
   localparam logic [15:0] COMMIT    = 16'h0010;
 
-  localparam logic [15:0] REFUSED   = 16'h0008;
-  localparam logic [15:0] SWAP      = 16'h0020;
-  localparam logic [15:0] STICKY    = 16'h003F;
-  localparam logic [15:0] MEM_READY = 16'h0800;
+  localparam logic [15:0] REFUSED     = 16'h0008;
+  localparam logic [15:0] SYM_OVERRUN = 16'h0010;
+  localparam logic [15:0] SWAP        = 16'h0020;
+  localparam logic [15:0] STICKY      = 16'h003F;
+  localparam logic [15:0] TRAINING    = 16'h0100;
+  localparam logic [15:0] MEM_READY   = 16'h0800;
 
   localparam int ROLE_ACTIVE = 0;
   localparam int ROLE_NEXT   = 1;
@@ -58,6 +64,18 @@ module jialing_fault_tb;
   localparam real WRITE_EDGE = 2520.0;
   localparam int WRITE_SYNC = 3;
   localparam real START_FRACTION = 0.4;
+
+  // TRAIN within a symbol
+  // Sample 87 of block 2 of the model case completes a symbol of the list that swapped in at the
+  // start of block 2: three paths on each of channels 0 and 3. An idle of 64 fe_clk periods ahead
+  // of sample 86 lets the tracker finish the symbol before, so this one starts within a few core
+  // cycles of its last byte.
+  localparam string TRAIN_CASE = "small";
+  localparam int TRAIN_LINE = 1024 + 87;
+  localparam int TRAIN_IDLE = 64;
+  localparam int CASE_LINES = 2048;
+  localparam int CASE_SYMBOLS = 1024;
+  localparam int FIRST_BLOCK_SYMBOL = 261;
 
   // Pins
   real core_period = 8.47;
@@ -692,20 +710,160 @@ module jialing_fault_tb;
     check_valid_words(96'h0, 96'h0, "after CORE_SRST");
   endtask
 
+  // Run: TRAIN written while a symbol is in progress
+
+  logic [15:0] case_cfg [0:15];
+  logic [271:0] case_fe [0:CASE_LINES-1];
+  logic [15:0] case_soft [0:CASE_SYMBOLS-1];
+
+  task automatic load_case(input string name);
+    string folder;
+    int handle;
+    folder = {"tests/cases/", name, "/"};
+    foreach (case_cfg[index]) case_cfg[index] = 16'h0000;
+    foreach (case_soft[index]) case_soft[index] = 16'hxxxx;
+    foreach (case_fe[index]) case_fe[index] = 'x;
+    handle = $fopen({folder, "cfg.hex"}, "r");
+    if (handle == 0) fail($sformatf("case %s: cannot open %scfg.hex", name, folder));
+    $fclose(handle);
+    $readmemh({folder, "cfg.hex"}, case_cfg);
+    if (int'(case_cfg[4]) <= TRAIN_LINE || int'(case_cfg[4]) > CASE_LINES || int'(case_cfg[5]) > CASE_SYMBOLS) begin
+      fail($sformatf("case %s: %0d lines and %0d symbols do not fit the run", name, case_cfg[4], case_cfg[5]));
+    end
+    $readmemh({folder, "fe.hex"}, case_fe, 0, int'(case_cfg[4]) - 1);
+    $readmemh({folder, "soft.hex"}, case_soft, 0, int'(case_cfg[5]) - 1);
+    if ($isunknown(case_fe[TRAIN_LINE]) || $isunknown(case_soft[int'(case_cfg[5]) - 1])) begin
+      fail($sformatf("case %s: fe.hex or soft.hex is short", name));
+    end
+  endtask
+
+  // Count the symbols that lines 0 to last trigger: odd samples of every block but the first,
+  // and odd samples from 261 on in the first
+  function automatic int triggered_symbols(input int last);
+    int block;
+    int sample;
+    int count;
+    block = -1;
+    sample = 0;
+    count = 0;
+    for (int index = 0; index <= last; index++) begin
+      if (case_fe[index][271]) begin
+        block++;
+        sample = 0;
+      end
+      if (sample % 2 == 1 && (block > 0 || sample >= FIRST_BLOCK_SYMBOL)) count++;
+      sample++;
+    end
+    return count;
+  endfunction
+
+  // Stream the model case up to TRAIN_LINE and write TRAIN so that the 32nd rising spi_sck edge
+  // comes offset_cycles core cycles after the rising fe_clk edge that takes the line's last byte.
+  // The symbol that the line completes must come out after the write, equal to the reference.
+  task automatic run_train_in_symbol(input int offset_cycles);
+    logic [271:0] line;
+    logic [95:0] valid;
+    logic [15:0] status;
+    realtime last_byte;
+    realtime write_edge;
+    realtime deadline;
+    int expected;
+    int count_at_write;
+    int mismatches;
+    int target;
+
+    load_case(TRAIN_CASE);
+    expected = triggered_symbols(TRAIN_LINE);
+    target = expected - 1;
+    note($sformatf("case %s: line %0d completes symbol %0d, reference %04h; TRAIN %0d core cycles after it",
+                   TRAIN_CASE, TRAIN_LINE, target, case_soft[target], offset_cycles));
+    check(case_soft[target][15:8] != 8'h00 && case_soft[target][7:0] != 8'h00,
+          $sformatf("reference of symbol %0d is %04h, both parts nonzero", target, case_soft[target]));
+
+    // the case's registers, then training, as at any start
+    power_up(16'h0000);
+    reg_write(PN_SEED, case_cfg[0]);
+    reg_write(EST_CFG, case_cfg[1]);
+    reg_write(OUT_SHIFT, case_cfg[2]);
+    reg_write(IRQ_MASK, 16'h0000);
+    reg_write(CTRL, case_cfg[3] | TRAIN);
+    reg_write(STATUS, STICKY);
+    #(20000.0);
+    u_monitor.start();
+
+    count_at_write = -1;
+    for (int index = 0; index <= TRAIN_LINE; index++) begin
+      line = case_fe[index];
+      if (index == TRAIN_LINE - 1) u_fe.idle(TRAIN_IDLE, 1'b0);
+      if (index == TRAIN_LINE) begin
+        u_fe.align();
+        last_byte = $realtime + 32.0 * u_fe.PERIOD - u_fe.INPUT_DELAY;
+        write_edge = last_byte + offset_cycles * core_period;
+        fork
+          begin
+            #(write_edge - WRITE_EDGE - $realtime);
+            fork
+              reg_write(CTRL, case_cfg[3] | TRAIN);
+              begin
+                u_spi.wait_edge(32);
+                count_at_write = u_monitor.symbol_count;
+              end
+            join
+          end
+        join_none
+      end
+      for (int byte_index = 0; byte_index < 32; byte_index++) begin
+        u_fe.send_byte(line[271] && byte_index == 0, line[255 - 8 * byte_index -: 8]);
+      end
+      if (index < TRAIN_LINE && line[267:256] != 12'd0) u_fe.idle(int'(line[267:256]), 1'b0);
+    end
+
+    // let the symbol out, then wait for a quiet bus
+    deadline = $realtime + 2.0e6;
+    while (count_at_write < 0 || $realtime - u_monitor.last_byte < 50000.0) begin
+      if ($realtime > deadline) fail("output bus not quiet 2 ms after the last line");
+      #(1000.0);
+    end
+    note($sformatf("%0d symbols out before the 32nd spi_sck edge, %0d in all; the last byte of symbol %0d %0.0f core cycles after its line",
+                   count_at_write, u_monitor.symbol_count, target, (u_monitor.last_byte - last_byte) / core_period));
+    check(count_at_write == target,
+          $sformatf("symbol %0d in progress at the write: %0d symbols out before it", target, count_at_write));
+    check(u_monitor.symbol_count == expected,
+          $sformatf("%0d symbols out, expected %0d up to the one in progress", u_monitor.symbol_count, expected));
+    mismatches = 0;
+    for (int index = 0; index < target && index < u_monitor.symbol_count; index++) begin
+      if (u_monitor.symbols[index] !== case_soft[index]) mismatches++;
+    end
+    check(mismatches == 0, $sformatf("%0d of the %0d symbols before differ from the reference", mismatches, target));
+    check(u_monitor.symbols[target] === case_soft[target],
+          $sformatf("symbol %0d in progress at TRAIN is %04h, reference %04h", target, u_monitor.symbols[target],
+                    case_soft[target]));
+
+    // training restarted and cleared both lists, with no symbol overrun
+    reg_read(STATUS, status);
+    check((status & (TRAINING | SYM_OVERRUN)) === TRAINING,
+          $sformatf("STATUS %04h: TRAINING set, SYM_OVERRUN clear", status));
+    check_valid_words(96'h0, 96'h0, "after TRAIN");
+  endtask
+
   // Run dispatch
 
   initial begin
+    real watchdog_ms;
     if (!$value$plusargs("test=%s", test_name)) test_name = "mean_rate_clamp";
+    watchdog_ms = test_name.substr(0, 5) == "train" ? 40.0 : 10.0;
     fork
       begin
-        #(10.0e6);
-        fail("watchdog expired after 10 ms");
+        #(watchdog_ms * 1.0e6);
+        fail($sformatf("watchdog expired after %0.0f ms", watchdog_ms));
       end
     join_none
     note($sformatf("core_clk period %0.3f ns", core_period));
     if (test_name == "mean_rate_clamp") run_mean_rate_clamp();
     else if (test_name == "out_clk_srst") run_out_clk_srst();
     else if (test_name == "srst_valid_bits") run_srst_valid_bits();
+    else if (test_name == "train_in_taps") run_train_in_symbol(26);
+    else if (test_name == "train_in_paths") run_train_in_symbol(150);
     else fail($sformatf("unknown test %s", test_name));
     note("done");
     if (check_failures > 0) fail($sformatf("%0d of %0d checks failed", check_failures, checks));
