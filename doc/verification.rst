@@ -423,12 +423,14 @@ Fault bench
 
 ``jialing_fault_tb`` in ``tests/jialing_fault_tb.sv`` is a fourth bench of
 ``jialing_chip``, built from the same ``spi_host``, ``fe_driver`` and
-``out_monitor`` and listed as an extra bench. It reads no case file. Its
-three runs hold the handover's mean rate, the output bus and the lists'
-valid bits to the specification at edges that the other runs do not reach.
-``mean_rate_clamp`` lasts 1.15 ms of simulated time and ``out_clk_srst``
-1.02 ms, about 2 s of CPU time each, and ``srst_valid_bits`` 0.35 ms, under
-1 s.
+``out_monitor`` and listed as an extra bench. Its five runs hold the
+handover's mean rate, the output bus, the lists' valid bits and a symbol in
+progress at a ``TRAIN`` write to the specification at edges that the other
+runs do not reach. The two ``TRAIN`` runs read the ``small`` model case from
+``tests/cases``; the others read no case file. ``mean_rate_clamp`` lasts
+1.15 ms of simulated time and ``out_clk_srst`` 1.02 ms, about 2 s of CPU
+time each, ``srst_valid_bits`` 0.35 ms, under 1 s, and ``train_in_taps`` and
+``train_in_paths`` 4.76 ms each.
 
 .. list-table::
    :header-rows: 1
@@ -467,6 +469,22 @@ valid bits to the specification at edges that the other runs do not reach.
        0x0000 in two passes of reads while it is held and once more after
        ``CTRL`` = 0x0000.
      - the reset value of both lists' valid bits
+   * - ``train_in_taps``, ``train_in_paths``
+     - The ``small`` case (three paths on each of channels 0 and 3, the
+       estimated list swapped in at block 2) is set up as the model cases
+       of ``jialing_tb`` are and streamed up to sample 87 of block 2, which
+       completes symbol 425. An idle of 64 ``fe_clk`` periods ahead of
+       sample 86 lets the tracker finish symbol 424 first. ``CTRL`` =
+       0x000C is then written with its 32nd rising ``spi_sck`` edge 26 core
+       cycles (``train_in_taps``) or 150 core cycles (``train_in_paths``)
+       after the ``fe_clk`` edge that takes the sample's last byte, and no
+       further sample is sent. Symbol 425 must not be out at that edge, the
+       bus must carry 426 symbols, each equal to the case's ``soft.hex``
+       (symbol 425 is 0xCF23, both parts nonzero, which the run also
+       checks), ``STATUS`` must show ``TRAINING`` without ``SYM_OVERRUN``,
+       and both lists must read 0.
+     - a symbol in progress when ``TRAIN`` is written, during its tap reads
+       and among its path records
 
 The reset value of the valid bits shows at the pins only while the datapath
 reset is held. ``rst_n`` holds the SPI logic as well, and training clears
@@ -487,6 +505,22 @@ outside the repository, with 2 of its 11 checks failing on each. With
 ``next_valid`` reset to all ones in ``plist_ctrl``, ``NEXT_VALID`` reads
 0xFFFF in every word while ``CORE_SRST`` is held, and with ``act_valid``
 reset to all ones, ``ACT_VALID`` does. It passes on the RTL.
+
+``train_in_taps`` and ``train_in_paths`` were run by the coverage check on
+two copies of the repository outside it, with only these two runs listed.
+On the RTL before the tracker held its symbol's valid bits, each fails one
+of its 8 checks: symbol 425 reads 0xFE03, the feedback taps alone, when the
+write lands during the tap reads, and 0xDA20, a partial sum, when it lands
+among the path records; the symbol then leaves 108 or 284 core cycles after
+its last byte in place of 684. Both pass on the current RTL.
+
+The two ``TRAIN`` runs place the write at two moments of one symbol's first
+pass. By the RTL, a write that lands during the second pass changes no soft
+value, since the soft value is taken at the end of the first; no run places
+one there. The case in which training
+starts in the very cycle that launches a waiting symbol, which
+``hist_ctrl`` drops with the waiting trigger, is one core cycle wide and is
+not placed by any run; it is covered by the RTL's reading only.
 
 ``out_clk_srst`` cannot see the delay from the 32nd SPI edge to the clear, which
 the specification does not give, so the bus is held to 0 only from the
@@ -623,9 +657,9 @@ Coverage
 --------
 
 The coverage check merges line and branch coverage over the twelve runs of
-``jialing_tb`` and the seven runs of the three extra benches. On the release
-2.0 RTL, in the CI run on a clean clone of 24c06b9, it reports 99.2% of lines
-(2,462 of 2,481) and 98.1% of branches (1,115 of 1,137), against a limit of
+``jialing_tb`` and the nine runs of the three extra benches. On the current
+RTL, in the CI run on a clean clone of ad35f94, it reports 99.2% of lines
+(2,464 of 2,483) and 98.1% of branches (1,115 of 1,137), against a limit of
 90%, and ``jialing_tb`` alone, which is what binds at a release, reaches
 99.1% and 97.9%. The 22 branches not reached are
 default arms of state machines and of the sine table, the saturation of the
@@ -645,9 +679,15 @@ clamp and ``out_clk`` mends), in the CI run on a clean clone, the benches
 caught 26 of 30 (one more proved equivalent) and 16 of 20 (two more
 equivalent). Mutant 19 survived that run. With ``test_reset`` added to the
 mode bench, CI on 2204479 caught 27 of 30 and 16 of 20, and so did CI on
-24c06b9, with ``srst_valid_bits`` added to the fault bench, where mutants 5,
-23, 28, 98, 99, 103 and 108 survived. ``mutants/mutants.csv`` in the run's output folder
-names each mutant by the number used below.
+24c06b9, with ``srst_valid_bits`` added to the fault bench. On the current
+RTL, with the tracker holding its symbol's valid bits and the two ``TRAIN``
+runs in the fault bench, CI on a clean clone of ad35f94 caught 27 of 30 (one
+more proved equivalent) and 16 of 20 (two more equivalent), and mutants 6,
+23, 28, 98, 99, 103 and 108 survived: the same mutants as on 24c06b9, where
+the first of them was numbered 5. Mutant 4 of that draw holds
+``!training_start`` at 0 in ``hist_ctrl``'s ``sym_start`` and is caught by
+``overflow``. ``mutants/mutants.csv`` in the run's output folder names each
+mutant by the number used below.
 
 .. list-table::
    :header-rows: 1
@@ -670,7 +710,7 @@ names each mutant by the number used below.
        of ``jialing_tb``, which the mutant passes. With no valid path it takes
        a few cycles, the tracker's clock stops before the soft registers
        load, and the symbol leaves with the soft values of the one before.
-   * - 5, ``mp_est.sv:635``, bit 2 of the next ``outstanding`` count stuck
+   * - 6, ``mp_est.sv:635``, bit 2 of the next ``outstanding`` count stuck
        at 0
      - Not caught, and no test can judge it within the specification. The
        count then wraps at 4, so the throttle ``outstanding < 4`` never stops
@@ -726,7 +766,7 @@ names each mutant by the number used below.
        running sum and ``mul_sum`` therefore keep their values, and each
        pass end still starts the squaring with ``op_clear``, so the
        magnitude that ``est_select`` takes is the design's.
-   * - 99, ``tracker.sv:217``, ``retire_now`` inverted as the enable of
+   * - 99, ``tracker.sv:221``, ``retire_now`` inverted as the enable of
        ``retire_index``
      - Equivalent at the pins. ``retire_index`` is used only while
        ``retire`` is high, one cycle after ``retire_now``. The mutant then
@@ -758,9 +798,11 @@ names each mutant by the number used below.
        ``OUT_SHIFT``, 0 included, where the extra load is the cycle after the
        decision.
 
-A fault outside the draw, ``next_valid`` reset to all ones in ``plist_ctrl``,
-passes every run of ``jialing_tb`` and of the other extra benches and is
-caught by ``srst_valid_bits`` (see `Fault bench`_).
+Two faults outside the draw pass every run of ``jialing_tb`` and are caught
+by the fault bench (see `Fault bench`_): ``next_valid`` reset to all ones in
+``plist_ctrl``, caught by ``srst_valid_bits``, and the tracker reading the
+active list's live valid bits through a symbol, caught by ``train_in_taps``
+and ``train_in_paths``.
 
 Mutants 30 and 110 come from the draw of the RTL before the mends, where they
 were applied by hand to a copy of the RTL outside the repository and run on
