@@ -19,6 +19,17 @@ channels, the strip above the stacks and the logic band.
 
 ## Status
 
+Since release 2.0 the RTL has changed once. Commit b6175ed makes the
+tracker hold the active list's valid bits from the start of a symbol to its
+end, so that a symbol in progress when `CTRL.TRAIN` is written comes out
+with the value that its list gives, and drops a symbol launch that falls in
+the very cycle in which training starts, with the waiting trigger. The fault
+bench's runs `train_in_taps` and `train_in_paths` (ad35f94) fail on the RTL
+before b6175ed and pass on it. The layout of b6175ed (run `33`) has not been
+completed, so every layout figure below is of release 2.0 (7afde3e), whose
+RTL lacks this mend. CI on a clean clone of ad35f94 with an empty HOME
+passed its 7 steps in 2,027 s.
+
 Release 1.1 (commit e50b529) is the hand-off that `doc/integration.rst`
 describes: release 1.0 with a metal-only antenna ECO. Release 2.0 (commit
 7afde3e, figures from run `32`) is complete and passes every check that
@@ -176,7 +187,8 @@ passes every sign-off group but the `tool:` row, drc and lvs, the strict
 antenna and density decks, the views' readback and every own
 check, the fresh router check with the clock nets' double spacing included.
 
-Open: the bench's time against the 40 s that the sign-off command advises
+Open: the layout and sign-off of the RTL of b6175ed (run `33`), and the
+bench's time against the 40 s that the sign-off command advises
 (130 s of simulation in run `32` beside other work, 74 s in run `30`, 169 s
 in CI on 24c06b9), and
 for both releases the routing check's `top_layer` item (a `tool:` row, tried
