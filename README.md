@@ -88,8 +88,9 @@ run `22` on eb37bcc, run `23` on 599ef49, runs `24` and `25` on eebce15,
 run `26` on 677e6c3 to ae65655, run `27` on 0470168, run `28` on a4ee73c
 (not on main, no figure used), run `29` on 297555a (its ECO stage only),
 run `30` on da61c4a, run `31` on 6093573 (its final stage and sign-off
-groups) and run `32` on 7afde3e. After 7afde3e the RTL and every file that
-the flow reads stayed as they were. Documents, run records,
+groups) and run `32` on 7afde3e. From 7afde3e to a68c280 the RTL and every
+file that the flow reads stayed as they were, and b6175ed then changed
+`rtl/tracker.sv` and `rtl/hist_ctrl.sv`. Up to a68c280, documents, run records,
 `signoff/pending`, the picture and this README changed, and 24c06b9 added
 the run `srst_valid_bits` to the fault bench and to the sign-off
 configuration's extra benches. CI on a clean clone of 24c06b9 with an empty
