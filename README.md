@@ -25,10 +25,22 @@ end, so that a symbol in progress when `CTRL.TRAIN` is written comes out
 with the value that its list gives, and drops a symbol launch that falls in
 the very cycle in which training starts, with the waiting trigger. The fault
 bench's runs `train_in_taps` and `train_in_paths` (ad35f94) fail on the RTL
-before b6175ed and pass on it. The layout of b6175ed (run `33`) has not been
-completed, so every layout figure below is of release 2.0 (7afde3e), whose
-RTL lacks this mend. CI on a clean clone of ad35f94 with an empty HOME
-passed its 7 steps in 2,027 s.
+before b6175ed and pass on it. CI on a clean clone of ad35f94 with an empty
+HOME passed its 7 steps in 2,027 s, with coverage at 99.2% of lines and
+98.1% of branches and mutants at 27 of 30 and 16 of 20.
+
+Run `33` (`runs/33_release.rst`) laid out b6175ed from synthesis to the
+final database, but that layout does not yet meet the specification, so it
+is no release. After its ECO, setup is +0.128 ns at slow and hold +0.030 ns
+at fast, and the sign-off groups that reported in the run pass, slack (42
+of 42 items) among them, except `clocks`: a `core_clk` pin of a lane's
+gated clock has a slew of 165.91 ps at the typical corner, against 150 ps.
+The own clock report gives a derated core-clock skew of 0.604 ns at slow in
+both modes, against 0.6 ns (insertion 3.286 ns meets 3.5 ns), and the fresh
+router check finds 2 Metal2 spacing markers under the clock rule. drc, lvs,
+the decks on its GDS, the views and the other sign-off groups were not
+judged on it. No ECO round was run on its database. Every layout figure
+below is therefore of release 2.0 (7afde3e), whose RTL lacks this mend.
 
 Release 1.1 (commit e50b529) is the hand-off that `doc/integration.rst`
 describes: release 1.0 with a metal-only antenna ECO. Release 2.0 (commit
@@ -188,7 +200,11 @@ passes every sign-off group but the `tool:` row, drc and lvs, the strict
 antenna and density decks, the views' readback and every own
 check, the fresh router check with the clock nets' double spacing included.
 
-Open: the layout and sign-off of the RTL of b6175ed (run `33`), and the
+Open: the layout and sign-off of the RTL of b6175ed, whose run `33` misses
+the derated core-clock skew by 4 ps, a clock-pin slew at the typical corner
+and the own router check (2 markers), with drc, lvs and the rest not judged;
+the `TRAIN` case that falls in the very cycle of a symbol launch, which no
+run places (see `doc/verification.rst`); and the
 bench's time against the 40 s that the sign-off command advises
 (130 s of simulation in run `32` beside other work, 74 s in run `30`, 169 s
 in CI on 24c06b9), and
