@@ -200,6 +200,11 @@ passes every sign-off group but the `tool:` row, drc and lvs, the strict
 antenna and density decks, the views' readback and every own
 check, the fresh router check with the clock nets' double spacing included.
 
+Closed on the RTL of b6175ed: the tracker's held valid bits and the dropped
+launch at training, with `train_in_taps` and `train_in_paths`, which fail on
+the RTL before it and pass on it (scratch runs of the coverage check), and
+coverage and mutants at the figures above (CI on ad35f94).
+
 Open: the layout and sign-off of the RTL of b6175ed, whose run `33` misses
 the derated core-clock skew by 4 ps, a clock-pin slew at the typical corner
 and the own router check (2 markers), with drc, lvs and the rest not judged;
