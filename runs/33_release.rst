@@ -8,9 +8,8 @@ ran ``make -k -j4 signoff`` from 04:44 UTC. b6175ed changes
 that the flow reads differs from 7afde3e, and no file that the flow reads
 changed while the run went on; the commits made beside it changed tests,
 the sign-off configuration's extra benches, documents and this record.
-The run had not ended when this record was written (11:15 UTC): the GDS
-fill, drc, lvs, the views and the remaining sign-off groups were still
-running, and no figure of theirs is given here.
+The run was stopped at 11:51 UTC, during the GDS fill, after the
+sign-off groups had ended.
 
 Stages
 ------
@@ -78,8 +77,8 @@ Final stage
    Final antennas: 0 nets break an antenna rule on final.odb
    Final: the last round routed 18 markers again, and only the router check of make signoff judges the result
 
-Own checks and sign-off groups read so far
-------------------------------------------
+Own checks and sign-off groups
+------------------------------
 
 The own clock report of the final database, at the SDC's 5% derates with
 common-path pessimism removed, each SRAM counted with its sampling delay:
@@ -101,20 +100,31 @@ buffer's net at the ``core_clk`` pad, (417.2, 1513.4) um, the place of run
 (1240.9, 848.3) um. ``HOLD SHARE``, ``SIGNAL LAYERS`` and ``SCAN`` pass
 (four chains, each bit after exactly its chain's flop count).
 
-The sign-off groups (signoff 1.6d, ``build/signoff/full``) that had
-reported: lock, design, size, structure, crossings, antenna, placement,
-equiv, bench (17 of 17), coverage, grid, parasitics, electrical, slack
-(42 of 42), corners, exceptions, constrained and sdc pass. ``clocks`` fails
-2 of its 16 items:
+The sign-off groups (signoff 1.6d, ``build/signoff/full``, ``--record``)
+ended at about 11:50 UTC:
+
+.. code-block:: text
+
+   SIGNOFF FAIL jialing_chip (not signed off): 25 passed; failed: clocks; open: routing;
+   not applicable: frozen, rebuilt, levels, faults, record; not run: drc, lvs
+
+``clocks`` fails 2 of its 16 items:
 
 .. code-block:: text
 
    fail slew/func/typ_1p20V_25C: 165.91 ps (at most 150), u_core/u_mp_est/u_lane[1]/u_cmac/mul_sum[20]$_DFF_P_/CLK; 2 of 7824 pins over
    fail slew/shift/typ_1p20V_25C: 165.91 ps (at most 150), u_core/u_mp_est/u_lane[1]/u_cmac/mul_sum[20]$_DFF_P_/CLK; 2 of 7824 pins over
 
-Not judged in this run: routing, power, ir, gatesim, mutants, goals and
-the other groups that had not reported, drc, lvs, the density and strict
-antenna decks on the final GDS and the views' readback.
+Routing is open on ``top_layer`` alone, the 38 signal bond pads on
+TopMetal2 of the ``tool:`` row. Figures from the run: setup slack
++0.127 ns and hold slack +0.032 ns, power 40.41 mW, 59,396 cells at
+synthesis (``synth_cells``), wire length 4,458,441 um. gatesim, power, ir,
+mutants (27 of 30, 16 of 20, the survivors of CI on ad35f94), rtl and goals
+pass. The figures are in ``runs/signoff.csv``, which ``--record`` wrote.
+
+The run was stopped at 11:51 UTC in the GDS fill, so drc, lvs, the density
+and strict antenna decks on the final GDS and the views' readback were not
+run.
 
 What the misses point to
 ------------------------

@@ -415,7 +415,7 @@ committed.
      - 2.542
    * - :doc:`33_release`
      - b6175ed
-     - the tracker mend laid out from synthesis: final database with setup +0.128 ns and hold +0.030 ns after the ECO; derated ``core_clk`` skew 0.604 ns in both modes against 0.6 (fails), the clocks group fails on a 165.91 ps clock slew at the typical corner, the own router check fails with 2 markers; drc, lvs and the remaining groups not judged
+     - the tracker mend laid out from synthesis: final database with setup +0.128 ns and hold +0.030 ns after the ECO; derated ``core_clk`` skew 0.604 ns in both modes against 0.6 (fails), the clocks group fails on a 165.91 ps clock slew at the typical corner, the own router check fails with 2 markers; sign-off groups 25 passed, routing open on the tool row; stopped in the GDS fill, no drc or lvs
      - +0.128
      - 
      - +0.030

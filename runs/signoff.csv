@@ -1,19 +1,19 @@
 name,figure,value
 jialing_chip,bench_estimate_cycles,1.63114e+06
-jialing_chip,cell_area_um2,1.15093e+06
+jialing_chip,cell_area_um2,1.16393e+06
 jialing_chip,core_area_um2,4.36952e+06
 jialing_chip,die_area_um2,7.9132e+06
-jialing_chip,excepted_endpoints,886
+jialing_chip,excepted_endpoints,811
 jialing_chip,exceptions,18
-jialing_chip,hold_slack_ns,0.025119
+jialing_chip,hold_slack_ns,0.031577
 jialing_chip,max_delays_ns,65.88
 jialing_chip,multicycles,23
 jialing_chip,period_ns,8.47
-jialing_chip,power_mw,40.1326
-jialing_chip,setup_slack_ns,0.067335
-jialing_chip,synth_cells,59692
-jialing_chip,timed_endpoints,46962
-jialing_chip,wire_length_um,4.42464e+06
+jialing_chip,power_mw,40.4139
+jialing_chip,setup_slack_ns,0.127137
+jialing_chip,synth_cells,59396
+jialing_chip,timed_endpoints,47612
+jialing_chip,wire_length_um,4.45844e+06
 jialing_chip-eco1,bench_estimate_cycles,1.63114e+06
 jialing_chip-eco1,cell_area_um2,1.24119e+06
 jialing_chip-eco1,core_area_um2,4.50489e+06

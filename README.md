@@ -32,14 +32,16 @@ HOME passed its 7 steps in 2,027 s, with coverage at 99.2% of lines and
 Run `33` (`runs/33_release.rst`) laid out b6175ed from synthesis to the
 final database, but that layout does not yet meet the specification, so it
 is no release. After its ECO, setup is +0.128 ns at slow and hold +0.030 ns
-at fast, and the sign-off groups that reported in the run pass, slack (42
-of 42 items) among them, except `clocks`: a `core_clk` pin of a lane's
-gated clock has a slew of 165.91 ps at the typical corner, against 150 ps.
+at fast (sign-off's slack group: +0.127 and +0.032 ns), power is
+40.41 mW, and the sign-off groups give `SIGNOFF FAIL` with 25 passed,
+routing open on the `tool:` row's 38 bond pads, and `clocks` failed: a
+`core_clk` pin of a lane's gated clock has a slew of 165.91 ps at the
+typical corner, against 150 ps.
 The own clock report gives a derated core-clock skew of 0.604 ns at slow in
 both modes, against 0.6 ns (insertion 3.286 ns meets 3.5 ns), and the fresh
-router check finds 2 Metal2 spacing markers under the clock rule. drc, lvs,
-the decks on its GDS, the views and the other sign-off groups were not
-judged on it. No ECO round was run on its database. Every layout figure
+router check finds 2 Metal2 spacing markers under the clock rule. The run
+was stopped in its GDS fill, so drc, lvs, the decks on its GDS and the
+views were not judged on it. No ECO round was run on its database. Every layout figure
 below is therefore of release 2.0 (7afde3e), whose RTL lacks this mend.
 
 Release 1.1 (commit e50b529) is the hand-off that `doc/integration.rst`
@@ -107,7 +109,7 @@ file that the flow reads stayed as they were, and b6175ed then changed
 the run `srst_valid_bits` to the fault bench and to the sign-off
 configuration's extra benches. CI on a clean clone of 24c06b9 with an empty
 HOME passed its 7 steps in 1,563 s, and its coverage and mutant figures are
-below. The sign-off groups and decks were not run again after 7afde3e. Of
+below. On release 2.0's layout the sign-off groups and decks were not run again after 7afde3e. Of
 them only the coverage and mutant checks run the extra benches, and CI on
 24c06b9 ran both. The commits after 24c06b9 change only documents, and CI on
 a clean clone of bc69685 passed its 7 steps in 1,537 s; the commit after
@@ -207,7 +209,7 @@ coverage and mutants at the figures above (CI on ad35f94).
 
 Open: the layout and sign-off of the RTL of b6175ed, whose run `33` misses
 the derated core-clock skew by 4 ps, a clock-pin slew at the typical corner
-and the own router check (2 markers), with drc, lvs and the rest not judged;
+and the own router check (2 markers), with drc, lvs, the GDS decks and the views not judged;
 the `TRAIN` case that falls in the very cycle of a symbol launch, which no
 run places (see `doc/verification.rst`); and the
 bench's time against the 40 s that the sign-off command advises
