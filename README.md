@@ -43,6 +43,9 @@ router check finds 2 Metal2 spacing markers under the clock rule. The run
 was stopped in its GDS fill, so drc, lvs, the decks on its GDS and the
 views were not judged on it. No ECO round was run on its database. Every layout figure
 below is therefore of release 2.0 (7afde3e), whose RTL lacks this mend.
+CI on a clean clone of b4edbd8 with an empty HOME passed its 7 steps in
+2,467 s. The commits after b4edbd8 change only documents, run records,
+`runs/signoff.csv` and the text of the `tool:` row in `signoff/pending`.
 
 Release 1.1 (commit e50b529) is the hand-off that `doc/integration.rst`
 describes: release 1.0 with a metal-only antenna ECO. Release 2.0 (commit
