@@ -98,7 +98,8 @@ STAGE_READS_scan := flow/checks.tcl
 STAGE_READS_cts := flow/checks.tcl
 STAGE_READS_groute := flow/checks.tcl flow/gate_areas.py
 STAGE_READS_route := flow/checks.tcl
-STAGE_READS_eco := flow/checks.tcl flow/spef_scale.tcl flow/views_spef.tcl flow/clock_balance.tcl flow/sram_sampling.tcl
+STAGE_READS_eco := flow/checks.tcl flow/spef_scale.tcl flow/views_spef.tcl flow/clock_balance.tcl flow/sram_sampling.tcl \
+                   flow/clock_slew.tcl flow/views.mk constraints/jialing_chip.func.sdc constraints/jialing_chip.shift.sdc
 STAGE_READS_final := flow/checks.tcl flow/route_check.tcl flow/final_antennas.tcl
 
 # The database before is an order-only prerequisite: its content reaches

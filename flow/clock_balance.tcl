@@ -28,6 +28,9 @@ set clock_derate 1.05
 set clock_insertion_limit 3.5
 set clock_insertion_margin 0.10
 
+# Most flops that take stages of their own in one balance round
+set clock_sink_stage_limit 64
+
 # Buffers that a lift leaves without loads
 # They are removed by the caller once the incremental global route has ended,
 # since run 27's ECO crashed (signal 11) in the global route that followed a
@@ -320,7 +323,7 @@ proc mark_fixed {mux} {
 }
 
 # Balance the tree
-proc balance_tree {block} {
+proc balance_tree {block {skip_below 0.0}} {
     # Walk each core_clk sink up to the pad or its scan clock mux
     # The sinks are measured in shift mode, where the muxes pass core_clk to
     # the front-end and SPI flops, so that those count too (run 22's earliest
@@ -377,6 +380,11 @@ proc balance_tree {block} {
     puts [format "Clock balance: %d core_clk sinks in shift mode from %.3f to %.3f ns, mean %.3f ns, skew %.3f ns, derated %.3f ns" \
         [llength $arrivals] $core_min $core_max $core_mean [expr {$core_max - $core_min}] \
         [expr {1.05 * $core_max - 0.95 * $core_min - 0.10 * $common}]]
+    if {1.05 * $core_max - 0.95 * $core_min - 0.10 * $common <= $skip_below} {
+        unset_case_analysis [get_ports test_mode]
+        puts [format "Clock balance: derated skew within %.3f ns, tree left as it is" $skip_below]
+        return 0
+    }
 
     # Lift the late sinks by one level
     # A sink far from its leaf hangs on repeaters and a buffer of its own, which
@@ -544,6 +552,46 @@ proc balance_tree {block} {
         incr stage_total $count
         lassign [dict get $first_ranges $node] low high
         puts [format "Clock balance: %s from %.3f to %.3f ns, %d stages" $node $low $high $count]
+    }
+
+    # Delay the early flops of a leaf that also drives late ones
+    # A leaf whose own sinks spread wider than the band cannot take a stage
+    # at its input, so its early flops stayed below the band: run 33's second
+    # round predicted 0.588 ns against a target of 0.50 ns. Each flop still
+    # below the band, earliest first, takes stages in front of its own clock
+    # pin, as many as bring it into the band without passing its top, up to
+    # clock_sink_stage_limit flops in a round.
+    set early_flops {}
+    dict for {iterm arrival} $predicted {
+        set inst [$iterm getInst]
+        if {$arrival >= $band_bottom || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set count [expr {min(int(ceil(($band_bottom - $arrival) / $stage_delay)), int(floor(($band_top - $arrival) / $stage_delay)))}]
+        if {$count >= 1} {
+            lappend early_flops [list $arrival $iterm $count]
+        }
+    }
+    set flop_stages 0
+    foreach entry [lrange [lsort -real -index 0 $early_flops] 0 [expr {$::clock_sink_stage_limit - 1}]] {
+        lassign $entry arrival iterm count
+        add_stages $block [$iterm getInst] $count
+        dict set predicted $iterm [expr {$arrival + $count * $stage_delay}]
+        incr flop_stages $count
+        incr stage_total $count
+        puts [format "Clock balance: %s/CLK from %.3f ns, %d stages of its own" [[$iterm getInst] getName] $arrival $count]
+    }
+    if {[llength $early_flops] > $::clock_sink_stage_limit} {
+        puts "Clock balance: [llength $early_flops] flops below the band, the earliest $::clock_sink_stage_limit delayed"
+    }
+
+    # Name the sinks that set the predicted skew
+    set ordered [lsort -real -stride 2 -index 1 $predicted]
+    foreach {iterm arrival} [concat [lrange $ordered 0 9] [lrange $ordered end-9 end]] {
+        set chain [dict get $sink_chains $iterm]
+        set leaf [expr {[llength $chain] > 0 ? [lindex $chain 0] : "-"}]
+        puts [format "Clock balance: predicted %.3f ns at %s/%s below %s%s" $arrival [[$iterm getInst] getName] \
+            [[$iterm getMTerm] getName] $leaf [expr {[dict exists $::fixed_nodes $leaf] ? " (fixed)" : ""}]]
     }
     unset_case_analysis [get_ports test_mode]
     set low [tcl::mathfunc::min {*}[dict values $predicted]]

@@ -32,7 +32,150 @@ proc extract_routed {odb_file spef_file} {
     return [list $setup $hold]
 }
 
+# List the register clock pins over the typical corner's slew target
+# Sign-off holds clock pins to 150 ps at the typical corner, which this
+# session does not load; run 33's slow-corner slew round left one leaf at
+# 165.91 ps there. flow/clock_slew.tcl reads the written database in a
+# session of its own for each mode, at the typical corner's capacitance
+# scale, and the worse mode's slew of each pin is kept.
+set clock_slew_target 0.140
+proc typical_clock_misses {odb_file spef_file} {
+    set typical_spef [file rootname $spef_file]_typical.spef
+    write_scaled_spef $spef_file $typical_spef $::env(RC_SCALE_TYPICAL)
+    set sdc_files [dict create func $::env(PROJECT_DIR)/constraints/jialing_chip.func.sdc \
+        shift $::env(PROJECT_DIR)/constraints/jialing_chip.shift.sdc]
+    set commands {}
+    foreach mode {func shift} {
+        lappend commands [format "env CLOCK_SLEW_ODB=%s CLOCK_SLEW_SPEF=%s CLOCK_SLEW_MODE=%s CLOCK_SLEW_SDC=%s CLOCK_SLEW_LIMIT=%s CLOCK_SLEW_OUT=%s openroad -exit -no_init -no_splash -threads 1 %s & pid_%s=\$!" \
+            $odb_file $typical_spef $mode [dict get $sdc_files $mode] $::clock_slew_target $::env(REPORT_DIR)/clock_slew_$mode.txt \
+            $::env(PROJECT_DIR)/flow/clock_slew.tcl $mode]
+    }
+    exec bash -c "[join $commands {; }]; wait \$pid_func && wait \$pid_shift" >@ stdout 2>@ stderr
+    set misses {}
+    foreach mode {func shift} {
+        set channel [open $::env(REPORT_DIR)/clock_slew_$mode.txt]
+        set text [read $channel]
+        close $channel
+        foreach line [split [string trim $text] \n] {
+            if {![regexp {^(\S+) ([0-9.]+)$} $line -> name slew]} {
+                error "clock slew list holds an unreadable line: $line"
+            }
+            if {![dict exists $misses $name] || [dict get $misses $name] < $slew} {
+                dict set misses $name $slew
+            }
+        }
+    }
+    return $misses
+}
+
+proc miss_drivers {pins} {
+    set drivers {}
+    foreach name $pins {
+        set net [get_nets -of_objects [get_pins $name]]
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+            if {$inst ni $drivers} {
+                lappend drivers $inst
+            }
+        }
+    }
+    return $drivers
+}
+
+proc larger_size {master_name} {
+    if {![regexp {^(.*_)(\d+)$} $master_name -> family size]} {
+        return ""
+    }
+    set best ""
+    foreach cell [get_lib_cells -quiet ${family}*] {
+        set name [get_name $cell]
+        set dont_use 0
+        foreach pattern $::env(FLOW_DONT_USE) {
+            if {[string match $pattern $name]} {
+                set dont_use 1
+            }
+        }
+        if {[regexp "^${family}(\\d+)\$" $name -> other] && $other > $size && !$dont_use
+            && ($best eq "" || $other < [lindex $best 0])} {
+            set best [list $other $name]
+        }
+    }
+    return [lindex $best 1]
+}
+
+# Size up the drivers of the clock pins over the typical target
+# The slow corner's slew of each pin is scaled by the pin's own ratio of
+# typical to slow slew, and its driver is sized up until the slow slew meets
+# the scaled target. A driver with no larger size, or fixed in place, is
+# returned to be buffered.
+proc size_clock_drivers {misses} {
+    set unsized {}
+    dict for {name typical} $misses {
+        set pin [get_pins $name]
+        set slow [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        set target [expr {$slow * $::clock_slew_target / $typical}]
+        for {set step 0} {$step < 4 && $slow > $target} {incr step} {
+            set resized 0
+            foreach inst [miss_drivers [list $name]] {
+                set master [[$inst getMaster] getName]
+                set larger [larger_size $master]
+                if {$larger ne "" && [$inst getPlacementStatus] eq "PLACED"} {
+                    replace_cell [$inst getName] $larger
+                    puts [format "ECO: %s %s to %s for %s at %.1f ps typical" [$inst getName] $master $larger $name [expr {$typical * 1000}]]
+                    set resized 1
+                } elseif {[$inst getName] ni $unsized} {
+                    lappend unsized [$inst getName]
+                }
+            }
+            if {!$resized} {
+                break
+            }
+            set slow [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+    }
+    return $unsized
+}
+
+# Buffer the output nets of cells whose size cannot grow
+# The buffer goes beside the driver and takes the long wire, which has no
+# extracted wires until it is routed, so the next round judges it. It is
+# made in the database, because insert_buffer crashed here (signal 11 in
+# makeNewInstName) on this flat netlist. The new net keeps the old net's
+# signal type and rule.
+proc buffer_outputs {block names buffer_name} {
+    set buffer_master [[ord::get_db] findMaster $buffer_name]
+    foreach name $names {
+        set inst [$block findInst $name]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} {
+                continue
+            }
+            set index [llength [$block getInsts]]
+            set buffer [odb::dbInst_create $block $buffer_master eco_slew_buffer_$index]
+            set long_net [odb::dbNet_create $block eco_slew_net_$index]
+            $long_net setSigType [$net getSigType]
+            if {[$net getNonDefaultRule] ne "NULL"} {
+                $long_net setNonDefaultRule [$net getNonDefaultRule]
+            }
+            foreach load [$net getITerms] {
+                if {$load ne $iterm} {
+                    $load disconnect
+                    $load connect $long_net
+                }
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $long_net
+            $buffer setLocation {*}[$inst getLocation]
+            $buffer setPlacementStatus PLACED
+            puts "ECO: [$net getName] buffered after $name by [$buffer getName]"
+        }
+    }
+}
+
 lassign [extract_routed $::env(FLOW_DIR)/10_route.odb $::env(FLOW_DIR)/10_route.spef] setup hold
+set last_odb $::env(FLOW_DIR)/10_route.odb
+set last_spef $::env(FLOW_DIR)/10_route.spef
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set summary [format "Routed: setup %.3f ns, hold %.3f ns, %d slew and capacitance misses" $setup $hold $electrical]
 
@@ -313,13 +456,21 @@ proc route_changes {block cells_before nets_before report} {
 # stage's delay is predicted before it is routed, and on run 26's tree
 # database the prediction put the earliest flop 0.15 ns too late, so a second
 # round balances what the extracted chip still shows.
-for {set round 1} {$round <= 2} {incr round} {
+# Each round first sizes the clock drivers that the typical corner's slew
+# target needs, so that the balance times the resized tree. A third round
+# runs only where the extracted derated skew is still above the limit that
+# the endpoint stages keep.
+for {set round 1} {$round <= 3} {incr round} {
     set cells_before [cell_states $block]
     set nets_before [net_sizes $block]
     set saved_guides [clock_guides $block]
     global_route -start_incremental
-    set changes [balance_tree $block]
-    if {$changes == 0} {
+    set clock_misses [typical_clock_misses $last_odb $last_spef]
+    puts "ECO: [dict size $clock_misses] register clock pins above $clock_slew_target ns at the typical corner"
+    set unsized [size_clock_drivers $clock_misses]
+    buffer_outputs $block $unsized sg13g2_buf_8
+    set changes [balance_tree $block [expr {$round < 3 ? 0.0 : $::env(ECO_CLOCK_SKEW) + 0.05}]]
+    if {$changes == 0 && [dict size $clock_misses] == 0} {
         global_route -end_incremental
         break
     }
@@ -327,9 +478,11 @@ for {set round 1} {$round <= 2} {incr round} {
     route_changes $block $cells_before $nets_before $::env(REPORT_DIR)/11_eco_clock${round}_drc.rpt
     write_db $::env(FLOW_DIR)/11_eco_clock.odb
     lassign [extract_routed $::env(FLOW_DIR)/11_eco_clock.odb $::env(FLOW_DIR)/11_eco_clock.spef] setup hold
+    set last_odb $::env(FLOW_DIR)/11_eco_clock.odb
+    set last_spef $::env(FLOW_DIR)/11_eco_clock.spef
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    append summary [format "; after clock balance round %d: setup %.3f ns, hold %.3f ns, %d slew and capacitance misses" \
-        $round $setup $hold $electrical]
+    append summary [format "; after clock balance round %d: setup %.3f ns, hold %.3f ns, %d slew and capacitance misses, %d clock pins resized or buffered for the typical slew" \
+        $round $setup $hold $electrical [dict size $clock_misses]]
 }
 
 # Repair what the extracted timing still fails
@@ -408,6 +561,8 @@ if {$setup < $setup_margin || $hold < $hold_floor || ($electrical > 0 && $::env(
     # Time the repaired chip
     write_db $::env(FLOW_DIR)/11_eco.odb
     lassign [extract_routed $::env(FLOW_DIR)/11_eco.odb $::env(FLOW_DIR)/11_eco.spef] setup hold
+    set last_odb $::env(FLOW_DIR)/11_eco.odb
+    set last_spef $::env(FLOW_DIR)/11_eco.spef
     append summary [format "; after the ECO: setup %.3f ns, hold %.3f ns, %d cells changed" $setup $hold $changed_cells]
 }
 
@@ -428,6 +583,8 @@ for {set round 1} {$round <= 2 && $setup < $setup_margin / 2} {incr round} {
     set changed_cells [route_changes $block $cells_before $nets_before $::env(REPORT_DIR)/11_eco_skew_drc.rpt]
     write_db $::env(FLOW_DIR)/11_eco.odb
     lassign [extract_routed $::env(FLOW_DIR)/11_eco.odb $::env(FLOW_DIR)/11_eco.spef] setup hold
+    set last_odb $::env(FLOW_DIR)/11_eco.odb
+    set last_spef $::env(FLOW_DIR)/11_eco.spef
     append summary [format "; after skew round %d: setup %.3f ns, hold %.3f ns, %d cells changed" \
         $round $setup $hold $changed_cells]
 }
@@ -458,47 +615,14 @@ proc electrical_misses {} {
     return $pins
 }
 
-proc miss_drivers {pins} {
-    set drivers {}
-    foreach name $pins {
-        set net [get_nets -of_objects [get_pins $name]]
-        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-            if {$inst ni $drivers} {
-                lappend drivers $inst
-            }
-        }
-    }
-    return $drivers
-}
-
-proc larger_size {master_name} {
-    if {![regexp {^(.*_)(\d+)$} $master_name -> family size]} {
-        return ""
-    }
-    set best ""
-    foreach cell [get_lib_cells -quiet ${family}*] {
-        set name [get_name $cell]
-        set dont_use 0
-        foreach pattern $::env(FLOW_DONT_USE) {
-            if {[string match $pattern $name]} {
-                set dont_use 1
-            }
-        }
-        if {[regexp "^${family}(\\d+)\$" $name -> other] && $other > $size && !$dont_use
-            && ($best eq "" || $other < [lindex $best 0])} {
-            set best [list $other $name]
-        }
-    }
-    return [lindex $best 1]
-}
-
-set slew_buffer sg13g2_buf_8
 set slew_rounds 0
 set misses [electrical_misses]
-while {[llength $misses] > 0 && $slew_rounds < 2} {
+set clock_misses [typical_clock_misses $last_odb $last_spef]
+append summary [format "; %d clock pins above %.3f ns at the typical corner" [dict size $clock_misses] $clock_slew_target]
+while {([llength $misses] > 0 || [dict size $clock_misses] > 0) && $slew_rounds < 2} {
     incr slew_rounds
     puts "ECO slew round $slew_rounds: [llength $misses] pins over, [join $misses {, }]"
+    puts "ECO slew round $slew_rounds: [dict size $clock_misses] clock pins over at the typical corner, [join [dict keys $clock_misses] {, }]"
     set cells_before [cell_states $block]
     set nets_before [net_sizes $block]
     global_route -start_incremental
@@ -507,7 +631,7 @@ while {[llength $misses] > 0 && $slew_rounds < 2} {
     # A resized driver keeps its net and so its extracted wires. Cells that
     # earlier stages fixed in place are buffered instead, since legalization
     # leaves them where they are.
-    set buffered {}
+    set buffered [size_clock_drivers $clock_misses]
     for {set step 0} {$step < 4 && [llength $misses] > 0} {incr step} {
         foreach inst [miss_drivers $misses] {
             set master [[$inst getMaster] getName]
@@ -521,44 +645,18 @@ while {[llength $misses] > 0 && $slew_rounds < 2} {
         }
         set misses [electrical_misses]
     }
-
-    # Buffer the nets whose drivers have no larger size
-    # The buffer goes beside the driver and takes the long wire, which has no
-    # extracted wires until it is routed, so the next round judges it. It is
-    # made in the database, because insert_buffer crashed here (signal 11 in
-    # makeNewInstName) on this flat netlist.
-    set buffer_master [[ord::get_db] findMaster $slew_buffer]
-    foreach name $buffered {
-        set inst [$block findInst $name]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {![$iterm isOutputSignal] || $net eq "NULL"} {
-                continue
-            }
-            set index [llength [$block getInsts]]
-            set buffer [odb::dbInst_create $block $buffer_master eco_slew_buffer_$index]
-            set long_net [odb::dbNet_create $block eco_slew_net_$index]
-            foreach load [$net getITerms] {
-                if {$load ne $iterm} {
-                    $load disconnect
-                    $load connect $long_net
-                }
-            }
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm X] connect $long_net
-            $buffer setLocation {*}[$inst getLocation]
-            $buffer setPlacementStatus PLACED
-            puts "ECO: [$net getName] buffered after $name by [$buffer getName]"
-        }
-    }
+    buffer_outputs $block $buffered sg13g2_buf_8
 
     legalize_changes $block $cells_before
     set changed [route_changes $block $cells_before $nets_before $::env(REPORT_DIR)/11_eco_drc.rpt]
     write_db $::env(FLOW_DIR)/11_eco.odb
     lassign [extract_routed $::env(FLOW_DIR)/11_eco.odb $::env(FLOW_DIR)/11_eco.spef] setup hold
+    set last_odb $::env(FLOW_DIR)/11_eco.odb
+    set last_spef $::env(FLOW_DIR)/11_eco.spef
     set misses [electrical_misses]
-    append summary [format "; after slew round %d: setup %.3f ns, hold %.3f ns, %d cells changed, %d pins over" \
-        $slew_rounds $setup $hold $changed [llength $misses]]
+    set clock_misses [typical_clock_misses $last_odb $last_spef]
+    append summary [format "; after slew round %d: setup %.3f ns, hold %.3f ns, %d cells changed, %d pins over, %d clock pins over at the typical corner" \
+        $slew_rounds $setup $hold $changed [llength $misses] [dict size $clock_misses]]
 }
 
 # Restore the global-route stage's track adjustment for the later stages
