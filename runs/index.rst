@@ -423,3 +423,13 @@ committed.
      - 2 in the own router check
      - 
      - 
+   * - :doc:`34_eco_clock`
+     - 290c5d1
+     - the tracker mend from synthesis with the typical-corner clock slew and the flop stages in the ECO: three balance rounds, derated ``core_clk`` skew 0.531 ns in both modes on the third round's database (own clock report), insertion 3.351 ns, no clock pin above 140 ps at typical; stopped in the final stage, no router check, drc or lvs
+     - +0.080
+     - 
+     - +0.030
+     - 0
+     - 
+     - 
+     - 

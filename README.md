@@ -29,23 +29,32 @@ before b6175ed and pass on it. CI on a clean clone of ad35f94 with an empty
 HOME passed its 7 steps in 2,027 s, with coverage at 99.2% of lines and
 98.1% of branches and mutants at 27 of 30 and 16 of 20.
 
-Run `33` (`runs/33_release.rst`) laid out b6175ed from synthesis to the
-final database, but that layout does not yet meet the specification, so it
-is no release. After its ECO, setup is +0.128 ns at slow and hold +0.030 ns
-at fast (sign-off's slack group: +0.127 and +0.032 ns), power is
-40.41 mW, and the sign-off groups give `SIGNOFF FAIL` with 25 passed,
-routing open on the `tool:` row's 38 bond pads, and `clocks` failed: a
-`core_clk` pin of a lane's gated clock has a slew of 165.91 ps at the
-typical corner, against 150 ps.
-The own clock report gives a derated core-clock skew of 0.604 ns at slow in
-both modes, against 0.6 ns (insertion 3.286 ns meets 3.5 ns), and the fresh
-router check finds 2 Metal2 spacing markers under the clock rule. The run
-was stopped in its GDS fill, so drc, lvs, the decks on its GDS and the
-views were not judged on it. No ECO round was run on its database. Every layout figure
-below is therefore of release 2.0 (7afde3e), whose RTL lacks this mend.
-CI on a clean clone of b4edbd8 with an empty HOME passed its 7 steps in
-2,467 s. The commits after b4edbd8 change only documents, run records,
-`runs/signoff.csv` and the text of the `tool:` row in `signoff/pending`.
+The layout of b6175ed is not finished. The last finished and checked
+layout is release 2.0 (7afde3e, run `32`), whose RTL lacks the mend, and
+every layout figure below is of release 2.0.
+
+Run `33` (`runs/33_release.rst`) laid out b6175ed to its final database
+and missed three targets: a derated core-clock skew of 0.604 ns at slow in
+both modes against 0.6 ns, a clock-pin slew of 165.91 ps at the typical
+corner against sign-off's 150 ps, and 2 Metal2 markers under the clock
+rule in the fresh router check. Commit 290c5d1 mends the first two in the
+ECO: `flow/clock_slew.tcl` times every register clock pin at the typical
+corner in both modes, and the ECO sizes or buffers the drivers of pins above
+140 ps before each balance round and in its slew rounds; the balance gives
+the early flops of a leaf that also drives late flops stages of their own,
+and runs a third round where its extracted skew is still above 0.55 ns.
+
+Run `34` (`runs/34_eco_clock.rst`) built b6175ed with the flow of 290c5d1
+from an empty build folder up to the ECO database. After the ECO, setup is
++0.080 ns at slow and hold +0.030 ns at fast, and no register clock pin is
+above 140 ps at the typical corner. The own clock report on the database of
+the third balance round gives a derated `core_clk` skew of 0.531 ns in both
+modes and an insertion of 3.351 ns. The session ended during the final
+stage, so the router markers are not mended or judged, and the fresh router
+check, the GDS fill, drc, lvs, the density and strict antenna decks, the
+views and the sign-off groups were not run on it. CI on a clean clone of
+290c5d1 with an empty HOME passed its 7 steps in 2,204 s; the commits
+after it change only documents and run records.
 
 Release 1.1 (commit e50b529) is the hand-off that `doc/integration.rst`
 describes: release 1.0 with a metal-only antenna ECO. Release 2.0 (commit
@@ -210,9 +219,15 @@ launch at training, with `train_in_taps` and `train_in_paths`, which fail on
 the RTL before it and pass on it (scratch runs of the coverage check), and
 coverage and mutants at the figures above (CI on ad35f94).
 
-Open: the layout and sign-off of the RTL of b6175ed, whose run `33` misses
-the derated core-clock skew by 4 ps, a clock-pin slew at the typical corner
-and the own router check (2 markers), with drc, lvs, the GDS decks and the views not judged;
+Closed in the ECO of 290c5d1 up to its database (run `34`): the derated
+core-clock skew (0.531 ns in both modes on the third balance round's
+database) and the register clock pins' slew at the typical corner (none
+above 140 ps in either mode).
+
+Open: the layout and sign-off of the RTL of b6175ed. Run `34` stopped in
+its final stage, so the fresh router check (2 markers on run `33`), the
+skew and clock slew on the final database, the sign-off groups, drc, lvs,
+the GDS decks and the views are not judged on it;
 the `TRAIN` case that falls in the very cycle of a symbol launch, which no
 run places (see `doc/verification.rst`); and the
 bench's time against the 40 s that the sign-off command advises
