@@ -49,12 +49,13 @@ from an empty build folder up to the ECO database. After the ECO, setup is
 +0.080 ns at slow and hold +0.030 ns at fast, and no register clock pin is
 above 140 ps at the typical corner. The own clock report on the database of
 the third balance round gives a derated `core_clk` skew of 0.531 ns in both
-modes and an insertion of 3.351 ns. The session ended during the final
+modes and an insertion of 3.351 ns. Run `34` did not complete its final
 stage, so the router markers are not mended or judged, and the fresh router
 check, the GDS fill, drc, lvs, the density and strict antenna decks, the
 views and the sign-off groups were not run on it. CI on a clean clone of
-290c5d1 with an empty HOME passed its 7 steps in 2,204 s; the commits
-after it change only documents and run records.
+290c5d1 with an empty HOME passed its 7 steps in 2,204 s, and on
+299e6f7 in 2,334 s; the commits after 290c5d1 change only documents and
+run records.
 
 Release 1.1 (commit e50b529) is the hand-off that `doc/integration.rst`
 describes: release 1.0 with a metal-only antenna ECO. Release 2.0 (commit
